@@ -1,0 +1,153 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements alone, before any
+RTL existed. Each row below is a case that a reviewer worked through and
+showed to fail on the plan as it then stood. The fix column says how the
+specification answers it, and the last column names the bench run, test or
+flow run that shows the case now holds. Bench runs are the plusargs of the
+cluster testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - With one-cycle bricks, an entry issued at cycle *n* reached the
+       crossbar after the advance decided at *n* had already swapped the
+       brick register, so every product used the next brick's weights.
+     - serious
+     - The advance travels with the entries and swaps the brick register
+       in stage X.
+     - ``test=workload``, ``test=sparsity``
+   * - R2
+     - A registered ready in both directions gave a four-cycle handshake
+       loop at the tile boundary, and a two-entry skid buffer lost beats
+       whenever ready fell.
+     - serious
+     - Credit flow control on every top-to-tile link and spine hop;
+       receivers grant their credits after their own reset.
+     - ``test=backpressure``
+   * - R3
+     - A beat for two lanes that read their banks in alternate cycles
+       never found both bank ports free, and the load stalled for good.
+     - serious
+     - A one-word write buffer per lane; a beat is taken when all its
+       lanes' buffers are empty.
+     - ``test=loads``
+   * - R4
+     - A stream that wrapped overwrote words that later filter pairs still
+       read, and a full bank looked empty with 8-bit pointers.
+     - serious
+     - Circular banks with a tile-side write pointer and a 9-bit free
+       count; words are freed after the eighth pair.
+     - ``test=loads``
+   * - R5
+     - A 3x3 layer over 64 channels needed 288 weight words per bank, and
+       a dense 7x7 window 392 activation words.
+     - serious
+     - Passes of at most 32 items in the loop order row, strip, pass,
+       group, pair, items; partial sums spill to the psum banks.
+     - ``test=kernels``
+   * - R6
+     - Nothing held the brick advance when the psum store, output stage or
+       result port fell behind, as a 1x1 one-brick layer does.
+     - serious
+     - A tile-wide issue hold from pair-slot credits, a double staging
+       buffer, and a stated fewest cycles per pair.
+     - ``test=backpressure``
+   * - R7
+     - Lanes 8 and 9 could not be addressed, and four banks by their 42 um
+       pin edges did not fit a 143 um arm edge.
+     - serious
+     - ``ld_addr[0]`` selects the lane group; banks stand across the arm.
+     - tile floorplan run and the floorplan check
+   * - R8
+     - Synchronous resets left ``ld_ready`` high for an edge after the pin
+       fell, so a transfer completed into logic being reset.
+     - serious
+     - The synchronized reset gates ``ld_ready``, ``res_valid`` and
+       ``ring_out_valid`` in the cycle that it resets the logic (see C5).
+     - ``test=resets``
+   * - R9
+     - A ring access that overlapped a core reset could report an error
+       and still write.
+     - serious
+     - The outcome is decided in the core domain, whose half of the
+       handshake only the ring reset clears.
+     - ``test=ring_core_reset``
+   * - R10
+     - The tile's M6 drop under the spine bus band was counted at neither
+       level.
+     - serious
+     - A 40 um spine band; the tile's IR analysis is fed only where the
+       cluster's M7 straps land.
+     - tile and cluster IR runs
+   * - R11
+     - A notch flop clocked at the tile's clock pin led the tile's port
+       registers by 70 to 90 ps at FF, so about 2,250 boundary bits needed
+       hold buffers.
+     - serious
+     - Notch flops within 20 ps of the port registers at SS and FF, the
+       top's tree built from the tile views' latency.
+     - flat timing run
+   * - R12
+     - The per-stage budget left out setup and clock-to-output.
+     - minor
+     - About 720 ps of logic per stage.
+     - placed timing runs
+   * - R13
+     - Crossbar and advance wires reach about 200 um, not 150.
+     - minor
+     - Budgets use 200 um.
+     - placed timing runs
+   * - R14
+     - BIST started during traffic was undefined.
+     - minor
+     - BIST starts only on an idle tile, which takes no load beats while
+       it runs.
+     - ``test=bist``, the BIST fault test
+   * - C1
+     - A dense group starting in the upper half of a word needed 257
+       words of a 256-word bank, and the tile hung.
+     - serious
+     - Every group's stream starts on a word boundary; the lane drops the
+       unused upper half.
+     - ``test=loads``
+   * - C2
+     - A broadcast weight beat overwrote weights that a slower tile still
+       read.
+     - serious
+     - Weight windows: a tile holds weight beats until its pass has read
+       its last weights, and starts a pass only with all of them written.
+     - ``test=weights``
+   * - C3
+     - Reloading weights for every strip capped multiplier use at 88.9%.
+     - serious
+     - A single-pass layer loads its weights once per job.
+     - ``test=workload``
+   * - C4
+     - Initial credits were lost when a receiver left reset before its
+       sender.
+     - serious
+     - Resets stretched to 16 cycles; receivers grant credits 16 cycles
+       after their own release.
+     - ``test=resets``
+   * - C5
+     - Gating the handshake outputs with an asynchronously asserted reset
+       could change them between clock edges of the running network.
+     - serious
+     - Assertion is synchronized too; the same synchronized signal gates
+       the outputs and resets the logic.
+     - ``test=resets`` and the crossings check
+   * - C6
+     - Four-beat queues on every merge input filled the notch pockets.
+     - serious
+     - One-beat queues on the tiles' merge inputs, and a 40 um notch
+       derived from the pocket's flop count.
+     - cluster floorplan run
