@@ -295,7 +295,8 @@ write).
 
 A request with a hop count above 8 comes back with done clear and its hop
 count less 9. A tile's node answers within 24 ``ring_clk`` cycles of the
-request's last byte; the cluster node's answer follows the request directly.
+request's last byte (five in the present design); the cluster node's
+answer starts two ``ring_clk`` cycles after the request's last byte.
 The host keeps at most one packet on the ring and waits for it to come back
 before sending the next. Packets that overlap in a node can be lost or
 merged, and the ring does not detect it.
@@ -342,7 +343,8 @@ register lives in the core domain and is reset by the core reset.
      - ``STATUS``
      - R
      - ``[0]`` job busy, ``[1]`` BIST running, ``[2]`` BIST done, ``[3]``
-       BIST found a fault, ``[4]`` load queue empty
+       BIST found a fault (meaningful once bit 2 is set), ``[4]`` load
+       queue empty
    * - 0x02
      - ``BIST_FAIL``
      - R
@@ -396,7 +398,7 @@ Memory BIST
 Writing ``CTRL.BIST`` runs a March C- test on all of the tile's SRAMs at
 once: ascending write 0; ascending read 0 and write 1; ascending read 1 and
 write 0; descending read 0 and write 1; descending read 1 and write 0;
-ascending read 0, with all-zero and all-one words. It takes about 2,600
+ascending read 0, with all-zero and all-one words. It is busy for 2,561
 cycles. ``STATUS`` shows it running, then done, and ``BIST_FAIL`` names the
 failing SRAMs. BIST leaves every SRAM holding zeros and resets the
 activation banks' pointers, so a job must not rely on data loaded before
@@ -421,7 +423,8 @@ Conflicts
      - Issue holds on every lane of the tile at once while the psum store,
        output stage or result queue lacks room. No result is lost or
        reordered.
-   * - ``CTRL.START`` during a job or BIST
+   * - ``CTRL.START`` during a job or BIST, or START and BIST written
+       together
      - Refused with status 3.
    * - ``CTRL.BIST`` during a job, while BIST runs, or with beats in the
        tile's load queue

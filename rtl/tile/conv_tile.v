@@ -258,6 +258,7 @@ module conv_tile #(
     );
 
     ring_bridge u_bridge (
+        .scan_en(scan_en),
         .ring_clk(ring_clk),
         .ring_rst_n(ring_rst_n),
         .core_clk(core_clk),
@@ -282,6 +283,7 @@ module conv_tile #(
     ) u_regs (
         .clk(core_clk),
         .rst_n(core_rst_n),
+        .scan_en(scan_en),
         .reg_req(reg_req),
         .reg_write(reg_write),
         .reg_addr(reg_addr),
