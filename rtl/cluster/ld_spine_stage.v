@@ -1,0 +1,126 @@
+// Spine load stage of tile row ROW, in that row's pocket. Beats from below
+// wait in a four-beat credit queue, and the head beat moves into the output
+// register, which sends it to tile ROW, tile 7-ROW and the stage above as
+// each of them has a credit. A pending bit per destination keeps a stalled
+// tile from holding up the others, and a beat that names no tile of this
+// row or above is dropped.
+module ld_spine_stage #(
+    parameter ROW = 0,
+    parameter WIDTH = 282
+) (
+    input  wire             clk,
+    input  wire             rst_n,
+    input  wire             scan_en,
+    input  wire             in_valid,
+    input  wire [WIDTH-1:0] in_beat,
+    output wire             in_credit,
+    output wire             left_valid,
+    output wire             right_valid,
+    output wire             up_valid,
+    output wire [WIDTH-1:0] out_beat,
+    input  wire             left_credit,
+    input  wire             right_credit,
+    input  wire             up_credit
+);
+
+    localparam LEFT = 0;
+    localparam RIGHT = 1;
+    localparam UP = 2;
+
+    // tiles of the rows above, by tile number
+    localparam [7:0] ABOVE = (8'hff << (ROW + 1)) & (8'hff >> (ROW + 1));
+
+    wire             head_valid;
+    wire [WIDTH-1:0] head_beat;
+    wire             head_take;
+
+    credit_fifo #(
+        .WIDTH(WIDTH),
+        .DEPTH(4)
+    ) u_queue (
+        .clk(clk),
+        .rst_n(rst_n),
+        .scan_en(scan_en),
+        .in_valid(in_valid),
+        .in_data(in_beat),
+        .credit(in_credit),
+        .out_valid(head_valid),
+        .out_data(head_beat),
+        .out_take(head_take)
+    );
+
+    // destinations of the head beat
+    wire [7:0] head_tiles = head_beat[WIDTH-1 -: 8];
+    wire [2:0] head_needs;
+    assign head_needs[LEFT] = head_tiles[ROW];
+    assign head_needs[RIGHT] = head_tiles[7-ROW];
+    assign head_needs[UP] = |(head_tiles & ABOVE);
+
+    reg  [WIDTH-1:0] beat;
+    wire [2:0]       pending;
+    wire [2:0]       sending;
+    wire [2:0]       has_credit;
+    wire [2:0]       credit_in = {up_credit, right_credit, left_credit};
+
+    // fork the output register
+    wire       beat_done = (pending == 3'b000);
+    assign     head_take = beat_done & head_valid;
+    wire       beat_load = head_take & (head_needs != 3'b000);
+    wire [2:0] wanted = beat_done ? (head_valid ? head_needs : 3'b000) : pending;
+    wire [2:0] send_next = wanted & has_credit;
+
+    // Pending bit, valid pulse and credit count per destination. A credit
+    // pulse counts in its own cycle to keep the four-cycle credit loop at
+    // full rate.
+    genvar d;
+    generate
+        for (d = 0; d < 3; d = d + 1) begin : gen_dest
+            if (d != UP || ROW < 3) begin : gen_link
+                reg       pending_q;
+                reg       sending_q;
+                reg [2:0] credits;
+
+                always @(posedge clk) begin
+                    if (!rst_n) begin
+                        pending_q <= 1'b0;
+                        sending_q <= 1'b0;
+                        credits <= 3'd0;
+                    end else begin
+                        pending_q <= wanted[d] & !has_credit[d];
+                        sending_q <= send_next[d];
+                        credits <= credits + {2'b00, credit_in[d]} - {2'b00, send_next[d]};
+                    end
+                end
+
+                assign pending[d] = pending_q;
+                assign sending[d] = sending_q;
+                assign has_credit[d] = (credits != 3'd0) | credit_in[d];
+            end else begin : gen_none
+                wire unused_credit = credit_in[d] | send_next[d];
+                assign pending[d] = 1'b0;
+                assign sending[d] = 1'b0;
+                assign has_credit[d] = 1'b0;
+            end
+        end
+    endgenerate
+
+    // output register
+    wire beat_clk;
+
+    clock_gate u_beat_cg (
+        .clk(clk),
+        .enable(beat_load),
+        .scan_en(scan_en),
+        .gclk(beat_clk)
+    );
+
+    always @(posedge beat_clk) begin
+        beat <= head_beat;
+    end
+
+    assign left_valid = sending[LEFT];
+    assign right_valid = sending[RIGHT];
+    assign up_valid = sending[UP];
+    assign out_beat = beat;
+
+endmodule
