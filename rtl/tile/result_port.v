@@ -1,17 +1,20 @@
-// Result queue of eight beats and the credit sender toward the merge stage.
-// The encoder reserves a place before it starts a beat, so the queue never
-// overflows. A beat is sent when the sender holds a credit or one arrives in
-// the same cycle.
+// Result queue of eight bricks and the credit sender toward the merge stage.
+// The queue keeps each lane's brick as sixteen 7-bit results, and the brick
+// at its head is encoded on the way into the output register, which holds
+// far fewer bits than eight encoded beats would. A beat is sent when the
+// sender holds a credit or one arrives in the same cycle.
 module result_port (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         scan_en,
 
-    input  wire         beat_reserve,
-    output wire         beat_room,
     input  wire         in_valid,
-    input  wire [255:0] in_data,
+    input  wire [111:0] in_values,
     input  wire         in_last,
+    output wire         in_room,
+
+    output wire [111:0] head_values,
+    input  wire [255:0] head_beat,
 
     output reg          res_valid,
     output wire [255:0] res_data,
@@ -24,36 +27,20 @@ module result_port (
     localparam DEPTH = 8;
     localparam STORE_W = 16 * 13;
 
-    // Bits 15:14 and 7 of every entry are always zero and are not stored.
-    wire [STORE_W-1:0] in_store;
-
-    wire [47:0] in_zero;
-
-    genvar j;
-    generate
-        for (j = 0; j < 16; j = j + 1) begin : gen_pack
-            assign in_store[13*j +: 13] = {in_data[16*j+8 +: 6], in_data[16*j +: 7]};
-            assign in_zero[3*j +: 3] = {in_data[16*j+14 +: 2], in_data[16*j+7]};
-        end
-    endgenerate
-
-    wire unused_zero = ^in_zero;
-
     // queue
     reg  [2:0] write_ptr;
     reg  [2:0] read_ptr;
     reg  [3:0] count;
-    reg  [3:0] reserved;
     reg  [2:0] credits;
     reg  [DEPTH-1:0] entry_last;
-    wire [STORE_W-1:0] entry_store [0:DEPTH-1];
+    wire [111:0] entry_values [0:DEPTH-1];
     wire send = (count != 4'd0) & ((credits != 3'd0) | res_credit);
 
     genvar e;
     generate
         for (e = 0; e < DEPTH; e = e + 1) begin : gen_entry
             wire entry_clk;
-            reg [STORE_W-1:0] entry;
+            reg [111:0] entry;
 
             clock_gate u_cg (
                 .clk(clk),
@@ -63,10 +50,10 @@ module result_port (
             );
 
             always @(posedge entry_clk) begin
-                entry <= in_store;
+                entry <= in_values;
             end
 
-            assign entry_store[e] = entry;
+            assign entry_values[e] = entry;
         end
     endgenerate
 
@@ -81,7 +68,6 @@ module result_port (
             write_ptr <= 3'd0;
             read_ptr <= 3'd0;
             count <= 4'd0;
-            reserved <= 4'd0;
             credits <= 3'd0;
         end else begin
             if (in_valid) begin
@@ -91,12 +77,26 @@ module result_port (
                 read_ptr <= read_ptr + 3'd1;
             end
             count <= count + {3'd0, in_valid} - {3'd0, send};
-            reserved <= reserved + {3'd0, beat_reserve} - {3'd0, send};
             credits <= credits + {2'd0, res_credit} - {2'd0, send};
         end
     end
 
-    assign beat_room = (reserved != DEPTH);
+    assign in_room = (count != DEPTH);
+    assign head_values = entry_values[read_ptr];
+
+    // Bits 15:14 and 7 of every entry are always zero and are not stored.
+    wire [STORE_W-1:0] head_store;
+    wire [47:0] head_zero;
+
+    genvar j;
+    generate
+        for (j = 0; j < 16; j = j + 1) begin : gen_pack
+            assign head_store[13*j +: 13] = {head_beat[16*j+8 +: 6], head_beat[16*j +: 7]};
+            assign head_zero[3*j +: 3] = {head_beat[16*j+14 +: 2], head_beat[16*j+7]};
+        end
+    endgenerate
+
+    wire unused_zero = ^head_zero;
 
     // output register
     reg  [STORE_W-1:0] out_store;
@@ -122,7 +122,7 @@ module result_port (
     );
 
     always @(posedge out_clk) begin
-        out_store <= entry_store[read_ptr];
+        out_store <= head_store;
     end
 
     generate
@@ -132,6 +132,6 @@ module result_port (
     endgenerate
 
     assign res_sent = res_valid;
-    assign busy = (reserved != 4'd0) | res_valid;
+    assign busy = (count != 4'd0) | res_valid;
 
 endmodule

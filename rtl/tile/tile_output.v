@@ -38,14 +38,12 @@ module tile_output #(
     wire [2:0]  sum_step;
     wire [2:0]  sum_pair;
     wire        sum_seal;
-    wire        beat_room;
-    wire        beat_reserve;
+    wire        brick_room;
     wire        brick_valid;
     wire [111:0] brick_values;
     wire        brick_last;
-    wire        beat_valid;
-    wire [255:0] beat_data;
-    wire        beat_last;
+    wire [111:0] head_values;
+    wire [255:0] head_beat;
     wire        psum_busy;
     wire        stage_busy;
     wire        result_busy;
@@ -93,8 +91,7 @@ module tile_output #(
         .sum_seal(sum_seal),
         .stage_seal(stage_seal),
         .stage_free(stage_free),
-        .beat_room(beat_room),
-        .beat_reserve(beat_reserve),
+        .brick_room(brick_room),
         .brick_valid(brick_valid),
         .brick_values(brick_values),
         .brick_last(brick_last),
@@ -102,23 +99,20 @@ module tile_output #(
     );
 
     zf_encode u_encode (
-        .in_valid(brick_valid),
-        .in_values(brick_values),
-        .in_last(brick_last),
-        .out_valid(beat_valid),
-        .out_data(beat_data),
-        .out_last(beat_last)
+        .in_values(head_values),
+        .out_data(head_beat)
     );
 
     result_port u_result (
         .clk(clk),
         .rst_n(rst_n),
         .scan_en(scan_en),
-        .beat_reserve(beat_reserve),
-        .beat_room(beat_room),
-        .in_valid(beat_valid),
-        .in_data(beat_data),
-        .in_last(beat_last),
+        .in_valid(brick_valid),
+        .in_values(brick_values),
+        .in_last(brick_last),
+        .in_room(brick_room),
+        .head_values(head_values),
+        .head_beat(head_beat),
         .res_valid(res_valid),
         .res_data(res_data),
         .res_last(res_last),

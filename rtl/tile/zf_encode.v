@@ -4,12 +4,8 @@
 // count is at most two adders deep. A brick with no nonzero gives the single
 // empty entry.
 module zf_encode (
-    input  wire         in_valid,
     input  wire [111:0] in_values,
-    input  wire         in_last,
-    output wire         out_valid,
-    output wire [255:0] out_data,
-    output wire         out_last
+    output wire [255:0] out_data
 );
 
     // nonzero flags
@@ -78,8 +74,6 @@ module zf_encode (
         end
     end
 
-    assign out_valid = in_valid;
     assign out_data = entries;
-    assign out_last = in_last;
 
 endmodule
