@@ -90,19 +90,25 @@ module psum_store #(
     wire head_port = ~(head_first & head_last);
     wire head_seals = head_last & (head_index == 3'd7);
 
-    wire [96*STEPS-1:0] head_pairs;
+    wire [95:0] head_pairs [0:7];
+
+    genvar p;
     generate
-        if (LANES % 2 == 1) begin : gen_odd
-            assign head_pairs = {48'd0, head_sums};
-        end else begin : gen_even
-            assign head_pairs = head_sums;
+        for (p = 0; p < 8; p = p + 1) begin : gen_pair
+            if (2 * p + 1 < LANES) begin : gen_both
+                assign head_pairs[p] = head_sums[96*p +: 96];
+            end else if (2 * p < LANES) begin : gen_even
+                assign head_pairs[p] = {48'd0, head_sums[96*p +: 48]};
+            end else begin : gen_none
+                assign head_pairs[p] = 96'd0;
+            end
         end
     endgenerate
 
     // lane pair issue
     reg  [2:0] step;
     wire last_step = (step == STEPS[2:0] - 3'd1);
-    wire [95:0] step_sums = head_pairs[step*96 +: 96];
+    wire [95:0] step_sums = head_pairs[step];
     wire [7:0] head_base = {2'b00, head_group, head_index} * STEPS[7:0];
     wire [7:0] step_addr = head_base + {5'd0, step};
     wire [1:0] step_banks = {(2 * step + 1 < LANES), 1'b1};
