@@ -69,21 +69,25 @@ module psum_store #(
         end
     endgenerate
 
-    // head event
-    reg  [ENTRY_W-1:0] head;
+    // Head event. With the buffer empty, an arriving event issues its first
+    // lane pair straight from the inputs, which takes a cycle off the credit
+    // loop through the engine.
+    reg  [ENTRY_W-1:0] head_entry;
     always @(*) begin
         case (read_ptr)
-            2'd1: head = entry_data[1];
-            2'd2: head = entry_data[2];
-            default: head = entry_data[0];
+            2'd1: head_entry = entry_data[1];
+            2'd2: head_entry = entry_data[2];
+            default: head_entry = entry_data[0];
         endcase
     end
 
-    wire [SUMS_W-1:0] head_sums = head[SUMS_W-1:0];
-    wire [2:0] head_group = head[SUMS_W+2:SUMS_W];
-    wire [2:0] head_index = head[SUMS_W+5:SUMS_W+3];
-    wire head_first = head[SUMS_W+6];
-    wire head_last = head[SUMS_W+7];
+    wire bypass = (count == 2'd0);
+    wire [SUMS_W-1:0] head_sums = head_entry[SUMS_W-1:0];
+    wire [7:0] head_tags = bypass ? {pair_last, pair_first, pair_index, pair_group} : head_entry[SUMS_W +: 8];
+    wire [2:0] head_group = head_tags[2:0];
+    wire [2:0] head_index = head_tags[5:3];
+    wire head_first = head_tags[6];
+    wire head_last = head_tags[7];
 
     wire head_writes = head_first & ~head_last;
     wire head_reads = ~head_first;
@@ -108,7 +112,7 @@ module psum_store #(
     // lane pair issue
     reg  [2:0] step;
     wire last_step = (step == STEPS[2:0] - 3'd1);
-    wire [95:0] step_sums = head_pairs[step];
+    wire [95:0] step_sums = bypass ? pair_sums[95:0] : head_pairs[step];
     wire [7:0] head_base = {2'b00, head_group, head_index} * STEPS[7:0];
     wire [7:0] step_addr = head_base + {5'd0, step};
     wire [1:0] step_banks = {(2 * step + 1 < LANES), 1'b1};
@@ -118,7 +122,7 @@ module psum_store #(
     wire       write_back = w_valid & w_middle;
 
     wire can_start = (step != 3'd0) | ~head_last | stage_free;
-    wire issue = (count != 2'd0) & can_start & ~(head_port & write_back);
+    wire issue = (~bypass | pair_valid) & can_start & ~(head_port & write_back);
     wire retire = issue & last_step;
 
     assign stage_seal = issue & (step == 3'd0) & head_seals;
