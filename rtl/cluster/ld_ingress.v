@@ -38,6 +38,8 @@ module ld_ingress #(
     // loop four cycles long, so four credits keep the link at full rate.
     wire send_next = head_full_next & ((credits != 3'd0) | out_credit);
     wire granted_next = granted | out_credit;
+    wire [2:0] credits_kept = out_credit ? credits + 3'd1 : credits;
+    wire [2:0] credits_used = out_credit ? credits : credits - 3'd1;
 
     assign ld_ready = ready_q & rst_n;
     assign out_valid = sending;
@@ -55,7 +57,7 @@ module ld_ingress #(
             head_full <= head_full_next;
             spare_full <= spare_full_next;
             sending <= send_next;
-            credits <= credits + out_credit - send_next;
+            credits <= send_next ? credits_used : credits_kept;
             granted <= granted_next;
             ready_q <= granted_next & !spare_full_next;
         end

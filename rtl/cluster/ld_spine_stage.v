@@ -49,12 +49,36 @@ module ld_spine_stage #(
         .out_take(head_take)
     );
 
-    // destinations of the head beat
-    wire [7:0] head_tiles = head_beat[WIDTH-1 -: 8];
-    wire [2:0] head_needs;
-    assign head_needs[LEFT] = head_tiles[ROW];
-    assign head_needs[RIGHT] = head_tiles[7-ROW];
-    assign head_needs[UP] = |(head_tiles & ABOVE);
+    // Destinations of each queued beat, decoded on the way in and kept in a
+    // small queue beside the main one, because the fork needs them early and
+    // the main queue's wide read multiplexer is slow.
+    wire [7:0] in_tiles = in_beat[WIDTH-1 -: 8];
+    wire [2:0] in_needs;
+    reg  [2:0] needs_queue [0:3];
+    reg  [1:0] needs_write;
+    reg  [1:0] needs_read;
+
+    assign in_needs[LEFT] = in_tiles[ROW];
+    assign in_needs[RIGHT] = in_tiles[7-ROW];
+    assign in_needs[UP] = |(in_tiles & ABOVE);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            needs_write <= 2'd0;
+            needs_read <= 2'd0;
+        end else begin
+            needs_write <= needs_write + {1'b0, in_valid};
+            needs_read <= needs_read + {1'b0, head_take};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (in_valid) begin
+            needs_queue[needs_write] <= in_needs;
+        end
+    end
+
+    wire [2:0] head_needs = needs_queue[needs_read];
 
     reg  [WIDTH-1:0] beat;
     wire [2:0]       pending;
@@ -76,9 +100,11 @@ module ld_spine_stage #(
     generate
         for (d = 0; d < 3; d = d + 1) begin : gen_dest
             if (d != UP || ROW < 3) begin : gen_link
-                reg       pending_q;
-                reg       sending_q;
-                reg [2:0] credits;
+                reg        pending_q;
+                reg        sending_q;
+                reg  [2:0] credits;
+                wire [2:0] credits_kept = credit_in[d] ? credits + 3'd1 : credits;
+                wire [2:0] credits_used = credit_in[d] ? credits : credits - 3'd1;
 
                 always @(posedge clk) begin
                     if (!rst_n) begin
@@ -88,7 +114,7 @@ module ld_spine_stage #(
                     end else begin
                         pending_q <= wanted[d] & !has_credit[d];
                         sending_q <= send_next[d];
-                        credits <= credits + {2'b00, credit_in[d]} - {2'b00, send_next[d]};
+                        credits <= send_next[d] ? credits_used : credits_kept;
                     end
                 end
 
