@@ -1,0 +1,233 @@
+# Cluster floorplan: tiles, pockets, south strip and pins
+
+set cluster_from netlist
+source flow/conv_cluster/setup.tcl
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite $kit_site]
+    if {$site ne "NULL"} break
+}
+set site_width [expr {[$site getWidth] / double($units)}]
+set row_height [expr {[$site getHeight] / double($units)}]
+
+proc snap {value step} {
+    expr {round(ceil($value / $step - 1e-6)) * $step}
+}
+
+proc um {value} {
+    global units
+    expr {round($value * $units)}
+}
+
+# Tiles and their notch
+set tiles {}
+for {set index 0} {$index < 8} {incr index} {
+    set inst [$block findInst u_tile$index]
+    if {$inst eq "NULL"} {
+        error "floorplan: instance u_tile$index not found"
+    }
+    lappend tiles $inst
+}
+set master [[lindex $tiles 0] getMaster]
+set tile_w [expr {[$master getWidth] / double($units)}]
+set tile_h [expr {[$master getHeight] / double($units)}]
+set notch [tile_notch $master]
+if {![llength $notch]} {
+    error "floorplan: the abstract of [$master getName] has no empty corner"
+}
+lassign $notch notch_corner notch_w notch_h
+puts "floorplan: tile [format %.3f $tile_w] x [format %.3f $tile_h] um, notch [format %.3f $notch_w] x [format %.3f $notch_h] um at corner $notch_corner"
+
+# Orientations that turn the notch to the spine and the south edge
+foreach {column wanted} {left lr right ll} {
+    foreach orient {R0 MY MX R180} {
+        if {[notch_corner_placed $notch_corner $orient] eq $wanted} {
+            set orientation($column) $orient
+            break
+        }
+    }
+}
+puts "floorplan: left column $orientation(left), right column $orientation(right)"
+
+# Sizes, derived in the cluster floorplan document
+set spine [snap 11.988 $site_width]
+set channel [snap 4.32 $row_height]
+set strip [snap 20.25 $row_height]
+set margin_x [snap 1.08 $site_width]
+set margin_top [snap 0.54 $row_height]
+set halo_x 1.08
+set halo_y 0.54
+
+set x_left $margin_x
+set x_right [snap [expr {$x_left + $tile_w + $spine}] $site_width]
+set row_pitch [snap [expr {$tile_h + $channel}] $row_height]
+set die_w [snap [expr {$x_right + $tile_w + $margin_x}] $site_width]
+set die_h [snap [expr {$strip + 3 * $row_pitch + $tile_h + $margin_top}] $row_height]
+set spine_x0 [expr {$x_left + $tile_w}]
+set spine_x1 $x_right
+puts "floorplan: die [format %.3f $die_w] x [format %.3f $die_h] um, spine [format %.3f [expr {$spine_x1 - $spine_x0}]] um, channels [format %.3f [expr {$row_pitch - $tile_h}]] um"
+
+initialize_floorplan -die_area [list 0 0 $die_w $die_h] -core_area [list 0 0 $die_w $die_h] -site $kit_site
+source $kit_dir/openRoad/make_tracks.tcl
+cluster_layers
+
+# Tile rows: tiles 0 to 3 up the left column, tiles 4 to 7 down the right
+for {set index 0} {$index < 8} {incr index} {
+    if {$index < 4} {
+        set row $index
+        set x $x_left
+        set orient $orientation(left)
+    } else {
+        set row [expr {7 - $index}]
+        set x $x_right
+        set orient $orientation(right)
+    }
+    set y [expr {$strip + $row * $row_pitch}]
+    set tile_y($row) $y
+    place_macro -macro_name u_tile$index -location [list $x $y] -orientation $orient -exact
+    [lindex $tiles $index] setPlacementStatus FIRM
+}
+
+# Rows are cut around the L of each tile, not its bounding box, so the
+# notches keep their rows for the spine stages
+set blocked {}
+foreach inst $tiles {
+    foreach box [tile_l_boxes $inst] {
+        lassign $box x0 y0 x1 y1
+        lappend blocked [list [expr {$x0 - $halo_x}] [expr {$y0 - $halo_y}] [expr {$x1 + $halo_x}] [expr {$y1 + $halo_y}]]
+    }
+}
+
+# Plain channels keep no rows outside the pockets: their rails would have no
+# strap to reach, and nothing of the top belongs there
+set pocket_x0 [expr {$spine_x0 - $notch_w}]
+set pocket_x1 [expr {$spine_x1 + $notch_w}]
+for {set row 1} {$row < 4} {incr row} {
+    set y0 [expr {$tile_y($row) - $channel}]
+    set y1 $tile_y($row)
+    lappend blocked [list 0 $y0 $pocket_x0 $y1] [list $pocket_x1 $y0 $die_w $y1]
+}
+
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set ry0 [expr {[$box yMin] / double($units)}]
+    set ry1 [expr {[$box yMax] / double($units)}]
+    set spans [list [list [expr {[$box xMin] / double($units)}] [expr {[$box xMax] / double($units)}]]]
+    foreach cut $blocked {
+        lassign $cut x0 y0 x1 y1
+        if {$y1 <= $ry0 || $y0 >= $ry1} continue
+        set left_spans {}
+        foreach span $spans {
+            lassign $span s0 s1
+            if {$x1 <= $s0 || $x0 >= $s1} {
+                lappend left_spans $span
+                continue
+            }
+            if {$x0 > $s0} {
+                lappend left_spans [list $s0 $x0]
+            }
+            if {$x1 < $s1} {
+                lappend left_spans [list $x1 $s1]
+            }
+        }
+        set spans $left_spans
+    }
+    set name [$row getName]
+    set orient [$row getOrient]
+    set origin_y [$box yMin]
+    odb::dbRow_destroy $row
+    set piece 0
+    foreach span $spans {
+        lassign $span s0 s1
+        set s0 [snap $s0 $site_width]
+        set count [expr {int(floor(($s1 - $s0) / $site_width + 1e-6))}]
+        if {$count < 10} continue
+        odb::dbRow_create $block ${name}_$piece $site [um $s0] $origin_y $orient HORIZONTAL $count [$site getWidth]
+        incr piece
+    }
+}
+
+# Pockets: the two facing notches, the spine between them and the channel
+# below, for the load and merge stages of that tile row
+for {set row 0} {$row < 4} {incr row} {
+    set y0 [expr {$row == 0 ? $strip : $tile_y($row) - $channel}]
+    set y1 [expr {$tile_y($row) + $notch_h}]
+    set pocket($row) [list $pocket_x0 $y0 $pocket_x1 $y1]
+}
+set south_strip [list [expr {$spine_x0 - 80}] 0 [expr {$spine_x1 + 80}] $strip]
+
+proc stage_cells {prefix} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {[string first "$prefix." $name] == 0 || [string first "$prefix/" $name] == 0} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+proc make_region {name box members} {
+    set block [ord::get_db_block]
+    set region [odb::dbRegion_create $block $name]
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [um $x0] [um $y0] [um $x1] [um $y1]
+    $region setRegionType INCLUSIVE
+    foreach inst $members {
+        $region addInst $inst
+    }
+    puts "floorplan: region $name [format {%.2f %.2f %.2f %.2f} {*}$box] holds [llength $members] cells"
+}
+
+for {set row 0} {$row < 4} {incr row} {
+    set members [concat [stage_cells "gen_row\[$row\].u_load"] [stage_cells "gen_row\[$row\].u_merge"]]
+    if {![llength $members]} {
+        error "floorplan: no cells of the spine stages of row $row"
+    }
+    make_region pocket_$row $pocket($row) $members
+}
+make_region south_strip $south_strip [concat [stage_cells u_ingress] [stage_cells u_egress]]
+
+# Pins: streams and the core clock on the south edge, beside the spine foot;
+# ring, scan and the ring clock on the west edge, inside the south strip
+proc port_names {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        foreach port [get_ports -quiet $pattern] {
+            lappend names [get_full_name $port]
+        }
+    }
+    lsort -dictionary -unique $names
+}
+
+set spine_mid [expr {($spine_x0 + $spine_x1) / 2}]
+set pin_pitch 0.192
+place_pin -pin_name core_clk -layer M5 -location [list $spine_mid 0] -force_to_die_boundary
+
+set load_ports [port_names {ld_*}]
+set x [expr {$spine_mid - 2.0 - $pin_pitch * [llength $load_ports]}]
+foreach name $load_ports {
+    place_pin -pin_name $name -layer M5 -location [list $x 0] -force_to_die_boundary
+    set x [expr {$x + $pin_pitch}]
+}
+
+set result_ports [concat [port_names {res_* core_rst_n}]]
+set x [expr {$spine_mid + 2.0}]
+foreach name $result_ports {
+    place_pin -pin_name $name -layer M5 -location [list $x 0] -force_to_die_boundary
+    set x [expr {$x + $pin_pitch}]
+}
+
+set west_ports [port_names {ring_* scan_*}]
+set y [expr {($strip - 0.384 * [llength $west_ports]) / 2}]
+foreach name $west_ports {
+    place_pin -pin_name $name -layer M4 -location [list 0 $y] -force_to_die_boundary
+    set y [expr {$y + 0.384}]
+}
+
+# Taps every 25 um keep each cell within the kit's 30 um of a tap
+place_tapcells -master TAPCELL_ASAP7_75t_[lindex $kit_vts 0] -distance 25
+
+save_stage floorplan

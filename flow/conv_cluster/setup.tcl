@@ -1,0 +1,42 @@
+# Cluster session, from the netlist or from the stage named in cluster_from
+
+source flow/lib/kit.tcl
+source flow/conv_cluster/tile_outline.tcl
+set build $::env(CLUSTER_BUILD)
+file mkdir $build
+set_thread_count $::env(PNR_THREADS)
+
+# Slow corner, the tile's own view last
+foreach lib [concat [kit_liberty SS] $::env(TILE_LIB_SS)] {
+    read_liberty $lib
+}
+
+if {$cluster_from eq "netlist"} {
+    foreach lef [concat [kit_lefs] $::env(TILE_LEF)] {
+        read_lef $lef
+    }
+    read_verilog $::env(CLUSTER_NETLIST)
+    link_design conv_cluster
+} else {
+    read_db $build/$cluster_from.odb
+}
+
+read_sdc $::env(CLUSTER_SDC)
+source $kit_dir/setRC.tcl
+set_dont_use $kit_dont_use
+
+# Signals on M1 to M7; M8 and M9 carry only the grid
+proc cluster_layers {} {
+    set_routing_layers -signal M2-M7 -clock M4-M7
+}
+if {$cluster_from ne "netlist"} {
+    cluster_layers
+}
+
+# Write the stage's database, DEF and a copy of the constraints
+proc save_stage {name} {
+    global build
+    write_db $build/$name.odb
+    write_def $build/$name.def
+    write_sdc $build/$name.sdc
+}
