@@ -170,13 +170,20 @@ The output stage applies ReLU, multiplies by the 16-bit scale, shifts right
 with rounding to nearest and saturates to 127, for two lanes (four sums)
 per cycle. It writes the two channels of each lane into a staging buffer of
 16 bytes per lane. The buffer is double: once a group's eighth pair is in,
-the stage swaps halves and encodes one lane's brick per cycle into a result
-beat for the result queue, while the other half fills.
+the stage swaps halves and moves one lane's brick per cycle into the result
+queue, while the other half fills. The queue holds the raw bricks (16
+values of 7 bits) and encodes the one at its head into a zero-free result
+beat on its way to the port, which takes 112 bits an entry instead of
+208.
 
-Pair-done events enter a two-slot input buffer of the psum store, and a slot
-is freed when its event has left the psum path. The brick sequencer holds
-two credits for those slots, takes one when it issues the last item of a
-pair, and holds issue while it has none.
+Pair-done events enter a three-entry buffer of the psum store. An event
+returns its credit when its first lane pair issues, and an event that finds
+the buffer empty issues its first lane pair straight from its inputs. The
+brick sequencer holds two credits, takes one when it issues the last item
+of a pair, and holds issue while it has none. The third entry covers the
+five cycles from a credit's return to the event that it lets through, so
+the rates below hold while that loop is at most ``2*ceil(LANES/2) - 1``
+cycles.
 
 .. list-table::
    :header-rows: 1
@@ -225,8 +232,8 @@ read past it, one word at a time.
 Result path
 ~~~~~~~~~~~
 
-The result queue holds 8 beats. The tile sends a beat when it holds a
-credit. The merge stage gives each tile input one beat of queue and so one
+The result queue holds 8 bricks. The tile sends a beat when it holds a
+credit or one arrives in that cycle. The merge stage gives each tile input one beat of queue and so one
 credit, and the credit comes back five cycles after the beat left the
 tile, so one tile alone sends at most one beat every five cycles, and the
 issue hold slows the tile when its results come faster. Eight tiles
