@@ -1,0 +1,291 @@
+Cluster floorplan
+=================
+
+The cluster stands its eight tiles in two columns of four, with a spine
+between the columns. Each tile is an L: its bounding box less a square
+notch at the corner that faces the spine and the south edge, and every tile
+port sits on the two edges of that notch. The two facing notches of a tile
+row and the spine between them form that row's pocket, which holds the
+row's load stage (``gen_row[r].u_load``) and merge stage
+(``gen_row[r].u_merge``). Load beats enter at the south edge, climb the
+spine from pocket to pocket and fork into the tiles; results merge down the
+spine and leave at the south edge, next to where they came in. The south
+strip below the tiles holds the ingress and egress queues and the entry of
+``core_clk``.
+
+.. code-block:: text
+
+   +----------------------+        +---+        +----------------------+
+   | u_tile3              |        |   |        |              u_tile4 |
+   |           +----------+        |   |        +----------+           |
+   |           |  notch      pocket 3 on the spine   notch |           |
+   +-----------+------------------------------------------+-----------+
+     ... tile rows 2 and 1 alike, each over a plain channel ...
+   +----------------------+        +---+        +----------------------+
+   | u_tile0              |        |   |        |              u_tile7 |
+   |           +----------+        |   |        +----------+           |
+   |           |  notch      pocket 0 on the spine   notch |           |
+   +-----------+------------------------------------------+-----------+
+   | south strip: ingress, egress, core_clk entry                      |
+   +-------------------------------------------------------------------+
+     ring_*, scan_* and ring_clk on the west edge; ld_*, res_* and
+     core_clk on the south edge, beside the spine
+
+The floorplan script finds the notch in the tile's abstract, as the largest
+empty corner of its bounding box, and turns each column so that the notch
+faces the spine and the south edge. With the notch at the tile's lower right
+corner in its own frame, the left column stands R0 and the right column MY.
+Tiles 0 to 3 climb the left column and tiles 4 to 7 descend the right one,
+so tile *r* and tile ``7-r`` share pocket *r*, as the ring order and the
+load stages expect.
+
+Sizes
+-----
+
+All sizes below follow from the tile's abstract and the figures in this
+section; the floorplan script derives them again on every run. Figures that
+rest on the tile's present abstract are estimates until the tile is
+routed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Item
+     - Size
+     - Reason
+   * - Tile bounding box
+     - 150.012 x 153.090 um
+     - tile floorplan
+   * - Notch
+     - 40 x 40 um
+     - tile floorplan; see `Pockets`_
+   * - Spine
+     - 11.988 um
+     - 12 um rounded down to the 0.054 um site
+   * - Plain channels between tile rows
+     - 4.32 um
+     - 16 rows; see `Channels`_
+   * - South strip
+     - 20.25 um
+     - 75 rows; see `South strip`_
+   * - Margins, west and east
+     - 1.08 um
+     - the same as the row halo, so no row runs beside a tile
+   * - Margin, north
+     - 0.54 um
+     - the row halo
+   * - Die
+     - 314.172 x 646.110 um
+     - 0.203 mm2
+
+Rows are cut around the L of each tile, not around its bounding box, with a
+halo of 1.08 um across and 0.54 um along the rows. The notches therefore
+keep their rows, and so do the spine, the south strip and the part of each
+channel that lies under a pocket.
+
+Pockets
+-------
+
+A pocket is 40 + 12 + 40 = 92 um wide and 40 um tall, plus the 4.32 um of
+channel below it for pockets 1 to 3. Less the halos, that leaves about
+3,540 um2 of rows in pocket 0 and 3,900 um2 in the others. The stages'
+registers set the need. A load stage holds a four-beat queue of 282-bit
+beats and its output register, and a merge stage holds a four-beat queue
+from the stage above, a one-beat queue for each of its two tiles, and its
+output register. Each register becomes a scan flop of 0.36 um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 16 18 20 20
+
+   * - Row
+     - Load flops
+     - Merge flops
+     - As scan flops (um2)
+     - Placed cells, scan included (um2)
+     - Use of rows
+   * - 0
+     - 1,448
+     - 1,897
+     - 1,219
+     - 1,316
+     - 37%
+   * - 1
+     - 1,438
+     - 1,885
+     - 1,211
+     - 1,234
+     - 32%
+   * - 2
+     - 1,428
+     - 1,873
+     - 1,203
+     - 1,224
+     - 31%
+   * - 3
+     - 1,413
+     - 800
+     - 807
+     - 819
+     - 21%
+
+The placed figures come from a placement against the present abstract,
+with the flops' scan twins counted in (0.073 um2 more each). Row 3 has no
+stage above it, so its merge stage keeps only the tile queues and its
+output register.
+
+With the plan's first notch of 30 x 30 um, pocket 0 would have about
+2,060 um2 of rows and the same cells would fill 64% of them before the
+clock tree. The pocket must also take the pocket's clock buffers and the
+hold buffers of the boundary paths between the notch flops and the tile's
+port registers, about 2,250 bits in all when those registers are not
+balanced, so the 40 um notch stands. It leaves the densest pocket at about
+37% before the clock tree.
+
+Channels
+--------
+
+The spine is the only channel that carries logic over its whole length. The
+plain channels between tile rows are 4.32 um wide, within the 12 um limit,
+and keep rows only under the pockets. Outside the pockets no cell of the
+top belongs in a channel, and rails there would have no strap to reach, so
+those rows are left out. Under a pocket the channel adds 3.24 um of rows to
+the pocket, 300 um2 in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Channel
+     - Width
+     - Limit
+   * - Spine, between the columns
+     - 11.988 um
+     - 12 um
+   * - Between tile rows 0 and 1, 1 and 2, 2 and 3
+     - 4.32 um
+     - 12 um
+
+Spine band
+----------
+
+The spine buses run on M7 in a band 40 um wide, centred on the spine: the
+12 um of the spine and 14 um over the inner edge of each tile, which routes
+on M1 to M6 only. Between two pockets the spine carries the load beat
+(282 bits and its valid), the result beat (260 bits and its valid), the
+credit pulses both ways, the ring of the column, the scan hops and the
+reset, about 570 wires. The band holds 625 M7 tracks at the 0.064 um pitch,
+and the spine itself adds about 330 M3 and 250 M5 tracks, so the buses fill
+about half of the vertical tracks. The band carries no power: the cluster's
+M7 straps stop at its edges.
+
+South strip
+-----------
+
+The south strip is 20.25 um tall over the full width. The ingress and egress
+queues are held to the middle 172 um of it, 80 um either side of the spine,
+where the stream pins are. Together they hold 1,890 flops, about 690 um2 as
+scan flops. The cluster's ring node and register stay free of regions and
+are placed towards the west edge by their pins.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 10 56
+
+   * - Ports
+     - Edge
+     - Layer
+     - Place
+   * - ``core_clk``
+     - south
+     - M5
+     - under the spine's centre line, where the clock climbs the spine
+   * - ``ld_*``
+     - south
+     - M5
+     - 0.192 um apart, ending 2 um west of the spine's centre
+   * - ``res_*``, ``core_rst_n``
+     - south
+     - M5
+     - 0.192 um apart, starting 2 um east of the spine's centre
+   * - ``ring_*``, ``scan_*``, ``ring_clk``
+     - west
+     - M4
+     - 0.384 um apart, centred in the south strip's height
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 16 58
+
+   * - Layer
+     - Width
+     - Pitch
+     - Use
+   * - M1, M2
+     - 0.018 um
+     - rows
+     - rails of the top's rows
+   * - M5
+     - 0.12 um
+     - 5.4 um
+     - over the top's rows, joined to the rails
+   * - M6
+     - 0.288 um
+     - 5.4 um
+     - over the top's rows; the tiles' own M6 stripes are their supply pins
+   * - M7
+     - 0.544 um
+     - 10.8 um
+     - land on the tiles' M6 pins and on the top's M6 straps, outside the
+       spine band
+   * - M8
+     - 1.6 um
+     - 10.8 um
+     - across the cluster
+   * - M9
+     - 1.6 um
+     - three straps 5.4 um apart under each bump column
+     - carry the bump current down
+
+The M7 pairs are placed as mirror images about the spine's centre line, so
+an R0 tile and an MY tile see their straps land on the same points of their
+own M6 pins. The tile's IR analysis is fed at exactly those points, in the
+tile's frame: 332 VDD and 322 VSS points with the present abstract. The
+flow checks that all eight tiles get the same set.
+
+Bumps lie on a 50 um grid over the whole cluster. The columns alternate
+between VDD and VSS, with VDD on the spine's centre line, so the columns at
+x = 7.086 + 100k um are VSS and those at x = 57.086 + 100k um are VDD. The
+rows are centred in the height, at y = 23.055 + 50k um, which gives seven
+columns of thirteen bumps. The cluster's IR analysis is fed at each bump
+through nine points under its 16 um pad: the three M9 straps of the column,
+each at the bump's centre and 5.4 um above and below it. A single point a
+bump would force each bump's whole current through a few square microns of
+thin M9, a drop that the pad does not see.
+
+Placement
+---------
+
+The placer counts a tile's whole bounding box as taken, notch included, so
+it finds only the spine's share of a pocket free, and the legaliser moves
+any cell out of a notch. Global placement therefore runs with the tiles
+taken out: each tile pin on a net becomes a fixed pin of the top at the
+same place, and the rows cut around the L keep every cell off the tiles.
+Back in the design with its tiles, the cells whose places fall in a pocket
+are packed into the pocket's rows by script, nearest place first, and fixed
+where they stand in a notch. The rest of the top is legalised around them. Repairs free the
+notch cells, and the script packs the pocket again after each repair.
+
+Since neither the placer's nor sign-off's placement check can see the L, a
+check of our own holds every standard cell of the top against the L outline
+of every tile, taken from the abstract, and fails on any overlap. A small
+case in ``tests/cases/notch_overlap`` shows it pass a legal pocket and fail
+three cells over the L, one of which would be legal only if the mirrored
+tile were not mirrored.
