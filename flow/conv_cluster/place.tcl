@@ -197,32 +197,33 @@ settle_pockets
 detailed_placement
 improve_placement
 
-# Pocket use: standard cells over the rows of the pocket, outside the L
-set index 0
-foreach pocket $pockets {
+# Use of the pockets and the south strip: standard cells and taps over the
+# rows of the region, outside the L
+foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    set area [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     set cells 0
     set cell_area 0
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isCore]} continue
-        set box [$inst getBBox]
-        if {[inside [$box xCenter] [$box yCenter] $pocket]} {
+        set cell [$inst getBBox]
+        if {[inside [$cell xCenter] [$cell yCenter] $area]} {
             incr cells
-            set cell_area [expr {$cell_area + [$box getDX] * [$box getDY] / 1e6}]
+            set cell_area [expr {$cell_area + [$cell getDX] * [$cell getDY] / 1e6}]
         }
     }
     set row_area 0
-    lassign $pocket x0 y0 x1 y1
+    lassign $area x0 y0 x1 y1
     foreach row [$block getRows] {
-        set box [$row getBBox]
-        set dx [expr {min($x1, [$box xMax]) - max($x0, [$box xMin])}]
-        set dy [expr {min($y1, [$box yMax]) - max($y0, [$box yMin])}]
+        set rbox [$row getBBox]
+        set dx [expr {min($x1, [$rbox xMax]) - max($x0, [$rbox xMin])}]
+        set dy [expr {min($y1, [$rbox yMax]) - max($y0, [$rbox yMin])}]
         if {$dx > 0 && $dy > 0} {
             set row_area [expr {$row_area + $dx * $dy / 1e6}]
         }
     }
-    puts [format "place: pocket %d holds %d cells, %.1f um2 over %.1f um2 of rows, %.1f%%" \
-        $index $cells $cell_area $row_area [expr {100.0 * $cell_area / $row_area}]]
-    incr index
+    puts [format "place: %s holds %d cells, %.1f um2 over %.1f um2 of rows, %.1f%%" \
+        [$region getName] $cells $cell_area $row_area [expr {100.0 * $cell_area / $row_area}]]
 }
 
 estimate_parasitics -placement
