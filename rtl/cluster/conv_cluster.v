@@ -51,8 +51,10 @@ module conv_cluster (
 
     // Each pocket passes the core reset on through one flop, and the ring
     // reset takes one flop per tile in ring order, so no reset wire spans
-    // more than one hop. Neither path exceeds 16 cycles end to end, which
-    // the credit grant wait of the receivers relies on.
+    // more than one hop. Row 3 then leaves reset four cycles after the
+    // ingress and tile 7 eight ring cycles after the ring head. Both lags
+    // must stay below the 16-cycle stretch and the receivers' 16-cycle
+    // credit grant wait, which make the order of release harmless.
     reg [3:0] row_reset_n;
     reg [7:0] tile_ring_reset_n;
 
@@ -95,7 +97,6 @@ module conv_cluster (
     wire unused_top_row = load_valid[4] | merge_credit[4];
 
     // load ingress
-
     ld_ingress #(
         .WIDTH(LOAD_W)
     ) u_ingress (
