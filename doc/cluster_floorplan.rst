@@ -177,8 +177,14 @@ on M1 to M6 only. Between two pockets the spine carries the load beat
 credit pulses both ways, the ring of the column, the scan hops and the
 reset, about 570 wires. The band holds 625 M7 tracks at the 0.064 um pitch,
 and the spine itself adds about 330 M3 and 250 M5 tracks, so the buses fill
-about half of the vertical tracks. The band carries no power: the cluster's
-M7 straps stop at its edges.
+about half of the vertical tracks. Over the tiles the band carries no power:
+the cluster's M7 straps stop at its edges, so the tiles' M6 under the band is
+fed through the tile's own grid and counted in the tile's IR analysis. One
+supply pair runs on the spine's centre line, over the spine's own rows. It
+takes about 20 of the 625 tracks, and without it the spine's buffers would
+hang on thin M5 from the pockets, up to 110 um away. With the tiles drawing
+62.5 mW each, a trial analysis of the placed cluster put the worst drop in
+the spine at 6.2% without the pair and 1.7% with it.
 
 South strip
 -----------
@@ -244,7 +250,7 @@ Power grid
      - 0.544 um
      - 10.8 um
      - land on the tiles' M6 pins and on the top's M6 straps, outside the
-       spine band
+       spine band, and one pair on the spine's centre line
    * - M8
      - 1.6 um
      - 10.8 um

@@ -43,6 +43,13 @@ add_pdn_stripe -grid cluster -layer M7 -width $m7_width -spacing [expr {$m7_half
     -pitch $m7_pitch -offset $right_vss -starts_with GROUND \
     -number_of_straps $left_pairs
 
+# One pair on the spine's centre line, over the spine's own rows and clear of
+# the tiles, feeds the spine and the middle of the pockets from M8. It takes
+# about 20 of the band's 625 tracks.
+set spine_pair [expr {$spine_mid - $m7_half / 2}]
+add_pdn_stripe -grid cluster -layer M7 -width $m7_width -spacing [expr {$m7_half - $m7_width}] \
+    -pitch $m7_pitch -offset $spine_pair -starts_with POWER -number_of_straps 1
+
 add_pdn_stripe -grid cluster -layer M8 -width 1.6 -spacing [expr {5.4 - 1.6}] -pitch 10.8 -offset 2.0 -starts_with POWER
 
 # Bump columns every 50 um, alternating, with VDD on the spine's centre
@@ -73,15 +80,17 @@ pdngen
 
 # pdngen lays straps of its own along the lanes between the tiles, the
 # spine among them. They are taken out of the signal band with their vias,
-# since the spine's rows already reach M7 through the pockets' M6 straps.
+# and only the centre pair stays there.
 set removed 0
 set band_dbu [list [ord::microns_to_dbu $band_x0] [ord::microns_to_dbu $band_x1]]
+set pair_dbu [list [ord::microns_to_dbu $spine_pair] [ord::microns_to_dbu [expr {$spine_pair + $m7_half}]]]
 foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
         set cut {}
         foreach box [$swire getWires] {
             if {[$box isVia]} continue
             if {[[$box getTechLayer] getName] ne "M7"} continue
+            if {[$box xCenter] in $pair_dbu && [$box getDX] == [ord::microns_to_dbu $m7_width]} continue
             if {[$box xMax] > [lindex $band_dbu 0] && [$box xMin] < [lindex $band_dbu 1]} {
                 lappend cut [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
                 odb::dbSBox_destroy $box
