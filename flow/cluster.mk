@@ -41,7 +41,7 @@ $(CLUSTER_BUILD)/pdn.odb: flow/conv_cluster/pdn.tcl $(CLUSTER_BUILD)/floorplan.o
 $(CLUSTER_BUILD)/pockets.places: flow/conv_cluster/pockets.tcl $(CLUSTER_BUILD)/pdn.odb
 	$(call pnr,flow/conv_cluster/pockets.tcl,$(CLUSTER_BUILD)/pockets.log)
 
-$(CLUSTER_BUILD)/place.odb: flow/conv_cluster/place.tcl $(CLUSTER_BUILD)/pockets.places
+$(CLUSTER_BUILD)/place.odb: flow/conv_cluster/place.tcl flow/conv_cluster/pocket_cells.tcl $(CLUSTER_BUILD)/pockets.places
 	$(call pnr,flow/conv_cluster/place.tcl,$(CLUSTER_BUILD)/place.log)
 
 # Top cells against the tiles' L outlines, on the placed DEF

@@ -23,6 +23,11 @@ if {$cluster_from eq "netlist"} {
 
 read_sdc $::env(CLUSTER_SDC)
 source $kit_dir/setRC.tcl
+
+# The kit gives M8 and M9 no resistance, which stops any analysis of the
+# grid's drop; these are its extraction rules' values
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-01
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-01
 set_dont_use $kit_dont_use
 
 # Signals on M1 to M7; M8 and M9 carry only the grid
