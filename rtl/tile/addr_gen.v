@@ -61,6 +61,8 @@ module addr_gen #(
     input  wire [LANES-1:0]     lane_count_take
 );
 
+    localparam [11:0] LANE_COUNT = LANES[11:0];
+
     // loop limits
     wire [2:0] k_size = (cfg_k == 3'd0) ? 3'd1 : cfg_k;
     wire [2:0] stride = {1'b0, cfg_stride} + 3'd1;
@@ -70,7 +72,7 @@ module addr_gen #(
     wire [3:0] strip_size = (cfg_strip == 4'd0) ? 4'd1 : cfg_strip;
     wire [7:0] groups = (cfg_groups == 8'd0) ? 8'd1 : cfg_groups;
     wire [9:0] rows_last = (cfg_rows == 10'd0) ? 10'd0 : cfg_rows - 1'b1;
-    wire [15:0] group_step = LANES * stride;
+    wire [15:0] group_step = {4'd0, LANE_COUNT} * {13'd0, stride};
     wire [15:0] first_y = cfg_row_first * stride - {14'd0, cfg_pt};
     wire [15:0] first_x = 16'd0 - {14'd0, cfg_pl};
     wire [3:0] first_strip_len = (groups < {4'd0, strip_size}) ? groups[3:0] : strip_size;
@@ -256,7 +258,7 @@ module addr_gen #(
             pair_base <= 8'd0;
             group <= group + 1'b1;
             group_x <= group_x + group_step;
-            group_ox <= group_ox + LANES;
+            group_ox <= group_ox + LANE_COUNT;
             position <= pass_position;
         end else if (!pass_last) begin
             item <= 6'd0;
@@ -284,9 +286,9 @@ module addr_gen #(
                 strip_first <= strip_next;
                 strip_len <= strip_len_next;
                 strip_x <= group_x + group_step;
-                strip_ox <= group_ox + LANES;
+                strip_ox <= group_ox + LANE_COUNT;
                 group_x <= group_x + group_step;
-                group_ox <= group_ox + LANES;
+                group_ox <= group_ox + LANE_COUNT;
             end else begin
                 row_left <= row_left - 1'b1;
                 y_base <= y_base + {13'd0, stride};
@@ -479,7 +481,7 @@ module addr_gen #(
             if ({1'b0, walk_group} != walk_strip_len - 1'b1) begin
                 walk_group <= walk_group + 1'b1;
                 walk_group_x <= walk_group_x + group_step;
-                walk_group_ox <= walk_group_ox + LANES;
+                walk_group_ox <= walk_group_ox + LANE_COUNT;
                 walk_position <= walk_pass_position;
             end else if (!walk_pass_last) begin
                 walk_group <= 3'd0;
@@ -498,9 +500,9 @@ module addr_gen #(
                     walk_strip_first <= walk_strip_next;
                     walk_strip_len <= walk_strip_len_next;
                     walk_strip_x <= walk_group_x + group_step;
-                    walk_strip_ox <= walk_group_ox + LANES;
+                    walk_strip_ox <= walk_group_ox + LANE_COUNT;
                     walk_group_x <= walk_group_x + group_step;
-                    walk_group_ox <= walk_group_ox + LANES;
+                    walk_group_ox <= walk_group_ox + LANE_COUNT;
                 end else begin
                     walk_row_left <= walk_row_left - 1'b1;
                     walk_y_base <= walk_y_base + {13'd0, stride};

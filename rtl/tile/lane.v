@@ -97,15 +97,72 @@ module lane (
     wire arrive = in_flight;
     wire low_last = act_rdata[LAST];
     wire high_last = act_rdata[16 + LAST];
-    wire end_low = arrive & (items_left == 6'd1) & low_last;
-    wire end_high = arrive & ~end_low & (((items_left == 6'd1) & high_last) | ((items_left == 6'd2) & low_last & high_last));
-    wire stream_end = end_low | end_high;
     wire last_pair = (fetch_pair == 3'd7);
     wire free_word = arrive & last_pair;
     wire next_group = count_valid & (count != 6'd0);
-    wire continue_on = stream_end & last_pair & next_group;
-    wire squash = stream_end & ~continue_on;
     wire [8:0] start_next = start_ptr + free_word;
+
+    // Next fetch state for each value of the two last flags, picked by the
+    // flags at the end, because the bank's data arrives late in the cycle.
+    function [18:0] fetch_step;
+        input       low;
+        input       high;
+        input       ready;
+        input       valid;
+        input [5:0] left;
+        input [5:0] total;
+        input [2:0] pair;
+        input       more;
+        input [5:0] next_total;
+        reg         end_low;
+        reg         stream_end;
+        reg         continue_on;
+        reg         ready_next;
+        reg [5:0]   total_next;
+        reg [5:0]   left_next;
+        reg [2:0]   pair_next;
+        begin
+            end_low = valid & (left == 6'd1) & low;
+            stream_end = end_low | (valid & (((left == 6'd1) & high) | ((left == 6'd2) & low & high)));
+            continue_on = stream_end & (pair == 3'd7) & more;
+            ready_next = ready;
+            total_next = total;
+            left_next = left;
+            pair_next = pair;
+            if (!ready) begin
+                if (more) begin
+                    ready_next = 1'b1;
+                    total_next = next_total;
+                    left_next = next_total;
+                    pair_next = 3'd0;
+                end
+            end else if (stream_end) begin
+                if (pair != 3'd7) begin
+                    left_next = total;
+                    pair_next = pair + 1'b1;
+                end else if (more) begin
+                    total_next = next_total;
+                    left_next = next_total;
+                    pair_next = 3'd0;
+                end else begin
+                    ready_next = 1'b0;
+                end
+            end else if (valid) begin
+                left_next = left - {5'd0, low} - {5'd0, high};
+            end
+            fetch_step = {end_low, stream_end & ~continue_on, continue_on, ready_next, total_next, left_next, pair_next};
+        end
+    endfunction
+
+    wire [18:0] step_none = fetch_step(1'b0, 1'b0, fetch_ready, arrive, items_left, fetch_count, fetch_pair, next_group, count);
+    wire [18:0] step_low = fetch_step(1'b1, 1'b0, fetch_ready, arrive, items_left, fetch_count, fetch_pair, next_group, count);
+    wire [18:0] step_high = fetch_step(1'b0, 1'b1, fetch_ready, arrive, items_left, fetch_count, fetch_pair, next_group, count);
+    wire [18:0] step_both = fetch_step(1'b1, 1'b1, fetch_ready, arrive, items_left, fetch_count, fetch_pair, next_group, count);
+    wire [18:0] step = low_last ? (high_last ? step_both : step_low) : (high_last ? step_high : step_none);
+
+    wire end_low = step[18];
+    wire squash = step[17];
+    wire continue_on = step[16];
 
     assign count_take = (~fetch_ready & count_valid) | continue_on;
 
@@ -168,26 +225,11 @@ module lane (
             fetch_count <= 6'd0;
             items_left <= 6'd0;
             fetch_pair <= 3'd0;
-        end else if (!fetch_ready) begin
-            if (next_group) begin
-                fetch_ready <= 1'b1;
-                fetch_count <= count;
-                items_left <= count;
-                fetch_pair <= 3'd0;
-            end
-        end else if (stream_end) begin
-            if (!last_pair) begin
-                items_left <= fetch_count;
-                fetch_pair <= fetch_pair + 1'b1;
-            end else if (next_group) begin
-                fetch_count <= count;
-                items_left <= count;
-                fetch_pair <= 3'd0;
-            end else begin
-                fetch_ready <= 1'b0;
-            end
-        end else if (arrive) begin
-            items_left <= items_left - low_last - high_last;
+        end else begin
+            fetch_ready <= step[15];
+            fetch_count <= step[14:9];
+            items_left <= step[8:3];
+            fetch_pair <= step[2:0];
         end
     end
 
@@ -200,7 +242,6 @@ module lane (
     wire head_valid_next = pop ? (tail_valid | arrive) : (head_valid | arrive);
     wire tail_valid_next = pop ? (tail_valid & arrive) : (tail_valid | (head_valid & arrive));
     wire head_half_next = from_queue ? ~pop : head_half;
-    wire [31:0] head_word_next = head_load ? head_source : head_word;
 
     wire head_clk;
     clock_gate u_head_gate (
@@ -241,7 +282,13 @@ module lane (
     end
 
     // advance term for the next cycle, both outcomes of the advance
-    wire head_last_next = head_valid_next & (head_half_next ? head_word_next[16 + LAST] : head_word_next[LAST]);
+    // last flag of the head entry after this cycle, kept off the queue's data muxes
+    wire head_low_last = head_word[LAST];
+    wire head_high_last = head_word[16 + LAST];
+    wire incoming_last = arrive & act_rdata[LAST];
+    wire stay_last = head_valid ? (head_half ? head_high_last : head_low_last) : incoming_last;
+    wire pop_last = tail_valid ? tail_word[LAST] : incoming_last;
+    wire head_last_next = pop ? pop_last : (from_queue ? head_high_last : stay_last);
     wire done_stay = done | issued_last;
 
     always @(posedge clk) begin

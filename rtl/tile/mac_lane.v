@@ -49,17 +49,24 @@ module mac_lane (
     wire signed [15:0] multiply0 = $signed(value_m) * $signed(weight0_m);
     wire signed [15:0] multiply1 = $signed(value_m) * $signed(weight1_m);
 
+    // A product register drops to zero the cycle after its last entry, so
+    // the accumulate loop adds it without a select.
     wire product_clk;
     clock_gate u_product_gate (
         .clk(clk),
-        .enable(valid_m),
+        .enable(valid_m | valid_a | ~rst_n),
         .scan_en(scan_en),
         .gclk(product_clk)
     );
 
     always @(posedge product_clk) begin
-        product0 <= multiply0;
-        product1 <= multiply1;
+        if (!rst_n || !valid_m) begin
+            product0 <= 16'd0;
+            product1 <= 16'd0;
+        end else begin
+            product0 <= multiply0;
+            product1 <= multiply1;
+        end
     end
 
     always @(posedge clk) begin
@@ -77,10 +84,8 @@ module mac_lane (
     end
 
     // accumulate loop
-    wire [23:0] addend0 = valid_a ? {{8{product0[15]}}, product0} : 24'd0;
-    wire [23:0] addend1 = valid_a ? {{8{product1[15]}}, product1} : 24'd0;
-    wire [23:0] total0 = sum0 + addend0;
-    wire [23:0] total1 = sum1 + addend1;
+    wire [23:0] total0 = sum0 + {{8{product0[15]}}, product0};
+    wire [23:0] total1 = sum1 + {{8{product1[15]}}, product1};
 
     wire sum_clk;
     clock_gate u_sum_gate (

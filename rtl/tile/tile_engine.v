@@ -217,6 +217,7 @@ module tile_engine #(
         .scan_en(scan_en),
         .read_enable(weight_read),
         .read_addr(weight_read_addr),
+        .write_window(window_open),
         .write_enable(weight_take),
         .write_addr(weight_write_addr),
         .write_data(weight_write_data),

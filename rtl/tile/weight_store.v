@@ -1,7 +1,7 @@
 // Weight store: the shared port of both weight banks and the next-brick and
-// current-brick registers. A weight beat owns the port; otherwise the banks
-// are read at the item chain's S2 address, and the data is taken into the
-// next brick only in the cycle right after a read.
+// current-brick registers. Weight beats own the port inside a window;
+// otherwise the banks are read at the item chain's S2 address, and the data
+// is taken into the next brick only in the cycle right after a read.
 module weight_store (
     input  wire         clk,
     input  wire         rst_n,
@@ -10,6 +10,7 @@ module weight_store (
     // requests
     input  wire         read_enable,
     input  wire [7:0]   read_addr,
+    input  wire         write_window,
     input  wire         write_enable,
     input  wire [7:0]   write_addr,
     input  wire [255:0] write_data,
@@ -30,10 +31,11 @@ module weight_store (
     reg         read_done;
     reg [255:0] next_brick;
 
-    // bank port
+    // Bank port. Reads never fall inside a weight window, so the window flop
+    // steers the address and the late beat decode only reaches ce and we.
     assign wt_ce = write_enable | read_enable;
     assign wt_we = write_enable;
-    assign wt_addr = write_enable ? write_addr : read_addr;
+    assign wt_addr = write_window ? write_addr : read_addr;
     assign wt_wdata = write_data;
 
     always @(posedge clk) begin
