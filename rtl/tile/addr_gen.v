@@ -335,10 +335,11 @@ module addr_gen #(
         end
     end
 
+    // the weight address leaves the unit, so it is known from reset on
     wire stage2_clk;
     clock_gate u_stage2_gate (
         .clk(clk),
-        .enable(gen_step),
+        .enable(gen_step | ~rst_n),
         .scan_en(scan_en),
         .gclk(stage2_clk)
     );
@@ -347,8 +348,15 @@ module addr_gen #(
         row_ok2 <= row_ok;
         ix2 <= ix;
         ox2 <= group_ox;
-        addr2 <= pair_base + {2'd0, item};
         tags2 <= tags;
+    end
+
+    always @(posedge stage2_clk) begin
+        if (!rst_n) begin
+            addr2 <= 8'd0;
+        end else begin
+            addr2 <= pair_base + {2'd0, item};
+        end
     end
 
     wire stage1_clk;

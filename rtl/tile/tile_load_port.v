@@ -75,7 +75,8 @@ module tile_load_port #(
     assign take = head_valid & ~bist_active & (kind[1] | (activation & lanes_ready) | (weight & window_open));
     assign lane_write = {LANES{take & activation}} & named;
     assign weight_take = take & weight;
-    assign weight_addr = addr;
+    // the queue's entries start unknown, and the address reaches a port
+    assign weight_addr = addr & {8{head_valid}};
     assign weight_data = data;
     assign load_queue_empty = ~head_valid;
 
