@@ -457,8 +457,10 @@ be missed.
      - What is seen
    * - ``core_rst_n`` low
      - ``ld_ready`` and ``res_valid`` fall in the same cycle that the core
-       domain enters reset, two or three edges after the pin, and stay low
-       until 16 or more cycles after the pin rises. Until then beats still
+       domain enters reset, three or four edges after the pin. ``res_valid``
+       stays low until results flow again; ``ld_ready`` stays low until the
+       first spine stage has granted its credits, about 22 cycles after
+       the pin rises. Until then beats still
        transfer normally. Beats in flight, queued loads, bank contents,
        results not yet sent and the layer registers are lost; the ring
        keeps running and answers requests to tile registers with status 1.
@@ -472,9 +474,13 @@ be missed.
        grants its load credits once its own reset has been over for 16
        cycles, so the first beats wait in the spine until then.
    * - End of ring reset
-     - A packet may start in the first ``ring_clk`` cycle after
-       ``ring_rst_n`` rises past the synchronizer, three cycles after the
-       pin; a packet that starts earlier is dropped.
+     - The cluster node takes bytes from the fourth ``ring_clk`` edge after
+       ``ring_rst_n`` rises (two synchronizer flops and the reset flop), or
+       from the seventeenth edge after the reset was first seen, if that
+       is later. A packet whose first byte is taken at that edge is
+       answered normally; a byte offered earlier is dropped. The reset
+       reaches each tile one ``ring_clk`` cycle after the node before it,
+       so a packet never overtakes it.
 
 No port accepts a transfer while the logic behind it is in reset.
 

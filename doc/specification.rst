@@ -314,9 +314,13 @@ Result path
 ~~~~~~~~~~~
 
 Merge stage *r* takes its two tiles (a one-beat queue each) and the merge
-stage above (a four-beat queue). It grants in proportion to the tiles that
-each input serves, so every tile gets an equal share under back-pressure,
-and a tile's beats stay in order. Merge stage 0 feeds a four-beat egress
+stage above (a four-beat queue). It grants in rounds, in which every tile
+with a waiting beat, here or above, gets one beat, so each tile that has
+results gets an equal share under back-pressure, and a tile's beats stay in
+order. With all eight tiles busy this is the plan's grant in proportion to
+the tiles above. A sender counts a credit pulse in the cycle it arrives, so
+each hop's credit loop is four cycles and four credits carry a beat every
+cycle. Merge stage 0 feeds a four-beat egress
 queue, which drives ``res_*``.
 
 Credits
@@ -326,8 +330,9 @@ Every hop between the top and a tile and between spine stages uses credits
 from register to register, since a registered ready in both directions
 loses beats. A receiver grants its credits 16 cycles after its own reset
 ends, one pulse per credit, and a sender leaves reset with none. The
-cluster stretches each reset to at least 16 cycles, and the reset reaches
-the spine stages and tiles through at most six flops, so every unit is in
+cluster stretches each reset to at least 16 cycles, and the internal reset
+reaches the spine stages and tiles through at most four further flops (one
+per tile row), so every unit is in
 reset at some common time, and every sender is out of reset before its
 receiver grants credits. The order in which the resets arrive then does not
 matter.

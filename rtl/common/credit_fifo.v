@@ -32,6 +32,13 @@ module credit_fifo #(
 
     wire take = out_take & out_valid;
 
+    // next values ahead of the late take, which then only selects
+    wire [CNT_W-1:0] count_kept = count + in_valid;
+    wire [CNT_W-1:0] count_less = count + in_valid - 1'b1;
+    wire             grant_now = !granted && (wait_count == GRANT_WAIT - 1);
+    wire [CNT_W-1:0] owed_kept = owed + (grant_now ? DEPTH : 0) - (owed != 0);
+    wire [CNT_W-1:0] owed_more = owed_kept + 1'b1;
+
     assign out_valid = (count != 0);
     assign out_data = entries[read_ptr*WIDTH +: WIDTH];
 
@@ -48,7 +55,7 @@ module credit_fifo #(
             if (take) begin
                 read_ptr <= (read_ptr == DEPTH - 1) ? {PTR_W{1'b0}} : read_ptr + 1'b1;
             end
-            count <= count + in_valid - take;
+            count <= take ? count_less : count_kept;
         end
     end
 
@@ -91,10 +98,10 @@ module credit_fifo #(
             if (!granted) begin
                 wait_count <= wait_count + 1'b1;
             end
-            if (!granted && wait_count == GRANT_WAIT - 1) begin
+            if (grant_now) begin
                 granted <= 1'b1;
             end
-            owed <= owed + ((!granted && wait_count == GRANT_WAIT - 1) ? DEPTH : 0) + take - (owed != 0);
+            owed <= take ? owed_more : owed_kept;
             credit <= (owed != 0);
         end
     end
