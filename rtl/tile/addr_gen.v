@@ -63,13 +63,14 @@ module addr_gen #(
 
     localparam [11:0] LANE_COUNT = LANES[11:0];
 
-    // loop limits
+    // Loop limits. Fields out of range are clamped so that a stream never
+    // outgrows its bank and a strip never outgrows the group counter.
     wire [2:0] k_size = (cfg_k == 3'd0) ? 3'd1 : cfg_k;
     wire [2:0] stride = {1'b0, cfg_stride} + 3'd1;
     wire [4:0] dilation = {3'b000, cfg_dil} + 5'd1;
-    wire [5:0] pass_len = (cfg_pass_len == 6'd0) ? 6'd1 : cfg_pass_len;
+    wire [5:0] pass_len = (cfg_pass_len == 6'd0) ? 6'd1 : ((cfg_pass_len > 6'd32) ? 6'd32 : cfg_pass_len);
     wire [5:0] bricks = (cfg_bricks == 6'd0) ? 6'd1 : cfg_bricks;
-    wire [3:0] strip_size = (cfg_strip == 4'd0) ? 4'd1 : cfg_strip;
+    wire [3:0] strip_size = (cfg_strip == 4'd0) ? 4'd1 : (cfg_strip[3] ? 4'd8 : cfg_strip);
     wire [7:0] groups = (cfg_groups == 8'd0) ? 8'd1 : cfg_groups;
     wire [9:0] rows_last = (cfg_rows == 10'd0) ? 10'd0 : cfg_rows - 1'b1;
     wire [15:0] group_step = {4'd0, LANE_COUNT} * {13'd0, stride};

@@ -281,7 +281,6 @@ module lane (
         end
     end
 
-    // advance term for the next cycle, both outcomes of the advance
     // last flag of the head entry after this cycle, kept off the queue's data muxes
     wire head_low_last = head_word[LAST];
     wire head_high_last = head_word[16 + LAST];
@@ -291,6 +290,7 @@ module lane (
     wire head_last_next = pop ? pop_last : (from_queue ? head_high_last : stay_last);
     wire done_stay = done | issued_last;
 
+    // advance term for both outcomes of this cycle's advance
     always @(posedge clk) begin
         if (!rst_n) begin
             done <= 1'b0;
