@@ -106,14 +106,9 @@ module brick_seq #(
         if (!rst_n) begin
             window_open <= 1'b0;
             window_left <= 9'd0;
-        end else if (window_start) begin
-            window_open <= 1'b1;
-            window_left <= {gen_items, 3'b000};
-        end else if (window_open && weight_take) begin
-            window_left <= window_left - 1'b1;
-            if (window_left == 9'd1) begin
-                window_open <= 1'b0;
-            end
+        end else begin
+            window_open <= window_start | (window_open & ~window_close);
+            window_left <= window_start ? {gen_items, 3'b000} : window_left - {8'd0, window_open & weight_take};
         end
     end
 

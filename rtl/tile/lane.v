@@ -209,11 +209,7 @@ module lane (
             write_ptr <= write_ptr + write;
             start_ptr <= start_next;
             free_count <= free_count - load_write + free_word;
-            if (squash) begin
-                read_ptr <= start_next;
-            end else if (read) begin
-                read_ptr <= read_ptr + 1'b1;
-            end
+            read_ptr <= squash ? start_next : read_ptr + read;
             in_flight <= read & ~squash;
         end
     end
