@@ -30,7 +30,7 @@ module addr_gen #(
 
     input  wire                 job_start,
     input  wire                 advance,
-    input  wire                 go,
+    input  wire                 advance_ok,
 
     // generator control
     output wire                 gen_wait,
@@ -46,6 +46,7 @@ module addr_gen #(
     output wire [LANES-1:0]     pad_next,
     output wire [LANES-1:0]     pad_stay,
     output wire                 item_pair_last,
+    output wire                 next_pair_last,
     output wire [2:0]           item_group,
     output wire [2:0]           item_pair,
     output wire                 item_pass_first,
@@ -393,13 +394,14 @@ module addr_gen #(
     assign pad_next = pad1;
     assign pad_stay = valid0 ? pad0 : pad1;
     assign item_pair_last = tags0[0];
+    assign next_pair_last = tags1[0];
     assign item_group = tags0[3:1];
     assign item_pair = tags0[6:4];
     assign item_pass_first = tags0[7];
     assign item_pass_last = tags0[8];
 
     // the read that a shift carries into S1 must happen in the shift cycle
-    assign weight_read = valid2 & (go | ~valid0);
+    assign weight_read = valid2 & (advance_ok | ~valid0);
     assign weight_addr = addr2;
 
     // ------------------------------------------------------------------

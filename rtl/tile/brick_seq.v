@@ -1,9 +1,10 @@
 // Brick sequencer: the advance AND over the lanes, the issue hold from the
 // pair-slot credits, the job's busy flag and the weight windows.
-// Every term of the advance AND is a flop; the hold is folded into one of
-// them (go) a cycle ahead, from the credits and from whether an item will
-// be in the issue stage. Pair-done tags travel with the advance down the
-// X, M and A stages to the pair-done event.
+// Every term of the advance AND is a flop. The hold is folded into one of
+// them (advance_ok) a cycle ahead: it stops the advance that would finish a
+// pair while no credit is left, so a returning credit lets the pair's last
+// item through in the next cycle. Pair-done tags travel with the advance
+// down the X, M and A stages to the pair-done event.
 module brick_seq #(
     parameter LANES = 8
 ) (
@@ -17,13 +18,14 @@ module brick_seq #(
     // advance
     input  wire [LANES-1:0] lane_term,
     output wire             advance,
-    output reg              go,
+    output reg              advance_ok,
 
     // item chain of the address generator
     input  wire             item_valid,
     input  wire             next_valid,
     input  wire             read_valid,
     input  wire             item_pair_last,
+    input  wire             next_pair_last,
     input  wire [2:0]       item_group,
     input  wire [2:0]       item_pair,
     input  wire             item_pass_first,
@@ -63,7 +65,7 @@ module brick_seq #(
     reg       pair_end_m;
     reg       pair_end_a;
 
-    assign advance = go & (&lane_term);
+    assign advance = advance_ok & (&lane_term);
 
     wire shift = advance | ~item_valid;
     wire pair_done = advance & item_pair_last;
@@ -71,17 +73,22 @@ module brick_seq #(
     // pair-slot credits and the precomputed hold
     wire [1:0] credits_stay = credits + pair_credit;
     wire [1:0] credits_advance = credits_stay - item_pair_last;
+    wire current_ok = (credits_stay != 2'd0) | ~item_pair_last;
+    wire next_ok = (credits_stay != 2'd0) | ~next_pair_last;
+    wire next_ok_advance = (credits_advance != 2'd0) | ~next_pair_last;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             credits <= 2'd2;
-            go <= 1'b0;
+            advance_ok <= 1'b0;
         end else begin
             credits <= credits_stay - pair_done;
             if (advance) begin
-                go <= (credits_advance != 2'd0) & next_valid;
+                advance_ok <= next_valid & next_ok_advance;
+            end else if (item_valid) begin
+                advance_ok <= current_ok;
             end else begin
-                go <= (credits_stay != 2'd0) & (item_valid | next_valid);
+                advance_ok <= next_valid & next_ok;
             end
         end
     end

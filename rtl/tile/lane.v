@@ -32,7 +32,7 @@ module lane (
     output wire        count_take,
 
     // issue control
-    input  wire        go,
+    input  wire        item_valid,
     input  wire        advance,
     input  wire        pad_current,
     input  wire        pad_next,
@@ -81,7 +81,7 @@ module lane (
 
     // issue side
     wire [15:0] head_entry = head_half ? head_word[31:16] : head_word[15:0];
-    wire issue = go & ~done & (pad_current | head_valid);
+    wire issue = item_valid & ~done & (pad_current | head_valid);
     wire from_queue = issue & ~pad_current;
     wire issued_last = issue & (pad_current | head_entry[LAST]);
     wire pop = from_queue & (head_half | head_single);

@@ -73,7 +73,7 @@ module tile_engine #(
 
     // sequencer and chain
     wire                advance;
-    wire                go;
+    wire                advance_ok;
     wire [LANES-1:0]    lane_term;
     wire                item_valid;
     wire                next_valid;
@@ -82,6 +82,7 @@ module tile_engine #(
     wire [LANES-1:0]    pad_next;
     wire [LANES-1:0]    pad_stay;
     wire                item_pair_last;
+    wire                next_pair_last;
     wire [2:0]          item_group;
     wire [2:0]          item_pair;
     wire                item_pass_first;
@@ -140,11 +141,12 @@ module tile_engine #(
         .busy(engine_busy),
         .lane_term(lane_term),
         .advance(advance),
-        .go(go),
+        .advance_ok(advance_ok),
         .item_valid(item_valid),
         .next_valid(next_valid),
         .read_valid(read_valid),
         .item_pair_last(item_pair_last),
+        .next_pair_last(next_pair_last),
         .item_group(item_group),
         .item_pair(item_pair),
         .item_pass_first(item_pass_first),
@@ -188,7 +190,7 @@ module tile_engine #(
         .cfg_pass_len(cfg_pass_len),
         .job_start(job_start),
         .advance(advance),
-        .go(go),
+        .advance_ok(advance_ok),
         .gen_wait(gen_wait),
         .gen_done(gen_done),
         .gen_items(gen_items),
@@ -200,6 +202,7 @@ module tile_engine #(
         .pad_next(pad_next),
         .pad_stay(pad_stay),
         .item_pair_last(item_pair_last),
+        .next_pair_last(next_pair_last),
         .item_group(item_group),
         .item_pair(item_pair),
         .item_pass_first(item_pass_first),
@@ -258,7 +261,7 @@ module tile_engine #(
                 .count(lane_count[6*l +: 6]),
                 .count_valid(lane_count_valid[l]),
                 .count_take(lane_count_take[l]),
-                .go(go),
+                .item_valid(item_valid),
                 .advance(advance),
                 .pad_current(pad_current[l]),
                 .pad_next(pad_next[l]),
