@@ -6,14 +6,14 @@ CLUSTER_BUILD ?= build/conv_cluster
 CLUSTER_NETLIST ?= $(CLUSTER_BUILD)/synth/conv_cluster.v
 CLUSTER_SDC ?= constraints/conv_cluster.func.sdc
 TILE_DB ?= build/conv_tile/place.odb
-TILE_SDC ?= constraints/conv_tile.func.sdc
+TILE_VIEW_SDC ?= constraints/conv_tile.func.sdc
 TILE_VIEWS := $(CLUSTER_BUILD)/tile_views
 TILE_LEF ?= $(TILE_VIEWS)/conv_tile.lef
 TILE_LIB_SS ?= $(TILE_VIEWS)/conv_tile.ss.lib
 TILE_LIB_FF ?= $(TILE_VIEWS)/conv_tile.ff.lib
-export CLUSTER_BUILD CLUSTER_NETLIST CLUSTER_SDC TILE_DB TILE_SDC TILE_LEF TILE_LIB_SS TILE_LIB_FF
+export CLUSTER_BUILD CLUSTER_NETLIST CLUSTER_SDC TILE_DB TILE_VIEW_SDC TILE_LEF TILE_LIB_SS TILE_LIB_FF
 
-CLUSTER_COMMON := flow/lib/kit.tcl flow/conv_cluster/setup.tcl flow/conv_cluster/tile_outline.tcl
+CLUSTER_COMMON := flow/lib/kit.tcl flow/lib/scan.tcl flow/conv_cluster/setup.tcl flow/conv_cluster/tile_outline.tcl
 
 .PHONY: cluster-tile-views cluster-floorplan cluster-pdn cluster-place check-notch-cases
 
@@ -23,13 +23,11 @@ cluster-pdn: $(CLUSTER_BUILD)/pdn.odb
 cluster-place: $(CLUSTER_BUILD)/place.odb $(CLUSTER_BUILD)/notch_check.log
 
 # Tile views, one session a corner; the slow one also writes the abstract
-$(TILE_VIEWS)/conv_tile.ss.lib $(TILE_VIEWS)/conv_tile.lef &: export TILE_VIEW_CORNER := SS
-$(TILE_VIEWS)/conv_tile.ss.lib $(TILE_VIEWS)/conv_tile.lef &: flow/conv_cluster/tile_views.tcl flow/lib/kit.tcl $(TILE_DB) $(TILE_SDC)
-	$(call pnr,flow/conv_cluster/tile_views.tcl,$(TILE_VIEWS)/ss.log)
+$(TILE_VIEWS)/conv_tile.ss.lib $(TILE_VIEWS)/conv_tile.lef &: flow/conv_cluster/tile_views.tcl flow/lib/kit.tcl $(TILE_DB) $(TILE_VIEW_SDC)
+	$(call pnr,flow/conv_cluster/tile_views.tcl,$(TILE_VIEWS)/ss.log,TILE_VIEW_CORNER=SS)
 
-$(TILE_VIEWS)/conv_tile.ff.lib: export TILE_VIEW_CORNER := FF
-$(TILE_VIEWS)/conv_tile.ff.lib: flow/conv_cluster/tile_views.tcl flow/lib/kit.tcl $(TILE_DB) $(TILE_SDC)
-	$(call pnr,flow/conv_cluster/tile_views.tcl,$(TILE_VIEWS)/ff.log)
+$(TILE_VIEWS)/conv_tile.ff.lib: flow/conv_cluster/tile_views.tcl flow/lib/kit.tcl $(TILE_DB) $(TILE_VIEW_SDC)
+	$(call pnr,flow/conv_cluster/tile_views.tcl,$(TILE_VIEWS)/ff.log,TILE_VIEW_CORNER=FF)
 
 $(CLUSTER_BUILD)/floorplan.odb: flow/conv_cluster/floorplan.tcl $(CLUSTER_COMMON) $(CLUSTER_NETLIST) $(CLUSTER_SDC) $(TILE_LEF) $(TILE_LIB_SS)
 	$(call pnr,flow/conv_cluster/floorplan.tcl,$(CLUSTER_BUILD)/floorplan.log)

@@ -2,6 +2,7 @@
 
 set cluster_from netlist
 source flow/conv_cluster/setup.tcl
+source flow/lib/scan.tcl
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -148,6 +149,10 @@ foreach row [$block getRows] {
         incr piece
     }
 }
+
+# Scan flops in place of every plain flop, before the regions take their
+# members by name
+puts "floorplan: [scan_swap scan_en] flops swapped for scan flops"
 
 # Pockets: the two facing notches, the spine between them and the channel
 # below, for the load and merge stages of that tile row

@@ -31,12 +31,18 @@ settle_pockets
 # push the stages' logic out of the notches again, so none is run.
 detailed_placement
 
+# Repairs put buffers along straight lines, often over a tile, and the
+# legaliser then moves them aside; a second round mends what that cost
 estimate_parasitics -placement
 free_pockets
 repair_design
-repair_timing -setup
-settle_pockets
-detailed_placement
+foreach round {1 2} {
+    estimate_parasitics -placement
+    free_pockets
+    repair_timing -setup
+    settle_pockets
+    detailed_placement
+}
 improve_placement
 
 # Use of the pockets and the south strip: standard cells and taps over the

@@ -1,4 +1,5 @@
-# Cluster session, from the netlist or from the stage named in cluster_from
+# Cluster session, from the netlist or from the stage named in cluster_from,
+# at the corners in cluster_corners (the slow one alone by default)
 
 source flow/lib/kit.tcl
 source flow/conv_cluster/tile_outline.tcl
@@ -6,9 +7,21 @@ set build $::env(CLUSTER_BUILD)
 file mkdir $build
 set_thread_count $::env(PNR_THREADS)
 
-# Slow corner, the tile's own view last
-foreach lib [concat [kit_liberty SS] $::env(TILE_LIB_SS)] {
-    read_liberty $lib
+# Each corner with the tile's own view last
+if {![info exists cluster_corners]} {
+    set cluster_corners {SS}
+}
+if {[llength $cluster_corners] > 1} {
+    define_corners {*}[string tolower $cluster_corners]
+    foreach corner $cluster_corners {
+        foreach lib [concat [kit_liberty $corner] $::env(TILE_LIB_$corner)] {
+            read_liberty -corner [string tolower $corner] $lib
+        }
+    }
+} else {
+    foreach lib [concat [kit_liberty $cluster_corners] $::env(TILE_LIB_$cluster_corners)] {
+        read_liberty $lib
+    }
 }
 
 if {$cluster_from eq "netlist"} {
