@@ -15,12 +15,13 @@ export CLUSTER_BUILD CLUSTER_NETLIST CLUSTER_SDC TILE_DB TILE_VIEW_SDC TILE_LEF 
 
 CLUSTER_COMMON := flow/lib/kit.tcl flow/lib/scan.tcl flow/conv_cluster/setup.tcl flow/conv_cluster/tile_outline.tcl
 
-.PHONY: cluster-tile-views cluster-floorplan cluster-pdn cluster-place check-notch-cases
+.PHONY: cluster-tile-views cluster-floorplan cluster-pdn cluster-place cluster-cts check-notch-cases
 
 cluster-tile-views: $(TILE_VIEWS)/conv_tile.ss.lib $(TILE_VIEWS)/conv_tile.ff.lib
 cluster-floorplan: $(CLUSTER_BUILD)/floorplan.odb
 cluster-pdn: $(CLUSTER_BUILD)/pdn.odb
 cluster-place: $(CLUSTER_BUILD)/place.odb $(CLUSTER_BUILD)/notch_check.log
+cluster-cts: $(CLUSTER_BUILD)/cts.odb
 
 # Tile views, one session a corner; the slow one also writes the abstract
 $(TILE_VIEWS)/conv_tile.ss.lib $(TILE_VIEWS)/conv_tile.lef &: flow/conv_cluster/tile_views.tcl flow/lib/kit.tcl $(TILE_DB) $(TILE_VIEW_SDC)
@@ -41,6 +42,9 @@ $(CLUSTER_BUILD)/pockets.places: flow/conv_cluster/pockets.tcl $(CLUSTER_BUILD)/
 
 $(CLUSTER_BUILD)/place.odb: flow/conv_cluster/place.tcl flow/conv_cluster/pocket_cells.tcl $(CLUSTER_BUILD)/pockets.places
 	$(call pnr,flow/conv_cluster/place.tcl,$(CLUSTER_BUILD)/place.log)
+
+$(CLUSTER_BUILD)/cts.odb: flow/conv_cluster/cts.tcl flow/conv_cluster/pocket_cells.tcl $(CLUSTER_BUILD)/place.odb $(TILE_LIB_FF)
+	$(call pnr,flow/conv_cluster/cts.tcl,$(CLUSTER_BUILD)/cts.log)
 
 # Top cells against the tiles' L outlines, on the placed DEF
 NOTCH_CHECK := openroad -no_splash -threads 4 -exit scripts/check_notch_cells.tcl
