@@ -149,9 +149,7 @@ module addr_gen #(
         end
     endfunction
 
-    // ------------------------------------------------------------------
-    // Main generator, stage S3
-    // ------------------------------------------------------------------
+    // main generator, stage S3
 
     localparam IDLE = 2'd0;
     localparam START = 2'd1;
@@ -304,9 +302,7 @@ module addr_gen #(
         end
     end
 
-    // ------------------------------------------------------------------
-    // Item chain S2, S1, S0
-    // ------------------------------------------------------------------
+    // item chain S2, S1, S0
 
     localparam TAGS = 9;
 
@@ -404,9 +400,7 @@ module addr_gen #(
     assign weight_read = valid2 & (advance_ok | ~valid0);
     assign weight_addr = addr2;
 
-    // ------------------------------------------------------------------
-    // Look-ahead walker
-    // ------------------------------------------------------------------
+    // look-ahead walker
 
     localparam WALK_IDLE = 2'd0;
     localparam WALK = 2'd1;
