@@ -227,7 +227,8 @@ The dense worst case, 32 items of 16 entries, is exactly 256 words.
 A beat is taken from the load queue when every lane that its mask names
 has an empty one-word write buffer and at least one free word in its bank.
 Each lane's word is then written in the lane's own next free bank cycle;
-a lane's reads have priority over its write. A word is freed when the
+a lane's reads have priority over its write. A lane takes at most one beat
+every two cycles. A word is freed when the
 lane's eighth filter pair has read past it. The 9-bit free count tells
 a full bank (0 free) from an empty one (256 free).
 

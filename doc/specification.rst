@@ -180,7 +180,9 @@ Pair-done events enter a three-entry buffer of the psum store. An event
 returns its credit when its first lane pair issues, and an event that finds
 the buffer empty issues its first lane pair straight from its inputs. The
 brick sequencer holds two credits, takes one when it issues the last item
-of a pair, and holds issue while it has none. The third entry covers the
+of a pair, and while it has none holds the advance that would finish a
+pair. Lanes keep issuing the entries of that last item meanwhile, so a
+returned credit lets the advance go in the next cycle. The third entry covers the
 five cycles from a credit's return to the event that it lets through, so
 the rates below hold while that loop is at most ``2*ceil(LANES/2) - 1``
 cycles.
@@ -226,7 +228,11 @@ The load port takes beats from its four-beat queue in order. An activation
 beat is taken when every lane it names has an empty write buffer and a free
 word, a weight beat when a weight window is open. Each taken beat returns
 one credit pulse. Each lane's write buffer writes its word in the lane's
-next cycle without a read. A word is freed when the eighth filter pair has
+next cycle without a read. The buffer is seen empty at the clock edge, so a
+lane takes at most one beat every two cycles, and fewer while its reads
+take the bank port. A dense lane reads a word every other cycle, so it
+still takes a beat every four cycles or better, which is twice what it
+consumes. A word is freed when the eighth filter pair has
 read past it, one word at a time.
 
 Result path
