@@ -23,8 +23,10 @@ endef
 # $(call pnr,SCRIPT,LOG,SETTINGS)
 # A layout stage runs as one session of the placer and router, with SETTINGS
 # (NAME=value words) in its environment; the script pins its thread count.
+# pnr_run is the bare command, for use in a condition.
+pnr_run = $(3) PNR_THREADS=$(PNR_THREADS) $(PNR_TOOL) -no_splash -threads $(PNR_THREADS) -exit $(1) > $(2) 2>&1
+
 define pnr
 	mkdir -p $(dir $(2))
-	$(3) PNR_THREADS=$(PNR_THREADS) $(PNR_TOOL) -no_splash -threads $(PNR_THREADS) -exit $(1) > $(2) 2>&1 \
-	  || { tail -30 $(2); exit 1; }
+	$(call pnr_run,$(1),$(2),$(3)) || { tail -30 $(2); exit 1; }
 endef
