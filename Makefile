@@ -1,0 +1,8 @@
+# Rukbat-CT convolution cluster
+
+-include rtl/sources.mk tb/bench.mk
+include tools/tools.mk
+include flow/flow.mk
+-include flow/cluster.mk
+
+.DEFAULT_GOAL := ci-flow

@@ -1,0 +1,230 @@
+# conv_tile floorplan: L-shaped tile in a rectangular die
+#
+# Lanes stand in two arms along the north and south edges. Each activation
+# bank stands upright, 42 um deep from its edge, because the kit's macros
+# have their pins on M4 at the left edge and turned by 90 degrees they could
+# only be reached through the macro. Lanes pair up, the two banks of a pair
+# facing each other across their multiply-accumulate area, 25 um of edge a
+# lane. The weight banks stand on the notch and face each other across the
+# brick registers, and the psum banks stand west of the reflex corner. The notch is the die's south-east
+# corner; the cluster mirrors the tile to bring it to the spine.
+#
+# Width: four lanes of 25 um in the south arm, a 16 um channel that holds the
+# result port registers (rows under 14 um get no taps, and the bank's halo
+# takes 1 um), and the 40 um notch: 100 + 16 + 40 = 156 um.
+# Height: cells after the scan swap plus the twelve SRAMs fill 52% of the L.
+
+source flow/conv_tile/setup.tcl
+
+foreach lef [kit_lefs] {
+    read_lef $lef
+}
+read_verilog $build/synth/conv_tile.v
+link_design conv_tile
+read_sdc $sdc
+
+set db_block [ord::get_db_block]
+set dbu [$db_block getDefUnits]
+set site_width 0.054
+set row_height 0.270
+set m4_pitch 0.048
+
+# Macros by master
+proc macros_of {master} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master} { lappend found $inst }
+    }
+    return $found
+}
+
+proc lane_of {inst} {
+    regexp {gen_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane
+    return $lane
+}
+
+set activation [lsort -command {apply {{a b} {expr {[lane_of $a] - [lane_of $b]}}}} \
+    [macros_of fakeram7_256x32]]
+set weight [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+    [macros_of fakeram_256x128]]
+set psum [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+    [macros_of fakeram_256x64]]
+set lanes [llength $activation]
+puts "floorplan: $lanes activation banks, [llength $weight] weight banks, [llength $psum] psum banks"
+
+proc master_size {inst} {
+    set master [$inst getMaster]
+    set dbu [[ord::get_db_block] getDefUnits]
+    return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+}
+lassign [master_size [lindex $activation 0]] bank_width bank_depth
+lassign [master_size [lindex $weight 0]] weight_width weight_height
+lassign [master_size [lindex $psum 0]] psum_width psum_height
+
+# Area to place: cells as they will be after the scan swap, and the SRAMs
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$db_block getInsts] {
+    set master [$inst getMaster]
+    set twin [kit_scan_twin [$master getName]]
+    if {$twin ne ""} {
+        set master [[ord::get_db] findMaster $twin]
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+# Outline
+set utilization 0.52
+set lane_pitch 25.0
+set notch 40.0
+set channel 16.0
+set arm_lanes [expr {($lanes + 1) / 2}]
+set arm [expr {$arm_lanes * $lane_pitch}]
+set width [expr {ceil(($arm + $channel + $notch) / $site_width) * $site_width}]
+set l_area [expr {($cell_area + $macro_area) / $utilization}]
+set height [expr {($l_area + $notch * $notch) / $width}]
+
+# The weight banks must clear the notch, and the psum banks fit between the
+# arms, with their 1 um halos
+set least [expr {max($weight_height + $notch, 2 * $bank_depth + $psum_height) + 2.0}]
+if {$height < $least} {
+    puts [format "floorplan: warning: %.1f um high for 52%%, raised to %.1f um" $height $least]
+    set height $least
+}
+set height [expr {ceil($height / $row_height) * $row_height}]
+set notch_x [expr {$width - $notch}]
+puts [format "floorplan: cells %.0f um2, SRAMs %.0f um2, L %.0f um2, die %.3f x %.3f um" \
+    $cell_area $macro_area $l_area $width $height]
+if {$arm + 2 * $weight_width + $channel > $width} {
+    error "floorplan: the weight banks and the north arm do not fit in $width um"
+}
+
+initialize_floorplan -site $kit_site -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
+source $kit_dir/openRoad/make_tracks.tcl
+stage_settings
+
+# Notch: no cells and no wires of the tile. The obstructions on the two pin
+# layers stop 0.1 um short of the edge that carries pins on that layer, which
+# leaves the pins their spacing; a strip that thin takes no wire of its layer.
+set gap 0.1
+create_blockage -region [list $notch_x 0 $width $notch]
+foreach layer {M1 M2 M3 M6} {
+    create_obstruction -region [list $notch_x 0 $width $notch] -layer $layer
+}
+create_obstruction -region [list [expr {$notch_x + $gap}] 0 $width $notch] -layer M4
+create_obstruction -region [list $notch_x 0 $width [expr {$notch - $gap}]] -layer M5
+
+# Rows that reach into the notch, or come within a macro's halo of it, end
+# at its west edge
+set notch_dbu [expr {round(($notch + 1.0) * $dbu)}]
+set notch_x_dbu [expr {round($notch_x * $dbu)}]
+foreach row [$db_block getRows] {
+    lassign [$row getOrigin] x y
+    if {$y >= $notch_dbu} continue
+    set site [$row getSite]
+    set sites [expr {($notch_x_dbu - $x) / [$site getWidth]}]
+    set name [$row getName]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $db_block $name $site $x $y $orient HORIZONTAL $sites [$site getWidth]
+}
+
+# Activation banks: lanes 0 up to the south arm, the rest to the north arm.
+# In a pair, the even lane's bank is mirrored so that both pin edges face the
+# shared multiply-accumulate area between them.
+proc on_grid {value step} {
+    return [expr {floor($value / $step + 1e-6) * $step}]
+}
+foreach inst $activation {
+    set lane [lane_of $inst]
+    set slot [expr {$lane % $arm_lanes}]
+    set pair [expr {$slot / 2}]
+    if {$lane < $arm_lanes} {
+        set y 0
+    } else {
+        set y [on_grid [expr {$height - $bank_depth}] $m4_pitch]
+    }
+    if {$slot % 2 == 0} {
+        set x [expr {$pair * 2 * $lane_pitch}]
+        set orient MY
+    } else {
+        set x [on_grid [expr {($pair + 1) * 2 * $lane_pitch - $bank_width}] $site_width]
+        set orient R0
+    }
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+}
+
+# Weight banks: just above the notch, bank 0 backing onto the arms' column
+# and bank 1 onto the east edge, their pin edges facing across the brick
+# register channel into which the load port's pins lead
+set y [expr {[on_grid [expr {$notch + 1.0}] $m4_pitch] + $m4_pitch}]
+place_macro -macro_name [[lindex $weight 0] getName] -location [list $arm $y] -orientation MY
+place_macro -macro_name [[lindex $weight 1] getName] \
+    -location [list [on_grid [expr {$width - $weight_width}] $site_width] $y] -orientation R0
+
+# Psum banks: on the south arm's banks, bank 1 backing onto weight bank 0's
+# column and bank 0 mirrored to face it across the output stage
+set y [on_grid $bank_depth $m4_pitch]
+if {$y < $bank_depth} {
+    set y [expr {$y + $m4_pitch}]
+}
+set psum_x1 [expr {$arm - $psum_width}]
+set psum_x0 [on_grid [expr {$psum_x1 - $channel - 2.0 - $psum_width}] $site_width]
+place_macro -macro_name [[lindex $psum 1] getName] -location [list $psum_x1 $y] -orientation R0
+place_macro -macro_name [[lindex $psum 0] getName] -location [list $psum_x0 $y] -orientation MY
+
+foreach inst [concat $activation $weight $psum] {
+    $inst setPlacementStatus FIRM
+}
+
+# Ports on the two notch edges. The load stream enters through the notch's
+# north edge on M5 and heads north into the weight channel; the result
+# stream, credits, ring, scan, clocks and resets leave through its west edge
+# on M4 into the 16 um channel. Pins sit two tracks apart, starting at the
+# reflex corner.
+proc port_bits {pattern} {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set name [$bterm getName]
+        if {[string match $pattern $name]} { lappend names $name }
+    }
+    return [lsort -dictionary $names]
+}
+
+proc pins_along {names layer x y dx dy size} {
+    foreach name $names {
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size
+        set x [expr {$x + $dx}]
+        set y [expr {$y + $dy}]
+    }
+}
+
+set pin_length 0.240
+set load_ports {}
+foreach pattern {ld_valid ld_kind* ld_addr* ld_lane_mask* ld_data*} {
+    lappend load_ports {*}[port_bits $pattern]
+}
+set west_ports {}
+foreach pattern {core_clk core_rst_n ring_clk ring_rst_n res_credit ld_credit res_valid res_last
+                 res_data* ring_in* ring_out* scan_en scan_in* scan_out*} {
+    lappend west_ports {*}[port_bits $pattern]
+}
+set x [expr {$notch_x + 0.5 - fmod($notch_x + 0.5, 0.048) + 0.012}]
+pins_along $load_ports M5 $x [expr {$notch + $pin_length / 2}] 0.096 0 [list 0.024 $pin_length]
+set y [expr {$notch - 0.5 - fmod($notch - 0.5, 0.048) + 0.012}]
+pins_along $west_ports M4 [expr {$notch_x - $pin_length / 2}] $y 0 -0.096 [list $pin_length 0.024]
+
+# Rows: none under the macros and the notch, and none too short for a tap
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x 1.0 -halo_width_y 1.0 -row_min_width 14
+
+# Scan flops in place of every plain flop
+puts "floorplan: [scan_swap scan_en] flops swapped for scan flops"
+
+report_design_area
+stage_save $build floorplan

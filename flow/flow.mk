@@ -1,0 +1,87 @@
+# Flow rules: synthesis of both levels and the tile's layout stages.
+# A stage reruns when the content of its inputs changes: each has a stamp of
+# their hashes, rewritten only when a hash differs, and the stage depends on
+# the stamp alone.
+
+TILE_BUILD := build/conv_tile
+CLUSTER_SYNTH := build/conv_cluster/synth
+TILE_SDC := constraints/conv_tile.func.sdc constraints/conv_tile.shift.sdc
+CLUSTER_SDC_FILES := constraints/conv_cluster.func.sdc constraints/conv_cluster.shift.sdc
+FLOW_LIB := $(wildcard flow/lib/*.tcl)
+TILE_SETUP := flow/conv_tile/setup.tcl $(FLOW_LIB)
+
+# Tile parameters (name value pairs) and the modules synthesized whole:
+# each multiply-accumulate unit times better built on its own
+TILE_PARAMS ?=
+TILE_KEEP ?= mac_lane
+
+# $(call stamp,STAMP,FILES,SETTINGS)
+define stamp
+	mkdir -p $(dir $(1))
+	{ sha256sum $(2); echo '$(3)'; } > $(1).new
+	if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+.PHONY: synth-tile synth-cluster floorplan-tile pdn-tile place-tile check-floorplan \
+        check-floorplan-case ci-flow FORCE
+FORCE:
+
+# Synthesis
+$(TILE_BUILD)/synth.stamp: FORCE
+	$(call stamp,$@,$(TILE_RTL) $(TILE_SDC) tools/synth.tcl tools/tools.mk flow/lib/kit.tcl,$(TILE_PARAMS) $(TILE_KEEP))
+
+$(TILE_BUILD)/synth/conv_tile.v: $(TILE_BUILD)/synth.stamp
+	$(call synthesize,conv_tile,$(TILE_RTL),constraints/conv_tile.func.sdc,$(TILE_KEEP),$(TILE_PARAMS),$(TILE_BUILD)/synth)
+	tclsh scripts/cell_count.tcl $@ conv_tile | tee $(TILE_BUILD)/synth/cells.txt
+
+$(CLUSTER_SYNTH)/../synth.stamp: FORCE
+	$(call stamp,$@,$(CLUSTER_RTL) $(CLUSTER_SDC_FILES) tools/synth.tcl tools/tools.mk flow/lib/kit.tcl,)
+
+$(CLUSTER_SYNTH)/conv_cluster.v: $(CLUSTER_SYNTH)/../synth.stamp
+	$(call synthesize,conv_cluster,$(CLUSTER_RTL),constraints/conv_cluster.func.sdc,,,$(CLUSTER_SYNTH),conv_tile)
+	tclsh scripts/cell_count.tcl $@ conv_cluster | tee $(CLUSTER_SYNTH)/cells.txt
+
+synth-tile: $(TILE_BUILD)/synth/conv_tile.v
+synth-cluster: $(CLUSTER_SYNTH)/conv_cluster.v
+
+# Tile layout stages
+$(TILE_BUILD)/floorplan.stamp: $(TILE_BUILD)/synth/conv_tile.v FORCE
+	$(call stamp,$@,$< flow/conv_tile/floorplan.tcl $(TILE_SETUP) $(TILE_SDC),)
+
+$(TILE_BUILD)/floorplan.odb: $(TILE_BUILD)/floorplan.stamp
+	$(call pnr,flow/conv_tile/floorplan.tcl,$(TILE_BUILD)/logs/floorplan.log)
+
+$(TILE_BUILD)/pdn.stamp: $(TILE_BUILD)/floorplan.odb FORCE
+	$(call stamp,$@,$< flow/conv_tile/pdn.tcl $(TILE_SETUP) $(TILE_SDC),)
+
+$(TILE_BUILD)/pdn.odb: $(TILE_BUILD)/pdn.stamp
+	$(call pnr,flow/conv_tile/pdn.tcl,$(TILE_BUILD)/logs/pdn.log)
+
+$(TILE_BUILD)/place.stamp: $(TILE_BUILD)/pdn.odb FORCE
+	$(call stamp,$@,$< flow/conv_tile/place.tcl $(TILE_SETUP) $(TILE_SDC),)
+
+$(TILE_BUILD)/place.odb: $(TILE_BUILD)/place.stamp
+	$(call pnr,flow/conv_tile/place.tcl,$(TILE_BUILD)/logs/place.log)
+
+floorplan-tile: $(TILE_BUILD)/floorplan.odb
+pdn-tile: $(TILE_BUILD)/pdn.odb
+place-tile: $(TILE_BUILD)/place.odb
+
+# Floorplan and scan targets on the placed tile
+check-floorplan: $(TILE_BUILD)/place.odb scripts/check_floorplan.tcl
+	$(call pnr,scripts/check_floorplan.tcl,$(TILE_BUILD)/logs/check_floorplan.log,CHECK_DB=$<)
+
+# The check must fail the bad case on exactly the items that it breaks
+FLOORPLAN_CASE := tests/cases/floorplan_bad
+FLOORPLAN_CASE_DB := $(TILE_BUILD)/tests/floorplan_bad.odb
+
+check-floorplan-case: $(TILE_BUILD)/place.odb scripts/check_floorplan.tcl $(FLOORPLAN_CASE)/generate.tcl
+	$(call pnr,$(FLOORPLAN_CASE)/generate.tcl,$(TILE_BUILD)/tests/generate.log,GOOD_DB=$< BAD_DB=$(FLOORPLAN_CASE_DB))
+	if $(call pnr_run,scripts/check_floorplan.tcl,$(TILE_BUILD)/tests/check.log,CHECK_DB=$(FLOORPLAN_CASE_DB)); then \
+	  echo 'floorplan case: the check passed a bad tile'; exit 1; fi
+	sed -n 's/^floorplan check: FAIL \([^:]*\):.*/\1/p' $(TILE_BUILD)/tests/check.log | sort > $(TILE_BUILD)/tests/failed.txt
+	sort $(FLOORPLAN_CASE)/expected.txt | diff - $(TILE_BUILD)/tests/failed.txt
+	@echo 'floorplan case: 1 passed, 0 failed'
+
+# Continuous integration: the tile through placement, held to the floorplan
+ci-flow: place-tile check-floorplan check-floorplan-case
