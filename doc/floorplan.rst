@@ -1,0 +1,151 @@
+Tile floorplan
+==============
+
+The tile is an L: a rectangular die with a 40 by 40 um notch cut out of one
+corner. In the tile's own frame the notch is the south-east corner. The
+cluster turns each column so that the notch faces the spine and the south
+edge, and places the top's notch flops, repeaters and clock buffer in it.
+The tile itself has no cell, row, wire or grid shape in the notch, and all its
+signal pins stand on the notch's two inner edges.
+
+The floorplan is built by ``flow/conv_tile/floorplan.tcl`` from the
+synthesized netlist. It finds the SRAMs by their masters and orders the
+activation banks by the lane index in their instance names
+(``gen_lane[3].u_act_sram.u_macro``), so it follows ``LANES``.
+
+Outline
+-------
+
+The width comes from the south arm. Each lane takes 25 um of arm edge, and
+the four lanes of an arm need 100 um. Between the arm and the notch a 16 um
+channel holds the port registers of the west notch edge: rows narrower than
+14 um get no taps, and the bank's halo takes another micron. So the die is
+100 + 16 + 40 = 156 um wide (156.006 um on the site grid).
+
+The height comes from the utilization target of 52% over the L, cells and
+SRAMs together. The cells are counted as they will be after the scan swap,
+since every flop becomes a larger scan flop right after the floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Cells after the scan swap (first full netlist, 10,329 flops)
+     - 6,409 um²
+   * - Twelve SRAMs (8 x 351.1 + 2 x 1,404.5 + 2 x 702.2)
+     - 7,022 um²
+   * - L area at 52%: (6,409 + 7,022) / 0.52
+     - 25,829 um²
+   * - Notch
+     - 40 x 40 um, 1,600 um²
+   * - Height: (25,829 + 1,600) / 156.006, on the row grid
+     - 176.040 um
+   * - Die
+     - 156.006 x 176.040 um
+
+The height has a floor of 126 um, where the weight banks would no longer clear
+the notch or the psum banks no longer fit between the arms. At the first full
+netlist it does not bind. Taps and repair buffers come after the outline is
+set, so the placed tile reads about a point and a half over 52%; the floorplan
+check allows 2 points either way. The outline is fixed at RTL freeze.
+
+Macros
+------
+
+The fakerams have all their pins on the left edge on M4. Turned by 90 degrees
+those pins could only be reached from M5 through the macro, so every bank
+stands upright (R0 or MY), and the arms run along the north and south edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Place
+     - Orientation
+   * - Activation banks, lanes 0 to 3
+     - south edge, flush, 42 um deep; pairs at x = 0 and 50 um
+     - even lane MY, odd lane R0
+   * - Activation banks, lanes 4 to 7
+     - north edge, flush, 42 um deep; pairs at x = 0 and 50 um
+     - even lane MY, odd lane R0
+   * - Weight bank 0
+     - on the notch, backing onto the arms' column at x = 100 um
+     - MY
+   * - Weight bank 1
+     - on the notch, flush with the east edge
+     - R0
+   * - Psum bank 1
+     - on the south arm, backing onto weight bank 0's column
+     - R0
+   * - Psum bank 0
+     - on the south arm, 18 um west of psum bank 1
+     - MY
+
+In each pair of lanes the even lane's bank is mirrored, so both pin edges
+face the 33 um between the two banks. That area holds the two lanes'
+multiply-accumulate units, each next to its own bank's pins. The weight banks
+face each other across a 22 um channel that holds the brick registers, and
+the load port's pins lead straight into it. The psum banks face each other
+across the output stage, west of the reflex corner, where the crossbar and
+the lane sequencers sit.
+
+Macros get a 1 um halo in which no row is kept, and rows that come within a
+micron of the notch end at its west edge.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+   * - Notch north edge (y = 40 um), eastwards from the reflex corner
+     - M5
+     - ``ld_valid``, ``ld_kind``, ``ld_addr``, ``ld_lane_mask``, ``ld_data``
+   * - Notch west edge (x = 116.006 um), southwards from the reflex corner
+     - M4
+     - clocks and resets, credits, ``res_valid``, ``res_last``, ``res_data``,
+       ring and scan ports
+
+Pins are 0.24 um long, two tracks (0.096 um) apart, and end on the notch
+edge. The supply pins are the M6 stripes.
+
+Keep-out
+--------
+
+The notch has a hard placement blockage and a routing obstruction on each of
+M1 to M6. The obstructions on M4 and M5 stop 0.1 um short of the edge that
+carries pins on that layer, so the pins keep their spacing; a strip that thin
+takes no wire of its layer. The abstract that ``write_abstract_lef`` writes
+from the placed tile has no obstruction or pin shape in the notch, so the L
+shows there as an empty corner; the kit's technology LEF has no OVERLAP
+layer to draw it with.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails on every row and M5 and M6 stripes at a 5.4 um
+pitch, and its pins are the M6 stripes. Extra M5 straps halve that pitch over
+the multiply-accumulate columns, extra M6 straps halve it over both arms, and
+both kinds are added in a 16 um band at the reflex corner, where the notch
+cuts the M6 stripes of the south arm short. The SRAMs' supply pins are M4
+rails across each macro, joined by M5 straps every 2.7 um that reach the M6
+stripes. The M5 to M6 vias are given a cut pitch, so that their cuts keep the
+spacing of the rule deck.
+
+Check
+-----
+
+``scripts/check_floorplan.tcl`` runs in CI on the placed tile
+(``make check-floorplan``). It checks the notch blockage, the utilization
+over the L, the obstructions on M1 to M6 and that no cell, row or grid shape
+lies in the notch, the pin sides and layers, the routing layers, the
+orientation and place of every SRAM, that no plain flop is left, and that
+every scan flop's enable comes from ``scan_en``. ``make check-floorplan-case``
+plants five faults in a copy of the placed tile (a bank turned by 90 degrees,
+a pin on the die's west edge, a cell in the notch, the M3 obstruction
+removed, a scan enable cut off) and requires the check to fail on exactly
+those five items.
