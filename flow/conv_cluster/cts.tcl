@@ -77,11 +77,10 @@ proc clock_arrival {pin corner} {
 proc tile_tree_delay {corner} {
     set text [read [set file [open $::env(TILE_LIB_$corner)]]]
     close $file
-    set at [string first "pin (core_clk)" $text]
-    if {$at < 0} {
-        set at [string first "pin(core_clk)" $text]
+    if {![regexp -indices {pin\s*\(\s*"?core_clk"?\s*\)} $text at]} {
+        return 0
     }
-    set text [string range $text $at end]
+    set text [string range $text [lindex $at 0] end]
     if {[regexp {max_clock_tree_path\s*;\s*cell_rise\s*\(\s*scalar\s*\)\s*\{\s*values\s*\(\s*"([-0-9.]+)"} $text -> delay]} {
         return $delay
     }
