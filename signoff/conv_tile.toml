@@ -25,3 +25,34 @@ model = ["tb/models/fakeram_256x128.v"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
+
+# Clock ports, driven by the top's clock buffers
+[[timing.port]]
+name = ["core_clk", "ring_clk"]
+driver = "BUFx8_ASAP7_75t_L"
+
+# Tile ports meet the top's notch flops: each side of a boundary path gets
+# half of the period less the setup uncertainty (derived in the tile SDC).
+[[timing.port]]
+name = ["ld_*", "res_*", "core_rst_n", "scan_en", "scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_out[0]", "scan_out[1]", "scan_out[2]"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [-0.027, 0.45]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = ["ring_rst_n", "ring_in_*", "ring_out_*", "scan_in[3]", "scan_out[3]"]
+modes = ["func"]
+input_ns = [0.0, 4.85]
+output_ns = [-0.027, 4.85]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.85]
+output_ns = [-0.027, 4.85]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
