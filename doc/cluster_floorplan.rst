@@ -55,7 +55,7 @@ routed.
      - Size
      - Reason
    * - Tile bounding box
-     - 150.012 x 153.090 um
+     - 156.006 x 176.040 um
      - tile floorplan
    * - Notch
      - 40 x 40 um
@@ -76,8 +76,8 @@ routed.
      - 0.54 um
      - the row halo
    * - Die
-     - 314.172 x 646.110 um
-     - 0.203 mm2
+     - 326.160 x 737.910 um
+     - 0.241 mm2
 
 Rows are cut around the L of each tile, not around its bounding box, with a
 halo of 1.08 um across and 0.54 um along the rows. The notches therefore
@@ -109,25 +109,25 @@ output register. Each register becomes a scan flop of 0.36 um2.
      - 1,448
      - 1,897
      - 1,219
-     - 1,432
-     - 40%
+     - 1,388
+     - 39%
    * - 1
      - 1,438
      - 1,885
      - 1,211
-     - 1,263
+     - 1,266
      - 32%
    * - 2
      - 1,428
      - 1,873
      - 1,203
-     - 1,266
-     - 33%
+     - 1,265
+     - 32%
    * - 3
      - 1,413
      - 800
      - 807
-     - 838
+     - 839
      - 22%
 
 The placed figures come from a placement with scan flops, after the first
@@ -141,7 +141,7 @@ With the plan's first notch of 30 x 30 um, pocket 0 would have about
 clock tree. The pocket must also take the pocket's clock buffers and the
 hold buffers of the boundary paths between the notch flops and the tile's
 port registers, about 2,250 bits in all when those registers are not
-balanced, so the 40 um notch stands. It leaves the densest pocket at 40%
+balanced, so the 40 um notch stands. It leaves the densest pocket at 39%
 before the clock tree.
 
 Channels
@@ -183,9 +183,10 @@ the cluster's M7 straps stop at its edges, so the tiles' M6 under the band is
 fed through the tile's own grid and counted in the tile's IR analysis. One
 supply pair runs on the spine's centre line, over the spine's own rows. It
 takes about 20 of the 625 tracks, and without it the spine's buffers would
-hang on thin M5 from the pockets, up to 110 um away. With the tiles drawing
-62.5 mW each, a trial analysis of the placed cluster put the worst drop in
-the spine at 6.2% without the pair and 1.7% with it.
+hang on thin M5 from the pockets, up to 136 um away. With the tiles drawing
+62.5 mW each, a trial analysis of the placed cluster against a provisional
+tile abstract put the worst drop in the spine at 6.2% without the pair and
+1.7% with it.
 
 South strip
 -----------
@@ -250,12 +251,12 @@ Power grid
      - over the top's rows; the tiles' own M6 stripes are their supply pins
    * - M7
      - 0.544 um
-     - 10.8 um
+     - 5.4 um
      - land on the tiles' M6 pins and on the top's M6 straps, outside the
        spine band, and one pair on the spine's centre line
    * - M8
      - 1.6 um
-     - 10.8 um
+     - 5.4 um
      - across the cluster
    * - M9
      - 1.6 um
@@ -265,14 +266,22 @@ Power grid
 The M7 pairs are placed as mirror images about the spine's centre line, so
 an R0 tile and an MY tile see their straps land on the same points of their
 own M6 pins. The tile's IR analysis is fed at exactly those points, in the
-tile's frame: 332 VDD and 322 VSS points with the present abstract. The
+tile's frame: 1,290 VDD and 1,240 VSS points with the present abstract. The
 flow checks that all eight tiles get the same set.
+
+The pitches of M7 and M8 come from a trial analysis of the placed cluster
+with each tile drawing 62.5 mW, a guess at 1.25 times its power-virus
+power until the tile's own figure exists. At 10.8 um the worst drop was
+2.0% on both rails, over the cluster's 1.6% share. Halving the pitch of M7
+and M8 brought it to 1.5% on VDD and 1.7% on VSS, while two more M9 straps
+a column gained less than 0.1%. The sign-off run with the tile's real power
+decides whether VSS needs more.
 
 Bumps lie on a 50 um grid over the whole cluster. The columns alternate
 between VDD and VSS, with VDD on the spine's centre line, so the columns at
-x = 7.086 + 100k um are VSS and those at x = 57.086 + 100k um are VDD. The
-rows are centred in the height, at y = 23.055 + 50k um, which gives seven
-columns of thirteen bumps. The cluster's IR analysis is fed at each bump
+x = 13.08 + 100k um are VSS and those at x = 63.08 + 100k um are VDD. The
+rows are centred in the height, at y = 18.955 + 50k um, which gives seven
+columns of fifteen bumps. The cluster's IR analysis is fed at each bump
 through nine points under its 16 um pad: the three M9 straps of the column,
 each at the bump's centre and 5.4 um above and below it. A single point a
 bump would force each bump's whole current through a few square microns of

@@ -28,10 +28,12 @@ add_pdn_stripe -grid cluster -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid cluster -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid cluster -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# M7 pairs every 10.8 um, mirrored about the spine so that both tile
-# orientations see the same landings, and none inside the signal band
+# M7 pairs every 5.4 um, mirrored about the spine so that both tile
+# orientations see the same landings, and none inside the signal band. M7
+# and M8 at this pitch took the trial drop from 2.0% to 1.5%; M9 straps
+# beyond three a column gained almost nothing.
 set m7_width 0.544
-set m7_pitch 10.8
+set m7_pitch 5.4
 set m7_half [expr {$m7_pitch / 2}]
 set first_vdd [expr {$spine_mid - $m7_pitch * floor($spine_mid / $m7_pitch)}]
 set left_pairs [expr {int(floor(($band_x0 - $first_vdd - $m7_half - $m7_width / 2) / $m7_pitch)) + 1}]
@@ -50,7 +52,7 @@ set spine_pair [expr {$spine_mid - $m7_half / 2}]
 add_pdn_stripe -grid cluster -layer M7 -width $m7_width -spacing [expr {$m7_half - $m7_width}] \
     -pitch $m7_pitch -offset $spine_pair -starts_with POWER -number_of_straps 1
 
-add_pdn_stripe -grid cluster -layer M8 -width 1.6 -spacing [expr {5.4 - 1.6}] -pitch 10.8 -offset 2.0 -starts_with POWER
+add_pdn_stripe -grid cluster -layer M8 -width 1.6 -spacing [expr {2.7 - 1.6}] -pitch 5.4 -offset 2.0 -starts_with POWER
 
 # Bump columns every 50 um, alternating, with VDD on the spine's centre
 # line; three M9 straps under each 16 um pad
