@@ -68,13 +68,14 @@ routed.
      - 16 rows; see `Channels`_
    * - South strip
      - 20.25 um
-     - 75 rows; see `South strip`_
+     - 75 rows, the lowest left empty; see `South strip`_
    * - Margins, west and east
      - 1.08 um
      - the same as the row halo, so no row runs beside a tile
    * - Margin, north
      - 0.54 um
-     - the row halo
+     - the row halo; the core also stops a row short of the south and
+       north edges, so that no rail reaches past the die
    * - Die
      - 326.160 x 737.910 um
      - 0.241 mm2
@@ -109,26 +110,26 @@ output register. Each register becomes a scan flop of 0.36 um2.
      - 1,448
      - 1,897
      - 1,219
-     - 1,388
-     - 39%
+     - 1,292
+     - 36%
    * - 1
      - 1,438
      - 1,885
      - 1,211
-     - 1,266
+     - 1,261
      - 32%
    * - 2
      - 1,428
      - 1,873
      - 1,203
-     - 1,265
+     - 1,260
      - 32%
    * - 3
      - 1,413
      - 800
      - 807
-     - 839
-     - 22%
+     - 836
+     - 21%
 
 The placed figures come from a placement with scan flops, after the first
 repairs and before the clock tree, against the present abstract. Pocket 0
@@ -141,7 +142,7 @@ With the plan's first notch of 30 x 30 um, pocket 0 would have about
 clock tree. The pocket must also take the pocket's clock buffers and the
 hold buffers of the boundary paths between the notch flops and the tile's
 port registers, about 2,250 bits in all when those registers are not
-balanced, so the 40 um notch stands. It leaves the densest pocket at 39%
+balanced, so the 40 um notch stands. It leaves the densest pocket at 36%
 before the clock tree.
 
 Channels
@@ -194,7 +195,7 @@ South strip
 The south strip is 20.25 um tall over the full width. The ingress and egress
 queues are held to the middle 172 um of it, 80 um either side of the spine,
 where the stream pins are. Together they hold 1,890 flops, about 690 um2 as
-scan flops, and the placed strip uses 20% of its rows. The cluster's ring
+scan flops, and the placed strip uses 21% of its rows. The cluster's ring
 node and register stay free of regions and are placed towards the west edge
 by their pins.
 

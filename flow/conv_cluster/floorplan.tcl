@@ -70,7 +70,10 @@ set spine_x0 [expr {$x_left + $tile_w}]
 set spine_x1 $x_right
 puts "floorplan: die [format %.3f $die_w] x [format %.3f $die_h] um, spine [format %.3f [expr {$spine_x1 - $spine_x0}]] um, channels [format %.3f [expr {$row_pitch - $tile_h}]] um"
 
-initialize_floorplan -die_area [list 0 0 $die_w $die_h] -core_area [list 0 0 $die_w $die_h] -site $kit_site
+# The core stops a row short of the south and north edges, so that no rail
+# or strap of the grid reaches past the die
+initialize_floorplan -die_area [list 0 0 $die_w $die_h] \
+    -core_area [list 0 $row_height $die_w [expr {$die_h - $row_height}]] -site $kit_site
 source $kit_dir/openRoad/make_tracks.tcl
 cluster_layers
 
