@@ -1,24 +1,29 @@
 Tile floorplan
 ==============
 
-The tile is an L: a rectangular die with a 40 by 40 um notch cut out of one
-corner. In the tile's own frame the notch is the south-east corner. The
-cluster turns each column so that the notch faces the spine and the south
-edge, and places the top's notch flops, repeaters and clock buffer in it.
+The tile is an L: a rectangular die with a 40 by 40 um notch cut out of its
+south-west corner. The cluster places its right column of tiles as drawn
+(R0) and mirrors the left column (MY), so every notch faces the spine and
+the south edge, and the top's notch flops, repeaters and clock buffer go in
+it. The reflex corner, the weight and psum banks, the port pins and the
+denser power straps all sit on the notch's side of the tile.
 The tile itself has no cell, row, wire or grid shape in the notch, and all its
 signal pins stand on the notch's two inner edges.
 
 The floorplan is built by ``flow/conv_tile/floorplan.tcl`` from the
 synthesized netlist. It finds the SRAMs by their masters and orders the
 activation banks by the lane index in their instance names
-(``gen_lane[3].u_act_sram.u_macro``), so it follows ``LANES``.
+(``gen_lane[3].u_act_sram.u_macro``), so it follows ``LANES``. The script
+measures x from the outer edge, the east edge away from the notch, and a
+single setting (``notch_corner``) puts the notch at the south-west or, for a
+mirrored tile, the south-east corner.
 
 Outline
 -------
 
 The width comes from the south arm. Each lane takes 25 um of arm edge, and
-the four lanes of an arm need 100 um. Between the arm and the notch a 16 um
-channel holds the port registers of the west notch edge: rows narrower than
+the four lanes of an arm need 100 um. Between the notch and the arm a 16 um
+channel holds the port registers of the notch's east edge: rows narrower than
 14 um get no taps, and the bank's halo takes another micron. So the die is
 100 + 16 + 40 = 156 um wide (156.006 um on the site grid).
 
@@ -64,34 +69,37 @@ stands upright (R0 or MY), and the arms run along the north and south edges.
      - Place
      - Orientation
    * - Activation banks, lanes 0 to 3
-     - south edge, flush, 42 um deep; pairs at x = 0 and 50 um
-     - even lane MY, odd lane R0
+     - south edge, flush, 42 um deep; pairs 0 and 50 um from the east edge,
+       lane 0 outermost
+     - even lane R0, odd lane MY
    * - Activation banks, lanes 4 to 7
-     - north edge, flush, 42 um deep; pairs at x = 0 and 50 um
-     - even lane MY, odd lane R0
+     - north edge, flush, 42 um deep; pairs 0 and 50 um from the east edge,
+       lane 4 outermost
+     - even lane R0, odd lane MY
    * - Weight bank 0
-     - on the notch, backing onto the arms' column at x = 100 um
-     - MY
-   * - Weight bank 1
-     - on the notch, flush with the east edge
+     - on the notch, backing onto the arms' column 100 um from the east edge
      - R0
+   * - Weight bank 1
+     - on the notch, flush with the west edge
+     - MY
    * - Psum bank 1
      - on the south arm, backing onto weight bank 0's column
-     - R0
-   * - Psum bank 0
-     - on the south arm, 18 um west of psum bank 1
      - MY
+   * - Psum bank 0
+     - on the south arm, 18 um east of psum bank 1
+     - R0
 
-In each pair of lanes the even lane's bank is mirrored, so both pin edges
+In each pair of lanes the odd lane's bank is mirrored, so both pin edges
 face the 33 um between the two banks. That area holds the two lanes'
 multiply-accumulate units, each next to its own bank's pins. The weight banks
 face each other across a 22 um channel that holds the brick registers, and
 the load port's pins lead straight into it. The psum banks face each other
-across the output stage, west of the reflex corner, where the crossbar and
+across the output stage, east of the reflex corner, where the crossbar and
 the lane sequencers sit.
 
 Macros get a 1 um halo in which no row is kept, and rows that come within a
-micron of the notch end at its west edge.
+micron of the notch start at its east edge, rounded up to the site grid
+(40.014 um), so their cells keep the columns of the rows above.
 
 Pins
 ----
@@ -102,10 +110,10 @@ Pins
    * - Edge
      - Layer
      - Ports
-   * - Notch north edge (y = 40 um), eastwards from the reflex corner
+   * - Notch north edge (y = 40 um), westwards from the reflex corner
      - M5
      - ``ld_valid``, ``ld_kind``, ``ld_addr``, ``ld_lane_mask``, ``ld_data``
-   * - Notch west edge (x = 116.006 um), southwards from the reflex corner
+   * - Notch east edge (x = 40 um), southwards from the reflex corner
      - M4
      - clocks and resets, credits, ``res_valid``, ``res_last``, ``res_data``,
        ring and scan ports

@@ -4,6 +4,7 @@
 # the stamp alone.
 
 TILE_BUILD := build/conv_tile
+export TILE_BUILD
 CLUSTER_SYNTH := build/conv_cluster/synth
 TILE_SDC := constraints/conv_tile.func.sdc constraints/conv_tile.shift.sdc
 CLUSTER_SDC_FILES := constraints/conv_cluster.func.sdc constraints/conv_cluster.shift.sdc

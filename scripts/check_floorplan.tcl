@@ -39,13 +39,14 @@ proc box_of {object} {
     return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
-# Notch: 40 x 40 um at the die's south-east corner
+# Notch: 40 x 40 um at the die's south-west corner, where the right column
+# of the cluster, placed R0, faces the spine and the south edge
 set notch [notch_box]
 set notch_size [expr {round(40.0 * $dbu)}]
 verdict notch_blockage [expr {[llength $notch] == 4
-    && [lindex $notch 2] == [$die xMax] && [lindex $notch 1] == [$die yMin]
+    && [lindex $notch 0] == [$die xMin] && [lindex $notch 1] == [$die yMin]
     && [lindex $notch 2] - [lindex $notch 0] == $notch_size
-    && [lindex $notch 3] - [lindex $notch 1] == $notch_size}] "no 40 x 40 um hard blockage at the south-east corner: $notch"
+    && [lindex $notch 3] - [lindex $notch 1] == $notch_size}] "no 40 x 40 um hard blockage at the south-west corner: $notch"
 lassign $notch notch_x0 notch_y0 notch_x1 notch_y1
 
 # Utilization over the L, cells and SRAMs: 52%, give or take the taps and
@@ -61,8 +62,8 @@ foreach layer {M1 M2 M3 M4 M5 M6} {
     foreach obstruction [$block getObstructions] {
         set box [$obstruction getBBox]
         if {[[$box getTechLayer] getName] ne $layer} continue
-        if {[$box xMin] <= $notch_x0 + $slack && [$box yMin] <= $notch_y0
-            && [$box xMax] >= $notch_x1 && [$box yMax] >= $notch_y1 - $slack} {
+        if {[$box xMin] <= $notch_x0 && [$box yMin] <= $notch_y0
+            && [$box xMax] >= $notch_x1 - $slack && [$box yMax] >= $notch_y1 - $slack} {
             set covered 1
         }
     }
@@ -89,7 +90,7 @@ foreach net [$block getNets] {
 }
 verdict keepout_grid [expr {$shapes == 0}] "$shapes supply shapes inside the notch"
 
-# Pins: signal ports on the notch's west edge (M4) or north edge (M5),
+# Pins: signal ports on the notch's east edge (M4) or north edge (M5),
 # supply pins on M6 alone
 set strays {}
 foreach bterm [$block getBTerms] {
@@ -100,11 +101,11 @@ foreach bterm [$block getBTerms] {
             if {$supply} {
                 set ok [expr {$layer eq "M6"}]
             } else {
-                set west [expr {$layer eq "M4" && [$box xMax] == $notch_x0
+                set east [expr {$layer eq "M4" && [$box xMin] == $notch_x1
                     && [$box yMin] >= $notch_y0 && [$box yMax] <= $notch_y1}]
                 set north [expr {$layer eq "M5" && [$box yMin] == $notch_y1
                     && [$box xMin] >= $notch_x0 && [$box xMax] <= $notch_x1}]
-                set ok [expr {$west || $north}]
+                set ok [expr {$east || $north}]
             }
             if {!$ok} { lappend strays "[$bterm getName] ($layer)" }
         }
@@ -177,17 +178,21 @@ foreach inst $banks {
 verdict activation_banks [expr {$lanes >= 6 && ![llength $wrong]}] "$lanes banks; [join $wrong {, }]"
 
 # Weight banks: standing on the notch, their pin edges facing each other
-set weights [macros_of fakeram_256x128]
-lassign $weights weight0 weight1
+# across the channel between them, the one on the notch flush with the
+# die's west edge
+set weights [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} \
+    [macros_of fakeram_256x128]]
+lassign $weights west_bank east_bank
 set ok [expr {[llength $weights] == 2}]
 if {$ok} {
-    set box0 [$weight0 getBBox]
-    set box1 [$weight1 getBBox]
-    set ok [expr {[$weight0 getOrient] eq "MY" && [$weight1 getOrient] eq "R0"
-        && [$box0 xMax] < [$box1 xMin]
-        && [$box0 yMin] >= $notch_y1 && [$box0 yMin] - $notch_y1 <= round(2.0 * $dbu)
-        && [$box1 yMin] == [$box0 yMin] && [$box1 xMax] > $notch_x0
-        && [free_width $weight0] == [$box1 xMin] - [$box0 xMax]}]
+    set west_box [$west_bank getBBox]
+    set east_box [$east_bank getBBox]
+    set gap [expr {[$east_box xMin] - [$west_box xMax]}]
+    set ok [expr {$gap > 0 && [$west_box xMin] == [$die xMin]
+        && [$west_box yMin] >= $notch_y1 && [$west_box yMin] - $notch_y1 <= round(2.0 * $dbu)
+        && [$east_box yMin] == [$west_box yMin]
+        && [lindex [pin_edge $west_bank] 1] > 0 && [lindex [pin_edge $east_bank] 1] < 0
+        && [free_width $west_bank] == $gap && [free_width $east_bank] == $gap}]
 }
 verdict weight_banks $ok "the weight banks do not stand on the notch facing each other"
 
@@ -195,7 +200,7 @@ verdict weight_banks $ok "the weight banks do not stand on the notch facing each
 set far {}
 foreach inst [macros_of fakeram_256x64] {
     lassign [box_of $inst] x0 y0 x1 y1
-    set dx [expr {max(0, $x0 - $notch_x0, $notch_x0 - $x1)}]
+    set dx [expr {max(0, $x0 - $notch_x1, $notch_x1 - $x1)}]
     set dy [expr {max(0, $y0 - $notch_y1, $notch_y1 - $y1)}]
     if {hypot($dx, $dy) > 60.0 * $dbu || $y0 < round(42.0 * $dbu)} { lappend far [$inst getName] }
 }

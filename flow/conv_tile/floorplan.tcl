@@ -6,8 +6,7 @@
 # only be reached through the macro. Lanes pair up, the two banks of a pair
 # facing each other across their multiply-accumulate area, 25 um of edge a
 # lane. The weight banks stand on the notch and face each other across the
-# brick registers, and the psum banks stand west of the reflex corner. The notch is the die's south-east
-# corner; the cluster mirrors the tile to bring it to the spine.
+# brick registers, and the psum banks stand beside the reflex corner.
 #
 # Width: four lanes of 25 um in the south arm, a 16 um channel that holds the
 # result port registers (rows under 14 um get no taps, and the bank's halo
@@ -97,11 +96,46 @@ if {$height < $least} {
     set height $least
 }
 set height [expr {ceil($height / $row_height) * $row_height}]
-set notch_x [expr {$width - $notch}]
 puts [format "floorplan: cells %.0f um2, SRAMs %.0f um2, L %.0f um2, die %.3f x %.3f um" \
     $cell_area $macro_area $l_area $width $height]
 if {$arm + 2 * $weight_width + $channel > $width} {
     error "floorplan: the weight banks and the north arm do not fit in $width um"
+}
+
+# Notch corner. The cluster places the right column R0 and the left column
+# MY, so the notch of the tile as drawn faces the spine at the south-west;
+# se mirrors the whole floorplan. Positions along x below count from the
+# outer edge, the one away from the notch, and die_x turns them into the
+# die's frame.
+set notch_corner sw
+
+proc die_x {x size} {
+    global notch_corner width
+    if {$notch_corner eq "sw"} {
+        return [expr {round(($width - $x - $size) * 1000.0) / 1000.0}]
+    }
+    return $x
+}
+
+# Orientation of a fakeram whose pin edge faces the notch side or the outer
+# edge. Upright, its pins are on its left.
+proc facing {side} {
+    global notch_corner
+    set west [expr {($side eq "notch") == ($notch_corner eq "sw")}]
+    return [expr {$west ? "R0" : "MY"}]
+}
+
+# Notch box, and its inner vertical edge, which meets the reflex corner
+if {$notch_corner eq "sw"} {
+    set notch_x0 0.0
+    set notch_x1 $notch
+    set inner_x $notch_x1
+    set inward 1
+} else {
+    set notch_x0 [expr {$width - $notch}]
+    set notch_x1 $width
+    set inner_x $notch_x0
+    set inward -1
 }
 
 initialize_floorplan -site $kit_site -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
@@ -112,31 +146,44 @@ stage_settings
 # layers stop 0.1 um short of the edge that carries pins on that layer, which
 # leaves the pins their spacing; a strip that thin takes no wire of its layer.
 set gap 0.1
-create_blockage -region [list $notch_x 0 $width $notch]
+create_blockage -region [list $notch_x0 0 $notch_x1 $notch]
 foreach layer {M1 M2 M3 M6} {
-    create_obstruction -region [list $notch_x 0 $width $notch] -layer $layer
+    create_obstruction -region [list $notch_x0 0 $notch_x1 $notch] -layer $layer
 }
-create_obstruction -region [list [expr {$notch_x + $gap}] 0 $width $notch] -layer M4
-create_obstruction -region [list $notch_x 0 $width [expr {$notch - $gap}]] -layer M5
+if {$notch_corner eq "sw"} {
+    create_obstruction -region [list $notch_x0 0 [expr {$notch_x1 - $gap}] $notch] -layer M4
+} else {
+    create_obstruction -region [list [expr {$notch_x0 + $gap}] 0 $notch_x1 $notch] -layer M4
+}
+create_obstruction -region [list $notch_x0 0 $notch_x1 [expr {$notch - $gap}]] -layer M5
 
-# Rows that reach into the notch, or come within a macro's halo of it, end
-# at its west edge
+# Rows that reach into the notch, or come within a macro's halo of it, stop
+# at its inner edge. A row that starts there starts on the site grid, so its
+# cells keep the columns of the rows above.
 set notch_dbu [expr {round(($notch + 1.0) * $dbu)}]
-set notch_x_dbu [expr {round($notch_x * $dbu)}]
+set inner_dbu [expr {round($inner_x * $dbu)}]
 foreach row [$db_block getRows] {
     lassign [$row getOrigin] x y
     if {$y >= $notch_dbu} continue
     set site [$row getSite]
-    set sites [expr {($notch_x_dbu - $x) / [$site getWidth]}]
+    set step [$site getWidth]
     set name [$row getName]
     set orient [$row getOrient]
+    set end [expr {$x + [$row getSiteCount] * $step}]
+    if {$notch_corner eq "sw"} {
+        set x [expr {(($inner_dbu + $step - 1) / $step) * $step}]
+        set sites [expr {($end - $x) / $step}]
+    } else {
+        set sites [expr {($inner_dbu - $x) / $step}]
+    }
     odb::dbRow_destroy $row
-    odb::dbRow_create $db_block $name $site $x $y $orient HORIZONTAL $sites [$site getWidth]
+    odb::dbRow_create $db_block $name $site $x $y $orient HORIZONTAL $sites $step
 }
 
 # Activation banks: lanes 0 up to the south arm, the rest to the north arm.
-# In a pair, the even lane's bank is mirrored so that both pin edges face the
-# shared multiply-accumulate area between them.
+# In a pair, the even lane's bank faces the notch side and the odd lane's
+# the outer edge, so that both pin edges face the shared multiply-accumulate
+# area between them.
 proc on_grid {value step} {
     return [expr {floor($value / $step + 1e-6) * $step}]
 }
@@ -151,32 +198,35 @@ foreach inst $activation {
     }
     if {$slot % 2 == 0} {
         set x [expr {$pair * 2 * $lane_pitch}]
-        set orient MY
+        set orient [facing notch]
     } else {
         set x [on_grid [expr {($pair + 1) * 2 * $lane_pitch - $bank_width}] $site_width]
-        set orient R0
+        set orient [facing outer]
     }
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+    place_macro -macro_name [$inst getName] -location [list [die_x $x $bank_width] $y] -orientation $orient
 }
 
 # Weight banks: just above the notch, bank 0 backing onto the arms' column
-# and bank 1 onto the east edge, their pin edges facing across the brick
-# register channel into which the load port's pins lead
+# and bank 1 onto the notch side's edge, their pin edges facing across the
+# brick register channel into which the load port's pins lead
 set y [expr {[on_grid [expr {$notch + 1.0}] $m4_pitch] + $m4_pitch}]
-place_macro -macro_name [[lindex $weight 0] getName] -location [list $arm $y] -orientation MY
+place_macro -macro_name [[lindex $weight 0] getName] -location [list [die_x $arm $weight_width] $y] \
+    -orientation [facing notch]
 place_macro -macro_name [[lindex $weight 1] getName] \
-    -location [list [on_grid [expr {$width - $weight_width}] $site_width] $y] -orientation R0
+    -location [list [die_x [expr {$width - $weight_width}] $weight_width] $y] -orientation [facing outer]
 
 # Psum banks: on the south arm's banks, bank 1 backing onto weight bank 0's
-# column and bank 0 mirrored to face it across the output stage
+# column and bank 0 turned to face it across the output stage
 set y [on_grid $bank_depth $m4_pitch]
 if {$y < $bank_depth} {
     set y [expr {$y + $m4_pitch}]
 }
 set psum_x1 [expr {$arm - $psum_width}]
 set psum_x0 [on_grid [expr {$psum_x1 - $channel - 2.0 - $psum_width}] $site_width]
-place_macro -macro_name [[lindex $psum 1] getName] -location [list $psum_x1 $y] -orientation R0
-place_macro -macro_name [[lindex $psum 0] getName] -location [list $psum_x0 $y] -orientation MY
+place_macro -macro_name [[lindex $psum 1] getName] -location [list [die_x $psum_x1 $psum_width] $y] \
+    -orientation [facing outer]
+place_macro -macro_name [[lindex $psum 0] getName] -location [list [die_x $psum_x0 $psum_width] $y] \
+    -orientation [facing notch]
 
 foreach inst [concat $activation $weight $psum] {
     $inst setPlacementStatus FIRM
@@ -184,9 +234,9 @@ foreach inst [concat $activation $weight $psum] {
 
 # Ports on the two notch edges. The load stream enters through the notch's
 # north edge on M5 and heads north into the weight channel; the result
-# stream, credits, ring, scan, clocks and resets leave through its west edge
-# on M4 into the 16 um channel. Pins sit two tracks apart, starting at the
-# reflex corner.
+# stream, credits, ring, scan, clocks and resets leave through its inner
+# vertical edge on M4 into the 16 um channel. Pins sit two tracks apart,
+# starting at the reflex corner and running away from it.
 proc port_bits {pattern} {
     set names {}
     foreach bterm [[ord::get_db_block] getBTerms] {
@@ -209,15 +259,16 @@ set load_ports {}
 foreach pattern {ld_valid ld_kind* ld_addr* ld_lane_mask* ld_data*} {
     lappend load_ports {*}[port_bits $pattern]
 }
-set west_ports {}
+set side_ports {}
 foreach pattern {core_clk core_rst_n ring_clk ring_rst_n res_credit ld_credit res_valid res_last
                  res_data* ring_in* ring_out* scan_en scan_in* scan_out*} {
-    lappend west_ports {*}[port_bits $pattern]
+    lappend side_ports {*}[port_bits $pattern]
 }
-set x [expr {$notch_x + 0.5 - fmod($notch_x + 0.5, 0.048) + 0.012}]
-pins_along $load_ports M5 $x [expr {$notch + $pin_length / 2}] 0.096 0 [list 0.024 $pin_length]
+set x [expr {$inner_x - $inward * 0.5}]
+set x [expr {$x - fmod($x, 0.048) + 0.012}]
+pins_along $load_ports M5 $x [expr {$notch + $pin_length / 2}] [expr {-$inward * 0.096}] 0 [list 0.024 $pin_length]
 set y [expr {$notch - 0.5 - fmod($notch - 0.5, 0.048) + 0.012}]
-pins_along $west_ports M4 [expr {$notch_x - $pin_length / 2}] $y 0 -0.096 [list $pin_length 0.024]
+pins_along $side_ports M4 [expr {$inner_x + $inward * $pin_length / 2}] $y 0 -0.096 [list $pin_length 0.024]
 
 # Rows: none under the macros and the notch, and none too short for a tap
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \

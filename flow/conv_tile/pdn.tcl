@@ -25,14 +25,22 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # Denser straps, placed halfway between the base stripes. Columns and bands
 # come from the macros: a multiply-accumulate column lies between the two
 # banks of a lane pair, the arms are as deep as the activation banks, and
-# the reflex corner is the channel west of the notch.
+# the reflex corner is the channel beside the notch's inner edge.
 set db_block [ord::get_db_block]
 set dbu [$db_block getDefUnits]
 set die [$db_block getDieArea]
 set height [expr {double([$die yMax]) / $dbu}]
 lassign [notch_box] notch_x0 notch_y0 notch_x1 notch_y1
-set notch_x [expr {double($notch_x0) / $dbu}]
 set notch_top [expr {double($notch_y1) / $dbu}]
+
+# The reflex corner's channel lies beside the notch's inner edge
+if {$notch_x0 == [$die xMin]} {
+    set channel_x0 [expr {double($notch_x1) / $dbu}]
+    set channel_x1 [expr {$channel_x0 + 16.0}]
+} else {
+    set channel_x1 [expr {double($notch_x0) / $dbu}]
+    set channel_x0 [expr {$channel_x1 - 16.0}]
+}
 
 proc strap_set {layer width spacing from to base} {
     set first [expr {$base + 2.7 + ceil(($from - $base - 2.7) / 5.4) * 5.4}]
@@ -57,7 +65,7 @@ foreach {left right} $banks {
     set to [expr {double([lindex $right 0]) / $dbu}]
     strap_set M5 0.12 0.072 $from $to 0.3
 }
-strap_set M5 0.12 0.072 [expr {$notch_x - 16.0}] $notch_x 0.3
+strap_set M5 0.12 0.072 $channel_x0 $channel_x1 0.3
 set depth 42.0
 strap_set M6 0.288 0.096 0 $depth 0.513
 strap_set M6 0.288 0.096 [expr {$height - $depth}] $height 0.513

@@ -6,6 +6,9 @@ source flow/lib/scan.tcl
 
 set block conv_tile
 set build build/conv_tile
+if {[info exists ::env(TILE_BUILD)]} {
+    set build $::env(TILE_BUILD)
+}
 set sdc constraints/conv_tile.func.sdc
 set_thread_count $::env(PNR_THREADS)
 

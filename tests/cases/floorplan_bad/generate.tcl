@@ -1,6 +1,7 @@
 # Bad input for the floorplan check: the placed tile with five faults, one
 # for each of the checks named in expected.txt. Needs GOOD_DB and BAD_DB.
 
+source flow/lib/stage.tcl
 read_db $::env(GOOD_DB)
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -14,14 +15,14 @@ foreach inst [$block getInsts] {
     }
 }
 
-# A load port moved to the die's west edge
+# A load port moved off the notch to the die's west edge
 place_pin -pin_name {ld_data[0]} -layer M4 -location {0.12 100.008} -pin_size {0.24 0.024}
 
-# A cell dropped into the notch
-set die [$block getDieArea]
+# A cell dropped into the middle of the notch
+lassign [notch_box] x0 y0 x1 y1
 foreach inst [$block getInsts] {
     if {[string match NAND2* [[$inst getMaster] getName]]} {
-        $inst setLocation [expr {[$die xMax] - round(20 * $dbu)}] [expr {round(20 * $dbu)}]
+        $inst setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
         break
     }
 }
