@@ -4,5 +4,6 @@
 include tools/tools.mk
 include flow/flow.mk
 -include flow/cluster.mk
+-include ci.mk
 
 .DEFAULT_GOAL := ci-flow

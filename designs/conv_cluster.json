@@ -72,7 +72,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=sparsity",
+      "+test=kernels",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=ring_core",
+      "+test=registers",
+      "+test=bist",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

@@ -73,7 +73,16 @@
     "seconds": 40,
     "instance": "dut.u_tile0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=sparsity",
+      "+test=kernels",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=ring_core",
+      "+test=registers",
+      "+test=bist",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/specification.rst",
