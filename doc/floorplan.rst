@@ -144,6 +144,31 @@ rails across each macro, joined by M5 straps every 2.7 um that reach the M6
 stripes. The M5 to M6 vias are given a cut pitch, so that their cuts keep the
 spacing of the rule deck.
 
+Scan chains
+-----------
+
+Every flop becomes a scan flop right after the floorplan, and the chains are
+stitched after the first global placement, by location. The ``core_clk``
+flops are put in order along a serpentine through bands of rows 3 um high,
+from the south edge up, west to east in even bands and back in odd ones, and
+that order is cut into chains 0 to 2 of equal length. The ``ring_clk`` flops
+form chain 3 in the same way. Each chain runs from ``scan_in[c]`` to
+``scan_out[c]``, where the stitch replaces the RTL's tie to 0. A
+synchronizer's first stage is always followed directly by its second stage,
+so no chain ends on a first stage and a first stage drives nothing but its
+second stage.
+
+The kit's scan flop has only an inverted output, and each flop's ``SI``
+takes the ``QN`` of the flop before it. A bit is therefore inverted once for
+every flop that it passes, and ``scan_out[c]`` gives the bit shifted in at
+``scan_in[c]`` inverted as many times as chain *c* has flops.
+``build/conv_tile/scan_chains.txt`` lists every chain's flops in shift order,
+with each chain's length and inversion count. The first placed tile of the
+full netlist had chains of 3,492, 3,492, 3,492 and 86 flops.
+
+The scan enable reaches its 10,600 loads through a tree of buffers and
+inverters that the electrical repair builds after placement.
+
 Check
 -----
 
@@ -151,9 +176,12 @@ Check
 (``make check-floorplan``). It checks the notch blockage, the utilization
 over the L, the obstructions on M1 to M6 and that no cell, row or grid shape
 lies in the notch, the pin sides and layers, the routing layers, the
-orientation and place of every SRAM, that no plain flop is left, and that
-every scan flop's enable comes from ``scan_en``. ``make check-floorplan-case``
-plants five faults in a copy of the placed tile (a bank turned by 90 degrees,
-a pin on the die's west edge, a cell in the notch, the M3 obstruction
-removed, a scan enable cut off) and requires the check to fail on exactly
-those five items.
+orientation and place of every SRAM, that no plain flop is left, that every
+scan flop's enable comes from ``scan_en``, and the chains: four of them from
+``scan_in[c]`` to ``scan_out[c]``, three on ``core_clk`` and one on
+``ring_clk``, every scan flop in exactly one, and none ending on a
+synchronizer's first stage. ``make check-floorplan-case`` plants six faults
+in a copy of the placed tile (a bank turned by 90 degrees, a pin on the
+die's west edge, a cell in the notch, the M3 obstruction removed, a scan
+enable cut off, a chain cut open) and requires the check to fail on exactly
+those six items.

@@ -3,6 +3,7 @@
 
 source flow/lib/kit.tcl
 source flow/lib/stage.tcl
+source flow/lib/scan.tcl
 read_db $::env(CHECK_DB)
 stage_settings
 
@@ -241,6 +242,77 @@ foreach inst [$block getInsts] {
 }
 verdict scan_flops [expr {$plain == 0 && $scan > 0}] "$plain plain flops left beside $scan scan flops"
 verdict scan_enable [expr {![llength $loose]}] "[llength $loose] scan flops without scan_en, such as [lindex $loose 0]"
+
+# Chains: scan_in[c] to scan_out[c] through buffers and the flops alone,
+# three of core_clk flops and one of ring_clk flops, every scan flop in
+# exactly one, and none ending on a synchronizer's first stage
+proc chain_successors {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {[$iterm getIoType] ne "INPUT"} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+                    lappend found $inst
+                } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+                    lappend next [[$inst findITerm Y] getNet]
+                }
+            }
+            foreach bterm [$net getBTerms] {
+                if {[string match scan_out* [$bterm getName]]} { lappend found [$bterm getName] }
+            }
+        }
+        set nets [lsearch -all -inline -not $next NULL]
+    }
+    return $found
+}
+
+set domain {}
+foreach inst [scan_domain core_clk] { dict set domain [$inst getName] core_clk }
+foreach inst [scan_domain ring_clk] { dict set domain [$inst getName] ring_clk }
+set chained {}
+set faults {}
+foreach chain {0 1 2 3} clock {core_clk core_clk core_clk ring_clk} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set last ""
+    set length 0
+    while {1} {
+        set next [expr {$net eq "NULL" ? {} : [chain_successors $net]}]
+        if {[llength $next] != 1} {
+            lappend faults "chain $chain breaks after [expr {$last eq "" ? "scan_in" : [$last getName]}] ([llength $next] successors)"
+            break
+        }
+        set next [lindex $next 0]
+        if {[string match scan_out* $next]} {
+            if {$next ne "scan_out\[$chain\]"} { lappend faults "chain $chain ends at $next" }
+            if {$last ne "" && [regexp {\.stage1(\$.*)?$} [$last getName]]} { lappend faults "chain $chain ends on [$last getName]" }
+            break
+        }
+        set name [$next getName]
+        if {[dict exists $chained $name]} {
+            lappend faults "chain $chain meets $name a second time"
+            break
+        }
+        dict set chained $name $chain
+        if {![dict exists $domain $name] || [dict get $domain $name] ne $clock} {
+            lappend faults "chain $chain holds $name, which is not on $clock"
+        }
+        incr length
+        set last $next
+        set net [[$next findITerm QN] getNet]
+    }
+    puts "floorplan check: chain $chain, $length flops on $clock"
+}
+set loose 0
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $chained [$inst getName]]} { incr loose }
+}
+if {$loose} { lappend faults "$loose scan flops in no chain" }
+verdict scan_chains [expr {![llength $faults]}] [join [lrange $faults 0 2] {; }]
 
 puts "floorplan check: $passed passed, $failed failed"
 if {$failed} {

@@ -1,18 +1,24 @@
-# conv_tile placement: global placement, port buffers, repair, legal placement
+# conv_tile placement: global placement, scan chains, port buffers, repair, legal placement
 
 source flow/conv_tile/setup.tcl
 stage_open $build pdn $sdc
 
-# Global placement, timed against the functional constraints. Five draws of
-# the placer's seed spread the worst slack over 40 ps; draw 2 was the best.
+# Global placement, timed against the functional constraints. Draws of the
+# placer's seed spread the worst slack by 40 ps on this floorplan, and draw 2
+# gave the best start among five.
 global_placement -random_seed 2 -timing_driven -routability_driven -density 0.60
 estimate_parasitics -placement
 stage_report $build global_place
 stage_save $build global_place
 
-# Port buffers and electrical repair
+# Scan chains by location: three of core_clk flops and one of ring_clk
+# flops, in serpentines through 3 um bands of rows
+scan_stitch {core_clk 3 ring_clk 1} 3.0 $build/scan_chains.txt
+
+# Port buffers and electrical repair. The scan enable is held by case
+# analysis, which would leave its 10,000 loads on one net without -case_ports.
 buffer_ports
-repair_design
+repair_design -case_ports
 estimate_parasitics -placement
 
 # Legal placement

@@ -43,3 +43,179 @@ proc scan_swap {scan_enable} {
     }
     return $swapped
 }
+
+# Scan flops of one clock, reached from its port through clock gates and
+# buffers
+proc scan_domain {clock_port} {
+    set block [ord::get_db_block]
+    set nets [list [[$block findBTerm $clock_port] getNet]]
+    set seen {}
+    set flops {}
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            if {[dict exists $seen [$net getName]]} continue
+            dict set seen [$net getName] 1
+            foreach iterm [$net getITerms] {
+                if {[$iterm getIoType] ne "INPUT"} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                set pin [[$iterm getMTerm] getName]
+                if {[string match SDFH* $master] && $pin eq "CLK"} {
+                    lappend flops $inst
+                } elseif {[string match ICG* $master] && $pin eq "CLK"} {
+                    lappend next [[$inst findITerm GCLK] getNet]
+                } elseif {[regexp {^(BUF|HB)} $master]} {
+                    lappend next [[$inst findITerm Y] getNet]
+                }
+            }
+        }
+        set nets [lsearch -all -inline -not $next NULL]
+    }
+    return $flops
+}
+
+# Flops in shift order: a synchronizer's first stage travels with its second
+# stage right behind it, so that it drives only that stage. The rest follow a
+# serpentine through bands of rows, west to east in even bands.
+proc scan_order {flops band} {
+    set by_name {}
+    foreach inst $flops {
+        dict set by_name [$inst getName] $inst
+    }
+    set seconds {}
+    set units {}
+    foreach inst $flops {
+        set name [$inst getName]
+        if {[regexp {^(.*\.)stage1(\$.*)?$} $name -> prefix]} {
+            set partner ""
+            foreach other [dict keys $by_name] {
+                if {[string first "${prefix}stage2" $other] == 0} { set partner $other }
+            }
+            if {$partner eq ""} {
+                error "scan: no second stage beside $name"
+            }
+            dict set seconds $partner 1
+            lappend units [list $inst [dict get $by_name $partner]]
+        }
+    }
+    foreach inst $flops {
+        set name [$inst getName]
+        if {![regexp {\.stage1(\$.*)?$} $name] && ![dict exists $seconds $name]} {
+            lappend units [list $inst]
+        }
+    }
+    set keyed {}
+    set dbu [[ord::get_db_block] getDefUnits]
+    foreach unit $units {
+        lassign [[lindex $unit 0] getLocation] x y
+        set row [expr {int($y / ($band * $dbu))}]
+        lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $unit]
+    }
+    set order {}
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        lappend order {*}[lindex $item 2]
+    }
+    return $order
+}
+
+proc scan_net {iterm name} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] $name]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# Remove a cell that drives nothing any more, and then its drivers that are
+# left driving nothing
+proc scan_prune {inst} {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} return
+        } else {
+            lappend inputs $net
+        }
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm getIoType] eq "OUTPUT"} {
+            $iterm disconnect
+            odb::dbNet_destroy $net
+        }
+    }
+    odb::dbInst_destroy $inst
+    foreach net $inputs {
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT"} { scan_prune [$iterm getInst] }
+        }
+    }
+}
+
+# Stitch chains by location. Spec is a list of {clock_port chains}, chains
+# numbered in that order from scan_in[0]/scan_out[0]. Each flop's SI takes the
+# QN of the flop before it, so a bit is inverted once for every flop it
+# passes. The RTL ties each scan_out low through a buffer: the buffer now
+# takes the last flop's QN. Writes the chain order to file.
+proc scan_stitch {spec band file} {
+    set block [ord::get_db_block]
+    set chain 0
+    set report [list "# chain position instance; a bit is inverted once for every flop it passes"]
+    foreach {clock_port count} $spec {
+        set order [scan_order [scan_domain $clock_port] $band]
+        set total [llength $order]
+        set start 0
+        for {set part 0} {$part < $count} {incr part} {
+            set end [expr {($part + 1) * $total / $count}]
+            set flops [lrange $order $start [expr {$end - 1}]]
+            set start $end
+
+            set in_port [$block findBTerm "scan_in\[$chain\]"]
+            set net [$in_port getNet]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+                $in_port connect $net
+            }
+            foreach inst $flops {
+                set si [$inst findITerm SI]
+                $si disconnect
+                $si connect $net
+                set net [scan_net [$inst findITerm QN] "[$inst getName]_scan"]
+            }
+
+            set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+            set driver ""
+            foreach iterm [$out_net getITerms] {
+                if {[$iterm getIoType] eq "OUTPUT"} { set driver $iterm }
+            }
+            set buffer [$driver getInst]
+            if {![string match BUF* [[$buffer getMaster] getName]]} {
+                error "scan: scan_out\[$chain\] is driven by [[$buffer getMaster] getName], not a buffer"
+            }
+            set input [$buffer findITerm A]
+            set tie [$input getNet]
+            $input disconnect
+            $input connect $net
+            foreach iterm [$tie getITerms] {
+                if {[$iterm getIoType] eq "OUTPUT"} { scan_prune [$iterm getInst] }
+            }
+
+            set length [llength $flops]
+            lappend report "chain $chain clock $clock_port flops $length inversions $length"
+            set position 0
+            foreach inst $flops {
+                lappend report "$chain $position [string map {\\ {}} [$inst getName]]"
+                incr position
+            }
+            puts "scan: chain $chain on $clock_port, $length flops"
+            incr chain
+        }
+    }
+    set channel [open $file w]
+    puts $channel [join $report \n]
+    close $channel
+}

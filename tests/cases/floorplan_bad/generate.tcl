@@ -1,4 +1,4 @@
-# Bad input for the floorplan check: the placed tile with five faults, one
+# Bad input for the floorplan check: the placed tile with six faults, one
 # for each of the checks named in expected.txt. Needs GOOD_DB and BAD_DB.
 
 source flow/lib/stage.tcl
@@ -41,5 +41,13 @@ foreach inst [$block getInsts] {
         break
     }
 }
+
+# One chain cut: the scan input of the last scan flop left open
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        set cut $inst
+    }
+}
+[$cut findITerm SI] disconnect
 
 write_db $::env(BAD_DB)
