@@ -32,6 +32,15 @@ module out_stage #(
     localparam STEPS = (LANES + 1) / 2;
     localparam BRICKS_W = 112 * LANES;
 
+    // Copied every cycle: QUANT writes are refused while a job starts or runs.
+    reg  [15:0] scale;
+    reg  [4:0]  shift;
+
+    always @(posedge clk) begin
+        scale <= cfg_scale;
+        shift <= cfg_shift;
+    end
+
     // ReLU and scale
     reg        x_valid;
     reg        x_seal;
@@ -46,7 +55,7 @@ module out_stage #(
         for (s = 0; s < 4; s = s + 1) begin : gen_multiply
             wire [23:0] sum = sum_data[24*s +: 24];
             wire [22:0] value = sum[23] ? 23'd0 : sum[22:0];
-            assign products[39*s +: 39] = value * cfg_scale;
+            assign products[39*s +: 39] = value * scale;
         end
     endgenerate
 
@@ -83,7 +92,7 @@ module out_stage #(
 
     generate
         for (s = 0; s < 4; s = s + 1) begin : gen_requantize
-            wire [39:0] shifted = {x_products[39*s +: 39], 1'b0} >> cfg_shift;
+            wire [39:0] shifted = {x_products[39*s +: 39], 1'b0} >> shift;
             wire above = |shifted[39:8];
             wire [7:0] rounded = {1'b0, shifted[7:1]} + {7'd0, shifted[0]};
             assign results[7*s +: 7] = (above | rounded[7]) ? 7'd127 : rounded[6:0];

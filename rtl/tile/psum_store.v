@@ -3,8 +3,9 @@
 // the engine sees two free slots while a third event is being worked on.
 // An event then issues one lane pair a cycle: a first pass writes the two
 // banks, a middle pass reads, adds and writes back, and a last or only pass
-// hands the sums to the output stage. A write-back takes the bank port ahead
-// of any new lane pair.
+// hands the sums to the output stage. Bank data is registered before the
+// add, and a middle pass takes the bank port again four cycles after its
+// read to write back, ahead of any new lane pair.
 module psum_store #(
     parameter LANES = 8
 ) (
@@ -121,6 +122,9 @@ module psum_store #(
     reg        w_middle;
     wire       write_back = w_valid & w_middle;
 
+    // A write-back is in its bank five cycles after its read issued. The same
+    // address is read next by the same pair of the next pass, at least eight
+    // events and so 24 issues later, so no address compare is needed.
     wire can_start = (step != 3'd0) | ~head_last | stage_free;
     wire issue = (~bypass | pair_valid) & can_start & ~(head_port & write_back);
     wire retire = issue & last_step;
@@ -236,7 +240,7 @@ module psum_store #(
         r_sums <= step_sums;
     end
 
-    // stage D: read data back, add
+    // stage D: read data back
     reg        d_valid;
     reg        d_reads;
     reg        d_middle;
@@ -280,17 +284,62 @@ module psum_store #(
     end
 
     // Bank data is only defined in the cycle after a read, so each bank's
-    // word is masked unless this lane pair read it.
+    // word is masked unless this lane pair read it. The word is registered
+    // before the add because the macro's output delay leaves too little of
+    // the cycle for a 24-bit carry.
     wire [47:0] old_even = (d_reads & d_banks[0]) ? ps_rdata[47:0] : 48'd0;
     wire [47:0] old_odd = (d_reads & d_banks[1]) ? ps_rdata[111:64] : 48'd0;
-    wire [95:0] old_sums = {old_odd, old_even};
     wire unused_rdata = ^{ps_rdata[127:112], ps_rdata[63:48]};
+
+    // stage A: add
+    reg        a_valid;
+    reg        a_middle;
+    reg        a_out;
+    reg        a_seal;
+    reg  [2:0] a_step;
+    reg  [2:0] a_pair;
+    reg  [1:0] a_banks;
+    reg  [7:0] a_addr;
+    reg  [95:0] a_sums;
+    reg  [95:0] a_old;
+    wire a_clk;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            a_valid <= 1'b0;
+        end else begin
+            a_valid <= d_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        a_middle <= d_middle;
+        a_out <= d_out;
+        a_seal <= d_seal;
+        a_step <= d_step;
+        a_pair <= d_pair;
+        a_banks <= d_banks;
+        a_addr <= d_addr;
+    end
+
+    clock_gate u_cg_a (
+        .clk(clk),
+        .enable(d_valid),
+        .scan_en(scan_en),
+        .gclk(a_clk)
+    );
+
+    always @(posedge a_clk) begin
+        a_sums <= d_sums;
+        a_old <= {old_odd, old_even};
+    end
+
     wire [95:0] new_sums;
 
     genvar s;
     generate
         for (s = 0; s < 4; s = s + 1) begin : gen_add
-            assign new_sums[24*s +: 24] = d_sums[24*s +: 24] + old_sums[24*s +: 24];
+            assign new_sums[24*s +: 24] = a_sums[24*s +: 24] + a_old[24*s +: 24];
         end
     endgenerate
 
@@ -306,23 +355,23 @@ module psum_store #(
         if (!rst_n) begin
             w_valid <= 1'b0;
         end else begin
-            w_valid <= d_valid;
+            w_valid <= a_valid;
         end
     end
 
     always @(posedge clk) begin
-        w_middle <= d_middle;
-        w_out <= d_out;
-        w_seal <= d_seal;
-        w_step <= d_step;
-        w_pair <= d_pair;
-        w_banks <= d_banks;
-        w_addr <= d_addr;
+        w_middle <= a_middle;
+        w_out <= a_out;
+        w_seal <= a_seal;
+        w_step <= a_step;
+        w_pair <= a_pair;
+        w_banks <= a_banks;
+        w_addr <= a_addr;
     end
 
     clock_gate u_cg_w (
         .clk(clk),
-        .enable(d_valid),
+        .enable(a_valid),
         .scan_en(scan_en),
         .gclk(w_clk)
     );
@@ -338,6 +387,6 @@ module psum_store #(
     assign sum_pair = w_pair;
     assign sum_seal = w_seal;
 
-    assign busy = (count != 2'd0) | r_valid | d_valid | w_valid | (ps_we != 2'b00);
+    assign busy = (count != 2'd0) | r_valid | d_valid | a_valid | w_valid | (ps_we != 2'b00);
 
 endmodule
