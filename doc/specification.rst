@@ -353,6 +353,21 @@ cycles. The synchronized signal resets the logic behind each port and gates
 port accepts a transfer while the logic behind it is in reset, and the
 network-on-chip never sees an output change between clock edges.
 
+Size
+----
+
+``LANES`` is 8. Trial synthesis gave 35,781 cells for the tile at 8 lanes
+and 30,802 at 6, against the plan's estimate of 24,000. Each lane costs
+about 2,500 cells; the rest, about 15,800, is mostly storage that this
+specification requires (staging buffer, pair-done buffer, result and load
+queues) and the address generator. Since no lane count from 6 to 10 comes
+near the estimate, we keep the planned 8 lanes, and with them the full
+throughput and twelve SRAMs per tile. The planned size of a tile is
+therefore about 36,000 cells after synthesis and 39,000 placed, and that of
+the top about 27,000 (*Trial synthesis and the lane count* in the run
+records has the figures). The tile outline, notch and pocket sizes follow
+from these counts in the floorplan documents.
+
 Scan
 ----
 
