@@ -110,40 +110,40 @@ output register. Each register becomes a scan flop of 0.36 um2.
      - 1,448
      - 1,897
      - 1,219
-     - 1,292
-     - 36%
+     - 1,606
+     - 45%
    * - 1
      - 1,438
      - 1,885
      - 1,211
-     - 1,261
-     - 32%
+     - 1,780
+     - 46%
    * - 2
      - 1,428
      - 1,873
      - 1,203
-     - 1,260
-     - 32%
+     - 1,768
+     - 45%
    * - 3
      - 1,413
      - 800
      - 807
-     - 836
-     - 21%
+     - 1,194
+     - 31%
 
 The placed figures come from a placement with scan flops, after the first
-repairs and before the clock tree, against the present abstract. Pocket 0
-is the fullest because the spine's buffers towards the south strip end
-there. Row 3 has no stage above it, so its merge stage keeps only the tile
-queues and its output register.
+repairs and before the clock tree, against the present abstract. They count
+the stages' logic and the buffers of the spine hops that end in the pocket
+as well as the registers. Row 3 has no stage above it, so its merge stage
+keeps only the tile queues and its output register.
 
 With the plan's first notch of 30 x 30 um, pocket 0 would have about
-2,060 um2 of rows and the same cells would fill 64% of them before the
-clock tree. The pocket must also take the pocket's clock buffers and the
-hold buffers of the boundary paths between the notch flops and the tile's
-port registers, about 2,250 bits in all when those registers are not
-balanced, so the 40 um notch stands. It leaves the densest pocket at 36%
-before the clock tree.
+2,060 um2 of rows and the same cells would fill 78% of them before the
+clock tree. The pocket must also take its clock buffers and the hold
+buffers of the boundary paths between the notch flops and the tile's port
+registers, about 2,250 bits in all when those registers are not balanced,
+so the 40 um notch stands. It leaves the densest pocket at 46% before the
+clock tree.
 
 Channels
 --------
@@ -195,7 +195,8 @@ South strip
 The south strip is 20.25 um tall over the full width. The ingress and egress
 queues are held to the middle 172 um of it, 80 um either side of the spine,
 where the stream pins are. Together they hold 1,890 flops, about 690 um2 as
-scan flops, and the placed strip uses 21% of its rows. The cluster's ring
+scan flops, and the placed strip, with the buffers of the stream pins and
+the clock entry, uses 18% of its rows. The cluster's ring
 node and register stay free of regions and are placed towards the west edge
 by their pins.
 

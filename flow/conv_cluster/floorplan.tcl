@@ -198,6 +198,40 @@ for {set row 0} {$row < 4} {incr row} {
 }
 make_region south_strip $south_strip [concat [stage_cells u_ingress] [stage_cells u_egress]]
 
+# Synthesis names only the registers, and the placer keeps every cell that
+# is not a region's member out of the region. So each unnamed cell joins the
+# region that most of its neighbours belong to, a level of logic a pass;
+# nets of the clocks, the scan enable and other wide fan-outs take no part.
+for {set pass 0} {$pass < 6} {incr pass} {
+    set joined {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isCore] || [$inst getRegion] ne "NULL" || [$master getType] ne "CORE"} continue
+        set votes [dict create]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > 32} continue
+            foreach other [$net getITerms] {
+                set region [[$other getInst] getRegion]
+                if {$region ne "NULL"} {
+                    dict incr votes [$region getName]
+                }
+            }
+        }
+        if {[dict size $votes]} {
+            set best [lindex [lsort -integer -decreasing -stride 2 -index 1 $votes] 0]
+            lappend joined $inst $best
+        }
+    }
+    foreach {inst name} $joined {
+        [$block findRegion $name] addInst $inst
+    }
+    puts "floorplan: pass $pass, [expr {[llength $joined] / 2}] cells join a region by their nets"
+}
+foreach region [$block getRegions] {
+    puts "floorplan: region [$region getName] holds [llength [$region getRegionInsts]] cells"
+}
+
 # Pins: streams and the core clock on the south edge, beside the spine foot;
 # ring, scan and the ring clock on the west edge, inside the south strip
 proc port_names {patterns} {

@@ -15,6 +15,12 @@ close $places
 
 source flow/conv_cluster/pocket_cells.tcl
 
+# The regions served the trial placement. Here the legaliser would hold
+# every buffer that the repairs add out of them, so they go.
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
 # Every cell starts from its trial place
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -42,14 +48,17 @@ foreach round {1 2} {
     repair_timing -setup
     settle_pockets
     detailed_placement
+    estimate_parasitics -placement
+    puts [format "place: round %d, worst setup slack %.1f ps" $round [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 }
 improve_placement
 
 # Use of the pockets and the south strip: standard cells and taps over the
-# rows of the region, outside the L
-foreach region [$block getRegions] {
-    set box [lindex [$region getBoundaries] 0]
-    set area [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+# rows of the area, outside the L
+set index 0
+foreach area $packed_areas {
+    set name [expr {$index < 4 ? "pocket $index" : "south strip"}]
+    incr index
     set cells 0
     set cell_area 0
     foreach inst [$block getInsts] {
@@ -71,7 +80,7 @@ foreach region [$block getRegions] {
         }
     }
     puts [format "place: %s holds %d cells, %.1f um2 over %.1f um2 of rows, %.1f%%" \
-        [$region getName] $cells $cell_area $row_area [expr {100.0 * $cell_area / $row_area}]]
+        $name $cells $cell_area $row_area [expr {100.0 * $cell_area / $row_area}]]
 }
 
 set cells 0

@@ -99,32 +99,52 @@ proc pack_cells {box items} {
     }
 }
 
-# Notches and pockets of the floorplan, in database units
+# Notches, pockets and the south strip below the tiles, in database units.
+# A pocket spans the notches of one tile row and reaches down to the row
+# below, or to the strip. The strip is packed as well: repairs stack
+# buffers at one pin, and the legaliser spreads such a stack along the
+# spine, up to 180 um away.
 set notches {}
+set rows {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getType] eq "BLOCK"} {
-        lappend notches [lmap v [tile_notch_box $inst] {ord::microns_to_dbu $v}]
+        set notch [lmap v [tile_notch_box $inst] {ord::microns_to_dbu $v}]
+        lappend notches $notch
+        set box [$inst getBBox]
+        dict lappend rows [$box yMin] [list {*}$notch [$box yMax]]
     }
 }
+set die [[ord::get_db_block] getDieArea]
 set pockets {}
-for {set row 0} {$row < 4} {incr row} {
-    set box [lindex [[[ord::get_db_block] findRegion pocket_$row] getBoundaries] 0]
-    lappend pockets [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+set below [$die yMin]
+foreach y [lsort -integer [dict keys $rows]] {
+    set pair [dict get $rows $y]
+    set x0 [tcl::mathfunc::min {*}[lmap n $pair {lindex $n 0}]]
+    set x1 [tcl::mathfunc::max {*}[lmap n $pair {lindex $n 2}]]
+    set y1 [tcl::mathfunc::max {*}[lmap n $pair {lindex $n 3}]]
+    if {[llength $pockets]} {
+        lappend pockets [list $x0 $below $x1 $y1]
+    } else {
+        set strip [list [$die xMin] [$die yMin] [$die xMax] [expr {$y - 1}]]
+        lappend pockets [list $x0 $y $x1 $y1]
+    }
+    set below [tcl::mathfunc::max {*}[lmap n $pair {lindex $n 4}]]
 }
+set packed_areas [concat $pockets [list $strip]]
 
 proc inside {x y box} {
     lassign $box x0 y0 x1 y1
     expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}
 }
 
-# Every movable cell whose centre lies in a pocket is packed there, and fixed
-# where it stands in a notch, since the legaliser would move it out of the
-# tile's bounding box. Taps stay fixed throughout.
+# Every movable cell whose centre lies in a pocket or the strip is packed
+# there, and fixed where it stands in a notch, since the legaliser would move
+# it out of the tile's bounding box. Taps stay fixed throughout.
 proc settle_pockets {} {
-    global pockets notches
+    global packed_areas notches
     set block [ord::get_db_block]
     set index 0
-    foreach pocket $pockets {
+    foreach pocket $packed_areas {
         set items {}
         foreach inst [$block getInsts] {
             if {![[$inst getMaster] isCore] || [$inst getPlacementStatus] eq "LOCKED"} continue
@@ -149,7 +169,8 @@ proc settle_pockets {} {
                 }
             }
         }
-        puts [format "place: pocket %d, %d cells, %d of them fixed in the notches (%.1f um2)" $index [llength $items] $fixed $area]
+        set name [expr {$index < 4 ? "pocket $index" : "south strip"}]
+        puts [format "place: %s, %d cells, %d of them fixed in the notches (%.1f um2)" $name [llength $items] $fixed $area]
         incr index
     }
 }
