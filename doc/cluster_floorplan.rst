@@ -297,10 +297,20 @@ it finds only the spine's share of a pocket free, and the legaliser moves
 any cell out of a notch. Global placement therefore runs with the tiles
 taken out: each tile pin on a net becomes a fixed pin of the top at the
 same place, and the rows cut around the L keep every cell off the tiles.
-Back in the design with its tiles, the cells whose places fall in a pocket
-are packed into the pocket's rows by script, nearest place first, and fixed
-where they stand in a notch. The rest of the top is legalised around them. Repairs free the
-notch cells, and the script packs the pocket again after each repair.
+Each stage's cells are held to their pocket, and the ingress and egress to
+the middle of the south strip, by regions. Synthesis names only the
+registers, and the placer keeps every cell that is not a member out of a
+region, so each unnamed cell joins the region that most of its neighbours
+belong to. Before that, the stages' logic landed outside the pockets and
+13% of the die was over its routing capacity; after it, none was.
+
+Back in the design with its tiles, the regions are dropped, since the
+legaliser would hold every new buffer out of them. The cells whose places
+fall in a pocket are packed into the pocket's rows by script, nearest place
+first, and fixed where they stand in a notch, and the cells of the south
+strip are packed the same way. The rest of the top is legalised around
+them. Repairs free the notch cells, and the script packs the pockets and
+the strip again after each repair.
 
 Since neither the placer's nor sign-off's placement check can see the L, a
 check of our own holds every standard cell of the top against the L outline
