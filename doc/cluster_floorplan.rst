@@ -302,7 +302,7 @@ the middle of the south strip, by regions. Synthesis names only the
 registers, and the placer keeps every cell that is not a member out of a
 region, so each unnamed cell joins the region that most of its neighbours
 belong to. Before that, the stages' logic landed outside the pockets and
-13% of the die was over its routing capacity; after it, none was.
+5% of the die was over its routing capacity; after it, none was.
 
 Back in the design with its tiles, the regions are dropped, since the
 legaliser would hold every new buffer out of them. The cells whose places
