@@ -6,9 +6,12 @@
 # {corner width height} in microns in the master's own frame, with corner one
 # of ll lr ul ur, or an empty list when no corner is empty.
 proc tile_notch {master} {
+    global tile_notch_known
+    set key [$master getName]
+    if {[info exists tile_notch_known($key)]} {
+        return $tile_notch_known($key)
+    }
     set units [[ord::get_db_tech] getDbUnitsPerMicron]
-    set width [expr {[$master getWidth] / double($units)}]
-    set height [expr {[$master getHeight] / double($units)}]
 
     set shapes {}
     foreach obs [$master getObstructions] {
@@ -24,7 +27,9 @@ proc tile_notch {master} {
         }
     }
 
-    # Distances from each corner, in database units, so one search serves all
+    # Distances of each shape from a corner, in database units. A rectangle
+    # of width nx at the corner is empty up to the least dy of the shapes
+    # with dx < nx, so one pass over the shapes sorted by dx finds the best.
     set best {}
     set best_area 0
     set w [$master getWidth]
@@ -37,21 +42,18 @@ proc tile_notch {master} {
             set dy [expr {[string index $corner 0] eq "l" ? $y0 : $h - $y1}]
             lappend near [list [expr {max($dx, 0)}] [expr {max($dy, 0)}]]
         }
-        # A rectangle of width nx is empty up to the lowest dy of shapes with dx < nx
-        set widths [lsort -integer -unique [concat [lmap n $near {lindex $n 0}] $w]]
-        foreach nx $widths {
-            set ny $h
-            foreach n $near {
-                if {[lindex $n 0] < $nx} {
-                    set ny [expr {min($ny, [lindex $n 1])}]
-                }
-            }
-            if {$nx < $w && $ny < $h && $nx * $ny > $best_area} {
+        lappend near [list $w 0]
+        set ny $h
+        foreach n [lsort -integer -index 0 $near] {
+            lassign $n nx dy
+            if {$nx > 0 && $nx < $w && $ny < $h && $nx * $ny > $best_area} {
                 set best_area [expr {$nx * $ny}]
                 set best [list $corner [expr {$nx / double($units)}] [expr {$ny / double($units)}]]
             }
+            set ny [expr {min($ny, $dy)}]
         }
     }
+    set tile_notch_known($key) $best
     return $best
 }
 
