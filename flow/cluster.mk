@@ -5,6 +5,8 @@
 CLUSTER_BUILD ?= build/conv_cluster
 CLUSTER_NETLIST ?= $(CLUSTER_BUILD)/synth/conv_cluster.v
 CLUSTER_SDC ?= constraints/conv_cluster.func.sdc
+# The clock stage needs views of a tile with its own clock tree: a placed
+# tile's clock pin carries every register's load, about 1 pF
 TILE_DB ?= build/conv_tile/place.odb
 TILE_VIEW_SDC ?= constraints/conv_tile.func.sdc
 TILE_VIEWS := $(CLUSTER_BUILD)/tile_views
