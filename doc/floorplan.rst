@@ -97,9 +97,14 @@ the load port's pins lead straight into it. The psum banks face each other
 across the output stage, east of the reflex corner, where the crossbar and
 the lane sequencers sit.
 
-Macros get a 1 um halo in which no row is kept, and rows that come within a
-micron of the notch start at its east edge, rounded up to the site grid
-(40.014 um), so their cells keep the columns of the rows above.
+Banks of neighbouring lane pairs abut exactly, as do the south arm's
+innermost bank and weight bank 0, because the macros' obstructions cover M1
+to M4 and a gap of a few nanometres between two of them breaks the spacing
+rules. Macros get a 1 um halo in which no row is kept, and rows that come
+within a micron of the notch start at its east edge, rounded up to the site
+grid (40.014 um), so their cells keep the columns of the rows above. The
+rows stop one row short of the south and north edges, so that no rail, and
+no stripe that meets a rail, reaches past the die.
 
 Pins
 ----

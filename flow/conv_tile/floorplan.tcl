@@ -183,7 +183,9 @@ foreach row [$db_block getRows] {
 # Activation banks: lanes 0 up to the south arm, the rest to the north arm.
 # In a pair, the even lane's bank faces the notch side and the odd lane's
 # the outer edge, so that both pin edges face the shared multiply-accumulate
-# area between them.
+# area between them. Banks of neighbouring pairs abut exactly: their
+# obstructions cover M1 to M4, and a gap of a few nanometres between them
+# breaks the spacing rules.
 proc on_grid {value step} {
     return [expr {floor($value / $step + 1e-6) * $step}]
 }
@@ -200,7 +202,7 @@ foreach inst $activation {
         set x [expr {$pair * 2 * $lane_pitch}]
         set orient [facing notch]
     } else {
-        set x [on_grid [expr {($pair + 1) * 2 * $lane_pitch - $bank_width}] $site_width]
+        set x [expr {($pair + 1) * 2 * $lane_pitch - $bank_width}]
         set orient [facing outer]
     }
     place_macro -macro_name [$inst getName] -location [list [die_x $x $bank_width] $y] -orientation $orient
@@ -230,6 +232,17 @@ place_macro -macro_name [[lindex $psum 0] getName] -location [list [die_x $psum_
 
 foreach inst [concat $activation $weight $psum] {
     $inst setPlacementStatus FIRM
+}
+
+# The rows stop one row short of the south and north edges, so that no rail,
+# and no stripe that meets a rail, reaches past the die. The macros are
+# placed first, since they must lie in the rows' area when they are placed.
+set top_row [expr {round(($height - $row_height) * $dbu)}]
+foreach row [$db_block getRows] {
+    set y [lindex [$row getOrigin] 1]
+    if {$y == 0 || $y >= $top_row} {
+        odb::dbRow_destroy $row
+    }
 }
 
 # Ports on the two notch edges. The load stream enters through the notch's
