@@ -23,7 +23,7 @@ define stamp
 	if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: synth-tile synth-cluster floorplan-tile pdn-tile place-tile check-floorplan \
+.PHONY: synth-tile synth-cluster floorplan-tile pdn-tile place-tile cts-tile grt-tile route-tile check-floorplan \
         check-floorplan-case ci-flow FORCE
 FORCE:
 
@@ -64,9 +64,36 @@ $(TILE_BUILD)/place.stamp: $(TILE_BUILD)/pdn.odb FORCE
 $(TILE_BUILD)/place.odb: $(TILE_BUILD)/place.stamp
 	$(call pnr,flow/conv_tile/place.tcl,$(TILE_BUILD)/logs/place.log)
 
+$(TILE_BUILD)/cts.stamp: $(TILE_BUILD)/place.odb FORCE
+	$(call stamp,$@,$< flow/conv_tile/cts.tcl $(TILE_SETUP) $(TILE_SDC),)
+
+$(TILE_BUILD)/cts.odb: $(TILE_BUILD)/cts.stamp
+	$(call pnr,flow/conv_tile/cts.tcl,$(TILE_BUILD)/logs/cts.log)
+
+$(TILE_BUILD)/grt.stamp: $(TILE_BUILD)/cts.odb FORCE
+	$(call stamp,$@,$< flow/conv_tile/grt.tcl $(TILE_SETUP) $(TILE_SDC),)
+
+$(TILE_BUILD)/grt.odb: $(TILE_BUILD)/grt.stamp
+	$(call pnr,flow/conv_tile/grt.tcl,$(TILE_BUILD)/logs/grt.log)
+
+$(TILE_BUILD)/route.stamp: $(TILE_BUILD)/grt.odb FORCE
+	$(call stamp,$@,$< flow/conv_tile/route.tcl $(TILE_SETUP) $(TILE_SDC),)
+
+$(TILE_BUILD)/route.odb: $(TILE_BUILD)/route.stamp
+	$(call pnr,flow/conv_tile/route.tcl,$(TILE_BUILD)/logs/route.log)
+
+$(TILE_BUILD)/final.stamp: $(TILE_BUILD)/route.odb FORCE
+	$(call stamp,$@,$< flow/conv_tile/final.tcl $(TILE_SETUP) $(TILE_SDC),)
+
+$(TILE_BUILD)/final/conv_tile.def: $(TILE_BUILD)/final.stamp
+	$(call pnr,flow/conv_tile/final.tcl,$(TILE_BUILD)/logs/final.log)
+
 floorplan-tile: $(TILE_BUILD)/floorplan.odb
 pdn-tile: $(TILE_BUILD)/pdn.odb
 place-tile: $(TILE_BUILD)/place.odb
+cts-tile: $(TILE_BUILD)/cts.odb
+grt-tile: $(TILE_BUILD)/grt.odb
+route-tile: $(TILE_BUILD)/final/conv_tile.def
 
 # Floorplan and scan targets on the placed tile
 check-floorplan: $(TILE_BUILD)/place.odb scripts/check_floorplan.tcl

@@ -12,7 +12,20 @@ if {[info exists ::env(TILE_BUILD)]} {
 set sdc constraints/conv_tile.func.sdc
 set_thread_count $::env(PNR_THREADS)
 
-# Slow corner for setup
-foreach lib [kit_liberty SS] {
-    read_liberty $lib
+# Corners: the slow one alone, unless the stage names more before it
+# sources this file. Setup is repaired at SS and hold at FF.
+if {![info exists tile_corners]} {
+    set tile_corners SS
+}
+if {[llength $tile_corners] > 1} {
+    define_corners {*}[string tolower $tile_corners]
+    foreach corner $tile_corners {
+        foreach lib [kit_liberty $corner] {
+            read_liberty -corner [string tolower $corner] $lib
+        }
+    }
+} else {
+    foreach lib [kit_liberty $tile_corners] {
+        read_liberty $lib
+    }
 }

@@ -32,7 +32,8 @@ proc notch_box {} {
     return {}
 }
 
-# Cells, macros and taps over the L-shaped outline, in percent
+# Cells, macros and taps over the L-shaped outline, in percent; fill and
+# decap cells are left out
 proc utilization_over_l {} {
     set block [ord::get_db_block]
     set die [$block getDieArea]
@@ -44,6 +45,7 @@ proc utilization_over_l {} {
     }
     set used 0.0
     foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
         set box [$inst getBBox]
         set used [expr {$used + double([$box getDX]) * [$box getDY]}]
     }
@@ -57,11 +59,14 @@ proc stage_report {build stage} {
     set slvt 0
     set buffers 0
     set registers 0
+    set area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock]} continue
+        if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
         if {[string match *TAPCELL* [$master getName]]} continue
         incr cells
+        set box [$inst getBBox]
+        set area [expr {$area + double([$box getDX]) * [$box getDY]}]
         set name [$master getName]
         if {[string match *_ASAP7_75t_SL $name]} { incr slvt }
         if {[string match BUF* $name]} { incr buffers }
@@ -71,7 +76,9 @@ proc stage_report {build stage} {
         "stage $stage" \
         [format "wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]] \
         [format "tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] \
+        [format "hold_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]] \
         "cells $cells" \
+        [format "cell_area_um2 %.0f" [expr {$area / pow([$block getDefUnits], 2)}]] \
         "buffers $buffers" \
         "registers $registers" \
         [format "slvt_pct %.1f" [expr {100.0 * $slvt / max($cells, 1)}]] \
@@ -84,4 +91,26 @@ proc stage_report {build stage} {
     report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build/reports/$stage.paths.txt
     report_tns
     report_wns
+}
+
+# Clock latency and skew at every corner, printed and written to reports/.
+# The mean register latency comes from the helper that the constraints
+# source for their port budgets.
+proc clock_report {build stage} {
+    file mkdir $build/reports
+    set text ""
+    foreach scene [lmap scene [sta::scenes] {$scene name}] {
+        append text "corner $scene\n"
+        with_output_to_variable latency {report_clock_latency -scenes $scene -digits 1}
+        with_output_to_variable setup {report_clock_skew -scenes $scene -digits 1}
+        with_output_to_variable hold {report_clock_skew -hold -scenes $scene -digits 1}
+        append text $latency $setup $hold
+        foreach clock {core_clk ring_clk} {
+            append text [format "%s mean register latency %.1f ps\n" $clock [mean_clock_arrival $clock $scene]]
+        }
+    }
+    set channel [open $build/reports/$stage.clock.txt w]
+    puts $channel $text
+    close $channel
+    puts $text
 }

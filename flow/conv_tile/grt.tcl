@@ -1,0 +1,28 @@
+# conv_tile global routing on M2 to M6, and repair on the global routes
+
+set tile_corners {SS FF}
+set ::clock_tree_built 1
+source flow/conv_tile/setup.tcl
+stage_open $build cts $sdc
+set_propagated_clock [all_clocks]
+
+# Global routes, the layers from the stage settings: no signal above M6
+global_route -congestion_report_file $build/reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+stage_report $build grt_first
+
+# Repair on the routed estimates, rerouting the nets that it touches
+global_route -start_incremental
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+detailed_placement
+global_route -end_incremental
+
+# The kit's LEF carries no antenna rules, so this finds nothing; the check
+# stays for a kit that has them
+check_antennas -report_file $build/reports/antenna.rpt
+
+estimate_parasitics -global_routing
+stage_report $build grt
+clock_report $build grt
+stage_save $build grt
