@@ -23,7 +23,7 @@ define stamp
 	if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: synth-tile synth-cluster floorplan-tile pdn-tile place-tile cts-tile grt-tile route-tile check-floorplan \
+.PHONY: synth-tile synth-cluster floorplan-tile pdn-tile place-tile cts-tile grt-tile route-tile gds-tile views-tile image-tile check-floorplan \
         check-floorplan-case ci-flow FORCE
 FORCE:
 
@@ -88,12 +88,51 @@ $(TILE_BUILD)/final.stamp: $(TILE_BUILD)/route.odb FORCE
 $(TILE_BUILD)/final/conv_tile.def: $(TILE_BUILD)/final.stamp
 	$(call pnr,flow/conv_tile/final.tcl,$(TILE_BUILD)/logs/final.log)
 
+# GDS: the final DEF with the standard cells' layouts merged in by KLayout
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(shell echo 'source flow/lib/kit.tcl; puts [kit_lefs]' | tclsh)
+KIT_GDS := $(shell echo 'source flow/lib/kit.tcl; foreach vt $$kit_vts { puts $$kit_dir/gds/asap7sc7p5t_28_$${vt}_220121a.gds }' | tclsh)
+
+$(TILE_BUILD)/gds.stamp: $(TILE_BUILD)/final/conv_tile.def FORCE
+	$(call stamp,$@,$< scripts/merge_gds.py flow/lib/kit.tcl,)
+
+$(TILE_BUILD)/final/conv_tile.gds: $(TILE_BUILD)/gds.stamp
+	klayout -b -r scripts/merge_gds.py -rd lyt=$(KIT_DIR)/KLayout/asap7.lyt \
+	  -rd def_file=$(TILE_BUILD)/final/conv_tile.def -rd lefs='$(KIT_LEFS)' -rd cells='$(KIT_GDS)' \
+	  -rd empty='fakeram.*' -rd out=$@ > $(TILE_BUILD)/logs/gds.log 2>&1 || { tail -20 $(TILE_BUILD)/logs/gds.log; exit 1; }
+	tail -1 $(TILE_BUILD)/logs/gds.log
+
+# Hand-off views for the cluster: Liberty at each corner in a session of its
+# own, and with the slow one the abstract, netlist, parasitics and SDC
+TILE_VIEWS_DIR := $(TILE_BUILD)/views
+
+$(TILE_BUILD)/views.stamp: $(TILE_BUILD)/final/conv_tile.def FORCE
+	$(call stamp,$@,$< flow/conv_tile/views.tcl $(TILE_SETUP) $(TILE_SDC),)
+
+$(TILE_VIEWS_DIR)/conv_tile.ss.lib $(TILE_VIEWS_DIR)/conv_tile.lef &: $(TILE_BUILD)/views.stamp
+	$(call pnr,flow/conv_tile/views.tcl,$(TILE_BUILD)/logs/views_ss.log,VIEW_CORNER=SS)
+
+$(TILE_VIEWS_DIR)/conv_tile.tt.lib: $(TILE_BUILD)/views.stamp
+	$(call pnr,flow/conv_tile/views.tcl,$(TILE_BUILD)/logs/views_tt.log,VIEW_CORNER=TT)
+
+$(TILE_VIEWS_DIR)/conv_tile.ff.lib: $(TILE_BUILD)/views.stamp
+	$(call pnr,flow/conv_tile/views.tcl,$(TILE_BUILD)/logs/views_ff.log,VIEW_CORNER=FF)
+
+# Layout picture for the documents
+doc/images/conv_tile.png: $(TILE_BUILD)/final/conv_tile.def scripts/layout_image.tcl
+	mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ openroad -no_splash -threads 4 -exit scripts/layout_image.tcl \
+	  > $(TILE_BUILD)/logs/image.log 2>&1 || { tail -20 $(TILE_BUILD)/logs/image.log; exit 1; }
+
 floorplan-tile: $(TILE_BUILD)/floorplan.odb
 pdn-tile: $(TILE_BUILD)/pdn.odb
 place-tile: $(TILE_BUILD)/place.odb
 cts-tile: $(TILE_BUILD)/cts.odb
 grt-tile: $(TILE_BUILD)/grt.odb
 route-tile: $(TILE_BUILD)/final/conv_tile.def
+gds-tile: $(TILE_BUILD)/final/conv_tile.gds
+views-tile: $(TILE_VIEWS_DIR)/conv_tile.ss.lib $(TILE_VIEWS_DIR)/conv_tile.tt.lib $(TILE_VIEWS_DIR)/conv_tile.ff.lib
+image-tile: doc/images/conv_tile.png
 
 # Floorplan and scan targets on the placed tile
 check-floorplan: $(TILE_BUILD)/place.odb scripts/check_floorplan.tcl
