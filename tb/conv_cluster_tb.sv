@@ -1504,18 +1504,19 @@ module conv_cluster_tb;
     return 1.25;
   endfunction
 
+  // About twice each run's length, so that a hang ends the run early
   function automatic real watchdog_for(string name);
     case (name)
-      "workload": return 40000.0;
-      "sparsity": return 60000.0;
-      "kernels": return 60000.0;
-      "backpressure": return 40000.0;
-      "core_reset": return 80000.0;
-      "ring_reset": return 80000.0;
-      "ring_core": return 80000.0;
-      "registers": return 60000.0;
-      "bist": return 40000.0;
-      default: return 100000.0;
+      "workload": return 12000.0;
+      "sparsity": return 20000.0;
+      "kernels": return 15000.0;
+      "backpressure": return 13000.0;
+      "core_reset": return 13000.0;
+      "ring_reset": return 10000.0;
+      "ring_core": return 20000.0;
+      "registers": return 14000.0;
+      "bist": return 12000.0;
+      default: return 20000.0;
     endcase
   endfunction
 
