@@ -33,8 +33,8 @@ strip below the tiles holds the ingress and egress queues and the entry of
 
 The floorplan script finds the notch in the tile's abstract, as the largest
 empty corner of its bounding box, and turns each column so that the notch
-faces the spine and the south edge. With the notch at the tile's lower right
-corner in its own frame, the left column stands R0 and the right column MY.
+faces the spine and the south edge. With the notch at the tile's lower left
+corner in its own frame, the right column stands R0 and the left column MY.
 Tiles 0 to 3 climb the left column and tiles 4 to 7 descend the right one,
 so tile *r* and tile ``7-r`` share pocket *r*, as the ring order and the
 load stages expect.
@@ -55,7 +55,7 @@ routed.
      - Size
      - Reason
    * - Tile bounding box
-     - 156.006 x 176.040 um
+     - 156.006 x 177.120 um
      - tile floorplan
    * - Notch
      - 40 x 40 um
@@ -77,8 +77,8 @@ routed.
      - the row halo; the core also stops a row short of the south and
        north edges, so that no rail reaches past the die
    * - Die
-     - 326.160 x 737.910 um
-     - 0.241 mm2
+     - 326.160 x 742.230 um
+     - 0.242 mm2
 
 Rows are cut around the L of each tile, not around its bounding box, with a
 halo of 1.08 um across and 0.54 um along the rows. The notches therefore
@@ -110,26 +110,26 @@ output register. Each register becomes a scan flop of 0.36 um2.
      - 1,448
      - 1,897
      - 1,219
-     - 1,606
-     - 45%
+     - 1,574
+     - 44%
    * - 1
      - 1,438
      - 1,885
      - 1,211
-     - 1,780
-     - 46%
+     - 1,692
+     - 43%
    * - 2
      - 1,428
      - 1,873
      - 1,203
-     - 1,768
-     - 45%
+     - 1,667
+     - 43%
    * - 3
      - 1,413
      - 800
      - 807
-     - 1,194
-     - 31%
+     - 1,143
+     - 29%
 
 The placed figures come from a placement with scan flops, after the first
 repairs and before the clock tree, against the present abstract. They count
@@ -138,11 +138,11 @@ as well as the registers. Row 3 has no stage above it, so its merge stage
 keeps only the tile queues and its output register.
 
 With the plan's first notch of 30 x 30 um, pocket 0 would have about
-2,060 um2 of rows and the same cells would fill 78% of them before the
+2,060 um2 of rows and the same cells would fill 76% of them before the
 clock tree. The pocket must also take its clock buffers and the hold
 buffers of the boundary paths between the notch flops and the tile's port
 registers, about 2,250 bits in all when those registers are not balanced,
-so the 40 um notch stands. It leaves the densest pocket at 46% before the
+so the 40 um notch stands. It leaves the densest pocket at 44% before the
 clock tree.
 
 Channels
@@ -196,7 +196,7 @@ The south strip is 20.25 um tall over the full width. The ingress and egress
 queues are held to the middle 172 um of it, 80 um either side of the spine,
 where the stream pins are. Together they hold 1,890 flops, about 690 um2 as
 scan flops, and the placed strip, with the buffers of the stream pins and
-the clock entry, uses 18% of its rows. The cluster's ring
+the clock entry, uses 17% of its rows. The cluster's ring
 node and register stay free of regions and are placed towards the west edge
 by their pins.
 
@@ -268,7 +268,7 @@ Power grid
 The M7 pairs are placed as mirror images about the spine's centre line, so
 an R0 tile and an MY tile see their straps land on the same points of their
 own M6 pins. The tile's IR analysis is fed at exactly those points, in the
-tile's frame: 1,290 VDD and 1,240 VSS points with the present abstract. The
+tile's frame: 1,317 VDD and 1,266 VSS points with the present abstract. The
 flow checks that all eight tiles get the same set.
 
 The pitches of M7 and M8 come from a trial analysis of the placed cluster
@@ -282,7 +282,7 @@ decides whether VSS needs more.
 Bumps lie on a 50 um grid over the whole cluster. The columns alternate
 between VDD and VSS, with VDD on the spine's centre line, so the columns at
 x = 13.08 + 100k um are VSS and those at x = 63.08 + 100k um are VDD. The
-rows are centred in the height, at y = 18.955 + 50k um, which gives seven
+rows are centred in the height, at y = 21.115 + 50k um, which gives seven
 columns of fifteen bumps. The cluster's IR analysis is fed at each bump
 through nine points under its 16 um pad: the three M9 straps of the column,
 each at the bump's centre and 5.4 um above and below it. A single point a

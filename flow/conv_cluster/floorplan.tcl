@@ -244,26 +244,31 @@ proc port_names {patterns} {
     lsort -dictionary -unique $names
 }
 
+# Pins on the tracks of their layer (M4 and M5: 0.048 um from 0.012)
+proc on_track {value} {
+    expr {0.012 + 0.048 * round(($value - 0.012) / 0.048)}
+}
+
 set spine_mid [expr {($spine_x0 + $spine_x1) / 2}]
 set pin_pitch 0.192
-place_pin -pin_name core_clk -layer M5 -location [list $spine_mid 0] -force_to_die_boundary
+place_pin -pin_name core_clk -layer M5 -location [list [on_track $spine_mid] 0] -force_to_die_boundary
 
 set load_ports [port_names {ld_*}]
-set x [expr {$spine_mid - 2.0 - $pin_pitch * [llength $load_ports]}]
+set x [on_track [expr {$spine_mid - 2.0 - $pin_pitch * [llength $load_ports]}]]
 foreach name $load_ports {
     place_pin -pin_name $name -layer M5 -location [list $x 0] -force_to_die_boundary
     set x [expr {$x + $pin_pitch}]
 }
 
 set result_ports [concat [port_names {res_* core_rst_n}]]
-set x [expr {$spine_mid + 2.0}]
+set x [on_track [expr {$spine_mid + 2.0}]]
 foreach name $result_ports {
     place_pin -pin_name $name -layer M5 -location [list $x 0] -force_to_die_boundary
     set x [expr {$x + $pin_pitch}]
 }
 
 set west_ports [port_names {ring_* scan_*}]
-set y [expr {($strip - 0.384 * [llength $west_ports]) / 2}]
+set y [on_track [expr {($strip - 0.384 * [llength $west_ports]) / 2}]]
 foreach name $west_ports {
     place_pin -pin_name $name -layer M4 -location [list 0 $y] -force_to_die_boundary
     set y [expr {$y + 0.384}]

@@ -14,9 +14,12 @@ foreach lib [kit_liberty $corner] {
 read_db $::env(TILE_DB)
 
 # No driving cell on the ports: one on the clock port would be counted into
-# every arc of the view
+# every arc of the view. The clocks are propagated, so that the view carries
+# the tile's own tree delay for the cluster's tree to balance against.
 set timing_views 1
+set ::clock_tree_built 1
 read_sdc $::env(TILE_VIEW_SDC)
+set_propagated_clock [all_clocks]
 source $kit_dir/setRC.tcl
 estimate_parasitics -placement
 
