@@ -17,7 +17,7 @@ foreach inst [$block getInsts] {
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
         set mterm [$iterm getMTerm]
         set bterm [odb::dbBTerm_create $net "[$inst getName]/[$mterm getName]"]
-        $bterm setIoType [$mterm getIoType]
+        $bterm setIoType [dict get {INPUT OUTPUT OUTPUT INPUT INOUT INOUT} [$mterm getIoType]]
         set bpin [odb::dbBPin_create $bterm]
         set mpin [lindex [$mterm getMPins] 0]
         set box [lindex [$mpin getGeometry] 0]
