@@ -174,6 +174,50 @@ full netlist had chains of 3,492, 3,492, 3,492 and 86 flops.
 The scan enable reaches its 10,600 loads through a tree of buffers and
 inverters that the electrical repair builds after placement.
 
+Clock tree
+----------
+
+Both clock trees are built from the placed tile with BUFx4 to BUFx12f
+buffers, a BUFx16f root and a skew bound of 25 ps, so that the builder
+spends no skew on timing and the port registers stay together. Clock wires
+are priced with M5's resistance, on which the trunks run; the kit's default
+is 2.7 times as resistive and would make the builder add levels.
+
+The twelve SRAMs are taken off ``core_clk`` before the tree is built, since
+the builder would give them a macro tree of their own, clocked apart from
+the flops that feed them. Afterwards each SRAM gets its own copy of its
+nearest leaf buffer, placed at its clock pin and hung one level above that
+leaf. An SRAM is then clocked about one buffer (20 to 30 ps) ahead of its
+flops. That eases the 50 ps hold of its inputs, which keep over 120 ps of
+setup slack, and gives its read paths the same time. On the leaf net itself
+the 25 fF clock pin slowed the leaf and clocked the SRAM 50 ps late.
+
+Once the leaves are known, every scan chain is taken leaf by leaf, in the
+order in which the leaves first appear along it, so that most shifts go
+between flops of one clock buffer and need no hold buffer.
+
+The constraints are then read again with the tree built, so that the port
+budgets count from the registers' mean clock arrival, and setup is repaired
+at SS and hold at FF with both corners loaded and a 5 ps hold margin.
+
+Routing
+-------
+
+Global routing uses M2 to M6, and no signal goes above M6, since M7 over the
+tile belongs to the cluster's spine band. Setup and hold are repaired again
+on the global routes, and the stage is judged there: no overflow, and
+timing met, before detailed routing starts. Filler and decap cells of every
+threshold go in before detailed routing, because the decaps carry M1 shapes
+that the router must see. The kit's LEF has no antenna rules, so the
+antenna check finds nothing. The final stage writes the DEF, netlist and
+SPEF, and the GDS is the DEF with the cells' layouts merged in by KLayout,
+with each port's shape also drawn in metal.
+
+The cluster gets the routed tile's abstract, with the notch left empty so
+that the L shows, Liberty at SS, TT and FF, each written in a session with
+that corner alone and without port drivers, and the netlist, SPEF and SDC
+(``make views-tile``).
+
 Check
 -----
 

@@ -2,7 +2,7 @@
 
 set tile_corners {SS FF}
 source flow/conv_tile/setup.tcl
-stage_open $build place $sdc
+stage_open $build place $sdc scan_en
 
 # The SRAMs leave the clock net while the trees are built. The tree builder
 # would put them on a macro tree of their own, clocked apart from the flops
@@ -92,9 +92,13 @@ dict for {name net_name} $sram_clocks {
 }
 detailed_placement
 
+# Chains taken leaf by leaf, now that the leaves are known
+scan_restitch {core_clk 3 ring_clk 1} $build/scan_chains.txt
+
 # Port budgets count from the tree's mean arrival from here on
 set ::clock_tree_built 1
 read_sdc $sdc
+unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 stage_report $build cts_tree

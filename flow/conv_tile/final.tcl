@@ -3,7 +3,7 @@
 set tile_corners {SS FF}
 set ::clock_tree_built 1
 source flow/conv_tile/setup.tcl
-stage_open $build route $sdc
+stage_open $build route $sdc scan_en
 set_propagated_clock [all_clocks]
 
 # Layout first: extraction drops the router's patches

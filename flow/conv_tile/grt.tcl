@@ -3,7 +3,7 @@
 set tile_corners {SS FF}
 set ::clock_tree_built 1
 source flow/conv_tile/setup.tcl
-stage_open $build cts $sdc
+stage_open $build cts $sdc scan_en
 set_propagated_clock [all_clocks]
 
 # Global routes, the layers from the stage settings: no signal above M6

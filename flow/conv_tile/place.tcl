@@ -1,7 +1,7 @@
 # conv_tile placement: global placement, scan chains, port buffers, repair, legal placement
 
 source flow/conv_tile/setup.tcl
-stage_open $build pdn $sdc
+stage_open $build pdn $sdc scan_en
 
 # Global placement, timed against the functional constraints. Draws of the
 # placer's seed spread the worst slack by 40 ps on this floorplan, and draw 2
@@ -15,10 +15,10 @@ stage_save $build global_place
 # flops, in serpentines through 3 um bands of rows
 scan_stitch {core_clk 3 ring_clk 1} 3.0 $build/scan_chains.txt
 
-# Port buffers and electrical repair. The scan enable is held by case
-# analysis, which would leave its 10,000 loads on one net without -case_ports.
+# Port buffers and electrical repair, which also builds the scan enable's
+# tree
 buffer_ports
-repair_design -case_ports
+repair_design
 estimate_parasitics -placement
 
 # Legal placement

@@ -128,9 +128,10 @@ proc scan_net {iterm name} {
     return $net
 }
 
-# Remove a cell that drives nothing any more, and then its drivers that are
-# left driving nothing
+# Remove a buffer, inverter or tie cell that drives nothing any more, and
+# then its drivers of those kinds that are left driving nothing
 proc scan_prune {inst} {
+    if {![regexp {^(BUF|HB|INV|TIE)} [[$inst getMaster] getName]]} return
     set inputs {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -215,6 +216,121 @@ proc scan_stitch {spec band file} {
             incr chain
         }
     }
+    set channel [open $file w]
+    puts $channel [join $report \n]
+    close $channel
+}
+
+# Flops of chain c in shift order, traced from scan_in[c] through buffers,
+# and the net that feeds the first of them
+proc scan_trace {chain} {
+    set block [ord::get_db_block]
+    set head [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set flops {}
+    set net $head
+    while {1} {
+        set next ""
+        set nets [list $net]
+        while {$next eq "" && [llength $nets]} {
+            set deeper {}
+            foreach net $nets {
+                foreach iterm [$net getITerms] {
+                    if {[$iterm getIoType] ne "INPUT"} continue
+                    set inst [$iterm getInst]
+                    set master [[$inst getMaster] getName]
+                    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+                        set next $inst
+                        if {![llength $flops]} { set head $net }
+                    } elseif {[regexp {^(BUF|HB)} $master]} {
+                        lappend deeper [[$inst findITerm Y] getNet]
+                    }
+                }
+            }
+            set nets [lsearch -all -inline -not $deeper NULL]
+        }
+        if {$next eq ""} break
+        lappend flops $next
+        set net [[$next findITerm QN] getNet]
+    }
+    return [list $head $flops]
+}
+
+# After the clock tree: each chain keeps its flops, but takes them leaf by
+# leaf, in the order in which the leaves first appear along it, so that most
+# shifts go between flops of one clock buffer and need no hold buffer. A
+# synchronizer's first stage stays right before its second stage.
+proc scan_restitch {spec file} {
+    set block [ord::get_db_block]
+    set report [list "# chain position instance; a bit is inverted once for every flop it passes"]
+    set chains {}
+    foreach {clock_port count} $spec {
+        lappend chains {*}[lrepeat $count $clock_port]
+    }
+    set chain 0
+    foreach clock_port $chains {
+        lassign [scan_trace $chain] head flops
+        set groups {}
+        set order {}
+        set skip {}
+        foreach inst $flops {
+            if {[dict exists $skip [$inst getName]]} continue
+            set unit [list $inst]
+            if {[regexp {^(.*\.)stage1(\$.*)?$} [$inst getName]]} {
+                set second [lindex $flops [expr {[lsearch -exact $flops $inst] + 1}]]
+                lappend unit $second
+                dict set skip [$second getName] 1
+            }
+            set leaf [[[$inst findITerm CLK] getNet] getName]
+            if {![dict exists $groups $leaf]} { lappend order $leaf }
+            dict lappend groups $leaf {*}$unit
+        }
+        set new {}
+        foreach leaf $order {
+            lappend new {*}[dict get $groups $leaf]
+        }
+
+        foreach inst $new {
+            [$inst findITerm SI] disconnect
+        }
+        set net $head
+        foreach inst $new {
+            [$inst findITerm SI] connect $net
+            set net [scan_net [$inst findITerm QN] "[$inst getName]_scan"]
+        }
+        set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+        set buffer ""
+        foreach iterm [$out_net getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT"} { set buffer [$iterm getInst] }
+        }
+        set input [$buffer findITerm A]
+        set old [$input getNet]
+        $input disconnect
+        $input connect $net
+        foreach iterm [$old getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT"} { scan_prune [$iterm getInst] }
+        }
+
+        set length [llength $new]
+        lappend report "chain $chain clock $clock_port flops $length inversions $length"
+        set position 0
+        foreach inst $new {
+            lappend report "$chain $position [string map {\\ {}} [$inst getName]]"
+            incr position
+        }
+        puts "scan: chain $chain, $length flops over [llength $order] clock leaves"
+        incr chain
+    }
+
+    # Buffers that fed a scan input alone now drive nothing
+    foreach inst [$block getInsts] {
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            set net [[$inst findITerm Y] getNet]
+            if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && ![llength [$net getBTerms]])} {
+                scan_prune $inst
+            }
+        }
+    }
+
     set channel [open $file w]
     puts $channel [join $report \n]
     close $channel

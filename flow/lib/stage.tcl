@@ -8,11 +8,16 @@ proc stage_settings {} {
     set_routing_layers -signal M2-M6 -clock M4-M6
 }
 
-# Open the database that a stage saved, with the functional constraints
-proc stage_open {build stage sdc} {
+# Open the database that a stage saved, with the functional constraints.
+# Ports named in free lose their case analysis: a scan enable held constant
+# would be left out of every repair, and its tree's slews would grow unseen.
+proc stage_open {build stage sdc {free {}}} {
     read_db $build/$stage.odb
     stage_settings
     read_sdc $sdc
+    foreach port $free {
+        unset_case_analysis [get_ports $port]
+    }
 }
 
 proc stage_save {build stage} {
