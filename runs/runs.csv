@@ -4,3 +4,14 @@ tile-synth-l6,e505020,conv_tile,synthesis,,,,,,30802,,LANES 6 for comparison; 91
 cluster-synth,d972c58,conv_cluster,synthesis,13.8,0,,,,26500,,tiles as black boxes; ideal clocks; 14216 registers
 tile-place-1,a070f59,conv_tile,placement,-32.6,-110.9,,,,38200,,worst path psum SRAM read into the 24-bit add; util over L 53.4%; SLVT 12.8%
 tile-place-2,e505020,conv_tile,placement,34.8,0,,,,38544,,psum read data registered before the add; see tile_placement.rst
+tile-place-notch-west,0be92b7,conv_tile,placement,-22.4,-78.0,,,,38151,6650,netlist of tile-place-1 with the notch mirrored to the south-west; seed 2; seeds 1 to 5 gave -22 to -62 ps against -31 to -73 before; see tile_notch_mirror.rst
+tile-place-scan,a922e2a,conv_tile,placement,30.9,0.0,6.3,,,38491,,netlist of tile-place-2 with four chains stitched; see tile_scan_chains.rst
+tile-cts-sram-leafnet,a922e2a,conv_tile,cts,18.3,0.0,,,,44084,,SRAM clock pins on the nearest leaf net: clocked 50 ps after their flops; 5093 hold buffers; clock stage then uncommitted; see tile_sram_clock.rst
+tile-cts-sram-leafbuffer,a922e2a,conv_tile,cts,17.0,0.0,,,,43658,,each SRAM on its own copy of the nearest leaf buffer; 4721 hold buffers
+tile-cts-sram-lead,a922e2a,conv_tile,cts,16.0,0.0,5.3,,,43127,,copy hung one level above the leaf; 4220 hold buffers of which 3314 at scan inputs
+tile-route-abut,a922e2a,conv_tile,route,10.9,0.0,6.7,0,12,,,12 spacing markers on M1 to M4 between banks 2 to 6 nm apart; 521 GRT-0041 on VSS past the die; routing stages then uncommitted; see tile_route_spacing.rst
+tile-route-1,55a09f6,conv_tile,final,15.6,0.0,5.1,0,0,44935,7403,first routed tile; 4251 hold cells; sign-off: slack and routing pass; 10 scan enable pins at 395 ps slew against 320; see tile_first_route.rst
+tile-route-2-placement,04aa092,conv_tile,placement,30.4,0.0,6.3,,,38568,6781,scan enable free in the flow; utilization 53.5% over the L
+tile-route-2-cts,04aa092,conv_tile,cts,16.7,0.0,5.1,,,40601,7102,chains reordered by clock leaf: 1209 hold buffers; core_clk mean latency 222 ps SS and 138 ps FF after routing
+tile-route-2-grt,04aa092,conv_tile,global route,14.2,0.0,9.0,0,,41515,7163,16.5% of routing resources used
+tile-route-2,04aa092,conv_tile,final,23.7,0.0,7.9,0,0,41515,7163,extracted parasitics; utilization 55.0% over the L; no slew or capacitance miss; see tile_first_route.rst
