@@ -1,36 +1,23 @@
-# Cluster layout: floorplan, power grid, placement and the notch check.
-# The tile enters as its abstract and timing views; all inputs can be given
-# on the command line.
+# Cluster layout: floorplan, power grid, placement, clock tree and the notch
+# check. The tile enters as its abstract and the timing views of the routed
+# tile; all inputs can be given on the command line.
 
 CLUSTER_BUILD ?= build/conv_cluster
 CLUSTER_NETLIST ?= $(CLUSTER_BUILD)/synth/conv_cluster.v
 CLUSTER_SDC ?= constraints/conv_cluster.func.sdc
-# The clock stage needs views of a tile with its own clock tree: a placed
-# tile's clock pin carries every register's load, about 1 pF
-TILE_DB ?= build/conv_tile/place.odb
-TILE_VIEW_SDC ?= constraints/conv_tile.func.sdc
-TILE_VIEWS := $(CLUSTER_BUILD)/tile_views
-TILE_LEF ?= $(TILE_VIEWS)/conv_tile.lef
-TILE_LIB_SS ?= $(TILE_VIEWS)/conv_tile.ss.lib
-TILE_LIB_FF ?= $(TILE_VIEWS)/conv_tile.ff.lib
-export CLUSTER_BUILD CLUSTER_NETLIST CLUSTER_SDC TILE_DB TILE_VIEW_SDC TILE_LEF TILE_LIB_SS TILE_LIB_FF
+TILE_LEF ?= $(TILE_VIEWS_DIR)/conv_tile.lef
+TILE_LIB_SS ?= $(TILE_VIEWS_DIR)/conv_tile.ss.lib
+TILE_LIB_FF ?= $(TILE_VIEWS_DIR)/conv_tile.ff.lib
+export CLUSTER_BUILD CLUSTER_NETLIST CLUSTER_SDC TILE_LEF TILE_LIB_SS TILE_LIB_FF
 
 CLUSTER_COMMON := flow/lib/kit.tcl flow/lib/scan.tcl flow/conv_cluster/setup.tcl flow/conv_cluster/tile_outline.tcl
 
-.PHONY: cluster-tile-views cluster-floorplan cluster-pdn cluster-place cluster-cts check-notch-cases
+.PHONY: cluster-floorplan cluster-pdn cluster-place cluster-cts check-notch-cases
 
-cluster-tile-views: $(TILE_VIEWS)/conv_tile.ss.lib $(TILE_VIEWS)/conv_tile.ff.lib
 cluster-floorplan: $(CLUSTER_BUILD)/floorplan.odb
 cluster-pdn: $(CLUSTER_BUILD)/pdn.odb
 cluster-place: $(CLUSTER_BUILD)/place.odb $(CLUSTER_BUILD)/notch_check.log
-cluster-cts: $(CLUSTER_BUILD)/cts.odb
-
-# Tile views, one session a corner; the slow one also writes the abstract
-$(TILE_VIEWS)/conv_tile.ss.lib $(TILE_VIEWS)/conv_tile.lef &: flow/conv_cluster/tile_views.tcl flow/lib/kit.tcl $(TILE_DB) $(TILE_VIEW_SDC)
-	$(call pnr,flow/conv_cluster/tile_views.tcl,$(TILE_VIEWS)/ss.log,TILE_VIEW_CORNER=SS)
-
-$(TILE_VIEWS)/conv_tile.ff.lib: flow/conv_cluster/tile_views.tcl flow/lib/kit.tcl $(TILE_DB) $(TILE_VIEW_SDC)
-	$(call pnr,flow/conv_cluster/tile_views.tcl,$(TILE_VIEWS)/ff.log,TILE_VIEW_CORNER=FF)
+cluster-cts: $(CLUSTER_BUILD)/cts.odb $(CLUSTER_BUILD)/notch_check_cts.log
 
 $(CLUSTER_BUILD)/floorplan.odb: flow/conv_cluster/floorplan.tcl $(CLUSTER_COMMON) $(CLUSTER_NETLIST) $(CLUSTER_SDC) $(TILE_LEF) $(TILE_LIB_SS)
 	$(call pnr,flow/conv_cluster/floorplan.tcl,$(CLUSTER_BUILD)/floorplan.log)
@@ -39,20 +26,25 @@ $(CLUSTER_BUILD)/floorplan.odb: flow/conv_cluster/floorplan.tcl $(CLUSTER_COMMON
 $(CLUSTER_BUILD)/pdn.odb: flow/conv_cluster/pdn.tcl $(CLUSTER_BUILD)/floorplan.odb
 	$(call pnr,flow/conv_cluster/pdn.tcl,$(CLUSTER_BUILD)/pdn.log)
 
-$(CLUSTER_BUILD)/pockets.places: flow/conv_cluster/pockets.tcl $(CLUSTER_BUILD)/pdn.odb
+$(CLUSTER_BUILD)/pockets.places: flow/conv_cluster/pockets.tcl flow/conv_cluster/cut_out.tcl $(CLUSTER_BUILD)/pdn.odb
 	$(call pnr,flow/conv_cluster/pockets.tcl,$(CLUSTER_BUILD)/pockets.log)
 
 $(CLUSTER_BUILD)/place.odb: flow/conv_cluster/place.tcl flow/conv_cluster/pocket_cells.tcl $(CLUSTER_BUILD)/pockets.places
 	$(call pnr,flow/conv_cluster/place.tcl,$(CLUSTER_BUILD)/place.log)
 
-$(CLUSTER_BUILD)/cts.odb: flow/conv_cluster/cts.tcl flow/conv_cluster/pocket_cells.tcl $(CLUSTER_BUILD)/place.odb $(TILE_LIB_FF)
+$(CLUSTER_BUILD)/cts.odb: flow/conv_cluster/cts.tcl flow/conv_cluster/pocket_cells.tcl flow/conv_cluster/cut_out.tcl $(CLUSTER_BUILD)/place.odb $(TILE_LIB_FF)
 	$(call pnr,flow/conv_cluster/cts.tcl,$(CLUSTER_BUILD)/cts.log)
 
-# Top cells against the tiles' L outlines, on the placed DEF
+# Top cells against the tiles' L outlines, on the DEF of each stage
 NOTCH_CHECK := openroad -no_splash -threads 4 -exit scripts/check_notch_cells.tcl
 
 $(CLUSTER_BUILD)/notch_check.log: scripts/check_notch_cells.tcl flow/conv_cluster/tile_outline.tcl $(CLUSTER_BUILD)/place.odb
 	NOTCH_LEFS=$(TILE_LEF) NOTCH_DEF=$(CLUSTER_BUILD)/place.def $(NOTCH_CHECK) > $@.tmp 2>&1 \
+	  || { grep 'notch check' $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+$(CLUSTER_BUILD)/notch_check_cts.log: scripts/check_notch_cells.tcl flow/conv_cluster/tile_outline.tcl $(CLUSTER_BUILD)/cts.odb
+	NOTCH_LEFS=$(TILE_LEF) NOTCH_DEF=$(CLUSTER_BUILD)/cts.def $(NOTCH_CHECK) > $@.tmp 2>&1 \
 	  || { grep 'notch check' $@.tmp; exit 1; }
 	mv $@.tmp $@
 
