@@ -110,26 +110,26 @@ output register. Each register becomes a scan flop of 0.36 um2.
      - 1,448
      - 1,897
      - 1,219
-     - 1,574
-     - 44%
+     - 1,591
+     - 45%
    * - 1
      - 1,438
      - 1,885
      - 1,211
-     - 1,692
-     - 43%
+     - 1,721
+     - 44%
    * - 2
      - 1,428
      - 1,873
      - 1,203
-     - 1,667
-     - 43%
+     - 1,714
+     - 44%
    * - 3
      - 1,413
      - 800
      - 807
-     - 1,143
-     - 29%
+     - 1,169
+     - 30%
 
 The placed figures come from a placement with scan flops, after the first
 repairs and before the clock tree, against the present abstract. They count
@@ -138,11 +138,11 @@ as well as the registers. Row 3 has no stage above it, so its merge stage
 keeps only the tile queues and its output register.
 
 With the plan's first notch of 30 x 30 um, pocket 0 would have about
-2,060 um2 of rows and the same cells would fill 76% of them before the
+2,060 um2 of rows and the same cells would fill 77% of them before the
 clock tree. The pocket must also take its clock buffers and the hold
 buffers of the boundary paths between the notch flops and the tile's port
 registers, about 2,250 bits in all when those registers are not balanced,
-so the 40 um notch stands. It leaves the densest pocket at 44% before the
+so the 40 um notch stands. It leaves the densest pocket at 45% before the
 clock tree.
 
 Channels
@@ -311,6 +311,13 @@ first, and fixed where they stand in a notch, and the cells of the south
 strip are packed the same way. The rest of the top is legalised around
 them. Repairs free the notch cells, and the script packs the pockets and
 the strip again after each repair.
+
+The clock tree is built the same way, with the tiles taken out, since the
+tree builder cannot put a buffer in a notch either. It leaves the tiles'
+clock pins on the root net, so each goes to a net of the tree driven within
+60 um of it, the latest that arrives no later than its boundary flops less
+the tile's own tree delay, and delay buffers before the pin bring the
+tile's port registers close to the notch flops.
 
 Since neither the placer's nor sign-off's placement check can see the L, a
 check of our own holds every standard cell of the top against the L outline
