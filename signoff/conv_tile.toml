@@ -56,3 +56,34 @@ input_ns = [0.0, 4.85]
 output_ns = [-0.027, 4.85]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
+
+# Ring to core registers: a toggle handshake with held data
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.request_seen", "u_bridge.request_toggle"]
+reason = "request and acknowledge toggles of the ring handshake, each through sync_2ff"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_bridge.u_ring_rst_sync.stage1"]
+reason = "the ring reset clears the core half of the handshake through its own synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.status_held", "u_bridge.rdata_held"]
+to = ["u_ring_node.out_data", "u_ring_node.status", "u_ring_node.data_byte"]
+reason = "answer held in the core domain until the ring side has seen the acknowledge toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.acc_addr", "u_ring_node.acc_write", "u_ring_node.data_byte"]
+reason = "request held in the ring domain until the core side has seen the request toggle"
+
+# Scan flops are swapped in after the floorplan and stitched after the first
+# global placement; the RTL ties the scan outputs low
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are inserted in the layout, after synthesis"

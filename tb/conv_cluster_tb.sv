@@ -357,13 +357,16 @@ module conv_cluster_tb;
     end
   end
 
-  // One packet out and its answer back. A tile answers within 24 ring cycles
-  // of the request's last byte, and each of the nine nodes adds one cycle, so
-  // the answer's first byte must be seen within 33 cycles of the request's
-  // last byte. lost is set when a ring reset came in between.
-  localparam int RING_LATENCY_LIMIT = 9 + 24;
-  // The cluster's node answers in the cycle after the request's last byte
-  localparam int CLUSTER_LATENCY_LIMIT = 9 + 1;
+  // One packet out and its answer back. A packet passes the cluster node in
+  // one ring cycle and each tile in three, 25 in all. A tile answers within
+  // 24 ring cycles of the request's last byte, so the answer's first byte
+  // must be seen within 49 cycles of the request's last byte. lost is set
+  // when a ring reset came in between.
+  localparam int RING_PASS_CYCLES = 1 + 8 * 3;
+  localparam int RING_LATENCY_LIMIT = RING_PASS_CYCLES + 24;
+  // The cluster's node starts its answer two cycles after the request's last
+  // byte, one more than a packet that passes through it
+  localparam int CLUSTER_LATENCY_LIMIT = RING_PASS_CYCLES + 1;
 
   task automatic ring_transfer(input logic [7:0] header, input logic [7:0] addr, input logic [31:0] data,
                                output ring_packet_t answer, output bit lost);
