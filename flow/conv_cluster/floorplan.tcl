@@ -274,7 +274,30 @@ foreach name $west_ports {
     set y [expr {$y + 0.384}]
 }
 
-# Taps every 25 um keep each cell within the kit's 30 um of a tap
-place_tapcells -master TAPCELL_ASAP7_75t_[lindex $kit_vts 0] -distance 25
+# Taps at both ends of every row and every 25 um between, so that each cell
+# lies within the kit's 30 um of a tap in its own row. The tap command of
+# the placer filled only one row in seven here, and the one that also cuts
+# rows would cut them around the tiles' bounding boxes, notches included.
+set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_[lindex $kit_vts 0]]
+set tap_width [$tap_master getWidth]
+set tap_pitch [um 25]
+set taps 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set x0 [$box xMin]
+    set x1 [expr {[$box xMax] - $tap_width}]
+    set steps [expr {max(1, int(ceil(double($x1 - $x0) / $tap_pitch)))}]
+    set site_w [$site getWidth]
+    for {set step 0} {$step <= $steps} {incr step} {
+        set x [expr {$x0 + ($x1 - $x0) * $step / $steps}]
+        set x [expr {$x0 + (($x - $x0) / $site_w) * $site_w}]
+        set tap [odb::dbInst_create $block $tap_master TAP_[$row getName]_$step]
+        $tap setOrient [$row getOrient]
+        $tap setLocation $x [$box yMin]
+        $tap setPlacementStatus LOCKED
+        incr taps
+    }
+}
+puts "floorplan: $taps taps"
 
 save_stage floorplan
