@@ -229,6 +229,13 @@ repair_timing -hold -hold_margin 5
 settle_pockets
 detailed_placement
 
+# Hold buffers and the legaliser cost setup slack; one more setup pass
+estimate_parasitics -placement
+free_pockets
+repair_timing -setup
+settle_pockets
+detailed_placement
+
 # Boundary flops against the tile's clock pin plus its own tree delay
 estimate_parasitics -placement
 foreach corner $cluster_corners {
