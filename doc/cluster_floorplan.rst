@@ -110,25 +110,25 @@ output register. Each register becomes a scan flop of 0.36 um2.
      - 1,448
      - 1,897
      - 1,219
-     - 1,591
-     - 45%
+     - 1,635
+     - 46%
    * - 1
      - 1,438
      - 1,885
      - 1,211
-     - 1,721
+     - 1,728
      - 44%
    * - 2
      - 1,428
      - 1,873
      - 1,203
-     - 1,714
+     - 1,702
      - 44%
    * - 3
      - 1,413
      - 800
      - 807
-     - 1,169
+     - 1,156
      - 30%
 
 The placed figures come from a placement with scan flops, after the first
@@ -138,11 +138,11 @@ as well as the registers. Row 3 has no stage above it, so its merge stage
 keeps only the tile queues and its output register.
 
 With the plan's first notch of 30 x 30 um, pocket 0 would have about
-2,060 um2 of rows and the same cells would fill 77% of them before the
+2,060 um2 of rows and the same cells would fill 79% of them before the
 clock tree. The pocket must also take its clock buffers and the hold
 buffers of the boundary paths between the notch flops and the tile's port
 registers, about 2,250 bits in all when those registers are not balanced,
-so the 40 um notch stands. It leaves the densest pocket at 45% before the
+so the 40 um notch stands. It leaves the densest pocket at 46% before the
 clock tree.
 
 Channels
