@@ -1,4 +1,4 @@
-include = "signoff/conv_tile.limits.toml"
+include = ["signoff/conv_tile.limits.toml", "signoff/conv_tile.power.toml"]
 design = "designs/conv_tile.json"
 
 [files]
