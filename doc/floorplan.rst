@@ -49,6 +49,9 @@ since every flop becomes a larger scan flop right after the floorplan.
    * - Die
      - 156.006 x 176.040 um
 
+The present netlist (10,562 flops, 6,497 um² of cells after the swap) gives
+a die of 156.006 x 177.120 um in the same way.
+
 The height has a floor of 126 um, where the weight banks would no longer clear
 the notch or the psum banks no longer fit between the arms. At the first full
 netlist it does not bind. Taps and repair buffers come after the outline is

@@ -25,4 +25,14 @@ check_antennas -report_file $build/reports/antenna.rpt
 estimate_parasitics -global_routing
 stage_report $build grt
 clock_report $build grt
+
+# Judged here, before detailed routing. Overflow has already stopped the
+# global route; a layout that still misses setup by over 5% of the period
+# (47 ps), or hold at all, is saved apart and goes no further.
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {$setup < -47.0 || $hold < 0.0} {
+    stage_save $build grt_rejected
+    error [format "grt: setup %.1f ps, hold %.1f ps on the global routes; detailed routing is not started" $setup $hold]
+}
 stage_save $build grt
