@@ -98,8 +98,18 @@ on the final DEF and SPEF:
      - 119 ps
      - 76 ps
 
-The slew and capacitance check of an openroad session on the final DEF and
-SPEF at SS found no pin over its limit.
+Sign-off on this pass (``--only electrical,slack,antenna,drc,lvs``)::
+
+   PASS  lvs          7 of 7 items passed, 244 s
+   PASS  electrical   13 of 13 items passed, 424 s
+   PASS  slack        36 of 36 items passed, 427 s
+   PASS  drc          3 of 3 items passed, 893 s
+           note: the deck ran on 58 of the die's 288 windows; --seed draws others
+           note: 31326 markers lie in 11 rules that stock blocks break too, and are not judged
+   figures: period_ns=0.937 setup_slack_ns=0.027725 hold_slack_ns=0.007703
+
+Antenna is not applicable, since the kit has no antenna rules. The
+fakerams, which ship no layout, are black boxes in the GDS.
 
 Open
 ----
@@ -110,5 +120,6 @@ Open
   high (an L of 27,534 um2) in place of 177.12 um.
 * The ``core_clk`` insertion at FF is 137 ps, where the plan expected about
   80 ps; the cluster's tree has to take the tile's latency from the views.
-* Not run here: the shift simulation through the chains, DRC and LVS on the
-  merged GDS, power and IR.
+* Not run here: the shift simulation through the chains, the logic,
+  crossing and constraint checks of sign-off, power and IR, and DRC on the
+  230 windows that the deck did not draw.
