@@ -211,8 +211,9 @@ tile belongs to the cluster's spine band. Setup and hold are repaired again
 on the global routes, and the stage is judged there: no overflow, and
 timing met, before detailed routing starts. Filler and decap cells of every
 threshold go in before detailed routing, because the decaps carry M1 shapes
-that the router must see. The kit's LEF has no antenna rules, so the
-antenna check finds nothing. The final stage writes the DEF, netlist and
+that the router must see. Antenna repair and the antenna check
+run on the global routes, but the kit's LEF has no antenna rules, so both
+find nothing. The final stage writes the DEF, netlist and
 SPEF, and the GDS is the DEF with the cells' layouts merged in by KLayout,
 with each port's shape also drawn in metal.
 

@@ -18,8 +18,10 @@ repair_timing -hold -hold_margin 5
 detailed_placement
 global_route -end_incremental
 
-# The kit's LEF carries no antenna rules, so this finds nothing; the check
-# stays for a kit that has them
+# Antennas, with bridges or repeaters, since the kit has no diode. Its LEF
+# carries no antenna rules, so both steps find nothing here; they stay for
+# a kit that has them.
+repair_antennas -ratio_margin 10
 check_antennas -report_file $build/reports/antenna.rpt
 
 estimate_parasitics -global_routing
