@@ -87,3 +87,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are inserted in the layout, after synthesis"
+
+# Power and IR from the power virus, with the ring clock at its real period,
+# over the steady window that the bench prints
+[power]
+workload = "test=workload +ring_ns=10"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
