@@ -7,3 +7,4 @@ include flow/flow.mk
 -include ci.mk
 
 .DEFAULT_GOAL := ci-flow
+-include tests/tests.mk

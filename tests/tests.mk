@@ -1,0 +1,89 @@
+# Netlist checks of the tile and the cluster. Each has a bad case that must
+# fail.
+
+include rtl/sources.mk
+include tools/sim.mk
+
+VERIFY_BUILD := build/tests
+TILE_NETLIST := build/conv_tile/final/conv_tile.v
+TILE_CHAINS := build/conv_tile/scan_chains.txt
+
+# Cell models
+# Functional models from the kit's typical Liberty of all three Vt flavours.
+# The clock gates have no function there, so each gate cell takes the
+# project's own gate model under its name, and cells without signal pins
+# become empty modules.
+KIT_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CELL_LIBERTY := $(foreach vt,LVT RVT SLVT,$(sort $(wildcard $(KIT_NLDM)/asap7sc7p5t_*_$(vt)_TT_nldm_2*.lib*)))
+CELL_MODELS := $(VERIFY_BUILD)/cells/cells.v
+GATE_CELLS := ICGx1 ICGx2 ICGx2p67DC ICGx3 ICGx4 ICGx4DC ICGx5 ICGx5p33DC ICGx6p67DC ICGx8DC
+PHYSICAL_CELLS := DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10 FILLER FILLERxp5 TAPCELL
+SRAM_MODELS := tb/models/fakeram7_256x32.v tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
+GATE_MODEL := tb/models/ICGx1_ASAP7_75t_R.v
+
+$(CELL_MODELS): $(GATE_MODEL) tests/tests.mk
+	mkdir -p $(@D)
+	yosys -q -p '$(foreach lib,$(CELL_LIBERTY),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@.tmp' \
+	  > $(@D)/liberty.log 2>&1 || { tail $(@D)/liberty.log; exit 1; }
+	for flavour in R L SL; do \
+	  for cell in $(GATE_CELLS); do \
+	    [ "$${cell}_$$flavour" = ICGx1_R ] && continue; \
+	    sed "s/module ICGx1_ASAP7_75t_R/module $${cell}_ASAP7_75t_$$flavour/" $(GATE_MODEL) >> $@.tmp; \
+	  done; \
+	  for cell in $(PHYSICAL_CELLS); do \
+	    printf 'module %s_ASAP7_75t_%s;\nendmodule\n' $$cell $$flavour >> $@.tmp; \
+	  done; \
+	done
+	mv $@.tmp $@
+
+cell-models: $(CELL_MODELS)
+
+NETLIST_MODELS := $(CELL_MODELS) $(GATE_MODEL) $(SRAM_MODELS)
+
+CLUSTER_NETLIST := build/conv_cluster/final/conv_cluster.v
+CLUSTER_CHAINS := build/conv_cluster/scan_chains.txt
+
+# $(call need_file,FILE): a check without its input fails
+need_file = test -f $(1) || { echo "missing $(1): the check cannot run"; exit 1; }
+
+# $(call timed,LABEL,COMMANDS): runs COMMANDS and prints their time
+timed = start=$$(date +%s); $(2); status=$$?; echo "$(1): $$(( $$(date +%s) - start )) s"
+
+.PHONY: cell-models scan-sim-tile scan-sim-tile-broken scan-sim-cluster
+
+# Scan shift
+# Chain lengths, inversion counts and clocks come from the chain file.
+SCAN_BENCH := tests/scan/scan_shift_tb.sv
+SCAN_DIR := $(VERIFY_BUILD)/scan
+scan_plusargs = $$(awk '/^chain/ {printf "+length%d=%d +inversions%d=%d +clock%d=%s ", $$2, $$6, $$2, $$8, $$2, $$4}' $(1))
+
+# $(call scan_sim,NETLISTS,TOP,CHAIN_FILE,LOG)
+define scan_sim
+	$(call timed,$(4),$(call sim_run,$(NETLIST_MODELS) $(1) $(SCAN_BENCH),scan_shift_tb,+define+SCAN_TOP=$(2) +seed=1 $(call scan_plusargs,$(3)),$(4))); \
+	grep -E '^(chain|SCAN)' $(4); \
+	[ $$status -eq 0 ] && grep -q '^SCAN PASS' $(4)
+endef
+
+scan-sim-tile: $(CELL_MODELS)
+	@$(call need_file,$(TILE_NETLIST))
+	@$(call need_file,$(TILE_CHAINS))
+	@mkdir -p $(SCAN_DIR)
+	@$(call scan_sim,$(TILE_NETLIST),conv_tile,$(TILE_CHAINS),$(SCAN_DIR)/tile.log)
+
+# Chain 1 one flop short and chain 3 cut open: exactly those two must fail
+scan-sim-tile-broken: $(CELL_MODELS) tests/cases/scan_broken/generate.tcl
+	@$(call need_file,$(TILE_NETLIST))
+	@mkdir -p $(SCAN_DIR)
+	@tclsh tests/cases/scan_broken/generate.tcl $(TILE_NETLIST) $(TILE_CHAINS) $(SCAN_DIR)/broken.v
+	@if $(call scan_sim,$(SCAN_DIR)/broken.v,conv_tile,$(TILE_CHAINS),$(SCAN_DIR)/broken.log); then \
+	  echo "scan check passed a broken netlist"; exit 1; fi; \
+	failed=$$(grep '^SCAN FAIL chain' $(SCAN_DIR)/broken.log | awk '{print $$4}' | tr '\n' ' '); \
+	if [ "$$failed" != "1 3 " ]; then echo "scan check failed chains $$failed, 1 and 3 expected"; exit 1; fi; \
+	echo "scan check failed the broken chains 1 and 3, as it must"
+
+scan-sim-cluster: $(CELL_MODELS)
+	@$(call need_file,$(CLUSTER_NETLIST))
+	@$(call need_file,$(CLUSTER_CHAINS))
+	@$(call need_file,$(TILE_NETLIST))
+	@mkdir -p $(SCAN_DIR)
+	@$(call scan_sim,$(TILE_NETLIST) $(CLUSTER_NETLIST),conv_cluster,$(CLUSTER_CHAINS),$(SCAN_DIR)/cluster.log)
