@@ -5,10 +5,10 @@
 set -u
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
+results=build/ci/results.txt
 
+# Each check appends its verdict to the results file, so checks may run in
+# the background
 run() {
     local name=$1
     shift
@@ -16,22 +16,24 @@ run() {
     local start=$SECONDS
     echo "== $name: $*"
     if "$@" > "$log" 2>&1; then
-        passed=$((passed + 1))
-        echo "   pass ($((SECONDS - start)) s)"
+        echo "pass $name" >> "$results"
+        echo "   $name: pass ($((SECONDS - start)) s)"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "   FAIL ($((SECONDS - start)) s), last lines of $log:"
+        echo "fail $name" >> "$results"
+        echo "   $name: FAIL ($((SECONDS - start)) s), last lines of $log:"
         tail -n 25 "$log" | sed 's/^/   | /'
     fi
 }
 
 mkdir -p build/ci
+: > "$results"
 
-# Function: lock, design description, bench and mutants at both levels
-run tile-function signoff run signoff/conv_tile.toml --only lock,design,bench,mutants -j 4 --out build/ci/tile-function &
+# Function at both levels, beside the layout checks: the tile's own bench
+# is the cluster's, and mutants are drawn once, over all modules, at the top
+run tile-function signoff run signoff/conv_tile.toml --only lock,design,bench -j 3 --out build/ci/tile-function &
+tile_function=$!
 run cluster-function signoff run signoff/conv_cluster.toml --only lock,design,bench,mutants -j 4 --out build/ci/cluster-function &
-wait
+cluster_function=$!
 
 # Layout of the tile through placement, its checks and its equivalence proof
 run tile-flow make ci-flow
@@ -43,8 +45,11 @@ run tile-early signoff run signoff/conv_tile.toml --early build/conv_tile/place.
 run cluster-synthesis make synth-cluster
 run cluster-early signoff run signoff/conv_cluster.toml --early build/conv_cluster/synth/conv_cluster.v -j 4 --out build/ci/cluster-early
 
+wait $tile_function $cluster_function
+passed=$(grep -c '^pass ' "$results")
+failed=$(grep -c '^fail ' "$results")
 if [ "$failed" -gt 0 ]; then
-    echo "failed: ${failures[*]}"
+    echo "failed: $(grep '^fail ' "$results" | cut -d' ' -f2 | tr '\n' ' ')"
 fi
 echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 9 ]
