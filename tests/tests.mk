@@ -21,11 +21,11 @@ PHYSICAL_CELLS := DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10 FILLER FILLERxp5 TAPC
 SRAM_MODELS := tb/models/fakeram7_256x32.v tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
 GATE_MODEL := tb/models/ICGx1_ASAP7_75t_R.v
 
-$(CELL_MODELS): $(GATE_MODEL) tests/tests.mk
-	mkdir -p $(@D)
-	yosys -q -p '$(foreach lib,$(CELL_LIBERTY),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@.tmp' \
+$(CELL_MODELS): $(GATE_MODEL)
+	@mkdir -p $(@D)
+	@yosys -q -p '$(foreach lib,$(CELL_LIBERTY),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@.tmp' \
 	  > $(@D)/liberty.log 2>&1 || { tail $(@D)/liberty.log; exit 1; }
-	for flavour in R L SL; do \
+	@for flavour in R L SL; do \
 	  for cell in $(GATE_CELLS); do \
 	    [ "$${cell}_$$flavour" = ICGx1_R ] && continue; \
 	    sed "s/module ICGx1_ASAP7_75t_R/module $${cell}_ASAP7_75t_$$flavour/" $(GATE_MODEL) >> $@.tmp; \
@@ -34,7 +34,8 @@ $(CELL_MODELS): $(GATE_MODEL) tests/tests.mk
 	    printf 'module %s_ASAP7_75t_%s;\nendmodule\n' $$cell $$flavour >> $@.tmp; \
 	  done; \
 	done
-	mv $@.tmp $@
+	@mv $@.tmp $@
+	@echo "cell models: $$(grep -c '^module' $@) modules"
 
 cell-models: $(CELL_MODELS)
 
@@ -81,9 +82,18 @@ scan-sim-tile-broken: $(CELL_MODELS) tests/cases/scan_broken/generate.tcl
 	if [ "$$failed" != "1 3 " ]; then echo "scan check failed chains $$failed, 1 and 3 expected"; exit 1; fi; \
 	echo "scan check failed the broken chains 1 and 3, as it must"
 
+# Cluster chain c threads chain c of the eight tiles and then the top's own
+# flops of that clock, which are all that the cluster's chain file lists
+cluster_chains = awk '/^chain/ { weight = (FILENAME == tile) ? 8 : 1; flops[$$2] += weight * $$6; \
+	  inversions[$$2] += weight * $$8; if (FILENAME == tile) clock[$$2] = $$4 } \
+	  END { for (c in flops) printf "chain %d clock %s flops %d inversions %d\n", c, clock[c], flops[c], inversions[c] }' \
+	  tile=$(TILE_CHAINS) $(TILE_CHAINS) $(CLUSTER_CHAINS) | sort -n -k 2 > $(1)
+
 scan-sim-cluster: $(CELL_MODELS)
 	@$(call need_file,$(CLUSTER_NETLIST))
 	@$(call need_file,$(CLUSTER_CHAINS))
 	@$(call need_file,$(TILE_NETLIST))
+	@$(call need_file,$(TILE_CHAINS))
 	@mkdir -p $(SCAN_DIR)
-	@$(call scan_sim,$(TILE_NETLIST) $(CLUSTER_NETLIST),conv_cluster,$(CLUSTER_CHAINS),$(SCAN_DIR)/cluster.log)
+	@$(call cluster_chains,$(SCAN_DIR)/cluster_chains.txt)
+	@$(call scan_sim,$(TILE_NETLIST) $(CLUSTER_NETLIST),conv_cluster,$(SCAN_DIR)/cluster_chains.txt,$(SCAN_DIR)/cluster.log)

@@ -40,8 +40,8 @@ module scan_shift_tb;
   bit on_ring[CHAINS];
   int seed;
 
-  // Pattern of each chain: a single one, a run of zeros as long as the
-  // chain, then a random word 64 bits longer than the chain
+  // Pattern of each chain: a single one, 64 zeros, then a random word 64
+  // bits longer than the chain
   bit pattern[CHAINS][$];
   int mismatches[CHAINS];
   int first_one[CHAINS];
@@ -51,7 +51,7 @@ module scan_shift_tb;
   function automatic void make_pattern(int c);
     pattern[c].delete();
     pattern[c].push_back(1'b1);
-    repeat (length[c])
+    repeat (64)
       pattern[c].push_back(1'b0);
     repeat (length[c] + 64)
       pattern[c].push_back(1'($urandom));
