@@ -1,5 +1,5 @@
-# Netlist checks of the tile and the cluster. Each has a bad case that must
-# fail.
+# Netlist checks of the tile and the cluster: scan shift and unknown control
+# outputs after reset. Each has a bad case that must fail.
 
 include rtl/sources.mk
 include tools/sim.mk
@@ -41,8 +41,11 @@ cell-models: $(CELL_MODELS)
 
 NETLIST_MODELS := $(CELL_MODELS) $(GATE_MODEL) $(SRAM_MODELS)
 
+# The cluster around eight copies of the tile netlist, until the cluster's
+# own netlist exists
 CLUSTER_NETLIST := build/conv_cluster/final/conv_cluster.v
 CLUSTER_CHAINS := build/conv_cluster/scan_chains.txt
+CLUSTER_TOP_SOURCES := $(COMMON_RTL) $(sort $(wildcard rtl/cluster/*.v))
 
 # $(call need_file,FILE): a check without its input fails
 need_file = test -f $(1) || { echo "missing $(1): the check cannot run"; exit 1; }
@@ -50,7 +53,8 @@ need_file = test -f $(1) || { echo "missing $(1): the check cannot run"; exit 1;
 # $(call timed,LABEL,COMMANDS): runs COMMANDS and prints their time
 timed = start=$$(date +%s); $(2); status=$$?; echo "$(1): $$(( $$(date +%s) - start )) s"
 
-.PHONY: cell-models scan-sim-tile scan-sim-tile-broken scan-sim-cluster
+.PHONY: cell-models scan-sim-tile scan-sim-tile-broken scan-sim-cluster xcheck xcheck-rtl xcheck-tile \
+        xcheck-forced
 
 # Scan shift
 # Chain lengths, inversion counts and clocks come from the chain file.
@@ -97,3 +101,38 @@ scan-sim-cluster: $(CELL_MODELS)
 	@mkdir -p $(SCAN_DIR)
 	@$(call cluster_chains,$(SCAN_DIR)/cluster_chains.txt)
 	@$(call scan_sim,$(TILE_NETLIST) $(CLUSTER_NETLIST),conv_cluster,$(SCAN_DIR)/cluster_chains.txt,$(SCAN_DIR)/cluster.log)
+
+# Unknown control outputs
+# The bench's workload run: reset, idle, ring and load traffic, then results.
+XCHECK_DIR := $(VERIFY_BUILD)/xcheck
+XCHECK_BENCH := tb/conv_model.sv tb/conv_cluster_tb.sv tests/xcheck/xcheck_monitor.sv
+XCHECK_ARGS := --top xcheck_monitor +test=workload +seed=1 +period_ns=0.937
+
+# $(call xcheck_sim,SOURCES,PLUSARGS,LOG)
+define xcheck_sim
+	$(call timed,$(3),$(call sim_run,$(1) $(XCHECK_BENCH),conv_cluster_tb,$(XCHECK_ARGS) $(2),$(3))); \
+	grep -E '^(xcheck|XCHECK|BENCH)' $(3); \
+	[ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(3)
+endef
+
+xcheck: xcheck-rtl xcheck-tile
+
+xcheck-rtl:
+	@mkdir -p $(XCHECK_DIR)
+	@$(call xcheck_sim,$(GATE_MODEL) $(SRAM_MODELS) $(CLUSTER_RTL),,$(XCHECK_DIR)/rtl.log)
+
+xcheck-tile: $(CELL_MODELS)
+	@$(call need_file,$(TILE_NETLIST))
+	@mkdir -p $(XCHECK_DIR)
+	@$(call xcheck_sim,$(NETLIST_MODELS) $(CLUSTER_TOP_SOURCES) $(TILE_NETLIST),+xcheck_tiles_only,$(XCHECK_DIR)/tile.log)
+
+# The tile netlist with ring_out_valid driven unknown: the check must name it
+xcheck-forced: $(CELL_MODELS) tests/cases/xcheck_forced/generate.tcl
+	@$(call need_file,$(TILE_NETLIST))
+	@mkdir -p $(XCHECK_DIR)
+	@tclsh tests/cases/xcheck_forced/generate.tcl $(TILE_NETLIST) conv_tile ring_out_valid $(XCHECK_DIR)/forced.v
+	@if $(call xcheck_sim,$(NETLIST_MODELS) $(CLUSTER_TOP_SOURCES) $(XCHECK_DIR)/forced.v,+xcheck_tiles_only,$(XCHECK_DIR)/forced.log); then \
+	  echo "unknown check passed a forced unknown"; exit 1; fi; \
+	grep -q '^XCHECK tile ring_out_valid unknown' $(XCHECK_DIR)/forced.log \
+	  || { echo "unknown check failed without naming ring_out_valid"; exit 1; }; \
+	echo "unknown check named the forced ring_out_valid, as it must"
