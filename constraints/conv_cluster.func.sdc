@@ -10,13 +10,12 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 300 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 
-# The two clocks are unrelated. Data crosses only through two-flop
-# synchronizers with held data, whose fastest receiver samples two core
-# cycles after the request, so every path between them is bounded to one core
-# period, with clock latency ignored, and hold between them is not checked.
-set_max_delay 937 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# The two clocks are unrelated. At this level the only path between them
+# runs from each tile's ring reset flop to the tile's own synchronizer of
+# that reset in the core domain, so only ring to core is bounded, to one core
+# period with clock latency ignored, and its hold is not checked. The ring
+# handshakes cross inside the tiles, where the tile's constraints bound them.
 set_max_delay 937 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
 # Scan enable is low in functional mode, so the clock gates pass their

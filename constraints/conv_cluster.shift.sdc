@@ -11,11 +11,10 @@ set_clock_uncertainty -setup 300 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 
 # The two clocks stay unrelated in shift, and no chain crosses between them.
-# Functional crossings keep the bound of one core period, here 10 ns, with
-# clock latency ignored, and hold between them is not checked.
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# The ring reset path into each tile's core-domain synchronizer, the only
+# path between them at this level, keeps a bound of one core period, here
+# 10 ns, with clock latency ignored, and its hold is not checked.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
 # Scan enable is high while shifting: every clock gate is open and every
