@@ -23,6 +23,9 @@ define stamp
 	if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
+# A stage that fails leaves no output that a later call would take as done
+.DELETE_ON_ERROR:
+
 .PHONY: synth-tile synth-cluster floorplan-tile pdn-tile place-tile cts-tile grt-tile route-tile gds-tile views-tile image-tile check-floorplan \
         check-floorplan-case ci-flow FORCE
 FORCE:
