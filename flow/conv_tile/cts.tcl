@@ -85,9 +85,9 @@ dict for {name net_name} $sram_clocks {
         set net [[$driver findITerm A] getNet]
     }
     $pin connect $net
-    set buffer [insert_buffer -buffer_cell [[$best getMaster] getName] -load_pins [get_pins $name/clk] \
+    insert_buffer -buffer_cell [[$best getMaster] getName] -load_pins [get_pins $name/clk] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name clkbuf_sram -net_name clknet_sram]
+        -buffer_name clkbuf_sram -net_name clknet_sram
     puts [format "cts: %s beside %s, %.1f um away" $name [$best getName] [expr {double($distance) / $dbu}]]
 }
 detailed_placement
