@@ -1,5 +1,5 @@
-# Netlist checks of the tile and the cluster: scan shift and unknown control
-# outputs after reset. Each has a bad case that must fail.
+# Netlist checks of the tile and the cluster: scan shift, unknown control
+# outputs after reset and memory BIST. Each has a bad case that must fail.
 
 include rtl/sources.mk
 include tools/sim.mk
@@ -40,6 +40,7 @@ $(CELL_MODELS): $(GATE_MODEL)
 cell-models: $(CELL_MODELS)
 
 NETLIST_MODELS := $(CELL_MODELS) $(GATE_MODEL) $(SRAM_MODELS)
+FAULTY_SRAM_MODELS := tb/models/faulty/fakeram7_256x32.v $(filter-out tb/models/fakeram7_256x32.v,$(SRAM_MODELS))
 
 # The cluster around eight copies of the tile netlist, until the cluster's
 # own netlist exists
@@ -54,7 +55,7 @@ need_file = test -f $(1) || { echo "missing $(1): the check cannot run"; exit 1;
 timed = start=$$(date +%s); $(2); status=$$?; echo "$(1): $$(( $$(date +%s) - start )) s"
 
 .PHONY: cell-models scan-sim-tile scan-sim-tile-broken scan-sim-cluster xcheck xcheck-rtl xcheck-tile \
-        xcheck-forced
+        xcheck-forced bist-netlist bist-netlist-faulty
 
 # Scan shift
 # Chain lengths, inversion counts and clocks come from the chain file.
@@ -136,3 +137,33 @@ xcheck-forced: $(CELL_MODELS) tests/cases/xcheck_forced/generate.tcl
 	grep -q '^XCHECK tile ring_out_valid unknown' $(XCHECK_DIR)/forced.log \
 	  || { echo "unknown check failed without naming ring_out_valid"; exit 1; }; \
 	echo "unknown check named the forced ring_out_valid, as it must"
+
+# Memory BIST over the ring
+BIST_DIR := $(VERIFY_BUILD)/bist
+BIST_BENCH := tests/bist_netlist/bist_netlist_tb.sv
+BIST_CLUSTER = $(if $(wildcard $(CLUSTER_NETLIST)),$(CLUSTER_NETLIST),$(CLUSTER_TOP_SOURCES))
+
+# $(call bist_sim,MODELS,LOG)
+define bist_sim
+	$(call timed,$(2),$(call sim_run,$(1) $(BIST_CLUSTER) $(TILE_NETLIST) $(BIST_BENCH),bist_netlist_tb,,$(2))); \
+	grep -E '^(tile|BIST|[0-9]+ of)' $(2) | grep -v '^BIST FAIL tile'; \
+	echo "cluster: $(if $(wildcard $(CLUSTER_NETLIST)),$(CLUSTER_NETLIST),RTL with the tile netlist)"; \
+	[ $$status -eq 0 ] && grep -q '^BIST PASS' $(2)
+endef
+
+bist-netlist: $(CELL_MODELS)
+	@$(call need_file,$(TILE_NETLIST))
+	@mkdir -p $(BIST_DIR)
+	@$(call bist_sim,$(NETLIST_MODELS),$(BIST_DIR)/run.log)
+
+# One stuck bit in every activation bank: exactly the 64 activation banks
+# must be named
+bist-netlist-faulty: $(CELL_MODELS) tests/bist_netlist/faulty_expected.txt
+	@$(call need_file,$(TILE_NETLIST))
+	@mkdir -p $(BIST_DIR)
+	@if $(call bist_sim,$(CELL_MODELS) $(GATE_MODEL) $(FAULTY_SRAM_MODELS),$(BIST_DIR)/faulty.log); then \
+	  echo "BIST check passed a faulty SRAM model"; exit 1; fi; \
+	grep '^BIST FAIL tile' $(BIST_DIR)/faulty.log | sort > $(BIST_DIR)/faulty_seen.txt; \
+	sort tests/bist_netlist/faulty_expected.txt | diff - $(BIST_DIR)/faulty_seen.txt \
+	  || { echo "BIST check named other SRAMs than the 64 activation banks"; exit 1; }; \
+	echo "BIST check named all $$(wc -l < $(BIST_DIR)/faulty_seen.txt) faulty activation banks, as it must"
