@@ -27,6 +27,14 @@ The run took 146 to 156 s on four threads::
    BIST PASS
    cluster: RTL with the tile netlist
 
+With the top's synthesized netlist in its place
+(``make bist-netlist CLUSTER_NETLIST=build/conv_cluster/synth/conv_cluster.v``),
+so that the whole cluster is gates, the result was the same in 150 s::
+
+   96 of 96 SRAMs passed BIST, 0 errors, 13573.3 ns
+   BIST PASS
+   cluster: build/conv_cluster/synth/conv_cluster.v
+
 Bad case
 --------
 
