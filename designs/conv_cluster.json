@@ -89,7 +89,8 @@
   "macros": [
     "fakeram7_256x32",
     "fakeram_256x128",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "conv_tile"
   ],
   "platform": "asap7",
   "flow": {

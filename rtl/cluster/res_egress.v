@@ -63,8 +63,10 @@ module res_egress (
     end
 
     assign res_valid = beat_valid & rst_n;
-    assign res_tile = beat[259:257];
-    assign res_last = beat[256];
+    // The output register has no reset, so its tags are masked until the
+    // first beat
+    assign res_tile = beat[259:257] & {3{beat_valid}};
+    assign res_last = beat[256] & beat_valid;
     assign res_data = beat[255:0];
 
 endmodule

@@ -95,8 +95,11 @@ module lane (
 
     // returning word
     wire arrive = in_flight;
-    wire low_last = act_rdata[LAST];
-    wire high_last = act_rdata[16 + LAST];
+    // The bank's output is unknown after a cycle without a read. The four
+    // step choices agree then, but a gate netlist would still pass the X on,
+    // so the flags are masked with arrive.
+    wire low_last = arrive & act_rdata[LAST];
+    wire high_last = arrive & act_rdata[16 + LAST];
     wire last_pair = (fetch_pair == 3'd7);
     wire free_word = arrive & last_pair;
     wire next_group = count_valid & (count != 6'd0);
