@@ -1,0 +1,91 @@
+Integration notes
+=================
+
+These notes are for the chip team that places sixteen Rukbat-CT clusters.
+The ports, formats, registers and reset behaviour are in the interface
+document (*Rukbat-CT cluster interface*); this page covers what the chip
+level has to provide and what the block hands over.
+
+Clocks and resets
+-----------------
+
+``core_clk`` runs at 1.067 GHz (937 ps) and is shared with the memory
+controller; it enters on the south edge and the cluster balances its own
+tree to the eight tiles. ``ring_clk`` runs at 100 MHz, asynchronous to the
+core clock, and enters on the west edge. Both resets may be asserted and
+released at any time and in any order: each is synchronized inside the
+cluster on assertion and release and held for at least 16 cycles. A reset
+pulse shorter than one cycle of its clock may be missed.
+
+The ring clock must run while the core reset is asserted if software wants
+to read the ring during that time; the tiles answer such reads with
+status 1.
+
+Streams
+-------
+
+The load and result streams are plain valid/ready interfaces on the south
+edge, registered at the cluster pins on both sides. The network-on-chip
+sees ``ld_ready`` and ``res_valid`` change only at clock edges, including
+on reset. The input budget is 420 ps for ``ld_*`` and 470 ps for
+``res_*``, counted from the mean clock arrival at the pin registers, in
+both directions.
+
+Bring-up sequence
+-----------------
+
+1. Release ``ring_rst_n`` and ``core_rst_n``; wait for ``ld_ready``.
+2. Optionally run memory BIST on every tile (``CTRL.BIST``), poll
+   ``STATUS`` until bit 2 is set, and read ``BIST_FAIL``.
+3. For each tile, write the layer registers and ``CTRL.START``, then
+   stream that tile's weights and activations in the order of the
+   interface's *Work order* section, with ``ld_tile_mask`` selecting the
+   tile.
+4. Collect results by ``res_tile``; each tile's beats arrive in its loop
+   order.
+
+Scan
+----
+
+Four chains: ``scan_in[c]`` to ``scan_out[c]``. Chains 0 to 2 thread the
+``core_clk`` flops of tiles 0 to 7 in ring order and then the top's own;
+chain 3 does the same for the ``ring_clk`` flops. Shift at up to 100 MHz
+with ``scan_en`` high. The kit's scan flop has only an inverted output, so
+a chain inverts its data an odd or even number of times; the chain files
+written by the flow give the count.
+
+Power
+-----
+
+The cluster is fed from bumps on a 50 um grid whose columns alternate VDD
+and VSS, through M9 straps under the bump columns, M8 straps across and M7
+straps that land on the tiles' M6 supply pins. Static IR drop at 1.25 times
+the power-virus power is budgeted at 3% per rail, shared as 1% for the
+tile and 2% for the cluster (0.8% and 1.6% at the virus power).
+
+Hand-off views
+--------------
+
+``make`` builds every view from the repository alone. The tile's views are
+the cluster's inputs and are written from the routed tile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Where and how
+   * - Tile abstract (LEF with the L outline)
+     - ``build/conv_tile/views/conv_tile.lef`` (``make views-tile``)
+   * - Tile Liberty, SS, TT and FF
+     - ``build/conv_tile/views/conv_tile.{ss,tt,ff}.lib``, each written in
+       its own session from the SDC without a driving cell
+   * - Tile netlist, SPEF, SDC
+     - ``build/conv_tile/views/``
+   * - Tile GDS
+     - ``build/conv_tile/final/conv_tile.gds`` (``make gds-tile``)
+   * - Cluster GDS, netlist, SPEF, SDC
+     - ``build/conv_cluster/final/`` (``make cluster-gds``)
+
+The SRAMs are the kit's fakeram macros, which have a typical timing view
+only; every figure that rests on them is an estimate.
