@@ -5,7 +5,7 @@ include tools/equiv.mk
 CI_OUT := build/ci
 CHECK_LOG := $(TILE_BUILD)/logs/placed_checks
 
-.PHONY: ci check-placed check-placed-case
+.PHONY: ci check-placed check-placed-case signoff
 
 # $(call placed_checks,STAGE,SDC,EXTRA_SDC,LOG): fails on a CHECK FAIL line
 # or on a timer warning (a constraint that matches nothing, an unconstrained
@@ -28,3 +28,8 @@ check-placed-case: $(TILE_BUILD)/place.odb flow/checks/placed.tcl tests/cases/pl
 
 ci:
 	bash scripts/ci.sh
+
+# Both levels from a clean checkout to GDS, the sign-off command and the
+# project's own checks; outside CI
+signoff:
+	bash scripts/signoff.sh
