@@ -14,6 +14,6 @@ tile-route-1,55a09f6,conv_tile,final,15.6,0.0,5.1,0,0,44935,7403,first routed ti
 tile-route-2-placement,04aa092,conv_tile,placement,30.4,0.0,6.3,,,38568,6781,scan enable free in the flow; utilization 53.5% over the L
 tile-route-2-cts,04aa092,conv_tile,cts,16.7,0.0,5.1,,,40601,7102,chains reordered by clock leaf: 1209 hold buffers; core_clk mean latency 222 ps SS and 138 ps FF after routing
 tile-route-2-grt,04aa092,conv_tile,global route,14.2,0.0,9.0,0,,41515,7163,16.5% of routing resources used
-tile-route-2,04aa092,conv_tile,final,23.7,0.0,7.9,0,0,41515,7163,extracted parasitics; utilization 55.0% over the L; sign-off electrical slack drc lvs pass (setup +27.7 hold +7.7); see tile_first_route.rst
+tile-route-2,04aa092,conv_tile,final,23.7,0.0,7.9,0,0,41515,7163,extracted parasitics; utilization 55.0% over the L; sign-off electrical slack clocks drc lvs equiv rtl crossings pass (setup +27.7 hold +7.7; port skew 14 ps); see tile_first_route.rst
 tile-cts-strong-buffers,72e11e4,conv_tile,cts,19.8,0.0,6.9,,,40442,,BUFx8 to BUFx16f with a BUFx24 root: core_clk mean latency 217 ps SS and 135 ps FF as before; not kept; see tile_clock_insertion.rst
 tile-cts-slvt-buffers,72e11e4,conv_tile,final,8.5,0.0,8.5,0,0,41498,7118,SLVT clock buffers: latency 175 ps SS and 114 ps FF against 221 and 137; 15 ps less setup after routing; not kept

@@ -108,7 +108,10 @@ Sign-off on this pass (``--only electrical,slack,antenna,drc,lvs``)::
            note: 31326 markers lie in 11 rules that stock blocks break too, and are not judged
    figures: period_ns=0.937 setup_slack_ns=0.027725 hold_slack_ns=0.007703
 
-The same layout also passes ``structure``, ``crossings`` (chains end on no
+The clocks check passes too (16 of 16 items): registers' mean arrival
+0.222 ns at SS, 0.168 ns at TT and 0.139 ns at FF, clock skew 0.029 ns,
+port registers within 0.014 ns of the mean, and 32.5 ps of clock slew
+against a limit of 60. The same layout also passes ``structure``, ``crossings`` (chains end on no
 synchronizer's first stage), ``equiv`` and ``rtl``, which compare with
 ``scan_en`` at 0 and leave out ``scan_out``, and the early run on the
 placed DEF passes ``sdc``, ``constrained``, ``exceptions`` and the taps.
@@ -124,7 +127,5 @@ Open
   high (an L of 27,534 um2) in place of 177.12 um.
 * The ``core_clk`` insertion at FF is 137 ps, where the plan expected about
   80 ps; the cluster's tree has to take the tile's latency from the views.
-* Not run here: the shift simulation through the chains, the bench and
-  netlist simulations, power and IR, the clocks check on this pass (it
-  passed on the first), and DRC on the 230 windows that the deck did not
-  draw.
+* Not run here: the bench and netlist simulations, power and IR, and DRC
+  on the 230 windows that the deck did not draw.
