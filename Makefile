@@ -8,3 +8,4 @@ include flow/flow.mk
 
 .DEFAULT_GOAL := ci-flow
 -include tests/tests.mk
+-include targets.mk

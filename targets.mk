@@ -1,0 +1,166 @@
+# Targets of the specification that the sign-off command does not measure:
+# tile utilization over the L, channels between tiles, SLVT share at each
+# level, flat timing across both levels with the skew between notch flops
+# and port registers, and the summed IR drop of both levels. Each check reads
+# what the layout rules left behind and never rebuilds it, and each has a
+# bad case that passes only when the check fails. `make -k targets` runs
+# them all.
+
+TILE_BUILD ?= build/conv_tile
+CLUSTER_BUILD ?= build/conv_cluster
+TARGETS_BUILD := build/targets
+
+TARGETS_TILE_PLACED ?= $(TILE_BUILD)/place.odb
+TARGETS_TILE_FINAL ?= $(TILE_BUILD)/final/conv_tile.odb
+TARGETS_TILE_NETLIST ?= $(TILE_BUILD)/final/conv_tile.v
+TARGETS_TILE_SPEF ?= $(TILE_BUILD)/final/conv_tile.spef
+TARGETS_TILE_LEF ?= $(TILE_BUILD)/views/conv_tile.lef
+TARGETS_CLUSTER_PLACED ?= $(CLUSTER_BUILD)/place.def
+TARGETS_CLUSTER_CTS ?= $(CLUSTER_BUILD)/cts.odb
+TARGETS_CLUSTER_CTS_DEF ?= $(CLUSTER_BUILD)/cts.def
+TARGETS_CLUSTER_NETLIST ?= $(CLUSTER_BUILD)/final/conv_cluster.v
+TARGETS_CLUSTER_SPEF ?= $(CLUSTER_BUILD)/final/conv_cluster.spef
+TARGETS_TILE_REPORT ?= build/signoff/conv_tile/report.json
+TARGETS_CLUSTER_REPORT ?= build/signoff/conv_cluster/report.json
+TARGETS_CASES := tests/cases/targets_bad
+
+# $(call targets_need,FILE): a check without its input fails
+targets_need = test -f $(1) || { echo "missing $(1): the check cannot run"; exit 1; }
+
+.PHONY: targets targets-bad target-utilization target-channels target-slvt target-flat-timing target-ir-sum \
+        target-utilization-bad target-channels-bad target-slvt-bad target-flat-timing-bad target-ir-sum-bad
+
+targets: target-utilization target-channels target-slvt target-flat-timing target-ir-sum
+targets-bad: target-utilization-bad target-channels-bad target-slvt-bad target-flat-timing-bad target-ir-sum-bad
+
+target-utilization target-utilization-bad target-flat-timing target-flat-timing-bad: PNR_THREADS := 4
+
+# Tile utilization over the L: the placed figure is judged, the routed one
+# reported
+target-utilization:
+	@$(call targets_need,$(TARGETS_TILE_PLACED))
+	@$(call targets_need,$(TARGETS_TILE_FINAL))
+	@mkdir -p $(TARGETS_BUILD)
+	@$(call pnr_run,scripts/targets/tile_utilization.tcl,$(TARGETS_BUILD)/utilization_routed.log,UTIL_DB=$(TARGETS_TILE_FINAL) UTIL_STAGE=routed) \
+	  || { tail -20 $(TARGETS_BUILD)/utilization_routed.log; exit 1; }
+	@grep '^utilization:' $(TARGETS_BUILD)/utilization_routed.log
+	@$(call pnr_run,scripts/targets/tile_utilization.tcl,$(TARGETS_BUILD)/utilization_placed.log,UTIL_DB=$(TARGETS_TILE_PLACED) UTIL_STAGE=placed UTIL_JUDGE=1); \
+	  status=$$?; grep '^utilization:' $(TARGETS_BUILD)/utilization_placed.log; exit $$status
+
+target-utilization-bad:
+	@$(call targets_need,$(TARGETS_TILE_PLACED))
+	@mkdir -p $(TARGETS_BUILD)/bad
+	@$(call pnr_run,$(TARGETS_CASES)/utilization.tcl,$(TARGETS_BUILD)/bad/utilization_generate.log,GOOD_DB=$(TARGETS_TILE_PLACED) BAD_DB=$(TARGETS_BUILD)/bad/tall_tile.odb) \
+	  || { tail -20 $(TARGETS_BUILD)/bad/utilization_generate.log; exit 1; }
+	@if $(call pnr_run,scripts/targets/tile_utilization.tcl,$(TARGETS_BUILD)/bad/utilization.log,UTIL_DB=$(TARGETS_BUILD)/bad/tall_tile.odb UTIL_STAGE=placed UTIL_JUDGE=1); then \
+	  grep '^utilization:' $(TARGETS_BUILD)/bad/utilization.log; echo "utilization check passed a tile 20 um too tall"; exit 1; fi
+	@grep '^utilization: FAIL placed' $(TARGETS_BUILD)/bad/utilization.log
+	@echo "utilization check failed the tall tile, as it must"
+
+# Channels between the tiles of the placed cluster
+target-channels:
+	@$(call targets_need,$(TARGETS_CLUSTER_PLACED))
+	@$(call targets_need,$(TARGETS_TILE_LEF))
+	@tclsh scripts/targets/channel_widths.tcl $(TARGETS_CLUSTER_PLACED) $(TARGETS_TILE_LEF)
+
+target-channels-bad:
+	@$(call targets_need,$(TARGETS_CLUSTER_PLACED))
+	@$(call targets_need,$(TARGETS_TILE_LEF))
+	@mkdir -p $(TARGETS_BUILD)/bad
+	@tclsh $(TARGETS_CASES)/channels.tcl $(TARGETS_CLUSTER_PLACED) $(TARGETS_BUILD)/bad/wide_channels.def
+	@if tclsh scripts/targets/channel_widths.tcl $(TARGETS_BUILD)/bad/wide_channels.def $(TARGETS_TILE_LEF) > $(TARGETS_BUILD)/bad/channels.log; then \
+	  cat $(TARGETS_BUILD)/bad/channels.log; echo "channel check passed widened channels"; exit 1; fi
+	@sed -n 's/^channels: FAIL \(.*channel [^ ]* to [^ ]*\) .*/\1/p' $(TARGETS_BUILD)/bad/channels.log | sort \
+	  | diff $(TARGETS_CASES)/channels_expected.txt -
+	@echo "channel check failed exactly the five widened channels, as it must"
+
+# SLVT share at each level: the tile's routed netlist, and the top's routed
+# netlist or, until it exists, its clock-tree database
+target-slvt:
+	@$(call targets_need,$(TARGETS_TILE_NETLIST))
+	@status=0; \
+	tclsh scripts/targets/slvt_share.tcl conv_tile $(TARGETS_TILE_NETLIST) || status=1; \
+	if [ -f $(TARGETS_CLUSTER_NETLIST) ]; then \
+	  tclsh scripts/targets/slvt_share.tcl conv_cluster $(TARGETS_CLUSTER_NETLIST) || status=1; \
+	elif [ -f $(TARGETS_CLUSTER_CTS_DEF) ]; then \
+	  echo "slvt: conv_cluster is not routed; its clock-tree database stands in"; \
+	  tclsh scripts/targets/slvt_share.tcl conv_cluster $(TARGETS_CLUSTER_CTS_DEF) || status=1; \
+	else \
+	  echo "missing $(TARGETS_CLUSTER_NETLIST) and $(TARGETS_CLUSTER_CTS_DEF): the check cannot run"; status=1; \
+	fi; \
+	exit $$status
+
+target-slvt-bad:
+	@$(call targets_need,$(TARGETS_TILE_NETLIST))
+	@mkdir -p $(TARGETS_BUILD)/bad
+	@tclsh $(TARGETS_CASES)/slvt.tcl $(TARGETS_TILE_NETLIST) $(TARGETS_BUILD)/bad/slvt_tile.v
+	@if tclsh scripts/targets/slvt_share.tcl conv_tile $(TARGETS_BUILD)/bad/slvt_tile.v; then \
+	  echo "SLVT check passed a tile with every RVT cell made SLVT"; exit 1; fi
+	@echo "SLVT check failed the tile with every RVT cell made SLVT, as it must"
+
+# Flat timing in both modes. Until the top is routed, its clock-tree
+# database with estimated parasitics stands in for its netlist and SPEF.
+FLAT_DIR := $(TARGETS_BUILD)/flat
+flat_settings = FLAT_TILE_NETLIST=$(TARGETS_TILE_NETLIST) FLAT_TILE_SPEF=$(TARGETS_TILE_SPEF)
+
+# $(call flat_top,FOLDER): sets top, spef and parasitics in the shell
+define flat_top
+	if [ -f $(TARGETS_CLUSTER_NETLIST) ] && [ -f $(TARGETS_CLUSTER_SPEF) ]; then \
+	  top=$(TARGETS_CLUSTER_NETLIST); spef=$(TARGETS_CLUSTER_SPEF); parasitics=extracted; \
+	else \
+	  $(call targets_need,$(TARGETS_CLUSTER_CTS)); \
+	  echo "flat timing: the top is not routed; $(TARGETS_CLUSTER_CTS) with estimated parasitics stands in"; \
+	  $(call pnr_run,scripts/targets/top_estimate.tcl,$(1)/estimate.log,ESTIMATE_DB=$(TARGETS_CLUSTER_CTS) ESTIMATE_OUT=$(1)/top) \
+	    || { tail -20 $(1)/estimate.log; exit 1; }; \
+	  top=$(1)/top/conv_cluster.v; spef=$(1)/top/conv_cluster.spef; parasitics=estimated; \
+	fi
+endef
+
+target-flat-timing:
+	@$(call targets_need,$(TARGETS_TILE_NETLIST))
+	@$(call targets_need,$(TARGETS_TILE_SPEF))
+	@mkdir -p $(FLAT_DIR)
+	@$(call flat_top,$(FLAT_DIR)); \
+	status=0; \
+	for mode in func shift; do \
+	  $(call pnr_run,flow/checks/flat_timing.tcl,$(FLAT_DIR)/$$mode.log,$(flat_settings) FLAT_MODE=$$mode \
+	    FLAT_SDC=constraints/conv_cluster.$$mode.sdc FLAT_TOP_NETLIST=$$top FLAT_TOP_SPEF=$$spef \
+	    FLAT_TOP_PARASITICS=$$parasitics FLAT_OUT=$(FLAT_DIR)/$$mode.txt) || status=1; \
+	  grep -E '^(flat: (mode|PASS|FAIL|widest|[SF]{2} u_tile)|FLAT)' $(FLAT_DIR)/$$mode.log \
+	    || { tail -20 $(FLAT_DIR)/$$mode.log; status=1; }; \
+	done; \
+	exit $$status
+
+# The core clock reaches u_tile3 through four more buffers: the check must
+# fail on the skew at FF, where the real layout meets it, and name u_tile3
+target-flat-timing-bad:
+	@$(call targets_need,$(TARGETS_TILE_NETLIST))
+	@$(call targets_need,$(TARGETS_TILE_SPEF))
+	@mkdir -p $(TARGETS_BUILD)/bad/flat
+	@$(call flat_top,$(TARGETS_BUILD)/bad/flat); \
+	tclsh $(TARGETS_CASES)/late_tile_clock.tcl $$top $(TARGETS_BUILD)/bad/flat/late_tile_clock.v; \
+	if $(call pnr_run,flow/checks/flat_timing.tcl,$(TARGETS_BUILD)/bad/flat/func.log,$(flat_settings) FLAT_MODE=func \
+	    FLAT_SDC=constraints/conv_cluster.func.sdc FLAT_TOP_NETLIST=$(TARGETS_BUILD)/bad/flat/late_tile_clock.v \
+	    FLAT_TOP_SPEF=$$spef FLAT_TOP_PARASITICS=$$parasitics FLAT_OUT=$(TARGETS_BUILD)/bad/flat/func.txt); then \
+	  echo "flat timing passed a tile clocked late"; exit 1; fi
+	@grep -E '^(flat: (FAIL|widest core_clk)|FLAT)' $(TARGETS_BUILD)/bad/flat/func.log
+	@grep -q '^flat: FAIL notch_skew_ff' $(TARGETS_BUILD)/bad/flat/func.log \
+	  || { echo "flat timing did not fail the skew at FF"; exit 1; }
+	@grep -q '^flat: widest core_clk notch_to_tile at FF: .* to u_tile3/' $(TARGETS_BUILD)/bad/flat/func.log \
+	  || { echo "flat timing did not name u_tile3"; exit 1; }
+	@echo "flat timing failed the late tile clock at FF and named u_tile3, as it must"
+
+# Summed IR drop of both levels from their sign-off reports
+target-ir-sum:
+	@tclsh scripts/targets/ir_sum.tcl $(TARGETS_TILE_REPORT) $(TARGETS_CLUSTER_REPORT)
+
+# The cluster 0.1 points over its share must fail, and so must a missing
+# report
+target-ir-sum-bad:
+	@mkdir -p $(TARGETS_BUILD)/bad/ir
+	@tclsh $(TARGETS_CASES)/ir_reports.tcl $(TARGETS_BUILD)/bad/ir
+	@if tclsh scripts/targets/ir_sum.tcl $(TARGETS_BUILD)/bad/ir/conv_tile.json $(TARGETS_BUILD)/bad/ir/conv_cluster.json; then \
+	  echo "IR sum passed 3.125%"; exit 1; fi
+	@if tclsh scripts/targets/ir_sum.tcl $(TARGETS_BUILD)/bad/ir/conv_tile.json $(TARGETS_BUILD)/bad/ir/missing.json; then \
+	  echo "IR sum passed without the cluster's report"; exit 1; fi
+	@echo "IR sum failed the drop over 3% and the missing report, as it must"
