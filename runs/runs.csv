@@ -17,3 +17,4 @@ tile-route-2-grt,04aa092,conv_tile,global route,14.2,0.0,9.0,0,,41515,7163,16.5%
 tile-route-2,04aa092,conv_tile,final,23.7,0.0,7.9,0,0,41515,7163,extracted parasitics; utilization 55.0% over the L; sign-off electrical slack clocks drc lvs equiv rtl crossings pass (setup +27.7 hold +7.7; port skew 14 ps); see tile_first_route.rst
 tile-cts-strong-buffers,72e11e4,conv_tile,cts,19.8,0.0,6.9,,,40442,,BUFx8 to BUFx16f with a BUFx24 root: core_clk mean latency 217 ps SS and 135 ps FF as before; not kept; see tile_clock_insertion.rst
 tile-cts-slvt-buffers,72e11e4,conv_tile,final,8.5,0.0,8.5,0,0,41498,7118,SLVT clock buffers: latency 175 ps SS and 114 ps FF against 221 and 137; 15 ps less setup after routing; not kept
+tile-route-3,859c7a8,conv_tile,final,18.4,0.0,8.5,0,0,40480,7074,lane step flags masked without a read (four-state check); utilization 54.6% over the L; SLVT 13.9%
