@@ -1407,14 +1407,58 @@ module conv_cluster_tb;
     return $sformatf("psum bank %0d", bit_index - LANES - 2);
   endfunction
 
+  // A tile's BIST is busy for 2,561 cycles from the edge that takes its CTRL
+  // write. A ring access meets the core somewhere between its first byte
+  // going out and its answer coming back, so each STATUS read bounds that
+  // time from one side. A tile still running too late, or done too early,
+  // is an error.
+  localparam int BIST_CYCLES = 2561;
+  localparam int BIST_MARGIN = 4;
+
+  longint bist_sent[TILES];
+  longint bist_answered[TILES];
+  longint bist_low[TILES];
+  longint bist_high[TILES];
+
+  task automatic read_bist_status(int t, output logic [31:0] value);
+    longint sent;
+    longint answered;
+    sent = cycle;
+    tile_read(t, REG_STATUS, value);
+    answered = cycle;
+    checks++;
+    if (value[1] === 1'b1) begin
+      if (sent - bist_answered[t] > bist_low[t])
+        bist_low[t] = sent - bist_answered[t];
+      if (sent >= bist_answered[t] + BIST_CYCLES + BIST_MARGIN)
+        fail($sformatf("tile %0d BIST still running %0d cycles after its start, %0d expected", t,
+                       sent - bist_answered[t], BIST_CYCLES));
+    end else if (value[2] === 1'b1) begin
+      if (answered - bist_sent[t] < bist_high[t])
+        bist_high[t] = answered - bist_sent[t];
+      if (answered <= bist_sent[t] + BIST_CYCLES - BIST_MARGIN)
+        fail($sformatf("tile %0d BIST done within %0d cycles of its start, %0d expected", t,
+                       answered - bist_sent[t], BIST_CYCLES));
+    end else begin
+      fail($sformatf("tile %0d STATUS 0x%08h shows BIST neither running nor done", t, value));
+    end
+  endtask
+
   task automatic test_bist();
     logic [31:0] value;
     layer_t l;
-    bit done;
+    bit done[TILES];
+    bit running_seen[TILES];
+    int remaining;
     for (int t = 0; t < TILES; t++)
       tile_read_check(t, REG_STATUS, 32'h10, "STATUS before BIST");
-    for (int t = 0; t < TILES; t++)
+    for (int t = 0; t < TILES; t++) begin
+      bist_sent[t] = cycle;
       tile_write(t, REG_CTRL, 32'h2);
+      bist_answered[t] = cycle;
+      bist_low[t] = 0;
+      bist_high[t] = 64'h7FFF_FFFF_FFFF_FFFF;
+    end
     tile_read(0, REG_STATUS, value);
     check_equal("STATUS bits while BIST runs", value & 32'hF, 32'h2);
     ring_expect(1, 1'b1, REG_CTRL, 32'h1, 2'd3, value);
@@ -1429,18 +1473,35 @@ module conv_cluster_tb;
     add_stream(0, 1'b0);
     merge_streams(8'h00, 0);
 
-    for (int t = 0; t < TILES; t++) begin
-      done = 1'b0;
-      for (int n = 0; n < 100 && !done; n++) begin
-        tile_read(t, REG_STATUS, value);
-        done = (value[2] === 1'b1);
+    // STATUS of every tile in turn until all are done
+    foreach (done[t]) begin
+      done[t] = 1'b0;
+      running_seen[t] = 1'b0;
+    end
+    remaining = TILES;
+    for (int n = 0; n < 60 && remaining > 0; n++)
+      for (int t = 0; t < TILES; t++) begin
+        if (done[t])
+          continue;
+        read_bist_status(t, value);
+        if (value[1] === 1'b1)
+          running_seen[t] = 1'b1;
+        if (value[2] === 1'b1) begin
+          done[t] = 1'b1;
+          remaining--;
+          check_equal($sformatf("tile %0d STATUS BIST running and fault bits", t), 32'(value[3:1]), 32'h2);
+        end
       end
+
+    for (int t = 0; t < TILES; t++) begin
       checks++;
-      if (!done) begin
+      if (!done[t]) begin
         fail($sformatf("BIST of tile %0d never finished", t));
         continue;
       end
-      check_equal($sformatf("tile %0d STATUS BIST running and fault bits", t), 32'(value[3:1]), 32'h2);
+      if (!running_seen[t])
+        fail($sformatf("STATUS of tile %0d never showed BIST running", t));
+      $display("tile %0d BIST busy for %0d to %0d cycles", t, bist_low[t], bist_high[t]);
       tile_read(t, REG_BIST_FAIL, value);
       checks++;
       for (int s = 0; s < LANES + 4; s++)
