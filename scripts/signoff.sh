@@ -39,7 +39,7 @@ step scan-tile make scan-sim-tile scan-sim-tile-broken
 step scan-cluster make scan-sim-cluster
 step xcheck make -k xcheck xcheck-forced
 step bist-netlist make bist-netlist bist-netlist-faulty
-step targets make targets
+step targets make -k targets targets-bad
 
 passed=$(grep -c '^pass ' "$results")
 failed=$(grep -c '^fail ' "$results")
