@@ -3,8 +3,7 @@
 # level, flat timing across both levels with the skew between notch flops
 # and port registers, and the summed IR drop of both levels. Each check reads
 # what the layout rules left behind and never rebuilds it, and each has a
-# bad case that passes only when the check fails. `make -k targets` runs
-# them all.
+# bad case that passes only when the check fails.
 
 TILE_BUILD ?= build/conv_tile
 CLUSTER_BUILD ?= build/conv_cluster
@@ -30,8 +29,14 @@ targets_need = test -f $(1) || { echo "missing $(1): the check cannot run"; exit
 .PHONY: targets targets-bad target-utilization target-channels target-slvt target-flat-timing target-ir-sum \
         target-utilization-bad target-channels-bad target-slvt-bad target-flat-timing-bad target-ir-sum-bad
 
-targets: target-utilization target-channels target-slvt target-flat-timing target-ir-sum
-targets-bad: target-utilization-bad target-channels-bad target-slvt-bad target-flat-timing-bad target-ir-sum-bad
+# Every check runs, and the target fails when any of them does
+TARGET_CHECKS := target-utilization target-channels target-slvt target-flat-timing target-ir-sum
+
+targets:
+	@$(MAKE) --no-print-directory -k $(TARGET_CHECKS)
+
+targets-bad:
+	@$(MAKE) --no-print-directory -k $(addsuffix -bad,$(TARGET_CHECKS))
 
 target-utilization target-utilization-bad target-flat-timing target-flat-timing-bad: PNR_THREADS := 4
 

@@ -18,3 +18,10 @@ tile-route-2,04aa092,conv_tile,final,23.7,0.0,7.9,0,0,41515,7163,extracted paras
 tile-cts-strong-buffers,72e11e4,conv_tile,cts,19.8,0.0,6.9,,,40442,,BUFx8 to BUFx16f with a BUFx24 root: core_clk mean latency 217 ps SS and 135 ps FF as before; not kept; see tile_clock_insertion.rst
 tile-cts-slvt-buffers,72e11e4,conv_tile,final,8.5,0.0,8.5,0,0,41498,7118,SLVT clock buffers: latency 175 ps SS and 114 ps FF against 221 and 137; 15 ps less setup after routing; not kept
 tile-route-3,859c7a8,conv_tile,final,18.4,0.0,8.5,0,0,40480,7074,lane step flags masked without a read (four-state check); utilization 54.6% over the L; SLVT 13.9%
+targets-utilization,6410753,conv_tile,placement,,,,,,,,utilization over the L 53.4% placed (pass at 52 +- 2) and 54.6% routed; tile routed at 08:24; see targets_first.rst
+targets-channels,6410753,conv_cluster,placement,,,,,,,,plain channels 4.320 um and spine 11.784 um against 12 um: pass
+targets-slvt,6410753,conv_tile+conv_cluster,final,,,,,,40480,,SLVT 13.9% of the routed tile's 40480 cells and 2.5% of the top's 44858 at its clock tree: pass
+targets-flat-1,6410753,conv_cluster,flat timing,11.1,0.0,3.3,,,,,tile routed first with the top's tree built for it; top parasitics estimated; func and shift pass; notch skew 14.5 ps SS and 12.9 FF; boundary hold buffers 36 top and 8064 tiles
+targets-flat-2,6410753,conv_cluster,flat timing,-7.6,-20.6,-23.2,,,,,tile routed again (insertion 25 ps shorter) under the same top; notch skew 42.8 ps SS and 27.4 FF; 1084 boundary endpoints fail hold at FF
+targets-flat-3,6410753,conv_cluster,flat timing,-7.5,-46.2,-4.1,,,,,top's tree rebuilt from the new views; notch skew 48.7 ps SS and 20.9 FF; tile insertion 191 to 212 ps SS by the cell driving its clock pin; 101 boundary endpoints fail hold at FF
+targets-ir-sum,6410753,conv_tile+conv_cluster,final,,,,,,,,fails: no ir figure at either level; the tile's power run hit the bench watchdog on the final netlist
