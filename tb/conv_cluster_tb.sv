@@ -1601,7 +1601,10 @@ module conv_cluster_tb;
       core_period_ns = 0.937;
     if (!$value$plusargs("ring_ns=%f", ring_period_ns))
       ring_period_ns = ring_period_for(test_name);
-    watchdog_ns = watchdog_for(test_name);
+    // A slower ring clock than the run's own, as in the power run, stretches
+    // the ring traffic and so the watchdog
+    watchdog_ns = watchdog_for(test_name) * ((ring_period_ns > ring_period_for(test_name)) ?
+                                             ring_period_ns / ring_period_for(test_name) : 1.0);
     name_hash = 0;
     for (int i = 0; i < test_name.len(); i++)
       name_hash = name_hash * 31 + longint'(test_name[i]);
