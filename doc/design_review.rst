@@ -39,14 +39,14 @@ cluster testbench.
      - serious
      - A one-word write buffer per lane; a beat is taken when all its
        lanes' buffers are empty.
-     - ``test=loads``
+     - ``test=sparsity`` (lanes out of step; prints the load rate, 0.418 beats a cycle, with no bound checked)
    * - R4
      - A stream that wrapped overwrote words that later filter pairs still
        read, and a full bank looked empty with 8-bit pointers.
      - serious
      - Circular banks with a tile-side write pointer and a 9-bit free
        count; words are freed after the eighth pair.
-     - ``test=loads``
+     - ``test=sparsity`` (a bank filled to 256 words and wrapped)
    * - R5
      - A 3x3 layer over 64 channels needed 288 weight words per bank, and
        a dense 7x7 window 392 activation words.
@@ -66,28 +66,28 @@ cluster testbench.
        pin edges did not fit a 143 um arm edge.
      - serious
      - ``ld_addr[0]`` selects the lane group; banks stand across the arm.
-     - tile floorplan run and the floorplan check
+     - tile floorplan run and ``make check-floorplan`` (with its bad case)
    * - R8
      - Synchronous resets left ``ld_ready`` high for an edge after the pin
        fell, so a transfer completed into logic being reset.
      - serious
      - The synchronized reset gates ``ld_ready``, ``res_valid`` and
        ``ring_out_valid`` in the cycle that it resets the logic (see C5).
-     - ``test=resets``
+     - ``test=core_reset``, ``test=ring_reset``, ``make xcheck``
    * - R9
      - A ring access that overlapped a core reset could report an error
        and still write.
      - serious
      - The outcome is decided in the core domain, whose half of the
        handshake only the ring reset clears.
-     - ``test=ring_core_reset``
+     - ``test=ring_core``
    * - R10
      - The tile's M6 drop under the spine bus band was counted at neither
        level.
      - serious
      - A 40 um spine band; the tile's IR analysis is fed only where the
        cluster's M7 straps land.
-     - tile and cluster IR runs
+     - tile IR with the landings as sources (sign-off ir); cluster IR from the bumps (not yet run)
    * - R11
      - A notch flop clocked at the tile's clock pin led the tile's port
        registers by 70 to 90 ps at FF, so about 2,250 boundary bits needed
@@ -95,59 +95,59 @@ cluster testbench.
      - serious
      - Notch flops within 20 ps of the port registers at SS and FF, the
        top's tree built from the tile views' latency.
-     - flat timing run
+     - ``make target-flat-timing``: 48.7 ps at SS and 20.9 ps at FF, open
    * - R12
      - The per-stage budget left out setup and clock-to-output.
      - minor
      - About 720 ps of logic per stage.
-     - placed timing runs
+     - placed and routed timing runs (``runs/runs.csv``)
    * - R13
      - Crossbar and advance wires reach about 200 um, not 150.
      - minor
      - Budgets use 200 um.
-     - placed timing runs
+     - placed and routed timing runs (``runs/runs.csv``)
    * - R14
      - BIST started during traffic was undefined.
      - minor
      - BIST starts only on an idle tile, which takes no load beats while
        it runs.
-     - ``test=bist``, the BIST fault test
+     - ``test=bist``, ``make -f tb/bench.mk bist-fault``, ``make bist-netlist``
    * - C1
      - A dense group starting in the upper half of a word needed 257
        words of a 256-word bank, and the tile hung.
      - serious
      - Every group's stream starts on a word boundary; the lane drops the
        unused upper half.
-     - ``test=loads``
+     - ``test=sparsity`` (an odd group, then a dense one)
    * - C2
      - A broadcast weight beat overwrote weights that a slower tile still
        read.
      - serious
      - Weight windows: a tile holds weight beats until its pass has read
        its last weights, and starts a pass only with all of them written.
-     - ``test=weights``
+     - ``test=sparsity`` (one broadcast to tiles of unlike density)
    * - C3
      - Reloading weights for every strip capped multiplier use at 88.9%.
      - serious
      - A single-pass layer loads its weights once per job.
-     - ``test=workload``
+     - ``test=workload``: 100% multiplier use
    * - C4
      - Initial credits were lost when a receiver left reset before its
        sender.
      - serious
      - Resets stretched to 16 cycles; receivers grant credits 16 cycles
        after their own release.
-     - ``test=resets``
+     - ``test=core_reset`` (a lost credit hangs the run)
    * - C5
      - Gating the handshake outputs with an asynchronously asserted reset
        could change them between clock edges of the running network.
      - serious
      - Assertion is synchronized too; the same synchronized signal gates
        the outputs and resets the logic.
-     - ``test=resets`` and the crossings check
+     - ``test=core_reset``; the tile's crossings check passes, the cluster's is not yet run
    * - C6
      - Four-beat queues on every merge input filled the notch pockets.
      - serious
      - One-beat queues on the tiles' merge inputs, and a 40 um notch
        derived from the pocket's flop count.
-     - cluster floorplan run
+     - cluster placement: pockets 46% full at most
