@@ -66,6 +66,53 @@ set x_right [snap [expr {$x_left + $tile_w + $spine}] $site_width]
 set row_pitch [snap [expr {$tile_h + $channel}] $row_height]
 set die_w [snap [expr {$x_right + $tile_w + $margin_x}] $site_width]
 set die_h [snap [expr {$strip + 3 * $row_pitch + $tile_h + $margin_top}] $row_height]
+
+# Tiles on the cluster's tracks: the notch's M5 pins (north edge) on M5
+# tracks and its M4 pins (east edge) on M4 tracks, as they stand on the
+# tile's own tracks. Each column moves towards the spine, so the spine only
+# narrows. The right column's notch edge also keeps off the edges of the
+# global router's 0.57 um cells: where the edge ran 0.12 um from one, the
+# router saw no room at the edge's pins and overflowed along it.
+proc pin_center {master layer} {
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] eq $layer} {
+                    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+                }
+            }
+        }
+    }
+    error "floorplan: [$master getName] has no pin on $layer"
+}
+
+proc to_track {value offset pitch direction} {
+    set steps [expr {($value - $offset) / $pitch}]
+    set target [expr {$direction > 0 ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]
+    expr {($target - $steps) * $pitch}
+}
+
+set gcell 0.57
+lassign [pin_center $master M5] m5_x m5_y
+lassign [pin_center $master M4] m4_x m4_y
+set m5_x [expr {$m5_x / $units}]
+set m4_y [expr {$m4_y / $units}]
+set x_left [expr {$x_left + [to_track [expr {$x_left + $tile_w - $m5_x}] 0.012 0.048 1]}]
+set x_right [expr {$x_right + [to_track [expr {$x_right + $m5_x}] 0.012 0.048 -1]}]
+set best inf
+foreach step {0 1 2 3 4 5 6 7 8 9 10 11} {
+    set x [expr {$x_right - 0.048 * $step}]
+    set edge [expr {$x + $notch_w}]
+    set off_middle [expr {abs(($edge / $gcell - floor($edge / $gcell)) - 0.5)}]
+    if {$off_middle < $best} {
+        set best $off_middle
+        set right_x $x
+    }
+}
+set x_right $right_x
+set y_shift [to_track [expr {$strip + $m4_y}] 0.012 0.048 1]
+
 set spine_x0 [expr {$x_left + $tile_w}]
 set spine_x1 $x_right
 puts "floorplan: die [format %.3f $die_w] x [format %.3f $die_h] um, spine [format %.3f [expr {$spine_x1 - $spine_x0}]] um, channels [format %.3f [expr {$row_pitch - $tile_h}]] um"
@@ -88,7 +135,7 @@ for {set index 0} {$index < 8} {incr index} {
         set x $x_right
         set orient $orientation(right)
     }
-    set y [expr {$strip + $row * $row_pitch}]
+    set y [expr {$strip + $y_shift + $row * $row_pitch}]
     set tile_y($row) $y
     place_macro -macro_name u_tile$index -location [list $x $y] -orientation $orient -exact
     [lindex $tiles $index] setPlacementStatus FIRM
@@ -197,6 +244,29 @@ for {set row 0} {$row < 4} {incr row} {
     make_region pocket_$row $pocket($row) $members
 }
 make_region south_strip $south_strip [concat [stage_cells u_ingress] [stage_cells u_egress]]
+
+# Unnamed cells on a tile's data nets, such as the inverter that turns a
+# notch flop's QN for both tiles of a row and the next stage, join the
+# pocket of that tile's row first. By their neighbours alone they could
+# land a pocket away, and the tiles' beats then ran up the spine and back.
+set joined 0
+for {set index 0} {$index < 8} {incr index} {
+    set row [expr {$index < 4 ? $index : 7 - $index}]
+    set region [$block findRegion pocket_$row]
+    foreach iterm [[lindex $tiles $index] getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] in {core_clk ring_clk}} continue
+        foreach other [$net getITerms] {
+            set inst [$other getInst]
+            set master [$inst getMaster]
+            if {![$master isCore] || [$master getType] ne "CORE" || [$inst getRegion] ne "NULL"} continue
+            if {[regexp {^(SDF|DFF|ICG)} [$master getName]]} continue
+            $region addInst $inst
+            incr joined
+        }
+    }
+}
+puts "floorplan: $joined cells on the tiles' data nets join their rows' pockets"
 
 # Synthesis names only the registers, and the placer keeps every cell that
 # is not a region's member out of the region. So each unnamed cell joins the
