@@ -28,7 +28,7 @@ if {$cluster_from eq "netlist"} {
     foreach lef [concat [kit_lefs] $::env(TILE_LEF)] {
         read_lef $lef
     }
-    read_verilog $::env(CLUSTER_NETLIST)
+    read_verilog $::env(CLUSTER_SYNTH_NETLIST)
     link_design conv_cluster
 } else {
     read_db $build/$cluster_from.odb
@@ -57,4 +57,39 @@ proc save_stage {name} {
     write_db $build/$name.odb
     write_def $build/$name.def
     write_sdc $build/$name.sdc
+}
+
+# Timing and size of a stage, printed and written to reports/
+proc cluster_report {name} {
+    global build
+    set block [ord::get_db_block]
+    set cells 0
+    set area 0.0
+    set hold_cells 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isCore] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+        if {[string match DECAP* [$master getName]] || [string match FILLER* [$master getName]]} continue
+        incr cells
+        set box [$inst getBBox]
+        set area [expr {$area + double([$box getDX]) * [$box getDY]}]
+        if {[string match hold* [$inst getName]]} {
+            incr hold_cells
+        }
+    }
+    set lines [list \
+        "stage $name" \
+        [format "wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]] \
+        [format "tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] \
+        [format "hold_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]] \
+        "cells $cells" \
+        "hold_cells $hold_cells" \
+        [format "cell_area_um2 %.0f" [expr {$area / pow([$block getDefUnits], 2)}]]]
+    file mkdir $build/reports
+    set channel [open $build/reports/$name.txt w]
+    puts $channel [join $lines \n]
+    close $channel
+    puts [join $lines \n]
+    report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build/reports/$name.setup.txt
+    report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $build/reports/$name.hold.txt
 }
