@@ -1,52 +1,130 @@
-# Cluster layout: floorplan, power grid, placement, clock tree and the notch
-# check. The tile enters as its abstract and the timing views of the routed
-# tile; all inputs can be given on the command line.
+# Cluster layout: floorplan, power grid, placement, clock tree, routing, GDS
+# and the notch check. The tile enters as its hand-off views, which are
+# hashed into the stamps but never rebuilt from here; all inputs can be
+# given on the command line.
 
 CLUSTER_BUILD ?= build/conv_cluster
-CLUSTER_NETLIST ?= $(CLUSTER_BUILD)/synth/conv_cluster.v
+CLUSTER_SYNTH_NETLIST ?= $(CLUSTER_BUILD)/synth/conv_cluster.v
 CLUSTER_SDC ?= constraints/conv_cluster.func.sdc
 TILE_LEF ?= $(TILE_VIEWS_DIR)/conv_tile.lef
 TILE_LIB_SS ?= $(TILE_VIEWS_DIR)/conv_tile.ss.lib
 TILE_LIB_FF ?= $(TILE_VIEWS_DIR)/conv_tile.ff.lib
-export CLUSTER_BUILD CLUSTER_NETLIST CLUSTER_SDC TILE_LEF TILE_LIB_SS TILE_LIB_FF
+TILE_VIEW_NETLIST ?= $(TILE_VIEWS_DIR)/conv_tile.v
+TILE_VIEW_SPEF ?= $(TILE_VIEWS_DIR)/conv_tile.spef
+TILE_GDS ?= $(TILE_BUILD)/final/conv_tile.gds
+export CLUSTER_BUILD CLUSTER_SYNTH_NETLIST CLUSTER_SDC TILE_LEF TILE_LIB_SS TILE_LIB_FF
 
-CLUSTER_COMMON := flow/lib/kit.tcl flow/lib/scan.tcl flow/conv_cluster/setup.tcl flow/conv_cluster/tile_outline.tcl
+CLUSTER_FINAL := $(CLUSTER_BUILD)/final
+CLUSTER_COMMON := flow/lib/kit.tcl flow/lib/scan.tcl flow/conv_cluster/setup.tcl flow/conv_cluster/tile_outline.tcl \
+                  flow/conv_cluster/pocket_cells.tcl flow/conv_cluster/cut_out.tcl $(CLUSTER_SDC_FILES)
+CLUSTER_TILE_VIEWS := $(TILE_LEF) $(TILE_LIB_SS) $(TILE_LIB_FF)
 
-.PHONY: cluster-floorplan cluster-pdn cluster-place cluster-cts check-notch-cases
+.PHONY: cluster-floorplan cluster-pdn cluster-place cluster-cts cluster-grt cluster-route cluster-gds cluster-image \
+        check-notch-cases
 
 cluster-floorplan: $(CLUSTER_BUILD)/floorplan.odb
 cluster-pdn: $(CLUSTER_BUILD)/pdn.odb
 cluster-place: $(CLUSTER_BUILD)/place.odb $(CLUSTER_BUILD)/notch_check.log
 cluster-cts: $(CLUSTER_BUILD)/cts.odb $(CLUSTER_BUILD)/notch_check_cts.log
+cluster-grt: $(CLUSTER_BUILD)/grt.odb
+cluster-route: $(CLUSTER_FINAL)/conv_cluster.def $(CLUSTER_BUILD)/notch_check_final.log
+cluster-gds: $(CLUSTER_FINAL)/conv_cluster.gds
+cluster-image: doc/images/conv_cluster.png
 
-$(CLUSTER_BUILD)/floorplan.odb: flow/conv_cluster/floorplan.tcl $(CLUSTER_COMMON) $(CLUSTER_NETLIST) $(CLUSTER_SDC) $(TILE_LEF) $(TILE_LIB_SS)
+# Each stage reruns when the content of its inputs changes
+$(CLUSTER_BUILD)/floorplan.stamp: $(CLUSTER_SYNTH_NETLIST) FORCE
+	$(call stamp,$@,$< flow/conv_cluster/floorplan.tcl $(CLUSTER_COMMON) $(CLUSTER_TILE_VIEWS),)
+
+$(CLUSTER_BUILD)/floorplan.odb: $(CLUSTER_BUILD)/floorplan.stamp
 	$(call pnr,flow/conv_cluster/floorplan.tcl,$(CLUSTER_BUILD)/floorplan.log)
 
 # The grid also writes the bump feed points and the tiles' landings
-$(CLUSTER_BUILD)/pdn.odb: flow/conv_cluster/pdn.tcl $(CLUSTER_BUILD)/floorplan.odb
+$(CLUSTER_BUILD)/pdn.stamp: $(CLUSTER_BUILD)/floorplan.odb FORCE
+	$(call stamp,$@,$< flow/conv_cluster/pdn.tcl $(CLUSTER_COMMON),)
+
+$(CLUSTER_BUILD)/pdn.odb: $(CLUSTER_BUILD)/pdn.stamp
 	$(call pnr,flow/conv_cluster/pdn.tcl,$(CLUSTER_BUILD)/pdn.log)
 
-$(CLUSTER_BUILD)/pockets.places: flow/conv_cluster/pockets.tcl flow/conv_cluster/cut_out.tcl $(CLUSTER_BUILD)/pdn.odb
+$(CLUSTER_BUILD)/pockets.stamp: $(CLUSTER_BUILD)/pdn.odb FORCE
+	$(call stamp,$@,$< flow/conv_cluster/pockets.tcl $(CLUSTER_COMMON),)
+
+$(CLUSTER_BUILD)/pockets.places: $(CLUSTER_BUILD)/pockets.stamp
 	$(call pnr,flow/conv_cluster/pockets.tcl,$(CLUSTER_BUILD)/pockets.log)
 
-$(CLUSTER_BUILD)/place.odb: flow/conv_cluster/place.tcl flow/conv_cluster/pocket_cells.tcl $(CLUSTER_BUILD)/pockets.places
+$(CLUSTER_BUILD)/place.stamp: $(CLUSTER_BUILD)/pockets.places FORCE
+	$(call stamp,$@,$< $(CLUSTER_BUILD)/pdn.odb flow/conv_cluster/place.tcl $(CLUSTER_COMMON),)
+
+$(CLUSTER_BUILD)/place.odb: $(CLUSTER_BUILD)/place.stamp
 	$(call pnr,flow/conv_cluster/place.tcl,$(CLUSTER_BUILD)/place.log)
 
-$(CLUSTER_BUILD)/cts.odb: flow/conv_cluster/cts.tcl flow/conv_cluster/pocket_cells.tcl flow/conv_cluster/cut_out.tcl $(CLUSTER_BUILD)/place.odb $(TILE_LIB_FF)
+# Latency of the tile's port registers at each corner, from its own netlist
+# and parasitics, for the clock chains of the tile pins
+$(CLUSTER_BUILD)/tile_latency.stamp: FORCE
+	$(call stamp,$@,flow/conv_cluster/tile_latency.tcl flow/lib/kit.tcl $(TILE_VIEW_NETLIST) $(TILE_VIEW_SPEF),)
+
+$(CLUSTER_BUILD)/tile_latency.tcl: $(CLUSTER_BUILD)/tile_latency.stamp
+	$(call pnr,flow/conv_cluster/tile_latency.tcl,$(CLUSTER_BUILD)/tile_latency_ss.log,LATENCY_CORNER=SS LATENCY_OUT=$@.ss)
+	$(call pnr,flow/conv_cluster/tile_latency.tcl,$(CLUSTER_BUILD)/tile_latency_ff.log,LATENCY_CORNER=FF LATENCY_OUT=$@.ff)
+	cat $@.ss $@.ff > $@
+	rm $@.ss $@.ff
+
+$(CLUSTER_BUILD)/cts.stamp: $(CLUSTER_BUILD)/place.odb $(CLUSTER_BUILD)/tile_latency.tcl FORCE
+	$(call stamp,$@,$(CLUSTER_BUILD)/place.odb $(CLUSTER_BUILD)/tile_latency.tcl flow/conv_cluster/cts.tcl flow/conv_cluster/clock_chains.tcl flow/conv_cluster/scan_chains.tcl $(CLUSTER_COMMON),)
+
+$(CLUSTER_BUILD)/cts.odb: $(CLUSTER_BUILD)/cts.stamp
 	$(call pnr,flow/conv_cluster/cts.tcl,$(CLUSTER_BUILD)/cts.log)
+
+$(CLUSTER_BUILD)/grt.stamp: $(CLUSTER_BUILD)/cts.odb FORCE
+	$(call stamp,$@,$< flow/conv_cluster/grt.tcl flow/conv_cluster/clock_chains.tcl $(CLUSTER_COMMON),$(CLUSTER_GRT_SETUP_PS))
+
+# The global routes are judged before detailed routing; CLUSTER_GRT_SETUP_PS
+# lowers the setup bar for a pass that must reach the GDS regardless
+CLUSTER_GRT_SETUP_PS ?=
+
+$(CLUSTER_BUILD)/grt.odb: $(CLUSTER_BUILD)/grt.stamp
+	$(call pnr,flow/conv_cluster/grt.tcl,$(CLUSTER_BUILD)/grt.log,CLUSTER_GRT_SETUP_PS=$(CLUSTER_GRT_SETUP_PS))
+
+$(CLUSTER_BUILD)/route.stamp: $(CLUSTER_BUILD)/grt.odb FORCE
+	$(call stamp,$@,$< flow/conv_cluster/route.tcl $(CLUSTER_COMMON),)
+
+$(CLUSTER_FINAL)/conv_cluster.def: $(CLUSTER_BUILD)/route.stamp
+	$(call pnr,flow/conv_cluster/route.tcl,$(CLUSTER_BUILD)/route.log)
+
+# GDS: the final DEF with the cells' layouts and the tile's own GDS merged
+# in by KLayout
+$(CLUSTER_BUILD)/gds.stamp: $(CLUSTER_FINAL)/conv_cluster.def FORCE
+	$(call stamp,$@,$< flow/conv_cluster/merge_gds.py flow/lib/kit.tcl $(TILE_LEF) $(TILE_GDS),)
+
+$(CLUSTER_FINAL)/conv_cluster.gds: $(CLUSTER_BUILD)/gds.stamp
+	klayout -b -r flow/conv_cluster/merge_gds.py -rd lyt=$(KIT_DIR)/KLayout/asap7.lyt \
+	  -rd def_file=$(CLUSTER_FINAL)/conv_cluster.def -rd lefs='$(KIT_LEFS) $(TILE_LEF)' -rd cells='$(KIT_GDS)' \
+	  -rd blocks='$(TILE_GDS)' -rd empty='fakeram.*' -rd out=$@ > $(CLUSTER_BUILD)/gds.log 2>&1 \
+	  || { tail -20 $(CLUSTER_BUILD)/gds.log; exit 1; }
+	tail -1 $(CLUSTER_BUILD)/gds.log
+
+# Layout picture for the documents
+doc/images/conv_cluster.png: $(CLUSTER_FINAL)/conv_cluster.def flow/conv_cluster/image.tcl
+	mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ openroad -no_splash -threads 4 -exit flow/conv_cluster/image.tcl \
+	  > $(CLUSTER_BUILD)/image.log 2>&1 || { tail -20 $(CLUSTER_BUILD)/image.log; exit 1; }
 
 # Top cells against the tiles' L outlines, on the DEF of each stage
 NOTCH_CHECK := openroad -no_splash -threads 4 -exit scripts/check_notch_cells.tcl
 
-$(CLUSTER_BUILD)/notch_check.log: scripts/check_notch_cells.tcl flow/conv_cluster/tile_outline.tcl $(CLUSTER_BUILD)/place.odb
-	NOTCH_LEFS=$(TILE_LEF) NOTCH_DEF=$(CLUSTER_BUILD)/place.def $(NOTCH_CHECK) > $@.tmp 2>&1 \
+define notch_check
+	NOTCH_LEFS=$(TILE_LEF) NOTCH_DEF=$(1) $(NOTCH_CHECK) > $@.tmp 2>&1 \
 	  || { grep 'notch check' $@.tmp; exit 1; }
 	mv $@.tmp $@
+endef
+
+$(CLUSTER_BUILD)/notch_check.log: scripts/check_notch_cells.tcl flow/conv_cluster/tile_outline.tcl $(CLUSTER_BUILD)/place.odb
+	$(call notch_check,$(CLUSTER_BUILD)/place.def)
 
 $(CLUSTER_BUILD)/notch_check_cts.log: scripts/check_notch_cells.tcl flow/conv_cluster/tile_outline.tcl $(CLUSTER_BUILD)/cts.odb
-	NOTCH_LEFS=$(TILE_LEF) NOTCH_DEF=$(CLUSTER_BUILD)/cts.def $(NOTCH_CHECK) > $@.tmp 2>&1 \
-	  || { grep 'notch check' $@.tmp; exit 1; }
-	mv $@.tmp $@
+	$(call notch_check,$(CLUSTER_BUILD)/cts.def)
+
+$(CLUSTER_BUILD)/notch_check_final.log: scripts/check_notch_cells.tcl flow/conv_cluster/tile_outline.tcl $(CLUSTER_FINAL)/conv_cluster.def
+	$(call notch_check,$(CLUSTER_FINAL)/conv_cluster.def)
 
 # The check passes a pocket placed outside the L and fails one with three
 # cells over it, one of them only where the mirrored block has its body

@@ -1,0 +1,106 @@
+# Cluster global routing on M2 to M7, and repair on the global routes
+
+set cluster_from cts
+set cluster_corners {SS FF}
+set ::clock_tree_built 1
+source flow/conv_cluster/setup.tcl
+source flow/conv_cluster/pocket_cells.tcl
+source flow/conv_cluster/clock_chains.tcl
+source $build/tile_latency.tcl
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set buffer_cell BUFx4_ASAP7_75t_L
+
+# Signals up to M7, where the spine's buses run over the tiles; the tiles'
+# abstracts block M1 to M6. Overflow stops the route here.
+file mkdir $build/reports
+global_route -congestion_report_file $build/reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+cluster_report grt_first
+
+# The routed clock wires move the trunk and the tree apart by tens of
+# picoseconds, so the tile pins' chains are trimmed again on the global
+# routes, each change rerouted at once
+proc notch_report {stage} {
+    set worst 0
+    foreach index {0 1 2 3 4 5 6 7} {
+        set offsets [tile_offsets u_tile$index]
+        set worst [expr {max($worst, [worst_offset $offsets])}]
+        puts [format "%s: u_tile%d, notch flops %+.1f to %+.1f ps at SS and %+.1f to %+.1f ps at FF from the port registers" \
+            $stage $index {*}$offsets]
+    }
+    puts [format "%s: worst notch offset %.1f ps" $stage $worst]
+    return $worst
+}
+notch_report grt_first
+
+set chain_estimate {
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+}
+global_route -start_incremental
+foreach index {0 1 2 3 4 5 6 7} {
+    calibrate_chain u_tile$index
+}
+free_pockets
+
+# Repair on the routed estimates, rerouting the nets that it touches. The
+# notch cells are freed for the repair and packed again after it.
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+repair_timing -setup
+settle_pockets
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+# The legaliser moves the chains' buffers a little; a drifted chain is
+# trimmed once more
+set drifted {}
+foreach index {0 1 2 3 4 5 6 7} {
+    if {[worst_offset [tile_offsets u_tile$index]] > 10.0} {
+        lappend drifted u_tile$index
+    }
+}
+if {[llength $drifted]} {
+    global_route -start_incremental
+    foreach name $drifted {
+        calibrate_chain $name
+    }
+    free_pockets
+    repair_timing -hold -hold_margin 5
+    settle_pockets
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
+
+# A last hold pass on the packed pockets
+global_route -start_incremental
+free_pockets
+repair_timing -hold -hold_margin 5
+settle_pockets
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+notch_report grt
+cluster_report grt
+
+# Judged here, before detailed routing: a layout that still misses setup by
+# over 5% of the period (47 ps), or hold at all, is saved apart and goes no
+# further. A pass that must reach the GDS whatever its timing sets a lower
+# setup bar in CLUSTER_GRT_SETUP_PS, and its record says so.
+set setup_bar -47.0
+if {[info exists ::env(CLUSTER_GRT_SETUP_PS)] && $::env(CLUSTER_GRT_SETUP_PS) ne ""} {
+    set setup_bar $::env(CLUSTER_GRT_SETUP_PS)
+}
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "grt: setup %.1f ps and hold %.1f ps on the global routes, against a setup bar of %.1f ps" $setup $hold $setup_bar]
+if {$setup < $setup_bar || $hold < 0.0} {
+    save_stage grt_rejected
+    error [format "grt: setup %.1f ps, hold %.1f ps on the global routes; detailed routing is not started" $setup $hold]
+}
+save_stage grt

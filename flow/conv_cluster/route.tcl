@@ -1,0 +1,54 @@
+# Cluster fill, detailed routing and the final views
+
+set cluster_from grt
+set cluster_corners {SS FF}
+set ::clock_tree_built 1
+source flow/conv_cluster/setup.tcl
+source flow/conv_cluster/pocket_cells.tcl
+source flow/conv_cluster/clock_chains.tcl
+set_propagated_clock [all_clocks]
+
+# The buffers at the tiles' clock pins go back to free places of their
+# pockets, should one stand partly on a tile, where the router finds no
+# access to its pins
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^u_tile[0-7]_core_clk_} [$inst getName]]} {
+        place_near $inst
+    }
+}
+detailed_placement
+
+# Every gap in the rows is filled, in every threshold, since a gap takes the
+# implant of its neighbours. Decaps go in before detailed routing, because
+# their M1 shapes must be routed around.
+set fillers {}
+foreach vt $kit_vts {
+    foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fillers ${name}_ASAP7_75t_$vt
+    }
+}
+# The legaliser's own check reads each tile as its bounding box and would
+# fail every notch cell; the notch check holds them to the L instead
+filler_placement $fillers
+global_connect
+
+detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
+detailed_route -check_only -output_drc $build/reports/route_check.rpt
+
+# Layout first: extraction drops the router's patches
+set final $build/final
+file mkdir $final
+write_db $final/conv_cluster.odb
+write_def $final/conv_cluster.def
+write_verilog $final/conv_cluster.v
+
+# One set of extraction rules serves every corner in this kit
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $final/conv_cluster.spef
+foreach corner [string tolower $cluster_corners] {
+    read_spef -corner $corner $final/conv_cluster.spef
+}
+cluster_report final
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/final.electrical.txt
+report_worst_slack -max
+report_worst_slack -min
