@@ -61,8 +61,9 @@ routed.
      - 40 x 40 um
      - tile floorplan; see `Pockets`_
    * - Spine
-     - 11.988 um
-     - 12 um rounded down to the 0.054 um site
+     - 11.784 um
+     - 12 um, less the moves that put the tiles' pins on the cluster's
+       tracks; see `Tiles on the tracks`_
    * - Plain channels between tile rows
      - 4.32 um
      - 16 rows; see `Channels`_
@@ -70,8 +71,8 @@ routed.
      - 20.25 um
      - 75 rows, the lowest left empty; see `South strip`_
    * - Margins, west and east
-     - 1.08 um
-     - the same as the row halo, so no row runs beside a tile
+     - 1.122 and 1.242 um
+     - at least the row halo, 1.08 um, so no row runs beside a tile
    * - Margin, north
      - 0.54 um
      - the row halo; the core also stops a row short of the south and
@@ -84,6 +85,20 @@ Rows are cut around the L of each tile, not around its bounding box, with a
 halo of 1.08 um across and 0.54 um along the rows. The notches therefore
 keep their rows, and so do the spine, the south strip and the part of each
 channel that lies under a pocket.
+
+Tiles on the tracks
+-------------------
+
+The tile's pins stand on the tile's own tracks, and the cluster's tracks
+start at the die's origin. Each column therefore moves towards the spine by
+the least amount that puts the notch's M5 pins on M5 tracks (0.048 um
+pitch), and every tile row moves up by the least amount that puts its M4
+pins on M4 tracks. The right column moves on by whole M5 pitches until its
+notch edge, which carries the M4 pins, lies near the middle of one of the
+global router's 0.57 um cells. Where the edge ran 0.12 um from a cell's
+edge, the router found no room at those pins and overflowed along the whole
+edge of every right-hand notch. The left column needs 0.042 um, the right
+one 0.162 um and the rows 0.006 um, which leaves the spine 11.784 um wide.
 
 Pockets
 -------
@@ -307,17 +322,11 @@ belong to. Before that, the stages' logic landed outside the pockets and
 Back in the design with its tiles, the regions are dropped, since the
 legaliser would hold every new buffer out of them. The cells whose places
 fall in a pocket are packed into the pocket's rows by script, nearest place
-first, and fixed where they stand in a notch, and the cells of the south
+first, each with two free sites to its right for the router to reach its
+pins, and fixed where they stand in a notch, and the cells of the south
 strip are packed the same way. The rest of the top is legalised around
 them. Repairs free the notch cells, and the script packs the pockets and
 the strip again after each repair.
-
-The clock tree is built the same way, with the tiles taken out, since the
-tree builder cannot put a buffer in a notch either. It leaves the tiles'
-clock pins on the root net, so each goes to a net of the tree driven within
-60 um of it, the latest that arrives no later than its boundary flops less
-the tile's own tree delay, and delay buffers before the pin bring the
-tile's port registers close to the notch flops.
 
 Since neither the placer's nor sign-off's placement check can see the L, a
 check of our own holds every standard cell of the top against the L outline
@@ -325,3 +334,85 @@ of every tile, taken from the abstract, and fails on any overlap. A small
 case in ``tests/cases/notch_overlap`` shows it pass a legal pocket and fail
 three cells over the L, one of which would be legal only if the mirrored
 tile were not mirrored.
+
+Clock tree
+----------
+
+The core clock has two kinds of sink: the top's flops and the eight tiles'
+clock pins. Behind its pin a tile takes 210 ps at SS and 135 ps at FF to
+reach its port registers (the mean over its 417 port registers, measured on
+the tile's own netlist and parasitics with a sharp edge at the pin). So a
+tile's pin must be clocked that much before the notch flops of its row,
+which drive or sample those registers.
+
+The top's own tree is built by the tree builder with the tiles taken out,
+since it can put no buffer in a notch, and bounded to 30 ps of skew. It
+reaches the upper pockets too late to feed their tiles early enough, so the
+tile pins get a trunk of their own: a balanced tree of ``BUFx12f`` buffers
+on the spine's centre line, from the clock pin up to the middle of the four
+pockets, then down to the middle of pockets 0 and 1 and up to that of
+pockets 2 and 3, and on to a tap in each pocket, with a repeater at least
+every 100 um. Every pocket sees the same wire and buffers. From each tap a
+chain of one or two ``BUFx4`` buffers ends at the pin of each of its two
+tiles.
+
+The top's tree then waits behind ``BUFx8`` buffers at its root (eight with
+the present tile) until no tile's port registers come after its notch
+flops. Each chain is trimmed by adding or removing a buffer, and then by
+the size of its last buffer (``BUFx2`` to ``BUFx12f``), which moves the
+offset in steps of a few picoseconds, until the worst offset over SS and FF
+is least. Repairs keep every clock cell as it stands, and a chain whose
+tile drifts past 10 ps in the legaliser is trimmed again. The routed wires
+move the trunk and the tree apart by tens of picoseconds, so the chains are
+trimmed once more on the global routes.
+
+Each tile's ring clock pin hangs on the nearest net of the ring tree through
+a chain that repeats the wire every 60 um. The ring hops run from tile to
+tile without a top flop between them and have the 10 ns period to spare, so
+hold buffers make up for the chains' different lengths.
+
+Scan chains
+-----------
+
+Chain *c* runs from ``scan_in[c]`` through chain *c* of tiles 0 to 7 and
+then through the top's flops of its clock to ``scan_out[c]``. The top's
+flops are stitched after the clock tree, leaf by leaf, so that most shifts
+stay under one clock buffer. The leaves are taken up the east half of the
+cluster and down the west half in 20 um bands, and dealt to chains 0 to 2
+in turn, so each chain starts beside tile 7 in pocket 0 and ends near the
+scan pins on the west edge. The ``ring_clk`` flops form the top's part of
+chain 3. ``build/conv_cluster/scan_chains.txt`` lists the top's part of
+every chain in shift order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Top flops
+   * - 0
+     - ``core_clk``
+     - 4,654
+   * - 1
+     - ``core_clk``
+     - 4,784
+   * - 2
+     - ``core_clk``
+     - 4,656
+   * - 3
+     - ``ring_clk``
+     - 122
+
+Routing and GDS
+---------------
+
+Global routing uses M2 to M7 for signals and M4 to M7 for clocks; the
+tiles' abstracts block M1 to M6 over the L, so over a tile only M7 is free,
+which the spine's buses use. The stage is judged on the global routes
+before detailed routing: no overflow, setup within 47 ps and hold met.
+Filler and decap cells of every threshold fill every row before detailed
+routing. The GDS is the final DEF with the cells' layouts merged in by
+KLayout (``flow/conv_cluster/merge_gds.py``), and each tile's abstract
+replaced by the tile's own GDS, whose kit cells and vias are the same as the
+top's (``make cluster-route cluster-gds``).
+

@@ -90,16 +90,20 @@ cluster_report grt
 
 # Judged here, before detailed routing: a layout that still misses setup by
 # over 5% of the period (47 ps), or hold at all, is saved apart and goes no
-# further. A pass that must reach the GDS whatever its timing sets a lower
-# setup bar in CLUSTER_GRT_SETUP_PS, and its record says so.
+# further. A pass that must reach the GDS whatever its timing sets lower
+# bars in CLUSTER_GRT_SETUP_PS and CLUSTER_GRT_HOLD_PS, and its record says so.
 set setup_bar -47.0
+set hold_bar 0.0
 if {[info exists ::env(CLUSTER_GRT_SETUP_PS)] && $::env(CLUSTER_GRT_SETUP_PS) ne ""} {
     set setup_bar $::env(CLUSTER_GRT_SETUP_PS)
 }
+if {[info exists ::env(CLUSTER_GRT_HOLD_PS)] && $::env(CLUSTER_GRT_HOLD_PS) ne ""} {
+    set hold_bar $::env(CLUSTER_GRT_HOLD_PS)
+}
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "grt: setup %.1f ps and hold %.1f ps on the global routes, against a setup bar of %.1f ps" $setup $hold $setup_bar]
-if {$setup < $setup_bar || $hold < 0.0} {
+puts [format "grt: setup %.1f ps and hold %.1f ps on the global routes, against bars of %.1f and %.1f ps" $setup $hold $setup_bar $hold_bar]
+if {$setup < $setup_bar || $hold < $hold_bar} {
     save_stage grt_rejected
     error [format "grt: setup %.1f ps, hold %.1f ps on the global routes; detailed routing is not started" $setup $hold]
 }

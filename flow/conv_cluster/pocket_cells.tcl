@@ -40,13 +40,19 @@ proc free_spans {box} {
 
 # Legalises cells into the rows of a box, each at the free place nearest to
 # its target centre, taken in order of x. Items are {inst x y} in dbu.
+# Every packed cell keeps two free sites to its right. Packed edge to edge,
+# the pockets' cells left the router no room to reach their pins, and it
+# stalled at 50,000 markers in the pockets and beside the spine.
+set pack_padding 2
+
 proc pack_cells {box items} {
+    global pack_padding
     set site_width [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
     set rows [free_spans $box]
     set order {}
     foreach item $items {
         lassign $item inst x y
-        lappend order [list $inst $x $y [[$inst getMaster] getWidth]]
+        lappend order [list $inst $x $y [expr {[[$inst getMaster] getWidth] + $pack_padding * $site_width}]]
     }
     foreach item [lsort -integer -index 1 $order] {
         lassign $item inst tx ty width

@@ -32,7 +32,13 @@ foreach vt $kit_vts {
 filler_placement $fillers
 global_connect
 
-detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
+# A pass that must reach the GDS bounds the router's rounds in
+# CLUSTER_DRT_ITERATIONS, and its record gives the markers left
+set rounds {}
+if {[info exists ::env(CLUSTER_DRT_ITERATIONS)] && $::env(CLUSTER_DRT_ITERATIONS) ne ""} {
+    set rounds [list -droute_end_iter $::env(CLUSTER_DRT_ITERATIONS)]
+}
+detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1 {*}$rounds
 detailed_route -check_only -output_drc $build/reports/route_check.rpt
 
 # Layout first: extraction drops the router's patches
