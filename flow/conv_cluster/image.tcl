@@ -11,4 +11,4 @@ set options {}
 foreach control {Instances/Physical/* Layers/M1 Layers/M2 Layers/M3 Layers/M4 Layers/M5 Layers/M6 Layers/M8 Layers/M9 Nets/Power Nets/Ground} {
     lappend options -display_option [list $control false]
 }
-save_image -width 360 {*}$options [file normalize $::env(IMAGE)]
+save_image -width 300 {*}$options [file normalize $::env(IMAGE)]
