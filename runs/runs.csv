@@ -25,3 +25,14 @@ targets-flat-1,6410753,conv_cluster,flat timing,11.1,0.0,3.3,,,,,tile routed fir
 targets-flat-2,6410753,conv_cluster,flat timing,-7.6,-20.6,-23.2,,,,,tile routed again (insertion 25 ps shorter) under the same top; notch skew 42.8 ps SS and 27.4 FF; 1084 boundary endpoints fail hold at FF
 targets-flat-3,6410753,conv_cluster,flat timing,-7.5,-46.2,-4.1,,,,,top's tree rebuilt from the new views; notch skew 48.7 ps SS and 20.9 FF; tile insertion 191 to 212 ps SS by the cell driving its clock pin; 101 boundary endpoints fail hold at FF
 targets-ir-sum,6410753,conv_tile+conv_cluster,final,,,,,,,,fails: no ir figure at either level; the tile's power run hit the bench watchdog on the final netlist
+cluster-early-1,c2755b1,conv_cluster,early sign-off,,,,,,,,provisional tile entry; exceptions fail (4 match no path) and sdc fails (tile derate; port drivers loads and shift budgets); see cluster_early.rst
+cluster-early-2,a31876a,conv_cluster,early sign-off,,,,,,,,on the placed cluster: lock placement exceptions constrained sdc pass; see cluster_early.rst
+cluster-cts-taps,c2755b1,conv_cluster,cts,,,,,,,,tile pins on tree nets with the tile's measured port latency; notch offsets up to 334 ps SS and 235 ps FF; 5626 hold cells; flow then uncommitted; see cluster_clock_tree.rst
+cluster-cts-trunk,c2755b1,conv_cluster,cts,28.7,0.0,7.5,,,,,trunk up the spine with a tap per pocket; notch offsets up to 55.8 ps SS and 26.1 ps FF; 4262 hold cells; flow then uncommitted
+cluster-place-2,f4ec37d,conv_cluster,placement,30.6,0.0,,,,50064,,tile pins on the cluster's tracks; cells on tile data nets in their pockets
+cluster-cts-balanced,969eb3e,conv_cluster,cts,-13.3,-110.6,4.8,,,,,balanced trunk and trimmed chains; notch offsets 9.0 ps SS and 9.5 ps FF; 4298 hold cells of which 1446 on res_data; boundary hold +45.1 ps at FF
+cluster-grt-1,969eb3e,conv_cluster,global route,-217.8,-16218.8,8.2,0,,50287,8552,before repair -288.8 ps; notch offsets up to 26.7 ps after trimming on the routes; setup bar lowered to -500 ps for this pass; see cluster_first_route.rst
+cluster-place-3,c531f16,conv_cluster,placement,98.2,0.0,,,,,,two free sites right of every packed cell; densest pocket 49% of its rows before the padding
+cluster-cts-3,c531f16,conv_cluster,cts,38.4,0.0,-3.7,,,,,notch offsets 8.3 ps SS and 10.1 ps FF; 4060 hold cells of which 1638 on res_data; boundary hold +45.2 ps at FF
+cluster-grt-3,c531f16,conv_cluster,global route,-89.5,-978.9,-1.0,0,,47875,8361,before repair -302.5 ps; notch offsets up to 25.6 ps after trimming; missed both bars and saved apart; see cluster_first_route.rst
+cluster-route-1,c531f16,conv_cluster,final,,,,0,40081,,,detailed routing started by hand from the rejected global routes and stopped after 6 rounds; extraction refused the shorts; see cluster_first_route.rst
