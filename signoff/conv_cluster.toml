@@ -1,6 +1,9 @@
 include = "signoff/conv_cluster.limits.toml"
 design = "designs/conv_cluster.json"
 
+# Eight tiles' GDS under the top make the decks and extraction slow
+patience = 3
+
 [files]
 synth = "build/conv_cluster/synth/conv_cluster.v"
 def = "build/conv_cluster/final/conv_cluster.def"
