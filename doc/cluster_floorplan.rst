@@ -353,7 +353,7 @@ on the spine's centre line, from the clock pin up to the middle of the four
 pockets, then down to the middle of pockets 0 and 1 and up to that of
 pockets 2 and 3, and on to a tap in each pocket, with a repeater at least
 every 100 um. Every pocket sees the same wire and buffers. From each tap a
-chain of one or two ``BUFx4`` buffers ends at the pin of each of its two
+chain of one to three ``BUFx4`` buffers ends at the pin of each of its two
 tiles.
 
 The top's tree then waits behind ``BUFx8`` buffers at its root (eight with
