@@ -1,0 +1,22 @@
+name,figure,value
+conv_tile,bench_cycles,2812
+conv_tile,bench_mac_utilization_pct,100
+conv_tile,bench_macs_per_cycle,128
+conv_tile,bench_sparse_issue_efficiency_pct,100
+conv_tile,bench_sparse_load_beats_per_cycle,0.418
+conv_tile,bench_steady_end_ns,4286.3
+conv_tile,bench_steady_load_beats_per_cycle,0.835
+conv_tile,bench_steady_start_ns,3581.7
+conv_tile,cell_area_um2,7074.45
+conv_tile,core_area_um2,27547.5
+conv_tile,die_area_um2,27631.8
+conv_tile,excepted_endpoints,750
+conv_tile,exceptions,12
+conv_tile,hold_slack_ns,0.008119
+conv_tile,max_delays_ns,31.574
+conv_tile,period_ns,0.937
+conv_tile,power_mw,84.4276
+conv_tile,setup_slack_ns,0.022313
+conv_tile,synth_cells,35903
+conv_tile,timed_endpoints,44522
+conv_tile,wire_length_um,316979
