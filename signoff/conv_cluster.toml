@@ -107,6 +107,8 @@ reason = "the top's scan flops are stitched behind the tiles' chains in the layo
 # Bumps on a 50 um grid, columns alternating VDD and VSS, each fed at nine
 # points on the three M9 straps under its pad (written by the grid stage)
 [power]
+# The workload runs the ring at its signed-off 10 ns
+workload = "test=workload +ring_ns=10"
 sources.VDD = [
     ["M9", 57.680, 15.715],
     ["M9", 57.680, 21.115],
