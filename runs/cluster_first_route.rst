@@ -124,6 +124,30 @@ the final DEF has no parasitics of its own. The GDS was merged from that DEF
 with the tile's GDS, and the notch check passes on it (115,646 standard
 cells against the eight L outlines).
 
+Sign-off
+--------
+
+``signoff run signoff/conv_cluster.toml -j 8 --only`` every check but drc
+ran on this layout in 36 minutes and ended ``SIGNOFF FAIL``: 20 checks
+passed, among them slack (setup +15.9 ps, hold +8.9 ps on the sign-off's
+own extraction), clocks (port skew 13 ps), sdc, constrained, exceptions,
+crossings, equiv, rtl, gatesim, bench, mutants and coverage. These failed::
+
+   FAIL  placement    legal: check_placement: overlap (42): u_tile0 (conv_tile) overlaps rebuffer23732 ...
+   FAIL  macros       overlap: 27693 overlaps: u_tile0 and TAP_ROW_100_0_0 at (118.26, 27.27) ...
+   FAIL  routing      shorts: 11422 shorts ...; 36,705 router markers
+   FAIL  lvs          wells: 8289 n-wells reach no tap (fill every row); shorts: 573 shorts
+   FAIL  electrical   slew/func/SS: 3798 pins over; port_buffers: 107 ports meet logic with no buffer
+   FAIL  power        period/ring_clk: the workload runs ring_clk at 1.25 ns (ir follows)
+   FAIL  levels       conv_tile: build/signoff/conv_tile/report.json says FAIL
+   FAIL  record       runs/signoff.csv has no row for conv_cluster
+
+The overlaps of placement and macros are notch cells against the tiles'
+bounding boxes, which the notch check clears against the L. The n-wells
+without taps are in the notches, whose rows the filler step leaves empty,
+since it too reads each tile as its bounding box. The power workload now
+runs the ring at 10 ns in the configuration.
+
 Open
 ----
 
