@@ -37,3 +37,4 @@ cluster-cts-3,c531f16,conv_cluster,cts,38.4,0.0,-3.7,,,,,notch offsets 8.3 ps SS
 cluster-grt-3,c531f16,conv_cluster,global route,-89.5,-978.9,-1.0,0,,47875,8361,before repair -302.5 ps; notch offsets up to 25.6 ps after trimming; missed both bars and saved apart; see cluster_first_route.rst
 cluster-route-1,c531f16,conv_cluster,final,,,,0,40081,,,detailed routing started by hand from the rejected global routes and stopped after 6 rounds; extraction refused the shorts; see cluster_first_route.rst
 cluster-signoff-1,c9072e3,conv_cluster,sign-off,15.9,,8.9,,36705,,,whole run without drc on cluster-route-1: SIGNOFF FAIL; 20 checks pass incl. slack clocks sdc crossings equiv rtl gatesim bench; fail placement macros routing power ir lvs electrical levels record; power before the ring_ns workload fix
+tile-ir-1,ac9e421,conv_tile,sign-off ir,,,,,,,,power 84.4 mW at the virus; VDD 1.14% and VSS 0.86% against 0.8%; worst at weight bank 1 (u_wt_sram1) beside the notch; sources are the cluster's strap landings on the tile's M6

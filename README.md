@@ -8,46 +8,54 @@ weight brick, and the top broadcasts a 256-bit load stream into the tiles
 and merges their results into a 256-bit result stream. Configuration and
 memory BIST run over a daisy-chained register ring.
 
-![Routed tile](doc/images/conv_tile.png)
+![Cluster](doc/images/conv_cluster.png)
 
-The design is **not signed off**. The tile is routed and passes most of
-sign-off; the top is placed with a first clock tree and is not routed yet.
+The design is **not signed off**. The tile is routed and passes 26 of its
+27 sign-off checks; its static IR drop is open. The top is placed with its
+clock tree, but its detailed routing is not closed. The RTL is not frozen
+yet.
 
 ## Status
 
-Figures come from the runs named in the last column, which are rows of
-`runs/runs.csv` with their commits; `runs/` has the records.
+Figures come from the runs named in the last column: rows of
+`runs/runs.csv` (each with its commit) and the records beside it. The
+tile's sign-off figures are in `runs/signoff.csv` (commit 675d8d1).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, tile, both modes | 937 ps, 28 ps uncertainty, 5% OCV | +27.7 ps (sign-off, routed) | tile-route-2 |
-| Hold at FF, tile | 8 ps uncertainty | +7.7 ps (sign-off, routed) | tile-route-2 |
-| Setup at SS, top | as above | +109 ps placed, +3.9 ps after a first clock tree (not routed) | cluster placement record |
-| Notch flops against tile port registers | within 20 ps at SS and FF | 96 ps SS, 101 ps FF: **open** | cluster placement record |
-| Multiplier utilization, power-virus workload | at least 95% | 100.0% (bench `+test=workload`) | sign-off bench, cluster |
-| Tile utilization over the L | 52% | 53.5% placed, 55.0% routed | tile-route-2 |
-| Plain channels between tiles | at most 12 um | 4.3 um; spine 12.0 um | cluster placement record |
-| SLVT share of cells | at most 32% | tile 11.9% routed; top 1.2% synthesized | tile-route-2, cluster-synth |
-| Static IR drop at 1.25 x power-virus power | 3% per rail | not yet measured | |
-| Tile DRC and LVS | no error | pass (sign-off) | tile-route-2 |
-| Cells, tile / top | 48,000 / 28,000 ceilings | 35,781 / 26,633 synthesized | trial_synthesis.rst |
+| Setup at SS, tile, both modes | 937 ps, 28 ps uncertainty, 5% OCV | +22.3 ps, sign-off on the routed tile | tile-route-3 |
+| Hold at FF, tile | 8 ps uncertainty | +8.1 ps, sign-off | tile-route-3 |
+| Setup and hold, top | as above | +15.9 ps and +8.9 ps in sign-off, but on routes that are not closed (36,705 router markers) | cluster-signoff-1 |
+| Notch flops against tile port registers (review R11) | within 20 ps at SS and FF | 8.3 ps SS and 10.1 ps FF after the clock tree; 23.3 and 25.6 ps on the global routes: **open** | cluster-cts-3, cluster-grt-3 |
+| Multiplier utilization, power-virus workload | at least 95% | 100.0% | bench `+test=workload`, sign-off of both levels |
+| Tile utilization over the L | 52% | 53.4% placed, 54.6% routed | targets_first.rst |
+| Plain channels between tiles | at most 12 um | 4.3 um; the spine 11.8 um | targets_first.rst |
+| SLVT share of cells | at most 32% | tile 13.9%; top 2.5% at the clock tree | targets_first.rst |
+| Static IR drop at 1.25 x power-virus power | 3% per rail | tile alone 1.14% VDD and 0.86% VSS at the virus power, against its 0.8% share: **open**; top not measured | tile-ir-1 |
+| Tile DRC, LVS, crossings, equivalence, gate simulation, mutants, coverage | sign-off | pass (antennas N/A: the kit has no rules) | tile-route-3 |
+| Cells, tile / top | 48,000 / 28,000 ceilings | 35,903 / 26,633 synthesized | trial_synthesis.rst |
 
-Open: the top's routing, GDS and sign-off; the boundary clock offset of
-design review R11; IR drop at both levels (the tile's power run needs the
-ring clock at its sign-off period); the tile's sign-off record and mutant
-survivors at the cluster bench (25 of 30 caught, 26 needed). See
-`signoff/pending` once the first whole runs have been recorded.
+Open, in order of work: the top's detailed routing (shorts at the notch pin
+edges and gaps in the tile abstract), the empty notch rows that leave
+n-wells without taps, port buffers at the top, the tile's IR drop at the
+weight bank beside the notch, R11 on the routed top tree, flat timing
+across both levels on routed data, the top's power and IR, and drc at the
+top. `signoff/pending` lists every failing sign-off item with its figure;
+the two rows that start with 'tool:' are notch cells that sign-off reads as
+overlapping the tiles' bounding boxes, which `scripts/check_notch_cells.tcl`
+checks against the real L outlines instead.
 
 ## Layout
 
 Trees are under `rtl/` (Verilog), `tb/` (reference model, testbench and
 simulation models), `constraints/` (SDC by level and mode), `flow/`
 (floorplan, power grid, placement, clock tree, routing and checks, per
-level), `signoff/` (sign-off configuration), `doc/` (specification,
-interface, floorplans, design review), `runs/` (run table and records),
-`tests/` (project checks and their cases) and `tools/` (how synthesis,
-place and route, simulation and equivalence are invoked, with the tool
-versions).
+level), `signoff/` (sign-off configuration and pending items), `doc/`
+(specification, interface, floorplans, integration notes, design review),
+`runs/` (run table and records), `tests/` and `scripts/` (the project's own
+checks and their cases) and `tools/` (how synthesis, place and route,
+simulation and equivalence are invoked, with the tool versions and which
+tool runs each step).
 
 ## Required tools
 
@@ -62,4 +70,7 @@ SIGNOFF PASS counts as signed off.
 It runs what CI runs: the sign-off groups lock, design and bench at both
 levels and mutants at the cluster, the tile flow through placement with its
 floorplan, constraint and supply checks, the equivalence proof of the placed
-netlist, and the early sign-off of both levels.
+netlist, and the early sign-off of both levels. `make signoff` builds both
+levels to GDS from a clean checkout, runs the sign-off command at each and
+then the project's own checks (scan shift, four-state outputs after reset,
+BIST on the netlist, and the targets above); it runs outside CI.
