@@ -30,3 +30,10 @@ define pnr
 	mkdir -p $(dir $(2))
 	$(call pnr_run,$(1),$(2),$(3)) || { tail -30 $(2); exit 1; }
 endef
+
+# The design tools that the checks call, all installed with the machine
+.PHONY: tools-present
+tools-present:
+	@for tool in signoff $(SYNTH_TOOL) $(PNR_TOOL) $(EQUIV_TOOL) $(SIM_TOOL) verilator openroad; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
