@@ -99,7 +99,7 @@ proc stage_report {build stage} {
 }
 
 # Clock latency and skew at every corner, printed and written to reports/.
-# The mean register latency comes from the helper that the constraints
+# The mean register latency comes from the sign-off procedure that the constraints
 # source for their port budgets.
 proc clock_report {build stage} {
     file mkdir $build/reports
