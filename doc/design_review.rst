@@ -1,12 +1,13 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements alone, before any
-RTL existed. Each row below is a case that a reviewer worked through and
-showed to fail on the plan as it then stood. The fix column says how the
-specification answers it, and the last column names the bench run, test or
-flow run that shows the case now holds. Bench runs are the plusargs of the
-cluster testbench.
+The plan was reviewed twice against the requirements alone. The R rows
+were worked through on the plan before any RTL existed; the C rows came
+from a second reading of the plan, with nothing run, while the RTL was
+being written. Each row is a case that failed on the plan as it then
+stood. The fix column says how the specification answers it, and the last
+column names the bench run, test or flow run that covers it now. Bench
+runs are the plusargs of the cluster testbench.
 
 .. list-table::
    :header-rows: 1
