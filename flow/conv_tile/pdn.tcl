@@ -19,8 +19,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.576 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # Denser straps, placed halfway between the base stripes. Columns and bands
 # come from the macros: a multiply-accumulate column lies between the two
@@ -81,7 +81,7 @@ add_pdn_connect -grid core -layers {M5 M6} -cut_pitch {0.078 0.322}
 # straps laid over it every 2.7 um, which join the core grid's M6 stripes
 define_pdn_grid -name sram -voltage_domains CORE -macro -orient {R0 MY MX R180} \
     -halo {0 0 0 0} -default
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid sram -layer M5 -width 0.312 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6} -cut_pitch {0.078 0.322}
 
