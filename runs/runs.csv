@@ -38,4 +38,4 @@ cluster-grt-3,c531f16,conv_cluster,global route,-89.5,-978.9,-1.0,0,,47875,8361,
 cluster-route-1,c531f16,conv_cluster,final,,,,0,40081,,,detailed routing started by hand from the rejected global routes and stopped after 6 rounds; extraction refused the shorts; see cluster_first_route.rst
 cluster-signoff-1,c9072e3,conv_cluster,sign-off,15.9,,8.9,,36705,,,whole run without drc on cluster-route-1: SIGNOFF FAIL; 20 checks pass incl. slack clocks sdc crossings equiv rtl gatesim bench; fail placement macros routing power ir lvs electrical levels record; power before the ring_ns workload fix
 tile-ir-1,ac9e421,conv_tile,sign-off ir,,,,,,,,power 84.4 mW at the virus; VDD 1.14% and VSS 0.86% against 0.8%; worst at weight bank 1 (u_wt_sram1) beside the notch; sources are the cluster's strap landings on the tile's M6
-tile-ir-2,HEAD,conv_tile,sign-off ir,15.7,0.0,7.6,0,0,41951,7188,wider M5 and M6 stripes and a 0.312 um macro grid; VDD 0.72% and VSS 0.54% against 0.8%; own build of the committed flow, whole sign-off not rerun; see tile_ir.rst
+tile-ir-2,4b9cad4,conv_tile,sign-off ir,15.7,0.0,7.6,0,0,41951,7188,wider M5 and M6 stripes and a 0.312 um macro grid; VDD 0.72% and VSS 0.54% against 0.8%; own build of the committed flow, whole sign-off not rerun; see tile_ir.rst
