@@ -10,8 +10,9 @@ memory BIST run over a daisy-chained register ring.
 
 ![Cluster](doc/images/conv_cluster.png)
 
-The design is **not signed off**. The tile is routed and passes 26 of its
-27 sign-off checks; its static IR drop is open. The top is placed with its
+The design is **not signed off**. The tile is routed and passed 26 of its
+27 sign-off checks; the one it missed, static IR drop, now meets its share
+on a widened grid, but the whole tile run has not been repeated on it. The top is placed with its
 clock tree, but its detailed routing is not closed. The RTL is not frozen
 yet.
 
@@ -31,16 +32,16 @@ tile's sign-off figures are in `runs/signoff.csv` (commit 675d8d1).
 | Tile utilization over the L | 52% | 53.4% placed, 54.6% routed | targets_first.rst |
 | Plain channels between tiles | at most 12 um | 4.3 um; the spine 11.8 um | targets_first.rst |
 | SLVT share of cells | at most 32% | tile 13.9%; top 2.5% at the clock tree | targets_first.rst |
-| Static IR drop at 1.25 x power-virus power | 3% per rail | tile alone 1.14% VDD and 0.86% VSS at the virus power, against its 0.8% share: **open**; top not measured | tile-ir-1 |
+| Static IR drop at 1.25 x power-virus power | 3% per rail | tile alone 0.72% VDD and 0.54% VSS at the virus power, within its 0.8% share, on the widened grid (1.14% and 0.86% before); the top not measured, so the sum is **open** | tile-ir-2, tile-ir-1 |
 | Tile DRC, LVS, crossings, equivalence, gate simulation, mutants, coverage | sign-off | pass (antennas N/A: the kit has no rules) | tile-route-3 |
 | Cells, tile / top | 48,000 / 28,000 ceilings | 35,903 / 26,633 synthesized | trial_synthesis.rst |
 
 Open, in order of work: the top's detailed routing (shorts at the notch pin
 edges and gaps in the tile abstract), the empty notch rows that leave
-n-wells without taps, port buffers at the top, the tile's IR drop at the
-weight bank beside the notch, R11 on the routed top tree, flat timing
-across both levels on routed data, the top's power and IR, and drc at the
-top. `signoff/pending` lists every failing sign-off item with its figure;
+n-wells without taps, port buffers at the top, R11 on the routed top tree,
+flat timing across both levels on routed data, the top's power and IR, drc
+at the top, and the tile's whole sign-off and hand-off views on its new grid.
+`signoff/pending` lists every failing sign-off item with its figure;
 the two rows that start with 'tool:' are notch cells that sign-off reads as
 overlapping the tiles' bounding boxes, which `scripts/check_notch_cells.tcl`
 checks against the real L outlines instead.
