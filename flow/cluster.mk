@@ -142,3 +142,12 @@ check-notch-cases: scripts/check_notch_cells.tcl flow/conv_cluster/tile_outline.
 	grep 'notch check' $(NOTCH_CASE_LOG)/bad.log
 	test $$(grep -c 'overlaps u_' $(NOTCH_CASE_LOG)/bad.log) -eq 3
 	@echo 'notch cases: 2 passed, 0 failed'
+
+# The tile's IR sources: the cluster's strap landings that meet the tile's
+# own M6 supply wires. The file is committed, since the tile's sign-off
+# reads it without building the cluster.
+.PHONY: tile-landings
+tile-landings: $(CLUSTER_BUILD)/pdn.odb $(TILE_BUILD)/final/conv_tile.def
+	LANDINGS_IN=$(CLUSTER_BUILD)/conv_tile_power_sources.toml LANDINGS_OUT=signoff/conv_tile.power.toml \
+	  $(call pnr_run,flow/checks/tile_landings.tcl,$(TILE_BUILD)/logs/landings.log)
+	grep landings $(TILE_BUILD)/logs/landings.log

@@ -11,7 +11,10 @@
 # Width: four lanes of 25 um in the south arm, a 16 um channel that holds the
 # result port registers (rows under 14 um get no taps, and the bank's halo
 # takes 1 um), and the 40 um notch: 100 + 16 + 40 = 156 um.
-# Height: cells after the scan swap plus the twelve SRAMs fill 52% of the L.
+# Height: the routed tile's cells plus the twelve SRAMs fill 52% of the L.
+# Taps, the clock tree and repair add about 10% to the cell area of the scan
+# netlist (the first routed tile grew from 6,514 to 7,191 um2), so the L is
+# sized for the scan netlist's cells times 1.10.
 
 source flow/conv_tile/setup.tcl
 
@@ -85,7 +88,8 @@ set channel 16.0
 set arm_lanes [expr {($lanes + 1) / 2}]
 set arm [expr {$arm_lanes * $lane_pitch}]
 set width [expr {ceil(($arm + $channel + $notch) / $site_width) * $site_width}]
-set l_area [expr {($cell_area + $macro_area) / $utilization}]
+set growth 1.10
+set l_area [expr {($cell_area * $growth + $macro_area) / $utilization}]
 set height [expr {($l_area + $notch * $notch) / $width}]
 
 # The weight banks must clear the notch, and the psum banks fit between the
@@ -282,6 +286,93 @@ set x [expr {$x - fmod($x, 0.048) + 0.012}]
 pins_along $load_ports M5 $x [expr {$notch + $pin_length / 2}] [expr {-$inward * 0.096}] 0 [list 0.024 $pin_length]
 set y [expr {$notch - 0.5 - fmod($notch - 0.5, 0.048) + 0.012}]
 pins_along $side_ports M4 [expr {$inner_x + $inward * $pin_length / 2}] $y 0 -0.096 [list $pin_length 0.024]
+
+# Pin strips. The cluster sees the tile as solid on M1 to M6 but for a window
+# around each pin, so inside a strip as deep as the pins (and a spacing more)
+# the tile keeps its own wires off the free tracks between pins and its vias
+# off the layers above and below. Both sides then reach a pin only along its
+# track, and no via of the tile stands beside a via of the cluster.
+proc pin_strip {layer} {
+    set block [ord::get_db_block]
+    set boxes {}
+    foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[[$box getTechLayer] getName] eq $layer} {
+                    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+    }
+    return $boxes
+}
+
+proc keep_strip {pin_layer across_layers vertical_edge} {
+    global dbu pin_length
+    set spacing 0.024
+    set depth [expr {$pin_length + 0.1}]
+    set pins [pin_strip $pin_layer]
+    if {$vertical_edge} {
+        set pins [lsort -real -index 1 $pins]
+    } else {
+        set pins [lsort -real -index 0 $pins]
+    }
+    lassign [lindex $pins 0] x0 y0 x1 y1
+    set lo [expr {($vertical_edge ? $y0 : $x0) / double($dbu) - 0.1}]
+    lassign [lindex $pins end] x0 y0 x1 y1
+    set hi [expr {($vertical_edge ? $y1 : $x1) / double($dbu) + 0.1}]
+
+    # Depth of the strip into the tile: the pins of the vertical edge point
+    # east or west, those of the notch's north edge north
+    global inward
+    lassign [lindex $pins 0] x0 y0 x1 y1
+    if {$vertical_edge && $inward < 0} {
+        set far [expr {$x1 / double($dbu)}]
+        set edge [expr {$far - $depth}]
+    } elseif {$vertical_edge} {
+        set edge [expr {$x0 / double($dbu)}]
+        set far [expr {$edge + $depth}]
+    } else {
+        set edge [expr {$y0 / double($dbu)}]
+        set far [expr {$edge + $depth}]
+    }
+    foreach layer $across_layers {
+        if {$vertical_edge} {
+            create_obstruction -region [list $edge $lo $far $hi] -layer $layer
+        } else {
+            create_obstruction -region [list $lo $edge $hi $far] -layer $layer
+        }
+    }
+
+    # Free tracks between pins, a spacing clear of each pin. Every piece is
+    # one wire wide, since a wider obstruction asks three times the spacing.
+    set lo [expr {$lo + 0.1 - 2 * $spacing}]
+    set hi [expr {$hi - 0.1 + 2 * $spacing}]
+    set last $lo
+    foreach pin $pins {
+        lassign $pin x0 y0 x1 y1
+        set start [expr {($vertical_edge ? $y0 : $x0) / double($dbu) - $spacing}]
+        set end [expr {($vertical_edge ? $y1 : $x1) / double($dbu) + $spacing}]
+        if {$start > $last} {
+            if {$vertical_edge} {
+                create_obstruction -region [list $edge $last $far $start] -layer $pin_layer
+            } else {
+                create_obstruction -region [list $last $edge $start $far] -layer $pin_layer
+            }
+        }
+        set last $end
+    }
+    if {$hi > $last} {
+        if {$vertical_edge} {
+            create_obstruction -region [list $edge $last $far $hi] -layer $pin_layer
+        } else {
+            create_obstruction -region [list $last $edge $hi $far] -layer $pin_layer
+        }
+    }
+    puts "floorplan: [llength $pins] $pin_layer pins, strip [format %.3f $edge] to [format %.3f $far] um"
+}
+keep_strip M4 {M3 M5} 1
+keep_strip M5 {M4 M6} 0
 
 # Rows: none under the macros and the notch, and none too short for a tap
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \

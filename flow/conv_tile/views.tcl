@@ -5,6 +5,100 @@
 # without the ports' driving cells, since one on the clock port would be
 # counted into every arc.
 
+# Rectangles of A not covered by window W, all as {x0 y0 x1 y1}
+proc subtract_box {rects window} {
+    lassign $window wx0 wy0 wx1 wy1
+    set kept {}
+    foreach rect $rects {
+        lassign $rect x0 y0 x1 y1
+        if {$wx0 >= $x1 || $wx1 <= $x0 || $wy0 >= $y1 || $wy1 <= $y0} {
+            lappend kept $rect
+            continue
+        }
+        set mx0 [expr {max($x0, $wx0)}]
+        set mx1 [expr {min($x1, $wx1)}]
+        if {$x0 < $wx0} { lappend kept [list $x0 $y0 $wx0 $y1] }
+        if {$x1 > $wx1} { lappend kept [list $wx1 $y0 $x1 $y1] }
+        if {$y0 < $wy0} { lappend kept [list $mx0 $y0 $mx1 $wy0] }
+        if {$y1 > $wy1} { lappend kept [list $mx0 $wy1 $mx1 $y1] }
+    }
+    return $kept
+}
+
+# The written abstract keeps the tile's own shapes, grown a little, and
+# leaves gaps between them over the L, into which the cluster's router
+# squeezed its wires on M1 to M6 and broke spacing against the real shapes.
+# The obstructions of M1 to M6 and their vias are replaced by the whole L,
+# less a window around each pin: a supply pin exactly, a signal pin grown by
+# the spacing that wide metal asks on M4 and M5 (0.072 um), so that the
+# windows of neighbouring pins merge. The floorplan keeps the tile's own
+# wires out of those windows. Other layers stay as written.
+proc solid_abstract {written out} {
+    set block [ord::get_db_block]
+    set dbu [expr {double([$block getDefUnits])}]
+    set die [$block getDieArea]
+    lassign [notch_box] nx0 ny0 nx1 ny1
+    set w [$die xMax]
+    set h [$die yMax]
+    set l_shape [subtract_box [list [list 0 0 $w $h]] [list $nx0 $ny0 $nx1 $ny1]]
+
+    set metals {M1 M2 M3 M4 M5 M6}
+    set cuts {V1 V2 V3 V4 V5}
+    foreach layer [concat $metals $cuts] {
+        set rects($layer) $l_shape
+    }
+    set windows 0
+    foreach bterm [$block getBTerms] {
+        set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set layer [[$box getTechLayer] getName]
+                if {$layer ni $metals} continue
+                set grow [expr {$supply ? 0 : round(0.072 * $dbu)}]
+                set window [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+                    [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
+                set rects($layer) [subtract_box $rects($layer) $window]
+                incr windows
+            }
+        }
+    }
+
+    set obs "    OBS\n"
+    foreach layer [concat $metals $cuts] {
+        append obs "      LAYER $layer ;\n"
+        foreach rect $rects($layer) {
+            lassign $rect x0 y0 x1 y1
+            append obs [format "        RECT %.4f %.4f %.4f %.4f ;\n" \
+                [expr {$x0 / $dbu}] [expr {$y0 / $dbu}] [expr {$x1 / $dbu}] [expr {$y1 / $dbu}]]
+        }
+    }
+
+    # Copy the written file, dropping its M1 to M6 and via obstructions
+    set input [open $written]
+    set output [open $out w]
+    set in_obs 0
+    set dropping 0
+    foreach line [split [read $input] "\n"] {
+        set word [lindex [string trim $line] 0]
+        if {$word eq "OBS"} {
+            set in_obs 1
+            puts -nonewline $output $obs
+            continue
+        }
+        if {$in_obs && $word eq "END"} {
+            set in_obs 0
+        }
+        if {$in_obs && $word eq "LAYER"} {
+            set dropping [expr {[lindex [string trim $line] 1] in [concat $metals $cuts]}]
+        }
+        if {$in_obs && $dropping} continue
+        puts $output $line
+    }
+    close $input
+    close $output
+    puts "views: abstract with $windows pin windows, [llength $rects(M4)] M4 and [llength $rects(M5)] M5 obstruction rectangles"
+}
+
 set corner $::env(VIEW_CORNER)
 set tile_corners $corner
 set ::clock_tree_built 1
@@ -40,5 +134,7 @@ if {$corner eq "SS"} {
             odb::dbObstruction_destroy $obstruction
         }
     }
-    write_abstract_lef $views/conv_tile.lef
+    write_abstract_lef $views/conv_tile.lef.written
+    solid_abstract $views/conv_tile.lef.written $views/conv_tile.lef
+    file delete $views/conv_tile.lef.written
 }
