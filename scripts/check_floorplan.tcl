@@ -40,14 +40,16 @@ proc box_of {object} {
     return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
-# Notch: 40 x 40 um at the die's south-west corner, where the right column
-# of the cluster, placed R0, faces the spine and the south edge
+# Notch: 40 um wide and 70 um tall at the die's south-west corner, where
+# the right column of the cluster, placed R0, faces the spine and the south
+# edge
 set notch [notch_box]
-set notch_size [expr {round(40.0 * $dbu)}]
+set notch_width [expr {round(40.0 * $dbu)}]
+set notch_height [expr {round(70.0 * $dbu)}]
 verdict notch_blockage [expr {[llength $notch] == 4
     && [lindex $notch 0] == [$die xMin] && [lindex $notch 1] == [$die yMin]
-    && [lindex $notch 2] - [lindex $notch 0] == $notch_size
-    && [lindex $notch 3] - [lindex $notch 1] == $notch_size}] "no 40 x 40 um hard blockage at the south-west corner: $notch"
+    && [lindex $notch 2] - [lindex $notch 0] == $notch_width
+    && [lindex $notch 3] - [lindex $notch 1] == $notch_height}] "no 40 x 70 um hard blockage at the south-west corner: $notch"
 lassign $notch notch_x0 notch_y0 notch_x1 notch_y1
 
 # Utilization over the L, cells and SRAMs: 52%, give or take the taps and

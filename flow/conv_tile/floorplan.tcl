@@ -10,11 +10,11 @@
 #
 # Width: four lanes of 25 um in the south arm, a 16 um channel that holds the
 # result port registers (rows under 14 um get no taps, and the bank's halo
-# takes 1 um), and the 40 um notch: 100 + 16 + 40 = 156 um.
+# takes 1 um), and the 40 um wide notch: 100 + 16 + 40 = 156 um.
 # Height: the routed tile's cells plus the twelve SRAMs fill 52% of the L.
-# Taps, the clock tree and repair add about 10% to the cell area of the scan
-# netlist (the first routed tile grew from 6,514 to 7,191 um2), so the L is
-# sized for the scan netlist's cells times 1.10.
+# Taps, the clock tree and repair add about 12% to the cell area of the scan
+# netlist (a routed tile grew from 6,513 to 7,276 um2, taps included), so
+# the L is sized for the scan netlist's cells times 1.12.
 
 source flow/conv_tile/setup.tcl
 
@@ -83,18 +83,22 @@ foreach inst [$db_block getInsts] {
 # Outline
 set utilization 0.52
 set lane_pitch 25.0
-set notch 40.0
+# The notch is 70 um tall: the cluster's pockets run the stages' east-west
+# wires in their own rows, and at 40 um, with the tile solid below M6, the
+# cluster's global route overflowed on 7,200 gcell edges
+set notch_w 40.0
+set notch_h 70.0
 set channel 16.0
 set arm_lanes [expr {($lanes + 1) / 2}]
 set arm [expr {$arm_lanes * $lane_pitch}]
-set width [expr {ceil(($arm + $channel + $notch) / $site_width) * $site_width}]
-set growth 1.10
+set width [expr {ceil(($arm + $channel + $notch_w) / $site_width) * $site_width}]
+set growth 1.12
 set l_area [expr {($cell_area * $growth + $macro_area) / $utilization}]
-set height [expr {($l_area + $notch * $notch) / $width}]
+set height [expr {($l_area + $notch_w * $notch_h) / $width}]
 
 # The weight banks must clear the notch, and the psum banks fit between the
 # arms, with their 1 um halos
-set least [expr {max($weight_height + $notch, 2 * $bank_depth + $psum_height) + 2.0}]
+set least [expr {max($weight_height + $notch_h, 2 * $bank_depth + $psum_height) + 2.0}]
 if {$height < $least} {
     puts [format "floorplan: warning: %.1f um high for 52%%, raised to %.1f um" $height $least]
     set height $least
@@ -132,11 +136,11 @@ proc facing {side} {
 # Notch box, and its inner vertical edge, which meets the reflex corner
 if {$notch_corner eq "sw"} {
     set notch_x0 0.0
-    set notch_x1 $notch
+    set notch_x1 $notch_w
     set inner_x $notch_x1
     set inward 1
 } else {
-    set notch_x0 [expr {$width - $notch}]
+    set notch_x0 [expr {$width - $notch_w}]
     set notch_x1 $width
     set inner_x $notch_x0
     set inward -1
@@ -150,21 +154,21 @@ stage_settings
 # layers stop 0.1 um short of the edge that carries pins on that layer, which
 # leaves the pins their spacing; a strip that thin takes no wire of its layer.
 set gap 0.1
-create_blockage -region [list $notch_x0 0 $notch_x1 $notch]
+create_blockage -region [list $notch_x0 0 $notch_x1 $notch_h]
 foreach layer {M1 M2 M3 M6} {
-    create_obstruction -region [list $notch_x0 0 $notch_x1 $notch] -layer $layer
+    create_obstruction -region [list $notch_x0 0 $notch_x1 $notch_h] -layer $layer
 }
 if {$notch_corner eq "sw"} {
-    create_obstruction -region [list $notch_x0 0 [expr {$notch_x1 - $gap}] $notch] -layer M4
+    create_obstruction -region [list $notch_x0 0 [expr {$notch_x1 - $gap}] $notch_h] -layer M4
 } else {
-    create_obstruction -region [list [expr {$notch_x0 + $gap}] 0 $notch_x1 $notch] -layer M4
+    create_obstruction -region [list [expr {$notch_x0 + $gap}] 0 $notch_x1 $notch_h] -layer M4
 }
-create_obstruction -region [list $notch_x0 0 $notch_x1 [expr {$notch - $gap}]] -layer M5
+create_obstruction -region [list $notch_x0 0 $notch_x1 [expr {$notch_h - $gap}]] -layer M5
 
 # Rows that reach into the notch, or come within a macro's halo of it, stop
 # at its inner edge. A row that starts there starts on the site grid, so its
 # cells keep the columns of the rows above.
-set notch_dbu [expr {round(($notch + 1.0) * $dbu)}]
+set notch_dbu [expr {round(($notch_h + 1.0) * $dbu)}]
 set inner_dbu [expr {round($inner_x * $dbu)}]
 foreach row [$db_block getRows] {
     lassign [$row getOrigin] x y
@@ -215,7 +219,7 @@ foreach inst $activation {
 # Weight banks: just above the notch, bank 0 backing onto the arms' column
 # and bank 1 onto the notch side's edge, their pin edges facing across the
 # brick register channel into which the load port's pins lead
-set y [expr {[on_grid [expr {$notch + 1.0}] $m4_pitch] + $m4_pitch}]
+set y [expr {[on_grid [expr {$notch_h + 1.0}] $m4_pitch] + $m4_pitch}]
 place_macro -macro_name [[lindex $weight 0] getName] -location [list [die_x $arm $weight_width] $y] \
     -orientation [facing notch]
 place_macro -macro_name [[lindex $weight 1] getName] \
@@ -263,8 +267,22 @@ proc port_bits {pattern} {
     return [lsort -dictionary $names]
 }
 
+# A pin under an M5 stripe pair, or within 0.2 um of it, would have no
+# track to leave by on its own layer, so M5 pins skip those places (at
+# 0.1 um, three pins still left by vias into the strip)
+proc under_m5_stripe {x} {
+    global m5_stripes
+    lassign $m5_stripes offset width spacing pitch
+    set into [expr {fmod($x - $offset + 100 * $pitch, $pitch)}]
+    set pair [expr {2 * $width + $spacing}]
+    return [expr {$into > $pitch - 0.2 - 0.012 || $into < $pair + 0.2 + 0.012}]
+}
+
 proc pins_along {names layer x y dx dy size} {
     foreach name $names {
+        while {$layer eq "M5" && [under_m5_stripe $x]} {
+            set x [expr {$x + $dx}]
+        }
         place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size
         set x [expr {$x + $dx}]
         set y [expr {$y + $dy}]
@@ -283,8 +301,8 @@ foreach pattern {core_clk core_rst_n ring_clk ring_rst_n res_credit ld_credit re
 }
 set x [expr {$inner_x - $inward * 0.5}]
 set x [expr {$x - fmod($x, 0.048) + 0.012}]
-pins_along $load_ports M5 $x [expr {$notch + $pin_length / 2}] [expr {-$inward * 0.096}] 0 [list 0.024 $pin_length]
-set y [expr {$notch - 0.5 - fmod($notch - 0.5, 0.048) + 0.012}]
+pins_along $load_ports M5 $x [expr {$notch_h + $pin_length / 2}] [expr {-$inward * 0.096}] 0 [list 0.024 $pin_length]
+set y [expr {$notch_h - 0.5 - fmod($notch_h - 0.5, 0.048) + 0.012}]
 pins_along $side_ports M4 [expr {$inner_x + $inward * $pin_length / 2}] $y 0 -0.096 [list $pin_length 0.024]
 
 # Pin strips. The cluster sees the tile as solid on M1 to M6 but for a window
@@ -309,7 +327,6 @@ proc pin_strip {layer} {
 
 proc keep_strip {pin_layer across_layers vertical_edge} {
     global dbu pin_length
-    set spacing 0.024
     set depth [expr {$pin_length + 0.1}]
     set pins [pin_strip $pin_layer]
     if {$vertical_edge} {
@@ -344,32 +361,33 @@ proc keep_strip {pin_layer across_layers vertical_edge} {
         }
     }
 
-    # Free tracks between pins, a spacing clear of each pin. Every piece is
-    # one wire wide, since a wider obstruction asks three times the spacing.
-    set lo [expr {$lo + 0.1 - 2 * $spacing}]
-    set hi [expr {$hi - 0.1 + 2 * $spacing}]
-    set last $lo
+    # Free tracks between pins, each under an obstruction one wire wide,
+    # since a wider obstruction asks three times the spacing. Pins stand on
+    # tracks 0.048 um apart.
+    set pitch 0.048
+    set half 0.012
+    set centres {}
     foreach pin $pins {
         lassign $pin x0 y0 x1 y1
-        set start [expr {($vertical_edge ? $y0 : $x0) / double($dbu) - $spacing}]
-        set end [expr {($vertical_edge ? $y1 : $x1) / double($dbu) + $spacing}]
-        if {$start > $last} {
-            if {$vertical_edge} {
-                create_obstruction -region [list $edge $last $far $start] -layer $pin_layer
-            } else {
-                create_obstruction -region [list $last $edge $start $far] -layer $pin_layer
-            }
-        }
-        set last $end
+        lappend centres [expr {($vertical_edge ? $y0 + $y1 : $x0 + $x1) / 2.0 / $dbu}]
     }
-    if {$hi > $last} {
+    set first [expr {[lindex $centres 0] - $pitch}]
+    set last [expr {[lindex $centres end] + $pitch}]
+    set tracks 0
+    set index 0
+    for {set track $first} {$track < $last + $half} {set track [expr {$track + $pitch}]} {
+        while {$index < [llength $centres] && [lindex $centres $index] < $track - $half} {
+            incr index
+        }
+        if {$index < [llength $centres] && abs([lindex $centres $index] - $track) < $half} continue
         if {$vertical_edge} {
-            create_obstruction -region [list $edge $last $far $hi] -layer $pin_layer
+            create_obstruction -region [list $edge [expr {$track - $half}] $far [expr {$track + $half}]] -layer $pin_layer
         } else {
-            create_obstruction -region [list $last $edge $hi $far] -layer $pin_layer
+            create_obstruction -region [list [expr {$track - $half}] $edge [expr {$track + $half}] $far] -layer $pin_layer
         }
+        incr tracks
     }
-    puts "floorplan: [llength $pins] $pin_layer pins, strip [format %.3f $edge] to [format %.3f $far] um"
+    puts "floorplan: [llength $pins] $pin_layer pins, $tracks free tracks, strip [format %.3f $edge] to [format %.3f $far] um"
 }
 keep_strip M4 {M3 M5} 1
 keep_strip M5 {M4 M6} 0

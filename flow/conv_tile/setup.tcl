@@ -29,3 +29,7 @@ if {[llength $tile_corners] > 1} {
         read_liberty $lib
     }
 }
+
+# M5 stripes of the grid, a VDD and VSS pair every 5.4 um: offset, width
+# and spacing. The load pins on M5 keep off their tracks.
+set m5_stripes {0.3 0.216 0.072 5.4}
