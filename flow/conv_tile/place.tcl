@@ -18,6 +18,20 @@ scan_stitch {core_clk 3 ring_clk 1} 3.0 $build/scan_chains.txt
 # Port buffers and electrical repair, which also builds the scan enable's
 # tree
 buffer_ports
+
+# Input port buffers stay. Timing-driven placement had already put its own
+# buffer on ring_rst_n, so buffer_ports left that port alone, and timing
+# repair later removed the buffer: the port then met its reset gates
+# directly.
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    set sinks [[$bterm getNet] getITerms]
+    if {[llength $sinks] != 1} continue
+    set inst [[lindex $sinks 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+        set_dont_touch [$inst getName]
+    }
+}
 repair_design
 estimate_parasitics -placement
 

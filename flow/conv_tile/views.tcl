@@ -28,11 +28,14 @@ proc subtract_box {rects window} {
 # The written abstract keeps the tile's own shapes, grown a little, and
 # leaves gaps between them over the L, into which the cluster's router
 # squeezed its wires on M1 to M6 and broke spacing against the real shapes.
-# The obstructions of M1 to M6 and their vias are replaced by the whole L,
+# The obstructions of M1 to M5 and their vias are replaced by the whole L,
 # less a window around each pin: a supply pin exactly, a signal pin grown by
 # the spacing that wide metal asks on M4 and M5 (0.072 um), so that the
 # windows of neighbouring pins merge. The floorplan keeps the tile's own
-# wires out of those windows. Other layers stay as written.
+# wires out of those windows. M6 stays as written: its gaps are the only
+# east-west tracks that the cluster has over the tiles, and with M6 solid
+# as well the cluster's global route overflowed and ran its wires up and
+# down the tiles on M7 to find other ones. Other layers stay as written.
 proc solid_abstract {written out} {
     set block [ord::get_db_block]
     set dbu [expr {double([$block getDefUnits])}]
@@ -42,11 +45,40 @@ proc solid_abstract {written out} {
     set h [$die yMax]
     set l_shape [subtract_box [list [list 0 0 $w $h]] [list $nx0 $ny0 $nx1 $ny1]]
 
-    set metals {M1 M2 M3 M4 M5 M6}
+    set metals {M1 M2 M3 M4 M5}
     set cuts {V1 V2 V3 V4 V5}
     foreach layer [concat $metals $cuts] {
         set rects($layer) $l_shape
     }
+    # The pin strips: the floorplan keeps the layers above and below each
+    # pin layer empty there, so the cluster may reach a pin by a via too
+    set across {M4 {M3 V3 V4 M5} M5 {M4 V4 V5}}
+    foreach {pin_layer layers} $across {
+        set strip {}
+        foreach bterm [$block getBTerms] {
+            if {[$bterm getSigType] in {POWER GROUND}} continue
+            foreach bpin [$bterm getBPins] {
+                foreach box [$bpin getBoxes] {
+                    if {[[$box getTechLayer] getName] ne $pin_layer} continue
+                    set pin [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                    if {![llength $strip]} {
+                        set strip $pin
+                    } else {
+                        lassign $strip x0 y0 x1 y1
+                        set strip [list [expr {min($x0, [lindex $pin 0])}] [expr {min($y0, [lindex $pin 1])}] \
+                            [expr {max($x1, [lindex $pin 2])}] [expr {max($y1, [lindex $pin 3])}]]
+                    }
+                }
+            }
+        }
+        lassign $strip x0 y0 x1 y1
+        set grow [expr {round(0.05 * $dbu)}]
+        set strip [list [expr {$x0 - $grow}] [expr {$y0 - $grow}] [expr {$x1 + $grow}] [expr {$y1 + $grow}]]
+        foreach layer $layers {
+            set rects($layer) [subtract_box $rects($layer) $strip]
+        }
+    }
+
     set windows 0
     foreach bterm [$block getBTerms] {
         set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
