@@ -109,6 +109,7 @@ set upper_y [expr {($pocket_y(2) + $pocket_y(3)) / 2}]
 set middle_y [expr {($lower_y + $upper_y) / 2}]
 set root_y 4.0
 
+set spine_boxes [lift_spine_blockages]
 set root [new_buffer $trunk_cell core_clk_trunk_root $spine_mid $root_y $root_net]
 set middle [trunk_segment $root $root_y $middle_y core_clk_trunk_up]
 set half(0) [trunk_segment $middle $middle_y $lower_y core_clk_trunk_lower]
@@ -136,6 +137,7 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus LOCKED
     }
 }
+restore_spine_blockages $spine_boxes
 estimate_parasitics -placement
 
 # Where a tile's port registers still come later than its notch flops with

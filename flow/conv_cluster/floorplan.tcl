@@ -200,6 +200,18 @@ foreach row [$block getRows] {
     }
 }
 
+# The spine between pockets keeps its rows for the clock trunk, but no other
+# cell. Slew repair had put a buffer there on nearly every one of the 590
+# nets that run from one pocket to the next, and the spine's M3, M5 and M7
+# tracks could not carry both those buffers' wires and the nets: the global
+# route overflowed into the tiles. With the cells in the pockets, the nets
+# leave a pocket across its whole width and run up over the tiles on M7.
+for {set row 0} {$row < 4} {incr row} {
+    set y0 [expr {$tile_y($row) + $notch_h}]
+    set y1 [expr {$row < 3 ? $tile_y([expr {$row + 1}]) - $channel : $die_h}]
+    spine_blockage $spine_x0 $y0 $spine_x1 $y1
+}
+
 # Scan flops in place of every plain flop, before the regions take their
 # members by name
 puts "floorplan: [scan_swap scan_en] flops swapped for scan flops"

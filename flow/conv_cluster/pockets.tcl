@@ -11,7 +11,7 @@ source flow/conv_cluster/cut_out.tcl
 set tiles [cut_out_tiles]
 puts "pockets: [llength $tiles] tiles taken out"
 
-global_placement -timing_driven -density 0.6 -skip_io
+global_placement -timing_driven -density 0.3 -skip_io
 
 # Places for place.tcl, cell centres in database units
 set places [open $build/pockets.places w]

@@ -37,6 +37,12 @@ if {$cluster_from eq "netlist"} {
 read_sdc $::env(CLUSTER_SDC)
 source $kit_dir/setRC.tcl
 
+# Signal wires are priced on M5 before global routing: the top's long nets
+# run on M5 to M7, and at the kit's default, which is 1.7 times as
+# resistive, slew repair put two or three buffers on every net from one
+# pocket to the next
+set_wire_rc -signal -layer M5
+
 # The kit gives M8 and M9 no resistance, which stops any analysis of the
 # grid's drop; these are its extraction rules' values
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-01
@@ -49,6 +55,41 @@ proc cluster_layers {} {
 }
 if {$cluster_from ne "netlist"} {
     cluster_layers
+}
+
+# Hard placement blockages over the spine between pockets, kept as a list of
+# boxes in a property of the block, so that the clock tree can lift them
+# while it places the trunk and put them back after
+proc spine_blockage {x0 y0 x1 y1} {
+    set block [ord::get_db_block]
+    set box [list [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]]
+    odb::dbBlockage_create $block {*}$box
+    set property [odb::dbStringProperty_find $block spine_blockages]
+    if {$property eq "NULL"} {
+        odb::dbStringProperty_create $block spine_blockages [list $box]
+    } else {
+        $property setValue [concat [$property getValue] [list $box]]
+    }
+}
+
+proc lift_spine_blockages {} {
+    set block [ord::get_db_block]
+    set property [odb::dbStringProperty_find $block spine_blockages]
+    set boxes [$property getValue]
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] in $boxes} {
+            odb::dbBlockage_destroy $blockage
+        }
+    }
+    return $boxes
+}
+
+proc restore_spine_blockages {boxes} {
+    set block [ord::get_db_block]
+    foreach box $boxes {
+        odb::dbBlockage_create $block {*}$box
+    }
 }
 
 # Write the stage's database, DEF and a copy of the constraints
