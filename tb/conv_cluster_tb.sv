@@ -224,8 +224,53 @@ module conv_cluster_tb;
   longint beats_seen[TILES];
   longint results_taken = 0;
   int ready_pct = 100;
+  int ready_every = 0;
   bit ready_low = 1'b0;
   bit result_checks = 1'b0;
+
+  // Merge rounds. Under back-pressure every tile with a beat waiting gets
+  // one beat per round, so between two beats of a tile each other waiting
+  // tile must send one. A tile counts as waiting while more of its beats are
+  // still to come than the merge and egress queues can hold.
+  localparam int ROUND_MARGIN = 32;
+  bit round_checks = 1'b0;
+  longint round_compared = 0;
+  logic [TILES-1:0] round_between[TILES];
+  logic [TILES-1:0] round_waiting[TILES];
+
+  function automatic logic [TILES-1:0] waiting_tiles();
+    logic [TILES-1:0] waiting;
+    for (int u = 0; u < TILES; u++)
+      waiting[u] = (expected[u].size() >= ROUND_MARGIN);
+    return waiting;
+  endfunction
+
+  function automatic void start_round_checks();
+    round_checks = 1'b1;
+    round_compared = 0;
+    for (int t = 0; t < TILES; t++) begin
+      round_between[t] = '0;
+      round_waiting[t] = '0;
+    end
+  endfunction
+
+  function automatic void check_round(int t, logic [TILES-1:0] waiting);
+    logic [TILES-1:0] others;
+    logic [TILES-1:0] missed;
+    others = waiting & round_waiting[t];
+    others[t] = 1'b0;
+    missed = others & ~round_between[t];
+    checks++;
+    if (others != '0)
+      round_compared++;
+    if (missed != '0)
+      fail($sformatf("tile %0d sent two beats in a row while tiles %b waited", t, missed));
+    round_between[t] = '0;
+    round_waiting[t] = waiting;
+    for (int u = 0; u < TILES; u++)
+      if (u != t)
+        round_between[u][t] = 1'b1;
+  endfunction
 
   function automatic void take_result();
     int t;
@@ -238,6 +283,8 @@ module conv_cluster_tb;
     end
     t = res_tile;
     beats_seen[t]++;
+    if (round_checks)
+      check_round(t, waiting_tiles());
     if (expected[t].size() == 0) begin
       fail($sformatf("tile %0d sent a result beat that was not expected: last %b data %h", t, res_last, res_data));
       return;
@@ -269,7 +316,10 @@ module conv_cluster_tb;
       else if (res_valid === 1'b1 && res_ready === 1'b1)
         take_result();
     end
-    res_ready <= !ready_low && (trand(0, 99) < ready_pct);
+    if (ready_every > 0)
+      res_ready <= !ready_low && (cycle % ready_every == 0);
+    else
+      res_ready <= !ready_low && (trand(0, 99) < ready_pct);
   end
 
   function automatic int pending_results();
@@ -565,6 +615,41 @@ module conv_cluster_tb;
     end
   endfunction
 
+  // Tiles of the mask run one layer on the same data, each for its own
+  // number of rows. Rows are the outermost loop, so the stream of each tile
+  // is the start of the longest one, and every beat goes at once to all
+  // tiles that still need it. Each tile's load queue then meets the full
+  // rate of the stream.
+  function automatic void add_broadcast_stream(logic [7:0] tiles);
+    beat_t beats[TILES][$];
+    beat_t part[$];
+    int windows[$];
+    int longest;
+    load_t item;
+    longest = -1;
+    for (int t = 0; t < TILES; t++) begin
+      if (!tiles[t])
+        continue;
+      part.delete();
+      windows.delete();
+      jobs[t].stream(1'b0, part, windows);
+      beats[t] = part;
+      if (longest < 0 || beats[t].size() > beats[longest].size())
+        longest = t;
+    end
+    foreach (beats[longest][i]) begin
+      item.tiles = '0;
+      item.beat = beats[longest][i];
+      for (int t = 0; t < TILES; t++)
+        if (tiles[t] && i < beats[t].size()) begin
+          if (beats[t][i] != item.beat)
+            $fatal(1, "tile %0d's stream is not the start of tile %0d's", t, longest);
+          item.tiles[t] = 1'b1;
+        end
+      load_queue.push_back(item);
+    end
+  endfunction
+
   // A beat that every tile drops: kind 2 or 3, or no tile at all
   function automatic load_t junk_beat();
     load_t junk;
@@ -638,6 +723,24 @@ module conv_cluster_tb;
     tile_write(t, REG_LOOPS, reg_loops(l));
     tile_write(t, REG_PASS, reg_pass(l));
     tile_write(t, REG_QUANT, reg_quant(l));
+  endtask
+
+  // Writes only the layer registers that differ from an earlier layer
+  task automatic reconfigure_tile(int t, layer_t previous);
+    layer_t l;
+    l = jobs[t].cfg;
+    if (reg_kernel(l) != reg_kernel(previous))
+      tile_write(t, REG_KERNEL, reg_kernel(l));
+    if (reg_in_size(l) != reg_in_size(previous))
+      tile_write(t, REG_IN_SIZE, reg_in_size(l));
+    if (reg_out_size(l) != reg_out_size(previous))
+      tile_write(t, REG_OUT_SIZE, reg_out_size(l));
+    if (reg_loops(l) != reg_loops(previous))
+      tile_write(t, REG_LOOPS, reg_loops(l));
+    if (reg_pass(l) != reg_pass(previous))
+      tile_write(t, REG_PASS, reg_pass(l));
+    if (reg_quant(l) != reg_quant(previous))
+      tile_write(t, REG_QUANT, reg_quant(l));
   endtask
 
   task automatic start_tile(int t);
@@ -976,6 +1079,41 @@ module conv_cluster_tb;
     load_gap_pct = 15;
     ready_pct = 70;
     run_jobs(8'hFF, 40000 * core_period_ns);
+    run_broadcast_passes();
+  endtask
+
+  // Every tile runs one 1x1 layer of three bricks, a pass each, in strips of
+  // one window group, from a single broadcast stream:
+  //   first pass: lane g of strip g has 8 nonzeros and the others at most
+  //     one, so each pair-done event finds the psum store idle and issues its
+  //     first lane pair straight from its inputs, and the strip's beats after
+  //     the first name lane g alone and arrive while it waits for them
+  //   middle pass: at most one nonzero per lane, so events queue in the psum
+  //     store, the engine waits for a credit on every item, and each event
+  //     reads through the queue what the first pass wrote
+  //   last pass: one item, which ends a pair and enters the empty chain just
+  //     after the middle pass spent its last credit
+  task automatic run_broadcast_passes();
+    layer_t l;
+    l = make_layer(1, 1, 1, 0, 0, 8 * LANES, 1, 8 * LANES, 0, 1, 1, 3, 1);
+    void'(new_job(0, l));
+    for (int g = 0; g < 8; g++)
+      for (int lane = 0; lane < LANES; lane++) begin
+        jobs[0].set_brick(0, LANES * g + lane, 0, (lane == g) ? 8 : rng_range(0, 1));
+        jobs[0].set_brick(0, LANES * g + lane, 1, rng_range(0, 1));
+        jobs[0].set_brick(0, LANES * g + lane, 2, rng_range(0, 1));
+      end
+    jobs[0].random_weights();
+    tune_quant(jobs[0]);
+    for (int t = 1; t < TILES; t++) begin
+      void'(new_job(t, jobs[0].cfg));
+      jobs[t].copy_activations(jobs[0]);
+      jobs[t].copy_weights(jobs[0]);
+    end
+    add_broadcast_stream(8'hFF);
+    load_gap_pct = 0;
+    ready_pct = 100;
+    run_jobs(8'hFF, 20000 * core_period_ns);
   endtask
 
   // A 1x1 layer of one brick finishes a filter pair every cycle or two, far
@@ -1027,6 +1165,74 @@ module conv_cluster_tb;
       core_cycles(trand(20, 200));
     end
     ready_pct = 100;
+    check_job_end(0);
+    check_job_end(TILES - 1);
+    run_merge_rounds();
+  endtask
+
+  // Merge rounds, with every tile on one 1x1 layer and the same data for its
+  // own number of rows, so that the tiles run out of results one at a time
+  // and each merge stage sees the tiles above it come and go. res_ready is
+  // high one cycle in MERGE_SPACING, which keeps every merge queue full.
+  //
+  // Output channel k takes input channel c with a positive weight only for
+  // k >= c. Rows 0 and 1 hold one-hot windows, whose results have channels c
+  // to 15 nonzero for every c, so that every entry slot of a result beat is
+  // filled after every number of zero channels. Later rows are random.
+  localparam int MERGE_SPACING = 4;
+  localparam int MERGE_ROWS = 10;
+
+  task automatic run_merge_rounds();
+    int rows[TILES] = '{6, 9, 5, 8, 4, 7, 5, 10};
+    layer_t l;
+    layer_t previous[TILES];
+    conv_job data;
+    longint base;
+    l = make_layer(1, 1, 1, 0, 0, LANES, MERGE_ROWS, LANES, 0, MERGE_ROWS, 1, 1, 1);
+    data = new(l);
+    for (int k = 0; k < 16; k++)
+      for (int c = 0; c < 16; c++)
+        data.wgt[data.wgt_index(k, 0, 0, c)] = byte'((k >= c) ? rng_range(1, 127) : rng_range(-128, 0));
+    for (int y = 0; y < MERGE_ROWS; y++)
+      for (int x = 0; x < LANES; x++)
+        if (y < 2)
+          data.act[data.act_index(y, x, LANES * y + x)] = 8'sd1;
+        else
+          data.set_brick(y, x, 0, rng_range(0, 4));
+    for (int t = 0; t < TILES; t++) begin
+      previous[t] = jobs[t].cfg;
+      l.rows = rows[t];
+      void'(new_job(t, l));
+      jobs[t].copy_activations(data);
+      jobs[t].copy_weights(data);
+    end
+    add_broadcast_stream(8'hFF);
+
+    load_gap_pct = 0;
+    ready_low = 1'b1;
+    for (int t = 0; t < TILES; t++) begin
+      expect_job(t);
+      reconfigure_tile(t, previous[t]);
+    end
+    for (int t = 0; t < TILES; t++)
+      start_tile(t);
+    core_cycles(400);
+
+    // the beats queued while res_ready was low came in rounds of the tiles
+    // that had results then, so checks start once they are out
+    base = results_taken;
+    ready_every = MERGE_SPACING;
+    ready_low = 1'b0;
+    while (results_taken < base + ROUND_MARGIN)
+      @(posedge core_clk);
+    start_round_checks();
+    wait_results(20000 * core_period_ns);
+    round_checks = 1'b0;
+    ready_every = 0;
+    $display("%0d result beats checked against the merge rounds", round_compared);
+    checks++;
+    if (round_compared < 200)
+      fail($sformatf("only %0d result beats met the merge rounds with other tiles waiting", round_compared));
     check_job_end(0);
     check_job_end(TILES - 1);
   endtask
@@ -1578,8 +1784,8 @@ module conv_cluster_tb;
     case (name)
       "workload": return 12000.0;
       "sparsity": return 20000.0;
-      "kernels": return 15000.0;
-      "backpressure": return 13000.0;
+      "kernels": return 24000.0;
+      "backpressure": return 22000.0;
       "core_reset": return 13000.0;
       "ring_reset": return 10000.0;
       "ring_core": return 20000.0;

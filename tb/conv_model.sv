@@ -332,6 +332,12 @@ package conv_model;
         wgt[i] = other.wgt[i];
     endfunction
 
+    // Same input tensor as another job of the same input size
+    function void copy_activations(conv_job other);
+      foreach (act[i])
+        act[i] = other.act[i];
+    endfunction
+
     // Convolution
     function int window_sum(int oy, int ox, int k);
       longint sum;
