@@ -55,10 +55,10 @@ routed.
      - Size
      - Reason
    * - Tile bounding box
-     - 156.006 x 177.120 um
+     - 156.006 x 194.670 um
      - tile floorplan
    * - Notch
-     - 40 x 40 um
+     - 40 x 70 um
      - tile floorplan; see `Pockets`_
    * - Spine
      - 11.784 um
@@ -78,13 +78,18 @@ routed.
      - the row halo; the core also stops a row short of the south and
        north edges, so that no rail reaches past the die
    * - Die
-     - 326.160 x 742.230 um
-     - 0.242 mm2
+     - 326.160 x 812.430 um
+     - 0.265 mm2
 
 Rows are cut around the L of each tile, not around its bounding box, with a
 halo of 1.08 um across and 0.54 um along the rows. The notches therefore
 keep their rows, and so do the spine, the south strip and the part of each
-channel that lies under a pocket.
+channel that lies under a pocket. The spine between two pockets keeps its
+rows for the clock trunk alone: a hard placement blockage holds every other
+cell off them, and the clock tree lifts it only while it places the trunk.
+Slew repair had put 790 buffers there between pockets 0 and 1, one on
+nearly every net from one pocket to the next, and their wires took the
+spine's tracks from the buses.
 
 Tiles on the tracks
 -------------------
@@ -103,9 +108,12 @@ one 0.162 um and the rows 0.006 um, which leaves the spine 11.784 um wide.
 Pockets
 -------
 
-A pocket is 40 + 12 + 40 = 92 um wide and 40 um tall, plus the 4.32 um of
-channel below it for pockets 1 to 3. Less the halos, that leaves about
-3,540 um2 of rows in pocket 0 and 3,900 um2 in the others. The stages'
+A pocket is 40 + 12 + 40 = 92 um wide and 70 um tall, plus the 4.32 um of
+channel below it for pockets 1 to 3. The first pockets were 40 um tall; the
+table below and the reasoning after it are from that floorplan, and they
+set the area. The height was raised to 70 um when the tile's abstract became
+solid below M6, so that the pockets carry their east-west wires in their own
+rows (runs/cluster_pockets.rst). The stages'
 registers set the need. A load stage holds a four-beat queue of 282-bit
 beats and its output register, and a merge stage holds a four-beat queue
 from the stage above, a one-beat queue for each of its two tiles, and its
@@ -157,8 +165,13 @@ With the plan's first notch of 30 x 30 um, pocket 0 would have about
 clock tree. The pocket must also take its clock buffers and the hold
 buffers of the boundary paths between the notch flops and the tile's port
 registers, about 2,250 bits in all when those registers are not balanced,
-so the 40 um notch stands. It leaves the densest pocket at 46% before the
+so the 40 um notch stood. It left the densest pocket at 46% before the
 clock tree.
+
+The trial placement that seeds the pockets runs at a target density of 0.3,
+close to the fill of the 70 um pockets. At 0.6 it packed each pocket's logic
+into a third of its rows, and the global route overflowed three times as
+much as it does with the logic spread.
 
 Channels
 --------
@@ -178,7 +191,7 @@ the pocket, 300 um2 in all.
      - Width
      - Limit
    * - Spine, between the columns
-     - 11.988 um
+     - 11.784 um
      - 12 um
    * - Between tile rows 0 and 1, 1 and 2, 2 and 3
      - 4.32 um
@@ -199,7 +212,7 @@ the cluster's M7 straps stop at its edges, so the tiles' M6 under the band is
 fed through the tile's own grid and counted in the tile's IR analysis. One
 supply pair runs on the spine's centre line, over the spine's own rows. It
 takes about 20 of the 625 tracks, and without it the spine's buffers would
-hang on thin M5 from the pockets, up to 136 um away. With the tiles drawing
+hang on thin M5 from the pockets, up to 62 um away. With the tiles drawing
 62.5 mW each, a trial analysis of the placed cluster against a provisional
 tile abstract put the worst drop in the spine at 6.2% without the pair and
 1.7% with it.
@@ -289,7 +302,8 @@ flow checks that all eight tiles get the same set.
 The pitches of M7 and M8 come from a trial analysis of the placed cluster
 with each tile drawing 62.5 mW, a guess at 1.25 times its power-virus
 power until the tile's own figure exists. At 10.8 um the worst drop was
-2.0% on both rails, over the cluster's 1.6% share. Halving the pitch of M7
+2.0% on both rails, at 1.25 times the power, where the cluster's share is
+2.0% (1.6% at the virus power). Halving the pitch of M7
 and M8 brought it to 1.5% on VDD and 1.7% on VSS, while two more M9 straps
 a column gained less than 0.1%. The sign-off run with the tile's real power
 decides whether VSS needs more.
@@ -297,8 +311,9 @@ decides whether VSS needs more.
 Bumps lie on a 50 um grid over the whole cluster. The columns alternate
 between VDD and VSS, with VDD on the spine's centre line, so the columns at
 x = 13.08 + 100k um are VSS and those at x = 63.08 + 100k um are VDD. The
-rows are centred in the height, at y = 21.115 + 50k um, which gives seven
-columns of fifteen bumps. The cluster's IR analysis is fed at each bump
+rows are centred in the height: on the 812.43 um die they stand at
+y = 6.215 + 50k um, seventeen rows over seven columns, and the script
+derives them from the die on every run. The cluster's IR analysis is fed at each bump
 through nine points under its 16 um pad: the three M9 straps of the column,
 each at the bump's centre and 5.4 um above and below it. A single point a
 bump would force each bump's whole current through a few square microns of
@@ -406,9 +421,10 @@ every chain in shift order.
 Routing and GDS
 ---------------
 
-Global routing uses M2 to M7 for signals and M4 to M7 for clocks; the
-tiles' abstracts block M1 to M6 over the L, so over a tile only M7 is free,
-which the spine's buses use. The stage is judged on the global routes
+Global routing uses M2 to M7 for signals and M4 to M7 for clocks. The
+tiles' abstracts block M1 to M5 over the L; over a tile the top has the
+gaps between the tile's own M6 shapes, its only east-west tracks there, and
+M7, which runs north-south and carries the spine's buses. The stage is judged on the global routes
 before detailed routing: no overflow, setup within 47 ps and hold met.
 Filler and decap cells of every threshold fill every row before detailed
 routing. The GDS is the final DEF with the cells' layouts merged in by

@@ -1,10 +1,13 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements alone. The R rows
-were worked through on the plan before any RTL existed; the C rows came
+The plan was reviewed three times against the requirements alone. The R
+rows were worked through on the plan before any RTL existed; the C rows came
 from a second reading of the plan, with nothing run, while the RTL was
-being written. Each row is a case that failed on the plan as it then
+being written; the D rows from a reading of the floorplan change that the
+first routed cluster called for (the 40 x 70 um notch, the tile abstract
+solid below M6, the spine kept for the clock trunk), with the plan's
+documents alone. Each row is a case that failed on the plan as it then
 stood. The fix column says how the specification answers it, and the last
 column names the bench run, test or flow run that covers it now. Bench
 runs are the plusargs of the cluster testbench.
@@ -152,3 +155,50 @@ runs are the plusargs of the cluster testbench.
      - One-beat queues on the tiles' merge inputs, and a 40 um notch
        derived from the pocket's flop count.
      - cluster placement: pockets 46% full at most
+   * - D1
+     - The plan placed the bump rows for the 742 um die of the first
+       floorplan; on the 812 um die the top 91 um, with the north arms of
+       tiles 3 and 4, would have had no bump and about 3 to 4.5% of drop.
+     - serious
+     - The plan was stale, not the grid: the script derives the rows from
+       the die, seventeen rows on 812.43 um, and the plan now says so.
+     - cluster grid stage: 119 bumps, 459 VDD and 612 VSS feed points
+   * - D2
+     - The tolerances that the clock plan accepts (10 ps of drift before a
+       chain is trimmed again, the top tree's 30 ps skew bound, the tile
+       tree's 25 ps) add to 37.5 ps between a notch flop and a port
+       register, over R11's 20 ps.
+     - serious
+     - None in the plan yet: R11 is measured per tile at every stage.
+     - notch offsets 19.7 ps (SS) and 19.6 ps (FF) after the tree, 37.5 ps
+       on the global routes: open (runs/cluster_pockets.rst)
+   * - D3
+     - Weight bank 1 stands under the spine band, where the cluster lands
+       no M7 strap, and could drop 0.7 to 1.3% on the tile's M6 alone.
+     - serious
+     - The tile's M5 and M6 were widened and given denser straps over the
+       reflex corner and north of the notch; the tile's IR analysis is fed
+       at the cluster's real landings.
+     - tile sign-off, ir check (landings of the 70 um notch grid)
+   * - D4
+     - The ring clock's chain wants a repeater every 60 um, and between
+       pockets the spine keeps rows for the core clock's trunk alone.
+     - minor
+     - None: the legaliser puts those repeaters at the pocket edges, and a
+       125 um hop on M7 costs tens of picoseconds against 10 ns.
+     - cluster sign-off: clock slews and ring_clk slack
+   * - D5
+     - The integration notes count the stream budgets from the clock at
+       the pin registers, but do not give the cluster's clock insertion
+       delay, without which the chip cannot keep them.
+     - minor
+     - Insertion delays at SS and FF go into the integration notes with
+       the routed cluster's figures.
+     - open until the cluster's routing is closed
+   * - D6
+     - Stale figures: the spine as 11.988 um, only M7 free over a tile,
+       weight bank 0 abutting a south-arm bank, a 1.25x drop set against
+       the share at 1x, the spine's M5 feed up to 136 um.
+     - minor
+     - Corrected in the plan.
+     - reading of the plan

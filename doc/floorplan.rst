@@ -1,8 +1,8 @@
 Tile floorplan
 ==============
 
-The tile is an L: a rectangular die with a 40 by 40 um notch cut out of its
-south-west corner. The cluster places its right column of tiles as drawn
+The tile is an L: a rectangular die with a notch 40 um wide and 70 um tall
+cut out of its south-west corner. The cluster places its right column of tiles as drawn
 (R0) and mirrors the left column (MY), so every notch faces the spine and
 the south edge, and the top's notch flops, repeaters and clock buffer go in
 it. The reflex corner, the weight and psum banks, the port pins and the
@@ -27,36 +27,42 @@ channel holds the port registers of the notch's east edge: rows narrower than
 14 um get no taps, and the bank's halo takes another micron. So the die is
 100 + 16 + 40 = 156 um wide (156.006 um on the site grid).
 
+The notch is 70 um tall because the cluster's pockets must carry all their
+east-west wires in their own rows: with the tile solid below M6 in its
+abstract, a 40 um notch left the cluster's global route overflowing on
+7,200 gcell edges (runs/cluster_pockets.rst).
+
 The height comes from the utilization target of 52% over the L, cells and
-SRAMs together. The cells are counted as they will be after the scan swap,
-since every flop becomes a larger scan flop right after the floorplan.
+SRAMs together, after routing. The cells are counted as they will be after
+the scan swap, since every flop becomes a larger scan flop right after the
+floorplan, and grown by 12% for the taps, the clock tree and repair, which
+is what a routed tile added to its scan netlist (6,513 to 7,276 um²).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Value
-   * - Cells after the scan swap (first full netlist, 10,329 flops)
-     - 6,409 um²
+   * - Cells after the scan swap (10,562 flops)
+     - 6,513 um²
+   * - Cells after routing, estimated: 6,513 x 1.12
+     - 7,295 um²
    * - Twelve SRAMs (8 x 351.1 + 2 x 1,404.5 + 2 x 702.2)
      - 7,022 um²
-   * - L area at 52%: (6,409 + 7,022) / 0.52
-     - 25,829 um²
+   * - L area at 52%: (7,295 + 7,022) / 0.52
+     - 27,533 um²
    * - Notch
-     - 40 x 40 um, 1,600 um²
-   * - Height: (25,829 + 1,600) / 156.006, on the row grid
-     - 176.040 um
+     - 40 x 70 um, 2,800 um²
+   * - Height: (27,533 + 2,800) / 156.006, on the row grid
+     - 194.670 um
    * - Die
-     - 156.006 x 176.040 um
+     - 156.006 x 194.670 um, 30,369 um²
 
-The present netlist (10,562 flops, 6,497 um² of cells after the swap) gives
-a die of 156.006 x 177.120 um in the same way.
-
-The height has a floor of 126 um, where the weight banks would no longer clear
-the notch or the psum banks no longer fit between the arms. At the first full
-netlist it does not bind. Taps and repair buffers come after the outline is
-set, so the placed tile reads about a point and a half over 52%; the floorplan
-check allows 2 points either way. The outline is fixed at RTL freeze.
+The routed tile fills 51.9% of the L (flow report of the final stage). The
+height has a floor of 156 um, where the weight banks would no longer clear
+the notch or the psum banks no longer fit between the arms; it does not
+bind. The floorplan check allows 2 points either way. This outline is the
+one fixed at RTL freeze.
 
 Macros
 ------
@@ -100,10 +106,9 @@ the load port's pins lead straight into it. The psum banks face each other
 across the output stage, east of the reflex corner, where the crossbar and
 the lane sequencers sit.
 
-Banks of neighbouring lane pairs abut exactly, as do the south arm's
-innermost bank and weight bank 0, because the macros' obstructions cover M1
-to M4 and a gap of a few nanometres between two of them breaks the spacing
-rules. Macros get a 1 um halo in which no row is kept, and rows that come
+Banks of neighbouring lane pairs abut exactly, because the macros'
+obstructions cover M1 to M4 and a gap of a few nanometres between two of
+them breaks the spacing rules. Macros get a 1 um halo in which no row is kept, and rows that come
 within a micron of the notch start at its east edge, rounded up to the site
 grid (40.014 um), so their cells keep the columns of the rows above. The
 rows stop one row short of the south and north edges, so that no rail, and
@@ -118,7 +123,7 @@ Pins
    * - Edge
      - Layer
      - Ports
-   * - Notch north edge (y = 40 um), westwards from the reflex corner
+   * - Notch north edge (y = 70 um), westwards from the reflex corner
      - M5
      - ``ld_valid``, ``ld_kind``, ``ld_addr``, ``ld_lane_mask``, ``ld_data``
    * - Notch east edge (x = 40 um), southwards from the reflex corner
@@ -127,7 +132,16 @@ Pins
        ring and scan ports
 
 Pins are 0.24 um long, two tracks (0.096 um) apart, and end on the notch
-edge. The supply pins are the M6 stripes.
+edge. On M5 a pin skips every place within 0.2 um of a supply stripe pair,
+where it would have no track to leave by on its own layer. The supply pins
+are the M6 stripes.
+
+Each pin row has a strip as deep as the pins and 0.1 um more, in which the
+tile keeps its own wires off the free tracks between pins (obstructions one
+wire wide, since a wider one asks the wide-metal spacing of 0.072 um) and
+its vias off the layers above and below the pin layer. Both sides then reach
+a pin along its own track, and no via of the tile stands beside a via of the
+cluster.
 
 Keep-out
 --------
@@ -135,10 +149,18 @@ Keep-out
 The notch has a hard placement blockage and a routing obstruction on each of
 M1 to M6. The obstructions on M4 and M5 stop 0.1 um short of the edge that
 carries pins on that layer, so the pins keep their spacing; a strip that thin
-takes no wire of its layer. The abstract that ``write_abstract_lef`` writes
-from the placed tile has no obstruction or pin shape in the notch, so the L
-shows there as an empty corner; the kit's technology LEF has no OVERLAP
-layer to draw it with.
+takes no wire of its layer.
+
+The abstract that the cluster reads is solid on M1 to M5 and their vias over
+the whole L, less a window around each pin (the pin grown by 0.072 um, so
+that the windows of one row merge) and the pin strips on the layers that the
+tile keeps empty there. The written abstract had only grown copies of the
+tile's shapes, and the cluster's router squeezed its wires into the gaps
+between them and broke spacing against the real shapes. M6 keeps the
+written shapes: its gaps are the cluster's only east-west tracks over the
+tiles. The notch carries no obstruction or pin shape, so the L shows there as
+an empty corner; the kit's technology LEF has no OVERLAP layer to draw it
+with.
 
 Power grid
 ----------
@@ -227,8 +249,8 @@ Check
 
 ``scripts/check_floorplan.tcl`` runs in CI on the placed tile
 (``make check-floorplan``). It checks the notch blockage, the utilization
-over the L, the obstructions on M1 to M6 and that no cell, row or grid shape
-lies in the notch, the pin sides and layers, the routing layers, the
+over the L, the obstructions on M1 to M6 in the notch and that no cell, row
+or grid shape lies there, the pin sides and layers, the routing layers, the
 orientation and place of every SRAM, that no plain flop is left, that every
 scan flop's enable comes from ``scan_en``, and the chains: four of them from
 ``scan_in[c]`` to ``scan_out[c]``, three on ``core_clk`` and one on
