@@ -39,3 +39,6 @@ cluster-route-1,c531f16,conv_cluster,final,,,,0,40081,,,detailed routing started
 cluster-signoff-1,c9072e3,conv_cluster,sign-off,15.9,,8.9,,36705,,,whole run without drc on cluster-route-1: SIGNOFF FAIL; 20 checks pass incl. slack clocks sdc crossings equiv rtl gatesim bench; fail placement macros routing power ir lvs electrical levels record; power before the ring_ns workload fix
 tile-ir-1,ac9e421,conv_tile,sign-off ir,,,,,,,,power 84.4 mW at the virus; VDD 1.14% and VSS 0.86% against 0.8%; worst at weight bank 1 (u_wt_sram1) beside the notch; sources are the cluster's strap landings on the tile's M6
 tile-ir-2,4b9cad4,conv_tile,sign-off ir,15.7,0.0,7.6,0,0,41951,7188,wider M5 and M6 stripes and a 0.312 um macro grid; VDD 0.72% and VSS 0.54% against 0.8%; own build of the committed flow, whole sign-off not rerun; see tile_ir.rst
+tile-signoff-2,465464b,conv_tile,sign-off,29.6,,6.8,0,0,41266,7140,whole run on the 40 um notch: 26 pass; ir within share (VDD 0.717% VSS 0.535%) but failed on the stale pending row; see tile_signoff.rst
+tile-route-5,602dfb4,conv_tile,final,13.9,0.0,9.5,0,0,41192,7135,notch 40 x 70 um; die 156.006 x 194.67; 51.9% over the L; abstract solid on M1 to M5 with M6 as written; input port buffers dont_touch
+tile-signoff-3,da72386,conv_tile,sign-off,23.0,,9.2,0,0,41192,7135,whole run from a clean checkout: SIGNOFF PASS (27 checks); IR VDD 0.659% VSS 0.537%; power 84.78 mW; see tile_signoff.rst

@@ -7,16 +7,16 @@ conv_tile,bench_sparse_load_beats_per_cycle,0.418
 conv_tile,bench_steady_end_ns,4286.3
 conv_tile,bench_steady_load_beats_per_cycle,0.835
 conv_tile,bench_steady_start_ns,3581.7
-conv_tile,cell_area_um2,7074.45
-conv_tile,core_area_um2,27547.5
-conv_tile,die_area_um2,27631.8
+conv_tile,cell_area_um2,7134.87
+conv_tile,core_area_um2,30285.4
+conv_tile,die_area_um2,30369.7
 conv_tile,excepted_endpoints,750
 conv_tile,exceptions,12
-conv_tile,hold_slack_ns,0.008119
+conv_tile,hold_slack_ns,0.009248
 conv_tile,max_delays_ns,31.574
 conv_tile,period_ns,0.937
-conv_tile,power_mw,84.4276
-conv_tile,setup_slack_ns,0.022313
+conv_tile,power_mw,84.7822
+conv_tile,setup_slack_ns,0.02295
 conv_tile,synth_cells,35903
 conv_tile,timed_endpoints,44522
-conv_tile,wire_length_um,316979
+conv_tile,wire_length_um,337142
