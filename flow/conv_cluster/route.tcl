@@ -48,11 +48,21 @@ write_db $final/conv_cluster.odb
 write_def $final/conv_cluster.def
 write_verilog $final/conv_cluster.v
 
-# One set of extraction rules serves every corner in this kit
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $final/conv_cluster.spef
-foreach corner [string tolower $cluster_corners] {
-    read_spef -corner $corner $final/conv_cluster.spef
+# One set of extraction rules serves every corner in this kit. Extraction
+# refuses a layout with shorts; the routed layout is kept for the GDS and
+# the sign-off, which fail on the shorts in their own right, and the stage
+# reports on the global-route estimates instead, and says so.
+file delete -force $final/conv_cluster.spef
+if {[catch {extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules} message]} {
+    puts "route: NO PARASITICS, extraction refused the layout: $message"
+    if {[catch {estimate_parasitics -global_routing}]} {
+        estimate_parasitics -placement
+    }
+} else {
+    write_spef $final/conv_cluster.spef
+    foreach corner [string tolower $cluster_corners] {
+        read_spef -corner $corner $final/conv_cluster.spef
+    }
 }
 cluster_report final
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/final.electrical.txt
