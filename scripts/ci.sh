@@ -29,11 +29,14 @@ mkdir -p build/ci
 : > "$results"
 
 # Function at both levels, beside the layout checks: the tile's own bench
-# is the cluster's, and mutants are drawn once, over all modules, at the top
-run tile-function signoff run signoff/conv_tile.toml --only lock,design,bench -j 3 --out build/ci/tile-function &
+# is the cluster's, and mutants are drawn once, over all modules, at the top.
+# Coverage joined at RTL freeze.
+run tile-function signoff run signoff/conv_tile.toml --only lock,design,bench,coverage -j 3 --out build/ci/tile-function &
 tile_function=$!
 run cluster-function signoff run signoff/conv_cluster.toml --only lock,design,bench,mutants -j 4 --out build/ci/cluster-function &
 cluster_function=$!
+run cluster-coverage signoff run signoff/conv_cluster.toml --only coverage -j 2 --out build/ci/cluster-coverage &
+cluster_coverage=$!
 
 # Layout of the tile through placement, its checks and its equivalence proof
 run tile-flow make ci-flow
@@ -45,11 +48,11 @@ run tile-early signoff run signoff/conv_tile.toml --early build/conv_tile/place.
 run cluster-synthesis make synth-cluster
 run cluster-early signoff run signoff/conv_cluster.toml --early build/conv_cluster/synth/conv_cluster.v -j 4 --out build/ci/cluster-early
 
-wait $tile_function $cluster_function
+wait $tile_function $cluster_function $cluster_coverage
 passed=$(grep -c '^pass ' "$results")
 failed=$(grep -c '^fail ' "$results")
 if [ "$failed" -gt 0 ]; then
     echo "failed: $(grep '^fail ' "$results" | cut -d' ' -f2 | tr '\n' ' ')"
 fi
 echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 8 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 9 ]
