@@ -42,3 +42,6 @@ tile-ir-2,4b9cad4,conv_tile,sign-off ir,15.7,0.0,7.6,0,0,41951,7188,wider M5 and
 tile-signoff-2,465464b,conv_tile,sign-off,29.6,,6.8,0,0,41266,7140,whole run on the 40 um notch: 26 pass; ir within share (VDD 0.717% VSS 0.535%) but failed on the stale pending row; see tile_signoff.rst
 tile-route-5,602dfb4,conv_tile,final,13.9,0.0,9.5,0,0,41192,7135,notch 40 x 70 um; die 156.006 x 194.67; 51.9% over the L; abstract solid on M1 to M5 with M6 as written; input port buffers dont_touch
 tile-signoff-3,da72386,conv_tile,sign-off,23.0,,9.2,0,0,41192,7135,whole run from a clean checkout: SIGNOFF PASS (27 checks); IR VDD 0.659% VSS 0.537%; power 84.78 mW; see tile_signoff.rst
+cluster-grt-4,56eb58a,conv_cluster,global route,-161.6,,-4.6,1,,,,cluster flow of 56eb58a before its commit; solid tile abstract with M6 as written; notch 70 um; spine blocked between pockets; density 0.3; bars lowered; see cluster_pockets.rst
+cluster-route-2,56eb58a,conv_cluster,final,,,,1,70599,,,eight rounds of detailed routing from cluster-grt-4 (cluster flow of 56eb58a before its commit; tile views before the port-buffer fix of 602dfb4); 95% of markers in the pockets; extraction refused the shorts
+cluster-route-3,ea56015,conv_cluster,final,-221.8,-1840.0,5.7,2,96151,55906,9136,make cluster-gds with the global-route bars lowered (grt setup -368.2 ps); timing on global-route estimates (no parasitics); 6958 hold cells; GDS drawn

@@ -1,0 +1,165 @@
+Cluster pockets against a solid tile abstract
+=============================================
+
+The first routed cluster (cluster_first_route.rst) stalled at 40,081 router
+markers, most of them over the tiles, where the tile's written abstract left
+gaps between grown copies of its shapes and the top's router squeezed its
+wires in. The tile's abstract is now solid on M1 to M5 over the L, with a
+window at each pin, and the tile keeps its own wires out of those windows
+(floorplan.rst, Keep-out). This record follows what the solid abstract did
+to the top and what was changed for it. Every probe below is a global route
+of the clock-tree database with three rounds of congestion repair, run by
+hand on the committed flow of its day; the flow's own global route runs 50
+rounds.
+
+Spine repair buffers
+--------------------
+
+With the tiles solid on M1 to M6, the first global route of the flow still
+had 11,451 overflowing gcell edges after eleven rounds, nearly all of them
+horizontal edges of capacity 0 inside the tiles, beside the spine. The nets
+on those edges were driven by slew-repair buffers standing in the spine
+between two pockets::
+
+   load_slew4856 BUFx4_ASAP7_75t_R Y 166.374 152.82   (spine, between pockets 0 and 1)
+   _36915_ INVx1_ASAP7_75t_R A 177.174 56.97            (pocket 0)
+
+The spine between pockets 0 and 1 held 1,848 cells: 1,000 taps, 790 slew
+buffers and 45 timing repair buffers. About 590 nets cross that gap, and
+the spine's M3, M5 and M7 tracks could not carry them and the buffers' own
+wires: the router left the spine sideways into the tiles, where there is
+no east-west layer. Hard placement blockages now keep every cell but the
+clock trunk off the spine between pockets, and signal wires are priced on
+M5 before global routing instead of the kit's M2-like default, which is 1.7
+times as resistive. Pushed into the pockets, the trunk had put the notch
+flops up to 26 ps from the tiles' port registers; the clock tree now lifts
+the blockages while it places the trunk (13.2 ps at SS and 16.8 ps at FF
+after the tree).
+
+East-west tracks in the pockets
+-------------------------------
+
+The overflow did not go away with the buffers: the pockets themselves were
+short of east-west tracks. Every load bit runs from the stage near the spine
+to a pin on the notch's north edge up to 40 um away on each side, and every
+result bit from the notch's inner edge back to the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe (three rounds)
+     - Gcell edges short
+     - Tightest area
+   * - Notch 40 um, tiles solid M1 to M6, spine blocked
+     - 7,226
+     - 356%
+   * - Same, M6 taken out of the abstract entirely
+     - 172, then 0 in the flow's rounds
+     - 153%
+   * - M6 left to the top in a 30 um band north of the notch only
+     - 0 at the end
+     - 165%
+   * - Notch 70 um, tiles solid M1 to M6, trial placement at density 0.6
+     - 26,968
+     - 416%
+   * - Same at density 0.3
+     - 8,748
+     - 379%
+   * - Same, pin strips opened on the layers beside the pins
+     - 9,276
+     - 352%
+   * - Notch 70 um, density 0.3, M6 as the tile wrote it
+     - 401, then 1 in the flow's rounds
+     - 197%
+
+A tile that gave M6 up altogether did not route: on M2 to M5 the global
+route of the tile overflowed in the channel beside the notch (372 nets
+against 282 tracks). A tile that gave up M6 only in the band north of the
+notch put its load queue's gated clock 54 ps apart within one queue, and
+three rounds of hold repair on the global routes went from -20 ps to -41 ps
+as each round's buffers moved the clock cells. Both were dropped. The
+trial placement at a density of 0.6 packed each pocket's logic into a
+third of its rows (picture of pocket 2 taken from the clock-tree DEF); at
+0.3 it fills the pocket evenly.
+
+The committed flow keeps the notch at 70 um, the trial placement at 0.3,
+and the abstract solid on M1 to M5 with M6 as the tile wrote it.
+
+Global route and detailed routing
+---------------------------------
+
+On that flow the global route converged to one overflowing edge, but the
+tiles' M6 gaps and the pockets' rows do not give detailed routing what the
+global router counts. The first detailed routing (eight rounds, bars of the
+global-route stage lowered to reach it) ended at 70,599 markers, 95% of them
+in the pockets, most between 140 and 190 um in x, next to the spine::
+
+   [INFO DRT-0199]   Number of violations = 125025.
+   [INFO DRT-0199]   Number of violations = 79752.
+   [INFO DRT-0199]   Number of violations = 69099.
+   [INFO DRT-0199]   Number of violations = 70599.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Marker
+     - Count
+   * - End-of-line keep-out
+     - 20,149
+   * - Short
+     - 19,117
+   * - End-of-line spacing
+     - 8,516
+   * - Cut spacing
+     - 6,971
+   * - Metal spacing
+     - 4,728
+
+By layer: M4 29,102, M2 13,555, M6 10,487. A global route with the
+capacity of each layer reduced to what detailed routing can use (M2 0.5,
+M3 and M4 0.3, M5 and M6 0.2, M7 0.1) keeps 13,521 overflowing edges after
+30 rounds, all inside the pockets within 20 um of the spine, in the upper
+60% of each pocket. Two free sites on either side of every packed cell in
+place of one changed nothing (14,688). The pockets' wiring does not fit
+their area next to the spine: the load beat fans out to both tiles and the
+next pocket from there, and the merge stage's 260-bit select comes back to
+it from both notch edges.
+
+Timing followed the routes: on the converged global route the worst setup
+slack was -433.7 ps before repair and -161.6 ps after, on the load queue's
+read select and the merge stage's grant and select, each a chain of a dozen
+slew buffers across the pocket.
+
+Holding the cells within 18 um of the spine to 25% density in the trial
+placement, to give the routes there room, made it worse: 30,885 overflowing
+edges in the global route with the layers' usable capacity, against 13,521.
+The logic pushed away from the spine only lengthened its wires. It was not
+kept.
+
+The pass on the committed flow (56eb58a, with the route stage of ea56015)
+reached the GDS with ``make cluster-gds cluster-image
+CLUSTER_GRT_SETUP_PS=-500 CLUSTER_GRT_HOLD_PS=-100 CLUSTER_DRT_ITERATIONS=8``
+(run cluster-route-3). The bars of the global-route stage were lowered on
+the command line to reach it; with the flow's own bars the stage stops
+there, as it must::
+
+   grt: setup -368.2 ps and hold -0.2 ps on the global routes, against bars of -500.0 and -100.0 ps
+   [WARNING DRT-9910] 96151 violations are left after 8 rounds; this call does not close the route.
+   route: NO PARASITICS, extraction refused the layout: RCX-0577
+
+96% of the markers lie in the pockets and the spine column (shorts 28,035,
+end-of-line keep-outs 28,005; M4 34,394, M2 16,709, M6 13,219). The notch
+offsets were 19.7 ps (SS) and 19.6 ps (FF) after the clock tree and 37.5 ps
+on the global routes; the stage added 6,958 hold cells in all.
+
+Open
+----
+
+* The pockets need more routing next to the spine than the 12 um spine and
+  70 um notches give. The next steps in order: a wider notch (the notch's
+  width is what the spine-side overflow scales with), the load and merge
+  stages' wide selects registered per notch side so that no 260-bit select
+  crosses the spine, and layer adjustments in the flow's own global route
+  so that it judges what detailed routing can use.
+* The clock tree's notch offsets on the global routes (up to 77 ps) follow
+  the same detours.
