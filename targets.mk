@@ -169,3 +169,20 @@ target-ir-sum-bad:
 	@if tclsh scripts/targets/ir_sum.tcl $(TARGETS_BUILD)/bad/ir/conv_tile.json $(TARGETS_BUILD)/bad/ir/missing.json; then \
 	  echo "IR sum passed without the cluster's report"; exit 1; fi
 	@echo "IR sum failed the drop over 3% and the missing report, as it must"
+
+# IR maps and hot spots of both rails from a sign-off run's voltage tables,
+# drawn at each level's share of the drop (0.8% tile, 1.6% cluster, 0.7 V)
+IR_SIGNOFF_DIR ?= build/signoff
+IR_SHARE_conv_tile := 0.8
+IR_SHARE_conv_cluster := 1.6
+
+.PHONY: ir-maps
+ir-maps:
+	@mkdir -p $(TARGETS_BUILD)/ir
+	@for level in conv_tile conv_cluster; do for rail in VDD VSS; do \
+	  table=$(IR_SIGNOFF_DIR)/$$level/ir/$$rail.voltage.csv; \
+	  if [ ! -f $$table ]; then echo "ir-maps: missing $$table"; status=1; continue; fi; \
+	  share=$$([ $$level = conv_tile ] && echo $(IR_SHARE_conv_tile) || echo $(IR_SHARE_conv_cluster)); \
+	  python3 scripts/ir_map.py $$table $$rail 0.7 $$share doc/images/ir_$${level}_$$rail.png \
+	    $(TARGETS_BUILD)/ir/$${level}_$$rail.txt || status=1; \
+	done; done; exit $${status:-0}
