@@ -1,4 +1,4 @@
-include = "signoff/conv_cluster.limits.toml"
+include = ["signoff/conv_cluster.limits.toml", "signoff/conv_cluster.power.toml"]
 design = "designs/conv_cluster.json"
 
 # Eight tiles' GDS under the top make the decks and extraction slow
@@ -104,957 +104,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's scan flops are stitched behind the tiles' chains in the layout, after synthesis"
 
-# Bumps on a 50 um grid, columns alternating VDD and VSS, each fed at nine
-# points on the three M9 straps under its pad (written by the grid stage)
+# The workload runs the ring at its signed-off 10 ns. The bump feed points
+# are in signoff/conv_cluster.power.toml, written by the grid stage.
 [power]
-# The workload runs the ring at its signed-off 10 ns
 workload = "test=workload +ring_ns=10"
-sources.VDD = [
-    ["M9", 57.680, 15.715],
-    ["M9", 57.680, 21.115],
-    ["M9", 57.680, 26.515],
-    ["M9", 63.080, 15.715],
-    ["M9", 63.080, 21.115],
-    ["M9", 63.080, 26.515],
-    ["M9", 68.480, 15.715],
-    ["M9", 68.480, 21.115],
-    ["M9", 68.480, 26.515],
-    ["M9", 57.680, 65.715],
-    ["M9", 57.680, 71.115],
-    ["M9", 57.680, 76.515],
-    ["M9", 63.080, 65.715],
-    ["M9", 63.080, 71.115],
-    ["M9", 63.080, 76.515],
-    ["M9", 68.480, 65.715],
-    ["M9", 68.480, 71.115],
-    ["M9", 68.480, 76.515],
-    ["M9", 57.680, 115.715],
-    ["M9", 57.680, 121.115],
-    ["M9", 57.680, 126.515],
-    ["M9", 63.080, 115.715],
-    ["M9", 63.080, 121.115],
-    ["M9", 63.080, 126.515],
-    ["M9", 68.480, 115.715],
-    ["M9", 68.480, 121.115],
-    ["M9", 68.480, 126.515],
-    ["M9", 57.680, 165.715],
-    ["M9", 57.680, 171.115],
-    ["M9", 57.680, 176.515],
-    ["M9", 63.080, 165.715],
-    ["M9", 63.080, 171.115],
-    ["M9", 63.080, 176.515],
-    ["M9", 68.480, 165.715],
-    ["M9", 68.480, 171.115],
-    ["M9", 68.480, 176.515],
-    ["M9", 57.680, 215.715],
-    ["M9", 57.680, 221.115],
-    ["M9", 57.680, 226.515],
-    ["M9", 63.080, 215.715],
-    ["M9", 63.080, 221.115],
-    ["M9", 63.080, 226.515],
-    ["M9", 68.480, 215.715],
-    ["M9", 68.480, 221.115],
-    ["M9", 68.480, 226.515],
-    ["M9", 57.680, 265.715],
-    ["M9", 57.680, 271.115],
-    ["M9", 57.680, 276.515],
-    ["M9", 63.080, 265.715],
-    ["M9", 63.080, 271.115],
-    ["M9", 63.080, 276.515],
-    ["M9", 68.480, 265.715],
-    ["M9", 68.480, 271.115],
-    ["M9", 68.480, 276.515],
-    ["M9", 57.680, 315.715],
-    ["M9", 57.680, 321.115],
-    ["M9", 57.680, 326.515],
-    ["M9", 63.080, 315.715],
-    ["M9", 63.080, 321.115],
-    ["M9", 63.080, 326.515],
-    ["M9", 68.480, 315.715],
-    ["M9", 68.480, 321.115],
-    ["M9", 68.480, 326.515],
-    ["M9", 57.680, 365.715],
-    ["M9", 57.680, 371.115],
-    ["M9", 57.680, 376.515],
-    ["M9", 63.080, 365.715],
-    ["M9", 63.080, 371.115],
-    ["M9", 63.080, 376.515],
-    ["M9", 68.480, 365.715],
-    ["M9", 68.480, 371.115],
-    ["M9", 68.480, 376.515],
-    ["M9", 57.680, 415.715],
-    ["M9", 57.680, 421.115],
-    ["M9", 57.680, 426.515],
-    ["M9", 63.080, 415.715],
-    ["M9", 63.080, 421.115],
-    ["M9", 63.080, 426.515],
-    ["M9", 68.480, 415.715],
-    ["M9", 68.480, 421.115],
-    ["M9", 68.480, 426.515],
-    ["M9", 57.680, 465.715],
-    ["M9", 57.680, 471.115],
-    ["M9", 57.680, 476.515],
-    ["M9", 63.080, 465.715],
-    ["M9", 63.080, 471.115],
-    ["M9", 63.080, 476.515],
-    ["M9", 68.480, 465.715],
-    ["M9", 68.480, 471.115],
-    ["M9", 68.480, 476.515],
-    ["M9", 57.680, 515.715],
-    ["M9", 57.680, 521.115],
-    ["M9", 57.680, 526.515],
-    ["M9", 63.080, 515.715],
-    ["M9", 63.080, 521.115],
-    ["M9", 63.080, 526.515],
-    ["M9", 68.480, 515.715],
-    ["M9", 68.480, 521.115],
-    ["M9", 68.480, 526.515],
-    ["M9", 57.680, 565.715],
-    ["M9", 57.680, 571.115],
-    ["M9", 57.680, 576.515],
-    ["M9", 63.080, 565.715],
-    ["M9", 63.080, 571.115],
-    ["M9", 63.080, 576.515],
-    ["M9", 68.480, 565.715],
-    ["M9", 68.480, 571.115],
-    ["M9", 68.480, 576.515],
-    ["M9", 57.680, 615.715],
-    ["M9", 57.680, 621.115],
-    ["M9", 57.680, 626.515],
-    ["M9", 63.080, 615.715],
-    ["M9", 63.080, 621.115],
-    ["M9", 63.080, 626.515],
-    ["M9", 68.480, 615.715],
-    ["M9", 68.480, 621.115],
-    ["M9", 68.480, 626.515],
-    ["M9", 57.680, 665.715],
-    ["M9", 57.680, 671.115],
-    ["M9", 57.680, 676.515],
-    ["M9", 63.080, 665.715],
-    ["M9", 63.080, 671.115],
-    ["M9", 63.080, 676.515],
-    ["M9", 68.480, 665.715],
-    ["M9", 68.480, 671.115],
-    ["M9", 68.480, 676.515],
-    ["M9", 57.680, 715.715],
-    ["M9", 57.680, 721.115],
-    ["M9", 57.680, 726.515],
-    ["M9", 63.080, 715.715],
-    ["M9", 63.080, 721.115],
-    ["M9", 63.080, 726.515],
-    ["M9", 68.480, 715.715],
-    ["M9", 68.480, 721.115],
-    ["M9", 68.480, 726.515],
-    ["M9", 157.680, 15.715],
-    ["M9", 157.680, 21.115],
-    ["M9", 157.680, 26.515],
-    ["M9", 163.080, 15.715],
-    ["M9", 163.080, 21.115],
-    ["M9", 163.080, 26.515],
-    ["M9", 168.480, 15.715],
-    ["M9", 168.480, 21.115],
-    ["M9", 168.480, 26.515],
-    ["M9", 157.680, 65.715],
-    ["M9", 157.680, 71.115],
-    ["M9", 157.680, 76.515],
-    ["M9", 163.080, 65.715],
-    ["M9", 163.080, 71.115],
-    ["M9", 163.080, 76.515],
-    ["M9", 168.480, 65.715],
-    ["M9", 168.480, 71.115],
-    ["M9", 168.480, 76.515],
-    ["M9", 157.680, 115.715],
-    ["M9", 157.680, 121.115],
-    ["M9", 157.680, 126.515],
-    ["M9", 163.080, 115.715],
-    ["M9", 163.080, 121.115],
-    ["M9", 163.080, 126.515],
-    ["M9", 168.480, 115.715],
-    ["M9", 168.480, 121.115],
-    ["M9", 168.480, 126.515],
-    ["M9", 157.680, 165.715],
-    ["M9", 157.680, 171.115],
-    ["M9", 157.680, 176.515],
-    ["M9", 163.080, 165.715],
-    ["M9", 163.080, 171.115],
-    ["M9", 163.080, 176.515],
-    ["M9", 168.480, 165.715],
-    ["M9", 168.480, 171.115],
-    ["M9", 168.480, 176.515],
-    ["M9", 157.680, 215.715],
-    ["M9", 157.680, 221.115],
-    ["M9", 157.680, 226.515],
-    ["M9", 163.080, 215.715],
-    ["M9", 163.080, 221.115],
-    ["M9", 163.080, 226.515],
-    ["M9", 168.480, 215.715],
-    ["M9", 168.480, 221.115],
-    ["M9", 168.480, 226.515],
-    ["M9", 157.680, 265.715],
-    ["M9", 157.680, 271.115],
-    ["M9", 157.680, 276.515],
-    ["M9", 163.080, 265.715],
-    ["M9", 163.080, 271.115],
-    ["M9", 163.080, 276.515],
-    ["M9", 168.480, 265.715],
-    ["M9", 168.480, 271.115],
-    ["M9", 168.480, 276.515],
-    ["M9", 157.680, 315.715],
-    ["M9", 157.680, 321.115],
-    ["M9", 157.680, 326.515],
-    ["M9", 163.080, 315.715],
-    ["M9", 163.080, 321.115],
-    ["M9", 163.080, 326.515],
-    ["M9", 168.480, 315.715],
-    ["M9", 168.480, 321.115],
-    ["M9", 168.480, 326.515],
-    ["M9", 157.680, 365.715],
-    ["M9", 157.680, 371.115],
-    ["M9", 157.680, 376.515],
-    ["M9", 163.080, 365.715],
-    ["M9", 163.080, 371.115],
-    ["M9", 163.080, 376.515],
-    ["M9", 168.480, 365.715],
-    ["M9", 168.480, 371.115],
-    ["M9", 168.480, 376.515],
-    ["M9", 157.680, 415.715],
-    ["M9", 157.680, 421.115],
-    ["M9", 157.680, 426.515],
-    ["M9", 163.080, 415.715],
-    ["M9", 163.080, 421.115],
-    ["M9", 163.080, 426.515],
-    ["M9", 168.480, 415.715],
-    ["M9", 168.480, 421.115],
-    ["M9", 168.480, 426.515],
-    ["M9", 157.680, 465.715],
-    ["M9", 157.680, 471.115],
-    ["M9", 157.680, 476.515],
-    ["M9", 163.080, 465.715],
-    ["M9", 163.080, 471.115],
-    ["M9", 163.080, 476.515],
-    ["M9", 168.480, 465.715],
-    ["M9", 168.480, 471.115],
-    ["M9", 168.480, 476.515],
-    ["M9", 157.680, 515.715],
-    ["M9", 157.680, 521.115],
-    ["M9", 157.680, 526.515],
-    ["M9", 163.080, 515.715],
-    ["M9", 163.080, 521.115],
-    ["M9", 163.080, 526.515],
-    ["M9", 168.480, 515.715],
-    ["M9", 168.480, 521.115],
-    ["M9", 168.480, 526.515],
-    ["M9", 157.680, 565.715],
-    ["M9", 157.680, 571.115],
-    ["M9", 157.680, 576.515],
-    ["M9", 163.080, 565.715],
-    ["M9", 163.080, 571.115],
-    ["M9", 163.080, 576.515],
-    ["M9", 168.480, 565.715],
-    ["M9", 168.480, 571.115],
-    ["M9", 168.480, 576.515],
-    ["M9", 157.680, 615.715],
-    ["M9", 157.680, 621.115],
-    ["M9", 157.680, 626.515],
-    ["M9", 163.080, 615.715],
-    ["M9", 163.080, 621.115],
-    ["M9", 163.080, 626.515],
-    ["M9", 168.480, 615.715],
-    ["M9", 168.480, 621.115],
-    ["M9", 168.480, 626.515],
-    ["M9", 157.680, 665.715],
-    ["M9", 157.680, 671.115],
-    ["M9", 157.680, 676.515],
-    ["M9", 163.080, 665.715],
-    ["M9", 163.080, 671.115],
-    ["M9", 163.080, 676.515],
-    ["M9", 168.480, 665.715],
-    ["M9", 168.480, 671.115],
-    ["M9", 168.480, 676.515],
-    ["M9", 157.680, 715.715],
-    ["M9", 157.680, 721.115],
-    ["M9", 157.680, 726.515],
-    ["M9", 163.080, 715.715],
-    ["M9", 163.080, 721.115],
-    ["M9", 163.080, 726.515],
-    ["M9", 168.480, 715.715],
-    ["M9", 168.480, 721.115],
-    ["M9", 168.480, 726.515],
-    ["M9", 257.680, 15.715],
-    ["M9", 257.680, 21.115],
-    ["M9", 257.680, 26.515],
-    ["M9", 263.080, 15.715],
-    ["M9", 263.080, 21.115],
-    ["M9", 263.080, 26.515],
-    ["M9", 268.480, 15.715],
-    ["M9", 268.480, 21.115],
-    ["M9", 268.480, 26.515],
-    ["M9", 257.680, 65.715],
-    ["M9", 257.680, 71.115],
-    ["M9", 257.680, 76.515],
-    ["M9", 263.080, 65.715],
-    ["M9", 263.080, 71.115],
-    ["M9", 263.080, 76.515],
-    ["M9", 268.480, 65.715],
-    ["M9", 268.480, 71.115],
-    ["M9", 268.480, 76.515],
-    ["M9", 257.680, 115.715],
-    ["M9", 257.680, 121.115],
-    ["M9", 257.680, 126.515],
-    ["M9", 263.080, 115.715],
-    ["M9", 263.080, 121.115],
-    ["M9", 263.080, 126.515],
-    ["M9", 268.480, 115.715],
-    ["M9", 268.480, 121.115],
-    ["M9", 268.480, 126.515],
-    ["M9", 257.680, 165.715],
-    ["M9", 257.680, 171.115],
-    ["M9", 257.680, 176.515],
-    ["M9", 263.080, 165.715],
-    ["M9", 263.080, 171.115],
-    ["M9", 263.080, 176.515],
-    ["M9", 268.480, 165.715],
-    ["M9", 268.480, 171.115],
-    ["M9", 268.480, 176.515],
-    ["M9", 257.680, 215.715],
-    ["M9", 257.680, 221.115],
-    ["M9", 257.680, 226.515],
-    ["M9", 263.080, 215.715],
-    ["M9", 263.080, 221.115],
-    ["M9", 263.080, 226.515],
-    ["M9", 268.480, 215.715],
-    ["M9", 268.480, 221.115],
-    ["M9", 268.480, 226.515],
-    ["M9", 257.680, 265.715],
-    ["M9", 257.680, 271.115],
-    ["M9", 257.680, 276.515],
-    ["M9", 263.080, 265.715],
-    ["M9", 263.080, 271.115],
-    ["M9", 263.080, 276.515],
-    ["M9", 268.480, 265.715],
-    ["M9", 268.480, 271.115],
-    ["M9", 268.480, 276.515],
-    ["M9", 257.680, 315.715],
-    ["M9", 257.680, 321.115],
-    ["M9", 257.680, 326.515],
-    ["M9", 263.080, 315.715],
-    ["M9", 263.080, 321.115],
-    ["M9", 263.080, 326.515],
-    ["M9", 268.480, 315.715],
-    ["M9", 268.480, 321.115],
-    ["M9", 268.480, 326.515],
-    ["M9", 257.680, 365.715],
-    ["M9", 257.680, 371.115],
-    ["M9", 257.680, 376.515],
-    ["M9", 263.080, 365.715],
-    ["M9", 263.080, 371.115],
-    ["M9", 263.080, 376.515],
-    ["M9", 268.480, 365.715],
-    ["M9", 268.480, 371.115],
-    ["M9", 268.480, 376.515],
-    ["M9", 257.680, 415.715],
-    ["M9", 257.680, 421.115],
-    ["M9", 257.680, 426.515],
-    ["M9", 263.080, 415.715],
-    ["M9", 263.080, 421.115],
-    ["M9", 263.080, 426.515],
-    ["M9", 268.480, 415.715],
-    ["M9", 268.480, 421.115],
-    ["M9", 268.480, 426.515],
-    ["M9", 257.680, 465.715],
-    ["M9", 257.680, 471.115],
-    ["M9", 257.680, 476.515],
-    ["M9", 263.080, 465.715],
-    ["M9", 263.080, 471.115],
-    ["M9", 263.080, 476.515],
-    ["M9", 268.480, 465.715],
-    ["M9", 268.480, 471.115],
-    ["M9", 268.480, 476.515],
-    ["M9", 257.680, 515.715],
-    ["M9", 257.680, 521.115],
-    ["M9", 257.680, 526.515],
-    ["M9", 263.080, 515.715],
-    ["M9", 263.080, 521.115],
-    ["M9", 263.080, 526.515],
-    ["M9", 268.480, 515.715],
-    ["M9", 268.480, 521.115],
-    ["M9", 268.480, 526.515],
-    ["M9", 257.680, 565.715],
-    ["M9", 257.680, 571.115],
-    ["M9", 257.680, 576.515],
-    ["M9", 263.080, 565.715],
-    ["M9", 263.080, 571.115],
-    ["M9", 263.080, 576.515],
-    ["M9", 268.480, 565.715],
-    ["M9", 268.480, 571.115],
-    ["M9", 268.480, 576.515],
-    ["M9", 257.680, 615.715],
-    ["M9", 257.680, 621.115],
-    ["M9", 257.680, 626.515],
-    ["M9", 263.080, 615.715],
-    ["M9", 263.080, 621.115],
-    ["M9", 263.080, 626.515],
-    ["M9", 268.480, 615.715],
-    ["M9", 268.480, 621.115],
-    ["M9", 268.480, 626.515],
-    ["M9", 257.680, 665.715],
-    ["M9", 257.680, 671.115],
-    ["M9", 257.680, 676.515],
-    ["M9", 263.080, 665.715],
-    ["M9", 263.080, 671.115],
-    ["M9", 263.080, 676.515],
-    ["M9", 268.480, 665.715],
-    ["M9", 268.480, 671.115],
-    ["M9", 268.480, 676.515],
-    ["M9", 257.680, 715.715],
-    ["M9", 257.680, 721.115],
-    ["M9", 257.680, 726.515],
-    ["M9", 263.080, 715.715],
-    ["M9", 263.080, 721.115],
-    ["M9", 263.080, 726.515],
-    ["M9", 268.480, 715.715],
-    ["M9", 268.480, 721.115],
-    ["M9", 268.480, 726.515],
-]
-sources.VSS = [
-    ["M9", 7.680, 15.715],
-    ["M9", 7.680, 21.115],
-    ["M9", 7.680, 26.515],
-    ["M9", 13.080, 15.715],
-    ["M9", 13.080, 21.115],
-    ["M9", 13.080, 26.515],
-    ["M9", 18.480, 15.715],
-    ["M9", 18.480, 21.115],
-    ["M9", 18.480, 26.515],
-    ["M9", 7.680, 65.715],
-    ["M9", 7.680, 71.115],
-    ["M9", 7.680, 76.515],
-    ["M9", 13.080, 65.715],
-    ["M9", 13.080, 71.115],
-    ["M9", 13.080, 76.515],
-    ["M9", 18.480, 65.715],
-    ["M9", 18.480, 71.115],
-    ["M9", 18.480, 76.515],
-    ["M9", 7.680, 115.715],
-    ["M9", 7.680, 121.115],
-    ["M9", 7.680, 126.515],
-    ["M9", 13.080, 115.715],
-    ["M9", 13.080, 121.115],
-    ["M9", 13.080, 126.515],
-    ["M9", 18.480, 115.715],
-    ["M9", 18.480, 121.115],
-    ["M9", 18.480, 126.515],
-    ["M9", 7.680, 165.715],
-    ["M9", 7.680, 171.115],
-    ["M9", 7.680, 176.515],
-    ["M9", 13.080, 165.715],
-    ["M9", 13.080, 171.115],
-    ["M9", 13.080, 176.515],
-    ["M9", 18.480, 165.715],
-    ["M9", 18.480, 171.115],
-    ["M9", 18.480, 176.515],
-    ["M9", 7.680, 215.715],
-    ["M9", 7.680, 221.115],
-    ["M9", 7.680, 226.515],
-    ["M9", 13.080, 215.715],
-    ["M9", 13.080, 221.115],
-    ["M9", 13.080, 226.515],
-    ["M9", 18.480, 215.715],
-    ["M9", 18.480, 221.115],
-    ["M9", 18.480, 226.515],
-    ["M9", 7.680, 265.715],
-    ["M9", 7.680, 271.115],
-    ["M9", 7.680, 276.515],
-    ["M9", 13.080, 265.715],
-    ["M9", 13.080, 271.115],
-    ["M9", 13.080, 276.515],
-    ["M9", 18.480, 265.715],
-    ["M9", 18.480, 271.115],
-    ["M9", 18.480, 276.515],
-    ["M9", 7.680, 315.715],
-    ["M9", 7.680, 321.115],
-    ["M9", 7.680, 326.515],
-    ["M9", 13.080, 315.715],
-    ["M9", 13.080, 321.115],
-    ["M9", 13.080, 326.515],
-    ["M9", 18.480, 315.715],
-    ["M9", 18.480, 321.115],
-    ["M9", 18.480, 326.515],
-    ["M9", 7.680, 365.715],
-    ["M9", 7.680, 371.115],
-    ["M9", 7.680, 376.515],
-    ["M9", 13.080, 365.715],
-    ["M9", 13.080, 371.115],
-    ["M9", 13.080, 376.515],
-    ["M9", 18.480, 365.715],
-    ["M9", 18.480, 371.115],
-    ["M9", 18.480, 376.515],
-    ["M9", 7.680, 415.715],
-    ["M9", 7.680, 421.115],
-    ["M9", 7.680, 426.515],
-    ["M9", 13.080, 415.715],
-    ["M9", 13.080, 421.115],
-    ["M9", 13.080, 426.515],
-    ["M9", 18.480, 415.715],
-    ["M9", 18.480, 421.115],
-    ["M9", 18.480, 426.515],
-    ["M9", 7.680, 465.715],
-    ["M9", 7.680, 471.115],
-    ["M9", 7.680, 476.515],
-    ["M9", 13.080, 465.715],
-    ["M9", 13.080, 471.115],
-    ["M9", 13.080, 476.515],
-    ["M9", 18.480, 465.715],
-    ["M9", 18.480, 471.115],
-    ["M9", 18.480, 476.515],
-    ["M9", 7.680, 515.715],
-    ["M9", 7.680, 521.115],
-    ["M9", 7.680, 526.515],
-    ["M9", 13.080, 515.715],
-    ["M9", 13.080, 521.115],
-    ["M9", 13.080, 526.515],
-    ["M9", 18.480, 515.715],
-    ["M9", 18.480, 521.115],
-    ["M9", 18.480, 526.515],
-    ["M9", 7.680, 565.715],
-    ["M9", 7.680, 571.115],
-    ["M9", 7.680, 576.515],
-    ["M9", 13.080, 565.715],
-    ["M9", 13.080, 571.115],
-    ["M9", 13.080, 576.515],
-    ["M9", 18.480, 565.715],
-    ["M9", 18.480, 571.115],
-    ["M9", 18.480, 576.515],
-    ["M9", 7.680, 615.715],
-    ["M9", 7.680, 621.115],
-    ["M9", 7.680, 626.515],
-    ["M9", 13.080, 615.715],
-    ["M9", 13.080, 621.115],
-    ["M9", 13.080, 626.515],
-    ["M9", 18.480, 615.715],
-    ["M9", 18.480, 621.115],
-    ["M9", 18.480, 626.515],
-    ["M9", 7.680, 665.715],
-    ["M9", 7.680, 671.115],
-    ["M9", 7.680, 676.515],
-    ["M9", 13.080, 665.715],
-    ["M9", 13.080, 671.115],
-    ["M9", 13.080, 676.515],
-    ["M9", 18.480, 665.715],
-    ["M9", 18.480, 671.115],
-    ["M9", 18.480, 676.515],
-    ["M9", 7.680, 715.715],
-    ["M9", 7.680, 721.115],
-    ["M9", 7.680, 726.515],
-    ["M9", 13.080, 715.715],
-    ["M9", 13.080, 721.115],
-    ["M9", 13.080, 726.515],
-    ["M9", 18.480, 715.715],
-    ["M9", 18.480, 721.115],
-    ["M9", 18.480, 726.515],
-    ["M9", 107.680, 15.715],
-    ["M9", 107.680, 21.115],
-    ["M9", 107.680, 26.515],
-    ["M9", 113.080, 15.715],
-    ["M9", 113.080, 21.115],
-    ["M9", 113.080, 26.515],
-    ["M9", 118.480, 15.715],
-    ["M9", 118.480, 21.115],
-    ["M9", 118.480, 26.515],
-    ["M9", 107.680, 65.715],
-    ["M9", 107.680, 71.115],
-    ["M9", 107.680, 76.515],
-    ["M9", 113.080, 65.715],
-    ["M9", 113.080, 71.115],
-    ["M9", 113.080, 76.515],
-    ["M9", 118.480, 65.715],
-    ["M9", 118.480, 71.115],
-    ["M9", 118.480, 76.515],
-    ["M9", 107.680, 115.715],
-    ["M9", 107.680, 121.115],
-    ["M9", 107.680, 126.515],
-    ["M9", 113.080, 115.715],
-    ["M9", 113.080, 121.115],
-    ["M9", 113.080, 126.515],
-    ["M9", 118.480, 115.715],
-    ["M9", 118.480, 121.115],
-    ["M9", 118.480, 126.515],
-    ["M9", 107.680, 165.715],
-    ["M9", 107.680, 171.115],
-    ["M9", 107.680, 176.515],
-    ["M9", 113.080, 165.715],
-    ["M9", 113.080, 171.115],
-    ["M9", 113.080, 176.515],
-    ["M9", 118.480, 165.715],
-    ["M9", 118.480, 171.115],
-    ["M9", 118.480, 176.515],
-    ["M9", 107.680, 215.715],
-    ["M9", 107.680, 221.115],
-    ["M9", 107.680, 226.515],
-    ["M9", 113.080, 215.715],
-    ["M9", 113.080, 221.115],
-    ["M9", 113.080, 226.515],
-    ["M9", 118.480, 215.715],
-    ["M9", 118.480, 221.115],
-    ["M9", 118.480, 226.515],
-    ["M9", 107.680, 265.715],
-    ["M9", 107.680, 271.115],
-    ["M9", 107.680, 276.515],
-    ["M9", 113.080, 265.715],
-    ["M9", 113.080, 271.115],
-    ["M9", 113.080, 276.515],
-    ["M9", 118.480, 265.715],
-    ["M9", 118.480, 271.115],
-    ["M9", 118.480, 276.515],
-    ["M9", 107.680, 315.715],
-    ["M9", 107.680, 321.115],
-    ["M9", 107.680, 326.515],
-    ["M9", 113.080, 315.715],
-    ["M9", 113.080, 321.115],
-    ["M9", 113.080, 326.515],
-    ["M9", 118.480, 315.715],
-    ["M9", 118.480, 321.115],
-    ["M9", 118.480, 326.515],
-    ["M9", 107.680, 365.715],
-    ["M9", 107.680, 371.115],
-    ["M9", 107.680, 376.515],
-    ["M9", 113.080, 365.715],
-    ["M9", 113.080, 371.115],
-    ["M9", 113.080, 376.515],
-    ["M9", 118.480, 365.715],
-    ["M9", 118.480, 371.115],
-    ["M9", 118.480, 376.515],
-    ["M9", 107.680, 415.715],
-    ["M9", 107.680, 421.115],
-    ["M9", 107.680, 426.515],
-    ["M9", 113.080, 415.715],
-    ["M9", 113.080, 421.115],
-    ["M9", 113.080, 426.515],
-    ["M9", 118.480, 415.715],
-    ["M9", 118.480, 421.115],
-    ["M9", 118.480, 426.515],
-    ["M9", 107.680, 465.715],
-    ["M9", 107.680, 471.115],
-    ["M9", 107.680, 476.515],
-    ["M9", 113.080, 465.715],
-    ["M9", 113.080, 471.115],
-    ["M9", 113.080, 476.515],
-    ["M9", 118.480, 465.715],
-    ["M9", 118.480, 471.115],
-    ["M9", 118.480, 476.515],
-    ["M9", 107.680, 515.715],
-    ["M9", 107.680, 521.115],
-    ["M9", 107.680, 526.515],
-    ["M9", 113.080, 515.715],
-    ["M9", 113.080, 521.115],
-    ["M9", 113.080, 526.515],
-    ["M9", 118.480, 515.715],
-    ["M9", 118.480, 521.115],
-    ["M9", 118.480, 526.515],
-    ["M9", 107.680, 565.715],
-    ["M9", 107.680, 571.115],
-    ["M9", 107.680, 576.515],
-    ["M9", 113.080, 565.715],
-    ["M9", 113.080, 571.115],
-    ["M9", 113.080, 576.515],
-    ["M9", 118.480, 565.715],
-    ["M9", 118.480, 571.115],
-    ["M9", 118.480, 576.515],
-    ["M9", 107.680, 615.715],
-    ["M9", 107.680, 621.115],
-    ["M9", 107.680, 626.515],
-    ["M9", 113.080, 615.715],
-    ["M9", 113.080, 621.115],
-    ["M9", 113.080, 626.515],
-    ["M9", 118.480, 615.715],
-    ["M9", 118.480, 621.115],
-    ["M9", 118.480, 626.515],
-    ["M9", 107.680, 665.715],
-    ["M9", 107.680, 671.115],
-    ["M9", 107.680, 676.515],
-    ["M9", 113.080, 665.715],
-    ["M9", 113.080, 671.115],
-    ["M9", 113.080, 676.515],
-    ["M9", 118.480, 665.715],
-    ["M9", 118.480, 671.115],
-    ["M9", 118.480, 676.515],
-    ["M9", 107.680, 715.715],
-    ["M9", 107.680, 721.115],
-    ["M9", 107.680, 726.515],
-    ["M9", 113.080, 715.715],
-    ["M9", 113.080, 721.115],
-    ["M9", 113.080, 726.515],
-    ["M9", 118.480, 715.715],
-    ["M9", 118.480, 721.115],
-    ["M9", 118.480, 726.515],
-    ["M9", 207.680, 15.715],
-    ["M9", 207.680, 21.115],
-    ["M9", 207.680, 26.515],
-    ["M9", 213.080, 15.715],
-    ["M9", 213.080, 21.115],
-    ["M9", 213.080, 26.515],
-    ["M9", 218.480, 15.715],
-    ["M9", 218.480, 21.115],
-    ["M9", 218.480, 26.515],
-    ["M9", 207.680, 65.715],
-    ["M9", 207.680, 71.115],
-    ["M9", 207.680, 76.515],
-    ["M9", 213.080, 65.715],
-    ["M9", 213.080, 71.115],
-    ["M9", 213.080, 76.515],
-    ["M9", 218.480, 65.715],
-    ["M9", 218.480, 71.115],
-    ["M9", 218.480, 76.515],
-    ["M9", 207.680, 115.715],
-    ["M9", 207.680, 121.115],
-    ["M9", 207.680, 126.515],
-    ["M9", 213.080, 115.715],
-    ["M9", 213.080, 121.115],
-    ["M9", 213.080, 126.515],
-    ["M9", 218.480, 115.715],
-    ["M9", 218.480, 121.115],
-    ["M9", 218.480, 126.515],
-    ["M9", 207.680, 165.715],
-    ["M9", 207.680, 171.115],
-    ["M9", 207.680, 176.515],
-    ["M9", 213.080, 165.715],
-    ["M9", 213.080, 171.115],
-    ["M9", 213.080, 176.515],
-    ["M9", 218.480, 165.715],
-    ["M9", 218.480, 171.115],
-    ["M9", 218.480, 176.515],
-    ["M9", 207.680, 215.715],
-    ["M9", 207.680, 221.115],
-    ["M9", 207.680, 226.515],
-    ["M9", 213.080, 215.715],
-    ["M9", 213.080, 221.115],
-    ["M9", 213.080, 226.515],
-    ["M9", 218.480, 215.715],
-    ["M9", 218.480, 221.115],
-    ["M9", 218.480, 226.515],
-    ["M9", 207.680, 265.715],
-    ["M9", 207.680, 271.115],
-    ["M9", 207.680, 276.515],
-    ["M9", 213.080, 265.715],
-    ["M9", 213.080, 271.115],
-    ["M9", 213.080, 276.515],
-    ["M9", 218.480, 265.715],
-    ["M9", 218.480, 271.115],
-    ["M9", 218.480, 276.515],
-    ["M9", 207.680, 315.715],
-    ["M9", 207.680, 321.115],
-    ["M9", 207.680, 326.515],
-    ["M9", 213.080, 315.715],
-    ["M9", 213.080, 321.115],
-    ["M9", 213.080, 326.515],
-    ["M9", 218.480, 315.715],
-    ["M9", 218.480, 321.115],
-    ["M9", 218.480, 326.515],
-    ["M9", 207.680, 365.715],
-    ["M9", 207.680, 371.115],
-    ["M9", 207.680, 376.515],
-    ["M9", 213.080, 365.715],
-    ["M9", 213.080, 371.115],
-    ["M9", 213.080, 376.515],
-    ["M9", 218.480, 365.715],
-    ["M9", 218.480, 371.115],
-    ["M9", 218.480, 376.515],
-    ["M9", 207.680, 415.715],
-    ["M9", 207.680, 421.115],
-    ["M9", 207.680, 426.515],
-    ["M9", 213.080, 415.715],
-    ["M9", 213.080, 421.115],
-    ["M9", 213.080, 426.515],
-    ["M9", 218.480, 415.715],
-    ["M9", 218.480, 421.115],
-    ["M9", 218.480, 426.515],
-    ["M9", 207.680, 465.715],
-    ["M9", 207.680, 471.115],
-    ["M9", 207.680, 476.515],
-    ["M9", 213.080, 465.715],
-    ["M9", 213.080, 471.115],
-    ["M9", 213.080, 476.515],
-    ["M9", 218.480, 465.715],
-    ["M9", 218.480, 471.115],
-    ["M9", 218.480, 476.515],
-    ["M9", 207.680, 515.715],
-    ["M9", 207.680, 521.115],
-    ["M9", 207.680, 526.515],
-    ["M9", 213.080, 515.715],
-    ["M9", 213.080, 521.115],
-    ["M9", 213.080, 526.515],
-    ["M9", 218.480, 515.715],
-    ["M9", 218.480, 521.115],
-    ["M9", 218.480, 526.515],
-    ["M9", 207.680, 565.715],
-    ["M9", 207.680, 571.115],
-    ["M9", 207.680, 576.515],
-    ["M9", 213.080, 565.715],
-    ["M9", 213.080, 571.115],
-    ["M9", 213.080, 576.515],
-    ["M9", 218.480, 565.715],
-    ["M9", 218.480, 571.115],
-    ["M9", 218.480, 576.515],
-    ["M9", 207.680, 615.715],
-    ["M9", 207.680, 621.115],
-    ["M9", 207.680, 626.515],
-    ["M9", 213.080, 615.715],
-    ["M9", 213.080, 621.115],
-    ["M9", 213.080, 626.515],
-    ["M9", 218.480, 615.715],
-    ["M9", 218.480, 621.115],
-    ["M9", 218.480, 626.515],
-    ["M9", 207.680, 665.715],
-    ["M9", 207.680, 671.115],
-    ["M9", 207.680, 676.515],
-    ["M9", 213.080, 665.715],
-    ["M9", 213.080, 671.115],
-    ["M9", 213.080, 676.515],
-    ["M9", 218.480, 665.715],
-    ["M9", 218.480, 671.115],
-    ["M9", 218.480, 676.515],
-    ["M9", 207.680, 715.715],
-    ["M9", 207.680, 721.115],
-    ["M9", 207.680, 726.515],
-    ["M9", 213.080, 715.715],
-    ["M9", 213.080, 721.115],
-    ["M9", 213.080, 726.515],
-    ["M9", 218.480, 715.715],
-    ["M9", 218.480, 721.115],
-    ["M9", 218.480, 726.515],
-    ["M9", 307.680, 15.715],
-    ["M9", 307.680, 21.115],
-    ["M9", 307.680, 26.515],
-    ["M9", 313.080, 15.715],
-    ["M9", 313.080, 21.115],
-    ["M9", 313.080, 26.515],
-    ["M9", 318.480, 15.715],
-    ["M9", 318.480, 21.115],
-    ["M9", 318.480, 26.515],
-    ["M9", 307.680, 65.715],
-    ["M9", 307.680, 71.115],
-    ["M9", 307.680, 76.515],
-    ["M9", 313.080, 65.715],
-    ["M9", 313.080, 71.115],
-    ["M9", 313.080, 76.515],
-    ["M9", 318.480, 65.715],
-    ["M9", 318.480, 71.115],
-    ["M9", 318.480, 76.515],
-    ["M9", 307.680, 115.715],
-    ["M9", 307.680, 121.115],
-    ["M9", 307.680, 126.515],
-    ["M9", 313.080, 115.715],
-    ["M9", 313.080, 121.115],
-    ["M9", 313.080, 126.515],
-    ["M9", 318.480, 115.715],
-    ["M9", 318.480, 121.115],
-    ["M9", 318.480, 126.515],
-    ["M9", 307.680, 165.715],
-    ["M9", 307.680, 171.115],
-    ["M9", 307.680, 176.515],
-    ["M9", 313.080, 165.715],
-    ["M9", 313.080, 171.115],
-    ["M9", 313.080, 176.515],
-    ["M9", 318.480, 165.715],
-    ["M9", 318.480, 171.115],
-    ["M9", 318.480, 176.515],
-    ["M9", 307.680, 215.715],
-    ["M9", 307.680, 221.115],
-    ["M9", 307.680, 226.515],
-    ["M9", 313.080, 215.715],
-    ["M9", 313.080, 221.115],
-    ["M9", 313.080, 226.515],
-    ["M9", 318.480, 215.715],
-    ["M9", 318.480, 221.115],
-    ["M9", 318.480, 226.515],
-    ["M9", 307.680, 265.715],
-    ["M9", 307.680, 271.115],
-    ["M9", 307.680, 276.515],
-    ["M9", 313.080, 265.715],
-    ["M9", 313.080, 271.115],
-    ["M9", 313.080, 276.515],
-    ["M9", 318.480, 265.715],
-    ["M9", 318.480, 271.115],
-    ["M9", 318.480, 276.515],
-    ["M9", 307.680, 315.715],
-    ["M9", 307.680, 321.115],
-    ["M9", 307.680, 326.515],
-    ["M9", 313.080, 315.715],
-    ["M9", 313.080, 321.115],
-    ["M9", 313.080, 326.515],
-    ["M9", 318.480, 315.715],
-    ["M9", 318.480, 321.115],
-    ["M9", 318.480, 326.515],
-    ["M9", 307.680, 365.715],
-    ["M9", 307.680, 371.115],
-    ["M9", 307.680, 376.515],
-    ["M9", 313.080, 365.715],
-    ["M9", 313.080, 371.115],
-    ["M9", 313.080, 376.515],
-    ["M9", 318.480, 365.715],
-    ["M9", 318.480, 371.115],
-    ["M9", 318.480, 376.515],
-    ["M9", 307.680, 415.715],
-    ["M9", 307.680, 421.115],
-    ["M9", 307.680, 426.515],
-    ["M9", 313.080, 415.715],
-    ["M9", 313.080, 421.115],
-    ["M9", 313.080, 426.515],
-    ["M9", 318.480, 415.715],
-    ["M9", 318.480, 421.115],
-    ["M9", 318.480, 426.515],
-    ["M9", 307.680, 465.715],
-    ["M9", 307.680, 471.115],
-    ["M9", 307.680, 476.515],
-    ["M9", 313.080, 465.715],
-    ["M9", 313.080, 471.115],
-    ["M9", 313.080, 476.515],
-    ["M9", 318.480, 465.715],
-    ["M9", 318.480, 471.115],
-    ["M9", 318.480, 476.515],
-    ["M9", 307.680, 515.715],
-    ["M9", 307.680, 521.115],
-    ["M9", 307.680, 526.515],
-    ["M9", 313.080, 515.715],
-    ["M9", 313.080, 521.115],
-    ["M9", 313.080, 526.515],
-    ["M9", 318.480, 515.715],
-    ["M9", 318.480, 521.115],
-    ["M9", 318.480, 526.515],
-    ["M9", 307.680, 565.715],
-    ["M9", 307.680, 571.115],
-    ["M9", 307.680, 576.515],
-    ["M9", 313.080, 565.715],
-    ["M9", 313.080, 571.115],
-    ["M9", 313.080, 576.515],
-    ["M9", 318.480, 565.715],
-    ["M9", 318.480, 571.115],
-    ["M9", 318.480, 576.515],
-    ["M9", 307.680, 615.715],
-    ["M9", 307.680, 621.115],
-    ["M9", 307.680, 626.515],
-    ["M9", 313.080, 615.715],
-    ["M9", 313.080, 621.115],
-    ["M9", 313.080, 626.515],
-    ["M9", 318.480, 615.715],
-    ["M9", 318.480, 621.115],
-    ["M9", 318.480, 626.515],
-    ["M9", 307.680, 665.715],
-    ["M9", 307.680, 671.115],
-    ["M9", 307.680, 676.515],
-    ["M9", 313.080, 665.715],
-    ["M9", 313.080, 671.115],
-    ["M9", 313.080, 676.515],
-    ["M9", 318.480, 665.715],
-    ["M9", 318.480, 671.115],
-    ["M9", 318.480, 676.515],
-    ["M9", 307.680, 715.715],
-    ["M9", 307.680, 721.115],
-    ["M9", 307.680, 726.515],
-    ["M9", 313.080, 715.715],
-    ["M9", 313.080, 721.115],
-    ["M9", 313.080, 726.515],
-    ["M9", 318.480, 715.715],
-    ["M9", 318.480, 721.115],
-    ["M9", 318.480, 726.515],
-]
