@@ -1,0 +1,53 @@
+Cluster sign-off on the unfinished routing
+==========================================
+
+``signoff run signoff/conv_cluster.toml -j 6 --record --only`` every check
+but drc ran on the layout of cluster-route-3 (ea56015: 96,151 router
+markers, no parasitics of the flow's own) and ended::
+
+   SIGNOFF FAIL conv_cluster (not signed off): 18 passed; failed: power, ir, parasitics, slack, record; open: placement, macros, routing, lvs, electrical, levels; not applicable: frozen, antenna, rebuilt, faults; not run: drc
+
+Passed: lock, size, structure, design, crossings, equiv, grid, coverage,
+rtl, bench, corners, gatesim, exceptions, constrained, clocks, sdc, mutants
+and goals. Power passed its own items and failed only on a pending row that
+no longer applied (the workload now runs the ring at 10 ns); record failed
+the same way.
+
+What failed, and why
+--------------------
+
+::
+
+   FAIL  slack     setup/func/SS: -0.095375 ns, gen_row[0].u_load.beat[159]$_DFF_P_/QN to gen_row[1].u_load.u_queue.gen_entry[3].entry[159]$_DFF_P_/D; 10 of 30812 endpoints miss
+   FAIL  slack     hold/func/FF: -0.034135 ns, scan_in[0] to u_tile0/scan_in[0]; 17 of 30810 endpoints miss
+   FAIL  slack     min_period/func/SS: -1e-06 ns, u_tile0/core_clk; 8 of 8 endpoints miss
+   OPEN  routing   opens: 2 of 58406 signal nets open; rules: 88,565 markers of the router's checker
+   OPEN  lvs       wells: 13956 n-wells reach no tap; shorts: 676 shorts
+   OPEN  electrical slew/func/SS: 6133 pins over; worst ...u_above_queue.gen_entry[1].entry[252]$_DFF_P_/SE 1.861 ns (at most 0.32); port_buffers: 41 ports
+   OPEN  placement legal: overlap (50): u_tile0 (conv_tile) overlaps hold33026 ...
+   OPEN  macros    overlap: 34488 overlaps: u_tile0 and TAP_ROW_100_0_0 at (118.26, 27.27) ...
+   OPEN  levels    conv_tile: no run of its own has judged this GDS
+
+* Setup on the sign-off's own extraction is much nearer than the flow's
+  estimates: -95.4 ps on ten endpoints, all load beats going up to the next
+  pocket's queue, against -221.8 ps on the global-route estimates.
+* The minimum period of the tiles' clock pins was the timing model's
+  rounding error (937.00134 ps against 937 ps); the views now state the
+  period that the tile meets (6100599).
+* Hold at FF fails on the scan inputs that enter tile 0's chains straight
+  from the cluster's ports.
+* The n-wells without a tap are in the notch rows, which the filler step
+  leaves empty because it reads each tile as its bounding box.
+* Placement and macros still read the tiles as their bounding boxes: the
+  'tool:' rows were tried again with this version of the command and stand;
+  ``scripts/check_notch_cells.tcl`` passes on the layout.
+* The IR analysis read the bump feed points pasted into the configuration
+  from the 742 um die, 405 VDD and 540 VSS points, where the grid stage of
+  this die writes 459 and 612. The points now come from the grid stage
+  (``make cluster-sources``, signoff/conv_cluster.power.toml). The tile's
+  power had not entered either: the tile's report in this tree was from a
+  spoilt run, so the cluster drew 3.65 mW, its own cells alone.
+* Levels: the tile's passing run was made from a clean checkout, so this
+  tree had no passing report of the tile for its GDS.
+
+Not run: drc, left out on an unfinished layout.
