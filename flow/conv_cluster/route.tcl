@@ -27,9 +27,14 @@ foreach vt $kit_vts {
         lappend fillers ${name}_ASAP7_75t_$vt
     }
 }
-# The legaliser's own check reads each tile as its bounding box and would
-# fail every notch cell; the notch check holds them to the L instead
+# The filler step reads each tile as its bounding box and left the notch
+# rows empty, so their n-wells reached no tap (13,956 in the sign-off's
+# trace). With the tiles taken out for the step, every row is filled; the
+# notch check holds the cells to the L.
+source flow/conv_cluster/cut_out.tcl
+set tiles [cut_out_tiles]
 filler_placement $fillers
+put_back_tiles $tiles
 global_connect
 
 # A pass that must reach the GDS bounds the router's rounds in
