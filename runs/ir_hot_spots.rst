@@ -1,10 +1,15 @@
 Static IR hot spots
 ===================
 
+Tile
+----
+
 The maps and the lists below are drawn by ``make ir-maps``
-(``scripts/ir_map.py``) from the voltage tables of the tile's whole
-sign-off run tile-signoff-3 (da72386): the worst drop in each 2 um bin, white
-for none and dark red at the tile's share of 0.8% of 0.7 V, grey where no
+(``scripts/ir_map.py``) from the voltage tables of the sign-off runs
+tile-signoff-4 (the tile, same layout and figures as tile-signoff-3) and
+cluster-ir-2: the worst drop in each 2 um bin, white
+for none and dark red at the level's share of 0.7 V (0.8% for the tile,
+1.6% for the cluster), grey where no
 supply pin stands (the notch and the SRAMs' bodies). The drop is static, at
 the power-virus power of the workload run, with the tile fed at the
 cluster's M7 strap landings on its M6 pins.
@@ -32,11 +37,47 @@ to 2.5 mV of margin. The map shows the arms and the centre within half the
 share.
 
 The bank sits under the cluster's spine band, which lands no M7 strap on
-the tile, so it is fed sideways on the tile's own M6 (review D3). The
-specification's limit is 3% per rail at 1.25 times this power, summed over
-both levels; the tile's share leaves the cluster 1.6% at the virus power.
-The cluster's own maps are not drawn: its layout is not closed, and no
-drop of it has been measured on this floorplan.
+the tile, so it is fed sideways on the tile's own M6 (review D3).
 
-Tile, VDD: ``doc/images/ir_conv_tile_VDD.png``; VSS:
-``doc/images/ir_conv_tile_VSS.png``.
+Cluster
+-------
+
+``signoff run signoff/conv_cluster.toml --only power,ir`` on the layout of
+cluster-route-4 (c037a6e, detailed routing not closed; the supply grid is
+complete), fed at the bump points of the grid stage, 432 VDD and 576 VSS
+points under 112 bumps (run cluster-ir-2). The power is 681.9 mW: the top's
+cells and each tile at the 84.78 mW of its own sign-off run. The command
+draws each tile's current at a single point of the tile, so the worst drop
+sits where it puts that point, and the figure is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop
+     - Where
+     - Margin to the share (1.6%)
+   * - VDD
+     - 7.06 mV, 1.009%
+     - tiles 0, 1, 7 and 6, the lower rows, within 0.2 mV of each other
+     - 4.14 mV
+   * - VSS
+     - 6.31 mV, 0.902%
+     - tiles 3 and 4, the top row
+     - 4.89 mV
+
+Of the top's own cells, the worst are a tap at the west end of the south
+strip (6.43 mV, 0.92%, on VDD) and a trunk buffer of the core clock in the
+spine between pockets 0 and 1 (4.80 mV, 0.69%, on VSS).
+
+Sum of both levels
+------------------
+
+``make target-ir-sum`` adds the tile's drop (tile-signoff-4) to the
+cluster's (cluster-ir-2) and scales the sum to 1.25 times the power-virus
+power: VDD 1.668%, 2.085% at 1.25 times, VSS 1.439%, 1.798%, against the
+specification's 3% per rail. The cluster's share of that figure rests on a
+layout whose signal routing is not closed.
+
+Maps: ``doc/images/ir_conv_tile_VDD.png``, ``ir_conv_tile_VSS.png``,
+``ir_conv_cluster_VDD.png`` and ``ir_conv_cluster_VSS.png``.

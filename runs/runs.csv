@@ -47,3 +47,5 @@ cluster-route-2,56eb58a,conv_cluster,final,,,,1,70599,,,eight rounds of detailed
 cluster-route-3,ea56015,conv_cluster,final,-221.8,-1840.0,5.7,2,96151,55906,9136,make cluster-gds with the global-route bars lowered (grt setup -368.2 ps); timing on global-route estimates (no parasitics); 6958 hold cells; GDS drawn
 cluster-signoff-2,ea56015,conv_cluster,sign-off,-95.4,,-34.1,,88565,55906,9136,run without drc on cluster-route-3: SIGNOFF FAIL; 18 pass incl. equiv rtl gatesim bench coverage (100% lines/branches) mutants (29 of 30); fail slack parasitics ir (stale bump points; tile power missing) and the layout checks; see cluster_signoff.rst
 tile-signoff-4,6100599,conv_tile,sign-off,23.0,,9.2,0,0,41192,7135,whole run in the working tree after the testbench's new checks: SIGNOFF PASS (27 checks); same layout and figures as tile-signoff-3; mutants 28 of 30 at the tile level
+cluster-route-4,c037a6e,conv_cluster,final,-222.5,-1855.3,5.7,2,96147,,,as cluster-route-3 with the notch rows filled (the tiles taken out for the filler step); notch check PASS with 205295 standard cells; GDS drawn
+cluster-ir-2,c037a6e,conv_cluster,sign-off power ir,,,,,,,,power 681.9 mW with each tile at 84.78 mW; IR VDD 1.009% VSS 0.902% against 1.6%; sum with the tile 2.085% VDD and 1.798% VSS at 1.25x against 3% (make target-ir-sum); see ir_hot_spots.rst
