@@ -311,9 +311,9 @@ decides whether VSS needs more.
 Bumps lie on a 50 um grid over the whole cluster. The columns alternate
 between VDD and VSS, with VDD on the spine's centre line, so the columns at
 x = 13.08 + 100k um are VSS and those at x = 63.08 + 100k um are VDD. The
-rows are centred in the height: on the 812.43 um die they stand at
-y = 6.215 + 50k um, seventeen rows over seven columns, and the script
-derives them from the die on every run. The cluster's IR analysis is fed at each bump
+rows are centred in the height and keep a whole pad inside the die: on the
+812.43 um die they stand at y = 31.215 + 50k um, sixteen rows over seven
+columns, and the script derives them from the die on every run. The cluster's IR analysis is fed at each bump
 through nine points under its 16 um pad: the three M9 straps of the column,
 each at the bump's centre and 5.4 um above and below it. A single point a
 bump would force each bump's whole current through a few square microns of

@@ -161,8 +161,10 @@ runs are the plusargs of the cluster testbench.
        tiles 3 and 4, would have had no bump and about 3 to 4.5% of drop.
      - serious
      - The plan was stale, not the grid: the script derives the rows from
-       the die, seventeen rows on 812.43 um, and the plan now says so.
-     - cluster grid stage: 119 bumps, 459 VDD and 612 VSS feed points
+       the die and now keeps each pad whole inside it, sixteen rows on
+       812.43 um, and the plan says so.
+     - cluster grid stage: 112 bumps, 432 VDD and 576 VSS feed points;
+       cluster IR 1.009% VDD and 0.902% VSS (cluster-ir-2)
    * - D2
      - The tolerances that the clock plan accepts (10 ps of drift before a
        chain is trimmed again, the top tree's 30 ps skew bound, the tile
@@ -179,7 +181,8 @@ runs are the plusargs of the cluster testbench.
      - The tile's M5 and M6 were widened and given denser straps over the
        reflex corner and north of the notch; the tile's IR analysis is fed
        at the cluster's real landings.
-     - tile sign-off, ir check (landings of the 70 um notch grid)
+     - tile sign-off, ir check: 0.659% VDD at weight bank 1 against 0.8%
+       (tile-signoff-3)
    * - D4
      - The ring clock's chain wants a repeater every 60 um, and between
        pockets the spine keeps rows for the core clock's trunk alone.
