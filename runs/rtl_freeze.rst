@@ -1,0 +1,70 @@
+RTL freeze
+==========
+
+The RTL is frozen at 859c7a8, the last commit that changed ``rtl/``. From
+here on an RTL change needs a reason from a report, a review row or a
+failing test, and each one is recorded in ``runs/`` with that reason.
+
+What the freeze rests on
+------------------------
+
+* The tile went from RTL to GDS by ``make gds-tile views-tile`` and signs off
+  whole: ``SIGNOFF PASS conv_tile: 27 passed`` (run tile-signoff-3, from a
+  clean checkout of da72386; tile_signoff.rst).
+* Coverage from the cluster bench: the tile's RTL at 100% of lines (1,023
+  of 1,023) and branches (466 of 466) in tile-signoff-3, the whole
+  cluster's at 100% of lines (1,143 of 1,143) and branches (532 of 532) in
+  cluster-signoff-2. Coverage joins CI from here: the tile's function job
+  takes it, and the cluster's coverage runs as a job of its own beside the
+  mutants. A fresh clone of 393fdae with an empty HOME passed all nine CI
+  checks in 14 min 9 s, the cluster's function and mutants the longest at
+  846 s.
+* Mutants after the bench's new checks (36d2809): 29 of 30 at the cluster,
+  20 of 20 in control logic, in cluster-signoff-2. The survivor, the psum
+  store's term of the tile's busy flag (``psum_busy`` stuck at 0), is
+  equivalent: the output stage stays busy from before the last
+  partial-sum event until after the psum pipeline has emptied, so the
+  term never alone decides the flag.
+* The cluster went from RTL to a GDS by the scripted flow, with its detailed
+  routing not closed (cluster_pockets.rst), and ran its sign-off without
+  drc (cluster_signoff.rst).
+* The project's own checks on these netlists: scan shift through every
+  chain of both levels (the cluster's chains of 32,569, 32,695, 32,638 and
+  810 flops, 0 mismatches), the four-state check of control outputs after
+  reset, BIST on all 96 SRAMs of the cluster netlist (96 of 96 pass; the
+  faulty-bank case fails exactly the 64 activation banks), and each with its
+  bad case.
+
+Open items that may still call for RTL
+--------------------------------------
+
+The cluster's worst setup paths on its global routes are the load queue's
+read select and the merge stage's grant and select, each fanning out to a
+260-bit multiplexer across a pocket (-161.6 ps after repair in one pass,
+-368.2 ps in the next). They are set down as a layout problem first: the
+pockets' wiring does not fit beside the spine, and the selects run as
+chains of slew buffers across it. Should the layout not close them,
+registering each select per notch side is the RTL change they call for,
+and it would come with those report lines.
+
+Outline
+-------
+
+The tile's outline, with the routed cell area, at 52% over the L:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Bounding box
+     - 156.006 x 194.670 um
+   * - Notch
+     - 40.000 x 70.000 um at the south-west corner (the cluster mirrors the
+       left column, so every notch faces the spine)
+   * - L area
+     - 27,570 um²
+   * - Cells, taps and SRAMs after routing
+     - 14,295 um², 51.9% of the L
+   * - die_area_um2
+     - 30,369.7 (sign-off figure of tile-signoff-3)
