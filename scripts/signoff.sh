@@ -40,6 +40,7 @@ step scan-cluster make scan-sim-cluster
 step xcheck make -k xcheck xcheck-forced
 step bist-netlist make bist-netlist bist-netlist-faulty
 step targets make -k targets targets-bad
+step ir-maps make ir-maps
 
 passed=$(grep -c '^pass ' "$results")
 failed=$(grep -c '^fail ' "$results")
