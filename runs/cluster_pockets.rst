@@ -152,14 +152,28 @@ end-of-line keep-outs 28,005; M4 34,394, M2 16,709, M6 13,219). The notch
 offsets were 19.7 ps (SS) and 19.6 ps (FF) after the clock tree and 37.5 ps
 on the global routes; the stage added 6,958 hold cells in all.
 
+A wider notch
+-------------
+
+A probe with the notch 56 um wide and 70 um tall (tile 172.044 x 183.06 um,
+routed with 0 markers, setup +19.3 ps and hold +7.8 ps at the router's own
+timing; cluster die 358.236 x 765.99 um; notch offsets 10.3 and 11.6 ps
+after the clock tree) made the global route with usable capacity worse,
+not better: 45,420 overflowing edges after 30 rounds against 13,521. The
+east-west wires grow with the notch's width, since the stages still sit by
+the spine and the tiles' pins move away from it. Neither the tile nor the
+flow was changed for it.
+
 Open
 ----
 
 * The pockets need more routing next to the spine than the 12 um spine and
-  70 um notches give. The next steps in order: a wider notch (the notch's
-  width is what the spine-side overflow scales with), the load and merge
-  stages' wide selects registered per notch side so that no 260-bit select
-  crosses the spine, and layer adjustments in the flow's own global route
-  so that it judges what detailed routing can use.
+  70 um notches give, and a wider notch adds wire rather than room. The
+  next steps in order: the load and merge stages' wide selects registered
+  per notch side, so that no 260-bit select crosses the spine (an RTL change
+  under the freeze rules); the tiles' pins nearer the spine (a narrower,
+  taller notch, with the load pins on two layers); and layer adjustments in
+  the flow's own global route, so that it judges what detailed routing can
+  use.
 * The clock tree's notch offsets on the global routes (up to 77 ps) follow
   the same detours.

@@ -49,3 +49,4 @@ cluster-signoff-2,ea56015,conv_cluster,sign-off,-95.4,,-34.1,,88565,55906,9136,r
 tile-signoff-4,6100599,conv_tile,sign-off,23.0,,9.2,0,0,41192,7135,whole run in the working tree after the testbench's new checks: SIGNOFF PASS (27 checks); same layout and figures as tile-signoff-3; mutants 28 of 30 at the tile level
 cluster-route-4,c037a6e,conv_cluster,final,-222.5,-1855.3,5.7,2,96147,,,as cluster-route-3 with the notch rows filled (the tiles taken out for the filler step); notch check PASS with 205295 standard cells; GDS drawn
 cluster-ir-2,c037a6e,conv_cluster,sign-off power ir,,,,,,,,power 681.9 mW with each tile at 84.78 mW; IR VDD 1.009% VSS 0.902% against 1.6%; sum with the tile 2.085% VDD and 1.798% VSS at 1.25x against 3% (make target-ir-sum); see ir_hot_spots.rst
+cluster-probe-w56,78c3494,conv_cluster,global route probe,,,,45420,,,,notch 56 x 70 um (scratch change of the tile floorplan not committed); global route with usable capacity 45420 overflowing edges against 13521 at 40 um wide; see cluster_pockets.rst

@@ -43,9 +43,10 @@ ea56015). The table was last brought up to date at 87cb93d.
 | Scan shift, four-state outputs, BIST on the netlist | own checks | pass at both levels: cluster chains of 32,569 / 32,695 / 32,638 / 810 flops; 96 of 96 SRAMs pass BIST | `make signoff` steps, `runs/rtl_freeze.rst` |
 | Cells, tile / top | 48,000 / 28,000 ceilings | 35,903 / 26,633 synthesized | trial_synthesis.rst |
 
-Open, in order of work: the top's pockets (more routing next to the spine:
-a wider notch, and the load and merge stages' wide selects registered per
-notch side, which would be an RTL change under the freeze rules), then the
+Open, in order of work: the top's pockets (more routing next to the spine;
+a wider notch only added wire, so the next steps are the load and merge
+stages' wide selects registered per notch side, an RTL change under the
+freeze rules, and the tiles' pins nearer the spine), then the
 top's timing, R11 on the routed tree (22.8 ps at FF in the flat timing of
 the placed top), flat timing on routed data, the top's IR on a closed
 layout, and drc at the top. Two rows are the sign-off command's: it reads
