@@ -50,4 +50,9 @@ What failed, and why
 * Levels: the tile's passing run was made from a clean checkout, so this
   tree had no passing report of the tile for its GDS.
 
-Not run: drc, left out on an unfinished layout.
+drc was run on its own afterwards on cluster-route-4 (cluster-drc-1,
+3,756 s, on 542 of the die's 2,706 windows that the command draws): 12
+rules fail, all from the unfinished routing (M4.W.3 12,549, M4.S.2 8,514,
+M5.S.2 2,020, M6.S.2 2,002, cut spacing on V4, V5 and V6 about 1,000
+each), and 890,732 markers fall in rules that stock blocks break too, which
+the command does not judge.

@@ -39,7 +39,7 @@ ea56015). The table was last brought up to date at 87cb93d.
 | Static IR drop at 1.25 x power-virus power | 3% per rail | 2.085% VDD and 1.798% VSS for both levels summed: tile 0.659% / 0.537% at the virus power (share 0.8%), cluster 1.009% / 0.902% (share 1.6%, 681.9 mW with the tiles); the cluster's figure is on its unfinished layout and lumps each tile's current at one point | tile-signoff-4, cluster-ir-2, `make target-ir-sum` |
 | Tile DRC, LVS, crossings, equivalence, gate simulation, mutants, coverage | sign-off | pass (antennas N/A: the kit has no rules); coverage 100% lines and branches | tile-signoff-3 |
 | Top: equivalence, RTL, gate simulation, bench, crossings, coverage, mutants | sign-off | pass; coverage 100% lines and branches; mutants 29 of 30, 20 of 20 in control, the survivor equivalent | cluster-signoff-2 |
-| Top: routing, LVS, electrical, drc | sign-off | **open**: 96,147 router markers, 676 shorts, 2 opens, 5 untapped n-wells in the spine column; drc not run | cluster-route-4, cluster-signoff-2 |
+| Top: routing, LVS, electrical, drc | sign-off | **open**: 96,147 router markers, 676 shorts, 2 opens, 5 untapped n-wells in the spine column; drc fails 12 rules on the unfinished routing | cluster-route-4, cluster-signoff-2, cluster-drc-1 |
 | Scan shift, four-state outputs, BIST on the netlist | own checks | pass at both levels: cluster chains of 32,569 / 32,695 / 32,638 / 810 flops; 96 of 96 SRAMs pass BIST | `make signoff` steps, `runs/rtl_freeze.rst` |
 | Cells, tile / top | 48,000 / 28,000 ceilings | 35,903 / 26,633 synthesized | trial_synthesis.rst |
 
@@ -49,7 +49,7 @@ stages' wide selects registered per notch side, an RTL change under the
 freeze rules, and the tiles' pins nearer the spine), then the
 top's timing, R11 on the routed tree (22.8 ps at FF in the flat timing of
 the placed top), flat timing on routed data, the top's IR on a closed
-layout, and drc at the top. Two rows are the sign-off command's: it reads
+layout, and drc at the top once it is routed. Two rows are the sign-off command's: it reads
 each tile as its bounding box, so the notch cells count as overlaps
 (`scripts/check_notch_cells.tcl` stands in and passes).
 `signoff/pending` lists every failing sign-off item with its figure;
