@@ -24,7 +24,7 @@ Figures come from the runs named in the last column: rows of
 `runs/runs.csv` (each with its commit) and the records beside it. The
 sign-off figures of each level are in `runs/signoff.csv` (the tile's from
 tile-signoff-4 at 6100599, the cluster's from cluster-signoff-2 at
-ea56015). The table was last brought up to date at 87cb93d.
+ea56015, its IR from cluster-ir-2 at c037a6e).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
