@@ -310,11 +310,14 @@ The load stream enters a two-beat skid buffer at the south edge, so
 ``ld_ready`` comes from a flop. The skid buffer feeds spine load stage 0.
 Load stage *r* sits in the pocket of tile row *r* and serves tiles *r* (left
 column) and ``7-r`` (right column). Each stage has a four-beat queue and an
-output register. It sends the head beat to each of its two tiles and to the
-next stage up, where the tile mask names any tile further up, once each
-destination has a credit, and keeps a sent bit for each destination. A
-stalled tile therefore holds only the beats addressed to it and those
-behind them.
+output register with one copy for each destination: the left tile, the
+right tile and the next stage up. A tile's copy leaves out the tile mask.
+All three copies load together, so they always hold the same beat. The
+stage sends the head beat to each of its two tiles and to the next stage
+up, where the tile mask names any tile further up, once each destination
+has a credit, and keeps a sent bit for each destination. A stalled tile
+therefore holds only the beats addressed to it and those behind them.
+Stage 3 has no stage above it and no up copy.
 
 Result path
 ~~~~~~~~~~~

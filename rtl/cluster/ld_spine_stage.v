@@ -1,9 +1,11 @@
 // Spine load stage of tile row ROW, in that row's pocket. Beats from below
 // wait in a four-beat credit queue, and the head beat moves into the output
-// register, which sends it to tile ROW, tile 7-ROW and the stage above as
+// registers, which send it to tile ROW, tile 7-ROW and the stage above as
 // each of them has a credit. A pending bit per destination keeps a stalled
 // tile from holding up the others, and a beat that names no tile of this
-// row or above is dropped.
+// row or above is dropped. Each destination has its own copy of the output
+// register, placed at that destination's side of the pocket, so that no
+// beat bit fans out across the pocket.
 module ld_spine_stage #(
     parameter ROW = 0,
     parameter WIDTH = 282
@@ -18,6 +20,8 @@ module ld_spine_stage #(
     output wire             right_valid,
     output wire             up_valid,
     output wire [WIDTH-1:0] out_beat,
+    output wire [WIDTH-9:0] left_beat,
+    output wire [WIDTH-9:0] right_beat,
     input  wire             left_credit,
     input  wire             right_credit,
     input  wire             up_credit
@@ -36,7 +40,8 @@ module ld_spine_stage #(
 
     credit_fifo #(
         .WIDTH(WIDTH),
-        .DEPTH(4)
+        .DEPTH(4),
+        .SLICES(8)
     ) u_queue (
         .clk(clk),
         .rst_n(rst_n),
@@ -80,7 +85,6 @@ module ld_spine_stage #(
 
     wire [2:0] head_needs = needs_queue[needs_read];
 
-    reg  [WIDTH-1:0] beat;
     wire [2:0]       pending;
     wire [2:0]       sending;
     wire [2:0]       has_credit;
@@ -130,7 +134,8 @@ module ld_spine_stage #(
         end
     endgenerate
 
-    // output register
+    // output registers, one per destination, on one gated clock; the
+    // tiles take the beat without its tile mask
     wire beat_clk;
 
     clock_gate u_beat_cg (
@@ -140,13 +145,33 @@ module ld_spine_stage #(
         .gclk(beat_clk)
     );
 
+    reg [WIDTH-9:0] left_copy;
+    reg [WIDTH-9:0] right_copy;
+
     always @(posedge beat_clk) begin
-        beat <= head_beat;
+        left_copy <= head_beat[WIDTH-9:0];
+        right_copy <= head_beat[WIDTH-9:0];
     end
+
+    generate
+        if (ROW < 3) begin : gen_up_copy
+            reg [WIDTH-1:0] up_copy;
+
+            always @(posedge beat_clk) begin
+                up_copy <= head_beat;
+            end
+
+            assign out_beat = up_copy;
+        end else begin : gen_no_up
+            wire unused_mask = |head_beat[WIDTH-1:WIDTH-8];
+            assign out_beat = {WIDTH{1'b0}};
+        end
+    endgenerate
 
     assign left_valid = sending[LEFT];
     assign right_valid = sending[RIGHT];
     assign up_valid = sending[UP];
-    assign out_beat = beat;
+    assign left_beat = left_copy;
+    assign right_beat = right_copy;
 
 endmodule

@@ -22,7 +22,8 @@ module res_egress (
 
     credit_fifo #(
         .WIDTH(260),
-        .DEPTH(4)
+        .DEPTH(4),
+        .SLICES(8)
     ) u_queue (
         .clk(clk),
         .rst_n(rst_n),

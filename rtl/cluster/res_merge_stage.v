@@ -81,7 +81,8 @@ module res_merge_stage #(
         if (ROW < 3) begin : gen_above
             credit_fifo #(
                 .WIDTH(260),
-                .DEPTH(4)
+                .DEPTH(4),
+                .SLICES(8)
             ) u_above_queue (
                 .clk(clk),
                 .rst_n(rst_n),

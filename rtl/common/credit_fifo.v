@@ -2,10 +2,14 @@
 // entry, so a beat always finds room and the queue needs no ready signal.
 // Credits are granted GRANT_WAIT cycles after this side's reset ends, so
 // that every sender is out of reset by then whatever order resets arrive in.
+// With SLICES above 1, the queue reads through a one-hot select held in a
+// register of its own for each slice of the word, so that no select net
+// spans a wide queue.
 module credit_fifo #(
     parameter WIDTH = 32,
     parameter DEPTH = 4,
-    parameter GRANT_WAIT = 16
+    parameter GRANT_WAIT = 16,
+    parameter SLICES = 1
 ) (
     input  wire             clk,
     input  wire             rst_n,
@@ -40,7 +44,6 @@ module credit_fifo #(
     wire [CNT_W-1:0] owed_more = owed_kept + 1'b1;
 
     assign out_valid = (count != 0);
-    assign out_data = entries[read_ptr*WIDTH +: WIDTH];
 
     // pointers and fill level
     always @(posedge clk) begin
@@ -82,6 +85,35 @@ module credit_fifo #(
                     if (entry_load) begin
                         entry <= in_data;
                     end
+                end
+            end
+        end
+    endgenerate
+
+    // read multiplexer
+    generate
+        if (SLICES == 1 || DEPTH == 1) begin : gen_read
+            assign out_data = entries[read_ptr*WIDTH +: WIDTH];
+        end else begin : gen_sliced
+            localparam SLICE_W = (WIDTH + SLICES - 1) / SLICES;
+            wire unused_read = |read_ptr;
+            genvar s;
+            genvar b;
+            for (s = 0; s < SLICES; s = s + 1) begin : gen_slice
+                reg [DEPTH-1:0] select;
+                always @(posedge clk) begin
+                    if (!rst_n) begin
+                        select <= {{(DEPTH-1){1'b0}}, 1'b1};
+                    end else if (take) begin
+                        select <= {select[DEPTH-2:0], select[DEPTH-1]};
+                    end
+                end
+                for (b = s * SLICE_W; b < WIDTH && b < (s + 1) * SLICE_W; b = b + 1) begin : gen_bit
+                    wire [DEPTH-1:0] column;
+                    for (i = 0; i < DEPTH; i = i + 1) begin : gen_entry_bit
+                        assign column[i] = entries[i*WIDTH + b];
+                    end
+                    assign out_data[b] = |(column & select);
                 end
             end
         end
