@@ -115,7 +115,8 @@ set the area. The height was raised to 70 um when the tile's abstract became
 solid below M6, so that the pockets carry their east-west wires in their own
 rows (runs/cluster_pockets.rst). The stages'
 registers set the need. A load stage holds a four-beat queue of 282-bit
-beats and its output register, and a merge stage holds a four-beat queue
+beats and its output register (since the pocket split, three copies of it),
+and a merge stage holds a four-beat queue
 from the stage above, a one-beat queue for each of its two tiles, and its
 output register. Each register becomes a scan flop of 0.36 um2.
 
@@ -327,8 +328,18 @@ it finds only the spine's share of a pocket free, and the legaliser moves
 any cell out of a notch. Global placement therefore runs with the tiles
 taken out: each tile pin on a net becomes a fixed pin of the top at the
 same place, and the rows cut around the L keep every cell off the tiles.
-Each stage's cells are held to their pocket, and the ingress and egress to
-the middle of the south strip, by regions. Synthesis names only the
+Each stage's cells are held to their half of the pocket, and the ingress
+and egress to the middle of the south strip, by regions. The load stage
+takes the left half, the merge stage the right half, split at the spine's
+middle. The load stage's copy of the beat for the right tile joins the right
+half, so each copy stands at its own tile's pins and each spine bus comes
+down the band on its own side. The merge stage's queue for the left tile
+stays in the right half with the grant logic, since its fill level feeds
+the 260-bit select. With one output register that fed both tiles and
+the next stage, every beat bit ran across the pocket and slew repair hung
+about four buffers on each; the global route with the layers' usable
+capacity then overflowed on 14,892 gcell edges, against 2,990 with the
+copies and halves (runs/cluster_pockets.rst). Synthesis names only the
 registers, and the placer keeps every cell that is not a member out of a
 region, so each unnamed cell joins the region that most of its neighbours
 belong to. Before that, the stages' logic landed outside the pockets and

@@ -248,12 +248,36 @@ proc make_region {name box members} {
     puts "floorplan: region $name [format {%.2f %.2f %.2f %.2f} {*}$box] holds [llength $members] cells"
 }
 
+# Each pocket in two halves, split at the spine's middle. The load stage
+# takes the left half, with its copy of the beat for the right tile in the
+# right half, and the merge stage the right half. Each bus then comes down
+# the band on its own side of the spine, and each copy of the load beat
+# stands at its tile's pins. The merge stage's queue for the left tile stays
+# with the grant logic: placed at the left tile's pins, its fill level ran
+# across the spine into the 260-bit select, 435 ps over the period on the
+# global routes.
+set spine_middle [expr {($spine_x0 + $spine_x1) / 2.0}]
 for {set row 0} {$row < 4} {incr row} {
-    set members [concat [stage_cells "gen_row\[$row\].u_load"] [stage_cells "gen_row\[$row\].u_merge"]]
-    if {![llength $members]} {
+    set load [stage_cells "gen_row\[$row\].u_load"]
+    set merge [stage_cells "gen_row\[$row\].u_merge"]
+    if {![llength $load] || ![llength $merge]} {
         error "floorplan: no cells of the spine stages of row $row"
     }
-    make_region pocket_$row $pocket($row) $members
+    set left_members {}
+    set right_members $merge
+    foreach inst $load {
+        if {[string match "*.u_load.right_copy*" [string map {\\ {}} [$inst getName]]]} {
+            lappend right_members $inst
+        } else {
+            lappend left_members $inst
+        }
+    }
+    if {[llength $right_members] == [llength $merge]} {
+        error "floorplan: row $row has no right-hand copy of the load beat"
+    }
+    lassign $pocket($row) x0 y0 x1 y1
+    make_region pocket_${row}_left [list $x0 $y0 $spine_middle $y1] $left_members
+    make_region pocket_${row}_right [list $spine_middle $y0 $x1 $y1] $right_members
 }
 make_region south_strip $south_strip [concat [stage_cells u_ingress] [stage_cells u_egress]]
 
@@ -264,7 +288,7 @@ make_region south_strip $south_strip [concat [stage_cells u_ingress] [stage_cell
 set joined 0
 for {set index 0} {$index < 8} {incr index} {
     set row [expr {$index < 4 ? $index : 7 - $index}]
-    set region [$block findRegion pocket_$row]
+    set region [$block findRegion pocket_${row}_[expr {$index < 4 ? "left" : "right"}]]
     foreach iterm [[lindex $tiles $index] getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] in {core_clk ring_clk}} continue

@@ -12,7 +12,9 @@ set block [ord::get_db_block]
 set buffer_cell BUFx4_ASAP7_75t_L
 
 # Signals up to M7, where the spine's buses run over the tiles; the tiles'
-# abstracts block M1 to M6. Overflow stops the route here.
+# abstracts block M1 to M6. Each layer counts only the share of its tracks
+# that detailed routing can fill, and overflow stops the route here.
+cluster_route_capacity
 file mkdir $build/reports
 global_route -congestion_report_file $build/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing

@@ -41,6 +41,7 @@ detailed_placement
 # legaliser then moves them aside; a second round mends what that cost
 estimate_parasitics -placement
 free_pockets
+source flow/conv_cluster/fanout_trees.tcl
 repair_design
 foreach round {1 2} {
     estimate_parasitics -placement

@@ -57,6 +57,20 @@ if {$cluster_from ne "netlist"} {
     cluster_layers
 }
 
+# Share of each layer's free tracks that the global route may fill: what
+# detailed routing filled in 99% of the 5 um windows of the spine column
+# that it left without a marker on that layer, in the first routed cluster
+# (scripts/layer_use.py on cluster-route-4 against cluster-signoff-2's
+# markers: M2 67%, M3 59%, M4 77%, M5 69%, M6 83%, M7 79%; windows with
+# markers had a median of 72%, 62%, 82%, 66%, 79% and 79%). With the kit's
+# full capacity, that cluster's global route converged to one overflowing
+# edge and detailed routing left 96,000 markers.
+proc cluster_route_capacity {} {
+    foreach {layer adjustment} {M2 0.35 M3 0.40 M4 0.25 M5 0.30 M6 0.20 M7 0.20} {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}
+
 # Hard placement blockages over the spine between pockets, kept as a list of
 # boxes in a property of the block, so that the clock tree can lift them
 # while it places the trunk and put them back after
