@@ -867,6 +867,21 @@ module conv_cluster_tb;
   // to 7, which the model counts. The figure is the sum of those counts over
   // the eight tiles, divided by 2 per lane per cycle times the sum of the
   // windows' lengths.
+  //
+  // Every lane picks both weights at a random offset on every brick here,
+  // so a crossbar fault shows in the first window group. One mutant of the
+  // crossbar still survives, and no test can catch it in the two-state
+  // simulator that runs the mutants. It sets bit 9 of the 10-bit signed
+  // index that synthesis reads for lane 5's second weight,
+  // brick[128 + 8*offset +: 8], which puts the index below zero for every
+  // offset (128 + 8*15 - 512 = -264). Four-state semantics read that as
+  // unknown. The two-state simulator addresses the 256-bit brick with the
+  // index's low eight bits, which the mutant leaves as they were, so it
+  // selects the same weight for every offset and every input, and every
+  // port carries the same values. A four-state run of this test with the
+  // mutant reports an unknown result beat for lane 5 of every group of
+  // every tile. In silicon an index out of range is a don't-care, which
+  // synthesis may fill with the right weight.
   localparam int WORKLOAD_GROUPS = 16;
   localparam int STEADY_FROM = 1;
   localparam int STEADY_TO = 7;
@@ -1242,6 +1257,28 @@ module conv_cluster_tb;
   // (status 0, value kept) while it lasts. The next job's first beat waits on
   // the load port when the reset ends, and must be taken on the first edge
   // that ld_ready is high.
+  //
+  // A core reset is also where one surviving mutant of the brick sequencer
+  // starts to differ from the design inside the tile, and it cannot be told
+  // apart at the ports. The mutant loads the last-pass tag of the pair-done
+  // event (pair_last) from the A-stage tag register in every cycle, where the
+  // design loads it only with the pair end in the A stage. That register
+  // changes only at an edge where the M stage holds a pair end. Unless the edge
+  // is a core reset, the pair end reaches the A stage in the next cycle and
+  // both designs load the new tag with it, so from the first pair-done event
+  // after a reset on both hold the same tag in every cycle. Before that event
+  // the design holds 0 and the mutant the tag kept through the reset, which is
+  // 1 after a job (a job ends on its last pass). Meanwhile the event's valid
+  // flag is low, and the psum store's event count is 0, because it leaves the
+  // same reset at 0 and counts up only with an event. The psum store uses the
+  // tag in two places. Its event buffer takes it with an event, and an entry is
+  // read only while the count is above 0. Scan enable opens the buffer's clock
+  // gates in every cycle, but while the count is above 0 both designs write the
+  // same tag. With the buffer empty the tag comes straight from the inputs, and
+  // each use there either passes through the issue term, which then needs the
+  // event's valid flag, or goes into the R-stage flags, which move down to the
+  // output stage beside their own valid flag and act only with it. So no port
+  // differs in any cycle.
   localparam logic [7:0] RESET_TILES = 8'b1000_0001;
 
   task automatic make_reset_jobs(int round);
