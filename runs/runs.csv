@@ -51,3 +51,5 @@ cluster-route-4,c037a6e,conv_cluster,final,-222.5,-1855.3,5.7,2,96147,,,as clust
 cluster-ir-2,c037a6e,conv_cluster,sign-off power ir,,,,,,,,power 681.9 mW with each tile at 84.78 mW; IR VDD 1.009% VSS 0.902% against 1.6%; sum with the tile 2.085% VDD and 1.798% VSS at 1.25x against 3% (make target-ir-sum); see ir_hot_spots.rst
 cluster-probe-w56,78c3494,conv_cluster,global route probe,,,,45420,,,,notch 56 x 70 um (scratch change of the tile floorplan not committed); global route with usable capacity 45420 overflowing edges against 13521 at 40 um wide; see cluster_pockets.rst
 cluster-drc-1,c037a6e,conv_cluster,sign-off drc,,,,,,,,drc on cluster-route-4 over 542 of the die's 2706 windows in 3756 s: 12 rules fail on the unfinished routing (M4.W.3 12549 M4.S.2 8514 M5.S.2 2020 M6.S.2 2002 V6/V5/V4 cut spacing about 1000 each); the V6 cut-spacing markers lie in the pockets (1341 against 48 elsewhere)
+tile-mutants-1,02d1602,conv_tile,sign-off mutants,,,,,,,,mutants alone (-j 3) in 331 s: 28 of 30 over all modules and 20 of 20 in control; survivors 10 (brick_seq pair_last enable) and 18 (crossbar index bit 9); see tile_mutants.rst
+tile-mutants-2,d4c17fb,conv_tile,sign-off mutants,,,,,,,,mutants alone (-j 3) in 307 s after the testbench's notes: 28 of 30 and 20 of 20; survivors 10 and 18 shown equivalent at the ports in tile_mutants.rst
