@@ -73,7 +73,8 @@ two points and most of the third:
      - proved: ``pair_credit``, ``stage_seal``, ``busy``, ``ps_ce``,
        ``ps_we``, ``ps_addr``, ``sum_valid``, ``sum_step``, ``sum_pair``, and
        ``sum_seal`` whenever ``sum_valid``; ``ps_wdata`` and ``sum_data``
-       undecided after 6 minutes
+       undecided after 6 minutes, and again after 20 minutes with the
+       proved outputs assumed
    * - the same, with the two ``pair_last`` equal only while
        ``pair_valid`` is high (a weaker condition)
      - as above
