@@ -33,3 +33,12 @@ ci:
 # project's own checks; outside CI
 signoff:
 	bash scripts/signoff.sh
+
+# The copies of the load beat and the queues' read selects survive synthesis;
+# the same netlist with row 1's right-hand copy deleted must fail
+.PHONY: check-copies
+check-copies: $(CLUSTER_SYNTH)/conv_cluster.v scripts/check_copies.tcl
+	tclsh scripts/check_copies.tcl $(CLUSTER_SYNTH)/conv_cluster.v
+	grep -v 'gen_row\[1\]\.u_load\.right_copy' $(CLUSTER_SYNTH)/conv_cluster.v > $(CLUSTER_SYNTH)/merged_copies.v
+	! tclsh scripts/check_copies.tcl $(CLUSTER_SYNTH)/merged_copies.v
+	@echo "the copy check failed the netlist without row 1's right-hand copy, as it must"

@@ -158,7 +158,8 @@ output register. Each register becomes a scan flop of 0.36 um2.
 The placed figures come from a placement with scan flops, after the first
 repairs and before the clock tree, against the present abstract. They count
 the stages' logic and the buffers of the spine hops that end in the pocket
-as well as the registers. Row 3 has no stage above it, so its merge stage
+as well as the registers. They predate the copies of the load beat, which
+add 548 flops to each row and 282 more to rows 0 to 2 (runs/rtl_pocket_stages.rst). Row 3 has no stage above it, so its merge stage
 keeps only the tile queues and its output register.
 
 With the plan's first notch of 30 x 30 um, pocket 0 would have about
@@ -353,6 +354,14 @@ pins, and fixed where they stand in a notch, and the cells of the south
 strip are packed the same way. The rest of the top is legalised around
 them. Repairs free the notch cells, and the script packs the pockets and
 the strip again after each repair.
+
+Before the first repair, every signal net of the top with more than 64
+loads, other than the clocks and the scan enable, gets a buffer tree by
+script (``fanout_trees.tcl``): its loads in compact groups of at most 24,
+a buffer at each group's centre, and groups of those buffers again. These
+are the merge stages' grants and selects and a few wide enables. Slew
+repair had strung them through chains of up to thirteen buffers, 800 ps on
+the global routes. Repairs may size the tree's buffers.
 
 Since neither the placer's nor sign-off's placement check can see the L, a
 check of our own holds every standard cell of the top against the L outline

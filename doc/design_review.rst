@@ -1,13 +1,15 @@
 Design review
 =============
 
-The plan was reviewed three times against the requirements alone. The R
+The plan was reviewed four times against the requirements alone. The R
 rows were worked through on the plan before any RTL existed; the C rows came
 from a second reading of the plan, with nothing run, while the RTL was
 being written; the D rows from a reading of the floorplan change that the
 first routed cluster called for (the 40 x 70 um notch, the tile abstract
 solid below M6, the spine kept for the clock trunk), with the plan's
-documents alone. Each row is a case that failed on the plan as it then
+documents alone; the E rows from a reading of the pocket change after the
+RTL freeze (copies of the load beat, sliced read selects, pockets split by
+stage), again with the requirements and the changed documents alone. Each row is a case that failed on the plan as it then
 stood. The fix column says how the specification answers it, and the last
 column names the bench run, test or flow run that covers it now. Bench
 runs are the plusargs of the cluster testbench.
@@ -204,4 +206,54 @@ runs are the plusargs of the cluster testbench.
        the share at 1x, the spine's M5 feed up to 136 um.
      - minor
      - Corrected in the plan.
+     - reading of the plan
+   * - E1
+     - The three copies of a load stage's output register share their
+       input, enable and clock, so synthesis may merge them back into one
+       register per bit, and neither equivalence nor the bench would see it.
+     - serious
+     - Synthesis keeps every register by name. A check counts each
+       stage's copies and each wide queue's select registers in the
+       synthesized netlist.
+     - ``make check-copies`` in CI, seen to fail on the netlist with row
+       1's right-hand copy deleted
+   * - E2
+     - The sliced one-hot read select had no stated reset, and a slice
+       that came up two-hot or empty would corrupt every beat read from
+       that queue.
+     - serious
+     - Every slice resets to entry 0 with the queue's pointers, and all
+       slices rotate on the one take (specification, *Load path*). Beats
+       are compared bit by bit with the model.
+     - ``make xcheck`` (no control output unknown after reset); every bench
+       run's data checks; cluster mutants
+   * - E3
+     - The floorplan left 2,990 overflowing gcell edges at the layers'
+       usable capacity while the route stage allows none, and gave no
+       usable share per layer.
+     - serious
+     - The usable share of each layer is measured on the routed cluster
+       (``scripts/layer_use.py``) and set in the flow's global route, which
+       stops on overflow.
+     - cluster global route at the usable shares (runs/cluster_pockets.rst)
+   * - E4
+     - Stage 3 keeps no tile mask in its copies, so as written a beat for
+       tile 4 alone could also reach tile 3.
+     - minor
+     - The mask is decoded into one pending bit per destination as the
+       beat enters the queue (specification, *Load path*), and only those
+       destinations are sent to.
+     - ``test=backpressure``, ``test=kernels``
+   * - E5
+     - The copies load on every beat, about 1,300 more flop loads a cycle
+       under the power-virus workload, in the pockets beside the spine.
+     - minor
+     - Accepted: separate enables per copy would be equivalent at the
+       ports and leave mutants that no test can kill. The power is counted.
+     - cluster power and IR on the changed RTL
+   * - E6
+     - The pocket table counts one output register, and the fanout trees of
+       the wide selects are described nowhere.
+     - minor
+     - The table notes the copies; *Placement* describes the trees.
      - reading of the plan

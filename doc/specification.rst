@@ -317,7 +317,12 @@ stage sends the head beat to each of its two tiles and to the next stage
 up, where the tile mask names any tile further up, once each destination
 has a credit, and keeps a sent bit for each destination. A stalled tile
 therefore holds only the beats addressed to it and those behind them.
-Stage 3 has no stage above it and no up copy.
+Stage 3 has no stage above it and no up copy. The destinations of a beat
+are decoded from its tile mask as it enters the queue and kept beside it,
+so the tiles' copies need no mask. A queue of 260 bits or more reads
+through a one-hot select held once for each eighth of the word; every
+slice resets to entry 0 with the queue's pointers and all slices rotate
+together when a beat is taken.
 
 Result path
 ~~~~~~~~~~~

@@ -45,7 +45,7 @@ run tile-equivalence make equiv-tile
 
 # Early sign-off of each level's constraints
 run tile-early signoff run signoff/conv_tile.toml --early build/conv_tile/place.def -j 4 --out build/ci/tile-early
-run cluster-synthesis make synth-cluster
+run cluster-synthesis make synth-cluster check-copies
 run cluster-early signoff run signoff/conv_cluster.toml --early build/conv_cluster/synth/conv_cluster.v -j 4 --out build/ci/cluster-early
 
 wait $tile_function $cluster_function $cluster_coverage
