@@ -104,7 +104,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's scan flops are stitched behind the tiles' chains in the layout, after synthesis"
 
-# The workload runs the ring at its signed-off 10 ns. The bump feed points
-# are in signoff/conv_cluster.power.toml, written by the grid stage.
+# The workload runs the ring at its signed-off 10 ns. Configuring eight tiles
+# over that ring takes about 23 us of the 26 us run, with the core idle, so
+# power is taken over the steady window that the bench prints, as for the
+# tile. The bump feed points are in signoff/conv_cluster.power.toml, written
+# by the grid stage.
 [power]
 workload = "test=workload +ring_ns=10"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
