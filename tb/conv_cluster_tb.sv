@@ -858,8 +858,10 @@ module conv_cluster_tb;
   // Power virus: every lane one nonzero per brick, random operands, one pass
   // of 16 items so that the weights load once, and the load stream offered
   // without gaps. Each window group of a tile then takes 8 x 16 cycles and
-  // 8 words per lane, so the banks fill at the stream's full rate for the
-  // first half of the job, which holds the steady window.
+  // 8 words per lane, so the stream runs ahead of compute at its full rate.
+  // Power is taken over the steady window below, so the job has 20 groups to
+  // keep the stream running past that window's end, and the run fails if the
+  // stream ends inside it.
   //
   // Utilization is measured at the result port. A tile's steady window runs
   // from the edge that takes its res_last beat of window group 1 to the edge
@@ -867,7 +869,7 @@ module conv_cluster_tb;
   // to 7, which the model counts. The figure is the sum of those counts over
   // the eight tiles, divided by 2 per lane per cycle times the sum of the
   // windows' lengths.
-  localparam int WORKLOAD_GROUPS = 16;
+  localparam int WORKLOAD_GROUPS = 20;
   localparam int STEADY_FROM = 1;
   localparam int STEADY_TO = 7;
 
@@ -883,6 +885,7 @@ module conv_cluster_tb;
     int last_tile;
     longint window_start;
     longint window_end;
+    longint stream_beats;
     l = make_layer(1, 1, 1, 0, 0, LANES * WORKLOAD_GROUPS, 1, LANES * WORKLOAD_GROUPS, 0, 1, 8, 16, 16);
     for (int t = 0; t < TILES; t++) begin
       void'(new_job(t, l));
@@ -895,6 +898,7 @@ module conv_cluster_tb;
     end
     add_shared_streams(8'hFF, 1'b0, 1);
     merge_streams(8'h00, 0);
+    stream_beats = load_queue.size();
     for (int t = 0; t < TILES; t++) begin
       expect_job(t);
       configure_tile(t);
@@ -947,6 +951,10 @@ module conv_cluster_tb;
       $display("FIGURE steady_load_beats_per_cycle %0.3f",
                real'(group_loads[last_tile][STEADY_TO] - group_loads[first_tile][STEADY_FROM]) /
                real'(window_end - window_start));
+      checks++;
+      if (group_loads[last_tile][STEADY_TO] >= stream_beats)
+        fail($sformatf("the load stream ended before the steady window closed: all %0d beats taken by then",
+                       stream_beats));
     end
     check_job_end(0);
     check_job_end(TILES - 1);
