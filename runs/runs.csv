@@ -51,3 +51,8 @@ cluster-route-4,c037a6e,conv_cluster,final,-222.5,-1855.3,5.7,2,96147,,,as clust
 cluster-ir-2,c037a6e,conv_cluster,sign-off power ir,,,,,,,,power 681.9 mW with each tile at 84.78 mW; IR VDD 1.009% VSS 0.902% against 1.6%; sum with the tile 2.085% VDD and 1.798% VSS at 1.25x against 3% (make target-ir-sum); see ir_hot_spots.rst
 cluster-probe-w56,78c3494,conv_cluster,global route probe,,,,45420,,,,notch 56 x 70 um (scratch change of the tile floorplan not committed); global route with usable capacity 45420 overflowing edges against 13521 at 40 um wide; see cluster_pockets.rst
 cluster-drc-1,c037a6e,conv_cluster,sign-off drc,,,,,,,,drc on cluster-route-4 over 542 of the die's 2706 windows in 3756 s: 12 rules fail on the unfinished routing (M4.W.3 12549 M4.S.2 8514 M5.S.2 2020 M6.S.2 2002 V6/V5/V4 cut spacing about 1000 each); the V6 cut-spacing markers lie in the pockets (1341 against 48 elsewhere)
+cluster-power-1,5e8241a,conv_cluster,sign-off power,,,,,,,,power over the bench's steady window on a copy of cluster-route-4 with the 16-group workload: 699.9 mW with each tile at 84.78 mW; the top's cells 21.66 mW against 3.65 mW averaged over the whole run in cluster-ir-2; see cluster_power_activity.rst
+cluster-ir-3,5e8241a,conv_cluster,sign-off power ir,,,,,,,,as cluster-power-1 with ir: 699.9 mW; IR VDD 1.022% VSS 1.392% against 1.6%; worst VSS now at the spine repeaters above pocket 0
+tile-power-1,2c31480,conv_tile,sign-off power,,,,,,,,20-group workload on the layout of tile-signoff-3: 85.00 mW against 84.78 mW; power only (SIGNOFF PARTIAL)
+cluster-power-2,2c31480,conv_cluster,sign-off power,,,,,,,,20-group workload with tile-power-1 as the tile's report: the top's cells 24.22 mW but the partial tile report was not taken and the tiles counted at their Liberty's 0 mW; stopped before ir
+cluster-ir-4,2c31480,conv_cluster,sign-off power ir,,,,,,,,20-group workload over the steady window: 702.5 mW with each tile at 84.78 mW (tile-signoff-3); the top's cells 24.22 mW; IR VDD 1.095% VSS 1.575% against 1.6% (11.03 mV at load_slew8753 above pocket 0); sum with tile-signoff-4 2.193% VDD and 2.641% VSS at 1.25x against 3%
