@@ -49,9 +49,13 @@ free_pockets
 
 # Repair on the routed estimates, rerouting the nets that it touches. The
 # notch cells are freed for the repair and packed again after it.
-repair_timing -setup
+# Setup repair changes the cells of failing paths alone. Its finishing step
+# sizes every cell together and buffered 23,343 nets against switching
+# neighbours over the tiles, which no limit asks for, and left the worst
+# slack at -185 ps where the step before had reached +24 ps.
+repair_timing -setup -few_cells
 repair_timing -hold -hold_margin 5
-repair_timing -setup
+repair_timing -setup -few_cells
 settle_pockets
 detailed_placement
 global_route -end_incremental
