@@ -207,6 +207,13 @@ trim_drifted
 # Top flops join the chains behind tile 7, leaf by leaf
 cluster_scan_stitch u_tile7 $build/scan_chains.txt
 
+# The scan outputs' port buffers now take the chains, and are kept as well
+foreach bterm [$block getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+        [[lindex [[$bterm getNet] getITerms] 0] getInst] setDoNotTouch 1
+    }
+}
+
 # Port budgets count from the tree's mean arrival from here on
 set ::clock_tree_built 1
 read_sdc $::env(CLUSTER_SDC)
