@@ -52,7 +52,7 @@ $(CLUSTER_BUILD)/pockets.places: $(CLUSTER_BUILD)/pockets.stamp
 	$(call pnr,flow/conv_cluster/pockets.tcl,$(CLUSTER_BUILD)/pockets.log)
 
 $(CLUSTER_BUILD)/place.stamp: $(CLUSTER_BUILD)/pockets.places FORCE
-	$(call stamp,$@,$< $(CLUSTER_BUILD)/pdn.odb flow/conv_cluster/place.tcl flow/conv_cluster/port_buffers.tcl $(CLUSTER_COMMON),)
+	$(call stamp,$@,$< $(CLUSTER_BUILD)/pdn.odb flow/conv_cluster/place.tcl flow/conv_cluster/port_buffers.tcl flow/conv_cluster/scan_enable.tcl $(CLUSTER_COMMON),)
 
 $(CLUSTER_BUILD)/place.odb: $(CLUSTER_BUILD)/place.stamp
 	$(call pnr,flow/conv_cluster/place.tcl,$(CLUSTER_BUILD)/place.log)

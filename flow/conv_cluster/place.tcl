@@ -37,8 +37,9 @@ settle_pockets
 # push the stages' logic out of the notches again, so none is run.
 detailed_placement
 
-# Port buffers, placed by script before repair
+# Port buffers and the scan enable's tree, placed by script before repair
 source flow/conv_cluster/port_buffers.tcl
+source flow/conv_cluster/scan_enable.tcl
 
 # Repairs put buffers along straight lines, often over a tile, and the
 # legaliser then moves them aside; a second round mends what that cost
