@@ -1,14 +1,15 @@
 # Buffer trees for the spine stages' wide selects and enables
 #
 # Slew repair strung the 260-bit merge selects through chains of up to
-# thirteen buffers, 800 ps on the global routes. Each signal net with more
+# thirteen buffers, 800 ps on the global routes, and each queue slice's
+# one-hot select of 33 loads through seven. Each signal net with more
 # than fanout_limit loads gets a tree instead: loads in compact groups of
 # at most leaf_size, a buffer at each group's centre, and groups of those
 # buffers again until the driver sees few enough. Clock nets and the scan
 # enable (the nets into scan-enable pins) are left to their own trees.
 
-set fanout_limit 64
-set leaf_size 24
+set fanout_limit 24
+set leaf_size 12
 set tree_cell BUFx6f_ASAP7_75t_L
 
 # Groups of at most limit items {object x y}, halving the longer side of
