@@ -1,5 +1,6 @@
-# Scan enable tree: a trunk up the spine with a buffer at the foot and the
-# head of each pocket, and branch and leaf buffers over groups of nearby sinks
+# Scan enable tree: a chain up the spine with a buffer at the foot and the
+# head of each pocket, a pocket buffer at the centre of the pocket's
+# branches, and branch and leaf buffers over groups of nearby sinks
 
 set block [ord::get_db_block]
 set trunk_cell BUFx16f_ASAP7_75t_L
@@ -131,13 +132,15 @@ dict for {area items} $leaves {
     }
 }
 
-# Trunk: on the spine's centre line, from pocket 3 down to the south strip.
-# Each pocket's trunk buffer stands at the pocket's foot and drives the
-# pocket's branches and a repeater at its head, which drives the trunk
-# buffer of the pocket above. A single buffer a pocket had to drive the
-# 199 um from pocket to pocket, which took the slew at the next one to
-# 230 ps on placement estimates; the repeater leaves 125 um. The port's
-# buffer drives the strip's trunk buffer at the spine's foot.
+# Trunk: a chain of buffers on the spine's centre line, from the south strip
+# up to pocket 3, with one at the foot and one at the head of each pocket.
+# A hop between pockets (125 um) has only the next buffer as its load, and
+# each foot buffer also drives a buffer at the centre of its pocket's
+# branches, which drives them. Where the trunk buffers drove the branches
+# themselves, their nets spanned the pocket as well as the hop, and the slew
+# reached 274 ps on the global routes. The strip's trunk buffer stands at
+# the spine's foot and drives the strip's branches, and the port's buffer
+# drives it.
 set left [[$block findInst u_tile0] getBBox]
 set right [[$block findInst u_tile7] getBBox]
 set spine_mid [expr {([$left xMax] + [$right xMin]) / 2}]
@@ -148,24 +151,26 @@ set above ""
 foreach area [concat $pockets [list $strip]] {
     if {![dict exists $branches $area]} continue
     set loads [dict get $branches $area]
-    lassign [lindex $packed_areas $area] x0 y0 x1 y1
+    set items [lmap iterm $loads {
+        set box [[$iterm getInst] getBBox]
+        list $iterm [$box xCenter] [$box yCenter]
+    }]
+    lassign [centre $items] x y
     if {$area == $strip} {
-        set ys [lmap iterm $loads {[[$iterm getInst] getBBox] yCenter}]
-        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-        set name strip
-    } else {
-        set y [expr {$y0 + $inset}]
-        set name pocket$area
         if {$above ne ""} {
-            set repeater [tree_buffer $trunk_cell scan_en_repeater_$name $spine_mid [expr {$y1 - $inset}] $root [list $above]]
-            set above [$repeater findITerm A]
+            lappend loads $above
         }
+        set above [[tree_buffer $trunk_cell scan_en_trunk_strip $spine_mid $y $root $loads] findITerm A]
+        continue
     }
+    lassign [lindex $packed_areas $area] x0 y0 x1 y1
+    set foot_loads [list [[tree_buffer $trunk_cell scan_en_pocket$area $x $y $root $loads] findITerm A]]
     if {$above ne ""} {
-        lappend loads $above
+        set head [tree_buffer $trunk_cell scan_en_head_pocket$area $spine_mid [expr {$y1 - $inset}] $root [list $above]]
+        lappend foot_loads [$head findITerm A]
     }
-    set inst [tree_buffer $trunk_cell scan_en_trunk_$name $spine_mid $y $root $loads]
-    set above [$inst findITerm A]
+    set foot [tree_buffer $trunk_cell scan_en_foot_pocket$area $spine_mid [expr {$y0 + $inset}] $root $foot_loads]
+    set above [$foot findITerm A]
 }
 
 # Repairs leave the tree as built
@@ -188,7 +193,7 @@ foreach inst [$block getInsts] {
 $root setDoNotTouch 1
 set names [lmap inst $tree {$inst getName}]
 puts "scan enable: [join [lmap {kind count} $kinds {expr {"$count $kind"}}] {, }] sinks"
-puts "scan enable: [llength $tree] buffers, [llength [lsearch -all $names scan_en_trunk*]] trunk buffers and [llength [lsearch -all $names scan_en_repeater*]] repeaters on the spine, $branch_count branches, $leaf_count leaves and [llength $tile_pins] at the tiles' pins"
+puts "scan enable: [llength $tree] buffers, [llength [lsearch -all -regexp $names {^scan_en_(trunk|foot|head|pocket)}]] on the trunk, $branch_count branches, $leaf_count leaves and [llength $tile_pins] at the tiles' pins"
 
 # Levels of buffers from the pin, the port's own included
 set levels 0
