@@ -256,6 +256,20 @@ Pins
      - M4
      - 0.384 um apart, centred in the south strip's height
 
+Every port but the two clocks has a buffer of its own, so that no port
+meets logic directly. The buffers go in at the placement stage before any
+repair (``flow/conv_cluster/port_buffers.tcl``), each in the free place
+nearest to its pin, and are locked there and marked dont_touch together with
+the wire to the pin, so that later repairs neither remove, resize nor move
+them. They are ``BUFx4`` cells, the drive that the constraints assume
+outside, except the ``BUFx12f`` on ``scan_en``, which drives the scan
+enable's trunk along the strip. The placer's ``buffer_ports`` leaves out an
+input held by case analysis, so ``scan_en`` gets its buffer from
+``insert_buffer``. The scan outputs keep the buffer that ties them low in
+the RTL, since the scan chains' last flops are stitched into it at the
+clock tree stage, and it is marked dont_touch after that. Every buffer
+stands within 1.2 um of its pin (cluster-cts-ports-1).
+
 Power grid
 ----------
 
@@ -417,6 +431,75 @@ every chain in shift order.
    * - 3
      - ``ring_clk``
      - 122
+
+Scan enable
+-----------
+
+``scan_en`` reaches 14,216 scan flops, the test enables of 52 clock gates
+and the eight tiles' pins. The layout tool's timer gives a net held by case
+analysis no slew, so its repairs never saw the enable's slew and only
+buffered it for load and length: 5,771 buffers in 37 levels, fanouts up to
+493 and 1.7 ns of slew at SS on the global routes (cluster-grt-ports-0).
+The tree is therefore built by script (``flow/conv_cluster/scan_enable.tcl``)
+after the first legal placement and before repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 8 64
+
+   * - Level
+     - Cell
+     - Count
+     - Place and loads
+   * - Port
+     - ``BUFx12f``
+     - 1
+     - beside the pin on the west edge; the strip's trunk buffer
+   * - Strip trunk
+     - ``BUFx16f``
+     - 1
+     - spine's foot; the strip's branches and pocket 0's foot buffer
+   * - Foot
+     - ``BUFx16f``
+     - 4
+     - spine's centre line at the pocket's foot; the pocket buffer and the
+       head buffer
+   * - Head
+     - ``BUFx16f``
+     - 3
+     - spine's centre line at the head of pockets 0 to 2; the foot buffer
+       of the pocket above, 125 um away
+   * - Pocket
+     - ``BUFx16f``
+     - 4
+     - centre of the pocket's branches; those branches
+   * - Branch
+     - ``BUFx8``
+     - 30
+     - centre of its group; up to 16 leaves of one pocket or the strip
+   * - Leaf
+     - ``BUFx8``
+     - 457
+     - centre of its group; up to 32 sinks, or one tile's pin
+
+Groups are formed by halving the longer side of their bounding box until
+each holds no more than its fanout, so they stay compact, and the packing of
+the pockets then legalises every buffer near its place. A hop between
+pockets carries only the next buffer, because a trunk buffer that also drove
+its pocket's branches reached 274 ps of slew on the global routes. The
+tree's buffers and nets are dont_touch, except the eight nets to the tile
+pins, which the clock tree and routing stages must reconnect when they take
+the tiles out.
+
+The stage lifts the case analysis for a check of the tree at SS and stops
+if a slew or load is over its limit. The constraints set no slew limit, so
+the Liberty's 320 ps applies, and neither they nor the Liberty limit
+fanout. After the clock tree (cluster-cts-ports-1) the tree has 12 levels,
+its worst slew is 123 ps on placement estimates and 151 ps on the global
+routes (cluster-grt-ports-1), and the enable reaches its sinks 0.70 ns after
+the pin at SS, against the 4.85 ns that the shift mode leaves it. In the
+functional mode the enable is held at 0, so its 450 ps budget there is not
+timed.
 
 Routing and GDS
 ---------------

@@ -51,3 +51,9 @@ cluster-route-4,c037a6e,conv_cluster,final,-222.5,-1855.3,5.7,2,96147,,,as clust
 cluster-ir-2,c037a6e,conv_cluster,sign-off power ir,,,,,,,,power 681.9 mW with each tile at 84.78 mW; IR VDD 1.009% VSS 0.902% against 1.6%; sum with the tile 2.085% VDD and 1.798% VSS at 1.25x against 3% (make target-ir-sum); see ir_hot_spots.rst
 cluster-probe-w56,78c3494,conv_cluster,global route probe,,,,45420,,,,notch 56 x 70 um (scratch change of the tile floorplan not committed); global route with usable capacity 45420 overflowing edges against 13521 at 40 um wide; see cluster_pockets.rst
 cluster-drc-1,c037a6e,conv_cluster,sign-off drc,,,,,,,,drc on cluster-route-4 over 542 of the die's 2706 windows in 3756 s: 12 rules fail on the unfinished routing (M4.W.3 12549 M4.S.2 8514 M5.S.2 2020 M6.S.2 2002 V6/V5/V4 cut spacing about 1000 each); the V6 cut-spacing markers lie in the pockets (1341 against 48 elsewhere)
+cluster-place-ports-0,02d1602,conv_cluster,placement,96.7,0.0,,,,55160,,flow of 02d1602 rebuilt as the baseline for cluster_ports.rst; 571 of 575 ports meet logic before repair
+cluster-cts-ports-0,02d1602,conv_cluster,cts,31.8,0.0,-2.7,,,,,scan enable 5771 buffers in 37 levels fanout 493 worst slew 1008.6 ps at SS; shift setup 250.7 ps hold -2.7 ps; see cluster_ports.rst
+cluster-grt-ports-0,02d1602,conv_cluster,global route,-368.2,-7316.0,-0.2,1,,55906,9136,bars lowered to -1000 ps; 207 ports meet logic; scan enable worst slew 1720.2 ps at SS; see cluster_ports.rst
+cluster-place-ports-1,a99afa4,conv_cluster,placement,94.6,0.0,,,,50529,,575 port buffers within 1.15 um of their pins; scan enable tree of 499 buffers in 12 levels
+cluster-cts-ports-1,a99afa4,conv_cluster,cts,36.3,0.0,7.6,,,,,no port meets logic; scan enable worst slew 122.6 ps and insertion 0.70 ns at SS; shift setup 222.1 ps hold 7.6 ps; see cluster_ports.rst
+cluster-grt-ports-1,a99afa4,conv_cluster,global route,-84.0,-210.8,11.5,1,,47807,8578,bars lowered to -1000 ps; first-route overflow 32821 tracks against 62590; scan enable worst slew 151.4 ps at SS; see cluster_ports.rst
