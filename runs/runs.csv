@@ -58,3 +58,9 @@ cluster-ir-3,5e8241a,conv_cluster,sign-off power ir,,,,,,,,as cluster-power-1 wi
 tile-power-1,2c31480,conv_tile,sign-off power,,,,,,,,20-group workload on the layout of tile-signoff-3: 85.00 mW against 84.78 mW; power only (SIGNOFF PARTIAL)
 cluster-power-2,2c31480,conv_cluster,sign-off power,,,,,,,,20-group workload with tile-power-1 as the tile's report: the top's cells 24.22 mW but the partial tile report was not taken and the tiles counted at their Liberty's 0 mW; stopped before ir
 cluster-ir-4,2c31480,conv_cluster,sign-off power ir,,,,,,,,20-group workload over the steady window: 702.5 mW with each tile at 84.78 mW (tile-signoff-3); the top's cells 24.22 mW; IR VDD 1.095% VSS 1.575% against 1.6% (11.03 mV at load_slew8753 above pocket 0); sum with tile-signoff-4 2.193% VDD and 2.641% VSS at 1.25x against 3%
+cluster-place-ports-0,02d1602,conv_cluster,placement,96.7,0.0,,,,55160,,flow of 02d1602 rebuilt as the baseline for cluster_ports.rst; 571 of 575 ports meet logic before repair
+cluster-cts-ports-0,02d1602,conv_cluster,cts,31.8,0.0,-2.7,,,,,scan enable 5771 buffers in 37 levels fanout 493 worst slew 1008.6 ps at SS; shift setup 250.7 ps hold -2.7 ps; see cluster_ports.rst
+cluster-grt-ports-0,02d1602,conv_cluster,global route,-368.2,-7316.0,-0.2,1,,55906,9136,bars lowered to -1000 ps; 207 ports meet logic; scan enable worst slew 1720.2 ps at SS; see cluster_ports.rst
+cluster-place-ports-1,a99afa4,conv_cluster,placement,94.6,0.0,,,,50529,,575 port buffers within 1.15 um of their pins; scan enable tree of 499 buffers in 12 levels
+cluster-cts-ports-1,a99afa4,conv_cluster,cts,36.3,0.0,7.6,,,,,no port meets logic; scan enable worst slew 122.6 ps and insertion 0.70 ns at SS; shift setup 222.1 ps hold 7.6 ps; see cluster_ports.rst
+cluster-grt-ports-1,a99afa4,conv_cluster,global route,-84.0,-210.8,11.5,1,,47807,8578,bars lowered to -1000 ps; first-route overflow 32821 tracks against 62590; scan enable worst slew 151.4 ps at SS; see cluster_ports.rst
