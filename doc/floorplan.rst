@@ -131,8 +131,12 @@ Pins
      - clocks and resets, credits, ``res_valid``, ``res_last``, ``res_data``,
        ring and scan ports
 
-Pins are 0.24 um long, two tracks (0.096 um) apart, and end on the notch
-edge. On M5 a pin skips every place within 0.2 um of a supply stripe pair,
+Pins are 0.24 um long and end on the notch edge. On the north edge they
+stand two tracks (0.096 um) apart, and on the east edge four (0.192 um), so
+that the 291 pins there take 56 um of the 70 um edge. At two tracks they
+took 28 um, and the cluster's router, reaching each pin along its track and
+turning up to M5 beside it, could not stagger its vias: 2,800 markers stood
+beside each pin column (M4 spacing and V4 cut spacing). On M5 a pin skips every place within 0.2 um of a supply stripe pair,
 where it would have no track to leave by on its own layer. The supply pins
 are the M6 stripes.
 

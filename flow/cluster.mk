@@ -75,16 +75,17 @@ $(CLUSTER_BUILD)/cts.odb: $(CLUSTER_BUILD)/cts.stamp
 	$(call pnr,flow/conv_cluster/cts.tcl,$(CLUSTER_BUILD)/cts.log)
 
 $(CLUSTER_BUILD)/grt.stamp: $(CLUSTER_BUILD)/cts.odb FORCE
-	$(call stamp,$@,$< flow/conv_cluster/grt.tcl flow/conv_cluster/clock_chains.tcl $(CLUSTER_COMMON),$(CLUSTER_GRT_SETUP_PS) $(CLUSTER_GRT_HOLD_PS))
+	$(call stamp,$@,$< flow/conv_cluster/grt.tcl flow/conv_cluster/clock_chains.tcl $(CLUSTER_COMMON),$(CLUSTER_GRT_SETUP_PS) $(CLUSTER_GRT_HOLD_PS) $(CLUSTER_GRT_OVERFLOW))
 
 # The global routes are judged before detailed routing; CLUSTER_GRT_SETUP_PS
 # and CLUSTER_GRT_HOLD_PS lower the bars for a pass that must reach the GDS
 # regardless
 CLUSTER_GRT_SETUP_PS ?=
+CLUSTER_GRT_OVERFLOW ?=
 CLUSTER_GRT_HOLD_PS ?=
 
 $(CLUSTER_BUILD)/grt.odb: $(CLUSTER_BUILD)/grt.stamp
-	$(call pnr,flow/conv_cluster/grt.tcl,$(CLUSTER_BUILD)/grt.log,CLUSTER_GRT_SETUP_PS=$(CLUSTER_GRT_SETUP_PS) CLUSTER_GRT_HOLD_PS=$(CLUSTER_GRT_HOLD_PS))
+	$(call pnr,flow/conv_cluster/grt.tcl,$(CLUSTER_BUILD)/grt.log,CLUSTER_GRT_SETUP_PS=$(CLUSTER_GRT_SETUP_PS) CLUSTER_GRT_HOLD_PS=$(CLUSTER_GRT_HOLD_PS) CLUSTER_GRT_OVERFLOW=$(CLUSTER_GRT_OVERFLOW))
 
 $(CLUSTER_BUILD)/route.stamp: $(CLUSTER_BUILD)/grt.odb FORCE
 	$(call stamp,$@,$< flow/conv_cluster/route.tcl $(CLUSTER_COMMON),)

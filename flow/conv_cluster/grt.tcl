@@ -91,13 +91,25 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 
+# Detailed routing starts only where a route of the whole design made
+# afresh keeps every gcell edge within the usable shares. The check routes
+# a copy; the routes from which the chains were trimmed stay, since a new
+# route of the clock nets moved notch offsets by up to 69 ps. Edges over
+# the shares are counted from its report.
+check_routability -report_file $build/reports/congestion_final.rpt
+set report [open $build/reports/congestion_final.rpt]
+set overflow [regexp -all -line {^violation type:} [read $report]]
+close $report
+puts "grt: $overflow gcell edges over the usable shares in a fresh route"
+
 notch_report grt
 cluster_report grt
 
 # Judged here, before detailed routing: a layout that still misses setup by
 # over 5% of the period (47 ps), or hold at all, is saved apart and goes no
 # further. A pass that must reach the GDS whatever its timing sets lower
-# bars in CLUSTER_GRT_SETUP_PS and CLUSTER_GRT_HOLD_PS, and its record says so.
+# bars in CLUSTER_GRT_SETUP_PS, CLUSTER_GRT_HOLD_PS and CLUSTER_GRT_OVERFLOW,
+# and its record says so.
 set setup_bar -47.0
 set hold_bar 0.0
 if {[info exists ::env(CLUSTER_GRT_SETUP_PS)] && $::env(CLUSTER_GRT_SETUP_PS) ne ""} {
@@ -109,8 +121,12 @@ if {[info exists ::env(CLUSTER_GRT_HOLD_PS)] && $::env(CLUSTER_GRT_HOLD_PS) ne "
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "grt: setup %.1f ps and hold %.1f ps on the global routes, against bars of %.1f and %.1f ps" $setup $hold $setup_bar $hold_bar]
-if {$setup < $setup_bar || $hold < $hold_bar} {
+set overflow_bar 0
+if {[info exists ::env(CLUSTER_GRT_OVERFLOW)] && $::env(CLUSTER_GRT_OVERFLOW) ne ""} {
+    set overflow_bar $::env(CLUSTER_GRT_OVERFLOW)
+}
+if {$setup < $setup_bar || $hold < $hold_bar || $overflow > $overflow_bar} {
     save_stage grt_rejected
-    error [format "grt: setup %.1f ps, hold %.1f ps on the global routes; detailed routing is not started" $setup $hold]
+    error [format "grt: setup %.1f ps, hold %.1f ps and %d edges over the usable shares on the global routes; detailed routing is not started" $setup $hold $overflow]
 }
 save_stage grt

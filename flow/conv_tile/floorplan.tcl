@@ -256,8 +256,11 @@ foreach row [$db_block getRows] {
 # Ports on the two notch edges. The load stream enters through the notch's
 # north edge on M5 and heads north into the weight channel; the result
 # stream, credits, ring, scan, clocks and resets leave through its inner
-# vertical edge on M4 into the 16 um channel. Pins sit two tracks apart,
-# starting at the reflex corner and running away from it.
+# vertical edge on M4 into the 16 um channel. Pins start at the reflex
+# corner and run away from it, two tracks apart on the north edge and four
+# on the inner edge. At two tracks, the inner edge's 291 pins took 28 um,
+# and the cluster's router left 2,800 markers beside each pin column (M4
+# spacing and V4 cut spacing, with no room to stagger the vias up to M5).
 proc port_bits {pattern} {
     set names {}
     foreach bterm [[ord::get_db_block] getBTerms] {
@@ -303,7 +306,7 @@ set x [expr {$inner_x - $inward * 0.5}]
 set x [expr {$x - fmod($x, 0.048) + 0.012}]
 pins_along $load_ports M5 $x [expr {$notch_h + $pin_length / 2}] [expr {-$inward * 0.096}] 0 [list 0.024 $pin_length]
 set y [expr {$notch_h - 0.5 - fmod($notch_h - 0.5, 0.048) + 0.012}]
-pins_along $side_ports M4 [expr {$inner_x + $inward * $pin_length / 2}] $y 0 -0.096 [list $pin_length 0.024]
+pins_along $side_ports M4 [expr {$inner_x + $inward * $pin_length / 2}] $y 0 -0.192 [list $pin_length 0.024]
 
 # Pin strips. The cluster sees the tile as solid on M1 to M6 but for a window
 # around each pin, so inside a strip as deep as the pins (and a spacing more)
