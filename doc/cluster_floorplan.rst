@@ -415,15 +415,6 @@ tile drifts past 10 ps in the legaliser is trimmed again. The routed wires
 move the trunk and the tree apart by tens of picoseconds, so the chains are
 trimmed once more on the global routes.
 
-The notch flops do not all face the same way. The load stage's copies
-launch into the tile, where a copy clocked after the port register is safe
-for hold, and the merge stage's tile queues capture from it, where a queue
-clocked before the port register is. So before the chains are trimmed, each
-load stage's gated clock waits behind ``BUFx2`` buffers until its copies come
-20 ps at FF after the tile queues of its row, and the trimming, which makes
-the worst offset least, then puts the port registers between the two, about
-10 ps from each. With one offset for both, hold repair put 1,536 buffers on
-the right-hand queues alone.
 
 Each tile's ring clock pin hangs on the nearest net of the ring tree through
 a chain that repeats the wire every 60 um. The ring hops run from tile to

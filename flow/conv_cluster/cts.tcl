@@ -163,57 +163,6 @@ while {$least < 10.0 && $root_delays < 12} {
 }
 puts [format "cts: %d delay buffers at the tree's root, least notch offset %.1f ps" $root_delays $least]
 
-# The load beat's copies launch into the tiles and the merge queues capture
-# from them, so hold is safest with the copies a little later than the
-# tiles' port registers and the queues a little earlier. Each load stage's
-# gated clock waits behind delay buffers until its copies come 20 ps at FF
-# after the merge stage's tile queues of the same row; the chains below then
-# put the port registers between the two. With one offset for both, hold
-# repair put 1,536 buffers on the right-hand queues alone.
-proc stage_flops {prefix} {
-    set found {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        set name [string map {\\ {}} [$inst getName]]
-        if {[string first $prefix $name] == 0 && [string match SDF* [[$inst getMaster] getName]]} {
-            lappend found $inst
-        }
-    }
-    return $found
-}
-proc mean_arrival {flops scene} {
-    set arrivals {}
-    foreach inst $flops {
-        set arrival [clock_arrival [$inst getName]/CLK $scene]
-        if {$arrival ne ""} {
-            lappend arrivals $arrival
-        }
-    }
-    mean $arrivals
-}
-for {set row 0} {$row < 4} {incr row} {
-    set copies [concat [stage_flops "gen_row\[$row\].u_load.left_copy"] [stage_flops "gen_row\[$row\].u_load.right_copy"]]
-    set queues [concat [stage_flops "gen_row\[$row\].u_merge.u_left_queue."] [stage_flops "gen_row\[$row\].u_merge.u_right_queue."]]
-    set gate ""
-    foreach inst [$block getInsts] {
-        if {[string map {\\ {}} [$inst getName]] eq "gen_row\[$row\].u_load.u_beat_cg.u_icg"} {
-            set gate $inst
-        }
-    }
-    if {$gate eq "" || ![llength $copies] || ![llength $queues]} {
-        error "cts: row $row has no load copies, tile queues or beat clock gate"
-    }
-    set box [$gate getBBox]
-    for {set step 0} {$step < 4} {incr step} {
-        set gap [expr {[mean_arrival $copies ff] - [mean_arrival $queues ff]}]
-        if {$gap >= 20.0} break
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins "[$gate getName]/CLK"] \
-            -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]] \
-            -buffer_name core_clk_copy_delay$row -net_name core_clk_copy_delay$row
-        estimate_parasitics -placement
-    }
-    puts [format "cts: row %d, load copies %+.1f ps from the tile queues at FF after %d delay buffers" $row $gap $step]
-}
-
 foreach index {0 1 2 3 4 5 6 7} {
     calibrate_chain u_tile$index
 }

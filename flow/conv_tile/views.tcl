@@ -50,9 +50,13 @@ proc solid_abstract {written out} {
     foreach layer [concat $metals $cuts] {
         set rects($layer) $l_shape
     }
-    # The pin strips: the floorplan keeps the layers above and below each
-    # pin layer empty there, so the cluster may reach a pin by a via too
-    set across {M4 {M3 V3 V4 M5} M5 {M4 V4 V5}}
+    # The pin strips stay solid on the layers above and below each pin
+    # layer, so the cluster reaches every pin along its own track. With those
+    # layers open, the cluster's router took each M4 pin by a via and ran
+    # all of them up on M5 inside the 0.34 um strip: 2,050 markers beside
+    # each column of result pins. The floorplan still keeps the tile's own
+    # vias out of the strips.
+    set across {}
     foreach {pin_layer layers} $across {
         set strip {}
         foreach bterm [$block getBTerms] {
