@@ -26,8 +26,8 @@ module conv_cluster (
     output wire         ring_out_valid,
     output wire [7:0]   ring_out_data,
     input  wire         scan_en,
-    input  wire [3:0]   scan_in,
-    output wire [3:0]   scan_out
+    input  wire [29:0]  scan_in,
+    output wire [29:0]  scan_out
 );
 
     localparam LANES = 8;
@@ -234,18 +234,29 @@ module conv_cluster (
     assign ring_out_valid = tile_ring_out_valid[7] & ring_reset_n;
     assign ring_out_data = tile_ring_out_data[7];
 
-    // Tile chains are threaded in ring order. The top's own flops join the
-    // chains when they are stitched, and until then scan_out is held at 0.
-    assign tile_scan_in[0] = scan_in;
+    // Scan chains. Chain 3t+c is core_clk chain c of tile t, straight from
+    // the ports. The top's own core_clk flops form chains 24 to 28, and
+    // chain 29 threads the tiles' ring_clk chains in ring order and then
+    // the top's ring_clk flops. The top's flops are stitched in the layout,
+    // so the outputs of chains 24 to 29 are held at 0 until then.
+    localparam TOP_CHAIN = 24;
+    localparam RING_CHAIN = 29;
 
     generate
-        for (t = 1; t < 8; t = t + 1) begin : gen_scan_hop
-            assign tile_scan_in[t] = tile_scan_out[t-1];
+        for (t = 0; t < 8; t = t + 1) begin : gen_scan
+            assign tile_scan_in[t][2:0] = scan_in[3*t +: 3];
+            assign scan_out[3*t +: 3] = tile_scan_out[t][2:0];
+
+            if (t == 0) begin : gen_ring_head
+                assign tile_scan_in[t][3] = scan_in[RING_CHAIN];
+            end else begin : gen_ring_hop
+                assign tile_scan_in[t][3] = tile_scan_out[t-1][3];
+            end
         end
     endgenerate
 
-    wire unused_scan = |tile_scan_out[7];
-    assign scan_out = 4'b0000;
+    wire unused_scan = tile_scan_out[7][3] | (|scan_in[RING_CHAIN-1:TOP_CHAIN]);
+    assign scan_out[RING_CHAIN:TOP_CHAIN] = 6'b000000;
 
     // tiles
     conv_tile u_tile0 (
