@@ -49,10 +49,10 @@ modes = ["func"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
-# Scan ports in the functional mode: chains 0 to 2 and the enable are held
-# to the core clock's 450 ps, chain 3 to the ring's 4 ns
+# Scan ports in the functional mode: the enable and chains 0 to 28 are
+# held to the core clock's 450 ps, the ring chain 29 to the ring's 4 ns
 [[timing.port]]
-name = ["scan_en", "scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_out[0]", "scan_out[1]", "scan_out[2]"]
+name = ["scan_en", "scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.45]
@@ -60,7 +60,7 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
 [[timing.port]]
-name = ["scan_in[3]", "scan_out[3]"]
+name = ["scan_in[29]", "scan_out[29]"]
 modes = ["func"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
@@ -96,13 +96,13 @@ scheme = "other"
 from = ["tile_ring_reset_n"]
 reason = "ring reset of each tile, synchronized inside the tile, whose own sign-off checks that synchronizer"
 
-# The top's flops join the tiles' chains in the layout; the RTL ties the
-# scan outputs low
+# The top's flops form chains 24 to 28 and the tail of chain 29 in the
+# layout; the RTL ties those scan outputs low
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's scan flops are stitched behind the tiles' chains in the layout, after synthesis"
+reason = "the top's scan flops are stitched into chains by location in the layout, after synthesis"
 
 # The workload runs the ring at its signed-off 10 ns. The bump feed points
 # are in signoff/conv_cluster.power.toml, written by the grid stage.
