@@ -33,7 +33,7 @@ cluster-image: doc/images/conv_cluster.png
 
 # Each stage reruns when the content of its inputs changes
 $(CLUSTER_BUILD)/floorplan.stamp: $(CLUSTER_SYNTH_NETLIST) FORCE
-	$(call stamp,$@,$< flow/conv_cluster/floorplan.tcl $(CLUSTER_COMMON) $(CLUSTER_TILE_VIEWS),)
+	$(call stamp,$@,$< flow/conv_cluster/floorplan.tcl flow/conv_cluster/scan_chains.tcl $(CLUSTER_COMMON) $(CLUSTER_TILE_VIEWS),)
 
 $(CLUSTER_BUILD)/floorplan.odb: $(CLUSTER_BUILD)/floorplan.stamp
 	$(call pnr,flow/conv_cluster/floorplan.tcl,$(CLUSTER_BUILD)/floorplan.log)

@@ -204,8 +204,8 @@ proc trim_drifted {} {
 }
 trim_drifted
 
-# Top flops join the chains behind tile 7, leaf by leaf
-cluster_scan_stitch u_tile7 $build/scan_chains.txt
+# The top's flops form their chains, leaf by leaf
+cluster_scan_stitch $build/scan_chains.txt
 
 # Port budgets count from the tree's mean arrival from here on
 set ::clock_tree_built 1

@@ -3,6 +3,7 @@
 set cluster_from netlist
 source flow/conv_cluster/setup.tcl
 source flow/lib/scan.tcl
+source flow/conv_cluster/scan_chains.tcl
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -315,7 +316,8 @@ foreach region [$block getRegions] {
 }
 
 # Pins: streams and the core clock on the south edge, beside the spine foot;
-# ring, scan and the ring clock on the west edge, inside the south strip
+# ring, scan and the ring clock on the west edge, inside the south strip but
+# for the scan pins of tile rows 1 to 3
 proc port_names {patterns} {
     set names {}
     foreach pattern $patterns {
@@ -349,7 +351,7 @@ foreach name $result_ports {
     set x [expr {$x + $pin_pitch}]
 }
 
-set west_ports [port_names {ring_* scan_*}]
+set west_ports [concat [port_names {ring_* scan_en}] [place_scan_pins $pin_pitch]]
 set y [on_track [expr {($strip - 0.384 * [llength $west_ports]) / 2}]]
 foreach name $west_ports {
     place_pin -pin_name $name -layer M4 -location [list 0 $y] -force_to_die_boundary
