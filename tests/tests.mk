@@ -54,14 +54,16 @@ need_file = test -f $(1) || { echo "missing $(1): the check cannot run"; exit 1;
 # $(call timed,LABEL,COMMANDS): runs COMMANDS and prints their time
 timed = start=$$(date +%s); $(2); status=$$?; echo "$(1): $$(( $$(date +%s) - start )) s"
 
-.PHONY: cell-models scan-sim-tile scan-sim-tile-broken scan-sim-cluster xcheck xcheck-rtl xcheck-tile \
+.PHONY: cell-models scan-sim-tile scan-sim-tile-broken scan-sim-cluster scan-sim-cluster-broken xcheck xcheck-rtl xcheck-tile \
         xcheck-forced bist-netlist bist-netlist-faulty
 
 # Scan shift
-# Chain lengths, inversion counts and clocks come from the chain file.
+# The number of chains, their lengths, inversion counts and clocks come from
+# the chain file.
 SCAN_BENCH := tests/scan/scan_shift_tb.sv
 SCAN_DIR := $(VERIFY_BUILD)/scan
-scan_plusargs = $$(awk '/^chain/ {printf "+length%d=%d +inversions%d=%d +clock%d=%s ", $$2, $$6, $$2, $$8, $$2, $$4}' $(1))
+scan_plusargs = +define+SCAN_CHAINS=$$(grep -c '^chain' $(1)) \
+	$$(awk '/^chain/ {printf "+length%d=%d +inversions%d=%d +clock%d=%s ", $$2, $$6, $$2, $$8, $$2, $$4}' $(1))
 
 # $(call scan_sim,NETLISTS,TOP,CHAIN_FILE,LOG)
 define scan_sim
@@ -87,12 +89,16 @@ scan-sim-tile-broken: $(CELL_MODELS) tests/cases/scan_broken/generate.tcl
 	if [ "$$failed" != "1 3 " ]; then echo "scan check failed chains $$failed, 1 and 3 expected"; exit 1; fi; \
 	echo "scan check failed the broken chains 1 and 3, as it must"
 
-# Cluster chain c threads chain c of the eight tiles and then the top's own
-# flops of that clock, which are all that the cluster's chain file lists
-cluster_chains = awk '/^chain/ { weight = (FILENAME == tile) ? 8 : 1; flops[$$2] += weight * $$6; \
-	  inversions[$$2] += weight * $$8; if (FILENAME == tile) clock[$$2] = $$4 } \
-	  END { for (c in flops) printf "chain %d clock %s flops %d inversions %d\n", c, clock[c], flops[c], inversions[c] }' \
-	  tile=$(TILE_CHAINS) $(TILE_CHAINS) $(CLUSTER_CHAINS) | sort -n -k 2 > $(1)
+# Each cluster chain as the cluster's chain file gives it: the tile chains
+# that it threads, whose lengths come from the tile's chain file, and the
+# top's own flops
+cluster_chains = awk '/^chain/ && FILENAME == tile { tile_flops[$$2] = $$6; tile_inversions[$$2] = $$8; tile_clock[$$2] = $$4; next } \
+	  /^chain/ { flops = $$6; inversions = $$8; count = ($$10 == "-") ? 0 : split($$10, parts, ","); \
+	    for (i = 1; i <= count; i++) { split(parts[i], pair, ":"); \
+	      if (tile_clock[pair[2]] != $$4) { print "chain " $$2 ": " parts[i] " is not on " $$4 > "/dev/stderr"; bad = 1 } \
+	      flops += tile_flops[pair[2]]; inversions += tile_inversions[pair[2]] } \
+	    printf "chain %d clock %s flops %d inversions %d\n", $$2, $$4, flops, inversions } \
+	  END { exit bad }' tile=$(TILE_CHAINS) $(TILE_CHAINS) $(CLUSTER_CHAINS) > $(1)
 
 scan-sim-cluster: $(CELL_MODELS)
 	@$(call need_file,$(CLUSTER_NETLIST))
@@ -102,6 +108,22 @@ scan-sim-cluster: $(CELL_MODELS)
 	@mkdir -p $(SCAN_DIR)
 	@$(call cluster_chains,$(SCAN_DIR)/cluster_chains.txt)
 	@$(call scan_sim,$(TILE_NETLIST) $(CLUSTER_NETLIST),conv_cluster,$(SCAN_DIR)/cluster_chains.txt,$(SCAN_DIR)/cluster.log)
+
+# Chain 25, the top's flops of pocket 0, one flop short and the ring chain
+# 29 cut open behind the tiles: exactly those two must fail
+scan-sim-cluster-broken: $(CELL_MODELS) tests/cases/scan_broken/generate.tcl
+	@$(call need_file,$(CLUSTER_NETLIST))
+	@$(call need_file,$(CLUSTER_CHAINS))
+	@$(call need_file,$(TILE_NETLIST))
+	@$(call need_file,$(TILE_CHAINS))
+	@mkdir -p $(SCAN_DIR)
+	@$(call cluster_chains,$(SCAN_DIR)/cluster_chains.txt)
+	@tclsh tests/cases/scan_broken/generate.tcl $(CLUSTER_NETLIST) $(CLUSTER_CHAINS) $(SCAN_DIR)/cluster_broken.v 25 29
+	@if $(call scan_sim,$(TILE_NETLIST) $(SCAN_DIR)/cluster_broken.v,conv_cluster,$(SCAN_DIR)/cluster_chains.txt,$(SCAN_DIR)/cluster_broken.log); then \
+	  echo "scan check passed a broken cluster netlist"; exit 1; fi; \
+	failed=$$(grep '^SCAN FAIL chain' $(SCAN_DIR)/cluster_broken.log | awk '{print $$4}' | tr '\n' ' '); \
+	if [ "$$failed" != "25 29 " ]; then echo "scan check failed chains $$failed, 25 and 29 expected"; exit 1; fi; \
+	echo "scan check failed the broken chains 25 and 29, as it must"
 
 # Unknown control outputs
 # The bench's workload run: reset, idle, ring and load traffic, then results.

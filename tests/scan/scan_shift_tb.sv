@@ -5,15 +5,19 @@
 `define SCAN_TOP conv_tile
 `endif
 
+`ifndef SCAN_CHAINS
+`define SCAN_CHAINS 4
+`endif
+
 module scan_shift_tb;
 
-  localparam int CHAINS = 4;
+  localparam int CHAINS = `SCAN_CHAINS;
 
   // Shift clocks at 100 MHz, the ring clock a third of a cycle behind
   logic core_clk = 1'b0;
   logic ring_clk = 1'b0;
-  logic [3:0] scan_in = '0;
-  wire [3:0] scan_out;
+  logic [CHAINS-1:0] scan_in = '0;
+  wire [CHAINS-1:0] scan_out;
 
   always #5.0 core_clk = ~core_clk;
 

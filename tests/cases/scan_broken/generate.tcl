@@ -1,9 +1,16 @@
-# Copy of a netlist with two chains broken: the middle flop of chain 1 is
-# bypassed, so the chain is one flop short, and the middle flop of chain 3
-# takes a constant 0 on its scan input.
-# tclsh generate.tcl NETLIST CHAIN_FILE OUTPUT
+# Copy of a netlist with two chains broken: the middle flop of one chain
+# (1 unless given) is bypassed, so the chain is one flop short, and the
+# middle flop of another (3 unless given) takes a constant 0 on its scan
+# input.
+# tclsh generate.tcl NETLIST CHAIN_FILE OUTPUT ?BYPASSED CUT?
 
-lassign $argv netlist chain_file output
+lassign $argv netlist chain_file output bypassed cut
+if {$bypassed eq ""} {
+    set bypassed 1
+}
+if {$cut eq ""} {
+    set cut 3
+}
 
 set order {}
 set channel [open $chain_file]
@@ -46,18 +53,18 @@ proc set_scan_input {text name net} {
 }
 
 # Bypass
-set flops [dict get $order 1]
+set flops [dict get $order $bypassed]
 set middle [expr {[llength $flops] / 2}]
 set before [lindex $flops [expr {$middle - 1}]]
 set target [lindex $flops $middle]
 set text [set_scan_input $text $target [scan_input $text $before]]
-puts "chain 1: $target takes the scan input of $before"
+puts "chain $bypassed: $target takes the scan input of $before"
 
 # Cut
-set flops [dict get $order 3]
+set flops [dict get $order $cut]
 set target [lindex $flops [expr {[llength $flops] / 2}]]
 set text [set_scan_input $text $target "1'b0"]
-puts "chain 3: $target takes a constant 0"
+puts "chain $cut: $target takes a constant 0"
 
 set channel [open $output w]
 puts -nonewline $channel $text
