@@ -251,10 +251,15 @@ Pins
      - south
      - M5
      - 0.192 um apart, starting 2 um east of the spine's centre
-   * - ``ring_*``, ``scan_*``, ``ring_clk``
+   * - ``ring_*``, ``ring_clk``, ``scan_en``, and the scan ports of tile
+       row 0, region 0 and the ring chain
      - west
      - M4
      - 0.384 um apart, centred in the south strip's height
+   * - Scan ports of tile rows 1 to 3 and of their pockets' chains
+     - west
+     - M4
+     - 0.192 um apart, centred in the plain channel below the row
 
 Power grid
 ----------
@@ -389,32 +394,61 @@ hold buffers make up for the chains' different lengths.
 Scan chains
 -----------
 
-Chain *c* runs from ``scan_in[c]`` through chain *c* of tiles 0 to 7 and
-then through the top's flops of its clock to ``scan_out[c]``. The top's
-flops are stitched after the clock tree, leaf by leaf, so that most shifts
-stay under one clock buffer. The leaves are taken up the east half of the
-cluster and down the west half in 20 um bands, and dealt to chains 0 to 2
-in turn, so each chain starts beside tile 7 in pocket 0 and ends near the
-scan pins on the west edge. The ``ring_clk`` flops form the top's part of
-chain 3. ``build/conv_cluster/scan_chains.txt`` lists the top's part of
-every chain in shift order.
+Each tile's three ``core_clk`` chains run between ports of their own,
+chain 3\ *t*\ +\ *c* being chain *c* of tile *t*. The top's own flops
+form chains 24 to 28 and the end of chain 29 in the layout. The scan pins sit on the west edge
+beside their tile row. Those of tile rows 1 to 3, with their pockets'
+chains, stand in the plain channel below the row, whose 4.32 um take the
+14 pins of a row at 0.192 um. From there a scan wire can run east along
+the empty channel into the pocket, without climbing the spine or crossing
+a tile. The pins of row 0, region 0 and the ring chain stand in the south
+strip with the ring's.
+
+The top's ``core_clk`` flops are stitched after the clock tree, leaf by
+leaf, so that most shifts stay under one clock buffer and need no hold
+buffer. Each chain stays within one region, so that no scan wire runs from
+pocket to pocket. Pocket 0 with the south strip below it is region 0, and
+each of pockets 1 to 3 is a region of its own. A flop belongs to the pocket
+of the highest tile row that starts below it, so the channel under a pocket
+counts with the pocket. Within a region the leaves are taken in a
+serpentine through an even number of bands of about 20 um, west to east in
+the lowest, so a chain starts and ends on the west side of its region,
+nearest the pins. Region 0 holds the flops of a pocket and of the ingress
+and egress queues, about twice those of another region, and its order is
+cut into two chains. The stitch stops the flow if a chain would pass 4,000
+flops. The ``ring_clk`` flops follow tile 7's ring chain. They are taken up
+the east half of the cluster and down the west half in 20 um bands, so
+chain 29 ends near the pins in the south strip.
+
+``build/conv_cluster/scan_chains.txt`` gives every chain as the netlist
+holds it after the stitch: its clock, the tile chains that it threads and
+the top's flops in shift order.
 
 .. list-table::
    :header-rows: 1
 
    * - Chain
+     - Region
      - Clock
      - Top flops
-   * - 0
+   * - 24, 25
+     - 0, pocket 0 and the south strip
      - ``core_clk``
-     - 4,654
-   * - 1
+     - 2,627 each
+   * - 26
+     - pocket 1
      - ``core_clk``
-     - 4,784
-   * - 2
+     - 3,324
+   * - 27
+     - pocket 2
      - ``core_clk``
-     - 4,656
-   * - 3
+     - 3,302
+   * - 28
+     - pocket 3
+     - ``core_clk``
+     - 2,214
+   * - 29
+     - behind the tiles' ring chains
      - ``ring_clk``
      - 122
 
