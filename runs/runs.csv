@@ -51,3 +51,6 @@ cluster-route-4,c037a6e,conv_cluster,final,-222.5,-1855.3,5.7,2,96147,,,as clust
 cluster-ir-2,c037a6e,conv_cluster,sign-off power ir,,,,,,,,power 681.9 mW with each tile at 84.78 mW; IR VDD 1.009% VSS 0.902% against 1.6%; sum with the tile 2.085% VDD and 1.798% VSS at 1.25x against 3% (make target-ir-sum); see ir_hot_spots.rst
 cluster-probe-w56,78c3494,conv_cluster,global route probe,,,,45420,,,,notch 56 x 70 um (scratch change of the tile floorplan not committed); global route with usable capacity 45420 overflowing edges against 13521 at 40 um wide; see cluster_pockets.rst
 cluster-drc-1,c037a6e,conv_cluster,sign-off drc,,,,,,,,drc on cluster-route-4 over 542 of the die's 2706 windows in 3756 s: 12 rules fail on the unfinished routing (M4.W.3 12549 M4.S.2 8514 M5.S.2 2020 M6.S.2 2002 V6/V5/V4 cut spacing about 1000 each); the V6 cut-spacing markers lie in the pockets (1341 against 48 elsewhere)
+cluster-cts-4,02d1602,conv_cluster,cts,31.75,0.0,7.37,,,49110,8386,before the scan change: four chains of 32569 32695 32638 810 flops (327 us a pattern at 100 MHz); 3644 hold cells; see cluster_scan_chains.rst
+cluster-scan-1,d7c6b19,conv_cluster,cts,-42.23,-101.26,7.96,,,,,working tree on d7c6b19 before the scan outputs' functional exception; 30 chains; functional setup failed on scan_out[23] [14] [20] [17] (tile chains ending 495 ps after the tile clock pin); see cluster_scan_chains.rst
+cluster-scan-2,a4fbefc,conv_cluster,cts,32.71,0.0,8.00,,,48877,8407,30 chains: tile chains 3492 flops; top 2627 2627 3324 3302 2214 and 122 behind the ring chain (34.9 us a pattern); 3680 hold cells; FF notch offset 20.5 ps; scan shift of all 30 chains passes on its netlist; see cluster_scan_chains.rst
