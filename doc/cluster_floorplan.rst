@@ -412,13 +412,13 @@ each of pockets 1 to 3 is a region of its own. A flop belongs to the pocket
 of the highest tile row that starts below it, so the channel under a pocket
 counts with the pocket. Within a region the leaves are taken in a
 serpentine through an even number of bands of about 20 um, west to east in
-the lowest, so a chain starts and ends on the west side of its region,
+the lowest, so the order starts and ends on the west side of the region,
 nearest the pins. Region 0 holds the flops of a pocket and of the ingress
-and egress queues, about twice those of another region, and its order is
-cut into two chains. The stitch stops the flow if a chain would pass 4,000
-flops. The ``ring_clk`` flops follow tile 7's ring chain. They are taken up
-the east half of the cluster and down the west half in 20 um bands, so
-chain 29 ends near the pins in the south strip.
+and egress queues, over 5,000, and its order is cut in two. The stitch
+stops the flow if a chain would pass 4,000 flops. The ``ring_clk`` flops
+follow tile 7's ring chain. They are taken up the east half of the cluster
+and down the west half in 20 um bands, so chain 29 ends near the pins in
+the south strip.
 
 ``build/conv_cluster/scan_chains.txt`` gives every chain as the netlist
 holds it after the stitch: its clock, the tile chains that it threads and
