@@ -76,11 +76,11 @@ set_max_delay 937 -ignore_clock_latency -from [get_ports core_rst_n]
 set_max_delay 4000 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
-# Scan ports: chain 29 runs on ring_clk, the enable and chains 0 to 28 on
+# Scan ports: chain 31 runs on ring_clk, the enable and chains 0 to 30 on
 # core_clk
 set scan_core_in {scan_en}
 set scan_core_out {}
-for {set chain 0} {$chain < 29} {incr chain} {
+for {set chain 0} {$chain < 31} {incr chain} {
     lappend scan_core_in "scan_in\[$chain\]"
     lappend scan_core_out "scan_out\[$chain\]"
 }
@@ -88,7 +88,7 @@ set_input_delay {*}$core -max 4850 [get_ports $scan_core_in]
 set_input_delay {*}$core -min 0 [get_ports $scan_core_in]
 set_output_delay {*}$core -max 4850 [get_ports $scan_core_out]
 set_output_delay {*}$core -min 0 [get_ports $scan_core_out]
-set_input_delay {*}$ring -max 4850 [get_ports {scan_in[29]}]
-set_input_delay {*}$ring -min 0 [get_ports {scan_in[29]}]
-set_output_delay {*}$ring -max 4850 [get_ports {scan_out[29]}]
-set_output_delay {*}$ring -min 0 [get_ports {scan_out[29]}]
+set_input_delay {*}$ring -max 4850 [get_ports {scan_in[31]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[31]}]
+set_output_delay {*}$ring -max 4850 [get_ports {scan_out[31]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[31]}]

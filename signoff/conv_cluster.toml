@@ -49,8 +49,8 @@ modes = ["func"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
-# Scan ports in the functional mode: the enable and chains 0 to 28 are
-# held to the core clock's 450 ps, the ring chain 29 to the ring's 4 ns
+# Scan ports in the functional mode: the enable and chains 0 to 30 are
+# held to the core clock's 450 ps, the ring chain 31 to the ring's 4 ns
 [[timing.port]]
 name = ["scan_en", "scan_in*", "scan_out*"]
 modes = ["func"]
@@ -60,7 +60,7 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
 [[timing.port]]
-name = ["scan_in[29]", "scan_out[29]"]
+name = ["scan_in[31]", "scan_out[31]"]
 modes = ["func"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
@@ -96,7 +96,7 @@ scheme = "other"
 from = ["tile_ring_reset_n"]
 reason = "ring reset of each tile, synchronized inside the tile, whose own sign-off checks that synchronizer"
 
-# The top's flops form chains 24 to 28 and the tail of chain 29 in the
+# The top's flops form chains 24 to 30 and the tail of chain 31 in the
 # layout; the RTL ties those scan outputs low
 [[inserted]]
 hold = { scan_en = 0 }

@@ -26,8 +26,8 @@ module conv_cluster_tb;
   wire ring_out_valid;
   wire [7:0] ring_out_data;
   logic scan_en = 1'b0;
-  logic [29:0] scan_in = '0;
-  wire [29:0] scan_out;
+  logic [31:0] scan_in = '0;
+  wire [31:0] scan_out;
 
   conv_cluster dut (
     .core_clk(core_clk),

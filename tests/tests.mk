@@ -110,7 +110,7 @@ scan-sim-cluster: $(CELL_MODELS)
 	@$(call scan_sim,$(TILE_NETLIST) $(CLUSTER_NETLIST),conv_cluster,$(SCAN_DIR)/cluster_chains.txt,$(SCAN_DIR)/cluster.log)
 
 # Chain 25, the top's flops of pocket 0, one flop short and the ring chain
-# 29 cut open behind the tiles: exactly those two must fail
+# 31 cut open behind the tiles: exactly those two must fail
 scan-sim-cluster-broken: $(CELL_MODELS) tests/cases/scan_broken/generate.tcl
 	@$(call need_file,$(CLUSTER_NETLIST))
 	@$(call need_file,$(CLUSTER_CHAINS))
@@ -118,12 +118,12 @@ scan-sim-cluster-broken: $(CELL_MODELS) tests/cases/scan_broken/generate.tcl
 	@$(call need_file,$(TILE_CHAINS))
 	@mkdir -p $(SCAN_DIR)
 	@$(call cluster_chains,$(SCAN_DIR)/cluster_chains.txt)
-	@tclsh tests/cases/scan_broken/generate.tcl $(CLUSTER_NETLIST) $(CLUSTER_CHAINS) $(SCAN_DIR)/cluster_broken.v 25 29
+	@tclsh tests/cases/scan_broken/generate.tcl $(CLUSTER_NETLIST) $(CLUSTER_CHAINS) $(SCAN_DIR)/cluster_broken.v 25 31
 	@if $(call scan_sim,$(TILE_NETLIST) $(SCAN_DIR)/cluster_broken.v,conv_cluster,$(SCAN_DIR)/cluster_chains.txt,$(SCAN_DIR)/cluster_broken.log); then \
 	  echo "scan check passed a broken cluster netlist"; exit 1; fi; \
 	failed=$$(grep '^SCAN FAIL chain' $(SCAN_DIR)/cluster_broken.log | awk '{print $$4}' | tr '\n' ' '); \
-	if [ "$$failed" != "25 29 " ]; then echo "scan check failed chains $$failed, 25 and 29 expected"; exit 1; fi; \
-	echo "scan check failed the broken chains 25 and 29, as it must"
+	if [ "$$failed" != "25 31 " ]; then echo "scan check failed chains $$failed, 25 and 31 expected"; exit 1; fi; \
+	echo "scan check failed the broken chains 25 and 31, as it must"
 
 # Unknown control outputs
 # The bench's workload run: reset, idle, ring and load traffic, then results.

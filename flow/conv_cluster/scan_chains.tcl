@@ -3,11 +3,12 @@
 # Chain 3t+c is core_clk chain c of tile t, wired in the RTL. The layout
 # stitches the top's core_clk flops by region, each chain in one region,
 # so that no scan wire runs from pocket to pocket. Region 0 is the foot of
-# the spine, pocket 0 and the south strip below it, and takes two chains
-# in turn; region r is pocket r. The ring chain threads the tiles' ring_clk
-# chains in the RTL and takes the top's ring_clk flops behind tile 7.
-set cluster_scan_regions {24 0 25 0 26 1 27 2 28 3}
-set cluster_scan_ring 29
+# the spine, pocket 0 and the south strip below it, and region r is pocket
+# r. Regions 0 to 2 take two chains each, in turn, and pocket 3 one. The
+# ring chain threads the tiles' ring_clk chains in the RTL and takes the
+# top's ring_clk flops behind tile 7.
+set cluster_scan_regions {24 0 25 0 26 1 27 1 28 2 29 2 30 3}
+set cluster_scan_ring 31
 set cluster_scan_tile_clocks {core_clk core_clk core_clk ring_clk}
 set cluster_scan_limit 4000
 

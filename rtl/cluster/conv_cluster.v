@@ -26,8 +26,8 @@ module conv_cluster (
     output wire         ring_out_valid,
     output wire [7:0]   ring_out_data,
     input  wire         scan_en,
-    input  wire [29:0]  scan_in,
-    output wire [29:0]  scan_out
+    input  wire [31:0]  scan_in,
+    output wire [31:0]  scan_out
 );
 
     localparam LANES = 8;
@@ -235,12 +235,12 @@ module conv_cluster (
     assign ring_out_data = tile_ring_out_data[7];
 
     // Scan chains. Chain 3t+c is core_clk chain c of tile t, straight from
-    // the ports. The top's own core_clk flops form chains 24 to 28, and
-    // chain 29 threads the tiles' ring_clk chains in ring order and then
+    // the ports. The top's own core_clk flops form chains 24 to 30, and
+    // chain 31 threads the tiles' ring_clk chains in ring order and then
     // the top's ring_clk flops. The top's flops are stitched in the layout,
-    // so the outputs of chains 24 to 29 are held at 0 until then.
+    // so the outputs of chains 24 to 31 are held at 0 until then.
     localparam TOP_CHAIN = 24;
-    localparam RING_CHAIN = 29;
+    localparam RING_CHAIN = 31;
 
     generate
         for (t = 0; t < 8; t = t + 1) begin : gen_scan
@@ -256,7 +256,7 @@ module conv_cluster (
     endgenerate
 
     wire unused_scan = tile_scan_out[7][3] | (|scan_in[RING_CHAIN-1:TOP_CHAIN]);
-    assign scan_out[RING_CHAIN:TOP_CHAIN] = 6'b000000;
+    assign scan_out[RING_CHAIN:TOP_CHAIN] = 8'h00;
 
     // tiles
     conv_tile u_tile0 (

@@ -57,7 +57,7 @@ module bist_netlist_tb;
     .ring_out_valid(ring_out_valid),
     .ring_out_data(ring_out_data),
     .scan_en(1'b0),
-    .scan_in(30'd0),
+    .scan_in(32'd0),
     .scan_out()
   );
 
