@@ -148,6 +148,27 @@ proc scan_pin_net {iterm name} {
     return $net
 }
 
+# The net behind the buffers that a net alone feeds, such as a port's own
+# buffer, whose wire to the pin is kept as it stands
+proc scan_behind_buffers {net} {
+    while {1} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "INPUT"} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] != 1} {
+            return $net
+        }
+        set inst [[lindex $loads 0] getInst]
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            return $net
+        }
+        set net [scan_pin_net [$inst findITerm Y] "[$inst getName]_scan"]
+    }
+}
+
 # Net at the end of the RTL part of a chain: from scan_in through the tiles'
 # chains that it threads. Returns the net and the tile chains passed.
 proc scan_rtl_end {chain} {
@@ -174,7 +195,7 @@ proc scan_rtl_end {chain} {
             set nets [lsearch -all -inline -not $deeper NULL]
         }
         if {$found eq ""} {
-            return [list $net $tiles]
+            return [list [scan_behind_buffers $net] $tiles]
         }
         lassign $found inst index
         lappend tiles "[$inst getName]:$index"
