@@ -396,13 +396,13 @@ Scan chains
 
 Each tile's three ``core_clk`` chains run between ports of their own,
 chain 3\ *t*\ +\ *c* being chain *c* of tile *t*. The top's own flops
-form chains 24 to 28 and the end of chain 29 in the layout. The scan pins sit on the west edge
-beside their tile row. Those of tile rows 1 to 3, with their pockets'
-chains, stand in the plain channel below the row, whose 4.32 um take the
-14 pins of a row at 0.192 um. From there a scan wire can run east along
-the empty channel into the pocket, without climbing the spine or crossing
-a tile. The pins of row 0, region 0 and the ring chain stand in the south
-strip with the ring's.
+form chains 24 to 30 and the end of chain 31 in the layout. The scan pins
+sit on the west edge beside their tile row. Those of tile rows 1 to 3,
+with their pockets' chains, stand in the plain channel below the row, whose
+4.32 um take the 16 pins of a row at 0.192 um. From there a scan wire can
+run east along the empty channel into the pocket, without climbing the
+spine or crossing a tile. The pins of row 0, region 0 and the ring chain
+stand in the south strip with the ring's.
 
 The top's ``core_clk`` flops are stitched after the clock tree, leaf by
 leaf, so that most shifts stay under one clock buffer and need no hold
@@ -413,11 +413,11 @@ of the highest tile row that starts below it, so the channel under a pocket
 counts with the pocket. Within a region the leaves are taken in a
 serpentine through an even number of bands of about 20 um, west to east in
 the lowest, so the order starts and ends on the west side of the region,
-nearest the pins. Region 0 holds the flops of a pocket and of the ingress
-and egress queues, over 5,000, and its order is cut in two. The stitch
+nearest the pins. The order of each of regions 0 to 2 is cut into two
+chains, and pocket 3, which has no stage above it, keeps one. The stitch
 stops the flow if a chain would pass 4,000 flops. The ``ring_clk`` flops
 follow tile 7's ring chain. They are taken up the east half of the cluster
-and down the west half in 20 um bands, so chain 29 ends near the pins in
+and down the west half in 20 um bands, so chain 31 ends near the pins in
 the south strip.
 
 ``build/conv_cluster/scan_chains.txt`` gives every chain as the netlist
@@ -435,19 +435,19 @@ the top's flops in shift order.
      - 0, pocket 0 and the south strip
      - ``core_clk``
      - 2,627 each
-   * - 26
+   * - 26, 27
      - pocket 1
      - ``core_clk``
-     - 3,324
-   * - 27
+     - 1,662 each
+   * - 28, 29
      - pocket 2
      - ``core_clk``
-     - 3,302
-   * - 28
+     - 1,651 each
+   * - 30
      - pocket 3
      - ``core_clk``
      - 2,214
-   * - 29
+   * - 31
      - behind the tiles' ring chains
      - ``ring_clk``
      - 122

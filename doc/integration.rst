@@ -47,11 +47,11 @@ Bring-up sequence
 Scan
 ----
 
-The cluster has 30 scan chains, from ``scan_in[k]`` to ``scan_out[k]``.
+The cluster has 32 scan chains, from ``scan_in[k]`` to ``scan_out[k]``.
 Each tile's three ``core_clk`` chains come straight out to ports of their
 own: chain 3\ *t*\ +\ *c* is chain *c* of tile *t*, so tile 5's chain 1 is
-chain 16. The top's own ``core_clk`` flops form chains 24 to 28, each
-within one region of the floorplan, and chain 29 threads the ``ring_clk``
+chain 16. The top's own ``core_clk`` flops form chains 24 to 30, each
+within one region of the floorplan, and chain 31 threads the ``ring_clk``
 chains of tiles 0 to 7 in ring order and then the top's ``ring_clk``
 flops. Shift at up to 100 MHz with ``scan_en`` high. All chains shift at
 once, so a pattern takes as many shift cycles as the longest chain. In
@@ -77,29 +77,29 @@ then follow flops of the design and carry nothing to use.
      - ``core_clk``
      - 2,627 each
      - 26.3 us
-   * - 26
+   * - 26, 27
      - the top, pocket 1
      - ``core_clk``
-     - 3,324
-     - 33.2 us
-   * - 27
+     - 1,662 each
+     - 16.6 us
+   * - 28, 29
      - the top, pocket 2
      - ``core_clk``
-     - 3,302
-     - 33.0 us
-   * - 28
+     - 1,651 each
+     - 16.5 us
+   * - 30
      - the top, pocket 3
      - ``core_clk``
      - 2,214
      - 22.1 us
-   * - 29
+   * - 31
      - the tiles' ``ring_clk`` chains, then the top
      - ``ring_clk``
      - 810 (8 x 86 + 122)
      - 8.1 us
 
 A pattern therefore shifts in 3,492 cycles, 34.9 us at 100 MHz. The
-figures of the top's chains are from the stitch of run cluster-scan-2, and
+figures of the top's chains are from the stitch of run cluster-scan-3, and
 they move with the top's logic; the flow holds every chain of the top to
 at most 4,000 flops. The kit's scan flop has only an inverted output, so a
 bit is inverted once for every flop it passes. The chain files that the

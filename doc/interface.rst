@@ -95,11 +95,11 @@ Cluster ports
      - Scan shift enable; 0 in functional operation.
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 30, 30
+     - 32, 32
      - Scan chains. Chain 3\ *t*\ +\ *c* is ``core_clk`` chain *c* of
-       tile *t*, chains 24 to 28 hold the top's ``core_clk`` flops and
-       chain 29 all ``ring_clk`` flops. Until the top's chains are
-       stitched, ``scan_out[29:24]`` is 0.
+       tile *t*, chains 24 to 30 hold the top's ``core_clk`` flops and
+       chain 31 all ``ring_clk`` flops. Until the top's chains are
+       stitched, ``scan_out[31:24]`` is 0.
 
 ``LANES`` is the number of lanes in a tile (default 8, legal 6 to 10).
 Lanes at or above ``LANES`` are ignored wherever a mask or address names

@@ -376,6 +376,6 @@ The tile has four chains, three of ``core_clk`` flops and one of
 No chain ends on a synchronizer's first stage. The cluster brings each
 tile's three ``core_clk`` chains out to ports of their own, as chain
 3\ *t*\ +\ *c* for chain *c* of tile *t*. The top's own ``core_clk`` flops
-form chains 24 to 28, each within one region of the floorplan and of at
-most 4,000 flops. Chain 29 threads the tiles' ``ring_clk`` chains in ring
+form chains 24 to 30, each within one region of the floorplan and of at
+most 4,000 flops. Chain 31 threads the tiles' ``ring_clk`` chains in ring
 order and then the top's ``ring_clk`` flops.

@@ -54,3 +54,6 @@ cluster-drc-1,c037a6e,conv_cluster,sign-off drc,,,,,,,,drc on cluster-route-4 ov
 cluster-cts-4,02d1602,conv_cluster,cts,31.75,0.0,7.37,,,49110,8386,before the scan change: four chains of 32569 32695 32638 810 flops (327 us a pattern at 100 MHz); 3644 hold cells; see cluster_scan_chains.rst
 cluster-scan-1,d7c6b19,conv_cluster,cts,-42.23,-101.26,7.96,,,,,working tree on d7c6b19 before the scan outputs' functional exception; 30 chains; functional setup failed on scan_out[23] [14] [20] [17] (tile chains ending 495 ps after the tile clock pin); see cluster_scan_chains.rst
 cluster-scan-2,a4fbefc,conv_cluster,cts,32.71,0.0,8.00,,,48877,8407,30 chains: tile chains 3492 flops; top 2627 2627 3324 3302 2214 and 122 behind the ring chain (34.9 us a pattern); 3680 hold cells; FF notch offset 20.5 ps; scan shift of all 30 chains passes on its netlist; see cluster_scan_chains.rst
+cluster-scan-trial,52538de+a4fbefc,conv_cluster,cts,30.11,0.0,7.79,,,,,trial merge of the scan branch with main (spine stages' load beat copies): pockets 1 and 2 at 3933 and 3909 flops a chain; see cluster_scan_chains.rst
+cluster-scan-3,baa341f,conv_cluster,cts,23.85,0.0,6.60,,,47429,8365,same figures at fa66404; 32 chains: tile chains 3492 flops; top 2627 2627 1662 1662 1651 1651 2214 and 122 behind the ring chain (34.9 us a pattern); 3460 hold cells; notch offset 13.9 ps SS 13.7 ps FF; scan shift of all 32 chains passes on its netlist; see cluster_scan_chains.rst
+cluster-scan-trial-2,a104fba+baa341f,conv_cluster,cts,35.67,0.0,6.53,,,,,trial merge with main and its port buffers: top chains 2946 2946 1966 1966 1955 1955 2518; 1783 hold cells; scan shift of all 32 chains passes on its netlist; port buffers of the channel pins 118 um from their pins
