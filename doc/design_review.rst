@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed four times against the requirements alone. The R
+The plan was reviewed five times against the requirements alone. The R
 rows were worked through on the plan before any RTL existed; the C rows came
 from a second reading of the plan, with nothing run, while the RTL was
 being written; the D rows from a reading of the floorplan change that the
@@ -9,7 +9,9 @@ first routed cluster called for (the 40 x 70 um notch, the tile abstract
 solid below M6, the spine kept for the clock trunk), with the plan's
 documents alone; the E rows from a reading of the pocket change after the
 RTL freeze (copies of the load beat, sliced read selects, pockets split by
-stage), again with the requirements and the changed documents alone. Each row is a case that failed on the plan as it then
+stage), again with the requirements and the changed documents alone; the
+F rows from a reading of two later changes, the tile's inner-edge pins four
+tracks apart and the notch flops clocked apart by direction. Each row is a case that failed on the plan as it then
 stood. The fix column says how the specification answers it, and the last
 column names the bench run, test or flow run that covers it now. Bench
 runs are the plusargs of the cluster testbench.
@@ -256,4 +258,57 @@ runs are the plusargs of the cluster testbench.
        the wide selects are described nowhere.
      - minor
      - The table notes the copies; *Placement* describes the trees.
+     - reading of the plan
+   * - F1
+     - Clocking the load copies 20 ps (at FF) after the tile queues breaks
+       R11 by design: with each group's own spread the worst notch offset
+       reaches about 30 ps at FF and 38 ps at SS.
+     - serious
+     - The split was taken out again (F2, F3); R11 keeps its single bound.
+     - cluster clock tree and global route: notch offsets per tile
+       (runs/cluster_pockets.rst)
+   * - F2
+     - The 10 ps that the split gives each side is less than the 5% derate
+       takes from a boundary path whose clocks part at the cluster's pin,
+       so the right-hand tile queues still need their hold buffers.
+     - minor
+     - Confirmed by the run: 1,529 hold buffers on those queues with the
+       split against 1,536 without. The split was taken out.
+     - cluster global route with the split: hold cells by end point
+   * - F3
+     - The paths into the delayed copies, from the queue's read
+       multiplexer and the ingress, lose the whole 20 ps of hold.
+     - serious
+     - Confirmed by the run: 410 hold buffers on the up copies and 244 on
+       the left copies that were not there before, 6,175 hold cells in all
+       against 4,887. The split was taken out.
+     - cluster global route with the split: hold cells by end point
+   * - F4
+     - Scan shifts from undelayed into delayed leaves lose the same 20 ps.
+     - minor
+     - Moot since the split was taken out.
+     - cluster hold in the shift mode
+   * - F5
+     - The credit pulses run against the beat and lose 10 ps of hold under
+       the split.
+     - minor
+     - Moot since the split was taken out.
+     - cluster hold at FF on the tiles' credit pins
+   * - F6
+     - At four tracks the abstract's pin windows no longer merge, and
+       0.024 um fingers of the M4 obstruction stand between the pins, from
+       which the cluster's wires must keep their spacing.
+     - minor
+     - The layers beside the pin strips are now solid in the abstract, so
+       the cluster reaches each pin along its own M4 track; the fingers
+       stay 0.06 um from a wire on the pin's track, over the 0.024 um
+       spacing.
+     - cluster detailed routing: markers at the notches' east edges
+       (runs/cluster_pockets.rst)
+   * - F7
+     - The clock plan's statements (tile pins early by the tile's port
+       latency, the root wait, R11's single bound) contradicted the split.
+     - minor
+     - Moot since the split was taken out; the tile's port latency is
+       measured again on each tile build (tile_latency.tcl).
      - reading of the plan
