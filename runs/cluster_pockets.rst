@@ -164,6 +164,148 @@ east-west wires grow with the notch's width, since the stages still sit by
 the spine and the tiles' pins move away from it. Neither the tile nor the
 flow was changed for it.
 
+Track budget of the routed cluster
+----------------------------------
+
+Before changing anything more, each region of the layout of cluster-route-4
+was set against its tracks (``flow/checks/track_budget.tcl`` on its
+clock-tree database): the tracks of each layer across the region, less the
+share that the grid's wires and the tiles' obstructions cover, against the
+nets that cross the region. A net's need is its pins' bounding box clipped
+to the region, a lower bound. Pocket 1 and the band above it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - East-west tracks free, need
+     - North-south tracks free, need
+     - Nets, cells, pins
+   * - Pocket within 20 um of the spine (51.8 x 70 um)
+     - 4,249, 1,833 (43%)
+     - 3,244, 734 (23%)
+     - 8,713, 7,246, 39,068
+   * - Left notch (40 x 70 um)
+     - 4,255, 1,320 (31%)
+     - 2,455, 487 (20%)
+     - 5,097, 3,304, 20,143
+   * - Spine in the pocket (11.8 x 70 um)
+     - 4,249, 1,061 (25%)
+     - 728, 406 (56%)
+     - 3,999, 2,671, 12,887
+   * - Right notch (40 x 70 um)
+     - 4,256, 1,613 (38%)
+     - 2,460, 501 (20%)
+     - 5,764, 3,972, 23,422
+   * - Band between pockets 1 and 2 (40 x 129 um)
+     - 3,410, 433 (13%)
+     - 1,216, 578 (48%): M7 608 of 625, M3 353, M5 255
+     - 1,745, 537, 2,277
+
+No cut line was short of tracks: the pockets failed on their pins, not on
+the wires through them. The 20 um beside the spine held 11.7 pins per um2,
+twice the tile's density, and 40% of its cells were repair buffers. Traced
+to their drivers, the 4,009 slew buffers of pocket 1 were the scan enable's
+(about 1,200 a pocket, 5,607 over the die, a tree of 37 levels), the load
+beat's fork into both tiles and the next stage (1,118), the wide selects of
+the queues and merge stages, and the spine hops. The first map of the
+global route at the layers' usable shares (``doc/images/congestion_route4.png``,
+drawn by ``scripts/congestion_map.py``) shows the overflow in the upper part
+of every pocket on both sides of the spine.
+
+Usable share of each layer
+--------------------------
+
+The flow's global route counted every track, so it converged where detailed
+routing could not. ``scripts/layer_use.py`` measured what detailed routing
+filled in each 5 um window of the spine column of cluster-route-4, with the
+markers of cluster-signoff-2 on the same routes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - 99th percentile, windows without a marker
+     - Median, windows with a marker
+     - Largest, signed-off tile
+   * - M2
+     - 67%
+     - 72%
+     - 49%
+   * - M3
+     - 59%
+     - 62%
+     - 57%
+   * - M4
+     - 77%
+     - 82%
+     - 67%
+   * - M5
+     - 69%
+     - 66%
+     - 73%
+   * - M6
+     - 83%
+     - 79%
+     - 72%
+   * - M7
+     - 79%
+     - 79%
+     -
+
+The first column is now each layer's share in the flow's global route
+(adjustments 0.35, 0.40, 0.25, 0.30, 0.20 and 0.20 on M2 to M7), and the
+stage stops unless a fresh route of the placed design keeps every gcell
+edge within them. ``flow/checks/grt_probe.tcl`` routes a clock-tree
+database at those shares, which is how each change below was judged.
+
+Changes and what each gained
+----------------------------
+
+Each row is a probe of the clock-tree database at the usable shares (30
+rounds); the changes accumulate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Edges over the shares
+     - Wire (um)
+     - Slew buffers from repair
+   * - cluster-route-4's database (c037a6e)
+     - 11,266
+     -
+     - 19,323
+   * - Copies of the load beat, sliced read selects, pockets split by
+       stage (55d9ca5, 52538de)
+     - 9,306
+     - 1,634,969
+     - 16,156
+   * - Fanout trees for nets over 64 loads
+     - 3,941
+     -
+     - 14,098
+   * - Port buffers, the scan-enable tree, fanout trees from 24 loads
+       (41e936a, a104fba)
+     - 140
+     - 1,064,741
+     - 5,200
+
+The RTL changes have their own record (rtl_pocket_stages.rst), and the
+scan-enable tree and port buffers theirs (cluster_ports.rst). In the flow's
+global-route stage the setup repair's finishing step then buffered 23,343
+nets against switching neighbours over the tiles, which no limit asks for,
+and left -185 ps where the step before it had reached +24 ps; repair now
+changes the cells of failing paths alone. On a104fba the stage passed its
+own bars: setup +15.6 ps, hold +11.7 ps, 45,417 cells (55,906 in
+cluster-route-3).
+
+A clock split by direction (the load copies 20 ps after the tile queues)
+was tried to cut the boundary paths' hold buffers and taken out again: the
+right-hand queues kept their 1,529 hold buffers, since the 5% derate on two
+clock paths that part at the pin takes more than the split gives, and the
+copies' own inputs gained 654 (design_review.rst, F1 to F3).
+
 Open
 ----
 

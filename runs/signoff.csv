@@ -20,24 +20,24 @@ conv_cluster,setup_slack_ns,-0.095375
 conv_cluster,synth_cells,26631
 conv_cluster,timed_endpoints,62174
 conv_cluster,wire_length_um,1.48414e+06
-conv_tile,bench_cycles,2812
+conv_tile,bench_cycles,3324
 conv_tile,bench_mac_utilization_pct,100
 conv_tile,bench_macs_per_cycle,128
 conv_tile,bench_sparse_issue_efficiency_pct,100
 conv_tile,bench_sparse_load_beats_per_cycle,0.418
 conv_tile,bench_steady_end_ns,4286.3
-conv_tile,bench_steady_load_beats_per_cycle,0.835
+conv_tile,bench_steady_load_beats_per_cycle,1
 conv_tile,bench_steady_start_ns,3581.7
-conv_tile,cell_area_um2,7134.87
-conv_tile,core_area_um2,30285.4
-conv_tile,die_area_um2,30369.7
+conv_tile,cell_area_um2,7118.7
+conv_tile,core_area_um2,30285
+conv_tile,die_area_um2,30370
 conv_tile,excepted_endpoints,750
 conv_tile,exceptions,12
-conv_tile,hold_slack_ns,0.009248
+conv_tile,hold_slack_ns,0.005949
 conv_tile,max_delays_ns,31.574
 conv_tile,period_ns,0.937
-conv_tile,power_mw,84.7822
-conv_tile,setup_slack_ns,0.02295
+conv_tile,power_mw,84.391
+conv_tile,setup_slack_ns,0.034663
 conv_tile,synth_cells,35903
 conv_tile,timed_endpoints,44522
-conv_tile,wire_length_um,337142
+conv_tile,wire_length_um,3.3538e+05
