@@ -38,7 +38,7 @@ cluster-grt-3,c531f16,conv_cluster,global route,-89.5,-978.9,-1.0,0,,47875,8361,
 cluster-route-1,c531f16,conv_cluster,final,,,,0,40081,,,detailed routing started by hand from the rejected global routes and stopped after 6 rounds; extraction refused the shorts; see cluster_first_route.rst
 cluster-signoff-1,c9072e3,conv_cluster,sign-off,15.9,,8.9,,36705,,,whole run without drc on cluster-route-1: SIGNOFF FAIL; 20 checks pass incl. slack clocks sdc crossings equiv rtl gatesim bench; fail placement macros routing power ir lvs electrical levels record; power before the ring_ns workload fix
 tile-ir-1,ac9e421,conv_tile,sign-off ir,,,,,,,,power 84.4 mW at the virus; VDD 1.14% and VSS 0.86% against 0.8%; worst at weight bank 1 (u_wt_sram1) beside the notch; sources are the cluster's strap landings on the tile's M6
-tile-ir-2,4b9cad4,conv_tile,sign-off ir,15.7,0.0,7.6,0,0,41951,7188,wider M5 and M6 stripes and a 0.312 um macro grid; VDD 0.72% and VSS 0.54% against 0.8%; own build of the committed flow, whole sign-off not rerun; see tile_ir.rst
+tile-ir-2,4b9cad4,conv_tile,sign-off ir,15.7,0.0,7.6,0,0,41951,7188,wider M5 and M6 stripes and a 0.312 um macro grid; VDD 0.72% and VSS 0.54% against 0.8%; own build of the committed flow; whole sign-off not rerun; see tile_ir.rst
 tile-signoff-2,465464b,conv_tile,sign-off,29.6,,6.8,0,0,41266,7140,whole run on the 40 um notch: 26 pass; ir within share (VDD 0.717% VSS 0.535%) but failed on the stale pending row; see tile_signoff.rst
 tile-route-5,602dfb4,conv_tile,final,13.9,0.0,9.5,0,0,41192,7135,notch 40 x 70 um; die 156.006 x 194.67; 51.9% over the L; abstract solid on M1 to M5 with M6 as written; input port buffers dont_touch
 tile-signoff-3,da72386,conv_tile,sign-off,23.0,,9.2,0,0,41192,7135,whole run from a clean checkout: SIGNOFF PASS (27 checks); IR VDD 0.659% VSS 0.537%; power 84.78 mW; see tile_signoff.rst
@@ -70,3 +70,13 @@ cluster-scan-2,a4fbefc,conv_cluster,cts,32.71,0.0,8.00,,,48877,8407,30 chains: t
 cluster-scan-trial,52538de+a4fbefc,conv_cluster,cts,30.11,0.0,7.79,,,,,trial merge of the scan branch with main (spine stages' load beat copies): pockets 1 and 2 at 3933 and 3909 flops a chain; see cluster_scan_chains.rst
 cluster-scan-3,baa341f,conv_cluster,cts,23.85,0.0,6.60,,,47429,8365,same figures at fa66404; 32 chains: tile chains 3492 flops; top 2627 2627 1662 1662 1651 1651 2214 and 122 behind the ring chain (34.9 us a pattern); 3460 hold cells; notch offset 13.9 ps SS 13.7 ps FF; scan shift of all 32 chains passes on its netlist; see cluster_scan_chains.rst
 cluster-scan-trial-2,a104fba+baa341f,conv_cluster,cts,35.67,0.0,6.53,,,,,trial merge with main and its port buffers: top chains 2946 2946 1966 1966 1955 1955 2518; 1783 hold cells; scan shift of all 32 chains passes on its netlist; port buffers of the channel pins 118 um from their pins
+cluster-probe-r4,c037a6e,conv_cluster,global route probe,,,,11266,,,,cluster-route-4's clock-tree database at the usable shares (flow/checks/grt_probe.tcl 30 rounds); 1.5% of the die over 100%; see cluster_pockets.rst
+cluster-probe-a4,52538de,conv_cluster,global route probe,,,,9306,,,,copies of the load beat sliced read selects pockets split by stage; usable shares
+cluster-probe-a5,52538de,conv_cluster,global route probe,,,,3941,,,,with fanout trees over 64 loads; usable shares
+cluster-probe-a6,a104fba,conv_cluster,global route probe,,,,140,,,,with port buffers the scan-enable tree and fanout trees from 24 loads; usable shares; wire 1064741 um
+cluster-grt-5,a104fba,conv_cluster,global route,15.6,0.0,11.7,553,,45417,8849,flow's own bars met (build/cluster_a); 4887 hold cells (1536 on the right-hand tile queues); 553 edges one track over the usable shares after the incremental repairs
+cluster-route-5,a104fba,conv_cluster,detailed route probe,,,,,4324,,,detailed routing of cluster-grt-5 (probe; build/cluster_d): 8323 markers after the first round and 4324 after 12 rounds in 70 s; 85% at the tiles' result pin columns (M4 spacing V4 cut spacing)
+cluster-grt-6,94c5638,conv_cluster,global route,20.8,0.0,12.0,0,,46986,9014,tile pins four tracks apart and the load copies clocked 20 ps after the tile queues; 6175 hold cells (up copies 410 left copies 244 right queues 1529); fresh route 0 edges over the shares
+cluster-route-6,94c5638,conv_cluster,detailed route,,,,,4620,,,8 rounds; 2050 markers at each column of result pins with the abstract's M5 strip open; the router ran every pin up on M5 in the strip
+cluster-route-7,9fbe432,conv_cluster,detailed route,,,,,,,,abstract solid beside the pin strips: DRT-0073 no access point on any of the 291 M4 pins; also with a window at each pin and with the strip open along 0.1 um
+tile-signoff-5,94c5638,conv_tile,sign-off,34.7,,5.9,0,0,41019,7119,whole run in a worktree of 94c5638 (inner-edge pins four tracks apart; 20-group workload): 28 pass; failed only record (bench_cycles 3324 and steady load beats 1.0 against the figures recorded before the workload change; recorded since); IR 0.659%; power 84.39 mW; mutants 28 of 30; die_area_um2 30370

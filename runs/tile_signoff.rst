@@ -75,3 +75,51 @@ The worst hold slack over all corners and modes is 9.2 ps (the run's
 Not checked here: antennas (the kit has no rules) and the levels check,
 which the tile, having no hardened block inside, does not reach. DRC runs
 on a sample of the die's windows, as the command does.
+
+Inner-edge pins four tracks apart (tile-signoff-5)
+-------------------------------------------------
+
+The tile's 291 pins on the notch's inner edge stood two tracks (0.096 um)
+apart in 28 um, and the cluster's router left about 2,000 markers beside
+each column of them (cluster_pockets.rst). They now stand four tracks
+apart in 56 um of the 70 um edge, with the outline unchanged. The tile was
+built again (``make gds-tile views-tile``: 0 router markers, setup +26.3 ps
+and hold +8.3 ps on the router's own timing, 51.8% over the L) and signed
+off whole in a worktree of 94c5638, on the workload of 20 window groups::
+
+   SIGNOFF FAIL conv_tile (not signed off): 28 passed; failed: record
+   fail bench_cycles: 3324, recorded as 2812 (within 56.2)
+   fail bench_steady_load_beats_per_cycle: 1, recorded as 0.835 (within 0.0167)
+
+Every check of the design passed, with the outline goal of the locked
+limits (die_area_um2 30,370). The record check failed on the two bench
+figures that the longer workload changes (cluster_power_activity.rst), and
+runs/signoff.csv now holds this run's figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - tile-signoff-3 (da72386)
+     - tile-signoff-5 (94c5638)
+   * - Setup, sign-off
+     - +23.0 ps
+     - +34.7 ps
+   * - Hold, sign-off
+     - +9.2 ps
+     - +5.9 ps
+   * - IR drop at the virus power
+     - 0.659%
+     - 0.659%
+   * - Power, workload at TT
+     - 84.78 mW
+     - 84.39 mW
+   * - Cells after routing
+     - 41,192
+     - 41,019
+   * - Mutants, all and control
+     - 28 of 30, 20 of 20
+     - 28 of 30, 20 of 20
+
+The abstract written for the cluster changed after this run (the layers
+beside the inner-edge pins), which the tile's own sign-off does not read.
