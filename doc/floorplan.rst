@@ -156,9 +156,16 @@ carries pins on that layer, so the pins keep their spacing; a strip that thin
 takes no wire of its layer.
 
 The abstract that the cluster reads is solid on M1 to M5 and their vias over
-the whole L, less a window around each pin (the pin grown by 0.072 um, so
-that the windows of one row merge) and the pin strips on the layers that the
-tile keeps empty there. The written abstract had only grown copies of the
+the whole L, less a window around each pin (the pin grown by 0.072 um) and,
+on the layers that the tile keeps empty in its pin strips, part of each
+strip. Over the M5 pins the whole strip is open on M4, V4 and V5. Over the
+M4 pins only V4 and M5 open, and only along the first 0.2 um from the
+tile's edge and 0.15 um past the end pins, which leaves the cluster a via at
+each pin on the two M5 tracks that keep the wide spacing from the
+obstruction beyond. With the whole strip open, the cluster's router took
+every result pin up on M5 inside the 0.34 um strip and left about 2,000
+markers a column; with M5 shut, or open only in a window at each pin, it
+found no access point on any of them. The written abstract had only grown copies of the
 tile's shapes, and the cluster's router squeezed its wires into the gaps
 between them and broke spacing against the real shapes. M6 keeps the
 written shapes: its gaps are the cluster's only east-west tracks over the

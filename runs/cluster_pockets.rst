@@ -306,6 +306,42 @@ right-hand queues kept their 1,529 hold buffers, since the 5% derate on two
 clock paths that part at the pin takes more than the split gives, and the
 copies' own inputs gained 654 (design_review.rst, F1 to F3).
 
+Detailed routing and the tiles' result pins
+-------------------------------------------
+
+Detailed routing of the layout of a104fba (cluster-route-5, a probe on a
+copy of the database) went from 8,323 markers after the first round to
+4,324 after twelve, in 70 s, against 125,025 and 70,599 before. 85% of them
+stood in two columns: the tiles' 291 M4 pins on each notch's inner edge,
+two tracks apart in 28 um, where the router took each pin by a via to M5
+and found no room to stagger the vias::
+
+   Violations left: 1830 Metal Spacing on M4, 1447 Cut Spacing on V4, ...
+     117 at ( 208.50 262.06 ) - ( 209.15 263.52 ): more nets than tracks
+
+Each change below is a new build of the tile's views and the cluster from
+its floorplan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile pins and abstract
+     - Markers after detailed routing
+   * - Two tracks apart; M5 open over the whole 0.34 um pin strip
+     - 4,324, about 2,800 at each pin column (cluster-route-5)
+   * - Four tracks apart (tile-signoff-5); strip open
+     - 4,620, about 2,050 a column: every pin was taken up on M5 inside the
+       strip (cluster-route-6)
+   * - Strip shut on M3 to M5
+     - no route: no access point on any M4 pin (DRT-0073, cluster-route-7)
+   * - V4 and M5 open in a window at each pin, or along 0.1 um
+     - the same
+   * - V4 and M5 open along 0.2 um, 0.05 um past the end pins
+     - no access point on the two end pins of each column
+   * - The same, 0.15 um past the end pins
+     - 6,003 (cluster-route-8): each via on a pin broke M4 spacing against
+       the 0.024 um fingers of obstruction between the pins' windows
+
 Open
 ----
 

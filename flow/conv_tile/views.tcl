@@ -50,13 +50,18 @@ proc solid_abstract {written out} {
     foreach layer [concat $metals $cuts] {
         set rects($layer) $l_shape
     }
-    # The pin strips stay solid on the layers above and below each pin
-    # layer, so the cluster reaches every pin along its own track. With those
-    # layers open, the cluster's router took each M4 pin by a via and ran
-    # all of them up on M5 inside the 0.34 um strip: 2,050 markers beside
-    # each column of result pins. The floorplan still keeps the tile's own
-    # vias out of the strips.
-    set across {}
+    # Over the M5 pins the strip stays open on M4, V4 and V5, so the
+    # cluster may reach a pin by a via too. Over the M4 pins V4 and M5 open
+    # only along the first 0.2 um of the pins from the tile's edge, room for
+    # a via at each pin on the two M5 tracks that keep the wide spacing
+    # (0.072 um) from the obstruction beyond, but not for a bus. With the
+    # whole 0.34 um strip open there, the cluster's router took every result
+    # pin by a via and ran them all up on M5 inside the strip (2,050 markers
+    # a column); with it shut, open only in a window at each pin, or open
+    # along 0.1 um, the router found no access point on any M4 pin
+    # (DRT-0073). The strip runs 0.15 um past the end pins, which at 0.05 um
+    # had no access either.
+    set across {M5 {M4 V4 V5}}
     foreach {pin_layer layers} $across {
         set strip {}
         foreach bterm [$block getBTerms] {
@@ -82,6 +87,32 @@ proc solid_abstract {written out} {
             set rects($layer) [subtract_box $rects($layer) $strip]
         }
     }
+    set low inf
+    set high -inf
+    set edge inf
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[[$box getTechLayer] getName] ne "M4"} continue
+                set low [expr {min($low, [$box yMin])}]
+                set high [expr {max($high, [$box yMax])}]
+                set edge [expr {min($edge, [$box xMin])}]
+            }
+        }
+    }
+    set strip [list [expr {$edge - round(0.05 * $dbu)}] [expr {$low - round(0.15 * $dbu)}] \
+        [expr {$edge + round(0.2 * $dbu)}] [expr {$high + round(0.15 * $dbu)}]]
+    foreach layer {V4 M5} {
+        set rects($layer) [subtract_box $rects($layer) $strip]
+    }
+    # M4 itself opens over the whole column of pins, as deep as the pins
+    # and their spacing: between windows of single pins, 0.024 um fingers of
+    # obstruction stood beside every pin, and each via that the cluster put
+    # on a pin broke M4 spacing against them. The tile keeps its free tracks
+    # there empty.
+    set rects(M4) [subtract_box $rects(M4) [list $edge [expr {$low - round(0.15 * $dbu)}] \
+        [expr {$edge + round(0.312 * $dbu)}] [expr {$high + round(0.15 * $dbu)}]]]
 
     set windows 0
     foreach bterm [$block getBTerms] {
