@@ -118,6 +118,49 @@ foreach net_name {VDD VSS} {
 }
 puts "pdn: $removed M7 straps taken out of the spine band"
 
+# Where the top's M6 straps reach onto a tile's M6 supply pin, both grids
+# put M6 to M7 vias at the same crossing, a few nanometres apart: 340
+# router markers on the supply nets (V6 cut spacing and cut shorts) in the
+# first cluster routed clean otherwise. Of two such vias the later one goes.
+set bin [ord::microns_to_dbu 2.0]
+set near [ord::microns_to_dbu 0.05]
+set dropped 0
+foreach net_name {VDD VSS} {
+    set seen [dict create]
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} continue
+            set via [$box getBlockVia]
+            if {$via eq "NULL"} {
+                set via [$box getTechVia]
+            }
+            if {[[$via getBottomLayer] getName] ne "M6"} continue
+            set bx [expr {[$box xCenter] / $bin}]
+            set by [expr {[$box yCenter] / $bin}]
+            set clash 0
+            foreach dx {-1 0 1} {
+                foreach dy {-1 0 1} {
+                    set key "[expr {$bx + $dx}],[expr {$by + $dy}]"
+                    if {![dict exists $seen $key]} continue
+                    foreach item [dict get $seen $key] {
+                        lassign $item x0 y0 x1 y1
+                        if {[$box xMax] + $near > $x0 && [$box xMin] - $near < $x1 && [$box yMax] + $near > $y0 && [$box yMin] - $near < $y1} {
+                            set clash 1
+                        }
+                    }
+                }
+            }
+            if {$clash} {
+                odb::dbSBox_destroy $box
+                incr dropped
+            } else {
+                dict lappend seen "$bx,$by" [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+}
+puts "pdn: $dropped M6 to M7 vias dropped beside another of the same net"
+
 foreach net {VDD VSS} {
     check_power_grid -net $net -floorplanning
 }

@@ -46,6 +46,112 @@ if {[info exists ::env(CLUSTER_DRT_ITERATIONS)] && $::env(CLUSTER_DRT_ITERATIONS
 detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1 {*}$rounds
 detailed_route -check_only -output_drc $build/reports/route_check.rpt
 
+# Supply shapes on M6 that the checker still finds too close to a tile's
+# own M6 shapes go, with their vias up to M7: four M6 spacing markers on VDD
+# in the first clean route, each at the end of a piece of the top's M6
+# strap that lies on a tile's own VDD stripe, where an M7 strap lands. Such
+# a piece runs out to the die's edge, and its supply pin there goes too.
+proc drop_marked_supply_vias {report} {
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set dropped 0
+    foreach {all kind sources x0 y0 x1 y1 layer} [regexp -all -inline {violation type: ([^\n]*)\n\tsrcs: ([^\n]*)\n(?:\tcomment: [^\n]*\n)?\tbbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\) on Layer (\S+)} $text] {
+        if {$layer ni {M6 V6} || ![regexp {net:(VDD|VSS)\M} $sources -> net]} continue
+        set box [lmap v [list $x0 $y0 $x1 $y1] {ord::microns_to_dbu $v}]
+        foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+            foreach shape [$swire getWires] {
+                if {[$shape isVia]} {
+                    set via [$shape getBlockVia]
+                    if {$via eq "NULL"} {
+                        set via [$shape getTechVia]
+                    }
+                    if {[[$via getBottomLayer] getName] ne "M6"} continue
+                } elseif {[[$shape getTechLayer] getName] ne "M6"} {
+                    continue
+                }
+                if {[$shape xMax] >= [lindex $box 0] && [$shape xMin] <= [lindex $box 2] && [$shape yMax] >= [lindex $box 1] && [$shape yMin] <= [lindex $box 3]} {
+                    if {![$shape isVia]} {
+                        set edge_pins {}
+                        foreach bpin [[[ord::get_db_block] findBTerm $net] getBPins] {
+                            foreach pin [$bpin getBoxes] {
+                                if {[[$pin getTechLayer] getName] eq "M6" && [$pin xMax] >= [$shape xMin] && [$pin xMin] <= [$shape xMax] \
+                                        && [$pin yMax] >= [$shape yMin] && [$pin yMin] <= [$shape yMax]} {
+                                    lappend edge_pins $pin
+                                }
+                            }
+                        }
+                        foreach pin $edge_pins {
+                            odb::dbBox_destroy $pin
+                        }
+                    }
+                    odb::dbSBox_destroy $shape
+                    incr dropped
+                }
+            }
+        }
+    }
+    return $dropped
+}
+set dropped [drop_marked_supply_vias $build/reports/route_check.rpt]
+puts "route: $dropped supply shapes dropped at the checker's markers"
+if {$dropped} {
+    detailed_route -check_only -output_drc $build/reports/route_check.rpt
+}
+
+# Hold on the extracted routes: the boundary paths into the tiles missed by
+# a few picoseconds (-7.0 ps into u_tile2 in the first clean route). Hold
+# buffers go in with the fillers taken out and every other cell held where
+# it stands; those in a pocket are packed into its free places, the rows are
+# filled again, and only the touched nets are routed anew. The router's own repair loop undoes every round here,
+# since its placement check reads the notch cells as overlapping the tiles.
+proc extracted_hold {} {
+    global kit_dir cluster_corners build
+    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+    write_spef $build/reports/eco.spef
+    foreach corner [string tolower $cluster_corners] {
+        read_spef -corner $corner $build/reports/eco.spef
+    }
+    sta::time_sta_ui [sta::worst_slack_cmd min]
+}
+set hold [extracted_hold]
+puts [format "route: hold %.1f ps on the extracted routes" $hold]
+if {$hold < 2.0} {
+    remove_fillers
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    global_route -start_incremental
+    repair_timing -hold -hold_margin 4
+    foreach area $packed_areas {
+        set items {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[$inst getPlacementStatus] ne "PLACED"} continue
+            set box [$inst getBBox]
+            if {[inside [$box xCenter] [$box yCenter] $area]} {
+                lappend items [list $inst [$box xCenter] [$box yCenter]]
+            }
+        }
+        pack_cells $area $items
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set tiles [cut_out_tiles]
+    filler_placement $fillers
+    put_back_tiles $tiles
+    global_connect
+    global_route -end_incremental
+    detailed_route -output_drc $build/reports/route_eco_drc.rpt -verbose 1 {*}$rounds
+    detailed_route -check_only -output_drc $build/reports/route_check.rpt
+    puts [format "route: hold %.1f ps on the extracted routes after the repair" [extracted_hold]]
+}
+
 # Layout first: extraction drops the router's patches
 set final $build/final
 file mkdir $final
