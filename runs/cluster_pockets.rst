@@ -342,16 +342,57 @@ its floorplan:
      - 6,003 (cluster-route-8): each via on a pin broke M4 spacing against
        the 0.024 um fingers of obstruction between the pins' windows
 
+The fingers went when M4 opened over the whole pin column (9960bf7). The
+next route (cluster-route-9) had 340 markers, all on the supply nets: V6
+cut spacing and cut shorts where the top's M6 straps reach onto a tile's
+M6 stripe and both grids put M6-M7 vias at the same crossing a few
+nanometres apart. The grid stage now drops the second of two such vias (42
+of them), and the route stage drops the supply shapes at any M6 marker
+that the checker still finds, with their edge pins (four pieces of the
+top's M6 strap, each ending 0.065 um from a tile's M6 shape where an M7
+strap lands).
+
+Hold on the extracted routes was -7.0 ps into u_tile2's load port. The
+route stage now repairs it on its own extraction with every other cell
+held in place: 471 hold buffers on 36 endpoints, packed into the pockets' free places or
+legalised elsewhere, the rows filled again, and only the touched nets
+routed anew. The router's own post-route
+repair loop was tried first and undid every round, since its placement
+check reads the notch cells as overlapping the tiles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - cluster-route-4 (c037a6e)
+     - cluster-route-10 (4b3a73b)
+   * - Global-route bars
+     - lowered on the command line
+     - the flow's own: setup +15.4 ps, hold +12.1 ps, 0 edges over the
+       usable shares in a fresh route
+   * - Router markers
+     - 96,147
+     - 0
+   * - Setup, hold on the stage's extraction
+     - no extraction (shorts)
+     - +28.9 ps, +4.3 ps
+   * - Cells, hold cells
+     - 55,906, 6,958
+     - 46,210, 5,967
+   * - Detailed routing time
+     - about 15 minutes (eight rounds)
+     - under 1 minute, and 7 s for the repair
+
 Open
 ----
 
-* The pockets need more routing next to the spine than the 12 um spine and
-  70 um notches give, and a wider notch adds wire rather than room. The
-  next steps in order: the load and merge stages' wide selects registered
-  per notch side, so that no 260-bit select crosses the spine (an RTL change
-  under the freeze rules); the tiles' pins nearer the spine (a narrower,
-  taller notch, with the load pins on two layers); and layer adjustments in
-  the flow's own global route, so that it judges what detailed routing can
-  use.
-* The clock tree's notch offsets on the global routes (up to 77 ps) follow
-  the same detours.
+* R11 on the routed tree. Flat timing of both levels on the routed data
+  (``make target-flat-timing``, flat-timing-2) puts the tiles' port
+  registers up to 47.9 ps (SS) and 40.9 ps (FF) after the notch flops,
+  against 20 ps; on the global routes the chains were within 24.6 ps. The
+  routed clock wires to the tile pins came out slower than the global
+  routes said. The next step is a trim of each tile's chain on the
+  extracted routes inside the route stage, as the hold repair is done.
+* Hold cells: 5,967, of which about 1,500 on the right-hand tile queues
+  and about 2,000 on the ingress. A clock split by direction did not
+  reduce them (F1 to F3).

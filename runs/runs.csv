@@ -80,3 +80,8 @@ cluster-grt-6,94c5638,conv_cluster,global route,20.8,0.0,12.0,0,,46986,9014,tile
 cluster-route-6,94c5638,conv_cluster,detailed route,,,,,4620,,,8 rounds; 2050 markers at each column of result pins with the abstract's M5 strip open; the router ran every pin up on M5 in the strip
 cluster-route-7,9fbe432,conv_cluster,detailed route,,,,,,,,abstract solid beside the pin strips: DRT-0073 no access point on any of the 291 M4 pins; also with a window at each pin and with the strip open along 0.1 um
 tile-signoff-5,94c5638,conv_tile,sign-off,34.7,,5.9,0,0,41019,7119,whole run in a worktree of 94c5638 (inner-edge pins four tracks apart; 20-group workload): 28 pass; failed only record (bench_cycles 3324 and steady load beats 1.0 against the figures recorded before the workload change; recorded since); IR 0.659%; power 84.39 mW; mutants 28 of 30; die_area_um2 30370
+cluster-route-8,9fbe432+,conv_cluster,detailed route,,,,,6003,,,abstract with V4 and M5 open along 0.2 um of the inner edge and 0.15 um past the end pins; each via on a pin broke M4 spacing against the obstruction fingers between pin windows
+cluster-route-9,9960bf7,conv_cluster,final,29.0,0.0,-7.0,0,340,45739,8884,M4 open over the whole pin column; 340 markers all on the supply nets (V6 cut spacing and cut shorts at duplicate grid vias); setup and hold on the stage's own extraction
+cluster-route-10,4b3a73b,conv_cluster,final,28.9,0.0,4.3,0,0,46210,8920,make cluster-gds with the flow's own bars: global route +15.4/+12.1 ps and 0 edges over the usable shares; 0 router markers; hold repaired on the extracted routes (471 buffers on 36 endpoints); GDS drawn
+flat-timing-2,4b3a73b,conv_cluster,flat timing,,,5.4,,,,,make target-flat-timing on cluster-route-10 and the tile of tile-signoff-6: boundary hold 39.9 ps SS and 5.4 ps FF pass; R11 fails: port registers up to 47.9 ps (SS) and 40.9 ps (FF) after the notch flops against 20 ps
+tile-signoff-6,9960bf7,conv_tile,sign-off,34.7,,5.9,0,0,41019,7119,whole run in the main tree: SIGNOFF PASS conv_tile (29 checks) on the inner-edge pins four tracks apart and the recorded figures of tile-signoff-5
