@@ -88,7 +88,7 @@ $(CLUSTER_BUILD)/grt.odb: $(CLUSTER_BUILD)/grt.stamp
 	$(call pnr,flow/conv_cluster/grt.tcl,$(CLUSTER_BUILD)/grt.log,CLUSTER_GRT_SETUP_PS=$(CLUSTER_GRT_SETUP_PS) CLUSTER_GRT_HOLD_PS=$(CLUSTER_GRT_HOLD_PS) CLUSTER_GRT_OVERFLOW=$(CLUSTER_GRT_OVERFLOW))
 
 $(CLUSTER_BUILD)/route.stamp: $(CLUSTER_BUILD)/grt.odb FORCE
-	$(call stamp,$@,$< flow/conv_cluster/route.tcl $(CLUSTER_COMMON),)
+	$(call stamp,$@,$< flow/conv_cluster/route.tcl flow/conv_cluster/clock_chains.tcl $(CLUSTER_BUILD)/tile_latency.tcl $(CLUSTER_COMMON),)
 
 $(CLUSTER_FINAL)/conv_cluster.def: $(CLUSTER_BUILD)/route.stamp
 	$(call pnr,flow/conv_cluster/route.tcl,$(CLUSTER_BUILD)/route.log)

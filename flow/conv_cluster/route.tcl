@@ -6,6 +6,7 @@ set ::clock_tree_built 1
 source flow/conv_cluster/setup.tcl
 source flow/conv_cluster/pocket_cells.tcl
 source flow/conv_cluster/clock_chains.tcl
+source $build/tile_latency.tcl
 set_propagated_clock [all_clocks]
 
 # The buffers at the tiles' clock pins go back to free places of their
@@ -98,6 +99,44 @@ puts "route: $dropped supply shapes dropped at the checker's markers"
 if {$dropped} {
     detailed_route -check_only -output_drc $build/reports/route_check.rpt
 }
+
+# The tiles' clock chains on the extracted routes. The chains were trimmed
+# on the global routes, within 24.6 ps, but the routed wires put every
+# tile's port registers 15 to 39 ps after its notch flops (flat timing of
+# cluster-route-10: 47.9 ps at SS and 40.9 ps at FF against review R11's
+# 20 ps), and sign-off then found 154 boundary paths short of hold at FF.
+# A chain whose port registers come over 10 ps late on average loses its
+# buffer next to the pin, and the touched nets are routed anew, up to twice.
+proc chain_trim_extracted {} {
+    global kit_dir cluster_corners build
+    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+    write_spef $build/reports/trim.spef
+    foreach corner [string tolower $cluster_corners] {
+        read_spef -corner $corner $build/reports/trim.spef
+    }
+    set trimmed 0
+    global_route -start_incremental
+    foreach index {0 1 2 3 4 5 6 7} {
+        lassign [tile_offsets u_tile$index] ss0 ss1 ff0 ff1
+        set late [expr {-($ss0 + $ss1 + $ff0 + $ff1) / 4.0}]
+        puts [format "route: u_tile%d, notch flops %+.1f to %+.1f ps at SS and %+.1f to %+.1f ps at FF from the port registers" $index $ss0 $ss1 $ff0 $ff1]
+        if {$late > 10.0 && [chain_length u_tile$index] > 1} {
+            chain_remove u_tile$index
+            incr trimmed
+        }
+    }
+    global_route -end_incremental
+    if {$trimmed} {
+        detailed_route
+    }
+    return $trimmed
+}
+foreach pass {1 2} {
+    set trimmed [chain_trim_extracted]
+    puts "route: pass $pass, $trimmed chains lost a buffer"
+    if {!$trimmed} break
+}
+detailed_route -check_only -output_drc $build/reports/route_check.rpt
 
 # Hold on the extracted routes: the boundary paths into the tiles missed by
 # a few picoseconds (-7.0 ps into u_tile2 in the first clean route). Hold
