@@ -418,7 +418,10 @@ offset in steps of a few picoseconds, until the worst offset over SS and FF
 is least. Repairs keep every clock cell as it stands, and a chain whose
 tile drifts past 10 ps in the legaliser is trimmed again. The routed wires
 move the trunk and the tree apart by tens of picoseconds, so the chains are
-trimmed once more on the global routes.
+trimmed once more on the global routes, and again on the route stage's
+own extraction after detailed routing, where a chain whose tile's port
+registers come over 10 ps late loses the buffer next to its pin. The routed
+clock wires had put them 15 to 39 ps late.
 
 
 Each tile's ring clock pin hangs on the nearest net of the ring tree through

@@ -31,6 +31,18 @@ on reset. The input budget is 420 ps for ``ld_*`` and 470 ps for
 ``res_*``, counted from the mean clock arrival at the pin registers, in
 both directions.
 
+The cluster's own clock tree takes ``core_clk`` from its pin to its
+registers in about 585 ps at SS and 360 ps at FF. The stream's pin
+registers in the south strip are clocked within a few picoseconds of that
+mean, and the tiles' port registers within 20 ps of it (the tiles' clock
+pins are fed about 200 ps at SS and 120 ps at FF earlier, to make up for
+the tile's own tree). The chip's tree must therefore deliver ``core_clk``
+to the cluster's pin about that much earlier than to the network-on-chip
+registers that face the streams, or the stream budgets move by the
+difference. These figures come from flat timing of both routed levels
+(``make target-flat-timing`` on cluster-route-11) and move by a few
+picoseconds with each layout.
+
 Bring-up sequence
 -----------------
 

@@ -383,16 +383,23 @@ check reads the notch cells as overlapping the tiles.
      - about 15 minutes (eight rounds)
      - under 1 minute, and 7 s for the repair
 
+Flat timing of both routed levels then put the tiles' port registers up to
+47.9 ps (SS) and 40.9 ps (FF) after the notch flops, against review R11's
+20 ps, and sign-off found 154 boundary paths into the tiles short of hold
+at FF by up to 11.2 ps (cluster-signoff-4, stopped once that was seen): on
+the extracted routes every tile's port registers came 15 to 39 ps after
+its notch flops, where the global routes had them within 24.6 ps. The route
+stage now trims the chains once more on its own extraction: a chain whose
+port registers come over 10 ps late on average loses the buffer next to
+the pin, and the touched nets are routed anew, up to twice (eight chains,
+then three). On cluster-route-11 (fbb1532) the worst offset is 18.7 ps at
+SS and 19.9 ps at FF in flat timing (flat-timing-3, ``FLAT TIMING PASS`` in
+both modes), hold is +8.8 ps on the stage's extraction without a hold
+repair, setup +29.0 ps, and the router leaves 0 markers.
+
 Open
 ----
 
-* R11 on the routed tree. Flat timing of both levels on the routed data
-  (``make target-flat-timing``, flat-timing-2) puts the tiles' port
-  registers up to 47.9 ps (SS) and 40.9 ps (FF) after the notch flops,
-  against 20 ps; on the global routes the chains were within 24.6 ps. The
-  routed clock wires to the tile pins came out slower than the global
-  routes said. The next step is a trim of each tile's chain on the
-  extracted routes inside the route stage, as the hold repair is done.
-* Hold cells: 5,967, of which about 1,500 on the right-hand tile queues
-  and about 2,000 on the ingress. A clock split by direction did not
-  reduce them (F1 to F3).
+* Hold cells: 5,496 on cluster-route-11, about 2,000 of them on the
+  ingress and about 1,500 on the right-hand tile queues. A clock split by
+  direction did not reduce them (F1 to F3).

@@ -36,7 +36,7 @@ step cluster-signoff signoff run signoff/conv_cluster.toml -j 8
 
 # The project's own checks
 step scan-tile make scan-sim-tile scan-sim-tile-broken
-step scan-cluster make scan-sim-cluster
+step scan-cluster make scan-sim-cluster scan-sim-cluster-broken
 step xcheck make -k xcheck xcheck-forced
 step bist-netlist make bist-netlist bist-netlist-faulty
 step targets make -k targets targets-bad
