@@ -6,7 +6,9 @@
 # than fanout_limit loads gets a tree instead: loads in compact groups of
 # at most leaf_size, a buffer at each group's centre, and groups of those
 # buffers again until the driver sees few enough. Clock nets and the scan
-# enable (the nets into scan-enable pins) are left to their own trees.
+# enable (the nets into scan-enable pins) are left to their own trees. A
+# buffer and its output net take different names, since a netlist with a
+# cell and a wire of one name does not read back.
 
 set fanout_limit 24
 set leaf_size 12
@@ -49,7 +51,7 @@ proc fanout_tree {net} {
             set inst [odb::dbInst_create $block $master $name]
             $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
             $inst setPlacementStatus PLACED
-            set output [odb::dbNet_create $block $name]
+            set output [odb::dbNet_create $block ${name}_net]
             foreach item $group {
                 set iterm [lindex $item 0]
                 $iterm disconnect

@@ -32,10 +32,16 @@ foreach vt $kit_vts {
 # rows empty, so their n-wells reached no tap (13,956 in the sign-off's
 # trace). With the tiles taken out for the step, every row is filled; the
 # notch check holds the cells to the L.
+# The spine between pockets keeps its rows for the clock trunk behind hard
+# blockages, which the filler step also respects: there the trunk
+# buffers' n-wells reached no tap (5 in cluster-signoff-5). The blockages
+# are lifted for the step.
 source flow/conv_cluster/cut_out.tcl
+set spine_boxes [lift_spine_blockages]
 set tiles [cut_out_tiles]
 filler_placement $fillers
 put_back_tiles $tiles
+restore_spine_blockages $spine_boxes
 global_connect
 
 # A pass that must reach the GDS bounds the router's rounds in
@@ -181,9 +187,11 @@ if {$hold < 2.0} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
+    set spine_boxes [lift_spine_blockages]
     set tiles [cut_out_tiles]
     filler_placement $fillers
     put_back_tiles $tiles
+    restore_spine_blockages $spine_boxes
     global_connect
     global_route -end_incremental
     detailed_route -output_drc $build/reports/route_eco_drc.rpt -verbose 1 {*}$rounds

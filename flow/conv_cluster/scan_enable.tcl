@@ -68,7 +68,8 @@ proc split_groups {items limit} {
 }
 
 # A buffer at x y (dbu) that takes the loads off their net, with the input
-# on that net
+# on that net; its output net takes a name of its own, since a netlist with
+# a cell and a wire of one name does not read back
 proc tree_buffer {master name x y input loads} {
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -76,7 +77,7 @@ proc tree_buffer {master name x y input loads} {
     set height [[$inst getMaster] getHeight]
     $inst setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
     $inst setPlacementStatus PLACED
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_net]
     foreach iterm $loads {
         $iterm disconnect
         $iterm connect $output
