@@ -81,3 +81,18 @@ layout whose signal routing is not closed.
 
 Maps: ``doc/images/ir_conv_tile_VDD.png``, ``ir_conv_tile_VSS.png``,
 ``ir_conv_cluster_VDD.png`` and ``ir_conv_cluster_VSS.png``.
+
+On the routed cluster (cluster-signoff-6)
+-----------------------------------------
+
+The cluster's sign-off on the layout that routes clean (cluster-route-11,
+59dd71c), with its power over the workload's steady window, gives
+698.64 mW with each tile at its own run's 84.39 mW, the top's own cells
+drawing 23.5 mW. The worst drop is 1.020% on VDD (7.14 mV, over tile 0's
+south arm) and 1.212% on VSS (8.48 mV, at a clock buffer of pocket 0 beside
+the spine, 154 um, 86 um), against the cluster's 1.6% share, with 4.06 mV
+and 2.71 mV in hand. Summed with the tile's (tile-signoff-6) and scaled to
+1.25 times the power, ``make target-ir-sum`` gives 2.099% on VDD and 2.186%
+on VSS against 3%. The maps in ``doc/images`` are redrawn from these runs
+(``make ir-maps``). The cluster still lumps each tile's current at its
+block, so its figure is an estimate there.

@@ -1,25 +1,25 @@
 name,figure,value
-conv_cluster,bench_cycles,2812
+conv_cluster,bench_cycles,3324
 conv_cluster,bench_mac_utilization_pct,100
 conv_cluster,bench_macs_per_cycle,128
 conv_cluster,bench_sparse_issue_efficiency_pct,100
 conv_cluster,bench_sparse_load_beats_per_cycle,0.418
 conv_cluster,bench_steady_end_ns,4286.3
-conv_cluster,bench_steady_load_beats_per_cycle,0.835
+conv_cluster,bench_steady_load_beats_per_cycle,1
 conv_cluster,bench_steady_start_ns,3581.7
-conv_cluster,cell_area_um2,9135.84
-conv_cluster,core_area_um2,264806
-conv_cluster,die_area_um2,264982
-conv_cluster,excepted_endpoints,40
-conv_cluster,exceptions,12
-conv_cluster,hold_slack_ns,-0.034135
+conv_cluster,cell_area_um2,8883.3
+conv_cluster,core_area_um2,2.6481e+05
+conv_cluster,die_area_um2,2.6498e+05
+conv_cluster,excepted_endpoints,71
+conv_cluster,exceptions,13
+conv_cluster,hold_slack_ns,0.003359
 conv_cluster,max_delays_ns,14.937
 conv_cluster,period_ns,0.937
-conv_cluster,power_mw,3.64818
-conv_cluster,setup_slack_ns,-0.095375
-conv_cluster,synth_cells,26631
-conv_cluster,timed_endpoints,62174
-conv_cluster,wire_length_um,1.48414e+06
+conv_cluster,power_mw,698.64
+conv_cluster,setup_slack_ns,0.030899
+conv_cluster,synth_cells,31075
+conv_cluster,timed_endpoints,70831
+conv_cluster,wire_length_um,9.575e+05
 conv_tile,bench_cycles,3324
 conv_tile,bench_mac_utilization_pct,100
 conv_tile,bench_macs_per_cycle,128

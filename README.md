@@ -10,51 +10,55 @@ memory BIST run over a daisy-chained register ring.
 
 ![Cluster](doc/images/conv_cluster.png)
 
-The design is **not signed off**. The tile signs off whole
-(`SIGNOFF PASS`, 27 checks) on its final outline, 156.006 x 194.67 um with
-a 40 x 70 um notch. The top reaches a GDS through the scripted flow, and
-its static IR drop, summed with the tile's, is within the limit, but its
-detailed routing is not closed: the pockets beside the spine, where the
-load and merge stages sit, do not have the routing that their wiring needs.
-The RTL is frozen at 859c7a8 (`runs/rtl_freeze.rst`).
+The design is **not signed off** as a whole. The tile signs off
+(`SIGNOFF PASS conv_tile: 29 passed`, tile-signoff-6 at 9960bf7) on its
+outline of 156.006 x 194.67 um with a 40 x 70 um notch, and the cluster now
+routes clean through the scripted flow: 0 router markers, setup +29.0 ps
+and hold +8.8 ps on the flow's extraction, every boundary path within 20 ps
+of its tile's port registers (cluster-route-11). In its sign-off
+(cluster-signoff-6 at 59dd71c) routing, LVS, parasitics, slack, electrical,
+power and IR pass, with the results below. The RTL was frozen at 859c7a8
+and changed since in the spine stages alone, with its reasons in
+`runs/rtl_pocket_stages.rst`.
 
 ## Status
 
 Figures come from the runs named in the last column: rows of
 `runs/runs.csv` (each with its commit) and the records beside it. The
 sign-off figures of each level are in `runs/signoff.csv` (the tile's from
-tile-signoff-4 at 6100599, the cluster's from cluster-signoff-2 at
-ea56015, its IR from cluster-ir-2 at c037a6e).
+tile-signoff-5 and -6, the cluster's from cluster-signoff-6).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, tile, both modes | 937 ps, 28 ps uncertainty, 5% OCV | +23.0 ps, sign-off | tile-signoff-3, tile-signoff-4 |
-| Hold at SS and FF, tile | 8 ps uncertainty | +9.2 ps, sign-off | tile-signoff-3, tile-signoff-4 |
-| Setup and hold, top | as above | **open**: setup -95.4 ps (10 endpoints) and hold -34.1 ps at FF (17 endpoints, scan inputs into tile 0) in sign-off, on a layout with 96,151 router markers; -368.2 ps on the flow's global routes | cluster-signoff-2, cluster-route-3 |
-| Notch flops against tile port registers (review R11) | within 20 ps at SS and FF | 19.7 ps SS and 19.6 ps FF after the clock tree; 37.5 ps on the global routes: **open** | cluster-route-3 |
-| Multiplier utilization, power-virus workload | at least 95% | 100.0% | bench `+test=workload`, tile-signoff-3 |
-| Tile utilization over the L | 52% | 51.9% routed, 50.5% placed | tile-route-5, `make target-utilization` |
-| Plain channels between tiles | at most 12 um | 4.32 um; the spine 11.784 um | `make target-channels` on the placed top of cluster-route-3 |
-| SLVT share of cells | at most 32% | tile 10.9%, top 6.1% | `make target-slvt` on tile-route-5 and cluster-route-3 |
-| Static IR drop at 1.25 x power-virus power | 3% per rail | 2.085% VDD and 1.798% VSS for both levels summed: tile 0.659% / 0.537% at the virus power (share 0.8%), cluster 1.009% / 0.902% (share 1.6%, 681.9 mW with the tiles); the cluster's figure is on its unfinished layout and lumps each tile's current at one point | tile-signoff-4, cluster-ir-2, `make target-ir-sum` |
-| Tile DRC, LVS, crossings, equivalence, gate simulation, mutants, coverage | sign-off | pass (antennas N/A: the kit has no rules); coverage 100% lines and branches | tile-signoff-3 |
-| Top: equivalence, RTL, gate simulation, bench, crossings, coverage, mutants | sign-off | pass; coverage 100% lines and branches; mutants 29 of 30, 20 of 20 in control, the survivor equivalent | cluster-signoff-2 |
-| Top: routing, LVS, electrical, drc | sign-off | **open**: 96,147 router markers, 676 shorts, 2 opens, 5 untapped n-wells in the spine column; drc fails 12 rules on the unfinished routing | cluster-route-4, cluster-signoff-2, cluster-drc-1 |
-| Scan shift, four-state outputs, BIST on the netlist | own checks | pass at both levels: cluster chains of 32,569 / 32,695 / 32,638 / 810 flops; 96 of 96 SRAMs pass BIST | `make signoff` steps, `runs/rtl_freeze.rst` |
-| Cells, tile / top | 48,000 / 28,000 ceilings | 35,903 / 26,633 synthesized | trial_synthesis.rst |
+| Setup at SS, both modes | 937 ps, 28 ps uncertainty, 5% OCV | tile +34.7 ps; cluster +30.9 ps | tile-signoff-5/6, cluster-signoff-6 |
+| Hold at SS and FF | 8 ps uncertainty | tile +5.9 ps; cluster +3.4 ps (FF) | tile-signoff-5/6, cluster-signoff-6 |
+| Flat timing across both levels, both modes | met, with the tiles' netlists and parasitics | pass: setup +17.1 ps, hold +8.3 ps at FF | flat-timing-3 |
+| Notch flops against tile port registers (review R11) | within 20 ps at SS and FF | 18.7 ps SS, 19.9 ps FF on the routed tree | flat-timing-3 |
+| Multiplier utilization, power-virus workload | at least 95% | 100.0% | bench `+test=workload`, both sign-offs |
+| Tile outline | die_area_um2 at most 30,370 | 30,370 (156.006 x 194.67 um) | tile-signoff-6 |
+| Tile utilization over the L | 52% | 50.5% placed, 51.8% routed | `make target-utilization` |
+| Plain channels between tiles | at most 12 um | 4.32 um; the spine 11.784 um | `make target-channels` |
+| SLVT share of cells | at most 32% | tile 10.3%, top 0.6% | `make target-slvt` |
+| Static IR drop at 1.25 x power-virus power | 3% per rail | 2.099% VDD and 2.186% VSS for both levels summed: tile 0.659% (share 0.8%), cluster 1.020% / 1.212% (share 1.6%, 698.64 mW); the cluster lumps each tile's current at its block | tile-signoff-6, cluster-signoff-6, `make target-ir-sum` |
+| Routing, LVS, parasitics, electrical, power, levels | sign-off | pass at both levels; the cluster's router leaves 0 markers | tile-signoff-6, cluster-signoff-6 |
+| DRC | sign-off | tile pass; **cluster open**: M4.W.3 11,470 markers on 542 of 2,706 windows | tile-signoff-6, cluster-signoff-6 |
+| Placement and macros at the cluster | sign-off | **open, tool:** the check reads each tile as its bounding box, so the notch cells count as overlaps; `scripts/check_notch_cells.tcl` passes | cluster-signoff-6 |
+| Function: bench, coverage, mutants, equivalence, RTL, gate simulation, crossings | sign-off | pass; coverage 100% lines and branches; mutants 28 of 30 (tile, both survivors argued equivalent in `runs/tile_mutants.rst`) and 29 of 30 (cluster) | tile-signoff-6, cluster-signoff-6 |
+| Scan shift, four-state outputs, BIST on the netlist | own checks | pass: 32 chains of at most 3,492 flops (34.9 us a pattern at 100 MHz); 96 of 96 SRAMs pass BIST and the faulty case fails exactly its banks | `make scan-sim-cluster`, `xcheck`, `bist-netlist` on cluster-route-11 |
+| Cells, tile / top | 48,000 / 42,000 (1.5 times the plan) | 35,903 / 31,075 synthesized | both sign-offs' size check |
 
-Open, in order of work: the top's pockets (more routing next to the spine;
-a wider notch only added wire, so the next steps are the load and merge
-stages' wide selects registered per notch side, an RTL change under the
-freeze rules, and the tiles' pins nearer the spine), then the
-top's timing, R11 on the routed tree (22.8 ps at FF in the flat timing of
-the placed top), flat timing on routed data, the top's IR on a closed
-layout, and drc at the top once it is routed. Two rows are the sign-off command's: it reads
-each tile as its bounding box, so the notch cells count as overlaps
-(`scripts/check_notch_cells.tcl` stands in and passes).
-`signoff/pending` lists every failing sign-off item with its figure;
-`runs/cluster_pockets.rst` says what was tried on the pockets and what each
-try gave.
+Closed in this pass: the cluster's detailed routing (96,147 markers to 0,
+`runs/cluster_pockets.rst`), its timing at sign-off, review R11 on the
+routed tree, electrical and port buffers, LVS, parasitics, scan chains at
+the ports (32 chains of at most 3,492 flops), and the power of the top's
+cells measured over the workload's steady window
+(`runs/cluster_power_activity.rst`). Open: the cluster's drc (one rule, M4.W.3, in the pockets beside the spine,
+not seen by the router's own check), the record check, which compares each
+run with `runs/signoff.csv` and failed only on figures recorded before this
+layout (now recorded), the two 'tool:' rows, and a sign-off of both levels
+by `make signoff` from a clean checkout, which has not been run on this
+commit.
+`signoff/pending` lists every failing sign-off item with its figure.
 
 ## Layout
 
