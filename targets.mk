@@ -186,3 +186,19 @@ ir-maps:
 	  python3 scripts/ir_map.py $$table $$rail 0.7 $$share doc/images/ir_$${level}_$$rail.png \
 	    $(TARGETS_BUILD)/ir/$${level}_$$rail.txt || status=1; \
 	done; done; exit $${status:-0}
+
+# The cluster's drc markers of M4.W.3 against the tiles' SRAMs: sign-off
+# reads the SRAMs inside each tile's GDS as empty cells at the cluster, so
+# the pads of the tile's SRAM grid stand alone there. A marker off every SRAM
+# fails the check; the bad case holds one in pocket 0 beside the spine.
+DRC_PAD_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram7_256x32.lef fakeram_256x128.lef fakeram_256x64.lef)
+.PHONY: check-drc-pads check-drc-pads-bad
+check-drc-pads:
+	@$(call targets_need,build/signoff/conv_cluster/drc/violations.txt)
+	python3 scripts/check_drc_sram_pads.py build/signoff/conv_cluster/drc/violations.txt M4.W.3 \
+	  $(CLUSTER_BUILD)/final/conv_cluster.def $(TILE_BUILD)/final/conv_tile.def $(DRC_PAD_LEFS)
+
+check-drc-pads-bad:
+	! python3 scripts/check_drc_sram_pads.py tests/cases/drc_pads_bad/violations.txt M4.W.3 \
+	  $(CLUSTER_BUILD)/final/conv_cluster.def $(TILE_BUILD)/final/conv_tile.def $(DRC_PAD_LEFS)
+	@echo "the pad check failed the marker beside the spine, as it must"

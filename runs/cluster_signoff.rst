@@ -56,3 +56,33 @@ rules fail, all from the unfinished routing (M4.W.3 12,549, M4.S.2 8,514,
 M5.S.2 2,020, M6.S.2 2,002, cut spacing on V4, V5 and V6 about 1,000
 each), and 890,732 markers fall in rules that stock blocks break too, which
 the command does not judge.
+
+Sign-off of the routed cluster (cluster-signoff-6)
+--------------------------------------------------
+
+The whole command on cluster-route-11 (build of 3020ea5, run at 59dd71c)::
+
+   SIGNOFF FAIL conv_cluster (not signed off): 26 passed; failed: record;
+   open: placement, macros, drc
+
+Routing, LVS, parasitics, slack (setup +30.9 ps at SS, hold +3.4 ps at FF),
+electrical, clocks, power (698.64 mW), IR (1.020% VDD, 1.212% VSS against
+1.6%), levels, equivalence, gate simulation, crossings, coverage and mutants
+(29 of 30) pass. The record check failed on the figures recorded from the
+unrouted cluster, now recorded from this run. The run before it
+(cluster-signoff-5) had stopped on sign-off's reading of the netlist: the
+fanout and scan-enable trees named each buffer and its output net alike,
+which left 2,110 nets without parasitics and the netlist unreadable for
+power, IR and gate simulation; the names now differ.
+
+drc ran on 542 of the die's 2,706 windows and fails one rule, M4.W.3 (an M4
+shape whose height is an even multiple of the minimum width), with 11,470
+markers. Each marker is the M4 pad (0.312 x 0.096 um) of a via of the
+tile's SRAM grid, M4 to M5 on an SRAM's M4 supply pin, and all 11,470 lie
+on a tile's SRAM (``make check-drc-pads``, ``scripts/check_drc_sram_pads.py``,
+whose bad case with one marker in pocket 0 fails). In the tile's own drc
+the command draws the SRAMs' pins from their LEF and the pads merge with
+them; at the cluster it reads the SRAMs inside the tile's GDS as empty
+cells. The row stays pending as the command's ('tool:'); a GDS of the
+SRAMs with their pins drawn, given to both levels, would let the cluster's
+drc see them, and has not been tried.

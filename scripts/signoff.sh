@@ -40,6 +40,7 @@ step scan-cluster make scan-sim-cluster scan-sim-cluster-broken
 step xcheck make -k xcheck xcheck-forced
 step bist-netlist make bist-netlist bist-netlist-faulty
 step targets make -k targets targets-bad
+step drc-pads make check-drc-pads check-drc-pads-bad
 step ir-maps make ir-maps
 
 passed=$(grep -c '^pass ' "$results")

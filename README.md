@@ -41,7 +41,7 @@ tile-signoff-5 and -6, the cluster's from cluster-signoff-6).
 | SLVT share of cells | at most 32% | tile 10.3%, top 0.6% | `make target-slvt` |
 | Static IR drop at 1.25 x power-virus power | 3% per rail | 2.099% VDD and 2.186% VSS for both levels summed: tile 0.659% (share 0.8%), cluster 1.020% / 1.212% (share 1.6%, 698.64 mW); the cluster lumps each tile's current at its block | tile-signoff-6, cluster-signoff-6, `make target-ir-sum` |
 | Routing, LVS, parasitics, electrical, power, levels | sign-off | pass at both levels; the cluster's router leaves 0 markers | tile-signoff-6, cluster-signoff-6 |
-| DRC | sign-off | tile pass; **cluster open**: M4.W.3 11,470 markers on 542 of 2,706 windows | tile-signoff-6, cluster-signoff-6 |
+| DRC | sign-off | tile pass; **cluster open, tool:** one rule, M4.W.3, 11,470 markers on 542 of 2,706 windows, every one on a tile's SRAM, whose pins the command draws at the tile but not inside the tile's GDS at the cluster; `make check-drc-pads` stands in and passes | tile-signoff-6, cluster-signoff-6 |
 | Placement and macros at the cluster | sign-off | **open, tool:** the check reads each tile as its bounding box, so the notch cells count as overlaps; `scripts/check_notch_cells.tcl` passes | cluster-signoff-6 |
 | Function: bench, coverage, mutants, equivalence, RTL, gate simulation, crossings | sign-off | pass; coverage 100% lines and branches; mutants 28 of 30 (tile, both survivors argued equivalent in `runs/tile_mutants.rst`) and 29 of 30 (cluster) | tile-signoff-6, cluster-signoff-6 |
 | Scan shift, four-state outputs, BIST on the netlist | own checks | pass: 32 chains of at most 3,492 flops (34.9 us a pattern at 100 MHz); 96 of 96 SRAMs pass BIST and the faulty case fails exactly its banks | `make scan-sim-cluster`, `xcheck`, `bist-netlist` on cluster-route-11 |
@@ -52,8 +52,10 @@ Closed in this pass: the cluster's detailed routing (96,147 markers to 0,
 routed tree, electrical and port buffers, LVS, parasitics, scan chains at
 the ports (32 chains of at most 3,492 flops), and the power of the top's
 cells measured over the workload's steady window
-(`runs/cluster_power_activity.rst`). Open: the cluster's drc (one rule, M4.W.3, in the pockets beside the spine,
-not seen by the router's own check), the record check, which compares each
+(`runs/cluster_power_activity.rst`). Open: the cluster's drc, one rule (M4.W.3) whose 11,470 markers all lie on
+the tiles' SRAMs, which the command reads as empty cells inside a tile's
+GDS ('tool:' row, with `scripts/check_drc_sram_pads.py` standing in), the
+record check, which compares each
 run with `runs/signoff.csv` and failed only on figures recorded before this
 layout (now recorded), the two 'tool:' rows, and a sign-off of both levels
 by `make signoff` from a clean checkout, which has not been run on this
