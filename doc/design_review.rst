@@ -175,9 +175,11 @@ runs are the plusargs of the cluster testbench.
        tree's 25 ps) add to 37.5 ps between a notch flop and a port
        register, over R11's 20 ps.
      - serious
-     - None in the plan yet: R11 is measured per tile at every stage.
-     - notch offsets 19.7 ps (SS) and 19.6 ps (FF) after the tree, 37.5 ps
-       on the global routes: open (runs/cluster_pockets.rst)
+     - The chains are trimmed again on the route stage's own extraction,
+       after detailed routing, where the routed clock wires had put the
+       port registers 15 to 39 ps late.
+     - flat timing of both routed levels: 18.7 ps (SS) and 19.9 ps (FF),
+       within R11 (flat-timing-3, runs/cluster_pockets.rst)
    * - D3
      - Weight bank 1 stands under the spine band, where the cluster lands
        no M7 strap, and could drop 0.7 to 1.3% on the tile's M6 alone.
@@ -199,9 +201,11 @@ runs are the plusargs of the cluster testbench.
        the pin registers, but do not give the cluster's clock insertion
        delay, without which the chip cannot keep them.
      - minor
-     - Insertion delays at SS and FF go into the integration notes with
+     - Insertion delays at SS and FF are in the integration notes with
        the routed cluster's figures.
-     - open until the cluster's routing is closed
+     - integration notes, *Streams*: about 585 ps at SS and 360 ps at FF
+       (flat-timing-3; cluster-signoff-6 gives a mean arrival of 594 ps
+       and 368 ps)
    * - D6
      - Stale figures: the spine as 11.988 um, only M7 free over a tile,
        weight bank 0 abutting a south-arm bank, a 1.25x drop set against
