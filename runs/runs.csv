@@ -84,7 +84,7 @@ cluster-route-8,9fbe432+,conv_cluster,detailed route,,,,,6003,,,abstract with V4
 cluster-route-9,9960bf7,conv_cluster,final,29.0,0.0,-7.0,0,340,45739,8884,M4 open over the whole pin column; 340 markers all on the supply nets (V6 cut spacing and cut shorts at duplicate grid vias); setup and hold on the stage's own extraction
 cluster-route-10,4b3a73b,conv_cluster,final,28.9,0.0,4.3,0,0,46210,8920,make cluster-gds with the flow's own bars: global route +15.4/+12.1 ps and 0 edges over the usable shares; 0 router markers; hold repaired on the extracted routes (471 buffers on 36 endpoints); GDS drawn
 flat-timing-2,4b3a73b,conv_cluster,flat timing,,,5.4,,,,,make target-flat-timing on cluster-route-10 and the tile of tile-signoff-6: boundary hold 39.9 ps SS and 5.4 ps FF pass; R11 fails: port registers up to 47.9 ps (SS) and 40.9 ps (FF) after the notch flops against 20 ps
-tile-signoff-6,9960bf7,conv_tile,sign-off,34.7,,5.9,0,0,41019,7119,whole run in the main tree: SIGNOFF PASS conv_tile (29 checks) on the inner-edge pins four tracks apart and the recorded figures of tile-signoff-5
+tile-signoff-6,5f56653,conv_tile,sign-off,34.7,,5.9,0,0,41019,7119,whole run in the main tree: SIGNOFF PASS conv_tile (29 checks) on the inner-edge pins four tracks apart and the recorded figures of tile-signoff-5
 cluster-signoff-4,4b3a73b,conv_cluster,sign-off,,,-11.2,,0,46210,8920,whole run on cluster-route-10 stopped after the first groups: routing and electrical pass (their pending rows removed); slack open on hold -11.2 ps at FF (154 boundary paths into the tiles); the chains were then trimmed after routing
 cluster-route-11,fbb1532,conv_cluster,final,29.0,0.0,8.8,0,0,45728,8883,make cluster-gds with the flow's own bars; the tiles' chains trimmed on the extracted routes (eight then three buffers); 0 markers; no hold repair needed; GDS drawn
 flat-timing-3,fbb1532,conv_cluster,flat timing,17.1,,8.3,,,,,make target-flat-timing on cluster-route-11 and tile-signoff-6: FLAT TIMING PASS in func and shift; R11 18.7 ps SS and 19.9 ps FF; boundary hold 27.8 ps SS and 14.5 ps FF

@@ -11,7 +11,7 @@ memory BIST run over a daisy-chained register ring.
 ![Cluster](doc/images/conv_cluster.png)
 
 The design is **not signed off** as a whole. The tile signs off
-(`SIGNOFF PASS conv_tile: 29 passed`, tile-signoff-6 at 9960bf7) on its
+(`SIGNOFF PASS conv_tile: 29 passed`, tile-signoff-6 at 5f56653) on its
 outline of 156.006 x 194.67 um with a 40 x 70 um notch, and the cluster now
 routes clean through the scripted flow: 0 router markers, setup +29.0 ps
 and hold +8.8 ps on the flow's extraction, every boundary path within 20 ps
