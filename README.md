@@ -45,21 +45,21 @@ tile-signoff-5 and -6, the cluster's from cluster-signoff-6).
 | Placement and macros at the cluster | sign-off | **open, tool:** the check reads each tile as its bounding box, so the notch cells count as overlaps; `scripts/check_notch_cells.tcl` passes | cluster-signoff-6 |
 | Function: bench, coverage, mutants, equivalence, RTL, gate simulation, crossings | sign-off | pass; coverage 100% lines and branches; mutants 28 of 30 (tile, both survivors argued equivalent in `runs/tile_mutants.rst`) and 29 of 30 (cluster) | tile-signoff-6, cluster-signoff-6 |
 | Scan shift, four-state outputs, BIST on the netlist | own checks | pass: 32 chains of at most 3,492 flops (34.9 us a pattern at 100 MHz); 96 of 96 SRAMs pass BIST and the faulty case fails exactly its banks | `make scan-sim-cluster`, `xcheck`, `bist-netlist` on cluster-route-11 |
-| Cells, tile / top | 48,000 / 42,000 (1.5 times the plan) | 35,903 / 31,075 synthesized | both sign-offs' size check |
+| Cells, tile / top | planned 48,000 / 28,000, at most 1.5 times that | 35,903 / 31,075 synthesized | both sign-offs' size check |
 
 Closed in this pass: the cluster's detailed routing (96,147 markers to 0,
 `runs/cluster_pockets.rst`), its timing at sign-off, review R11 on the
 routed tree, electrical and port buffers, LVS, parasitics, scan chains at
 the ports (32 chains of at most 3,492 flops), and the power of the top's
 cells measured over the workload's steady window
-(`runs/cluster_power_activity.rst`). Open: the cluster's drc, one rule (M4.W.3) whose 11,470 markers all lie on
-the tiles' SRAMs, which the command reads as empty cells inside a tile's
-GDS ('tool:' row, with `scripts/check_drc_sram_pads.py` standing in), the
-record check, which compares each
-run with `runs/signoff.csv` and failed only on figures recorded before this
-layout (now recorded), the two 'tool:' rows, and a sign-off of both levels
-by `make signoff` from a clean checkout, which has not been run on this
-commit.
+(`runs/cluster_power_activity.rst`). Open: three rows that are the
+sign-off command's ('tool:' in `signoff/pending`, each with a check of our
+own standing in): placement and macros, which read each tile as its
+bounding box, and the cluster's drc, one rule (M4.W.3) whose 11,470 markers
+all lie on the tiles' SRAMs, which the command reads as empty cells inside
+a tile's GDS. The record check failed only on figures recorded before this
+layout, which are now recorded. `make signoff` from a clean checkout has
+not been run on this commit; the sign-offs above ran in the tree.
 `signoff/pending` lists every failing sign-off item with its figure.
 
 ## Layout
