@@ -86,3 +86,22 @@ them; at the cluster it reads the SRAMs inside the tile's GDS as empty
 cells. The row stays pending as the command's ('tool:'); a GDS of the
 SRAMs with their pins drawn, given to both levels, would let the cluster's
 drc see them, and has not been tried.
+
+From a clean checkout (signoff-clean-1)
+---------------------------------------
+
+``make signoff`` on a fresh clone of 89504eb rebuilt both levels and ran
+the command and the project's own checks in 87 min 35 s::
+
+   SIGNOFF PASS conv_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN conv_cluster (not signed off): 27 passed; open: placement, macros, drc
+   signoff: 11 passed, 0 failed
+
+The cluster's final DEF came out byte-identical to that of
+cluster-route-11, and every figure equals cluster-signoff-6's, so the record
+check passed. What stays open is the three rows of ``signoff/pending``, all
+the command's ('tool:'), each with a check of our own that passes: the
+notch cells against the L outlines (placement and macros) and the drc
+markers on the tiles' SRAMs. The own steps (scan shift of both levels with
+their broken cases, four-state outputs, BIST on the netlist, the targets
+with flat timing and the IR sum, the drc pad check, the IR maps) all pass.

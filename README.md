@@ -10,23 +10,26 @@ memory BIST run over a daisy-chained register ring.
 
 ![Cluster](doc/images/conv_cluster.png)
 
-The design is **not signed off** as a whole. The tile signs off
-(`SIGNOFF PASS conv_tile: 29 passed`, tile-signoff-6 at 5f56653) on its
-outline of 156.006 x 194.67 um with a 40 x 70 um notch, and the cluster now
-routes clean through the scripted flow: 0 router markers, setup +29.0 ps
-and hold +8.8 ps on the flow's extraction, every boundary path within 20 ps
-of its tile's port registers (cluster-route-11). In its sign-off
-(cluster-signoff-6 at 59dd71c) routing, LVS, parasitics, slack, electrical,
-power and IR pass, with the results below. The RTL was frozen at 859c7a8
-and changed since in the spine stages alone, with its reasons in
-`runs/rtl_pocket_stages.rst`.
+The design is **not signed off**: the cluster's sign-off ends OPEN, with
+only the sign-off command's own three rows left ('tool:' rows in
+`signoff/pending`). `make signoff` from a clean checkout of 89504eb
+(signoff-clean-1, 87 minutes) gives `SIGNOFF PASS conv_tile: 29 passed` and
+`SIGNOFF OPEN conv_cluster (not signed off): 27 passed; open: placement,
+macros, drc`, and all eleven steps pass, the project's own checks among
+them. The tile keeps its outline of 156.006 x 194.67 um with a 40 x 70 um
+notch. The cluster routes clean through the scripted flow under its own
+bars: 0 router markers, setup +30.9 ps and hold +3.4 ps at sign-off, every
+boundary path within 20 ps of its tile's port registers. The RTL was frozen
+at 859c7a8 and changed since in the spine stages alone, with its reasons
+in `runs/rtl_pocket_stages.rst`.
 
 ## Status
 
 Figures come from the runs named in the last column: rows of
 `runs/runs.csv` (each with its commit) and the records beside it. The
 sign-off figures of each level are in `runs/signoff.csv` (the tile's from
-tile-signoff-5 and -6, the cluster's from cluster-signoff-6).
+tile-signoff-5 and -6, the cluster's from cluster-signoff-6), and the
+clean-checkout run signoff-clean-1 at 89504eb reproduced every one of them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -58,8 +61,7 @@ own standing in): placement and macros, which read each tile as its
 bounding box, and the cluster's drc, one rule (M4.W.3) whose 11,470 markers
 all lie on the tiles' SRAMs, which the command reads as empty cells inside
 a tile's GDS. The record check failed only on figures recorded before this
-layout, which are now recorded. `make signoff` from a clean checkout has
-not been run on this commit; the sign-offs above ran in the tree.
+layout; recorded since, it passes in signoff-clean-1.
 `signoff/pending` lists every failing sign-off item with its figure.
 
 ## Layout
