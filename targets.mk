@@ -171,12 +171,15 @@ target-ir-sum-bad:
 	@echo "IR sum failed the drop over 3% and the missing report, as it must"
 
 # IR maps and hot spots of both rails from a sign-off run's voltage tables,
-# drawn at each level's share of the drop (0.8% tile, 1.6% cluster, 0.7 V)
+# drawn at each level's share of the drop (0.8% tile, 1.6% cluster, 0.7 V),
+# and again at 1.25 times the power against the whole 3%
 IR_SIGNOFF_DIR ?= build/signoff
 IR_SHARE_conv_tile := 0.8
 IR_SHARE_conv_cluster := 1.6
+IR_SCALE := 1.25
+IR_LIMIT_PCT := 3.0
 
-.PHONY: ir-maps
+.PHONY: ir-maps ir-hot-spots
 ir-maps:
 	@mkdir -p $(TARGETS_BUILD)/ir
 	@for level in conv_tile conv_cluster; do for rail in VDD VSS; do \
@@ -185,7 +188,14 @@ ir-maps:
 	  share=$$([ $$level = conv_tile ] && echo $(IR_SHARE_conv_tile) || echo $(IR_SHARE_conv_cluster)); \
 	  python3 scripts/ir_map.py $$table $$rail 0.7 $$share doc/images/ir_$${level}_$$rail.png \
 	    $(TARGETS_BUILD)/ir/$${level}_$$rail.txt || status=1; \
+	  python3 scripts/ir_map.py $$table $$rail 0.7 $$share doc/images/ir_$${level}_$${rail}_125.png \
+	    $(TARGETS_BUILD)/ir/$${level}_$${rail}_125.txt $(IR_SCALE) $(IR_LIMIT_PCT) || status=1; \
 	done; done; exit $${status:-0}
+
+ir-hot-spots:
+	@mkdir -p $(TARGETS_BUILD)/ir
+	python3 scripts/ir_hot_spots.py $(IR_SIGNOFF_DIR)/conv_tile $(IR_SIGNOFF_DIR)/conv_cluster \
+	  $(CLUSTER_BUILD)/final/conv_cluster.def $(IR_SCALE) $(TARGETS_BUILD)/ir/hot_spots.txt
 
 # The cluster's drc markers of M4.W.3 against the tiles' SRAMs: sign-off
 # reads the SRAMs inside each tile's GDS as empty cells at the cluster, so

@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 """Static IR map of one rail from the sign-off's voltage table.
 
-usage: ir_map.py VOLTAGES.csv RAIL NOMINAL_V SHARE_PCT OUT.png OUT.txt
+usage: ir_map.py VOLTAGES.csv RAIL NOMINAL_V SHARE_PCT OUT.png OUT.txt [SCALE FULL_PCT]
 
 Draws the drop over the die, a 4-pixel square per 2 um bin, white for no drop and
-dark red at the share, and writes the worst spots with their margin.
+dark red at the share, and writes the worst spots with their margin. With SCALE
+every drop is multiplied by it (the static drop follows the current) and dark red
+stands at FULL_PCT instead. A bar under the map runs from no drop to dark red.
 """
 
 import csv
@@ -49,13 +51,20 @@ def write_png(path, pixels):
 
 
 def main():
-    if len(sys.argv) != 7:
+    if len(sys.argv) not in (7, 9):
         sys.exit(__doc__)
-    path, rail, nominal, share, out_png, out_txt = sys.argv[1:]
+    path, rail, nominal, share, out_png, out_txt = sys.argv[1:7]
     nominal = float(nominal)
     share = float(share)
     xs, ys, drops, names = read_drops(path, rail, nominal)
-    limit = nominal * share / 100.0
+    scale = 1.0
+    full = share
+    if len(sys.argv) == 9:
+        scale = float(sys.argv[7])
+        full = float(sys.argv[8])
+        drops = drops * scale
+    limit = nominal * share * scale / 100.0
+    top = nominal * full / 100.0
 
     # Worst drop in each bin; the map's y runs north up
     columns = int(np.ceil(xs.max() / BIN_UM)) + 1
@@ -70,12 +79,14 @@ def main():
 
     # White at no drop through yellow to dark red at the share; bins
     # without a supply pin stay grey
-    level = np.clip(np.nan_to_num(grid, nan=0.0) / limit, 0.0, 1.0)
+    level = np.clip(np.nan_to_num(grid, nan=0.0) / top, 0.0, 1.0)
+    bar = np.tile(np.linspace(0.0, 1.0, grid.shape[1]), (3, 1))
+    level = np.vstack([level, np.zeros((1, grid.shape[1])), bar])
     red = np.where(level < 0.5, 255, 255 - (level - 0.5) * 2 * 115)
     green = np.where(level < 0.5, 255 - level * 2 * 40, 215 * (1 - (level - 0.5) * 2))
     blue = np.where(level < 0.5, 255 * (1 - level * 2), 0)
     pixels = np.stack([red, green, blue], axis=-1).astype(np.uint8)
-    pixels[np.isnan(grid)] = (128, 128, 128)
+    pixels[:grid.shape[0]][np.isnan(grid)] = (128, 128, 128)
     pixels = np.repeat(np.repeat(pixels, 4, axis=0), 4, axis=1)
     write_png(out_png, pixels)
 
@@ -83,8 +94,9 @@ def main():
     order = np.argsort(-drops)
     seen = set()
     lines = [
-        f"{rail}: worst drop {drops.max() * 1000:.2f} mV ({drops.max() / nominal * 100:.3f}%), "
-        f"share {share}% ({limit * 1000:.2f} mV), margin {(limit - drops.max()) * 1000:.2f} mV",
+        f"{rail}: worst drop {drops.max() * 1000:.2f} mV ({drops.max() / nominal * 100:.3f}%) at {scale:g} times the power, "
+        f"share {share * scale:g}% ({limit * 1000:.2f} mV), margin {(limit - drops.max()) * 1000:.2f} mV, "
+        f"map's dark red at {full:g}% ({top * 1000:.2f} mV)",
         "instance, x um, y um, drop mV, margin mV",
     ]
     for index in order:
