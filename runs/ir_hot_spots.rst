@@ -1,98 +1,116 @@
 Static IR hot spots
 ===================
 
-Tile
+The specification's limit is 3% of 0.7 V per rail at 1.25 times the
+power-virus power. We give the tile 0.8% and the cluster 1.6% of it at the
+virus power, since their drops add (2.4% at the virus power is 3% at 1.25
+times). The figures below come from the voltage tables of the sign-off runs
+tile-signoff-6 (tile layout of 94c5638, 84.39 mW) and cluster-signoff-6
+(cluster-route-11, 698.64 mW with each tile at its own 84.39 mW);
+signoff-clean-1 rebuilt the same layouts and gave the same drops. The drop
+is static, so at 1.25 times the power every drop is 1.25 times larger.
+``make ir-hot-spots`` (``scripts/ir_hot_spots.py``) writes the full list,
+``make ir-maps`` (``scripts/ir_map.py``) the maps.
+
+Maps
 ----
 
-The maps and the lists below are drawn by ``make ir-maps``
-(``scripts/ir_map.py``) from the voltage tables of the sign-off runs
-tile-signoff-4 (the tile, same layout and figures as tile-signoff-3) and
-cluster-ir-2: the worst drop in each 2 um bin, white
-for none and dark red at the level's share of 0.7 V (0.8% for the tile,
-1.6% for the cluster), grey where no
-supply pin stands (the notch and the SRAMs' bodies). The drop is static, at
-the power-virus power of the workload run, with the tile fed at the
-cluster's M7 strap landings on its M6 pins.
+Each map is the worst drop in each 2 um bin, grey where no supply pin
+stands (SRAM bodies, the notch, the tiles at the cluster). A bar under
+each map runs from white (no drop) to dark red.
 
 .. list-table::
    :header-rows: 1
 
-   * - Rail
-     - Worst drop
-     - Where
-     - Margin to the share
-   * - VDD
-     - 4.62 mV, 0.659%
-     - weight bank 1's supply pin (8.36, 112.94 um), beside the notch
-     - 0.98 mV
-   * - VSS
-     - 3.76 mV, 0.537%
-     - the same pin
-     - 1.84 mV
+   * - Level
+     - At the virus power, dark red at the level's share
+     - At 1.25 times, dark red at the whole 3%
+   * - Tile
+     - ``doc/images/ir_conv_tile_VDD.png``, ``ir_conv_tile_VSS.png``
+     - ``doc/images/ir_conv_tile_VDD_125.png``, ``ir_conv_tile_VSS_125.png``
+   * - Cluster
+     - ``doc/images/ir_conv_cluster_VDD.png``, ``ir_conv_cluster_VSS.png``
+     - ``doc/images/ir_conv_cluster_VDD_125.png``, ``ir_conv_cluster_VSS_125.png``
 
-After the weight bank, the worst standard cells lie in the column just east
-of weight bank 1, at 17.8 to 19.1 um, at the two rows where the SRAM clock
-buffers stand (y = 78 and 155 um): 3.4 mV on VDD and 3.2 mV on VSS, with 2.2
-to 2.5 mV of margin. The map shows the arms and the centre within half the
-share.
+The cluster's run draws each tile's current at a single point of the tile,
+so the cluster's figure over a tile is an estimate. The tile's own run feeds
+the tile only where the cluster's M7 straps land on its M6 pins, so the
+spread along M6 is counted at the tile.
 
-The bank sits under the cluster's spine band, which lands no M7 strap on
-the tile, so it is fed sideways on the tile's own M6 (review D3).
+Worst places at 1.25 times
+--------------------------
 
-Cluster
--------
-
-``signoff run signoff/conv_cluster.toml --only power,ir`` on the layout of
-cluster-route-4 (c037a6e, detailed routing not closed; the supply grid is
-complete), fed at the bump points of the grid stage, 432 VDD and 576 VSS
-points under 112 bumps (run cluster-ir-2). The power is 681.9 mW: the top's
-cells and each tile at the 84.78 mW of its own sign-off run. The command
-draws each tile's current at a single point of the tile, so the worst drop
-sits where it puts that point, and the figure is an estimate.
+The margin to the sum is the 3% less the place's drop and the other
+level's worst drop, wherever that lies.
 
 .. list-table::
    :header-rows: 1
 
-   * - Rail
-     - Worst drop
-     - Where
-     - Margin to the share (1.6%)
-   * - VDD
-     - 7.06 mV, 1.009%
-     - tiles 0, 1, 7 and 6, the lower rows, within 0.2 mV of each other
-     - 4.14 mV
-   * - VSS
-     - 6.31 mV, 0.902%
-     - tiles 3 and 4, the top row
-     - 4.89 mV
+   * - Level, rail
+     - Place
+     - Drop
+     - Margin to the share (1.0% tile, 2.0% cluster)
+     - Margin to the 3% sum
+   * - Tile, VDD
+     - weight bank 1's supply pin (8.4, 112.9 um)
+     - 5.77 mV, 0.824%
+     - 0.176 points
+     - 0.901 points
+   * - Tile, VDD
+     - port input buffers over the notch (18.0, 72.1 um)
+     - 4.93 mV, 0.704%
+     - 0.296 points
+     - 1.020 points
+   * - Tile, VSS
+     - weight bank 1's supply pin
+     - 4.70 mV, 0.671%
+     - 0.329 points
+     - 0.814 points
+   * - Tile, VSS
+     - port input buffers over the notch (18.0, 71.8 um)
+     - 4.58 mV, 0.654%
+     - 0.346 points
+     - 0.831 points
+   * - Cluster, VDD
+     - tile 0 (and 7, 1, 6 within 0.14 mV)
+     - 8.93 mV, 1.275%
+     - 0.725 points
+     - 0.901 points
+   * - Cluster, VSS
+     - a leaf clock buffer of pocket 0 beside the spine (154.1, 86.1 um)
+     - 10.61 mV, 1.515%
+     - 0.485 points
+     - 0.814 points
 
-Of the top's own cells, the worst are a tap at the west end of the south
-strip (6.43 mV, 0.92%, on VDD) and a trunk buffer of the core clock in the
-spine between pockets 0 and 1 (4.80 mV, 0.69%, on VSS).
+Summed, the worst of both levels is 2.099% on VDD and 2.186% on VSS against
+3%, with 0.90 and 0.81 points in hand (``make target-ir-sum`` gives the same
+figures from the two sign-off reports).
 
-Sum of both levels
-------------------
+The two risks of the specification
+----------------------------------
 
-``make target-ir-sum`` adds the tile's drop (tile-signoff-4) to the
-cluster's (cluster-ir-2) and scales the sum to 1.25 times the power-virus
-power: VDD 1.668%, 2.085% at 1.25 times, VSS 1.439%, 1.798%, against the
-specification's 3% per rail. The cluster's share of that figure rests on a
-layout whose signal routing is not closed.
+**Multiplier rows and their clock buffers.** We take as multiplier rows the
+10 um bins of the tile in which at least 40% of the logic cells belong to
+the MAC units (about 16,800 cells in two blocks across the middle rows of
+the tile, x from 50 to 150 um and y from 90 to 150 um). The worst drop there
+is 3.97 mV (0.568%) on VDD and 3.69 mV (0.527%) on VSS, at a buffer of the
+core clock's tree (``clkbuf_4_0__f_core_clk``, 57.6, 135.8 um), with 0.43 to
+0.47 points to the tile's 1.0% at 1.25 times. It is the worst of the 101
+clock buffers in those rows, and the rows' worst is about two thirds of the
+tile's.
 
-Maps: ``doc/images/ir_conv_tile_VDD.png``, ``ir_conv_tile_VSS.png``,
-``ir_conv_cluster_VDD.png`` and ``ir_conv_cluster_VSS.png``.
+**The notch.** Within 15 um of the notch the worst cells are the input
+buffers of the load port just above it (4.93 mV, 0.704% on VDD), 0.30 points
+inside the tile's share. The worst place of the whole tile, weight bank 1's
+supply pin, lies above them in the same arm. That bank sits under the
+cluster's spine band, which lands no M7 strap on the tile, so it is fed
+sideways on the tile's own M6 (review D3). At the cluster, the worst top
+cell in or near a notch is the pocket clock buffer listed above (1.515% on
+VSS), which is also the cluster's worst place.
 
-On the routed cluster (cluster-signoff-6)
------------------------------------------
+Not covered
+-----------
 
-The cluster's sign-off on the layout that routes clean (cluster-route-11,
-59dd71c), with its power over the workload's steady window, gives
-698.64 mW with each tile at its own run's 84.39 mW, the top's own cells
-drawing 23.5 mW. The worst drop is 1.020% on VDD (7.14 mV, over tile 0's
-south arm) and 1.212% on VSS (8.48 mV, at a clock buffer of pocket 0 beside
-the spine, 154 um, 86 um), against the cluster's 1.6% share, with 4.06 mV
-and 2.71 mV in hand. Summed with the tile's (tile-signoff-6) and scaled to
-1.25 times the power, ``make target-ir-sum`` gives 2.099% on VDD and 2.186%
-on VSS against 3%. The maps in ``doc/images`` are redrawn from these runs
-(``make ir-maps``). The cluster still lumps each tile's current at its
-block, so its figure is an estimate there.
+The analysis is static and uses the workload's average power over its
+steady window. Dynamic drop and the tiles' current inside the cluster's run
+are not analysed.
