@@ -39,9 +39,8 @@ if missing:
     print("merge_gds: no layout for %d cells, such as %s" % (len(missing), missing[0]))
     sys.exit(1)
 
-# The reader puts a port's shape on the pin purpose alone. The same shape
-# goes on the drawn metal too, so that the port is metal that the wires
-# reach and not a label over nothing.
+# Each port's name also goes on the drawn metal as a label (the wires
+# already cover every pin shape)
 copied = 0
 for index in layout.layer_indexes():
     info = layout.get_info(index)

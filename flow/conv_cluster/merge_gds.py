@@ -66,8 +66,8 @@ if missing:
     print("merge_gds: no layout for %d cells, such as %s" % (len(missing), missing[0]))
     sys.exit(1)
 
-# A port's shape also goes on the drawn metal, so that the port is metal
-# that the wires reach and not a label over nothing
+# Each port's name also goes on the drawn metal as a label (the wires
+# already cover every pin shape)
 copied = 0
 for index in layout.layer_indexes():
     info = layout.get_info(index)
