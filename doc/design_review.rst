@@ -95,7 +95,7 @@ runs are the plusargs of the cluster testbench.
      - serious
      - A 40 um spine band; the tile's IR analysis is fed only where the
        cluster's M7 straps land.
-     - tile IR with the landings as sources (sign-off ir); cluster IR from the bumps (not yet run)
+     - tile IR with the landings as sources (sign-off ir, tile-signoff-6: 0.659%); cluster IR from the bumps (cluster-signoff-6: 1.020% VDD, 1.212% VSS)
    * - R11
      - A notch flop clocked at the tile's clock pin led the tile's port
        registers by 70 to 90 ps at FF, so about 2,250 boundary bits needed
@@ -103,7 +103,7 @@ runs are the plusargs of the cluster testbench.
      - serious
      - Notch flops within 20 ps of the port registers at SS and FF, the
        top's tree built from the tile views' latency.
-     - ``make target-flat-timing``: 48.7 ps at SS and 20.9 ps at FF, open
+     - ``make target-flat-timing`` on the routed cluster (flat-timing-3): 18.7 ps at SS and 19.9 ps at FF
    * - R12
      - The per-stage budget left out setup and clock-to-output.
      - minor
