@@ -1,5 +1,5 @@
-Memory BIST on the tile netlist
-===============================
+Memory BIST on the cluster netlist
+==================================
 
 ``make bist-netlist`` runs the March C- BIST of all 96 SRAMs in the
 simulator, started and read back over the ring as a host would
@@ -11,29 +11,26 @@ a fault, and every macro must have taken exactly the 1,280 writes and 1,280
 reads of the March test, counted at its pins. The ring runs at its own
 100 MHz.
 
-The cluster's routed netlist does not exist yet, so the cluster is its RTL
-with all eight tiles replaced by the routed tile netlist (41,515 standard
-cells and 12 SRAMs, as run tile-route-2). Every SRAM's address, data,
-enable and clock paths and the whole BIST controller are then gates. The
-target takes the cluster's netlist in place of its RTL once
-``build/conv_cluster/final/conv_cluster.v`` exists.
+On the final netlist
+--------------------
 
-The run took 146 to 156 s on four threads::
+With the routed cluster in place (``build/conv_cluster/final/conv_cluster.v``
+of cluster-route-11 and the routed tile netlist of tile-signoff-6, every
+SRAM's address, data, enable and clock paths, the ring and the whole BIST
+controller in gates), ``make bist-netlist bist-netlist-faulty`` took 2 min
+9 s at 582643f, 59 s of it the passing run::
 
    tile 0: STATUS 0x14, BIST_FAIL 0x000
    ...
    tile 7: STATUS 0x14, BIST_FAIL 0x000
    96 of 96 SRAMs passed BIST, 0 errors, 13573.3 ns
    BIST PASS
-   cluster: RTL with the tile netlist
+   cluster: build/conv_cluster/final/conv_cluster.v
 
-With the top's synthesized netlist in its place
-(``make bist-netlist CLUSTER_NETLIST=build/conv_cluster/synth/conv_cluster.v``),
-so that the whole cluster is gates, the result was the same in 150 s::
-
-   96 of 96 SRAMs passed BIST, 0 errors, 13573.3 ns
-   BIST PASS
-   cluster: build/conv_cluster/synth/conv_cluster.v
+Before the cluster was routed, the same bench ran on the cluster's RTL with
+all eight tiles replaced by the routed tile netlist (tile-route-2, 146 to
+156 s), and on the top's synthesized netlist (150 s), both with the same
+result.
 
 Bad case
 --------
