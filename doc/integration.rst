@@ -1,59 +1,176 @@
 Integration notes
 =================
 
-These notes are for the chip team that places sixteen Rukbat-CT clusters.
-The ports, formats, registers and reset behaviour are in the interface
-document (*Rukbat-CT cluster interface*); this page covers what the chip
-level has to provide and what the block hands over.
+The Rukbat-CT cluster is a hard block of 326.160 x 812.430 um (0.265 mm²)
+in ASAP7, and the chip places sixteen of them. It holds eight hardened
+``conv_tile`` blocks in two columns of four and a thin top level on the
+spine between them. The network-on-chip's load and result streams meet it
+on its south edge, the configuration ring and the scan ports on its west
+edge. The ports, formats, registers and reset behaviour are in the interface
+document (*Rukbat-CT cluster interface*). These notes give what the chip has
+to provide around the cluster and what the block hands over. Every figure
+names its run, as listed in ``runs/runs.csv``. The layout figures are those
+of cluster-route-11, whose final DEF the clean-checkout run signoff-clean-1
+rebuilt byte for byte.
+
+Placement
+---------
+
+The cluster is a plain rectangle with its origin at the lower left corner.
+The tiles' notches, which look empty in a tile's abstract, hold the top's
+pocket logic, so the chip places nothing anywhere inside the outline.
+
+The views describe the cluster as drawn (R0), with the streams on the south
+edge, and it should be placed that way. The south pins are on M5 and the
+west pins on M4, so each leaves its edge along its own tracks. A cluster
+turned by 90 degrees would have them across their tracks and cannot be
+used. A mirrored cluster keeps every pin on a layer that leaves its edge
+along its tracks, but its pins and bump columns then stand at other offsets
+from its origin, and that case has not been checked. The cluster's tracks are laid from its own origin, so its pins
+stand on the chip's tracks only if that origin lies on the chip's M4 and M5
+track grid, a multiple of 0.048 um from the chip's track origin both ways.
+
+The cluster's rows and rails run to its west and east edges in the south
+strip, and its pins end on the die edge. The chip should keep its own rows
+and cells at least as far off as the cluster keeps its rows off its tiles,
+1.08 um off the west and east edges and 0.54 um off the south and north
+edges.
+
+The top routes signals on M2 to M7 and its clocks on M4 to M7, and the
+tiles route on M1 to M6. Sign-off's routing check found no net above M7
+(cluster-signoff-6). M8 and M9 carry only the supply grid, M8 across the
+whole cluster and M9 under the bump columns. The chip should therefore
+treat the cluster as follows.
+
+.. csv-table::
+   :header: "Layer", "Over the cluster"
+   :widths: 18 82
+
+   "Placement", "Hard blockage over the whole outline."
+   "M1 to M7", "Blocked over the whole outline. The spine buses use M7 in a
+   40 um band on the spine's centre line, and M7 supply pairs run every
+   5.4 um over the rest."
+   "M8", "Blocked over the whole outline by VDD and VSS straps 1.6 um wide,
+   a pair every 5.4 um."
+   "M9", "Blocked in a band 12.4 um wide centred on each bump column, which
+   holds three straps of 1.6 um, 5.4 um apart. The 37.6 um between two
+   bands holds no shape of the cluster. A chip wire there, running
+   north-south, was not present in any analysis of the cluster."
+
+Ports and budgets
+-----------------
+
+Budgets are the delays that the constraints
+(``constraints/conv_cluster.func.sdc`` and ``.shift.sdc``) leave outside
+the cluster. They count from the mean clock arrival at the cluster's own
+registers, not from the clock pin (see `Clocks and resets`_ for that
+arrival). The two resets have no port budget. Each is bounded from its pin
+to the first flop of its synchronizer with clock latency ignored, and its
+hold is not checked. The drivers and loads are those that the constraints
+assume outside, ``BUFx8_ASAP7_75t_L`` on the clocks, ``BUFx4_ASAP7_75t_L``
+on every other input and 10 fF on every output.
+
+.. csv-table::
+   :header: "Group", "Edge", "Layer", "Count", "Dir", "Budget (ps), func / shift",
+            "Counted from", "Driver or load"
+   :widths: 26 6 7 7 6 18 14 16
+
+   "``core_clk``", "S", "M5", "1", "in", "period 937 / 10,000", "", "BUFx8"
+   "``ring_clk``", "W", "M4", "1", "in", "period 10,000 / 10,000", "", "BUFx8"
+   "``ld_valid``, ``ld_kind``, ``ld_tile_mask``, ``ld_addr``,
+   ``ld_lane_mask``, ``ld_data``", "S", "M5", "283", "in", "420 / 4,850", "``core_clk``", "BUFx4"
+   "``ld_ready``", "S", "M5", "1", "out", "420 / 4,850", "``core_clk``", "10 fF"
+   "``res_valid``, ``res_data``, ``res_last``,
+   ``res_tile``", "S", "M5", "261", "out", "470 / 4,850", "``core_clk``", "10 fF"
+   "``res_ready``", "S", "M5", "1", "in", "470 / 4,850", "``core_clk``", "BUFx4"
+   "``core_rst_n``", "S", "M5", "1", "in", "937 to the synchronizer,
+   both modes", "the pin", "BUFx4"
+   "``ring_in_valid``,
+   ``ring_in_data``", "W", "M4", "9", "in", "4,000 / 4,850", "``ring_clk``", "BUFx4"
+   "``ring_out_valid``,
+   ``ring_out_data``", "W", "M4", "9", "out", "4,000 / 4,850", "``ring_clk``", "10 fF"
+   "``ring_rst_n``", "W", "M4", "1", "in", "4,000 to the synchronizer,
+   both modes", "the pin", "BUFx4"
+   "``scan_en``", "W", "M4", "1", "in", "held at 0 / held at 1", "not timed", "BUFx4"
+   "``scan_in[30:0]``", "W", "M4", "31", "in", "450 / 4,850", "``core_clk``", "BUFx4"
+   "``scan_out[30:0]``", "W", "M4", "31", "out", "hold only / 4,850", "``core_clk``", "10 fF"
+   "``scan_in[31]``,
+   ``scan_out[31]``", "W", "M4", "1, 1", "in, out", "4,000 / 4,850", "``ring_clk``", "BUFx4, 10 fF"
+
+The pin shapes are 0.024 x 0.084 um and end on the die edge. In the final
+DEF of cluster-route-11 the south pins stand 0.192 um apart, with ``ld_*``
+from x = 106.476 to 160.812 um, ``core_clk`` at 163.020 um on the spine's
+centre line, then ``core_rst_n`` and ``res_*`` from 165.036 to 215.340 um.
+On the west edge the ring ports, ``ring_clk``, ``ring_rst_n``, ``scan_en``
+and the scan ports of tile row 0, chains 24 and 25 and chain 31 stand
+0.384 um apart in the south strip from y = 2.652 um. The other scan ports
+stand in the channel below their tile row, up to y = 616.332 um.
+
+Every port but the two clocks has a buffer of its own, and sign-off finds
+no port that meets logic (cluster-signoff-6). In the same DEF the first
+cell of 587 ports, the clocks among them, stands within 2 um of the pin. The 46 scan ports
+in the channels are the exception. The channels keep no rows outside the
+pockets, so their buffers stand at the west end of their row's pocket,
+about 118 um from the pin.
+
+Streams
+~~~~~~~
+
+The load and result streams are plain valid/ready interfaces, registered
+inside the cluster near their pins. The network-on-chip sees ``ld_ready``
+and ``res_valid`` change only at clock edges, including on reset. The load
+stream's 420 ps is tight, since the worst setup path of the whole cluster
+runs from ``ld_valid`` into the ingress credit counter, with 30.9 ps left
+at SS (cluster-signoff-6). Every output keeps at least 172 ps of setup at
+SS and 54 ps of hold at FF.
+
+The cluster's own tree takes ``core_clk`` from its pin to its registers in
+594 ps at SS and 368 ps at FF on the average (cluster-signoff-6). Flat
+timing of both routed levels gave about 585 ps and 360 ps (flat-timing-3).
+The stream's port registers are clocked within 12 ps of that mean, and the
+tiles' port registers within 20 ps of the top's flops that face them
+(18.7 ps at SS and 19.9 ps at FF, flat-timing-3). The tiles' clock pins
+are fed about 200 ps at SS and 120 ps at FF earlier, to make up for the
+tile's own tree (tile-signoff-6). The chip's tree must therefore deliver
+``core_clk`` to the cluster's pin that much earlier than to the
+network-on-chip registers that face the streams, or the stream budgets move
+by the difference. These figures move by a few picoseconds with each
+layout.
 
 Clocks and resets
 -----------------
 
 ``core_clk`` runs at 1.067 GHz (937 ps) and is shared with the memory
-controller; it enters on the south edge and the cluster balances its own
+controller. It enters on the south edge, and the cluster balances its own
 tree to the eight tiles. ``ring_clk`` runs at 100 MHz, asynchronous to the
 core clock, and enters on the west edge. Both resets may be asserted and
-released at any time and in any order: each is synchronized inside the
-cluster on assertion and release and held for at least 16 cycles. A reset
-pulse shorter than one cycle of its clock may be missed.
+released at any time and in any order. Each is synchronized inside the
+cluster on assertion and release by two flops of its own clock and held for
+at least 16 cycles. A reset pulse shorter than one cycle of its clock may be
+missed.
+
+.. csv-table:: Mean arrival at the cluster's registers after the clock pin (cluster-signoff-6)
+   :header: "Clock", "SS", "TT", "FF", "Port registers, farthest from the mean"
+
+   "``core_clk``", "594 ps", "450 ps", "368 ps", "878 registers, 9.5 ps at SS
+   and 11.9 ps at FF"
+   "``ring_clk``", "415 ps", "322 ps", "268 ps", "63 registers, 5.8 ps"
 
 The ring clock must run while the core reset is asserted if software wants
-to read the ring during that time; the tiles answer such reads with
+to read the ring during that time. The tiles answer such reads with
 status 1.
-
-Streams
--------
-
-The load and result streams are plain valid/ready interfaces on the south
-edge, registered at the cluster pins on both sides. The network-on-chip
-sees ``ld_ready`` and ``res_valid`` change only at clock edges, including
-on reset. The input budget is 420 ps for ``ld_*`` and 470 ps for
-``res_*``, counted from the mean clock arrival at the pin registers, in
-both directions.
-
-The cluster's own clock tree takes ``core_clk`` from its pin to its
-registers in about 585 ps at SS and 360 ps at FF. The stream's pin
-registers in the south strip are clocked within a few picoseconds of that
-mean, and the tiles' port registers within 20 ps of it (the tiles' clock
-pins are fed about 200 ps at SS and 120 ps at FF earlier, to make up for
-the tile's own tree). The chip's tree must therefore deliver ``core_clk``
-to the cluster's pin about that much earlier than to the network-on-chip
-registers that face the streams, or the stream budgets move by the
-difference. These figures come from flat timing of both routed levels
-(``make target-flat-timing`` on cluster-route-11) and move by a few
-picoseconds with each layout.
 
 Bring-up sequence
 -----------------
 
-1. Release ``ring_rst_n`` and ``core_rst_n``; wait for ``ld_ready``.
+1. Release ``ring_rst_n`` and ``core_rst_n``, and wait for ``ld_ready``.
 2. Optionally run memory BIST on every tile (``CTRL.BIST``), poll
    ``STATUS`` until bit 2 is set, and read ``BIST_FAIL``.
 3. For each tile, write the layer registers and ``CTRL.START``, then
    stream that tile's weights and activations in the order of the
    interface's *Work order* section, with ``ld_tile_mask`` selecting the
    tile.
-4. Collect results by ``res_tile``; each tile's beats arrive in its loop
+4. Collect results by ``res_tile``. Each tile's beats arrive in its loop
    order.
 
 Scan
@@ -61,94 +178,230 @@ Scan
 
 The cluster has 32 scan chains, from ``scan_in[k]`` to ``scan_out[k]``.
 Each tile's three ``core_clk`` chains come straight out to ports of their
-own: chain 3\ *t*\ +\ *c* is chain *c* of tile *t*, so tile 5's chain 1 is
-chain 16. The top's own ``core_clk`` flops form chains 24 to 30, each
-within one region of the floorplan, and chain 31 threads the ``ring_clk``
-chains of tiles 0 to 7 in ring order and then the top's ``ring_clk``
-flops. Shift at up to 100 MHz with ``scan_en`` high. All chains shift at
-once, so a pattern takes as many shift cycles as the longest chain. In
-functional operation ``scan_en`` must be held low, and the scan outputs
-then follow flops of the design and carry nothing to use.
+own, and chain 3\ *t*\ +\ *c* is chain *c* of tile *t*, so tile 5's chain 1
+is chain 16. The top's own ``core_clk`` flops form chains 24 to 30, each
+within one region of the floorplan. Chain 31 threads the ``ring_clk``
+chains of tiles 0 to 7 in ring order and then the top's ``ring_clk`` flops.
+The lengths below are from the chain file of cluster-route-11
+(``build/conv_cluster/scan_chains.txt``). Its chains of the top add up to
+the 16,374 registers that sign-off counts in the top.
 
-.. list-table::
-   :header-rows: 1
+.. csv-table::
+   :header: "Chain", "Flops of", "Clock", "Flops", "Shift at 100 MHz"
    :widths: 14 40 14 14 18
 
-   * - Chain
-     - Flops of
-     - Clock
-     - Flops
-     - Shift at 100 MHz
-   * - 0 to 23
-     - one tile's chain each
-     - ``core_clk``
-     - 3,492 each
-     - 34.9 us
-   * - 24, 25
-     - the top, pocket 0 and the south strip
-     - ``core_clk``
-     - 2,627 each
-     - 26.3 us
-   * - 26, 27
-     - the top, pocket 1
-     - ``core_clk``
-     - 1,662 each
-     - 16.6 us
-   * - 28, 29
-     - the top, pocket 2
-     - ``core_clk``
-     - 1,651 each
-     - 16.5 us
-   * - 30
-     - the top, pocket 3
-     - ``core_clk``
-     - 2,214
-     - 22.1 us
-   * - 31
-     - the tiles' ``ring_clk`` chains, then the top
-     - ``ring_clk``
-     - 810 (8 x 86 + 122)
-     - 8.1 us
+   "0 to 23", "one tile's chain each", "``core_clk``", "3,492 each", "34.9 us"
+   "24, 25", "the top, pocket 0 and the south strip", "``core_clk``", "2,946 each", "29.5 us"
+   "26, 27", "the top, pocket 1", "``core_clk``", "1,966 each", "19.7 us"
+   "28, 29", "the top, pocket 2", "``core_clk``", "1,955 each", "19.6 us"
+   "30", "the top, pocket 3", "``core_clk``", "2,518", "25.2 us"
+   "31", "the tiles' ``ring_clk`` chains,
+   then the top", "``ring_clk``", "810 (8 x 86 + 122)", "8.1 us"
 
-A pattern therefore shifts in 3,492 cycles, 34.9 us at 100 MHz. The
-figures of the top's chains are from the stitch of run cluster-scan-3, and
-they move with the top's logic; the flow holds every chain of the top to
-at most 4,000 flops. The kit's scan flop has only an inverted output, so a
-bit is inverted once for every flop it passes. The chain files that the
-flow writes give each chain's flops in shift order and its inversion count.
+Both clocks shift at up to 100 MHz (10 ns), the rate at which the shift
+mode is signed off, and all chains shift at once. A pattern therefore takes as
+many shift cycles as the longest chain, 3,492 cycles or 34.9 us, and the
+unload of one pattern overlaps the load of the next. A set of 1,000
+patterns shifts in about 35 ms. The top's chains grow with the top's logic,
+and the flow stops at 4,000 flops a chain. Above 3,492 flops a chain of the
+top, not a tile's, would set the shift time.
 
-Power
------
+The kit's scan flop has only an inverted output, so a bit is inverted once
+for every flop that it passes. Chains 28 and 29 have an odd number of flops
+and return each bit inverted, and every other chain returns it as shifted
+in. The chain file gives each chain's flops in shift order and its
+inversion count. ``make scan-sim-cluster`` shifts every chain of the routed
+netlist and passes (cluster-route-11, and again in signoff-clean-1).
 
-The cluster is fed from bumps on a 50 um grid whose columns alternate VDD
-and VSS, through M9 straps under the bump columns, M8 straps across and M7
-straps that land on the tiles' M6 supply pins. Static IR drop at 1.25 times
-the power-virus power is budgeted at 3% per rail, shared as 1% for the
-tile and 2% for the cluster (0.8% and 1.6% at the virus power).
+There is no separate test-mode pin. ``scan_en`` is the scan enable of every
+scan flop and the test enable of every clock gate, so with it high every
+gate is open. It must be held low in functional operation, where the scan
+outputs follow flops of the design and carry nothing to use. The
+constraints hold it at 0 in the functional mode and at 1 in the shift mode,
+so it is never timed as a signal. Its buffer tree reached every scan flop
+and clock gate of the top and the eight tiles' pins 0.70 ns after the pin
+at SS, on placement estimates (cluster-cts-ports-1). It must therefore
+change at the shift rate, and it cannot switch within one ``core_clk``
+cycle. Both resets may stay asserted while shifting, since every flop
+resets synchronously and the scan enable selects the scan input over it,
+and the shift simulation holds them so. Capture is not simulated.
+
+Bumps and supply grid
+---------------------
+
+The chip's bumps lie on a 50 um grid over the whole cluster, and the chip
+joins the cluster's grid at M9 under each bump. The cluster draws no pad
+itself. Bump columns alternate between VSS and VDD, with VDD on the spine's
+centre line, and the rows keep a whole 16 um pad inside the die. The grid
+stage derives them from the die on every run and writes them to
+``signoff/conv_cluster.power.toml``.
+
+.. csv-table::
+   :header: "Item", "Place, from the cluster's origin"
+   :widths: 30 70
+
+   "VSS columns", "x = 13.02, 113.02, 213.02 and 313.02 um"
+   "VDD columns", "x = 63.02, 163.02 and 263.02 um"
+   "Rows", "y = 31.215 + 50\ *k* um, *k* = 0 to 15"
+   "Bumps", "112, of which 48 VDD and 64 VSS"
+   "M9 under each bump", "three straps 1.6 um wide, 5.4 um apart, centred on the column"
+
+Since the nets of the columns are fixed, the chip's bump grid must put a
+VSS column at 13.02 um and a row at 31.215 um from each cluster's origin.
+On a uniform grid of alternating columns, clusters side by side therefore
+stand a multiple of 100 um apart in x and of 50 um in y.
+
+Below M9 the grid has M8 straps 1.6 um wide across the cluster, a VDD and
+VSS pair every 5.4 um, and M7 pairs of 0.544 um every 5.4 um, which land on
+the tiles' M6 supply pins and on the top's M6 straps. The M7 pairs keep out
+of the 40 um spine band, except one pair on the spine's centre line. M6 and
+M5 straps at 5.4 um and M1 and M2 rails feed the top's rows. The cluster
+floorplan document (*Power grid*) derives these sizes.
+
+Power and currents
+------------------
+
+The power figures are the sign-off's at TT (0.70 V), over the steady window
+of the power-virus workload (``test=workload +ring_ns=10``, 704.7 ns), with
+each tile at the power of its own sign-off run. The SRAMs are counted at
+the specification's 2 mW per activation bank, 3 mW per partial-sum bank and
+5 mW per weight bank, and have a typical view only, so every figure below
+is an estimate. The current is the power divided by 0.70 V, the supply of
+the IR analysis.
+
+.. csv-table::
+   :header: "Item", "Virus power", "1.25 x virus power", "Run"
+   :widths: 40 20 20 20
+
+   "Cluster", "698.64 mW", "873.3 mW", "cluster-signoff-6"
+   "Each tile", "84.39 mW", "105.5 mW", "tile-signoff-6"
+   "The top's own cells", "23.5 mW", "29.4 mW", "cluster-signoff-6"
+   "Current per rail, cluster", "998 mA", "1,248 mA", "cluster-signoff-6"
+   "Current per rail, each tile", "121 mA", "151 mA", "tile-signoff-6"
+   "Per VDD bump, mean and largest", "20.8 mA, 33.4 mA", "26.0 mA, 41.8 mA", "cluster-signoff-6"
+   "Per VSS bump, mean and largest", "15.6 mA, 24.9 mA", "19.5 mA, 31.1 mA", "cluster-signoff-6"
+
+Sixteen clusters draw 11.2 W at the virus power, 16.0 A a rail. The current
+of each bump is the sum of the IR analysis's branch currents
+(``ir/VDD.current.csv`` and ``ir/VSS.current.csv`` of cluster-signoff-6)
+over every branch that leaves one of the bump's nine feed points. The sums
+come to 998.1 mA on each rail, the total current. The largest bumps are in
+the west VDD column (x = 63.02 um, y = 681.215 um) and the west VSS column
+(x = 13.02 um, y = 631.215 um). The analysis draws each tile's current at a
+single point of the tile, so the share between bumps is an estimate, while
+the totals are not.
+
+IR drop
+-------
+
+The specification allows 3% static drop per rail at 1.25 times the
+power-virus power. Since the drops of the two levels add, the limit is
+shared out as 1.6% for the cluster and 0.8% for the tile at the virus power
+(2.0% and 1.0% at 1.25 times). The cluster is fed at nine points under each
+bump, on its three M9 straps, and the tile at the landings of the cluster's
+M7 straps on its M6 pins (1,291 VDD and 1,325 VSS points). Both are held at
+the ideal supply there, so any drop of the chip's own before the bump comes
+on top of these figures.
+
+.. csv-table::
+   :header: "Level", "Share", "VDD", "VSS", "Run"
+   :widths: 24 10 24 24 18
+
+   "Tile", "0.8%", "0.659%, 4.61 mV at weight bank 1", "0.537%, 3.76 mV at
+   weight bank 1", "tile-signoff-6"
+   "Cluster", "1.6%", "1.020%, 7.14 mV at tile 0's current point", "1.212%, 8.48 mV at a
+   clock buffer of pocket 0", "cluster-signoff-6"
+   "Both, at 1.25 x virus power", "3%", "2.099%", "2.186%", "signoff-clean-1"
+
+``make target-ir-sum`` adds the two levels' drops and scales the sum by
+1.25, which leaves 0.90 (VDD) and 0.81 (VSS) points of the 3%. The tile's
+worst point is weight bank 1, under the spine band, where the cluster lands
+no M7 strap. The cluster's worst VSS point lies beside the spine at
+(154.062, 86.13 um). The maps of both rails of both levels are in
+``doc/images`` (``make ir-maps``).
 
 Hand-off views
 --------------
 
-``make`` builds every view from the repository alone. The tile's views are
-the cluster's inputs and are written from the routed tile.
+``make views`` builds every view of both levels from the repository alone,
+and ``make views-tile`` and ``make views-cluster`` build one level each.
+The tile's views are also the cluster's inputs, written from the routed
+tile. Run times are given in the README. A whole ``make signoff`` from a
+clean checkout, which builds both levels to GDS and signs them off, took
+87 min 35 s (signoff-clean-1).
+
+.. csv-table::
+   :header: "View", "Tile, in ``build/conv_tile/``", "Cluster, in ``build/conv_cluster/``"
+   :widths: 24 38 38
+
+   "GDS", "``final/conv_tile.gds``", "``final/conv_cluster.gds``"
+   "Abstract (LEF)", "``views/conv_tile.lef``", "``views/conv_cluster.lef``"
+   "Liberty at SS, TT and FF", "``views/conv_tile.ss.lib``, ``.tt.lib``,
+   ``.ff.lib``", "``views/conv_cluster.ss.lib``, ``.tt.lib``, ``.ff.lib``"
+   "Netlist", "``views/conv_tile.v``", "``views/conv_cluster.v``"
+   "SPEF", "``views/conv_tile.spef``", "``views/conv_cluster.spef``"
+   "SDC, functional and shift", "``views/conv_tile.func.sdc``,
+   ``views/conv_tile.shift.sdc``", "``views/conv_cluster.func.sdc``,
+   ``views/conv_cluster.shift.sdc``"
+
+The corners are the kit's SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+(0.77 V, 0 C). Each of the tile's Liberty views is written in a session
+with its own corner alone and without port drivers, since a driver on the
+clock pin would be counted into every arc. One set of extraction rules
+serves every corner in this kit, so one SPEF serves all three. The
+cluster's GDS has each tile's own GDS merged in. The SRAMs are the kit's
+fakeram macros, which have a typical timing view only and no layout, so
+both GDS files hold them as empty cells, and every figure that rests on
+them is an estimate. The chip merges the real SRAM layouts in their place.
+
+Open sign-off rows
+------------------
+
+The tile signs off whole (``SIGNOFF PASS conv_tile: 29 passed``,
+tile-signoff-6 and signoff-clean-1). The cluster's sign-off ends
+``SIGNOFF OPEN`` on three rows alone (signoff-clean-1). Each is marked
+'tool:' in ``signoff/pending``, because the fault lies in how the command
+reads the hierarchy, and a check of our own stands in for each and passes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 12 32 26 30
 
-   * - View
-     - Where and how
-   * - Tile abstract (LEF with the L outline)
-     - ``build/conv_tile/views/conv_tile.lef`` (``make views-tile``)
-   * - Tile Liberty, SS, TT and FF
-     - ``build/conv_tile/views/conv_tile.{ss,tt,ff}.lib``, each written in
-       its own session from the SDC without a driving cell
-   * - Tile netlist, SPEF, SDC
-     - ``build/conv_tile/views/``
-   * - Tile GDS
-     - ``build/conv_tile/final/conv_tile.gds`` (``make gds-tile``)
-   * - Cluster GDS, netlist, SPEF, SDC
-     - ``build/conv_cluster/final/`` (``make cluster-gds``)
+   * - Row
+     - What the command could not judge
+     - What stands in
+     - What the chip should check
+   * - placement
+     - It reads each tile as its bounding box, so the top's cells in the
+       notches count as overlaps (37, and 20,387 fill cells read as off
+       their rows, in cluster-signoff-6).
+     - ``scripts/check_notch_cells.tcl`` holds every standard cell of the
+       top against the L outline of every tile.
+     - Nothing at the chip's own level, where the cluster is a rectangle.
+       A tool that reads the cluster's DEF with its tiles shows the same
+       overlaps. A real overlap would show as shorts in the chip's LVS of
+       the merged GDS.
+   * - macros
+     - The same notch cells and fillers, reported as 117,328 overlaps with
+       the tiles' bounding boxes (cluster-signoff-6).
+     - The same check.
+     - As for placement.
+   * - drc
+     - One rule, M4.W.3, with 11,470 markers on 542 of the die's 2,706
+       windows (cluster-signoff-6). Each is the M4 pad (0.312 x 0.096 um)
+       of a via of the tile's SRAM grid on an SRAM's M4 supply pin. Inside
+       the tile's GDS the command reads the SRAMs as empty cells, so the
+       pads stand alone, while the tile's own drc draws the SRAMs' pins and
+       passes.
+     - ``make check-drc-pads`` (``scripts/check_drc_sram_pads.py``) finds
+       every marker on an SRAM, and fails on one elsewhere.
+     - The chip's DRC with the real SRAM layouts merged must show M4.W.3
+       clean at those pads. The command ran on a sample of windows, so the
+       chip's own DRC is the first to cover the whole cluster.
 
-The SRAMs are the kit's fakeram macros, which have a typical timing view
-only; every figure that rests on them is an estimate.
+The kit also limits what sign-off could check. It has no LVS deck, so
+sign-off traced the GDS's metal and vias to the cells' pins and extracted
+no device, and at the cluster it traced each tile to its pins only. The kit
+has no antenna rules either. Sign-off's DRC leaves 771,501 markers at the
+cluster in 14 rules that the kit's stock blocks break too, and does not
+judge them (cluster-signoff-6).
