@@ -105,14 +105,15 @@ $(TILE_BUILD)/final/conv_tile.gds: $(TILE_BUILD)/gds.stamp
 	  -rd empty='fakeram.*' -rd out=$@ > $(TILE_BUILD)/logs/gds.log 2>&1 || { tail -20 $(TILE_BUILD)/logs/gds.log; exit 1; }
 	tail -1 $(TILE_BUILD)/logs/gds.log
 
-# Hand-off views for the cluster: Liberty at each corner in a session of its
-# own, and with the slow one the abstract, netlist, parasitics and SDC
+# Hand-off views: Liberty at each corner in a session of its own, and with
+# the slow one the abstract, the netlist and the constraints that the
+# Liberty is written from (no port drivers). The cluster reads these.
 TILE_VIEWS_DIR := $(TILE_BUILD)/views
 
 $(TILE_BUILD)/views.stamp: $(TILE_BUILD)/final/conv_tile.def FORCE
-	$(call stamp,$@,$< flow/conv_tile/views.tcl $(TILE_SETUP) $(TILE_SDC),)
+	$(call stamp,$@,$< flow/conv_tile/views.tcl flow/conv_tile/mode_sdc.tcl $(TILE_SETUP) $(TILE_SDC),)
 
-$(TILE_VIEWS_DIR)/conv_tile.ss.lib $(TILE_VIEWS_DIR)/conv_tile.lef &: $(TILE_BUILD)/views.stamp
+$(TILE_VIEWS_DIR)/conv_tile.ss.lib $(TILE_VIEWS_DIR)/conv_tile.lef $(TILE_VIEWS_DIR)/conv_tile.v $(TILE_VIEWS_DIR)/conv_tile.sdc &: $(TILE_BUILD)/views.stamp
 	$(call pnr,flow/conv_tile/views.tcl,$(TILE_BUILD)/logs/views_ss.log,VIEW_CORNER=SS)
 
 $(TILE_VIEWS_DIR)/conv_tile.tt.lib: $(TILE_BUILD)/views.stamp
@@ -120,6 +121,20 @@ $(TILE_VIEWS_DIR)/conv_tile.tt.lib: $(TILE_BUILD)/views.stamp
 
 $(TILE_VIEWS_DIR)/conv_tile.ff.lib: $(TILE_BUILD)/views.stamp
 	$(call pnr,flow/conv_tile/views.tcl,$(TILE_BUILD)/logs/views_ff.log,VIEW_CORNER=FF)
+
+# The kit has one set of extraction rules, so the final stage's one
+# extraction serves SS, TT and FF alike
+$(TILE_VIEWS_DIR)/conv_tile.spef: $(TILE_BUILD)/views.stamp
+	mkdir -p $(@D)
+	cp $(TILE_BUILD)/final/conv_tile.spef $@
+
+# Each mode's constraints as signed off, port drivers included
+TILE_MODE_SDC := $(TILE_VIEWS_DIR)/conv_tile.func.sdc $(TILE_VIEWS_DIR)/conv_tile.shift.sdc
+
+$(TILE_MODE_SDC): $(TILE_VIEWS_DIR)/conv_tile.%.sdc: $(TILE_BUILD)/views.stamp
+	$(call pnr,flow/conv_tile/mode_sdc.tcl,$(TILE_BUILD)/logs/views_$*.log,VIEW_MODE=$*)
+
+TILE_VIEWS := $(addprefix $(TILE_VIEWS_DIR)/conv_tile.,ss.lib tt.lib ff.lib lef v spef sdc func.sdc shift.sdc)
 
 # Layout picture for the documents
 doc/images/conv_tile.png: $(TILE_BUILD)/final/conv_tile.def scripts/layout_image.tcl
@@ -134,7 +149,7 @@ cts-tile: $(TILE_BUILD)/cts.odb
 grt-tile: $(TILE_BUILD)/grt.odb
 route-tile: $(TILE_BUILD)/final/conv_tile.def
 gds-tile: $(TILE_BUILD)/final/conv_tile.gds
-views-tile: $(TILE_VIEWS_DIR)/conv_tile.ss.lib $(TILE_VIEWS_DIR)/conv_tile.tt.lib $(TILE_VIEWS_DIR)/conv_tile.ff.lib
+views-tile: $(TILE_VIEWS)
 image-tile: doc/images/conv_tile.png
 
 # Floorplan and scan targets on the placed tile

@@ -216,11 +216,11 @@ close $output
 puts "views: $rewritten minimum period values rewritten"
 report_clock_latency -digits 1
 
-# With the slow corner: netlist, parasitics and constraints as the
-# cluster's flat timing reads them, and the abstract
+# With the slow corner: the netlist, the constraints that the timing views
+# are written from, and the abstract. The parasitics belong to no corner and
+# make copies them.
 if {$corner eq "SS"} {
     write_verilog $views/conv_tile.v
-    file copy -force $build/final/conv_tile.spef $views/conv_tile.spef
     write_sdc $views/conv_tile.sdc
 
     # Abstract with the L outline. The tile keeps its own router out of the
