@@ -1,7 +1,7 @@
-# Cluster layout: floorplan, power grid, placement, clock tree, routing, GDS
-# and the notch check. The tile enters as its hand-off views, which are
-# hashed into the stamps but never rebuilt from here; all inputs can be
-# given on the command line.
+# Cluster layout: floorplan, power grid, placement, clock tree, routing, GDS,
+# the notch check and the hand-off views. The tile enters as its hand-off
+# views, which are hashed into the stamps but never rebuilt from here; all
+# inputs can be given on the command line.
 
 CLUSTER_BUILD ?= build/conv_cluster
 CLUSTER_SYNTH_NETLIST ?= $(CLUSTER_BUILD)/synth/conv_cluster.v
@@ -9,10 +9,11 @@ CLUSTER_SDC ?= constraints/conv_cluster.func.sdc
 TILE_LEF ?= $(TILE_VIEWS_DIR)/conv_tile.lef
 TILE_LIB_SS ?= $(TILE_VIEWS_DIR)/conv_tile.ss.lib
 TILE_LIB_FF ?= $(TILE_VIEWS_DIR)/conv_tile.ff.lib
+TILE_LIB_TT ?= $(TILE_VIEWS_DIR)/conv_tile.tt.lib
 TILE_VIEW_NETLIST ?= $(TILE_VIEWS_DIR)/conv_tile.v
 TILE_VIEW_SPEF ?= $(TILE_VIEWS_DIR)/conv_tile.spef
 TILE_GDS ?= $(TILE_BUILD)/final/conv_tile.gds
-export CLUSTER_BUILD CLUSTER_SYNTH_NETLIST CLUSTER_SDC TILE_LEF TILE_LIB_SS TILE_LIB_FF
+export CLUSTER_BUILD CLUSTER_SYNTH_NETLIST CLUSTER_SDC TILE_LEF TILE_LIB_SS TILE_LIB_FF TILE_LIB_TT
 
 CLUSTER_FINAL := $(CLUSTER_BUILD)/final
 CLUSTER_COMMON := flow/lib/kit.tcl flow/lib/scan.tcl flow/conv_cluster/setup.tcl flow/conv_cluster/tile_outline.tcl \
@@ -20,7 +21,7 @@ CLUSTER_COMMON := flow/lib/kit.tcl flow/lib/scan.tcl flow/conv_cluster/setup.tcl
 CLUSTER_TILE_VIEWS := $(TILE_LEF) $(TILE_LIB_SS) $(TILE_LIB_FF)
 
 .PHONY: cluster-floorplan cluster-pdn cluster-place cluster-cts cluster-grt cluster-route cluster-gds cluster-image \
-        check-notch-cases
+        check-notch-cases views views-cluster
 
 cluster-floorplan: $(CLUSTER_BUILD)/floorplan.odb
 cluster-pdn: $(CLUSTER_BUILD)/pdn.odb
@@ -104,6 +105,45 @@ $(CLUSTER_FINAL)/conv_cluster.gds: $(CLUSTER_BUILD)/gds.stamp
 	  -rd blocks='$(TILE_GDS)' -rd empty='fakeram.*' -rd out=$@ > $(CLUSTER_BUILD)/gds.log 2>&1 \
 	  || { tail -20 $(CLUSTER_BUILD)/gds.log; exit 1; }
 	tail -1 $(CLUSTER_BUILD)/gds.log
+
+# Hand-off views of the routed cluster, written as the tile's are: Liberty
+# at each corner in a session of its own that loads the tile's view of that
+# corner, and with the slow one the abstract and the netlist. The Liberty
+# is written from the functional constraints. The GDS stays
+# $(CLUSTER_FINAL)/conv_cluster.gds, from the rule above.
+CLUSTER_VIEWS_DIR := $(CLUSTER_BUILD)/views
+CLUSTER_FUNC_SDC := constraints/conv_cluster.func.sdc
+
+$(CLUSTER_BUILD)/views.stamp: $(CLUSTER_FINAL)/conv_cluster.def FORCE
+	$(call stamp,$@,$< flow/conv_cluster/views.tcl flow/conv_cluster/mode_sdc.tcl $(CLUSTER_COMMON) $(CLUSTER_TILE_VIEWS) $(TILE_LIB_TT),)
+
+$(CLUSTER_VIEWS_DIR)/conv_cluster.ss.lib $(CLUSTER_VIEWS_DIR)/conv_cluster.lef $(CLUSTER_VIEWS_DIR)/conv_cluster.v &: $(CLUSTER_BUILD)/views.stamp
+	$(call pnr,flow/conv_cluster/views.tcl,$(CLUSTER_BUILD)/views_ss.log,VIEW_CORNER=SS CLUSTER_SDC=$(CLUSTER_FUNC_SDC))
+
+$(CLUSTER_VIEWS_DIR)/conv_cluster.tt.lib: $(CLUSTER_BUILD)/views.stamp
+	$(call pnr,flow/conv_cluster/views.tcl,$(CLUSTER_BUILD)/views_tt.log,VIEW_CORNER=TT CLUSTER_SDC=$(CLUSTER_FUNC_SDC))
+
+$(CLUSTER_VIEWS_DIR)/conv_cluster.ff.lib: $(CLUSTER_BUILD)/views.stamp
+	$(call pnr,flow/conv_cluster/views.tcl,$(CLUSTER_BUILD)/views_ff.log,VIEW_CORNER=FF CLUSTER_SDC=$(CLUSTER_FUNC_SDC))
+
+# One extraction serves every corner, as at the tile
+$(CLUSTER_VIEWS_DIR)/conv_cluster.spef: $(CLUSTER_BUILD)/views.stamp
+	mkdir -p $(@D)
+	cp $(CLUSTER_FINAL)/conv_cluster.spef $@
+
+# Each mode's constraints as signed off, port drivers included
+CLUSTER_MODE_SDC := $(CLUSTER_VIEWS_DIR)/conv_cluster.func.sdc $(CLUSTER_VIEWS_DIR)/conv_cluster.shift.sdc
+
+$(CLUSTER_MODE_SDC): $(CLUSTER_VIEWS_DIR)/conv_cluster.%.sdc: $(CLUSTER_BUILD)/views.stamp
+	$(call pnr,flow/conv_cluster/mode_sdc.tcl,$(CLUSTER_BUILD)/views_$*.log,CLUSTER_SDC=constraints/conv_cluster.$*.sdc)
+
+views-cluster: $(addprefix $(CLUSTER_VIEWS_DIR)/conv_cluster.,ss.lib tt.lib ff.lib lef v spef func.sdc shift.sdc)
+
+# Every view of both levels that chip integration takes, GDS included. The
+# cluster's follow in a second call, once the tile's views that its stamps
+# hash are written.
+views: views-tile gds-tile
+	$(MAKE) --no-print-directory views-cluster cluster-gds
 
 # Layout picture for the documents
 doc/images/conv_cluster.png: $(CLUSTER_FINAL)/conv_cluster.def flow/conv_cluster/image.tcl
