@@ -21,7 +21,7 @@ CLUSTER_COMMON := flow/lib/kit.tcl flow/lib/scan.tcl flow/conv_cluster/setup.tcl
 CLUSTER_TILE_VIEWS := $(TILE_LEF) $(TILE_LIB_SS) $(TILE_LIB_FF)
 
 .PHONY: cluster-floorplan cluster-pdn cluster-place cluster-cts cluster-grt cluster-route cluster-gds cluster-image \
-        check-notch-cases views views-cluster
+        check-notch-cases views views-cluster check-views check-views-case
 
 cluster-floorplan: $(CLUSTER_BUILD)/floorplan.odb
 cluster-pdn: $(CLUSTER_BUILD)/pdn.odb
@@ -144,6 +144,25 @@ views-cluster: $(addprefix $(CLUSTER_VIEWS_DIR)/conv_cluster.,ss.lib tt.lib ff.l
 # hash are written.
 views: views-tile gds-tile
 	$(MAKE) --no-print-directory views-cluster cluster-gds
+
+# Each view present and whole, and held to its level's netlist. The bad
+# case is a copy of the tile's views with four of them damaged, and the
+# check must fail exactly those four.
+VIEW_LEVELS := conv_tile $(TILE_VIEWS_DIR) $(TILE_GDS) conv_cluster $(CLUSTER_VIEWS_DIR) $(CLUSTER_FINAL)/conv_cluster.gds
+
+check-views: scripts/check_views.tcl
+	tclsh scripts/check_views.tcl $(VIEW_LEVELS)
+
+VIEWS_CASE := tests/cases/views_bad
+VIEWS_CASE_DIR := $(TILE_BUILD)/tests/views_bad
+
+check-views-case: scripts/check_views.tcl $(VIEWS_CASE)/generate.tcl $(VIEWS_CASE)/expected.txt
+	tclsh $(VIEWS_CASE)/generate.tcl $(TILE_VIEWS_DIR) $(VIEWS_CASE_DIR)
+	if tclsh scripts/check_views.tcl conv_tile $(VIEWS_CASE_DIR) $(TILE_GDS) > $(VIEWS_CASE_DIR)/check.log; then \
+	  cat $(VIEWS_CASE_DIR)/check.log; echo 'views case: the check passed damaged views'; exit 1; fi
+	grep FAIL $(VIEWS_CASE_DIR)/check.log
+	sed -n 's/^views: FAIL \([^:]*\):.*/\1/p' $(VIEWS_CASE_DIR)/check.log | sort -u | diff $(VIEWS_CASE)/expected.txt -
+	@echo 'views case: 1 passed, 0 failed'
 
 # Layout picture for the documents
 doc/images/conv_cluster.png: $(CLUSTER_FINAL)/conv_cluster.def flow/conv_cluster/image.tcl
