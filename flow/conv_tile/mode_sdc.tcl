@@ -1,9 +1,9 @@
 # conv_tile constraints of one mode, as signed off, for the hand-off
 
 # The project's constraints take each port budget from the register nearest
-# the tree's mean arrival, which they find with the sign-off command's
-# helper. The written file names that register, so it reads without the
-# helper. Corners, tree and drivers are those of the final stage.
+# the tree's mean arrival, which /opt/signoff/sdc.tcl finds for them. The
+# written file names that register, so it reads without sdc.tcl. Corners,
+# tree and drivers are those of the final stage.
 set mode $::env(VIEW_MODE)
 set tile_corners {SS FF}
 set ::clock_tree_built 1
