@@ -3,14 +3,17 @@ Hand-off views of both levels
 
 ``make views`` writes what chip integration takes from each level, and
 ``make check-views`` holds every view to its level's netlist. Run
-handoff-views-1 built them at 34da306 with ``make PNR_THREADS=3 views``,
+handoff-views-1 built them at 699473e with ``make PNR_THREADS=3 views``,
 after the views of both levels and their stamps had been deleted. The
 routed databases were those that make builds at e04aa35: every stamp of
 synthesis and layout matched, and no layout stage ran. The whole build
 took 65.6 s of wall clock on three threads, and a second call, with
 nothing to do, 0.9 s. The tile's abstract, Liberty, netlist, SPEF and SDC
 came out byte-identical to the views that the cluster flow had read
-(sha256), so no stamp of the cluster changed.
+(sha256), so no stamp of the cluster changed. At 160b32a, whose change to
+the mode scripts is in comments alone, the same command wrote the views of
+both levels again in 44.9 s, without a GDS merge, and every file was
+byte-identical to the first build.
 
 .. list-table::
    :header-rows: 1
@@ -34,8 +37,9 @@ came out byte-identical to the views that the cluster flow had read
      - none, reads every view
      - 7.3 s
 
-The GDS of both levels was merged again because the shared build's GDS had
-been written by a merge script that differs from e04aa35's. The GDS stays
+The GDS of both levels was merged again because the GDS in the build that
+the databases came from had been written by a merge script that differs
+from e04aa35's. The GDS stays
 in ``final/`` at each level. The views are these:
 
 .. list-table::
@@ -67,7 +71,7 @@ The kit has one set of extraction rules, so each level has one SPEF, which
 serves SS, TT and FF alike. Each mode's SDC is the project's constraint
 file as ``write_sdc`` writes it on the routed layout, with SS and FF loaded
 as in the last layout stage of each level. It names the register from which the
-port budgets count, so it reads without the sign-off command's helper, and
+port budgets count, so it reads without ``/opt/signoff/sdc.tcl``, and
 it keeps the port drivers. The cluster's functional SDC equals the one that
 its global-route stage wrote, apart from the header. ``conv_tile.sdc``
 stays beside them: the functional constraints without drivers, from which
@@ -125,9 +129,9 @@ Not checked
 -----------
 
 No view was read back into a timer or router of the chip. The timing model
-leaves out exceptions with ``-through`` or ``-to`` (LPN-0006), so the
-cluster's Liberty times setup to ``scan_out[0]`` to ``scan_out[30]``, which
-the functional mode leaves unchecked; it errs on the safe side. The
+leaves out exceptions with ``-through`` or ``-to``, as every session warns,
+so the cluster's Liberty times setup to ``scan_out[0]`` to ``scan_out[30]``,
+which the functional mode leaves unchecked. It errs on the safe side. The
 cluster's abstract keeps the routed shapes grown, with gaps between them
 on M1 to M9. A chip router that used those gaps would meet the spacing
 faults that the cluster's router met over the tile, so the chip should not
