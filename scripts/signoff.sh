@@ -26,22 +26,28 @@ step() {
     fi
 }
 
-# Tile: layout to GDS and views, then its sign-off
+# Tile: layout to GDS and views
 step tile-layout make gds-tile views-tile image-tile
-step tile-signoff signoff run signoff/conv_tile.toml -j 8
 
-# Cluster: layout to GDS on the tile's views, then its sign-off
+# The tile's sign-off runs beside the cluster's layout, which needs only the
+# tile's views
+step tile-signoff signoff run signoff/conv_tile.toml -j 6 &
 step cluster-layout make cluster-gds cluster-image
-step cluster-signoff signoff run signoff/conv_cluster.toml -j 8
+wait
 
-# The project's own checks
+# The cluster's sign-off beside the own checks that need no sign-off report
+step cluster-signoff signoff run signoff/conv_cluster.toml -j 8 &
 step scan-tile make scan-sim-tile scan-sim-tile-broken
 step scan-cluster make scan-sim-cluster scan-sim-cluster-broken
 step xcheck make -k xcheck xcheck-forced
 step bist-netlist make bist-netlist bist-netlist-faulty
+step views make views check-views check-views-case
+wait
+
+# Checks on the sign-off reports
 step targets make -k targets targets-bad
 step drc-pads make check-drc-pads check-drc-pads-bad
-step ir-maps make ir-maps
+step ir-maps make ir-maps ir-hot-spots
 
 passed=$(grep -c '^pass ' "$results")
 failed=$(grep -c '^fail ' "$results")
