@@ -43,9 +43,9 @@ Sizes
 -----
 
 All sizes below follow from the tile's abstract and the figures in this
-section; the floorplan script derives them again on every run. Figures that
-rest on the tile's present abstract are estimates until the tile is
-routed.
+section; the floorplan script derives them again on every run. They are
+those of the signed-off tile (tile-signoff-6) and of the routed cluster
+(cluster-route-11).
 
 .. list-table::
    :header-rows: 1
@@ -62,8 +62,9 @@ routed.
      - tile floorplan; see `Pockets`_
    * - Spine
      - 11.784 um
-     - 12 um, less the moves that put the tiles' pins on the cluster's
-       tracks; see `Tiles on the tracks`_
+     - 11.988 um, the widest on the site grid within 12 um, less the moves
+       that put the tiles' pins on the cluster's tracks; see
+       `Tiles on the tracks`_
    * - Plain channels between tile rows
      - 4.32 um
      - 16 rows; see `Channels`_
@@ -74,22 +75,25 @@ routed.
      - 1.122 and 1.242 um
      - at least the row halo, 1.08 um, so no row runs beside a tile
    * - Margin, north
-     - 0.54 um
-     - the row halo; the core also stops a row short of the south and
-       north edges, so that no rail reaches past the die
+     - 0.534 um
+     - the row halo, 0.54 um, less the tile rows' move of 0.006 um; the
+       core also stops a row short of the south and north edges, so that no
+       rail reaches past the die
    * - Die
      - 326.160 x 812.430 um
      - 0.265 mm2
 
 Rows are cut around the L of each tile, not around its bounding box, with a
-halo of 1.08 um across and 0.54 um along the rows. The notches therefore
-keep their rows, and so do the spine, the south strip and the part of each
-channel that lies under a pocket. The spine between two pockets keeps its
-rows for the clock trunk alone: a hard placement blockage holds every other
-cell off them, and the clock tree lifts it only while it places the trunk.
-Slew repair had put 790 buffers there between pockets 0 and 1, one on
-nearly every net from one pocket to the next, and their wires took the
-spine's tracks from the buses.
+halo of 1.08 um along the rows and 0.54 um across them. The notches
+therefore keep their rows, and so do the spine, the south strip and the
+part of each channel that lies under a pocket. The spine between two
+pockets keeps its rows for the clock trunk alone: a hard placement blockage
+holds every other cell off them, and the clock tree lifts it only while it
+places the trunk. Slew repair had put 790 buffers there between pockets 0
+and 1, one on nearly every net from one pocket to the next, and their wires
+took the spine's tracks from the buses. The filler step lifts the blockage
+too, so those rows hold the trunk's buffers among taps and decaps (see
+`Routing and GDS`_).
 
 Tiles on the tracks
 -------------------
@@ -108,17 +112,24 @@ one 0.162 um and the rows 0.006 um, which leaves the spine 11.784 um wide.
 Pockets
 -------
 
-A pocket is 40 + 12 + 40 = 92 um wide and 70 um tall, plus the 4.32 um of
-channel below it for pockets 1 to 3. The first pockets were 40 um tall; the
-table below and the reasoning after it are from that floorplan, and they
-set the area. The height was raised to 70 um when the tile's abstract became
-solid below M6, so that the pockets carry their east-west wires in their own
-rows (runs/cluster_pockets.rst). The stages'
-registers set the need. A load stage holds a four-beat queue of 282-bit
-beats and its output register (since the pocket split, three copies of it),
-and a merge stage holds a four-beat queue
-from the stage above, a one-beat queue for each of its two tiles, and its
-output register. Each register becomes a scan flop of 0.36 um2.
+A pocket is 40 + 11.784 + 40 = 91.784 um wide and 70 um tall, plus the
+4.32 um of channel below it for pockets 1 to 3. The stages' registers set
+the need. A load stage holds a four-beat queue of 282-bit beats and three
+copies of its output register, one for each of its two tiles (274 bits,
+without the tile mask) and one for the stage above (282 bits). A merge
+stage holds a four-beat queue from the stage above, a one-beat queue for
+each of its two tiles, and its output register. The four-beat queues of 260
+bits and more read through a one-hot select that keeps a register of its
+own for each eighth of the word (runs/rtl_pocket_stages.rst). Row 3 has no
+stage above it, so its load stage has no copy for a stage above and its
+merge stage keeps only the tile queues and its output register. Each
+register becomes a scan flop of 0.36 um2.
+
+The table gives the routed layout of cluster-route-11. Cells and taps
+include the repair and hold buffers; fillers and decaps take the rest of
+the rows. Pocket 0 starts at the south strip, with no channel below it,
+and it also takes the cluster's ring node and register (see
+`South strip`_).
 
 .. list-table::
    :header-rows: 1
@@ -127,48 +138,46 @@ output register. Each register becomes a scan flop of 0.36 um2.
    * - Row
      - Load flops
      - Merge flops
-     - As scan flops (um2)
-     - Placed cells and taps (um2)
+     - Rows (um2)
+     - Cells and taps (um2)
      - Use of rows
    * - 0
-     - 1,448
-     - 1,897
-     - 1,219
-     - 1,635
-     - 46%
+     - 2,026
+     - 1,926
+     - 6,218
+     - 2,120
+     - 34%
    * - 1
-     - 1,438
-     - 1,885
-     - 1,211
-     - 1,728
-     - 44%
+     - 2,016
+     - 1,915
+     - 6,547
+     - 2,087
+     - 32%
    * - 2
-     - 1,428
-     - 1,873
-     - 1,203
-     - 1,702
-     - 44%
+     - 2,006
+     - 1,903
+     - 6,547
+     - 2,119
+     - 32%
    * - 3
-     - 1,413
+     - 1,717
      - 800
-     - 807
-     - 1,156
-     - 30%
+     - 6,547
+     - 1,374
+     - 21%
 
-The placed figures come from a placement with scan flops, after the first
-repairs and before the clock tree, against the present abstract. They count
-the stages' logic and the buffers of the spine hops that end in the pocket
-as well as the registers. They predate the copies of the load beat, which
-add 548 flops to each row and 282 more to rows 0 to 2 (runs/rtl_pocket_stages.rst). Row 3 has no stage above it, so its merge stage
-keeps only the tile queues and its output register.
-
-With the plan's first notch of 30 x 30 um, pocket 0 would have about
-2,060 um2 of rows and the same cells would fill 79% of them before the
-clock tree. The pocket must also take its clock buffers and the hold
-buffers of the boundary paths between the notch flops and the tile's port
-registers, about 2,250 bits in all when those registers are not balanced,
-so the 40 um notch stood. It left the densest pocket at 46% before the
-clock tree.
+The notch's width was set when the pockets were 40 um tall and each load
+stage had a single output register. Pocket 0 then held 3,345 flops, and a
+placement with scan flops, after the first repairs and before the clock
+tree, put 1,635 um2 of cells and taps in it, 46% of its rows. With the
+plan's first notch of 30 x 30 um, pocket 0 would have about 2,060 um2 of
+rows and the same cells would fill 79% of them before the clock tree. The
+pocket must also take its clock buffers and the hold buffers of the
+boundary paths between the notch flops and the tile's port registers,
+about 2,250 bits in all when those registers are not balanced, so the
+40 um notch stood. The height was raised to 70 um when the tile's abstract
+became solid below M6, so that the pockets carry their east-west wires in
+their own rows (runs/cluster_pockets.rst).
 
 The trial placement that seeds the pockets runs at a target density of 0.3,
 close to the fill of the 70 um pockets. At 0.6 it packed each pocket's logic
@@ -204,31 +213,34 @@ Spine band
 
 The spine buses run on M7 in a band 40 um wide, centred on the spine: the
 12 um of the spine and 14 um over the inner edge of each tile, which routes
-on M1 to M6 only. Between two pockets the spine carries the load beat
-(282 bits and its valid), the result beat (260 bits and its valid), the
-credit pulses both ways, the ring of the column, the scan hops and the
-reset, about 570 wires. The band holds 625 M7 tracks at the 0.064 um pitch,
-and the spine itself adds about 330 M3 and 250 M5 tracks, so the buses fill
-about half of the vertical tracks. Over the tiles the band carries no power:
-the cluster's M7 straps stop at its edges, so the tiles' M6 under the band is
-fed through the tile's own grid and counted in the tile's IR analysis. One
-supply pair runs on the spine's centre line, over the spine's own rows. It
-takes about 20 of the 625 tracks, and without it the spine's buffers would
-hang on thin M5 from the pockets, up to 62 um away. With the tiles drawing
-62.5 mW each, a trial analysis of the placed cluster against a provisional
-tile abstract put the worst drop in the spine at 6.2% without the pair and
-1.7% with it.
+on M1 to M6 only. Between two pockets the spine carries the load beat (282
+bits and its valid), the result beat (260 bits and its valid), the credit
+pulses both ways, the ring of the column, the ring clock's scan chain, the
+scan enable and the reset, about 570 wires. The band holds 625 M7 tracks at
+the 0.064 um pitch, and the spine itself adds about 330 M3 and 250 M5
+tracks, so the buses fill about half of the vertical tracks. Over the tiles
+the band carries no power: the cluster's M7 straps stop at its edges, so
+the tiles' M6 under the band is fed through the tile's own grid and counted
+in the tile's IR analysis. One supply pair runs on the spine's centre line,
+over the spine's own rows. It takes about 20 of the 625 tracks, and without
+it the spine's buffers would hang on thin M5 from the pockets, up to 62 um
+away. With the tiles drawing 62.5 mW each, a trial analysis of the placed
+cluster against a provisional tile abstract put the worst drop in the spine
+at 6.2% without the pair and 1.7% with it.
 
 South strip
 -----------
 
 The south strip is 20.25 um tall over the full width. The ingress and egress
 queues are held to the middle 172 um of it, 80 um either side of the spine,
-where the stream pins are. Together they hold 1,890 flops, about 690 um2 as
-scan flops, and the placed strip, with the buffers of the stream pins and
-the clock entry, uses 17% of its rows. The cluster's ring
-node and register stay free of regions and are placed towards the west edge
-by their pins.
+where the stream pins are. Together they hold 1,920 flops (572 in the
+ingress and 1,348 in the egress), about 700 um2 as scan flops. With the
+buffers of the stream pins, the clock entry and 3,743 of the top's 5,496
+hold buffers, the strip uses 21% of its rows in cluster-route-11, against
+16% at the end of placement. The cluster's ring node and register have no
+region of their own. Their nets draw them into pocket 0, and they stand at
+the foot of tile 0's notch, about 120 um east of the ring pins, a distance
+that the ring ports' 4 ns budgets easily cover.
 
 Pins
 ----
@@ -269,13 +281,20 @@ repair (``flow/conv_cluster/port_buffers.tcl``), each in the free place
 nearest to its pin, and are locked there and marked dont_touch together with
 the wire to the pin, so that later repairs neither remove, resize nor move
 them. They are ``BUFx4`` cells, the drive that the constraints assume
-outside, except the ``BUFx12f`` on ``scan_en``, which drives the scan
-enable's trunk along the strip. The placer's ``buffer_ports`` leaves out an
-input held by case analysis, so ``scan_en`` gets its buffer from
-``insert_buffer``. The scan outputs keep the buffer that ties them low in
-the RTL, since the scan chains' last flops are stitched into it at the
-clock tree stage, and it is marked dont_touch after that. Every buffer
-stands within 1.2 um of its pin (cluster-cts-ports-1).
+outside, except on the inputs that the placer's ``buffer_ports`` leaves
+out: ``scan_en``, which case analysis holds, and the scan inputs of the
+top's own chains (``scan_in[24]`` to ``scan_in[30]``), which have no load
+until the chains are stitched. These get a ``BUFx12f`` from
+``insert_buffer``, and the one on ``scan_en`` drives the scan enable's
+trunk along the strip. The scan outputs of the top's chains
+(``scan_out[24]`` to ``scan_out[31]``) keep the ``BUFx2`` that ties them
+low in the RTL, since the chains' last flops are stitched into it at the
+clock tree stage, and it is marked dont_touch after that.
+
+In cluster-route-11, 585 of the 631 port buffers stand within 1.2 um of
+their pins. The other 46 serve the scan ports in the plain channels, which
+keep no rows outside the pockets, so their buffers stand at the west end of
+their row's pocket, 117 to 118 um from the pin.
 
 Power grid
 ----------
@@ -316,9 +335,13 @@ Power grid
 
 The M7 pairs are placed as mirror images about the spine's centre line, so
 an R0 tile and an MY tile see their straps land on the same points of their
-own M6 pins. The tile's IR analysis is fed at exactly those points, in the
-tile's frame: 1,317 VDD and 1,266 VSS points with the present abstract. The
-flow checks that all eight tiles get the same set.
+own M6 pins, and the grid stage stops if any tile's set differs. In
+cluster-route-11 the grid stage writes 1,401 VDD and 1,346 VSS landings on
+each tile's M6 pins. The tile's IR analysis is fed, in the tile's frame, at
+the 1,291 VDD and 1,325 VSS of them that lie on the tile's own M6 wires
+(``make tile-landings``, read by tile-signoff-6). The others lie just past
+the tile's east edge or on the notch's edge, where the tile has no M6
+wire.
 
 The pitches of M7 and M8 come from a trial analysis of the placed cluster
 with each tile drawing 62.5 mW, a guess at 1.25 times its power-virus
@@ -326,15 +349,21 @@ power until the tile's own figure exists. At 10.8 um the worst drop was
 2.0% on both rails, at 1.25 times the power, where the cluster's share is
 2.0% (1.6% at the virus power). Halving the pitch of M7
 and M8 brought it to 1.5% on VDD and 1.7% on VSS, while two more M9 straps
-a column gained less than 0.1%. The sign-off run with the tile's real power
-decides whether VSS needs more.
+a column gained less than 0.1%. Sign-off with each tile at its own power
+(84.39 mW at the virus power, tile-signoff-6) then found 1.020% on VDD and
+1.212% on VSS at the virus power, within the cluster's 1.6%, with the worst
+VSS point at a clock buffer of pocket 0 beside the spine
+(cluster-signoff-6). The pitches therefore stand.
 
 Bumps lie on a 50 um grid over the whole cluster. The columns alternate
-between VDD and VSS, with VDD on the spine's centre line, so the columns at
-x = 13.08 + 100k um are VSS and those at x = 63.08 + 100k um are VDD. The
-rows are centred in the height and keep a whole pad inside the die: on the
-812.43 um die they stand at y = 31.215 + 50k um, sixteen rows over seven
-columns, and the script derives them from the die on every run. The cluster's IR analysis is fed at each bump
+between VDD and VSS, with VDD on the spine's centre line at x = 163.02 um,
+so the columns at x = 13.02 + 100k um are VSS and those at
+x = 63.02 + 100k um are VDD. The rows are centred in the height and keep a
+whole pad inside the die: on the 812.43 um die they stand at
+y = 31.215 + 50k um, sixteen rows over seven columns, 112 bumps in all, and
+the grid stage derives them from the die on every run (cluster-route-11,
+written to ``signoff/conv_cluster.power.toml`` by
+``make cluster-sources``). The cluster's IR analysis is fed at each bump
 through nine points under its 16 um pad: the three M9 straps of the column,
 each at the bump's centre and 5.4 um above and below it. A single point a
 bump would force each bump's whole current through a few square microns of
@@ -357,9 +386,10 @@ down the band on its own side. The merge stage's queue for the left tile
 stays in the right half with the grant logic, since its fill level feeds
 the 260-bit select. With one output register that fed both tiles and
 the next stage, every beat bit ran across the pocket and slew repair hung
-about four buffers on each; the global route with the layers' usable
-capacity then overflowed on 14,892 gcell edges, against 2,990 with the
-copies and halves (runs/cluster_pockets.rst). Synthesis names only the
+about four buffers on each. A global route at the layers' usable shares
+overflowed on 11,266 gcell edges before the copies, the sliced selects and
+the halves, and on 9,306 after them (cluster-probe-r4 and cluster-probe-a4,
+runs/cluster_pockets.rst). Synthesis names only the
 registers, and the placer keeps every cell that is not a member out of a
 region, so each unnamed cell joins the region that most of its neighbours
 belong to. Before that, the stages' logic landed outside the pockets and
@@ -374,13 +404,17 @@ strip are packed the same way. The rest of the top is legalised around
 them. Repairs free the notch cells, and the script packs the pockets and
 the strip again after each repair.
 
-Before the first repair, every signal net of the top with more than 64
+Before the first repair, every signal net of the top with more than 24
 loads, other than the clocks and the scan enable, gets a buffer tree by
-script (``fanout_trees.tcl``): its loads in compact groups of at most 24,
-a buffer at each group's centre, and groups of those buffers again. These
-are the merge stages' grants and selects and a few wide enables. Slew
-repair had strung them through chains of up to thirteen buffers, 800 ps on
-the global routes. Repairs may size the tree's buffers.
+script (``fanout_trees.tcl``): its loads in compact groups of at most 12,
+a ``BUFx6f`` at each group's centre, and groups of those buffers again.
+These are the merge stages' grants and selects, the queue slices' one-hot
+selects and a few wide enables, 303 nets and 1,753 buffers in
+cluster-route-11. Slew repair had strung them through chains of up to
+thirteen buffers, 800 ps on the global routes. Repairs may size the tree's
+buffers. With trees from 64 loads the probe at the usable shares fell to
+3,941 overflowing edges (cluster-probe-a5), and with trees from 24 loads,
+the port buffers and the scan enable's tree to 140 (cluster-probe-a6).
 
 Since neither the placer's nor sign-off's placement check can see the L, a
 check of our own holds every standard cell of the top against the L outline
@@ -393,11 +427,12 @@ Clock tree
 ----------
 
 The core clock has two kinds of sink: the top's flops and the eight tiles'
-clock pins. Behind its pin a tile takes 210 ps at SS and 135 ps at FF to
-reach its port registers (the mean over its 417 port registers, measured on
-the tile's own netlist and parasitics with a sharp edge at the pin). So a
-tile's pin must be clocked that much before the notch flops of its row,
-which drive or sample those registers.
+clock pins. Behind its pin a tile takes 194.5 ps at SS and 123.2 ps at FF
+to reach its port registers (the mean over its 439 port registers, which
+the clock stage of cluster-route-11 measured on the netlist and parasitics
+of tile-signoff-6 with a 20 ps edge at the pin). So a tile's pin must be
+clocked that much before the notch flops of its row, which drive or sample
+those registers.
 
 The top's own tree is built by the tree builder with the tiles taken out,
 since it can put no buffer in a notch, and bounded to 30 ps of skew. It
@@ -410,8 +445,8 @@ every 100 um. Every pocket sees the same wire and buffers. From each tap a
 chain of one to three ``BUFx4`` buffers ends at the pin of each of its two
 tiles.
 
-The top's tree then waits behind ``BUFx8`` buffers at its root (eight with
-the present tile) until no tile's port registers come after its notch
+The top's tree then waits behind ``BUFx8`` buffers at its root (four in
+cluster-route-11) until no tile's port registers come after its notch
 flops. Each chain is trimmed by adding or removing a buffer, and then by
 the size of its last buffer (``BUFx2`` to ``BUFx12f``), which moves the
 offset in steps of a few picoseconds, until the worst offset over SS and FF
@@ -420,9 +455,12 @@ tile drifts past 10 ps in the legaliser is trimmed again. The routed wires
 move the trunk and the tree apart by tens of picoseconds, so the chains are
 trimmed once more on the global routes, and again on the route stage's
 own extraction after detailed routing, where a chain whose tile's port
-registers come over 10 ps late loses the buffer next to its pin. The routed
-clock wires had put them 15 to 39 ps late.
-
+registers come over 10 ps late loses the buffer next to its pin, and the
+touched nets are routed anew, up to twice. The routed clock wires had put
+them 15 to 39 ps late (cluster-route-10). In cluster-route-11 the step took
+a buffer from all eight chains and then from three, and flat timing of both
+routed levels puts every tile's port registers within 18.7 ps at SS and
+19.9 ps at FF of its notch flops (flat-timing-3).
 
 Each tile's ring clock pin hangs on the nearest net of the ring tree through
 a chain that repeats the wire every 60 um. The ring hops run from tile to
@@ -460,7 +498,8 @@ the south strip.
 
 ``build/conv_cluster/scan_chains.txt`` gives every chain as the netlist
 holds it after the stitch: its clock, the tile chains that it threads and
-the top's flops in shift order.
+the top's flops in shift order. The table gives the chains of
+cluster-route-11, whose top chains hold all of the top's 16,374 flops.
 
 .. list-table::
    :header-rows: 1
@@ -472,19 +511,19 @@ the top's flops in shift order.
    * - 24, 25
      - 0, pocket 0 and the south strip
      - ``core_clk``
-     - 2,627 each
+     - 2,946 each
    * - 26, 27
      - pocket 1
      - ``core_clk``
-     - 1,662 each
+     - 1,966 each
    * - 28, 29
      - pocket 2
      - ``core_clk``
-     - 1,651 each
+     - 1,955 each
    * - 30
      - pocket 3
      - ``core_clk``
-     - 2,214
+     - 2,518
    * - 31
      - behind the tiles' ring chains
      - ``ring_clk``
@@ -493,13 +532,16 @@ the top's flops in shift order.
 Scan enable
 -----------
 
-``scan_en`` reaches 14,216 scan flops, the test enables of 52 clock gates
-and the eight tiles' pins. The layout tool's timer gives a net held by case
-analysis no slew, so its repairs never saw the enable's slew and only
-buffered it for load and length: 5,771 buffers in 37 levels, fanouts up to
-493 and 1.7 ns of slew at SS on the global routes (cluster-grt-ports-0).
+``scan_en`` reaches the top's 16,374 scan flops, the test enables of 52
+clock gates and the eight tiles' pins (cluster-route-11). The layout tool's
+timer gives a net held by case analysis no slew, so its repairs never saw
+the enable's slew and only buffered it for load and length. On the layout
+of 02d1602, with 14,216 scan flops, they built 5,771 buffers in 37 levels,
+with fanouts up to 493 and 1.7 ns of slew at SS on the global routes
+(cluster-grt-ports-0).
 The tree is therefore built by script (``flow/conv_cluster/scan_enable.tcl``)
-after the first legal placement and before repair.
+after the first legal placement and before repair. In cluster-route-11 it
+has 572 buffers, the port's included.
 
 .. list-table::
    :header-rows: 1
@@ -533,12 +575,13 @@ after the first legal placement and before repair.
      - centre of the pocket's branches; those branches
    * - Branch
      - ``BUFx8``
-     - 30
+     - 35
      - centre of its group; up to 16 leaves of one pocket or the strip
    * - Leaf
      - ``BUFx8``
-     - 457
-     - centre of its group; up to 32 sinks, or one tile's pin
+     - 524
+     - centre of its group of up to 32 sinks (516 of them), or at one
+       tile's pin (8)
 
 Groups are formed by halving the longer side of their bounding box until
 each holds no more than its fanout, so they stay compact, and the packing of
@@ -552,10 +595,13 @@ the tiles out.
 The stage lifts the case analysis for a check of the tree at SS and stops
 if a slew or load is over its limit. The constraints set no slew limit, so
 the Liberty's 320 ps applies, and neither they nor the Liberty limit
-fanout. After the clock tree (cluster-cts-ports-1) the tree has 12 levels,
-its worst slew is 123 ps on placement estimates and 151 ps on the global
-routes (cluster-grt-ports-1), and the enable reaches its sinks 0.70 ns after
-the pin at SS, against the 4.85 ns that the shift mode leaves it. In the
+fanout. In the placement stage of cluster-route-11 the tree has 12
+levels, its worst slew is 129 ps (95 ps at the sinks) on placement
+estimates, and the enable reaches its sinks 0.25 to 0.69 ns after the
+port's buffer at SS, against the 4.85 ns that the shift mode leaves it. On
+the routed layout, sign-off's electrical check, which times the slew of a
+net held by case analysis, finds no pin of the cluster over the limit in
+either mode, the worst at 219 ps on another net (cluster-signoff-6). In the
 functional mode the enable is held at 0, so its 450 ps budget there is not
 timed.
 
@@ -565,10 +611,27 @@ Routing and GDS
 Global routing uses M2 to M7 for signals and M4 to M7 for clocks. The
 tiles' abstracts block M1 to M5 over the L; over a tile the top has the
 gaps between the tile's own M6 shapes, its only east-west tracks there, and
-M7, which runs north-south and carries the spine's buses. The stage is judged on the global routes
-before detailed routing: no overflow, setup within 47 ps and hold met.
+M7, which runs north-south and carries the spine's buses. Each layer's
+capacity is cut to the share that detailed routing was measured to fill on
+an earlier routed cluster (runs/cluster_pockets.rst), and the stage is
+judged on the global routes before detailed routing: a fresh route with no
+gcell edge over those shares, setup within 47 ps and hold met. In
+cluster-route-11 the fresh route left 0 edges over, with setup +15.4 ps and
+hold +12.1 ps.
+
 Filler and decap cells of every threshold fill every row before detailed
-routing. The GDS is the final DEF with the cells' layouts merged in by
+routing. The tiles and the spine's blockages are taken out for that step,
+so the notch rows and the spine between pockets are filled too. Before
+that, their n-wells reached no tap (13,956 in cluster-signoff-2 and 5 in
+cluster-signoff-5). After detailed routing the stage drops any supply shape
+on M6 that the router's checker still finds too close to a tile's own M6,
+with its via to M7 (7 in cluster-route-11), trims the tiles' clock chains
+on its own extraction (see `Clock tree`_), and repairs hold there with
+every other cell held in place if the worst hold slack is under 2 ps.
+cluster-route-11 needed no such repair (+8.8 ps) and ended with 0 router
+markers and setup +29.0 ps (runs/cluster_pockets.rst).
+
+The GDS is the final DEF with the cells' layouts merged in by
 KLayout (``flow/conv_cluster/merge_gds.py``), and each tile's abstract
 replaced by the tile's own GDS, whose kit cells and vias are the same as the
 top's (``make cluster-route cluster-gds``).

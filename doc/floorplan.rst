@@ -58,11 +58,11 @@ is what a routed tile added to its scan netlist (6,513 to 7,276 um²).
    * - Die
      - 156.006 x 194.670 um, 30,369 um²
 
-The routed tile fills 51.9% of the L (flow report of the final stage). The
-height has a floor of 156 um, where the weight banks would no longer clear
-the notch or the psum banks no longer fit between the arms; it does not
-bind. The floorplan check allows 2 points either way. This outline is the
-one fixed at RTL freeze.
+The signed-off tile fills 51.8% of the L with 7,119 um² of cells, 138 um²
+of taps and the SRAMs (tile-signoff-6). The height has a floor of 156 um,
+where the weight banks would no longer clear the notch or the psum banks no
+longer fit between the arms; it does not bind. The floorplan check allows 2
+points either way. This outline is the one fixed at RTL freeze.
 
 Macros
 ------
@@ -204,11 +204,14 @@ takes the ``QN`` of the flop before it. A bit is therefore inverted once for
 every flop that it passes, and ``scan_out[c]`` gives the bit shifted in at
 ``scan_in[c]`` inverted as many times as chain *c* has flops.
 ``build/conv_tile/scan_chains.txt`` lists every chain's flops in shift order,
-with each chain's length and inversion count. The first placed tile of the
-full netlist had chains of 3,492, 3,492, 3,492 and 86 flops.
+with each chain's length and inversion count. The signed-off tile has
+chains of 3,492, 3,492, 3,492 and 86 flops (tile-signoff-6), as the first
+placed tile of the full netlist had.
 
-The scan enable reaches its 10,600 loads through a tree of buffers and
-inverters that the electrical repair builds after placement.
+The scan enable reaches its 10,731 loads, the 10,562 scan flops and the
+test enables of 169 clock gates, through a tree of buffers and inverters
+that the electrical repair builds after placement, 692 of them in
+tile-signoff-6.
 
 Clock tree
 ----------
