@@ -234,9 +234,9 @@ runs are the plusargs of the cluster testbench.
      - ``make xcheck`` (no control output unknown after reset); every bench
        run's data checks; cluster mutants
    * - E3
-     - The floorplan left 2,990 overflowing gcell edges at the layers'
-       usable capacity while the route stage allows none, and gave no
-       usable share per layer.
+     - The floorplan left 11,266 overflowing gcell edges at the layers'
+       usable capacity (cluster-probe-r4) while the route stage allows
+       none, and gave no usable share per layer.
      - serious
      - The usable share of each layer is measured on the routed cluster
        (``scripts/layer_use.py``) and set in the flow's global route, which

@@ -218,9 +218,9 @@ scan flop and the test enable of every clock gate, so with it high every
 gate is open. It must be held low in functional operation, where the scan
 outputs follow flops of the design and carry nothing to use. The
 constraints hold it at 0 in the functional mode and at 1 in the shift mode,
-so it is never timed as a signal. Its buffer tree reached every scan flop
-and clock gate of the top and the eight tiles' pins 0.70 ns after the pin
-at SS, on placement estimates (cluster-cts-ports-1). It must therefore
+so it is never timed as a signal. Its buffer tree reaches every scan flop
+and clock gate of the top and the eight tiles' pins 0.25 to 0.69 ns after
+the pin at SS, on the placement stage's estimates (cluster-route-11). It must therefore
 change at the shift rate, and it cannot switch within one ``core_clk``
 cycle. Both resets may stay asserted while shifting, since every flop
 resets synchronously and the scan enable selects the scan input over it,
@@ -298,8 +298,9 @@ The specification allows 3% static drop per rail at 1.25 times the
 power-virus power. Since the drops of the two levels add, the limit is
 shared out as 1.6% for the cluster and 0.8% for the tile at the virus power
 (2.0% and 1.0% at 1.25 times). The cluster is fed at nine points under each
-bump, on its three M9 straps, and the tile at the landings of the cluster's
-M7 straps on its M6 pins (1,291 VDD and 1,325 VSS points). Both are held at
+bump, on its three M9 straps, and the tile where the cluster's M7 straps
+land on its own M6 wires (1,291 VDD and 1,325 VSS points of the 1,401 and
+1,346 landings that the grid stage writes). Both are held at
 the ideal supply there, so any drop of the chip's own before the bump comes
 on top of these figures.
 
