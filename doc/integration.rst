@@ -346,9 +346,17 @@ clean checkout, which builds both levels to GDS and signs them off, took
    ``views/conv_cluster.shift.sdc``"
 
 The corners are the kit's SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
-(0.77 V, 0 C). Each of the tile's Liberty views is written in a session
+(0.77 V, 0 C). Each Liberty view of either level is written in a session
 with its own corner alone and without port drivers, since a driver on the
-clock pin would be counted into every arc. One set of extraction rules
+clock pin would be counted into every arc.
+
+The cluster's abstract obstructs M1 to M8 and their vias over the whole
+die, less a window of 0.072 um around each signal pin, as the table under
+`Placement`_ asks. Its supply pins are the M9 straps under the bump
+columns (9 for VDD, 12 for VSS, 1.6 um wide), and M9 holds nothing else of
+the cluster, so the chip's M9 may run between the bands. The layout tool's
+own abstract left gaps between the cluster's shapes on every layer (a third
+of M7 was covered) and gave the supplies as slivers at the die edge. One set of extraction rules
 serves every corner in this kit, so one SPEF serves all three. The
 cluster's GDS has each tile's own GDS merged in. The SRAMs are the kit's
 fakeram macros, which have a typical timing view only and no layout, so

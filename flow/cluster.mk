@@ -115,7 +115,7 @@ CLUSTER_VIEWS_DIR := $(CLUSTER_BUILD)/views
 CLUSTER_FUNC_SDC := constraints/conv_cluster.func.sdc
 
 $(CLUSTER_BUILD)/views.stamp: $(CLUSTER_FINAL)/conv_cluster.def FORCE
-	$(call stamp,$@,$< flow/conv_cluster/views.tcl flow/conv_cluster/mode_sdc.tcl $(CLUSTER_COMMON) $(CLUSTER_TILE_VIEWS) $(TILE_LIB_TT),)
+	$(call stamp,$@,$< flow/conv_cluster/views.tcl flow/lib/abstract.tcl flow/conv_cluster/mode_sdc.tcl $(CLUSTER_COMMON) $(CLUSTER_TILE_VIEWS) $(TILE_LIB_TT),)
 
 $(CLUSTER_VIEWS_DIR)/conv_cluster.ss.lib $(CLUSTER_VIEWS_DIR)/conv_cluster.lef $(CLUSTER_VIEWS_DIR)/conv_cluster.v &: $(CLUSTER_BUILD)/views.stamp
 	$(call pnr,flow/conv_cluster/views.tcl,$(CLUSTER_BUILD)/views_ss.log,VIEW_CORNER=SS CLUSTER_SDC=$(CLUSTER_FUNC_SDC))

@@ -111,7 +111,7 @@ $(TILE_BUILD)/final/conv_tile.gds: $(TILE_BUILD)/gds.stamp
 TILE_VIEWS_DIR := $(TILE_BUILD)/views
 
 $(TILE_BUILD)/views.stamp: $(TILE_BUILD)/final/conv_tile.def FORCE
-	$(call stamp,$@,$< flow/conv_tile/views.tcl flow/conv_tile/mode_sdc.tcl $(TILE_SETUP) $(TILE_SDC),)
+	$(call stamp,$@,$< flow/conv_tile/views.tcl flow/lib/abstract.tcl flow/conv_tile/mode_sdc.tcl $(TILE_SETUP) $(TILE_SDC),)
 
 $(TILE_VIEWS_DIR)/conv_tile.ss.lib $(TILE_VIEWS_DIR)/conv_tile.lef $(TILE_VIEWS_DIR)/conv_tile.v $(TILE_VIEWS_DIR)/conv_tile.sdc &: $(TILE_BUILD)/views.stamp
 	$(call pnr,flow/conv_tile/views.tcl,$(TILE_BUILD)/logs/views_ss.log,VIEW_CORNER=SS)

@@ -136,3 +136,21 @@ cluster's abstract keeps the routed shapes grown, with gaps between them
 on M1 to M9. A chip router that used those gaps would meet the spacing
 faults that the cluster's router met over the tile, so the chip should not
 route over the cluster.
+
+The cluster's abstract made solid (handoff-views-2)
+---------------------------------------------------
+
+The layout tool's abstract of the cluster (17.3 MB) covered M1 to M5 at
+94 to 97% of the die, M6 at 79%, M7 at 33% and M9 at 10%, with gaps between
+the cluster's own shapes that a chip router would take as free, and it gave
+VDD and VSS as slivers where the rails and straps meet the die edge, on M1,
+M2, M6 and M8. The views stage now rewrites it: M1 to M8 and V1 to V8 are
+obstructed over the whole die less a window of 0.072 um around each signal
+pin (633 windows), VDD and VSS are pins on their M9 straps (9 and 12 straps,
+1.6 um wide, from the database's supply wires), and nothing else of M9 is
+written. The implant layers of the written file's obstructions are left
+out. ``make views`` rebuilt both levels' views in 2 min at four threads,
+the tile's byte-identical (sha256), and the new abstract is 0.15 MB. Read
+back in OpenROAD it gives one block of 326.16 x 812.43 um with 635 terms
+and 1,198 obstruction shapes, and ``make check-views`` passes 18 of 18.
+The abstract was not tried in a chip-level placement or route.
