@@ -69,11 +69,7 @@ proc cluster_abstract {written out} {
             puts $output "    USE [expr {$supply eq "VDD" ? "POWER" : "GROUND"}] ;"
             puts $output "    PORT"
             puts $output "      LAYER M9 ;"
-            foreach rect $straps($supply) {
-                lassign $rect x0 y0 x1 y1
-                puts $output [format "        RECT %.4f %.4f %.4f %.4f ;" \
-                    [expr {$x0 / $dbu}] [expr {$y0 / $dbu}] [expr {$x1 / $dbu}] [expr {$y1 / $dbu}]]
-            }
+            puts_rects $output "        " $straps($supply) $dbu
             puts $output "    END"
             set skip "END $supply"
             puts $output "  END $supply"
@@ -83,11 +79,7 @@ proc cluster_abstract {written out} {
             puts $output $line
             foreach layer $layers {
                 puts $output "    LAYER $layer ;"
-                foreach rect $rects($layer) {
-                    lassign $rect x0 y0 x1 y1
-                    puts $output [format "      RECT %.4f %.4f %.4f %.4f ;" \
-                        [expr {$x0 / $dbu}] [expr {$y0 / $dbu}] [expr {$x1 / $dbu}] [expr {$y1 / $dbu}]]
-                }
+                puts_rects $output "      " $rects($layer) $dbu
             }
             puts $output "  END"
             set skip "END"

@@ -19,3 +19,12 @@ proc subtract_box {rects window} {
     }
     return $kept
 }
+
+# LEF RECT lines of rectangles in database units
+proc puts_rects {output indent rects dbu} {
+    foreach rect $rects {
+        lassign $rect x0 y0 x1 y1
+        puts $output [format "%sRECT %.4f %.4f %.4f %.4f ;" $indent \
+            [expr {$x0 / $dbu}] [expr {$y0 / $dbu}] [expr {$x1 / $dbu}] [expr {$y1 / $dbu}]]
+    }
+}
