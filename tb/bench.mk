@@ -1,4 +1,5 @@
-# Cluster testbench: Verilator runs, four-state runs and the BIST fault test.
+# Cluster testbench: Verilator runs, four-state runs and the BIST fault test,
+# each with the tiles' busy check.
 # Run from the repository root: make -f tb/bench.mk bench
 
 include rtl/sources.mk
@@ -6,7 +7,10 @@ include tools/sim.mk
 
 BENCH_DIR := build/tb
 BENCH_TOP := conv_cluster_tb
-BENCH_SOURCES := tb/conv_model.sv tb/conv_cluster_tb.sv
+# The busy check is bound inside the RTL tiles. The sign-off bench must not
+# reach inside the design, and its runs on the tile's netlist and on the
+# flattened mutants have no RTL tile, so the check is compiled here alone.
+BENCH_SOURCES := tb/conv_model.sv tb/conv_cluster_tb.sv tb/tile_busy_check.sv
 BENCH_MODELS := $(sort $(wildcard tb/models/*.v))
 FAULTY_MODELS := tb/models/faulty/fakeram7_256x32.v $(filter-out tb/models/fakeram7_256x32.v,$(BENCH_MODELS))
 BENCH_PERIOD := 0.937

@@ -69,6 +69,8 @@ module conv_cluster_tb;
     cycle <= cycle + 1;
 
   // Failures
+  // tb/tile_busy_check.sv, bound into the RTL tiles by the project's own
+  // bench targets, reports through fail() as well
   int errors = 0;
   longint checks = 0;
 
