@@ -38,6 +38,11 @@ cluster_function=$!
 run cluster-coverage signoff run signoff/conv_cluster.toml --only coverage -j 2 --out build/ci/cluster-coverage &
 cluster_coverage=$!
 
+# The bench's runs again in the four-state simulator, with the busy check
+# bound into every RTL tile, which the sign-off bench may not hold
+run busy-check make -f tb/bench.mk bench-sim &
+busy_check=$!
+
 # Layout of the tile through placement, its checks and its equivalence proof
 run tile-flow make ci-flow
 run placed-checks make check-placed check-placed-case
@@ -48,11 +53,11 @@ run tile-early signoff run signoff/conv_tile.toml --early build/conv_tile/place.
 run cluster-synthesis make synth-cluster check-copies
 run cluster-early signoff run signoff/conv_cluster.toml --early build/conv_cluster/synth/conv_cluster.v -j 4 --out build/ci/cluster-early
 
-wait $tile_function $cluster_function $cluster_coverage
+wait $tile_function $cluster_function $cluster_coverage $busy_check
 passed=$(grep -c '^pass ' "$results")
 failed=$(grep -c '^fail ' "$results")
 if [ "$failed" -gt 0 ]; then
     echo "failed: $(grep '^fail ' "$results" | cut -d' ' -f2 | tr '\n' ' ')"
 fi
 echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 9 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 10 ]

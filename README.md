@@ -122,9 +122,11 @@ SIGNOFF PASS counts as signed off.
     make ci
 
 It runs what CI runs: the sign-off groups lock, design, bench and
-coverage at both levels and mutants at the cluster, the tile flow through
-placement with its floorplan, constraint and supply checks, the equivalence
-proof of the placed netlist, and the early sign-off of both levels.
+coverage at both levels and mutants at the cluster, the bench's runs in
+the four-state simulator with the busy check in every tile, the tile flow
+through placement with its floorplan, constraint and supply checks, the
+equivalence proof of the placed netlist, and the early sign-off of both
+levels.
 `make signoff` builds both levels to GDS from a clean checkout, runs the
 sign-off command at each and then the project's own checks (scan shift,
 four-state outputs after reset, BIST on the netlist, the hand-off views,
