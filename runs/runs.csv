@@ -93,3 +93,4 @@ signoff-clean-1,89504eb,both,make signoff,30.9,,3.4,0,0,45728,8883,make signoff 
 handoff-views-1,699473e,both,views,,,,,,,,make views at three threads in 65.6 s (tile views 20 s; tile GDS 5 s; cluster views 24 s; cluster GDS 16 s) on the layouts of e04aa35; tile LEF Liberty netlist SPEF and SDC byte-identical to the cluster flow's inputs; check-views 18 of 18 pass and its bad case fails exactly its four damaged views; see handoff_views.rst
 release-1.0,8de9779,both,make signoff,30.9,,3.4,0,0,45728,8883,make signoff from a clean checkout of the release commit in 87 min 25 s: 12 of 12 steps pass; SIGNOFF PASS conv_tile (29 checks); SIGNOFF OPEN conv_cluster (27 pass; open only the three tool: rows placement macros drc); both final DEFs byte-identical to tile-signoff-6 and cluster-route-11; views of both levels built and checked; IR sum 2.099% / 2.186% at 1.25x; see release_1_0.rst
 tile-release-1,77569e1,conv_tile,sign-off --release,34.7,,5.9,0,0,41019,7119,signoff run --release on the tile layout of tile-signoff-6 (same DEF as release-1.0) in 28 min at four cores: SIGNOFF PASS conv_tile 29 passed; record 23 of 23
+busy-check-1,f130c49,conv_cluster,bench,,,,,,,,busy check bound into every RTL tile (psum_busy implies engine_busy or stage_busy or result_busy) behind survivor 21: bench and four-state bench 10 of 10 pass with it; signoff --only lock design bench passes; 9545 edges held by the engine alone; at least 22 busy edges of the output side before each engine fall; tile 5 forced idle fails on 4 edges; see mutant_survivor_busy.rst

@@ -45,7 +45,7 @@ figures of each level are in `runs/signoff.csv`.
 | Routing, LVS, parasitics, electrical, clocks, power, levels | sign-off | pass at both levels; 0 router markers | release-1.0, 8de9779 |
 | DRC | sign-off | tile pass; **cluster open, tool:** 11,470 M4.W.3 markers, every one on a pad of a tile's SRAM grid on an SRAM supply pin, which the tile's own drc passes; `make check-drc-pads` stands in and passes | release-1.0, 8de9779 |
 | Placement and macros at the cluster | sign-off | **open, tool:** the command reads each tile as its bounding box, so the top's cells in the notches count as overlaps; `scripts/check_notch_cells.tcl` passes | release-1.0, 8de9779 |
-| Function: bench, coverage, mutants, equivalence, RTL, gate simulation, crossings | sign-off | pass; coverage 100% lines and branches; mutants 28 of 30 (tile, both survivors argued equivalent in `runs/tile_mutants.rst`) and 29 of 30 (cluster) | release-1.0, 8de9779 |
+| Function: bench, coverage, mutants, equivalence, RTL, gate simulation, crossings | sign-off | pass; coverage 100% lines and branches; mutants 28 of 30 (tile, both survivors argued equivalent in `runs/tile_mutants.rst`) and 29 of 30 (cluster, its survivor argued equivalent and the invariant checked by the bench in `runs/mutant_survivor_busy.rst`) | release-1.0, 8de9779 |
 | Scan shift, four-state outputs, BIST on the netlist | own checks | pass: 32 chains of at most 3,492 flops (34.9 us a pattern at 100 MHz); 96 of 96 SRAMs pass BIST on the routed netlist, and the faulty case fails exactly its 64 banks | release-1.0, 8de9779 |
 | Cells, tile / top | planned 48,000 / 28,000, at most 1.5 times that | 35,903 / 31,075 synthesized; 318,242 over both levels | release-1.0 (size check), 8de9779 |
 
