@@ -312,7 +312,7 @@ on top of these figures.
    weight bank 1", "tile-signoff-6"
    "Cluster", "1.6%", "1.020%, 7.14 mV at tile 0's current point", "1.212%, 8.48 mV at a
    clock buffer of pocket 0", "cluster-signoff-6"
-   "Both, at 1.25 x virus power", "3%", "2.099%", "2.186%", "signoff-clean-1"
+   "Both, at 1.25 x virus power", "3%", "2.099%", "2.186%", "release-1.0"
 
 ``make target-ir-sum`` adds the two levels' drops and scales the sum by
 1.25, which leaves 0.90 (VDD) and 0.81 (VSS) points of the 3%. The tile's
@@ -329,7 +329,7 @@ and ``make views-tile`` and ``make views-cluster`` build one level each.
 The tile's views are also the cluster's inputs, written from the routed
 tile. Run times are given in the README. A whole ``make signoff`` from a
 clean checkout, which builds both levels to GDS and signs them off, took
-87 min 35 s (signoff-clean-1).
+87 min 2 s (release-1.0).
 
 .. csv-table::
    :header: "View", "Tile, in ``build/conv_tile/``", "Cluster, in ``build/conv_cluster/``"
@@ -367,8 +367,8 @@ Open sign-off rows
 ------------------
 
 The tile signs off whole (``SIGNOFF PASS conv_tile: 29 passed``,
-tile-signoff-6 and signoff-clean-1). The cluster's sign-off ends
-``SIGNOFF OPEN`` on three rows alone (signoff-clean-1). Each is marked
+tile-signoff-6 and release-1.0). The cluster's sign-off ends
+``SIGNOFF OPEN`` on three rows alone (release-1.0). Each is marked
 'tool:' in ``signoff/pending``, because the fault lies in how the command
 reads the hierarchy, and a check of our own stands in for each and passes.
 

@@ -1,36 +1,42 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 8de9779. ``make signoff`` ran on a fresh clone of
-that commit, with an empty build folder, and rebuilt both levels from RTL
-to GDS, wrote their views, ran the sign-off command at each level and then
-the project's own checks (run release-1.0, 87 min 25 s of wall clock, from
-00:35 to 02:03). The tile's sign-off runs beside the cluster's layout and
-the own checks beside the cluster's sign-off. The cluster's sign-off must
-wait for the tile's, whose drc and lvs it reads, so the run took as long as
-signoff-clean-1 (87 min 35 s); the cluster's sign-off alone took 61 min, set
-by its drc (3,674 s; the checks run side by side).
+Release 1.0 is commit d611fd9 (tag v1.0). ``make signoff`` ran on a fresh
+clone of that commit, with an empty build folder, and rebuilt both levels
+from RTL to GDS, wrote their views, ran the sign-off command at each level
+and then the project's own checks (run release-1.0, 87 min 2 s of wall
+clock, from 03:03 to 04:30, with CI running beside it for its first 14
+minutes). The tile's sign-off runs beside the cluster's layout and the own
+checks beside the cluster's sign-off. The cluster's sign-off must wait for the tile's, whose
+drc and lvs it reads, and is set by its own drc (about an hour), so the
+whole run takes about as long as signoff-clean-1 (87 min 35 s).
+
+The same command at 8de9779 (signoff-clean-2, 87 min 25 s, 12 of 12 steps)
+gave the same verdicts and figures. Since then the cluster's abstract was
+made solid (handoff-views-2) and the bench gained the tiles' busy check
+(busy-check-1). Neither changes a layout, and the sign-off's bench changed
+by a comment alone.
 
 ::
 
    == tile-layout: make gds-tile views-tile image-tile
-      tile-layout: pass (138 s)
+      tile-layout: pass (147 s)
    == cluster-layout: make cluster-gds cluster-image
    == tile-signoff: signoff run signoff/conv_tile.toml -j 6
-      cluster-layout: pass (559 s)
-      tile-signoff: pass (1294 s)
+      cluster-layout: pass (659 s)
+      tile-signoff: pass (1519 s)
    == cluster-signoff: signoff run signoff/conv_cluster.toml -j 8
-      scan-tile: pass (18 s)
-      scan-cluster: pass (66 s)
-      xcheck: pass (55 s)
-      bist-netlist: pass (123 s)
-      views: pass (33 s)
-      cluster-signoff: pass (3680 s)
-      targets: pass (119 s)
+      scan-tile: pass (27 s)
+      scan-cluster: pass (91 s)
+      xcheck: pass (72 s)
+      bist-netlist: pass (186 s)
+      views: pass (39 s)
+      cluster-signoff: pass (3455 s)
+      targets: pass (86 s)
       drc-pads: pass (3 s)
-      ir-maps: pass (11 s)
+      ir-maps: pass (12 s)
    signoff: 12 passed, 0 failed
-   real    87m24.775s
+   real    87m1.796s
 
 Verdicts::
 
@@ -38,9 +44,8 @@ Verdicts::
    SIGNOFF OPEN conv_cluster (not signed off): 27 passed; open: placement, macros, drc; not applicable: frozen, antenna, rebuilt, faults
 
 The layouts are those of tile-signoff-6 and cluster-route-11: both final
-DEFs are byte-identical to them (sha256), and so are the IR maps that the
-run drew. The layout pictures differ in their rendering alone and were
-taken from this run.
+DEFs are byte-identical to them (sha256), and so are the cluster's abstract,
+the IR maps and the layout pictures that the run drew.
 Every figure of the record check equals the one in ``runs/signoff.csv``.
 
 Pending rows
@@ -89,6 +94,7 @@ rows stand, so they were not run there.
 CI
 --
 
-A fresh clone of 8de9779 passed CI (``bash .ci/run`` with an empty HOME)
-in 13 min 1 s, 9 of 9 checks, the cluster's function with mutants the
-longest at 779 s.
+A fresh clone of d611fd9 passed CI (``bash .ci/run`` with CI=true and an
+empty HOME) in 14 min 1 s, 10 of 10 checks, the cluster's function with
+mutants the longest at 839 s and the bench's busy check 23 s. A fresh clone
+of 8de9779 had passed the nine checks of that time in 13 min 1 s.

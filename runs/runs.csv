@@ -91,7 +91,8 @@ flat-timing-3,fbb1532,conv_cluster,flat timing,17.1,,8.3,,,,,make target-flat-ti
 cluster-signoff-6,59dd71c,conv_cluster,sign-off,30.9,,3.4,0,0,45728,8883,whole run on cluster-route-11 (build of 3020ea5): SIGNOFF FAIL 26 pass incl. routing lvs parasitics slack electrical power ir levels mutants (29 of 30) coverage; failed record (figures recorded before this layout; recorded since); open placement and macros (tool: notch cells) and drc (M4.W.3 11470 markers on 542 of 2706 windows); power 698.64 mW; IR VDD 1.020% VSS 1.212% against 1.6%; sum at 1.25x 2.099% / 2.186% against 3%
 signoff-clean-1,89504eb,both,make signoff,30.9,,3.4,0,0,45728,8883,make signoff from a clean checkout in 87 min 35 s: 11 of 11 steps pass; SIGNOFF PASS conv_tile (29 checks); SIGNOFF OPEN conv_cluster (27 pass; open only the three tool: rows placement macros drc); the cluster's final DEF byte-identical to cluster-route-11; flat timing and IR sum pass; scan BIST xcheck drc-pads pass
 handoff-views-1,699473e,both,views,,,,,,,,make views at three threads in 65.6 s (tile views 20 s; tile GDS 5 s; cluster views 24 s; cluster GDS 16 s) on the layouts of e04aa35; tile LEF Liberty netlist SPEF and SDC byte-identical to the cluster flow's inputs; check-views 18 of 18 pass and its bad case fails exactly its four damaged views; see handoff_views.rst
-release-1.0,8de9779,both,make signoff,30.9,,3.4,0,0,45728,8883,make signoff from a clean checkout of the release commit in 87 min 25 s: 12 of 12 steps pass; SIGNOFF PASS conv_tile (29 checks); SIGNOFF OPEN conv_cluster (27 pass; open only the three tool: rows placement macros drc); both final DEFs byte-identical to tile-signoff-6 and cluster-route-11; views of both levels built and checked; IR sum 2.099% / 2.186% at 1.25x; see release_1_0.rst
+signoff-clean-2,8de9779,both,make signoff,30.9,,3.4,0,0,45728,8883,make signoff from a clean checkout of 8de9779 in 87 min 25 s: 12 of 12 steps pass; SIGNOFF PASS conv_tile (29 checks); SIGNOFF OPEN conv_cluster (27 pass; open only the three tool: rows placement macros drc); both final DEFs byte-identical to tile-signoff-6 and cluster-route-11; views of both levels built and checked; IR sum 2.099% / 2.186% at 1.25x; see release_1_0.rst (run again as release-1.0 after the abstract and the bench check)
 tile-release-1,77569e1,conv_tile,sign-off --release,34.7,,5.9,0,0,41019,7119,signoff run --release on the tile layout of tile-signoff-6 (same DEF as release-1.0) in 28 min at four cores: SIGNOFF PASS conv_tile 29 passed; record 23 of 23
 handoff-views-2,6046779,conv_cluster,views,,,,,,,,make views at four threads in 2 min: the cluster's abstract rewritten solid on M1 to M8 and V1 to V8 less 633 pin windows with VDD and VSS pins on their M9 straps (17.3 MB to 0.15 MB); the tile's views byte-identical; check-views 18 of 18
 busy-check-1,f130c49,conv_cluster,bench,,,,,,,,busy check bound into every RTL tile (psum_busy implies engine_busy or stage_busy or result_busy) behind survivor 21: bench and four-state bench 10 of 10 pass with it; signoff --only lock design bench passes; 9545 edges held by the engine alone; at least 22 busy edges of the output side before each engine fall; tile 5 forced idle fails on 4 edges; see mutant_survivor_busy.rst
+release-1.0,d611fd9,both,make signoff,30.9,,3.4,0,0,45728,8883,make signoff from a clean checkout of the release commit in 87 min 2 s: 12 of 12 steps pass; SIGNOFF PASS conv_tile (29 checks); SIGNOFF OPEN conv_cluster (27 pass; open only the three tool: rows placement macros drc); both final DEFs byte-identical to tile-signoff-6 and cluster-route-11; views and the solid cluster abstract built and checked; flat timing setup 17.1 ps hold 8.3 ps; IR sum 2.099% / 2.186% at 1.25x; see release_1_0.rst
