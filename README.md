@@ -61,7 +61,8 @@ hierarchy; the static IR drop of both levels summed at 1.25 times the
 power-virus power, with 0.90 points (VDD) and 0.81 points (VSS) of the 3%
 in hand (`runs/ir_hot_spots.rst`); function, coverage, mutants,
 equivalence and crossings at both levels; scan, four-state outputs and
-BIST on the netlist; the hand-off views of both levels.
+BIST on the netlist; the hand-off views of both levels, with an abstract of
+the cluster that keeps the chip off M1 to M8 and gives the supplies on M9.
 
 Open, each in `signoff/pending` with its figure:
 
