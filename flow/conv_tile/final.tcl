@@ -3,7 +3,11 @@
 set tile_corners {SS FF}
 set ::clock_tree_built 1
 source flow/conv_tile/setup.tcl
-stage_open $build route $sdc scan_en
+set final_from route
+if {[info exists ::env(FINAL_FROM)]} {
+    set final_from $::env(FINAL_FROM)
+}
+stage_open $build $final_from $sdc scan_en
 set_propagated_clock [all_clocks]
 
 # Layout first: extraction drops the router's patches
