@@ -113,3 +113,5 @@ reason = "the top's scan flops are stitched into chains by location in the layou
 workload = "test=workload +ring_ns=10"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
+# The specification states its targets at the slow corner
+corner = "SS"

@@ -94,3 +94,5 @@ reason = "scan chains are inserted in the layout, after synthesis"
 workload = "test=workload +ring_ns=10"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
+# The specification states its targets at the slow corner
+corner = "SS"

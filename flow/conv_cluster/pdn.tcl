@@ -52,6 +52,19 @@ set spine_pair [expr {$spine_mid - $m7_half / 2}]
 add_pdn_stripe -grid cluster -layer M7 -width $m7_width -spacing [expr {$m7_half - $m7_width}] \
     -pitch $m7_pitch -offset $spine_pair -starts_with POWER -number_of_straps 1
 
+# A pair over each column's weight bank 1, which lies under the band. Fed
+# only from the first pair beyond the band, 13 um away over the tile's M6,
+# the bank drew its current at 0.81% drop in the slow corner, over the
+# tile's 0.8% share. The pairs mirror, so both tile orientations land VSS
+# and VDD at the same places.
+set bank_inset 8.36
+set feed_left [expr {[ord::dbu_to_microns [[$tile_left getBBox] xMax]] - $bank_inset - $m7_half / 2}]
+set feed_right [expr {[ord::dbu_to_microns [[$tile_right getBBox] xMin]] + $bank_inset - $m7_half / 2}]
+add_pdn_stripe -grid cluster -layer M7 -width $m7_width -spacing [expr {$m7_half - $m7_width}] \
+    -pitch $m7_pitch -offset $feed_left -starts_with POWER -number_of_straps 1
+add_pdn_stripe -grid cluster -layer M7 -width $m7_width -spacing [expr {$m7_half - $m7_width}] \
+    -pitch $m7_pitch -offset $feed_right -starts_with GROUND -number_of_straps 1
+
 add_pdn_stripe -grid cluster -layer M8 -width 1.6 -spacing [expr {2.7 - 1.6}] -pitch 5.4 -offset 2.0 -starts_with POWER
 
 # Bump columns every 50 um, alternating, with VDD on the spine's centre
@@ -85,7 +98,10 @@ pdngen
 # and only the centre pair stays there.
 set removed 0
 set band_dbu [list [ord::microns_to_dbu $band_x0] [ord::microns_to_dbu $band_x1]]
-set pair_dbu [list [ord::microns_to_dbu $spine_pair] [ord::microns_to_dbu [expr {$spine_pair + $m7_half}]]]
+set pair_dbu {}
+foreach pair [list $spine_pair $feed_left $feed_right] {
+    lappend pair_dbu [ord::microns_to_dbu $pair] [ord::microns_to_dbu [expr {$pair + $m7_half}]]
+}
 foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
         set cut {}
