@@ -4,6 +4,7 @@
 include tools/tools.mk
 include flow/flow.mk
 -include flow/cluster.mk
+-include flow/eco.mk
 -include ci.mk
 
 .DEFAULT_GOAL := ci-flow

@@ -1,0 +1,148 @@
+# Release 1.0 rebuilt from its own commit, the cluster base with its grid
+# fix, and the ECO stages of release 1.1 that start from them. Each of the
+# three works in a build folder of its own, so that no stage of one rehashes
+# the views of another.
+
+RELEASE_1_0 := d611fd98026104d2b421a4f814efdc5fea2d6170
+RELEASE_SRC := build/release_1_0
+RELEASE_TILE := $(RELEASE_SRC)/build/conv_tile
+RELEASE_CLUSTER := $(RELEASE_SRC)/build/conv_cluster
+BASE_CLUSTER := build/base/conv_cluster
+ECO_TILE := build/eco/conv_tile
+ECO_CLUSTER := build/eco/conv_cluster
+
+.PHONY: release-1.0 check-release-1.0 base-cluster eco-tile eco-tile-views eco-cluster eco
+
+# Release 1.0: the tree of its commit, with its own flow and build folder
+$(RELEASE_SRC)/Makefile:
+	git cat-file -e $(RELEASE_1_0)^{commit} || { echo "release 1.0 needs the repository's history"; exit 1; }
+	rm -rf $(RELEASE_SRC)
+	mkdir -p $(RELEASE_SRC)/build
+	git archive $(RELEASE_1_0) | tar -x -C $(RELEASE_SRC)
+
+$(RELEASE_TILE)/final/conv_tile.odb $(RELEASE_TILE)/final/conv_tile.def $(RELEASE_TILE)/final/conv_tile.gds \
+$(RELEASE_TILE)/views/conv_tile.lef &: $(RELEASE_SRC)/Makefile
+	$(MAKE) -C $(RELEASE_SRC) gds-tile views-tile
+
+$(RELEASE_CLUSTER)/final/conv_cluster.def $(RELEASE_CLUSTER)/synth/conv_cluster.v &: $(RELEASE_TILE)/views/conv_tile.lef
+	$(MAKE) -C $(RELEASE_SRC) cluster-gds
+
+release-1.0: $(RELEASE_TILE)/final/conv_tile.def $(RELEASE_CLUSTER)/final/conv_cluster.def
+
+# Both released DEFs, byte for byte
+check-release-1.0: release-1.0
+	cd $(RELEASE_SRC)/build && sha256sum -c $(CURDIR)/runs/release_1_0.sha256
+
+# The cluster base: release 1.0's cluster netlist and tile views, laid out
+# again with the grid fix (flow/conv_cluster/pdn.tcl). The tile's own build
+# variables point at a folder of no stage, so nothing of the release is
+# rebuilt from here.
+BASE_TILE_ARGS := TILE_BUILD=build/base/no_tile \
+    TILE_LEF=$(RELEASE_TILE)/views/conv_tile.lef TILE_LIB_SS=$(RELEASE_TILE)/views/conv_tile.ss.lib \
+    TILE_LIB_FF=$(RELEASE_TILE)/views/conv_tile.ff.lib TILE_LIB_TT=$(RELEASE_TILE)/views/conv_tile.tt.lib \
+    TILE_VIEW_NETLIST=$(RELEASE_TILE)/views/conv_tile.v TILE_VIEW_SPEF=$(RELEASE_TILE)/views/conv_tile.spef \
+    TILE_GDS=$(RELEASE_TILE)/final/conv_tile.gds
+
+base-cluster: release-1.0
+	$(MAKE) cluster-gds CLUSTER_BUILD=$(BASE_CLUSTER) CLUSTER_SYNTH_NETLIST=$(RELEASE_CLUSTER)/synth/conv_cluster.v \
+	  $(BASE_TILE_ARGS)
+
+# Tile ECO: the resynthesized netlist, stitched in the released chain order,
+# patched into the released routed tile
+ECO_TILE_SETUP := flow/conv_tile/setup.tcl flow/lib/eco.tcl flow/lib/spares.tcl tools/layout_eco.tcl $(FLOW_LIB) $(TILE_SDC)
+
+$(ECO_TILE)/target.stamp: $(TILE_BUILD)/synth/conv_tile.v $(RELEASE_TILE)/final/conv_tile.odb FORCE
+	$(call stamp,$@,$< $(RELEASE_TILE)/final/conv_tile.odb flow/conv_tile/eco_target.tcl flow/conv_tile/eco.changes $(ECO_TILE_SETUP),)
+
+$(ECO_TILE)/target.v: $(ECO_TILE)/target.stamp
+	$(call pnr,flow/conv_tile/eco_target.tcl,$(ECO_TILE)/logs/chains.log,ECO_STEP=chains ECO_BASE=$(RELEASE_TILE) ECO_BUILD=$(ECO_TILE))
+	$(call pnr,flow/conv_tile/eco_target.tcl,$(ECO_TILE)/logs/target.log,ECO_STEP=target ECO_BASE=$(RELEASE_TILE) ECO_BUILD=$(ECO_TILE))
+
+$(ECO_TILE)/eco.stamp: $(ECO_TILE)/target.v FORCE
+	$(call stamp,$@,$< flow/conv_tile/eco.tcl flow/conv_tile/eco_pads.tcl,)
+
+$(ECO_TILE)/eco.odb: $(ECO_TILE)/eco.stamp
+	$(call pnr,flow/conv_tile/eco.tcl,$(ECO_TILE)/logs/eco.log,ECO_BASE=$(RELEASE_TILE) TILE_BUILD=$(ECO_TILE))
+
+$(ECO_TILE)/final.stamp: $(ECO_TILE)/eco.odb FORCE
+	$(call stamp,$@,$< flow/conv_tile/final.tcl $(TILE_SETUP) $(TILE_SDC),)
+
+$(ECO_TILE)/final/conv_tile.def: $(ECO_TILE)/final.stamp
+	$(call pnr,flow/conv_tile/final.tcl,$(ECO_TILE)/logs/final.log,FINAL_FROM=eco TILE_BUILD=$(ECO_TILE))
+
+$(ECO_TILE)/gds.stamp: $(ECO_TILE)/final/conv_tile.def FORCE
+	$(call stamp,$@,$< scripts/merge_gds.py flow/lib/kit.tcl,)
+
+$(ECO_TILE)/final/conv_tile.gds: $(ECO_TILE)/gds.stamp
+	klayout -b -r scripts/merge_gds.py -rd lyt=$(KIT_DIR)/KLayout/asap7.lyt \
+	  -rd def_file=$(ECO_TILE)/final/conv_tile.def -rd lefs='$(KIT_LEFS)' -rd cells='$(KIT_GDS)' \
+	  -rd empty='fakeram.*' -rd out=$@ > $(ECO_TILE)/logs/gds.log 2>&1 || { tail -20 $(ECO_TILE)/logs/gds.log; exit 1; }
+	tail -1 $(ECO_TILE)/logs/gds.log
+
+ECO_TILE_VIEWS_DIR := $(ECO_TILE)/views
+
+$(ECO_TILE)/views.stamp: $(ECO_TILE)/final/conv_tile.def FORCE
+	$(call stamp,$@,$< flow/conv_tile/views.tcl flow/lib/abstract.tcl flow/conv_tile/mode_sdc.tcl $(TILE_SETUP) $(TILE_SDC),)
+
+$(ECO_TILE_VIEWS_DIR)/conv_tile.ss.lib $(ECO_TILE_VIEWS_DIR)/conv_tile.lef $(ECO_TILE_VIEWS_DIR)/conv_tile.v \
+$(ECO_TILE_VIEWS_DIR)/conv_tile.sdc &: $(ECO_TILE)/views.stamp
+	$(call pnr,flow/conv_tile/views.tcl,$(ECO_TILE)/logs/views_ss.log,VIEW_CORNER=SS TILE_BUILD=$(ECO_TILE))
+
+$(ECO_TILE_VIEWS_DIR)/conv_tile.tt.lib: $(ECO_TILE)/views.stamp
+	$(call pnr,flow/conv_tile/views.tcl,$(ECO_TILE)/logs/views_tt.log,VIEW_CORNER=TT TILE_BUILD=$(ECO_TILE))
+
+$(ECO_TILE_VIEWS_DIR)/conv_tile.ff.lib: $(ECO_TILE)/views.stamp
+	$(call pnr,flow/conv_tile/views.tcl,$(ECO_TILE)/logs/views_ff.log,VIEW_CORNER=FF TILE_BUILD=$(ECO_TILE))
+
+$(ECO_TILE_VIEWS_DIR)/conv_tile.spef: $(ECO_TILE)/views.stamp
+	mkdir -p $(@D)
+	cp $(ECO_TILE)/final/conv_tile.spef $@
+
+$(ECO_TILE_VIEWS_DIR)/conv_tile.func.sdc $(ECO_TILE_VIEWS_DIR)/conv_tile.shift.sdc: $(ECO_TILE_VIEWS_DIR)/conv_tile.%.sdc: $(ECO_TILE)/views.stamp
+	$(call pnr,flow/conv_tile/mode_sdc.tcl,$(ECO_TILE)/logs/views_$*.log,VIEW_MODE=$* TILE_BUILD=$(ECO_TILE))
+
+ECO_TILE_VIEWS := $(addprefix $(ECO_TILE_VIEWS_DIR)/conv_tile.,ss.lib tt.lib ff.lib lef v spef sdc func.sdc shift.sdc)
+
+eco-tile: $(ECO_TILE)/final/conv_tile.gds
+eco-tile-views: $(ECO_TILE_VIEWS)
+
+# Cluster ECO: the base with the tile's ECO views, which must keep release
+# 1.0's abstract, since the base routes over the tile's M6 as it stands
+ECO_CLUSTER_TILE_ARGS := TILE_BUILD=build/eco/no_tile \
+    TILE_LEF=$(ECO_TILE_VIEWS_DIR)/conv_tile.lef TILE_LIB_SS=$(ECO_TILE_VIEWS_DIR)/conv_tile.ss.lib \
+    TILE_LIB_FF=$(ECO_TILE_VIEWS_DIR)/conv_tile.ff.lib TILE_LIB_TT=$(ECO_TILE_VIEWS_DIR)/conv_tile.tt.lib \
+    TILE_VIEW_NETLIST=$(ECO_TILE_VIEWS_DIR)/conv_tile.v TILE_VIEW_SPEF=$(ECO_TILE_VIEWS_DIR)/conv_tile.spef \
+    TILE_GDS=$(ECO_TILE)/final/conv_tile.gds
+
+$(ECO_CLUSTER)/abstract.txt: $(ECO_TILE_VIEWS_DIR)/conv_tile.lef $(RELEASE_TILE)/views/conv_tile.lef
+	mkdir -p $(@D)
+	grep -v '^#' $(RELEASE_TILE)/views/conv_tile.lef > $@.released
+	grep -v '^#' $< > $@.eco
+	if ! cmp -s $@.released $@.eco; then \
+	  echo "the tile's abstract differs from release 1.0's; the cluster must be laid out again"; exit 1; fi
+	sha256sum $@.released $@.eco > $@
+
+$(ECO_CLUSTER)/eco.stamp: $(ECO_CLUSTER)/abstract.txt $(BASE_CLUSTER)/final/conv_cluster.def $(ECO_TILE_VIEWS) FORCE
+	$(call stamp,$@,$(BASE_CLUSTER)/final/conv_cluster.odb $(ECO_TILE_VIEWS) flow/conv_cluster/eco.tcl flow/lib/eco.tcl flow/lib/spares.tcl tools/layout_eco.tcl $(CLUSTER_COMMON),)
+
+$(ECO_CLUSTER)/eco.odb: $(ECO_CLUSTER)/eco.stamp
+	mkdir -p $(ECO_CLUSTER)
+	cp $(BASE_CLUSTER)/final/conv_cluster.odb $(ECO_CLUSTER)/start.odb
+	$(call pnr,flow/conv_cluster/eco.tcl,$(ECO_CLUSTER)/eco.log,CLUSTER_BUILD=$(ECO_CLUSTER) CLUSTER_LATENCY=$(BASE_CLUSTER)/tile_latency.tcl $(ECO_CLUSTER_TILE_ARGS))
+
+$(BASE_CLUSTER)/final/conv_cluster.def $(BASE_CLUSTER)/final/conv_cluster.odb: | base-cluster
+
+$(ECO_CLUSTER)/final/conv_cluster.def: $(ECO_CLUSTER)/eco.odb flow/conv_cluster/eco_final.tcl
+	$(call pnr,flow/conv_cluster/eco_final.tcl,$(ECO_CLUSTER)/final.log,CLUSTER_BUILD=$(ECO_CLUSTER) CLUSTER_LATENCY=$(BASE_CLUSTER)/tile_latency.tcl $(ECO_CLUSTER_TILE_ARGS))
+
+eco-cluster: $(ECO_CLUSTER)/final/conv_cluster.def
+
+$(ECO_CLUSTER)/final/conv_cluster.gds: $(ECO_CLUSTER)/final/conv_cluster.def $(ECO_TILE)/final/conv_tile.gds
+	klayout -b -r flow/conv_cluster/merge_gds.py -rd lyt=$(KIT_DIR)/KLayout/asap7.lyt \
+	  -rd def_file=$< -rd lefs='$(KIT_LEFS) $(ECO_TILE_VIEWS_DIR)/conv_tile.lef' -rd cells='$(KIT_GDS)' \
+	  -rd blocks='$(ECO_TILE)/final/conv_tile.gds' -rd empty='fakeram.*' -rd out=$@ > $(ECO_CLUSTER)/gds.log 2>&1 \
+	  || { tail -20 $(ECO_CLUSTER)/gds.log; exit 1; }
+	tail -1 $(ECO_CLUSTER)/gds.log
+
+eco-cluster: $(ECO_CLUSTER)/final/conv_cluster.gds
+eco: eco-tile eco-tile-views eco-cluster
