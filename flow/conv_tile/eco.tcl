@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 source flow/conv_tile/setup.tcl
 source flow/lib/eco.tcl
 source flow/lib/spares.tcl
+source flow/conv_tile/eco_pads.tcl
 source tools/layout_eco.tcl
 set base $::env(ECO_BASE)
 set changes [eco_changes flow/conv_tile/eco.changes]
@@ -64,12 +65,14 @@ dict for {name pins} $pins_after {
 }
 set tapped {}
 foreach name $grown {
-    if {[dict exists $m6_before $name] && [[$block findNet $name] getSigType] ne "CLOCK"} {
+    set net [$block findNet $name]
+    if {[$net getSigType] eq "CLOCK"} continue
+    if {[dict exists $m6_before $name]} {
         lappend tapped $name
     }
 }
 set taps [eco_tap_buffers $tapped $new_pins BUFx2_ASAP7_75t_L eco_tap_]
-puts "eco: [llength $grown] start nets took new pins, [llength $taps] through a tap buffer"
+puts "eco: [llength $grown] start nets took new pins, [llength $tapped] with M6 wire through a tap"
 set new_cells [concat $came $taps]
 
 # Spare cells, about 1% of the start's cells, in sets near the logic of
@@ -99,47 +102,38 @@ set keep_boxes [eco_keep_boxes $m6_before]
 puts "eco: [llength $keep_boxes] boxes of clock and M6 nets kept free of new cells"
 set fill_gone [eco_place $new_cells $fillers eco_fill_ $keep_boxes]
 puts "eco: [llength $fill_gone] fillers made room"
-eco_end_incremental $pins_before
 
+set new_cells {}
+foreach inst [$block getInsts] {
+    if {![eco_is_fill $inst] && ![dict exists $start [$inst getName]]} { lappend new_cells $inst }
+}
+eco_end_incremental $pins_before
 eco_route $pins_before $m6_before $tapped $new_cells {} $build/reports/eco_route_drc.rpt
 eco_clean $pins_before $m6_before $tapped $build/reports/eco_route_check.rpt
 
-# Timing repair: new cells first, with every start cell held; then start
-# cells on the failing paths, but only by swaps that keep their footprint
-# and place
+# Timing repair of the new cells alone, on the extracted routes: every start
+# cell is held, and nets with M6 wire take no buffer. The cells that it
+# changes are placed again and their nets routed. A repair on placement
+# estimates before the route left the new logic 30 ps short; threshold swaps
+# of start cells and copies of weak start gates were tried as well and are
+# left out (shorts at the swapped cells' pins, 3,172 markers beside the
+# copies).
+set upper_nets [lmap name [dict keys $m6_before] {$block findNet $name}]
+set before_repair [eco_snapshot]
+set pins_repair [eco_net_pins]
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 set start_cells {}
 foreach inst [$block getInsts] {
     if {[dict exists $start [$inst getName]]} { lappend start_cells $inst }
 }
-set before_repair [eco_snapshot]
-set pins_repair [eco_net_pins]
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 set wires [eco_detach_wires]
-set_dont_touch [concat $start_cells $spare_cells]
-repair_timing -setup -setup_margin 40 -skip_cell_moves
+set_dont_touch [concat $start_cells $spare_cells $upper_nets]
+repair_timing -setup -setup_margin 30 -skip_cell_moves -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin 5 -skip_cell_moves
-unset_dont_touch $start_cells
-repair_timing -setup -setup_margin 40 -skip_cell_moves -skip_buffering -skip_pin_swap -skip_remap \
-    -skip_gate_cloning -match_cell_footprint
+unset_dont_touch [concat $start_cells $upper_nets]
 eco_attach_wires $wires
-set repaired {}
-dict for {name cell} $before_repair {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        if {[dict exists $start $name]} { error "eco: timing repair removed start cell $name" }
-        continue
-    }
-    if {[lindex $cell 0] ne [[$inst getMaster] getName]} {
-        if {[dict exists $start $name] && [[$inst getMaster] getWidth] != [[[ord::get_db] findMaster [lindex $cell 0]] getWidth]} {
-            error "eco: timing repair changed the width of start cell $name"
-        }
-        lappend repaired $inst
-    }
-}
-foreach inst [$block getInsts] {
-    if {![dict exists $before_repair [$inst getName]]} { lappend repaired $inst }
-}
-puts "eco: timing repair changed or added [llength $repaired] cells"
+set repaired [eco_repaired $start $before_repair]
+puts "eco: timing repair on the routes changed or added [llength $repaired] cells"
 if {[llength $repaired]} {
     set also {}
     foreach inst $repaired {
@@ -148,19 +142,26 @@ if {[llength $repaired]} {
         }
     }
     global_route -start_incremental
-    lappend fill_gone {*}[eco_place $repaired $fillers eco_refill_ $keep_boxes]
+    lappend fill_gone {*}[eco_place $repaired $fillers eco_refill2_ $keep_boxes]
     eco_end_incremental $pins_repair
     eco_route $pins_repair $m6_before $tapped $repaired [lsort -unique $also] $build/reports/eco_repair_drc.rpt
     eco_clean $pins_repair $m6_before $tapped $build/reports/eco_repair_check.rpt
 }
 detailed_route -check_only -output_drc $build/reports/eco_route_check.rpt
 
+# Metal change of the grid: the SRAM pads at a legal height, which the
+# cluster's drc reads without the SRAMs' own layout
+foreach entry [dict get $changes pads] {
+    lassign $entry layer height
+    eco_pad_height $layer $height
+}
+
 write_db $build/eco.odb
 write_def $build/eco.def
 
 # Footprint
 set lines [list \
-    "cells_added [expr {[llength $new_cells]}]" \
+    "cells_added [llength $new_cells]" \
     "dead_cells_kept [llength $kept]" \
     "tap_buffers [llength $taps]" \
     "fillers_removed [llength $fill_gone]" \

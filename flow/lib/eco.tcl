@@ -560,24 +560,19 @@ proc eco_route {pins_ref m6_ref tapped new_cells also drc_file} {
     puts "eco: [llength $touched] nets routed, [llength $freed] more over new cells, [expr {[llength $keep] + [llength $loose]}] held"
 
     # A start cell's pin on a routed net can be shut in too, where the net
-    # lost the wire into it: the router names the pin and stops. Where the
-    # route ends with markers, the nets around them are too tight. Either
-    # way the held nets there go, and the route starts again.
+    # lost the wire into it: the router names the pin and stops, the held
+    # nets over that cell go, and the route starts again. The router's own
+    # markers are not judged here: it counts the held nets' shapes against
+    # their own pins. The check after the release judges the layout.
     for {set round 0} {1} {incr round} {
-        set failed [catch {tee -variable output {detailed_route -output_drc $drc_file -verbose 1}} message]
-        set cells {}
-        set boxes {}
-        if {$failed} {
-            if {![regexp {No access point for (\S+)/} $output -> shut]} { error "eco: route stopped: $message" }
-            set cells [list [$block findInst $shut]]
-        } else {
-            set boxes [eco_marker_boxes $drc_file 0.5]
-            if {![llength $boxes]} break
+        set failed [catch {tee -variable output [list detailed_route -output_drc $drc_file -verbose 1]} message]
+        if {!$failed} break
+        if {$round == 8 || ![regexp {No access point for (\S+)/} $output -> shut]} {
+            error "eco: route stopped: $message"
         }
-        if {$round == 8} { error "eco: route left markers after $round rounds" }
-        lassign [eco_free_cells $loose $cells $boxes] loose more
-        if {![llength $more]} { error "eco: no held net to let go (round $round)" }
-        puts "eco: round $round let [llength $more] held nets go"
+        lassign [eco_free_cells $loose [list [$block findInst $shut]]] loose more
+        if {![llength $more]} { error "eco: no held net to let go for $shut" }
+        puts "eco: round $round let [llength $more] held nets go over $shut"
         set more_lower {}
         foreach name $more {
             if {$name ni $tapped} { lappend more_lower $name }
@@ -627,10 +622,11 @@ proc eco_marker_boxes {file margin} {
 set ::eco_routed {}
 set ::eco_narrow {}
 
-# Inputs of start cells that the netlist update moved to other nets. The
-# update does this where its solver gives up on proving a net equal, as on
-# a multiplier's inner nets, and rebuilds the signal from other nets at a
-# cost in delay. Such an input goes back to its start net where that net is
+# Inputs of start cells that the netlist update moved to other nets or
+# swapped among themselves. The update does this where its solver gives up
+# on proving a net equal, as on a multiplier's inner nets, and rebuilds the
+# signal from other nets at a cost in delay; a swap leaves the held wires
+# on the wrong pins. Such an input goes back to its start net where that net is
 # still there with its start driver; the equivalence checks then judge the
 # result. Scan inputs stay as the update left them, since new flops join
 # the chains there. Returns the pins put back.
@@ -641,6 +637,27 @@ proc eco_restore_inputs {start cell_nets drivers} {
         if {![dict exists $start $name]} continue
         set inst [$block findInst $name]
         if {$inst eq "NULL"} continue
+
+        # Inputs swapped among themselves go back where they were
+        set was {}
+        set now {}
+        foreach {pin direction net_name} $pins {
+            if {$direction ne "INPUT" || $pin in {SI SE}} continue
+            set net [[$inst findITerm $pin] getNet]
+            lappend was $pin $net_name
+            lappend now $pin [expr {$net eq "NULL" ? "" : [$net getName]}]
+        }
+        if {$was ne $now && [lsort [dict values $was]] eq [lsort [dict values $now]]} {
+            foreach {pin net_name} $was {
+                set iterm [$inst findITerm $pin]
+                $iterm disconnect
+            }
+            foreach {pin net_name} $was {
+                [$inst findITerm $pin] connect [$block findNet $net_name]
+            }
+            lappend restored "$name (swapped pins)"
+            continue
+        }
         foreach {pin direction net_name} $pins {
             if {$direction ne "INPUT" || $pin in {SI SE}} continue
             set iterm [$inst findITerm $pin]
@@ -812,15 +829,25 @@ proc eco_clean {pins_ref m6_ref tapped drc_file} {
 }
 
 # Boxes of M1, M2 and V1 of the nets that the ECO route never lets go,
-# clock nets and nets with wire on M6: a new cell under one could have a
-# pin that no route can reach
+# clock nets and nets with wire on M6, where a new cell could have a pin
+# that no route can reach. The cells on nets with M6 wire are kept clear by
+# twelve sites as well, more than the widest filler: where the fill beside
+# one changed, the router looked for ways into its pins again, and with its
+# nets held it found none (a pin of _37147_) and wired other nets across it.
 proc eco_keep_boxes {m6_ref} {
     set block [ord::get_db_block]
     set boxes {}
     set shape [odb::dbShape]
     set shapes [odb::dbWireShapeItr]
+    set margin [expr {12 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK" && ![dict exists $m6_ref [$net getName]]} continue
+        if {[$net getSigType] ne "CLOCK"} {
+            foreach iterm [$net getITerms] {
+                set box [[$iterm getInst] getBBox]
+                lappend boxes [list [expr {[$box xMin] - $margin}] [$box yMin] [expr {[$box xMax] + $margin}] [$box yMax]]
+            }
+        }
         set wire [$net getWire]
         if {$wire eq "NULL"} continue
         $shapes begin $wire
@@ -837,4 +864,26 @@ proc eco_keep_boxes {m6_ref} {
         }
     }
     return $boxes
+}
+
+# Cells that a timing repair changed or added since before; a start cell
+# among them is an error, since the repair holds them all
+proc eco_repaired {start before} {
+    set block [ord::get_db_block]
+    set repaired {}
+    dict for {name cell} $before {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            if {[dict exists $start $name]} { error "eco: timing repair removed start cell $name" }
+            continue
+        }
+        if {[lindex $cell 0] ne [[$inst getMaster] getName]} {
+            if {[dict exists $start $name]} { error "eco: timing repair changed start cell $name" }
+            lappend repaired $inst
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {![dict exists $before [$inst getName]]} { lappend repaired $inst }
+    }
+    return $repaired
 }
