@@ -11,7 +11,9 @@ documents alone; the E rows from a reading of the pocket change after the
 RTL freeze (copies of the load beat, sliced read selects, pockets split by
 stage), again with the requirements and the changed documents alone; the
 F rows from a reading of two later changes, the tile's inner-edge pins four
-tracks apart and the notch flops clocked apart by direction. Each row is a case that failed on the plan as it then
+tracks apart and the notch flops clocked apart by direction; and R15 to R19
+from a reading of the plan for release 1.1 (the rounding mode by ECO, the
+ECO stages and the spare cells). Each row is a case that failed on the plan as it then
 stood. The fix column says how the specification answers it, and the last
 column names the bench run, test or flow run that covers it now. Bench
 runs are the plusargs of the cluster testbench.
@@ -316,3 +318,57 @@ runs are the plusargs of the cluster testbench.
      - Moot since the split was taken out; the tile's port latency is
        measured again on each tile build (tile_latency.tcl).
      - reading of the plan
+   * - R15
+     - The routed databases have no free sites: the route stages fill every
+       gap with filler and decap cells, so new logic and spare cells had
+       nowhere to go without moving start cells, and taking fill out fails
+       the frozen check's placement item.
+     - serious
+     - The ECO stage takes all fill out, holds every other cell, places the
+       new cells, and puts back each filler that they leave free under its
+       own name and place; the fillers that made room are the frozen
+       check's listed exceptions.
+     - the frozen check at both levels, whose removed cells are fill alone
+       (runs/release_1_1.rst)
+   * - R16
+     - The tile's ECO route could move M6 wires, between which the cluster
+       routes, and change the abstract.
+     - serious
+     - The ECO routes only the nets that it touches, on M2 to M5; every
+       other wire is held, nets with M6 wire are never let go, and a net
+       with M6 wire that takes new loads hands them to a buffer or copy at
+       its driver. The stage fails if any M6 shape differs, and the
+       cluster's ECO stage stops if the tile's abstract differs from
+       release 1.0's.
+     - the M6 comparison in the tile ECO stage, the abstract comparison
+       (make eco-cluster), and the cluster's routing, drc and lvs on the new
+       tile GDS
+   * - R17
+     - With the ECO stage before the tile's final views, the 1.0 views
+       vanish and the cluster's stages, which hash them, would lay the
+       cluster out again.
+     - serious
+     - Release 1.0 is rebuilt from its own commit in a build folder of its
+       own (make release-1.0); the cluster base is built from its tile
+       views, and the ECO stages write a third folder.
+     - make check-release-1.0: both DEFs byte-identical to release 1.0's
+   * - R18
+     - The notch flops' clock budget against the tile's port registers had
+       0.1 ps left at FF, so any move of the tile's port-register clock
+       arrival in the ECO breaks R11.
+     - serious
+     - The tile's clock nets are held in the ECO route, the new flop
+       (QUANT bit 21) hangs on the gated clock of the other QUANT bits,
+       which drives no port register, and the cluster's flat timing and
+       R11 are run again on the new tile netlist and parasitics.
+     - flat timing and R11 at SS and FF after the ECO (make targets)
+   * - R19
+     - A register added by ECO comes out as a plain flop; left out of the
+       chains full scan breaks unseen, and stitched, a chain's length and
+       inversions change and the chain file goes stale.
+     - serious
+     - The ECO's target netlist is the resynthesized RTL swapped to scan
+       flops and stitched in the released chain order, with the new flop
+       right behind QUANT bit 20; the stage writes the new chain file.
+     - scan shift of both levels on the ECO netlists (make scan-sim-tile
+       scan-sim-cluster, with their broken cases)

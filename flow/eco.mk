@@ -114,15 +114,23 @@ ECO_CLUSTER_TILE_ARGS := TILE_BUILD=build/eco/no_tile \
     TILE_VIEW_NETLIST=$(ECO_TILE_VIEWS_DIR)/conv_tile.v TILE_VIEW_SPEF=$(ECO_TILE_VIEWS_DIR)/conv_tile.spef \
     TILE_GDS=$(ECO_TILE)/final/conv_tile.gds
 
-$(ECO_CLUSTER)/abstract.txt: $(ECO_TILE_VIEWS_DIR)/conv_tile.lef $(RELEASE_TILE)/views/conv_tile.lef
+$(ECO_CLUSTER)/abstract.txt: $(ECO_TILE_VIEWS_DIR)/conv_tile.lef $(RELEASE_TILE)/views/conv_tile.lef scripts/lef_layers.py
 	mkdir -p $(@D)
-	grep -v '^#' $(RELEASE_TILE)/views/conv_tile.lef > $@.released
-	grep -v '^#' $< > $@.eco
-	if ! cmp -s $@.released $@.eco; then \
-	  echo "the tile's abstract differs from release 1.0's; the cluster must be laid out again"; exit 1; fi
-	sha256sum $@.released $@.eco > $@
+	python3 scripts/lef_layers.py $(RELEASE_TILE)/views/conv_tile.lef $< > $@.tmp \
+	  || { cat $@.tmp; echo "the tile's abstract differs from release 1.0's; the cluster must be laid out again"; exit 1; }
+	mv $@.tmp $@
+	cat $@
 
-$(ECO_CLUSTER)/eco.stamp: $(ECO_CLUSTER)/abstract.txt $(BASE_CLUSTER)/final/conv_cluster.def $(ECO_TILE_VIEWS) FORCE
+# A tile abstract with one M6 shape moved must stop the cluster's ECO
+.PHONY: check-abstract-bad
+check-abstract-bad: $(ECO_TILE_VIEWS_DIR)/conv_tile.lef scripts/lef_layers.py tests/cases/abstract_bad/move_m6.py
+	mkdir -p build/eco/tests
+	python3 tests/cases/abstract_bad/move_m6.py $< build/eco/tests/moved_m6.lef
+	if python3 scripts/lef_layers.py $< build/eco/tests/moved_m6.lef; then \
+	  echo "the abstract check passed a moved M6 shape"; exit 1; fi
+	@echo "the abstract check failed the moved M6 shape, as it must"
+
+$(ECO_CLUSTER)/eco.stamp: $(ECO_CLUSTER)/abstract.txt $(ECO_TILE_VIEWS) FORCE
 	$(call stamp,$@,$(BASE_CLUSTER)/final/conv_cluster.odb $(ECO_TILE_VIEWS) flow/conv_cluster/eco.tcl flow/lib/eco.tcl flow/lib/spares.tcl tools/layout_eco.tcl $(CLUSTER_COMMON),)
 
 $(ECO_CLUSTER)/eco.odb: $(ECO_CLUSTER)/eco.stamp
@@ -130,11 +138,10 @@ $(ECO_CLUSTER)/eco.odb: $(ECO_CLUSTER)/eco.stamp
 	cp $(BASE_CLUSTER)/final/conv_cluster.odb $(ECO_CLUSTER)/start.odb
 	$(call pnr,flow/conv_cluster/eco.tcl,$(ECO_CLUSTER)/eco.log,CLUSTER_BUILD=$(ECO_CLUSTER) CLUSTER_LATENCY=$(BASE_CLUSTER)/tile_latency.tcl $(ECO_CLUSTER_TILE_ARGS))
 
-$(BASE_CLUSTER)/final/conv_cluster.def $(BASE_CLUSTER)/final/conv_cluster.odb: | base-cluster
-
 $(ECO_CLUSTER)/final/conv_cluster.def: $(ECO_CLUSTER)/eco.odb flow/conv_cluster/eco_final.tcl
 	$(call pnr,flow/conv_cluster/eco_final.tcl,$(ECO_CLUSTER)/final.log,CLUSTER_BUILD=$(ECO_CLUSTER) CLUSTER_LATENCY=$(BASE_CLUSTER)/tile_latency.tcl $(ECO_CLUSTER_TILE_ARGS))
 
+# The base is a target of its own; this stage only reads it
 eco-cluster: $(ECO_CLUSTER)/final/conv_cluster.def
 
 $(ECO_CLUSTER)/final/conv_cluster.gds: $(ECO_CLUSTER)/final/conv_cluster.def $(ECO_TILE)/final/conv_tile.gds
