@@ -133,6 +133,8 @@ repair_timing -hold -hold_margin 5 -skip_cell_moves
 unset_dont_touch [concat $start_cells $upper_nets]
 eco_attach_wires $wires
 set repaired [eco_repaired $start $before_repair]
+set put_back [eco_restore_places $start]
+puts "eco: [llength $put_back] start cells that the repair shifted put back ([join $put_back {, }])"
 puts "eco: timing repair on the routes changed or added [llength $repaired] cells"
 if {[llength $repaired]} {
     set also {}
@@ -148,6 +150,8 @@ if {[llength $repaired]} {
     eco_clean $pins_repair $m6_before $tapped $build/reports/eco_repair_check.rpt
 }
 detailed_route -check_only -output_drc $build/reports/eco_route_check.rpt
+set moved [eco_moved $start]
+if {[llength $moved]} { error "eco: start cells moved: [join $moved {, }]" }
 
 # Metal change of the grid: the SRAM pads at a legal height, which the
 # cluster's drc reads without the SRAMs' own layout

@@ -158,9 +158,10 @@ proc eco_is_fill {inst} {
     return [expr {[$master getType] eq "CORE_SPACER" || [string match DECAP* [$master getName]]}]
 }
 
-# After a netlist update: cells that came, named anew with prefix so that none
-# takes the name of a start cell, and start cells that went. A came cell that
-# reuses a gone cell's name counts as both.
+# After a netlist update: cells that came, and start cells that went. A came
+# cell that reuses a gone cell's name counts as both, and is named anew with
+# prefix, so that no new cell takes the name of a start cell; the others,
+# new registers among them, keep the names of the new netlist.
 proc eco_sort_cells {start prefix} {
     set block [ord::get_db_block]
     set came {}
@@ -182,6 +183,7 @@ proc eco_sort_cells {start prefix} {
     }
     set count 0
     foreach inst $came {
+        if {![dict exists $start [$inst getName]]} continue
         while {[$block findInst $prefix$count] ne "NULL"} { incr count }
         $inst rename $prefix$count
         incr count
@@ -224,23 +226,29 @@ proc eco_place {new fillers prefix {avoid {}}} {
         $inst setPlacementStatus $status
     }
 
-    set boxes {}
-    foreach inst $new {
+    # Every placed cell's span in its row, so that a filler goes back only
+    # where nothing stands; fill of the start goes back before fill of
+    # earlier ECO rounds
+    set taken {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
         set box [$inst getBBox]
-        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
     }
+    set order [concat [lsearch -all -inline -not -glob $fills {eco_*}] [lsearch -all -inline -glob $fills {eco_*}]]
     set gone {}
-    foreach fill $fills {
+    foreach fill $order {
         lassign $fill name master x y orient
         set cell [$db findMaster $master]
         set x1 [expr {$x + [$cell getWidth]}]
-        set y1 [expr {$y + [$cell getHeight]}]
         set free 1
-        foreach box $boxes {
-            lassign $box bx0 by0 bx1 by1
-            if {$x < $bx1 && $x1 > $bx0 && $y < $by1 && $y1 > $by0} {
-                set free 0
-                break
+        if {[dict exists $taken $y]} {
+            foreach span [dict get $taken $y] {
+                lassign $span sx0 sx1
+                if {$x < $sx1 && $x1 > $sx0} {
+                    set free 0
+                    break
+                }
             }
         }
         if {!$free} {
@@ -251,6 +259,7 @@ proc eco_place {new fillers prefix {avoid {}}} {
         $inst setOrient $orient
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
+        dict lappend taken $y [list $x $x1]
     }
     filler_placement -prefix $prefix $fillers
     global_connect
@@ -886,4 +895,36 @@ proc eco_repaired {start before} {
         if {![dict exists $before [$inst getName]]} { lappend repaired $inst }
     }
     return $repaired
+}
+
+# Start cells that stand elsewhere than at the start
+proc eco_moved {start} {
+    set moved {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $start $name] || [eco_is_fill $inst]} continue
+        lassign [dict get $start $name] master x y orient
+        if {[list $x $y] ne [$inst getLocation] || $orient ne [$inst getOrient]} { lappend moved $name }
+    }
+    return $moved
+}
+
+# Put start cells, fill included, back where they stood: hold repair makes
+# room for its buffers by shifting neighbours a site, held or not
+proc eco_restore_places {start} {
+    set block [ord::get_db_block]
+    set moved [eco_moved $start]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![eco_is_fill $inst] || ![dict exists $start $name]} continue
+        lassign [dict get $start $name] master x y orient
+        if {[list $x $y] ne [$inst getLocation]} { lappend moved $name }
+    }
+    foreach name $moved {
+        lassign [dict get $start $name] master x y orient
+        set inst [$block findInst $name]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+    }
+    return $moved
 }
