@@ -527,6 +527,7 @@ module conv_cluster_tb;
     l.pass_len = pass_len;
     l.scale = 1;
     l.shift = 0;
+    l.round_even = 0;
     return l;
   endfunction
 
