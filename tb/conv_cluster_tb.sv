@@ -917,6 +917,8 @@ module conv_cluster_tb;
     add_shared_streams(8'hFF, 1'b0, 1);
     merge_streams(8'h00, 0);
     stream_beats = load_queue.size();
+    for (int t = 0; t < TILES; t++)
+      jobs[t].cfg.round_even = rng_range(0, 1);
     for (int t = 0; t < TILES; t++) begin
       expect_job(t);
       configure_tile(t);
@@ -1652,6 +1654,333 @@ module conv_cluster_tb;
     check_equal("STATUS after the second job", value, 32'h10);
   endtask
 
+  // Output rounding at every SHIFT in both modes. Each job is a 1x1 layer in
+  // which lane l has nonzeros only in channels 2l and 2l+1 of every brick, so
+  // each window's sums use weights of their own and every window and output
+  // channel can be given a sum of the test's choosing. Tiles 0 to 3 take the
+  // shifts in turn, since the ring, not the tiles, sets the pace.
+  localparam int ROUND_TILES = 4;
+  localparam int ROUND_BRICKS = 8;
+  localparam int ROUND_TERMS = 2 * ROUND_BRICKS;
+  localparam int ROUND_SUM_MAX = 127 * 127 * (ROUND_TERMS - 1) + 127;
+  localparam int ROUND_SLOTS = 16 * LANES;
+
+  // A sum and its results in the two modes as worked out here, or -1 where
+  // only the model gives them. The output stage takes two lanes and two
+  // channels at once, so place 2 * (lane % 2) + channel % 2 names the sum's
+  // position there, and -1 lets it go anywhere.
+  typedef struct {
+    int sum;
+    bit tie;
+    int half_up;
+    int half_even;
+    int place;
+  } round_slot_t;
+
+  typedef struct {
+    int shift;
+    int round_even;
+    bit fresh;
+    bit refuse;
+  } round_step_t;
+
+  int round_runs[2][32];
+  int round_ties_even = 0;
+  int round_ties_odd = 0;
+
+  function automatic int clip127(int value);
+    return (value > 127) ? 127 : value;
+  endfunction
+
+  function automatic void add_round_slot(ref round_slot_t slots[$], input int sum, input int half_up,
+                                        input int half_even, input bit tie = 1'b0, input int place = -1);
+    round_slot_t slot;
+    slot.sum = sum;
+    slot.tie = tie;
+    slot.half_up = half_up;
+    slot.half_even = half_even;
+    slot.place = place;
+    slots.push_back(slot);
+  endfunction
+
+  // The tie (m + 0.5) * 2^SHIFT for odd j = 2m + 1, where half is the sum
+  // that makes the product 2^(SHIFT-1), and its neighbours 2^d sums away.
+  // With 2^d * SCALE at most 2^(SHIFT-2) the neighbours keep the first
+  // dropped bit and change only lower ones.
+  function automatic void add_round_tie(ref round_slot_t slots[$], input int half, input int j, input int d);
+    int m;
+    m = (j - 1) / 2;
+    add_round_slot(slots, j * half, clip127(m + 1), clip127((m % 2 == 1) ? m + 1 : m), 1'b1);
+    add_round_slot(slots, j * half + (1 << d), clip127(m + 1), clip127(m + 1));
+    add_round_slot(slots, j * half - (1 << d), clip127(m), clip127(m));
+  endfunction
+
+  // SCALE and the sums of one job. SCALE is 2^e, with e drawn so that the
+  // ties reach 127.5 up to SHIFT 25 and neighbours fit inside the dropped
+  // bits. Higher shifts need e = 15 and keep to small results.
+  function automatic void round_slots(int shift, output int scale, ref round_slot_t slots[$]);
+    int fixed_ties[7] = '{1, 3, 5, 7, 253, 255, 257};
+    int e_low;
+    int e_high;
+    int e;
+    int half;
+    int j_max;
+    int d_max;
+    int j;
+    int sum;
+    slots.delete();
+
+    if (shift == 0) begin
+      scale = rng_range(1, 3);
+      add_round_slot(slots, 0, 0, 0);
+      add_round_slot(slots, -1, 0, 0);
+      add_round_slot(slots, ROUND_SUM_MAX, 127, 127);
+      add_round_slot(slots, 126 / scale, 126 / scale * scale, 126 / scale * scale);
+      add_round_slot(slots, 127 / scale, 127 / scale * scale, 127 / scale * scale);
+      add_round_slot(slots, 127 / scale + 1, 127, 127);
+      for (int b = 7; b < 18; b++)
+        add_round_slot(slots, 1 << b, 127, 127);
+      while (slots.size() < ROUND_SLOTS) begin
+        sum = rng_range(-20, 160 / scale);
+        add_round_slot(slots, sum, (sum > 0) ? clip127(sum * scale) : 0, (sum > 0) ? clip127(sum * scale) : 0);
+      end
+      return;
+    end
+
+    e_low = (shift > 10) ? shift - 10 : 0;
+    e_high = (shift > 2) ? shift - 2 : 0;
+    if (e_low > 15)
+      e_low = 15;
+    if (e_high > 15)
+      e_high = 15;
+    e = rng_range(e_low, e_high);
+    scale = 1 << e;
+    half = 1 << (shift - 1 - e);
+    d_max = (shift >= 2) ? shift - 2 - e : 0;
+    j_max = (ROUND_SUM_MAX - half) / half;
+    if (j_max % 2 == 0)
+      j_max--;
+
+    // the smallest and largest neighbours on the first two ties
+    foreach (fixed_ties[i])
+      if (fixed_ties[i] <= j_max)
+        add_round_tie(slots, half, fixed_ties[i], (i == 0) ? 0 : (i == 1) ? d_max : rng_range(0, d_max));
+
+    // In every place, an even kept value whose only lower dropped bit is
+    // 2^(d+e), for each d. Half to even must still round these up.
+    for (int place = 0; place < 4; place++)
+      for (int d = 0; d <= d_max && shift >= 2; d++) begin
+        j = 4 * rng_range(0, ((j_max < 253) ? j_max : 253) / 4) + 1;
+        add_round_slot(slots, j * half + (1 << d), clip127(j / 2 + 1), clip127(j / 2 + 1), 1'b0, place);
+      end
+
+    // exact multiples, saturation by one high bit, ReLU and a sum far above
+    // the range
+    for (int k = 126; k <= 128; k++)
+      if (2 * k * half <= ROUND_SUM_MAX)
+        add_round_slot(slots, 2 * k * half, clip127(k), clip127(k));
+    for (int b = shift + 7 - e; b < 18; b++)
+      add_round_slot(slots, 1 << b, 127, 127);
+    add_round_slot(slots, 0, 0, 0);
+    add_round_slot(slots, -1, 0, 0);
+    add_round_slot(slots, -rng_range(2, 100000), 0, 0);
+    add_round_slot(slots, ROUND_SUM_MAX, -1, -1);
+
+    while (slots.size() < ROUND_SLOTS) begin
+      if (rng_range(0, 1) == 0) begin
+        j = 2 * rng_range(0, ((j_max < 259) ? j_max : 259) / 2) + 1;
+        add_round_tie(slots, half, j, rng_range(0, d_max));
+      end else begin
+        sum = rng_range(0, (ROUND_SUM_MAX / 600 < half) ? ROUND_SUM_MAX : 600 * half);
+        add_round_slot(slots, sum, -1, -1);
+      end
+    end
+    while (slots.size() > ROUND_SLOTS)
+      void'(slots.pop_back());
+  endfunction
+
+  // Slots in random positions, those with a place among that place's
+  // positions first
+  function automatic void place_round_slots(round_slot_t slots[$], ref round_slot_t placed[ROUND_SLOTS]);
+    bit taken[ROUND_SLOTS];
+    int free[$];
+    int pick;
+    foreach (taken[i])
+      taken[i] = 1'b0;
+    for (int pass = 0; pass < 2; pass++)
+      foreach (slots[n]) begin
+        if ((pass == 0) != (slots[n].place >= 0))
+          continue;
+        free.delete();
+        for (int i = 0; i < ROUND_SLOTS; i++)
+          if (!taken[i] && (slots[n].place < 0 || 2 * ((i % LANES) % 2) + (i / LANES) % 2 == slots[n].place))
+            free.push_back(i);
+        if (free.size() == 0)
+          $fatal(1, "no position left for a rounding sum in place %0d", slots[n].place);
+        pick = free[rng_range(0, free.size() - 1)];
+        taken[pick] = 1'b1;
+        placed[pick] = slots[n];
+      end
+  endfunction
+
+  // Position i is output channel i / LANES of lane i % LANES. Each lane's 2 x
+  // ROUND_BRICKS activations are +-127 but the last, which is 1, and the
+  // weights are the sum's digits in that base.
+  function automatic void round_job(int t, int shift);
+    layer_t l;
+    conv_job job;
+    round_slot_t slots[$];
+    round_slot_t placed[ROUND_SLOTS];
+    int scale;
+    int lane;
+    int k;
+    int channel;
+    int rest;
+    int digit;
+    int activation;
+    int ties_even;
+    int ties_odd;
+    l = make_layer(1, 1, 1, 0, 0, LANES, 1, LANES, 0, 1, 1, ROUND_BRICKS, ROUND_BRICKS);
+    round_slots(shift, scale, slots);
+    place_round_slots(slots, placed);
+    l.scale = scale;
+    l.shift = shift;
+    job = new_job(t, l);
+
+    for (lane = 0; lane < LANES; lane++)
+      for (int term = 0; term < ROUND_TERMS; term++) begin
+        channel = 16 * (term / 2) + 2 * lane + term % 2;
+        job.act[job.act_index(0, lane, channel)] = (term == ROUND_TERMS - 1) ? 8'sd1 :
+                                                   (rng_range(0, 1) == 0) ? 8'sd127 : -8'sd127;
+      end
+
+    foreach (placed[i]) begin
+      lane = i % LANES;
+      k = i / LANES;
+      rest = placed[i].sum;
+      for (int term = 0; term < ROUND_TERMS; term++) begin
+        channel = 16 * (term / 2) + 2 * lane + term % 2;
+        activation = job.act[job.act_index(0, lane, channel)];
+        digit = rest / activation;
+        if (digit > 127)
+          digit = 127;
+        if (digit < -127)
+          digit = -127;
+        job.wgt[job.wgt_index(k, 0, 0, channel)] = byte'(digit);
+        rest -= digit * activation;
+      end
+      if (rest != 0 || job.window_sum(0, lane, k) != placed[i].sum)
+        $fatal(1, "rounding sum %0d of lane %0d channel %0d cannot be built", placed[i].sum, lane, k);
+    end
+
+    // The model against the results worked out here. From SHIFT 1 up a job
+    // must hold ties below 127 with both even and odd kept values.
+    ties_even = 0;
+    ties_odd = 0;
+    foreach (placed[i]) begin
+      if (placed[i].half_up < 0)
+        continue;
+      check_equal($sformatf("model at SHIFT %0d, SCALE %0d, sum %0d, half up", shift, scale, placed[i].sum),
+                  32'(requantize(placed[i].sum, scale, shift, 0)), 32'(placed[i].half_up));
+      check_equal($sformatf("model at SHIFT %0d, SCALE %0d, sum %0d, half even", shift, scale, placed[i].sum),
+                  32'(requantize(placed[i].sum, scale, shift, 1)), 32'(placed[i].half_even));
+      if (placed[i].tie && placed[i].half_up != placed[i].half_even)
+        ties_even++;
+      if (placed[i].tie && placed[i].half_up == placed[i].half_even && placed[i].half_up < 127)
+        ties_odd++;
+    end
+    if (shift > 0 && (ties_even == 0 || ties_odd == 0))
+      $fatal(1, "SHIFT %0d: %0d ties with an even and %0d with an odd kept value", shift, ties_even, ties_odd);
+    round_ties_even += ties_even;
+    round_ties_odd += ties_odd;
+  endfunction
+
+  task automatic run_round_step(int t, round_step_t step, bit first);
+    layer_t previous;
+    logic [31:0] value;
+    if (!first)
+      previous = jobs[t].cfg;
+    if (step.fresh)
+      round_job(t, step.shift);
+    jobs[t].cfg.round_even = step.round_even;
+    if (first)
+      configure_tile(t);
+    else
+      reconfigure_tile(t, previous);
+    expect_job(t);
+    start_tile(t);
+
+    // The tile has no load beats yet, so it is still busy
+    if (step.refuse) begin
+      ring_expect(t + 1, 1'b1, REG_QUANT, reg_quant(jobs[t].cfg) ^ (32'h1 << 21), 2'd3, value);
+      tile_read_check(t, REG_QUANT, reg_quant(jobs[t].cfg), "QUANT after a refused write of ROUND_EVEN");
+    end
+
+    add_stream(t, 1'b0);
+    merge_streams(8'h00, 0);
+    round_runs[step.round_even][step.shift]++;
+  endtask
+
+  function automatic round_step_t round_step(int shift, int round_even, bit fresh, bit refuse);
+    round_step_t step;
+    step.shift = shift;
+    step.round_even = round_even;
+    step.fresh = fresh;
+    step.refuse = refuse;
+    return step;
+  endfunction
+
+  // Every shift runs in both modes on the same data, the mode of its first
+  // job alternating along each tile. SHIFT 1 runs its first mode again after
+  // the second. The first jobs at SHIFT 2 and 6 meet a write that tries to
+  // flip ROUND_EVEN.
+  task automatic test_rounding();
+    round_step_t plan[ROUND_TILES][$];
+    bit configured[ROUND_TILES];
+    int remaining;
+    int first_mode;
+    bit started;
+
+    remaining = 0;
+    for (int shift = 0; shift < 32; shift++) begin
+      first_mode = (shift / ROUND_TILES) % 2;
+      plan[shift % ROUND_TILES].push_back(round_step(shift, first_mode, 1'b1, shift == 2 || shift == 6));
+      plan[shift % ROUND_TILES].push_back(round_step(shift, 1 - first_mode, 1'b0, 1'b0));
+      remaining += 2;
+      if (shift == 1) begin
+        plan[shift % ROUND_TILES].push_back(round_step(shift, first_mode, 1'b0, 1'b0));
+        remaining++;
+      end
+    end
+    foreach (configured[t])
+      configured[t] = 1'b0;
+
+    while (remaining > 0) begin
+      started = 1'b0;
+      for (int t = 0; t < ROUND_TILES; t++)
+        if (plan[t].size() > 0 && expected[t].size() == 0) begin
+          run_round_step(t, plan[t].pop_front(), !configured[t]);
+          configured[t] = 1'b1;
+          remaining--;
+          started = 1'b1;
+        end
+      if (!started)
+        @(posedge core_clk);
+    end
+    wait_results(20000 * core_period_ns);
+
+    for (int t = 0; t < ROUND_TILES; t++) begin
+      check_job_end(t);
+      tile_read_check(t, REG_QUANT, reg_quant(jobs[t].cfg), "QUANT after the last job");
+    end
+    for (int shift = 0; shift < 32; shift++)
+      for (int mode = 0; mode < 2; mode++)
+        if (round_runs[mode][shift] == 0)
+          $fatal(1, "no job ran at SHIFT %0d with ROUND_EVEN %0d", shift, mode);
+    $display("%0d ties with an even kept value and %0d with an odd one, each run in both modes", round_ties_even,
+             round_ties_odd);
+  endtask
+
   // BIST on all 96 SRAMs, started over the ring
   function automatic string sram_name(int bit_index);
     if (bit_index < LANES)
@@ -1812,6 +2141,12 @@ module conv_cluster_tb;
     if (pair_shared[1])
       add_shared_streams(8'b0011_0000, 1'b1, 2);
     merge_streams(8'h00, 2);
+
+    // drawn after the streams, so that a seed keeps the data it had before
+    // the mode bit existed
+    for (int t = 0; t < TILES; t++)
+      jobs[t].cfg.round_even = rng_range(0, 1);
+
     load_gap_pct = 20;
     ready_pct = 50;
     run_jobs(8'hFF, 60000 * core_period_ns);
@@ -1838,6 +2173,7 @@ module conv_cluster_tb;
       "ring_reset": return 10000.0;
       "ring_core": return 20000.0;
       "registers": return 14000.0;
+      "rounding": return 20000.0;
       "bist": return 12000.0;
       default: return 20000.0;
     endcase
@@ -1902,6 +2238,7 @@ module conv_cluster_tb;
       "ring_reset": test_ring_reset();
       "ring_core": test_ring_core();
       "registers": test_registers();
+      "rounding": test_rounding();
       "bist": test_bist();
       "random": test_random();
       default: fail($sformatf("no test named %s", test_name));
