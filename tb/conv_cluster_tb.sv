@@ -1826,7 +1826,7 @@ module conv_cluster_tb;
   // Position i is output channel i / LANES of lane i % LANES. Each lane's 2 x
   // ROUND_BRICKS activations are +-127 but the last, which is 1, and the
   // weights are the sum's digits in that base.
-  function automatic void round_job(int t, int shift);
+  function automatic conv_job round_job(int shift);
     layer_t l;
     conv_job job;
     round_slot_t slots[$];
@@ -1845,7 +1845,9 @@ module conv_cluster_tb;
     place_round_slots(slots, placed);
     l.scale = scale;
     l.shift = shift;
-    job = new_job(t, l);
+    if (layer_error(l) != "")
+      $fatal(1, "rounding layer: %s", layer_error(l));
+    job = new(l);
 
     for (lane = 0; lane < LANES; lane++)
       for (int term = 0; term < ROUND_TERMS; term++) begin
@@ -1893,15 +1895,16 @@ module conv_cluster_tb;
       $fatal(1, "SHIFT %0d: %0d ties with an even and %0d with an odd kept value", shift, ties_even, ties_odd);
     round_ties_even += ties_even;
     round_ties_odd += ties_odd;
+    return job;
   endfunction
 
-  task automatic run_round_step(int t, round_step_t step, bit first);
+  task automatic run_round_step(int t, round_step_t step, conv_job data, bit first);
     layer_t previous;
     logic [31:0] value;
     if (!first)
       previous = jobs[t].cfg;
     if (step.fresh)
-      round_job(t, step.shift);
+      jobs[t] = data;
     jobs[t].cfg.round_even = step.round_even;
     if (first)
       configure_tile(t);
@@ -1936,14 +1939,19 @@ module conv_cluster_tb;
   // flip ROUND_EVEN.
   task automatic test_rounding();
     round_step_t plan[ROUND_TILES][$];
+    conv_job data[ROUND_TILES][$];
+    round_step_t step;
     bit configured[ROUND_TILES];
     int remaining;
     int first_mode;
     bit started;
 
+    // All data is drawn before the first job, because the design's timing
+    // sets the order in which the tiles take their jobs
     remaining = 0;
     for (int shift = 0; shift < 32; shift++) begin
       first_mode = (shift / ROUND_TILES) % 2;
+      data[shift % ROUND_TILES].push_back(round_job(shift));
       plan[shift % ROUND_TILES].push_back(round_step(shift, first_mode, 1'b1, shift == 2 || shift == 6));
       plan[shift % ROUND_TILES].push_back(round_step(shift, 1 - first_mode, 1'b0, 1'b0));
       remaining += 2;
@@ -1959,7 +1967,8 @@ module conv_cluster_tb;
       started = 1'b0;
       for (int t = 0; t < ROUND_TILES; t++)
         if (plan[t].size() > 0 && expected[t].size() == 0) begin
-          run_round_step(t, plan[t].pop_front(), !configured[t]);
+          step = plan[t].pop_front();
+          run_round_step(t, step, step.fresh ? data[t].pop_front() : null, !configured[t]);
           configured[t] = 1'b1;
           remaining--;
           started = 1'b1;
