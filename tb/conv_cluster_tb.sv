@@ -1657,9 +1657,9 @@ module conv_cluster_tb;
   // Output rounding at every SHIFT in both modes. Each job is a 1x1 layer in
   // which lane l has nonzeros only in channels 2l and 2l+1 of every brick, so
   // each window's sums use weights of their own and every window and output
-  // channel can be given a sum of the test's choosing. Tiles 0 to 3 take the
-  // shifts in turn, since the ring, not the tiles, sets the pace.
-  localparam int ROUND_TILES = 4;
+  // channel can be given a sum of the test's choosing. The tiles take the
+  // shifts in turn, so that each of them rounds in both modes.
+  localparam int ROUND_TILES = TILES;
   localparam int ROUND_BRICKS = 8;
   localparam int ROUND_TERMS = 2 * ROUND_BRICKS;
   localparam int ROUND_SUM_MAX = 127 * 127 * (ROUND_TERMS - 1) + 127;
@@ -1935,8 +1935,8 @@ module conv_cluster_tb;
 
   // Every shift runs in both modes on the same data, the mode of its first
   // job alternating along each tile. SHIFT 1 runs its first mode again after
-  // the second. The first jobs at SHIFT 2 and 6 meet a write that tries to
-  // flip ROUND_EVEN.
+  // the second. The first jobs at SHIFT 2 and 13 meet a write that tries to
+  // flip ROUND_EVEN, from 0 and from 1.
   task automatic test_rounding();
     round_step_t plan[ROUND_TILES][$];
     conv_job data[ROUND_TILES][$];
@@ -1952,7 +1952,7 @@ module conv_cluster_tb;
     for (int shift = 0; shift < 32; shift++) begin
       first_mode = (shift / ROUND_TILES) % 2;
       data[shift % ROUND_TILES].push_back(round_job(shift));
-      plan[shift % ROUND_TILES].push_back(round_step(shift, first_mode, 1'b1, shift == 2 || shift == 6));
+      plan[shift % ROUND_TILES].push_back(round_step(shift, first_mode, 1'b1, shift == 2 || shift == 13));
       plan[shift % ROUND_TILES].push_back(round_step(shift, 1 - first_mode, 1'b0, 1'b0));
       remaining += 2;
       if (shift == 1) begin
