@@ -1661,9 +1661,10 @@ module conv_cluster_tb;
   // shifts in turn, so that each of them rounds in both modes.
   localparam int ROUND_TILES = TILES;
   localparam int ROUND_BRICKS = 8;
-  localparam int ROUND_TERMS = 2 * ROUND_BRICKS;
-  localparam int ROUND_SUM_MAX = 127 * 127 * (ROUND_TERMS - 1) + 127;
+  localparam int ROUND_SUM_MAX = 127 * 127 * (2 * ROUND_BRICKS - 1) + 127;
   localparam int ROUND_SLOTS = 16 * LANES;
+  localparam int ROUND_WIDE_LANES = 2;
+  localparam int ROUND_WIDE_BRICKS = 24;
 
   // A sum and its results in the two modes as worked out here, or -1 where
   // only the model gives them. The output stage takes two lanes and two
@@ -1692,15 +1693,19 @@ module conv_cluster_tb;
     return (value > 127) ? 127 : value;
   endfunction
 
-  function automatic void add_round_slot(ref round_slot_t slots[$], input int sum, input int half_up,
-                                        input int half_even, input bit tie = 1'b0, input int place = -1);
+  function automatic round_slot_t round_slot(int sum, int half_up, int half_even, bit tie = 1'b0, int place = -1);
     round_slot_t slot;
     slot.sum = sum;
     slot.tie = tie;
     slot.half_up = half_up;
     slot.half_even = half_even;
     slot.place = place;
-    slots.push_back(slot);
+    return slot;
+  endfunction
+
+  function automatic void add_round_slot(ref round_slot_t slots[$], input int sum, input int half_up,
+                                        input int half_even, input bit tie = 1'b0, input int place = -1);
+    slots.push_back(round_slot(sum, half_up, half_even, tie, place));
   endfunction
 
   // The tie (m + 0.5) * 2^SHIFT for odd j = 2m + 1, where half is the sum
@@ -1799,6 +1804,36 @@ module conv_cluster_tb;
       void'(slots.pop_back());
   endfunction
 
+  // Ties at SHIFT 31 whose products reach bit 37, which needs sums above
+  // 2^21 and so two lanes of 8 channels a brick. With SCALE 3 * 2^14 the tie
+  // of 2m + 1 = 3v puts the bits of 3v at product bits 30 to 37. Each place
+  // gets even kept values whose ties set each of bits 33 to 37, and odd ones.
+  // The other lanes have no nonzeros.
+  function automatic void wide_round_slots(output int scale, ref round_slot_t placed[ROUND_SLOTS]);
+    int even_v[5] = '{3, 11, 19, 23, 43};
+    int odd_v[3] = '{1, 5, 41};
+    round_slot_t lists[4][$];
+    int place;
+    int pick;
+    scale = 3 << 14;
+    for (place = 0; place < 4; place++) begin
+      foreach (even_v[i])
+        add_round_slot(lists[place], even_v[i] << 16, (3 * even_v[i] + 1) / 2, (3 * even_v[i] - 1) / 2, 1'b1, place);
+      foreach (odd_v[i])
+        add_round_slot(lists[place], odd_v[i] << 16, (3 * odd_v[i] + 1) / 2, (3 * odd_v[i] + 1) / 2, 1'b1, place);
+    end
+    for (int i = 0; i < ROUND_SLOTS; i++) begin
+      if (i % LANES >= ROUND_WIDE_LANES) begin
+        placed[i] = round_slot(0, 0, 0);
+        continue;
+      end
+      place = 2 * ((i % LANES) % 2) + (i / LANES) % 2;
+      pick = rng_range(0, lists[place].size() - 1);
+      placed[i] = lists[place][pick];
+      lists[place].delete(pick);
+    end
+  endfunction
+
   // Slots in random positions, those with a place among that place's
   // positions first
   function automatic void place_round_slots(round_slot_t slots[$], ref round_slot_t placed[ROUND_SLOTS]);
@@ -1823,10 +1858,10 @@ module conv_cluster_tb;
       end
   endfunction
 
-  // Position i is output channel i / LANES of lane i % LANES. Each lane's 2 x
-  // ROUND_BRICKS activations are +-127 but the last, which is 1, and the
-  // weights are the sum's digits in that base.
-  function automatic conv_job round_job(int shift);
+  // Position i is output channel i / LANES of lane i % LANES. Each lane's
+  // activations are +-127 but the last, which is 1, and the weights are the
+  // sum's digits in that base.
+  function automatic conv_job round_job(int shift, bit wide);
     layer_t l;
     conv_job job;
     round_slot_t slots[$];
@@ -1840,19 +1875,29 @@ module conv_cluster_tb;
     int activation;
     int ties_even;
     int ties_odd;
-    l = make_layer(1, 1, 1, 0, 0, LANES, 1, LANES, 0, 1, 1, ROUND_BRICKS, ROUND_BRICKS);
-    round_slots(shift, scale, slots);
-    place_round_slots(slots, placed);
+    int lanes;
+    int per_brick;
+    int terms;
+    lanes = wide ? ROUND_WIDE_LANES : LANES;
+    per_brick = 16 / lanes;
+    terms = per_brick * (wide ? ROUND_WIDE_BRICKS : ROUND_BRICKS);
+    l = make_layer(1, 1, 1, 0, 0, LANES, 1, LANES, 0, 1, 1, terms / per_brick, terms / per_brick);
+    if (wide) begin
+      wide_round_slots(scale, placed);
+    end else begin
+      round_slots(shift, scale, slots);
+      place_round_slots(slots, placed);
+    end
     l.scale = scale;
     l.shift = shift;
     if (layer_error(l) != "")
       $fatal(1, "rounding layer: %s", layer_error(l));
     job = new(l);
 
-    for (lane = 0; lane < LANES; lane++)
-      for (int term = 0; term < ROUND_TERMS; term++) begin
-        channel = 16 * (term / 2) + 2 * lane + term % 2;
-        job.act[job.act_index(0, lane, channel)] = (term == ROUND_TERMS - 1) ? 8'sd1 :
+    for (lane = 0; lane < lanes; lane++)
+      for (int term = 0; term < terms; term++) begin
+        channel = 16 * (term / per_brick) + per_brick * lane + term % per_brick;
+        job.act[job.act_index(0, lane, channel)] = (term == terms - 1) ? 8'sd1 :
                                                    (rng_range(0, 1) == 0) ? 8'sd127 : -8'sd127;
       end
 
@@ -1860,8 +1905,8 @@ module conv_cluster_tb;
       lane = i % LANES;
       k = i / LANES;
       rest = placed[i].sum;
-      for (int term = 0; term < ROUND_TERMS; term++) begin
-        channel = 16 * (term / 2) + 2 * lane + term % 2;
+      for (int term = 0; term < terms && lane < lanes; term++) begin
+        channel = 16 * (term / per_brick) + per_brick * lane + term % per_brick;
         activation = job.act[job.act_index(0, lane, channel)];
         digit = rest / activation;
         if (digit > 127)
@@ -1936,7 +1981,9 @@ module conv_cluster_tb;
   // Every shift runs in both modes on the same data, the mode of its first
   // job alternating along each tile. SHIFT 1 runs its first mode again after
   // the second. The first jobs at SHIFT 2 and 13 meet a write that tries to
-  // flip ROUND_EVEN, from 0 and from 1.
+  // flip ROUND_EVEN, from 0 and from 1. The wide ties run first, in
+  // one mode on each of the last two tiles, because they take far longer
+  // than the other jobs.
   task automatic test_rounding();
     round_step_t plan[ROUND_TILES][$];
     conv_job data[ROUND_TILES][$];
@@ -1945,13 +1992,23 @@ module conv_cluster_tb;
     int remaining;
     int first_mode;
     bit started;
+    conv_job wide;
+    conv_job twin;
 
     // All data is drawn before the first job, because the design's timing
     // sets the order in which the tiles take their jobs
-    remaining = 0;
+    wide = round_job(31, 1'b1);
+    twin = new(wide.cfg);
+    twin.copy_activations(wide);
+    twin.copy_weights(wide);
+    data[TILES - 2].push_back(wide);
+    data[TILES - 1].push_back(twin);
+    plan[TILES - 2].push_back(round_step(31, 0, 1'b1, 1'b0));
+    plan[TILES - 1].push_back(round_step(31, 1, 1'b1, 1'b0));
+    remaining = 2;
     for (int shift = 0; shift < 32; shift++) begin
       first_mode = (shift / ROUND_TILES) % 2;
-      data[shift % ROUND_TILES].push_back(round_job(shift));
+      data[shift % ROUND_TILES].push_back(round_job(shift, 1'b0));
       plan[shift % ROUND_TILES].push_back(round_step(shift, first_mode, 1'b1, shift == 2 || shift == 13));
       plan[shift % ROUND_TILES].push_back(round_step(shift, 1 - first_mode, 1'b0, 1'b0));
       remaining += 2;
@@ -1978,10 +2035,10 @@ module conv_cluster_tb;
     end
     wait_results(20000 * core_period_ns);
 
-    for (int t = 0; t < ROUND_TILES; t++) begin
-      check_job_end(t);
+    check_job_end(0);
+    check_job_end(ROUND_TILES - 1);
+    for (int t = 0; t < ROUND_TILES; t++)
       tile_read_check(t, REG_QUANT, reg_quant(jobs[t].cfg), "QUANT after the last job");
-    end
     for (int shift = 0; shift < 32; shift++)
       for (int mode = 0; mode < 2; mode++)
         if (round_runs[mode][shift] == 0)
