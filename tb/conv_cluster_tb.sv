@@ -1818,9 +1818,11 @@ module conv_cluster_tb;
     scale = 3 << 14;
     for (place = 0; place < 4; place++) begin
       foreach (even_v[i])
-        add_round_slot(lists[place], even_v[i] << 16, (3 * even_v[i] + 1) / 2, (3 * even_v[i] - 1) / 2, 1'b1, place);
+        lists[place].push_back(round_slot(even_v[i] << 16, (3 * even_v[i] + 1) / 2, (3 * even_v[i] - 1) / 2, 1'b1,
+                                          place));
       foreach (odd_v[i])
-        add_round_slot(lists[place], odd_v[i] << 16, (3 * odd_v[i] + 1) / 2, (3 * odd_v[i] + 1) / 2, 1'b1, place);
+        lists[place].push_back(round_slot(odd_v[i] << 16, (3 * odd_v[i] + 1) / 2, (3 * odd_v[i] + 1) / 2, 1'b1,
+                                          place));
     end
     for (int i = 0; i < ROUND_SLOTS; i++) begin
       if (i % LANES >= ROUND_WIDE_LANES) begin
@@ -1876,12 +1878,14 @@ module conv_cluster_tb;
     int ties_even;
     int ties_odd;
     int lanes;
+    int bricks;
     int per_brick;
     int terms;
     lanes = wide ? ROUND_WIDE_LANES : LANES;
+    bricks = wide ? ROUND_WIDE_BRICKS : ROUND_BRICKS;
     per_brick = 16 / lanes;
-    terms = per_brick * (wide ? ROUND_WIDE_BRICKS : ROUND_BRICKS);
-    l = make_layer(1, 1, 1, 0, 0, LANES, 1, LANES, 0, 1, 1, terms / per_brick, terms / per_brick);
+    terms = per_brick * bricks;
+    l = make_layer(1, 1, 1, 0, 0, LANES, 1, LANES, 0, 1, 1, bricks, bricks);
     if (wide) begin
       wide_round_slots(scale, placed);
     end else begin
