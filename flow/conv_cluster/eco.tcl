@@ -19,10 +19,8 @@ file mkdir $build/reports
 
 set start [eco_snapshot]
 set pins_before [eco_net_pins]
-set upper_before [eco_layer_map M6]
-dict for {name boxes} [eco_layer_map M7] {
-    dict lappend upper_before $name {*}$boxes
-}
+set ::eco_upper_layers {M6 M7}
+set upper_before [eco_layer_map $::eco_upper_layers]
 
 # Spare cells, about 1% of the top's own cells, near the top's logic in each
 # 24 um square: the pockets, the spine and the south strip

@@ -439,7 +439,7 @@ proc eco_is_fill_master {master} {
 }
 
 # Shapes of a net's wire on one layer, as a sorted list of boxes
-proc eco_layer_boxes {net layer_name} {
+proc eco_layer_boxes {net layer_names} {
     set boxes {}
     set wire [$net getWire]
     if {$wire eq "NULL"} { return {} }
@@ -452,12 +452,12 @@ proc eco_layer_boxes {net layer_name} {
             if {$via eq "NULL"} { set via [$shape getVia] }
             lassign [$shape getViaXY] x y
             foreach box [$via getBoxes] {
-                if {[[$box getTechLayer] getName] eq $layer_name} {
+                if {[[$box getTechLayer] getName] in $layer_names} {
                     lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
                         [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
                 }
             }
-        } elseif {[[$shape getTechLayer] getName] eq $layer_name} {
+        } elseif {[[$shape getTechLayer] getName] in $layer_names} {
             set box [$shape getBox]
             lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
@@ -466,11 +466,11 @@ proc eco_layer_boxes {net layer_name} {
 }
 
 # Nets with wire on layer, and their boxes there
-proc eco_layer_map {layer_name} {
+proc eco_layer_map {layer_names} {
     set map {}
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] in {POWER GROUND}} continue
-        set boxes [eco_layer_boxes $net $layer_name]
+        set boxes [eco_layer_boxes $net $layer_names]
         if {[llength $boxes]} { dict set map [$net getName] $boxes }
     }
     return $map
@@ -591,7 +591,7 @@ proc eco_route {pins_ref m6_ref tapped new_cells also drc_file} {
     }
     eco_release [concat $keep $loose]
 
-    set m6_after [eco_layer_map M6]
+    set m6_after [eco_layer_map $::eco_upper_layers]
     if {$m6_after ne $m6_ref} {
         set differ 0
         dict for {name boxes} $m6_ref {
@@ -629,6 +629,7 @@ proc eco_marker_boxes {file margin} {
 }
 
 set ::eco_routed {}
+set ::eco_upper_layers {M6}
 set ::eco_narrow {}
 
 # Inputs of start cells that the netlist update moved to other nets or
