@@ -182,15 +182,20 @@ own, and chain 3\ *t*\ +\ *c* is chain *c* of tile *t*, so tile 5's chain 1
 is chain 16. The top's own ``core_clk`` flops form chains 24 to 30, each
 within one region of the floorplan. Chain 31 threads the ``ring_clk``
 chains of tiles 0 to 7 in ring order and then the top's ``ring_clk`` flops.
-The lengths below are from the chain file of cluster-route-11
-(``build/conv_cluster/scan_chains.txt``). Its chains of the top add up to
-the 16,374 registers that sign-off counts in the top.
+The lengths below are from the chain files of release 1.1: the tile's as
+its ECO stage writes it (``build/eco/conv_tile/scan_chains.txt``) and the
+top's from the cluster base (``build/base/conv_cluster/scan_chains.txt``),
+which the cluster's ECO leaves as it is. The top's chains add up to the
+16,374 registers that sign-off counts in the top. Release 1.1 added one
+flop to each tile, QUANT bit 21, right behind bit 20 in the tile's chain 2,
+so every third tile chain is one flop longer than in release 1.0.
 
 .. csv-table::
    :header: "Chain", "Flops of", "Clock", "Flops", "Shift at 100 MHz"
    :widths: 14 40 14 14 18
 
-   "0 to 23", "one tile's chain each", "``core_clk``", "3,492 each", "34.9 us"
+   "3\ *t* and 3\ *t*\ +1", "one tile's chain 0 or 1", "``core_clk``", "3,492 each", "34.9 us"
+   "3\ *t*\ +2", "one tile's chain 2", "``core_clk``", "3,493 each", "34.9 us"
    "24, 25", "the top, pocket 0 and the south strip", "``core_clk``", "2,946 each", "29.5 us"
    "26, 27", "the top, pocket 1", "``core_clk``", "1,966 each", "19.7 us"
    "28, 29", "the top, pocket 2", "``core_clk``", "1,955 each", "19.6 us"
@@ -200,16 +205,16 @@ the 16,374 registers that sign-off counts in the top.
 
 Both clocks shift at up to 100 MHz (10 ns), the rate at which the shift
 mode is signed off, and all chains shift at once. A pattern therefore takes as
-many shift cycles as the longest chain, 3,492 cycles or 34.9 us, and the
+many shift cycles as the longest chain, 3,493 cycles or 34.9 us, and the
 unload of one pattern overlaps the load of the next. A set of 1,000
 patterns shifts in about 35 ms. The top's chains grow with the top's logic,
-and the flow stops at 4,000 flops a chain. Above 3,492 flops a chain of the
+and the flow stops at 4,000 flops a chain. Above 3,493 flops a chain of the
 top, not a tile's, would set the shift time.
 
 The kit's scan flop has only an inverted output, so a bit is inverted once
-for every flop that it passes. Chains 28 and 29 have an odd number of flops
-and return each bit inverted, and every other chain returns it as shifted
-in. The chain file gives each chain's flops in shift order and its
+for every flop that it passes. Chains 28 and 29 and the tiles' chains
+3\ *t*\ +2 have an odd number of flops and return each bit inverted, and
+every other chain returns it as shifted in. The chain file gives each chain's flops in shift order and its
 inversion count. ``make scan-sim-cluster`` shifts every chain of the routed
 netlist and passes (cluster-route-11, and again in signoff-clean-1).
 

@@ -1,5 +1,5 @@
-# Exceptions of the frozen check against the cluster base: none. The check
-# counts no removed fill, and the spare cells stand on no clock tree.
+# Exceptions of the frozen check against the cluster base. The check
+# counts no removed fill, so the fill that made room needs no entry.
 [frozen]
-except = []
-reason = "the cluster's ECO adds spare cells alone"
+except = ["spare_*"]
+reason = "the spare sets' flops (spare_N_3) are new flops with their clock tied low, on no clock tree; the cluster's ECO adds spare cells alone"

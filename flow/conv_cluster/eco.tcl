@@ -22,8 +22,10 @@ set pins_before [eco_net_pins]
 set ::eco_upper_layers {M6 M7}
 set upper_before [eco_layer_map $::eco_upper_layers]
 
-# Spare cells, about 1% of the top's own cells, near the top's logic in each
-# 24 um square: the pockets, the spine and the south strip
+# Spare cells, about 1% of the top's own cells, in each 24 um square that
+# holds the top's logic: the pockets, the spine and the south strip. Each
+# set aims at its square's fill, since at the square's logic the pockets
+# had no room and the legaliser took a set up to 56 um away.
 set logic_cells 0
 dict for {name cell} $start {
     set master [[ord::get_db] findMaster [lindex $cell 0]]
@@ -31,8 +33,8 @@ dict for {name cell} $start {
         incr logic_cells
     }
 }
-set places [spare_places 24 20]
-set per_set [expr {max(6, int(round(0.01 * $logic_cells / [llength $places])))}]
+set places [spare_places 24 20 fill]
+set per_set [expr {max(8, int(round(0.01 * $logic_cells / [llength $places])))}]
 lassign [spare_add $places $per_set L spare] spare_cells tie_nets
 set ::eco_narrow $tie_nets
 puts "eco: [llength $spare_cells] spare and tie cells in [llength $places] sets of $per_set, against $logic_cells top cells"

@@ -85,7 +85,7 @@ dict for {name cell} $start {
     }
 }
 set places [spare_places 24 20]
-set per_set [expr {max(6, int(round(0.01 * $logic_cells / [llength $places])))}]
+set per_set [expr {max(8, int(round(0.01 * $logic_cells / [llength $places])))}]
 lassign [spare_add $places $per_set L spare] spare_cells tie_nets
 set ::eco_narrow $tie_nets
 puts "eco: [llength $spare_cells] spare and tie cells in [llength $places] sets of $per_set, against $logic_cells start cells"

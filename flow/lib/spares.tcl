@@ -2,36 +2,44 @@
 # their inputs on a tie cell of their own and their outputs open
 
 # One set: gates of each kind a fix tends to need, a 2:1 mux as AO22 with an
-# inverter, and one scan flop. The flop's clock, enable and inputs are tied
+# inverter, and one scan flop, in the order in which a set takes them; a
+# set of eight holds the flop, the mux, the XOR, a buffer and an AO21. The flop's clock, enable and inputs are tied
 # low, so it is on no clock tree and in no chain until a change wires it.
 set spare_mix {
-    NAND2x1 NOR2x1 INVx2 BUFx2 AO21x1 OA21x2 AO22x1 XOR2x1 AOI22x1 AND2x2 OR2x2 SDFHx1
+    NAND2x1 NOR2x1 INVx2 SDFHx1 AO22x1 XOR2x1 BUFx2 AO21x1 OA21x2 AOI22x1 AND2x2 OR2x2
 }
 
-# Set places: the centre of the standard cells in each square of the grid,
-# for squares that hold at least min_cells of them
-proc spare_places {pitch min_cells} {
+# Set places: for each square of the grid that holds at least min_cells
+# standard cells, the centre of those cells, or with target "fill" the
+# centre of the square's fill, where a crowded level has its free sites
+proc spare_places {pitch min_cells {target cells}} {
     set block [ord::get_db_block]
     set step [expr {int($pitch * [$block getDefUnits])}]
     set sums {}
+    set free {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] || [eco_is_fill $inst] || [string match *TAPCELL* [$master getName]]} continue
+        if {[$master isBlock] || [string match *TAPCELL* [$master getName]]} continue
         set box [$inst getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
         set key [list [expr {$x / $step}] [expr {$y / $step}]]
-        if {[dict exists $sums $key]} {
-            lassign [dict get $sums $key] n sx sy
+        set table [expr {[eco_is_fill $inst] ? "free" : "sums"}]
+        if {[dict exists [set $table] $key]} {
+            lassign [dict get [set $table] $key] n sx sy
         } else {
             lassign {0 0 0} n sx sy
         }
-        dict set sums $key [list [incr n] [expr {$sx + $x}] [expr {$sy + $y}]]
+        dict set $table $key [list [incr n] [expr {$sx + $x}] [expr {$sy + $y}]]
     }
     set places {}
     foreach key [lsort [dict keys $sums]] {
         lassign [dict get $sums $key] n sx sy
-        if {$n >= $min_cells} { lappend places [list [expr {$sx / $n}] [expr {$sy / $n}]] }
+        if {$n < $min_cells} continue
+        if {$target eq "fill" && [dict exists $free $key]} {
+            lassign [dict get $free $key] n sx sy
+        }
+        lappend places [list [expr {$sx / $n}] [expr {$sy / $n}]]
     }
     return $places
 }
