@@ -47,7 +47,10 @@ foreach vt $kit_vts {
         lappend fillers ${name}_ASAP7_75t_$vt
     }
 }
-set keep_boxes [eco_keep_boxes $upper_before]
+# Only the held wires' own shapes are kept free here: with the tile's margin
+# around every cell on an M6 or M7 net, the pockets had no room left, and the
+# legaliser took spare sets up to 57 um away
+set keep_boxes [eco_keep_boxes $upper_before 0]
 global_route -start_incremental
 set spine_boxes [lift_spine_blockages]
 set tiles [cut_out_tiles]

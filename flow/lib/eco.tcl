@@ -844,15 +844,15 @@ proc eco_clean {pins_ref m6_ref tapped drc_file} {
 # twelve sites as well, more than the widest filler: where the fill beside
 # one changed, the router looked for ways into its pins again, and with its
 # nets held it found none (a pin of _37147_) and wired other nets across it.
-proc eco_keep_boxes {m6_ref} {
+proc eco_keep_boxes {m6_ref {sites 12}} {
     set block [ord::get_db_block]
     set boxes {}
     set shape [odb::dbShape]
     set shapes [odb::dbWireShapeItr]
-    set margin [expr {12 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
+    set margin [expr {$sites * [[[lindex [$block getRows] 0] getSite] getWidth]}]
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK" && ![dict exists $m6_ref [$net getName]]} continue
-        if {[$net getSigType] ne "CLOCK"} {
+        if {[$net getSigType] ne "CLOCK" && $sites > 0} {
             foreach iterm [$net getITerms] {
                 set box [[$iterm getInst] getBBox]
                 lappend boxes [list [expr {[$box xMin] - $margin}] [$box yMin] [expr {[$box xMax] + $margin}] [$box yMax]]
