@@ -231,6 +231,42 @@ cycle. Both resets may stay asserted while shifting, since every flop
 resets synchronously and the scan enable selects the scan input over it,
 and the shift simulation holds them so. Capture is not simulated.
 
+Spare cells
+-----------
+
+Release 1.1 placed spare cells at both levels for later changes that touch
+metal alone. They stand in sets, each set near the logic of one 24 um
+square of the floorplan, and every set holds the same eight cells in the
+kit's LVT flavour: ``NAND2x1``, ``NOR2x1``, ``INVx2``, ``SDFHx1``,
+``AO22x1`` (a 2:1 mux with the inverter), ``XOR2x1``, ``BUFx2`` and
+``AO21x1``. All inputs of a set, the flop's clock, scan enable and scan
+input among them, sit on one net from the set's own ``TIELOx1``, routed on
+M2 and M3, and every output is open. The cells are named
+``spare_S_N`` (set S, cell N, the flop is N = 3) and the tie
+``spare_S_tie``. The spare flops are on no clock tree and in no scan
+chain, and no release uses one yet.
+
+.. csv-table::
+   :header: "Level", "Sets", "Cells with ties", "Share of the level's cells", "Cells within 20 um of a set"
+   :widths: 16 12 18 22 32
+
+   "tile, every one", "49", "441", "1.1%", "99.9% (farthest 29.8 um)"
+   "cluster top", "81", "729", "1.6%", "100.0% (farthest 63.5 um)"
+
+``python3 scripts/spare_report.py DEF 20`` lists every set with its place
+and cells, and the reach, from the final DEF of either level. The
+cluster's sets lie in the four pockets, along the spine and in the south
+strip, where the top's logic is. The cluster holds more than the planned
+1% because every set holds the whole mix and 81 squares hold top logic.
+
+A metal-only change takes the cells of the nearest set: it cuts the wanted
+inputs off the tie net, wires them to the signals of the fix, and wires the
+output to its load, all on the routing layers above the cells' own
+(M2 and up). A spare flop used that way must also get its clock from a
+leaf of the tree near it and is then outside full scan, which the change
+must account for. The base layers (cells, fill, taps and the M1 rails) stay
+as they are.
+
 Bumps and supply grid
 ---------------------
 
