@@ -171,8 +171,9 @@ target-ir-sum-bad:
 	@echo "IR sum failed the drop over 3% and the missing report, as it must"
 
 # IR maps and hot spots of both rails from a sign-off run's voltage tables,
-# drawn at each level's share of the drop (0.8% tile, 1.6% cluster, 0.7 V),
-# and again at 1.25 times the power against the whole 3%
+# drawn at each level's share of the drop (0.8% tile, 1.6% cluster), and
+# again at 1.25 times the power against the whole 3%. Percentages are of
+# the supply that each level's report.json was analysed at (0.63 V at SS).
 IR_SIGNOFF_DIR ?= build/signoff
 IR_SHARE_conv_tile := 0.8
 IR_SHARE_conv_cluster := 1.6
@@ -184,11 +185,12 @@ ir-maps:
 	@mkdir -p $(TARGETS_BUILD)/ir
 	@for level in conv_tile conv_cluster; do for rail in VDD VSS; do \
 	  table=$(IR_SIGNOFF_DIR)/$$level/ir/$$rail.voltage.csv; \
+	  report=$(IR_SIGNOFF_DIR)/$$level/report.json; \
 	  if [ ! -f $$table ]; then echo "ir-maps: missing $$table"; status=1; continue; fi; \
 	  share=$$([ $$level = conv_tile ] && echo $(IR_SHARE_conv_tile) || echo $(IR_SHARE_conv_cluster)); \
-	  python3 scripts/ir_map.py $$table $$rail 0.7 $$share doc/images/ir_$${level}_$$rail.png \
+	  python3 scripts/ir_map.py $$table $$rail $$report $$share doc/images/ir_$${level}_$$rail.png \
 	    $(TARGETS_BUILD)/ir/$${level}_$$rail.txt || status=1; \
-	  python3 scripts/ir_map.py $$table $$rail 0.7 $$share doc/images/ir_$${level}_$${rail}_125.png \
+	  python3 scripts/ir_map.py $$table $$rail $$report $$share doc/images/ir_$${level}_$${rail}_125.png \
 	    $(TARGETS_BUILD)/ir/$${level}_$${rail}_125.txt $(IR_SCALE) $(IR_LIMIT_PCT) || status=1; \
 	done; done; exit $${status:-0}
 

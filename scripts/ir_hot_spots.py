@@ -4,7 +4,8 @@
 usage: ir_hot_spots.py TILE_IR_DIR CLUSTER_IR_DIR CLUSTER.def SCALE OUT.txt
 
 Reads the sign-off's voltage tables (ir/VDD.voltage.csv, ir/VSS.voltage.csv)
-of the tile and the cluster, scales every drop by SCALE (static drop follows
+of the tile and the cluster, with the supply that each run analysed (from its
+report.json, which must agree between the levels), scales every drop by SCALE (static drop follows
 the current), and lists for each level and rail the worst places, their
 margin to the level's share and to the sum over both levels, and the worst
 cell at the two places the specification names as risks: the multiplier
@@ -19,7 +20,8 @@ import sys
 
 import numpy as np
 
-NOMINAL_V = 0.7
+from ir_map import supply_volts
+
 SHARE_PCT = {"tile": 0.8, "cluster": 1.6}
 SUM_PCT = 3.0
 NOTCH_UM = (40.0, 70.0)
@@ -30,7 +32,7 @@ MAC_SHARE = 0.4
 PLACES = 5
 
 
-def read_table(path, rail):
+def read_table(path, rail, nominal):
     names, xs, ys, drops = [], [], [], []
     with open(path, newline="") as table:
         for row in csv.DictReader(table):
@@ -38,7 +40,7 @@ def read_table(path, rail):
             names.append(row["Instance"])
             xs.append(float(row["X location"]))
             ys.append(float(row["Y location"]))
-            drops.append(NOMINAL_V - voltage if rail == "VDD" else voltage)
+            drops.append(nominal - voltage if rail == "VDD" else voltage)
     if not names:
         sys.exit(f"ir_hot_spots: no rows in {path}")
     return names, np.array(xs), np.array(ys), np.array(drops)
@@ -75,8 +77,8 @@ def tile_notches(def_path):
     return notches
 
 
-def pct(drop):
-    return drop / NOMINAL_V * 100.0
+def pct(drop, nominal):
+    return drop / nominal * 100.0
 
 
 def worst_places(names, xs, ys, drops, count):
@@ -100,19 +102,24 @@ def main():
     tile_dir, cluster_dir, def_path, scale, out_path = sys.argv[1:]
     scale = float(scale)
     notches = tile_notches(def_path)
-    lines = [f"Static drop at {scale:g} times the power-virus power, nominal {NOMINAL_V} V"]
+    supplies = {level: supply_volts(f"{folder}/report.json") for level, folder in (("tile", tile_dir), ("cluster", cluster_dir))}
+    if supplies["tile"] != supplies["cluster"]:
+        sys.exit(f"ir_hot_spots: the tile was analysed at {supplies['tile']} V and the cluster at "
+                 f"{supplies['cluster']} V, so their drops do not add")
+    nominal = supplies["tile"]
+    lines = [f"Static drop at {scale:g} times the power-virus power, supply {nominal:g} V as both sign-off runs analysed it"]
 
     tables = {}
     for level, folder in (("tile", tile_dir), ("cluster", cluster_dir)):
         for rail in ("VDD", "VSS"):
-            names, xs, ys, drops = read_table(f"{folder}/ir/{rail}.voltage.csv", rail)
+            names, xs, ys, drops = read_table(f"{folder}/ir/{rail}.voltage.csv", rail, nominal)
             tables[level, rail] = (names, xs, ys, drops * scale)
 
     for rail in ("VDD", "VSS"):
         worst = {level: tables[level, rail][3].max() for level in ("tile", "cluster")}
-        total = pct(worst["tile"]) + pct(worst["cluster"])
+        total = pct(worst["tile"], nominal) + pct(worst["cluster"], nominal)
         lines.append("")
-        lines.append(f"{rail}: tile {pct(worst['tile']):.3f}% + cluster {pct(worst['cluster']):.3f}% = "
+        lines.append(f"{rail}: tile {pct(worst['tile'], nominal):.3f}% + cluster {pct(worst['cluster'], nominal):.3f}% = "
                      f"{total:.3f}% against {SUM_PCT}%, margin {SUM_PCT - total:.3f} points")
         for level in ("tile", "cluster"):
             names, xs, ys, drops = tables[level, rail]
@@ -121,10 +128,10 @@ def main():
             lines.append(f"  {level} (share {SHARE_PCT[level]}% at the virus power, {share:g}% here): place, x um, y um, drop mV, drop %, "
                          f"margin to share %, margin to sum % with the {other}'s worst")
             for index in worst_places(names, xs, ys, drops, PLACES):
-                drop_pct = pct(drops[index])
+                drop_pct = pct(drops[index], nominal)
                 lines.append(f"    {names[index]}, {xs[index]:.1f}, {ys[index]:.1f}, {drops[index] * 1000:.2f}, "
                              f"{drop_pct:.3f}, {share - drop_pct:.3f}, "
-                             f"{SUM_PCT - drop_pct - pct(worst[other]):.3f}")
+                             f"{SUM_PCT - drop_pct - pct(worst[other], nominal):.3f}")
 
             # Risk places
             if level == "tile":
@@ -159,7 +166,7 @@ def main():
                     lines.append(f"    risk: {label}: no cells")
                     continue
                 index = np.flatnonzero(mask)[np.argmax(drops[mask])]
-                drop_pct = pct(drops[index])
+                drop_pct = pct(drops[index], nominal)
                 lines.append(f"    risk: {label}: {mask.sum()} cells, worst {names[index]} at "
                              f"({xs[index]:.1f}, {ys[index]:.1f}), {drops[index] * 1000:.2f} mV, {drop_pct:.3f}%, "
                              f"margin to share {share - drop_pct:.3f}")

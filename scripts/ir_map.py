@@ -1,15 +1,17 @@
 #!/usr/bin/env python3
 """Static IR map of one rail from the sign-off's voltage table.
 
-usage: ir_map.py VOLTAGES.csv RAIL NOMINAL_V SHARE_PCT OUT.png OUT.txt [SCALE FULL_PCT]
+usage: ir_map.py VOLTAGES.csv RAIL REPORT.json SHARE_PCT OUT.png OUT.txt [SCALE FULL_PCT]
 
-Draws the drop over the die, a 4-pixel square per 2 um bin, white for no drop and
+The supply is the one that the sign-off run of REPORT.json analysed, from its
+ir_drop_mv and ir_drop_pct figures. Draws the drop over the die, a 4-pixel square per 2 um bin, white for no drop and
 dark red at the share, and writes the worst spots with their margin. With SCALE
 every drop is multiplied by it (the static drop follows the current) and dark red
 stands at FULL_PCT instead. A bar under the map runs from no drop to dark red.
 """
 
 import csv
+import json
 import struct
 import sys
 import zlib
@@ -17,6 +19,17 @@ import zlib
 import numpy as np
 
 BIN_UM = 2.0
+
+
+def supply_volts(report_path):
+    """Supply of the run's IR analysis: its worst drop in mV over the same drop in percent"""
+    with open(report_path) as text:
+        figures = json.load(text).get("figures", {})
+    millivolts = figures.get("ir_drop_mv")
+    percent = figures.get("ir_drop_pct")
+    if not millivolts or not percent:
+        sys.exit(f"{report_path}: no ir_drop_mv and ir_drop_pct, so the supply is not known")
+    return round(millivolts / percent / 10.0, 4)
 
 
 def read_drops(path, rail, nominal):
@@ -53,8 +66,8 @@ def write_png(path, pixels):
 def main():
     if len(sys.argv) not in (7, 9):
         sys.exit(__doc__)
-    path, rail, nominal, share, out_png, out_txt = sys.argv[1:7]
-    nominal = float(nominal)
+    path, rail, report, share, out_png, out_txt = sys.argv[1:7]
+    nominal = supply_volts(report)
     share = float(share)
     xs, ys, drops, names = read_drops(path, rail, nominal)
     scale = 1.0
@@ -94,7 +107,7 @@ def main():
     order = np.argsort(-drops)
     seen = set()
     lines = [
-        f"{rail}: worst drop {drops.max() * 1000:.2f} mV ({drops.max() / nominal * 100:.3f}%) at {scale:g} times the power, "
+        f"{rail}: worst drop {drops.max() * 1000:.2f} mV ({drops.max() / nominal * 100:.3f}% of {nominal:g} V) at {scale:g} times the power, "
         f"share {share * scale:g}% ({limit * 1000:.2f} mV), margin {(limit - drops.max()) * 1000:.2f} mV, "
         f"map's dark red at {full:g}% ({top * 1000:.2f} mV)",
         "instance, x um, y um, drop mV, margin mV",
