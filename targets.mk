@@ -203,14 +203,21 @@ ir-hot-spots:
 # reads the SRAMs inside each tile's GDS as empty cells at the cluster, so
 # the pads of the tile's SRAM grid stand alone there. A marker off every SRAM
 # fails the check; the bad case holds one in pocket 0 beside the spine.
+# Without a marker of the rule the check passes only if the cluster's
+# report holds no failing item of it either; the second bad case is a
+# report whose M4.W.3 item fails with no marker in the file.
+DRC_PAD_MARKERS ?= build/signoff/conv_cluster/drc/violations.txt
 DRC_PAD_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram7_256x32.lef fakeram_256x128.lef fakeram_256x64.lef)
 .PHONY: check-drc-pads check-drc-pads-bad
 check-drc-pads:
-	@$(call targets_need,build/signoff/conv_cluster/drc/violations.txt)
-	python3 scripts/check_drc_sram_pads.py build/signoff/conv_cluster/drc/violations.txt M4.W.3 \
-	  $(CLUSTER_BUILD)/final/conv_cluster.def $(TILE_BUILD)/final/conv_tile.def $(DRC_PAD_LEFS)
+	@$(call targets_need,$(DRC_PAD_MARKERS))
+	python3 scripts/check_drc_sram_pads.py $(DRC_PAD_MARKERS) M4.W.3 \
+	  $(CLUSTER_BUILD)/final/conv_cluster.def $(TILE_BUILD)/final/conv_tile.def $(DRC_PAD_LEFS) --report $(TARGETS_CLUSTER_REPORT)
 
 check-drc-pads-bad:
 	! python3 scripts/check_drc_sram_pads.py tests/cases/drc_pads_bad/violations.txt M4.W.3 \
 	  $(CLUSTER_BUILD)/final/conv_cluster.def $(TILE_BUILD)/final/conv_tile.def $(DRC_PAD_LEFS)
 	@echo "the pad check failed the marker beside the spine, as it must"
+	! python3 scripts/check_drc_sram_pads.py tests/cases/drc_pads_bad/no_markers.txt M4.W.3 \
+	  $(CLUSTER_BUILD)/final/conv_cluster.def $(TILE_BUILD)/final/conv_tile.def $(DRC_PAD_LEFS) --report tests/cases/drc_pads_bad/report.json
+	@echo "the pad check failed a failing M4.W.3 item without markers, as it must"

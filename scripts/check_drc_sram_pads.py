@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Where the cluster's drc markers of one rule lie: on the tiles' SRAMs or not.
 
-usage: check_drc_sram_pads.py VIOLATIONS.txt RULE CLUSTER.def TILE.def LEF...
+usage: check_drc_sram_pads.py VIOLATIONS.txt RULE CLUSTER.def TILE.def LEF... [--report REPORT.json]
 
 At the cluster, each tile enters as its GDS, in which the SRAMs are empty
 cells: the tile's own drc draws their pins from the LEF, the cluster's does
@@ -9,9 +9,12 @@ not. Vias that the tile's grid puts on an SRAM's M4 supply pins then stand
 alone in the cluster's GDS. This check maps every marker of RULE into the
 tile that holds it and finds the SRAM under it. It prints CHECK FAIL and
 exits 1 if any marker lies elsewhere, if a line cannot be read, or if the
-rule has no marker at all.
+rule has no marker at all. With the sign-off report, a rule without markers
+passes if the report's drc check ran its deck and holds no failing item of
+the rule, since the check then has nothing to stand in for.
 """
 
+import json
 import re
 import sys
 
@@ -60,11 +63,34 @@ def to_local(x, y, origin_x, origin_y, orient, width, height):
     raise SystemExit(f"CHECK FAIL orientation {orient} not handled")
 
 
+def rule_clean(report_path, rule):
+    """True if the report's drc ran its deck and has no failing item of the rule"""
+    with open(report_path) as text:
+        report = json.load(text)
+    items = report.get("checks", {}).get("drc", {}).get("items", [])
+    deck = [item for item in items if item.get("name") == "deck"]
+    if not deck or deck[0].get("status") != "pass":
+        print(f"CHECK FAIL {report_path}: the drc deck did not run")
+        return False
+    failing = [item for item in items if item.get("name") == f"rule/{rule}" and item.get("status") != "pass"]
+    for item in failing:
+        print(f"CHECK FAIL {report_path}: {item['name']} {item.get('text', '')[:120]}")
+    return not failing
+
+
 def main():
-    if len(sys.argv) < 6:
+    arguments = sys.argv[1:]
+    report = None
+    if "--report" in arguments:
+        at = arguments.index("--report")
+        report = arguments[at + 1] if at + 1 < len(arguments) else None
+        if report is None:
+            raise SystemExit(__doc__)
+        del arguments[at:at + 2]
+    if len(arguments) < 5:
         raise SystemExit(__doc__)
-    violations, rule, cluster_def, tile_def = sys.argv[1:5]
-    sizes = read_sizes(sys.argv[5:])
+    violations, rule, cluster_def, tile_def = arguments[0:4]
+    sizes = read_sizes(arguments[4:])
     units, _, tiles = read_components(cluster_def, {"conv_tile"})
     tile_units, (tile_w, tile_h), srams = read_components(tile_def, set(sizes))
     tile_w /= tile_units
@@ -101,6 +127,10 @@ def main():
             if not on_sram:
                 outside.append((x, y, home[0] if home else "the top"))
     if markers == 0:
+        if report and rule_clean(report, rule):
+            print(f"drc pads: no marker of {rule} in {violations}, and none fails in {report}")
+            print("drc pads: PASS")
+            return
         raise SystemExit(f"CHECK FAIL no marker of {rule} in {violations}")
     print(f"drc pads: {markers} markers of {rule}, {markers - len(outside)} on a tile's SRAM, {len(outside)} elsewhere")
     for x, y, where in outside[:10]:
