@@ -5,20 +5,24 @@
 # what the layout rules left behind and never rebuilds it, and each has a
 # bad case that passes only when the check fails.
 
-TILE_BUILD ?= build/conv_tile
-CLUSTER_BUILD ?= build/conv_cluster
 TARGETS_BUILD := build/targets
 
-TARGETS_TILE_PLACED ?= $(TILE_BUILD)/place.odb
-TARGETS_TILE_FINAL ?= $(TILE_BUILD)/final/conv_tile.odb
-TARGETS_TILE_NETLIST ?= $(TILE_BUILD)/final/conv_tile.v
-TARGETS_TILE_SPEF ?= $(TILE_BUILD)/final/conv_tile.spef
-TARGETS_TILE_LEF ?= $(TILE_BUILD)/views/conv_tile.lef
-TARGETS_CLUSTER_PLACED ?= $(CLUSTER_BUILD)/place.def
-TARGETS_CLUSTER_CTS ?= $(CLUSTER_BUILD)/cts.odb
-TARGETS_CLUSTER_CTS_DEF ?= $(CLUSTER_BUILD)/cts.def
-TARGETS_CLUSTER_NETLIST ?= $(CLUSTER_BUILD)/final/conv_cluster.v
-TARGETS_CLUSTER_SPEF ?= $(CLUSTER_BUILD)/final/conv_cluster.spef
+# Release 1.1: both ECO layouts, and the clock-tree stage of the cluster
+# base for checks that fall back to it before the cluster is routed
+TARGETS_TILE ?= build/eco/conv_tile
+TARGETS_CLUSTER ?= build/eco/conv_cluster
+TARGETS_CLUSTER_BASE ?= build/base/conv_cluster
+
+TARGETS_TILE_FINAL ?= $(TARGETS_TILE)/final/conv_tile.odb
+TARGETS_TILE_DEF ?= $(TARGETS_TILE)/final/conv_tile.def
+TARGETS_TILE_NETLIST ?= $(TARGETS_TILE)/final/conv_tile.v
+TARGETS_TILE_SPEF ?= $(TARGETS_TILE)/final/conv_tile.spef
+TARGETS_TILE_LEF ?= $(TARGETS_TILE)/views/conv_tile.lef
+TARGETS_CLUSTER_DEF ?= $(TARGETS_CLUSTER)/final/conv_cluster.def
+TARGETS_CLUSTER_NETLIST ?= $(TARGETS_CLUSTER)/final/conv_cluster.v
+TARGETS_CLUSTER_SPEF ?= $(TARGETS_CLUSTER)/final/conv_cluster.spef
+TARGETS_CLUSTER_CTS ?= $(TARGETS_CLUSTER_BASE)/cts.odb
+TARGETS_CLUSTER_CTS_DEF ?= $(TARGETS_CLUSTER_BASE)/cts.def
 TARGETS_TILE_REPORT ?= build/signoff/conv_tile/report.json
 TARGETS_CLUSTER_REPORT ?= build/signoff/conv_cluster/report.json
 TARGETS_CASES := tests/cases/targets_bad
@@ -40,39 +44,42 @@ targets-bad:
 
 target-utilization target-utilization-bad target-flat-timing target-flat-timing-bad: PNR_THREADS := 4
 
-# Tile utilization over the L: the placed figure is judged, the routed one
-# reported
+# Tile utilization over the L on the routed tile, judged with every cell
+# as the tile floorplan sizes it, and reported again without the spare
+# sets (spare_* with their tie cells) that the ECO added
+UTIL_SPARES := spare_*
+
 target-utilization:
-	@$(call targets_need,$(TARGETS_TILE_PLACED))
 	@$(call targets_need,$(TARGETS_TILE_FINAL))
 	@mkdir -p $(TARGETS_BUILD)
-	@$(call pnr_run,scripts/targets/tile_utilization.tcl,$(TARGETS_BUILD)/utilization_routed.log,UTIL_DB=$(TARGETS_TILE_FINAL) UTIL_STAGE=routed) \
-	  || { tail -20 $(TARGETS_BUILD)/utilization_routed.log; exit 1; }
-	@grep '^utilization:' $(TARGETS_BUILD)/utilization_routed.log
-	@$(call pnr_run,scripts/targets/tile_utilization.tcl,$(TARGETS_BUILD)/utilization_placed.log,UTIL_DB=$(TARGETS_TILE_PLACED) UTIL_STAGE=placed UTIL_JUDGE=1); \
-	  status=$$?; grep '^utilization:' $(TARGETS_BUILD)/utilization_placed.log; exit $$status
+	@$(call pnr_run,scripts/targets/tile_utilization.tcl,$(TARGETS_BUILD)/utilization_without_spares.log,UTIL_DB=$(TARGETS_TILE_FINAL) \
+	    UTIL_STAGE=routed-without-spares UTIL_LEAVE_OUT='$(UTIL_SPARES)') \
+	  || { tail -20 $(TARGETS_BUILD)/utilization_without_spares.log; exit 1; }
+	@grep '^utilization:' $(TARGETS_BUILD)/utilization_without_spares.log
+	@$(call pnr_run,scripts/targets/tile_utilization.tcl,$(TARGETS_BUILD)/utilization_routed.log,UTIL_DB=$(TARGETS_TILE_FINAL) UTIL_STAGE=routed UTIL_JUDGE=1); \
+	  status=$$?; grep '^utilization:' $(TARGETS_BUILD)/utilization_routed.log; exit $$status
 
 target-utilization-bad:
-	@$(call targets_need,$(TARGETS_TILE_PLACED))
+	@$(call targets_need,$(TARGETS_TILE_FINAL))
 	@mkdir -p $(TARGETS_BUILD)/bad
-	@$(call pnr_run,$(TARGETS_CASES)/utilization.tcl,$(TARGETS_BUILD)/bad/utilization_generate.log,GOOD_DB=$(TARGETS_TILE_PLACED) BAD_DB=$(TARGETS_BUILD)/bad/tall_tile.odb) \
+	@$(call pnr_run,$(TARGETS_CASES)/utilization.tcl,$(TARGETS_BUILD)/bad/utilization_generate.log,GOOD_DB=$(TARGETS_TILE_FINAL) BAD_DB=$(TARGETS_BUILD)/bad/tall_tile.odb) \
 	  || { tail -20 $(TARGETS_BUILD)/bad/utilization_generate.log; exit 1; }
-	@if $(call pnr_run,scripts/targets/tile_utilization.tcl,$(TARGETS_BUILD)/bad/utilization.log,UTIL_DB=$(TARGETS_BUILD)/bad/tall_tile.odb UTIL_STAGE=placed UTIL_JUDGE=1); then \
+	@if $(call pnr_run,scripts/targets/tile_utilization.tcl,$(TARGETS_BUILD)/bad/utilization.log,UTIL_DB=$(TARGETS_BUILD)/bad/tall_tile.odb UTIL_STAGE=routed UTIL_JUDGE=1); then \
 	  grep '^utilization:' $(TARGETS_BUILD)/bad/utilization.log; echo "utilization check passed a tile 20 um too tall"; exit 1; fi
-	@grep '^utilization: FAIL placed' $(TARGETS_BUILD)/bad/utilization.log
+	@grep '^utilization: FAIL routed' $(TARGETS_BUILD)/bad/utilization.log
 	@echo "utilization check failed the tall tile, as it must"
 
-# Channels between the tiles of the placed cluster
+# Channels between the tiles of the routed cluster
 target-channels:
-	@$(call targets_need,$(TARGETS_CLUSTER_PLACED))
+	@$(call targets_need,$(TARGETS_CLUSTER_DEF))
 	@$(call targets_need,$(TARGETS_TILE_LEF))
-	@tclsh scripts/targets/channel_widths.tcl $(TARGETS_CLUSTER_PLACED) $(TARGETS_TILE_LEF)
+	@tclsh scripts/targets/channel_widths.tcl $(TARGETS_CLUSTER_DEF) $(TARGETS_TILE_LEF)
 
 target-channels-bad:
-	@$(call targets_need,$(TARGETS_CLUSTER_PLACED))
+	@$(call targets_need,$(TARGETS_CLUSTER_DEF))
 	@$(call targets_need,$(TARGETS_TILE_LEF))
 	@mkdir -p $(TARGETS_BUILD)/bad
-	@tclsh $(TARGETS_CASES)/channels.tcl $(TARGETS_CLUSTER_PLACED) $(TARGETS_BUILD)/bad/wide_channels.def
+	@tclsh $(TARGETS_CASES)/channels.tcl $(TARGETS_CLUSTER_DEF) $(TARGETS_BUILD)/bad/wide_channels.def
 	@if tclsh scripts/targets/channel_widths.tcl $(TARGETS_BUILD)/bad/wide_channels.def $(TARGETS_TILE_LEF) > $(TARGETS_BUILD)/bad/channels.log; then \
 	  cat $(TARGETS_BUILD)/bad/channels.log; echo "channel check passed widened channels"; exit 1; fi
 	@sed -n 's/^channels: FAIL \(.*channel [^ ]* to [^ ]*\) .*/\1/p' $(TARGETS_BUILD)/bad/channels.log | sort \
@@ -80,7 +87,7 @@ target-channels-bad:
 	@echo "channel check failed exactly the five widened channels, as it must"
 
 # SLVT share at each level: the tile's routed netlist, and the top's routed
-# netlist or, until it exists, its clock-tree database
+# netlist or, until it exists, the clock-tree database of the cluster base
 target-slvt:
 	@$(call targets_need,$(TARGETS_TILE_NETLIST))
 	@status=0; \
@@ -88,7 +95,7 @@ target-slvt:
 	if [ -f $(TARGETS_CLUSTER_NETLIST) ]; then \
 	  tclsh scripts/targets/slvt_share.tcl conv_cluster $(TARGETS_CLUSTER_NETLIST) || status=1; \
 	elif [ -f $(TARGETS_CLUSTER_CTS_DEF) ]; then \
-	  echo "slvt: conv_cluster is not routed; its clock-tree database stands in"; \
+	  echo "slvt: conv_cluster is not routed; the clock-tree database of its base stands in"; \
 	  tclsh scripts/targets/slvt_share.tcl conv_cluster $(TARGETS_CLUSTER_CTS_DEF) || status=1; \
 	else \
 	  echo "missing $(TARGETS_CLUSTER_NETLIST) and $(TARGETS_CLUSTER_CTS_DEF): the check cannot run"; status=1; \
@@ -103,8 +110,9 @@ target-slvt-bad:
 	  echo "SLVT check passed a tile with every RVT cell made SLVT"; exit 1; fi
 	@echo "SLVT check failed the tile with every RVT cell made SLVT, as it must"
 
-# Flat timing in both modes. Until the top is routed, its clock-tree
-# database with estimated parasitics stands in for its netlist and SPEF.
+# Flat timing in both modes. Until the top is routed, the clock-tree
+# database of the cluster base with estimated parasitics stands in for its
+# netlist and SPEF.
 FLAT_DIR := $(TARGETS_BUILD)/flat
 flat_settings = FLAT_TILE_NETLIST=$(TARGETS_TILE_NETLIST) FLAT_TILE_SPEF=$(TARGETS_TILE_SPEF)
 
@@ -114,7 +122,7 @@ define flat_top
 	  top=$(TARGETS_CLUSTER_NETLIST); spef=$(TARGETS_CLUSTER_SPEF); parasitics=extracted; \
 	else \
 	  $(call targets_need,$(TARGETS_CLUSTER_CTS)); \
-	  echo "flat timing: the top is not routed; $(TARGETS_CLUSTER_CTS) with estimated parasitics stands in"; \
+	  echo "flat timing: the top is not routed; the base's $(TARGETS_CLUSTER_CTS) with estimated parasitics stands in"; \
 	  $(call pnr_run,scripts/targets/top_estimate.tcl,$(1)/estimate.log,ESTIMATE_DB=$(TARGETS_CLUSTER_CTS) ESTIMATE_OUT=$(1)/top) \
 	    || { tail -20 $(1)/estimate.log; exit 1; }; \
 	  top=$(1)/top/conv_cluster.v; spef=$(1)/top/conv_cluster.spef; parasitics=estimated; \
@@ -195,9 +203,10 @@ ir-maps:
 	done; done; exit $${status:-0}
 
 ir-hot-spots:
+	@$(call targets_need,$(TARGETS_CLUSTER_DEF))
 	@mkdir -p $(TARGETS_BUILD)/ir
 	python3 scripts/ir_hot_spots.py $(IR_SIGNOFF_DIR)/conv_tile $(IR_SIGNOFF_DIR)/conv_cluster \
-	  $(CLUSTER_BUILD)/final/conv_cluster.def $(IR_SCALE) $(TARGETS_BUILD)/ir/hot_spots.txt
+	  $(TARGETS_CLUSTER_DEF) $(IR_SCALE) $(TARGETS_BUILD)/ir/hot_spots.txt
 
 # The cluster's drc markers of M4.W.3 against the tiles' SRAMs: sign-off
 # reads the SRAMs inside each tile's GDS as empty cells at the cluster, so
@@ -211,13 +220,15 @@ DRC_PAD_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram7_256x32.le
 .PHONY: check-drc-pads check-drc-pads-bad
 check-drc-pads:
 	@$(call targets_need,$(DRC_PAD_MARKERS))
+	@$(call targets_need,$(TARGETS_CLUSTER_DEF))
+	@$(call targets_need,$(TARGETS_TILE_DEF))
 	python3 scripts/check_drc_sram_pads.py $(DRC_PAD_MARKERS) M4.W.3 \
-	  $(CLUSTER_BUILD)/final/conv_cluster.def $(TILE_BUILD)/final/conv_tile.def $(DRC_PAD_LEFS) --report $(TARGETS_CLUSTER_REPORT)
+	  $(TARGETS_CLUSTER_DEF) $(TARGETS_TILE_DEF) $(DRC_PAD_LEFS) --report $(TARGETS_CLUSTER_REPORT)
 
 check-drc-pads-bad:
 	! python3 scripts/check_drc_sram_pads.py tests/cases/drc_pads_bad/violations.txt M4.W.3 \
-	  $(CLUSTER_BUILD)/final/conv_cluster.def $(TILE_BUILD)/final/conv_tile.def $(DRC_PAD_LEFS)
+	  $(TARGETS_CLUSTER_DEF) $(TARGETS_TILE_DEF) $(DRC_PAD_LEFS)
 	@echo "the pad check failed the marker beside the spine, as it must"
 	! python3 scripts/check_drc_sram_pads.py tests/cases/drc_pads_bad/no_markers.txt M4.W.3 \
-	  $(CLUSTER_BUILD)/final/conv_cluster.def $(TILE_BUILD)/final/conv_tile.def $(DRC_PAD_LEFS) --report tests/cases/drc_pads_bad/report.json
+	  $(TARGETS_CLUSTER_DEF) $(TARGETS_TILE_DEF) $(DRC_PAD_LEFS) --report tests/cases/drc_pads_bad/report.json
 	@echo "the pad check failed a failing M4.W.3 item without markers, as it must"
