@@ -153,3 +153,52 @@ $(ECO_CLUSTER)/final/conv_cluster.gds: $(ECO_CLUSTER)/final/conv_cluster.def $(E
 
 eco-cluster: $(ECO_CLUSTER)/final/conv_cluster.gds
 eco: eco-tile eco-tile-views eco-cluster
+
+# The [frozen] exceptions that each ECO stage leaves: the fillers that it
+# took out and, at the tile, the new flops of flow/conv_tile/eco.changes.
+# frozen-lists writes them into signoff/ for commit, and check-frozen-lists
+# holds the committed files to what the ECO stages wrote this time.
+FROZEN_BUILD := build/frozen
+FROZEN_REMOVED_conv_tile := build/eco/conv_tile/reports/eco_fill_removed.txt
+FROZEN_REMOVED_conv_cluster := build/eco/conv_cluster/reports/eco_fill_removed.txt
+FROZEN_CHANGES_conv_tile := flow/conv_tile/eco.changes
+FROZEN_CHANGES_conv_cluster :=
+FROZEN_REASON_conv_tile := The ECO took out these fillers to place its new logic and spare sets, and the new flop of QUANT bit 21 joins the clock tree.
+FROZEN_REASON_conv_cluster := The ECO took out these fillers to place its spare sets.
+
+# $(call frozen_list,LEVEL,REMOVED,OUT)
+frozen_list = { test -f $(2) || { echo "missing $(2): the ECO stage of $(1) has not run"; exit 1; }; } && \
+	mkdir -p $(dir $(3)) && \
+	tclsh scripts/frozen_list.tcl $(3) flow/$(1)/eco.tcl '$(FROZEN_REASON_$(1))' $(2) $(FROZEN_CHANGES_$(1))
+
+# $(call frozen_check,LEVEL,REMOVED,OUT): fails if the committed list differs
+frozen_check = $(call frozen_list,$(1),$(2),$(3)) && \
+	{ diff -u signoff/$(1).frozen.toml $(3) > $(3).diff \
+	  || { head -20 $(3).diff; echo "frozen lists: FAIL signoff/$(1).frozen.toml differs from what the ECO stage wrote; make frozen-lists and commit"; exit 1; }; } && \
+	echo "frozen lists: PASS signoff/$(1).frozen.toml"
+
+.PHONY: frozen-lists check-frozen-lists check-frozen-lists-case
+frozen-lists:
+	@$(call frozen_list,conv_tile,$(FROZEN_REMOVED_conv_tile),signoff/conv_tile.frozen.toml)
+	@$(call frozen_list,conv_cluster,$(FROZEN_REMOVED_conv_cluster),signoff/conv_cluster.frozen.toml)
+
+check-frozen-lists:
+	@status=0; \
+	( $(call frozen_check,conv_tile,$(FROZEN_REMOVED_conv_tile),$(FROZEN_BUILD)/conv_tile.frozen.toml) ) || status=1; \
+	( $(call frozen_check,conv_cluster,$(FROZEN_REMOVED_conv_cluster),$(FROZEN_BUILD)/conv_cluster.frozen.toml) ) || status=1; \
+	exit $$status
+
+# The tile's report without its first filler: the check must fail, and the
+# committed line of that filler must be the one it names
+FROZEN_CASE := $(FROZEN_BUILD)/case
+check-frozen-lists-case:
+	@test -f $(FROZEN_REMOVED_conv_tile) || { echo "missing $(FROZEN_REMOVED_conv_tile): the case cannot run"; exit 1; }
+	@mkdir -p $(FROZEN_CASE)
+	@tail -n +2 $(FROZEN_REMOVED_conv_tile) > $(FROZEN_CASE)/eco_fill_removed.txt
+	@dropped=$$(head -1 $(FROZEN_REMOVED_conv_tile)); \
+	if ( $(call frozen_check,conv_tile,$(FROZEN_CASE)/eco_fill_removed.txt,$(FROZEN_CASE)/conv_tile.frozen.toml) ) > $(FROZEN_CASE)/check.log 2>&1; then \
+	  cat $(FROZEN_CASE)/check.log; echo "frozen case: the check passed a list without $$dropped"; exit 1; fi; \
+	cat $(FROZEN_CASE)/check.log; \
+	grep -qxF -- "-    \"$$dropped\"," $(FROZEN_CASE)/conv_tile.frozen.toml.diff \
+	  || { echo "frozen case: the check failed without naming $$dropped"; exit 1; }; \
+	echo "frozen case: the check failed the list without $$dropped, as it must"
