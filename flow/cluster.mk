@@ -145,20 +145,25 @@ views-cluster: $(addprefix $(CLUSTER_VIEWS_DIR)/conv_cluster.,ss.lib tt.lib ff.l
 views: views-tile gds-tile
 	$(MAKE) --no-print-directory views-cluster cluster-gds
 
-# Each view present and whole, and held to its level's netlist. The bad
-# case is a copy of the tile's views with four of them damaged, and the
-# check must fail exactly those four.
-VIEW_LEVELS := conv_tile $(TILE_VIEWS_DIR) $(TILE_GDS) conv_cluster $(CLUSTER_VIEWS_DIR) $(CLUSTER_FINAL)/conv_cluster.gds
+# Each view present and whole, and held to its level's netlist, on the
+# views of release 1.1. The cluster's ECO writes no hand-off views yet, so
+# only the tile is checked until CHECK_VIEW_LEVELS names conv_cluster too.
+# The bad case is a copy of the tile's views with four of them damaged, and
+# the check must fail exactly those four.
+CHECK_VIEWS_conv_tile ?= build/eco/conv_tile/views build/eco/conv_tile/final/conv_tile.gds
+CHECK_VIEWS_conv_cluster ?= build/eco/conv_cluster/views build/eco/conv_cluster/final/conv_cluster.gds
+CHECK_VIEW_LEVELS ?= conv_tile
 
 check-views: scripts/check_views.tcl
-	tclsh scripts/check_views.tcl $(VIEW_LEVELS)
+	$(if $(filter conv_cluster,$(CHECK_VIEW_LEVELS)),,@echo 'views: conv_cluster not checked, its ECO writes no hand-off views')
+	tclsh scripts/check_views.tcl $(foreach level,$(CHECK_VIEW_LEVELS),$(level) $(CHECK_VIEWS_$(level)))
 
 VIEWS_CASE := tests/cases/views_bad
 VIEWS_CASE_DIR := $(TILE_BUILD)/tests/views_bad
 
 check-views-case: scripts/check_views.tcl $(VIEWS_CASE)/generate.tcl $(VIEWS_CASE)/expected.txt
-	tclsh $(VIEWS_CASE)/generate.tcl $(TILE_VIEWS_DIR) $(VIEWS_CASE_DIR)
-	if tclsh scripts/check_views.tcl conv_tile $(VIEWS_CASE_DIR) $(TILE_GDS) > $(VIEWS_CASE_DIR)/check.log; then \
+	tclsh $(VIEWS_CASE)/generate.tcl $(word 1,$(CHECK_VIEWS_conv_tile)) $(VIEWS_CASE_DIR)
+	if tclsh scripts/check_views.tcl conv_tile $(VIEWS_CASE_DIR) $(word 2,$(CHECK_VIEWS_conv_tile)) > $(VIEWS_CASE_DIR)/check.log; then \
 	  cat $(VIEWS_CASE_DIR)/check.log; echo 'views case: the check passed damaged views'; exit 1; fi
 	grep FAIL $(VIEWS_CASE_DIR)/check.log
 	sed -n 's/^views: FAIL \([^:]*\):.*/\1/p' $(VIEWS_CASE_DIR)/check.log | sort -u | diff $(VIEWS_CASE)/expected.txt -
