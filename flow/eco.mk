@@ -155,21 +155,30 @@ eco-cluster: $(ECO_CLUSTER)/final/conv_cluster.gds
 eco: eco-tile eco-tile-views eco-cluster
 
 # The [frozen] exceptions that each ECO stage leaves: the fillers that it
-# took out and, at the tile, the new flops of flow/conv_tile/eco.changes.
-# frozen-lists writes them into signoff/ for commit, and check-frozen-lists
-# holds the committed files to what the ECO stages wrote this time.
+# took out, and the flops that it added to the clock tree, found against the
+# start layout of the sign-off configuration. The stage renames every new
+# cell (eco_N), so the tile's new flop of flow/conv_tile/eco.changes is
+# listed under its name in the final layout, and its count is held to the
+# changes file. frozen-lists writes the lists into signoff/ for commit, and
+# check-frozen-lists holds the committed files to what the stages wrote.
 FROZEN_BUILD := build/frozen
 FROZEN_REMOVED_conv_tile := build/eco/conv_tile/reports/eco_fill_removed.txt
 FROZEN_REMOVED_conv_cluster := build/eco/conv_cluster/reports/eco_fill_removed.txt
+FROZEN_START_conv_tile := build/release_1_0/build/conv_tile/final/conv_tile.def
+FROZEN_START_conv_cluster := build/base/conv_cluster/final/conv_cluster.def
+FROZEN_FINAL_conv_tile := build/eco/conv_tile/final/conv_tile.def
+FROZEN_FINAL_conv_cluster := build/eco/conv_cluster/final/conv_cluster.def
 FROZEN_CHANGES_conv_tile := flow/conv_tile/eco.changes
 FROZEN_CHANGES_conv_cluster :=
 FROZEN_REASON_conv_tile := The ECO took out these fillers to place its new logic and spare sets, and the new flop of QUANT bit 21 joins the clock tree.
 FROZEN_REASON_conv_cluster := The ECO took out these fillers to place its spare sets.
 
 # $(call frozen_list,LEVEL,REMOVED,OUT)
-frozen_list = { test -f $(2) || { echo "missing $(2): the ECO stage of $(1) has not run"; exit 1; }; } && \
+frozen_list = for file in $(2) $(FROZEN_START_$(1)) $(FROZEN_FINAL_$(1)); do \
+	  test -f $$file || { echo "missing $$file: the list of $(1) cannot be made"; exit 1; }; done && \
 	mkdir -p $(dir $(3)) && \
-	tclsh scripts/frozen_list.tcl $(3) flow/$(1)/eco.tcl '$(FROZEN_REASON_$(1))' $(2) $(FROZEN_CHANGES_$(1))
+	tclsh scripts/frozen_list.tcl $(3) flow/$(1)/eco.tcl '$(FROZEN_REASON_$(1))' $(2) \
+	  $(FROZEN_START_$(1)) $(FROZEN_FINAL_$(1)) $(FROZEN_CHANGES_$(1))
 
 # $(call frozen_check,LEVEL,REMOVED,OUT): fails if the committed list differs
 frozen_check = $(call frozen_list,$(1),$(2),$(3)) && \
