@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# Sign-off from a clean checkout: both levels to GDS, the sign-off command on
-# each, then the project's own checks. Every step runs; the summary counts
-# them, and any failure is the next work.
+# Sign-off of release 1.1 from a clean checkout: release 1.0 rebuilt and
+# held to its hashes, the cluster base, both netlists, the ECO of each level,
+# the sign-off command on each, then the project's own checks. Every step
+# runs; the summary counts them, and any failure is the next work.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -26,22 +27,31 @@ step() {
     fi
 }
 
-# Tile: layout to GDS and views
-step tile-layout make gds-tile views-tile image-tile
+# Release 1.0 byte for byte, and the cluster laid out again on it with the
+# grid fix
+step release-1.0 make check-release-1.0
+step cluster-base make base-cluster
 
-# The tile's sign-off runs beside the cluster's layout, which needs only the
-# tile's views
+# The changed RTL synthesized afresh: the ECO's target and the netlists
+# that sign-off proves equal
+step tile-synthesis make synth-tile
+step cluster-synthesis make synth-cluster
+
+# The ECO of each level. The tile's sign-off runs beside the cluster's ECO,
+# which needs only the tile's views.
+step tile-eco make eco-tile eco-tile-views
 step tile-signoff signoff run signoff/conv_tile.toml -j 6 &
-step cluster-layout make cluster-gds cluster-image
+step cluster-eco make eco-cluster
 wait
 
 # The cluster's sign-off beside the own checks that need no sign-off report
 step cluster-signoff signoff run signoff/conv_cluster.toml -j 8 &
+step frozen-lists make check-frozen-lists check-frozen-lists-case
 step scan-tile make scan-sim-tile scan-sim-tile-broken
 step scan-cluster make scan-sim-cluster scan-sim-cluster-broken
 step xcheck make -k xcheck xcheck-forced
 step bist-netlist make bist-netlist bist-netlist-faulty
-step views make views check-views check-views-case
+step views make check-views check-views-case
 wait
 
 # Checks on the sign-off reports
