@@ -5,8 +5,11 @@ include rtl/sources.mk
 include tools/sim.mk
 
 VERIFY_BUILD := build/tests
-TILE_NETLIST := build/conv_tile/final/conv_tile.v
-TILE_CHAINS := build/conv_tile/scan_chains.txt
+
+# Release 1.1: the tile as the ECO stage left it, with the chain file that
+# it wrote for the new flop
+TILE_NETLIST ?= build/eco/conv_tile/final/conv_tile.v
+TILE_CHAINS ?= build/eco/conv_tile/scan_chains.txt
 
 # Cell models
 # Functional models from the kit's typical Liberty of all three Vt flavours.
@@ -42,10 +45,10 @@ cell-models: $(CELL_MODELS)
 NETLIST_MODELS := $(CELL_MODELS) $(GATE_MODEL) $(SRAM_MODELS)
 FAULTY_SRAM_MODELS := tb/models/faulty/fakeram7_256x32.v $(filter-out tb/models/fakeram7_256x32.v,$(SRAM_MODELS))
 
-# The cluster around eight copies of the tile netlist, until the cluster's
-# own netlist exists
-CLUSTER_NETLIST := build/conv_cluster/final/conv_cluster.v
-CLUSTER_CHAINS := build/conv_cluster/scan_chains.txt
+# The cluster ECO around eight copies of the tile netlist. The ECO adds no
+# scan flop to the top, so the chains stay those of the cluster base.
+CLUSTER_NETLIST ?= build/eco/conv_cluster/final/conv_cluster.v
+CLUSTER_CHAINS ?= build/base/conv_cluster/scan_chains.txt
 CLUSTER_TOP_SOURCES := $(COMMON_RTL) $(sort $(wildcard rtl/cluster/*.v))
 
 # $(call need_file,FILE): a check without its input fails
