@@ -162,12 +162,12 @@ eco: eco-tile eco-tile-views eco-cluster
 # changes file. frozen-lists writes the lists into signoff/ for commit, and
 # check-frozen-lists holds the committed files to what the stages wrote.
 FROZEN_BUILD := build/frozen
-FROZEN_REMOVED_conv_tile := build/eco/conv_tile/reports/eco_fill_removed.txt
-FROZEN_REMOVED_conv_cluster := build/eco/conv_cluster/reports/eco_fill_removed.txt
-FROZEN_START_conv_tile := build/release_1_0/build/conv_tile/final/conv_tile.def
-FROZEN_START_conv_cluster := build/base/conv_cluster/final/conv_cluster.def
-FROZEN_FINAL_conv_tile := build/eco/conv_tile/final/conv_tile.def
-FROZEN_FINAL_conv_cluster := build/eco/conv_cluster/final/conv_cluster.def
+FROZEN_REMOVED_conv_tile := $(ECO_TILE)/reports/eco_fill_removed.txt
+FROZEN_REMOVED_conv_cluster := $(ECO_CLUSTER)/reports/eco_fill_removed.txt
+FROZEN_START_conv_tile := $(RELEASE_TILE)/final/conv_tile.def
+FROZEN_START_conv_cluster := $(BASE_CLUSTER)/final/conv_cluster.def
+FROZEN_FINAL_conv_tile := $(ECO_TILE)/final/conv_tile.def
+FROZEN_FINAL_conv_cluster := $(ECO_CLUSTER)/final/conv_cluster.def
 FROZEN_CHANGES_conv_tile := flow/conv_tile/eco.changes
 FROZEN_CHANGES_conv_cluster :=
 FROZEN_REASON_conv_tile := The ECO took out these fillers to place its new logic and spare sets, and the new flop of QUANT bit 21 joins the clock tree.
@@ -180,11 +180,11 @@ frozen_list = for file in $(2) $(FROZEN_START_$(1)) $(FROZEN_FINAL_$(1)); do \
 	tclsh scripts/frozen_list.tcl $(3) flow/$(1)/eco.tcl '$(FROZEN_REASON_$(1))' $(2) \
 	  $(FROZEN_START_$(1)) $(FROZEN_FINAL_$(1)) $(FROZEN_CHANGES_$(1))
 
-# $(call frozen_check,LEVEL,REMOVED,OUT): fails if the committed list differs
+# $(call frozen_check,LEVEL,REMOVED,OUT,COMMITTED): fails if COMMITTED differs
 frozen_check = $(call frozen_list,$(1),$(2),$(3)) && \
-	{ diff -u signoff/$(1).frozen.toml $(3) > $(3).diff \
-	  || { head -20 $(3).diff; echo "frozen lists: FAIL signoff/$(1).frozen.toml differs from what the ECO stage wrote; make frozen-lists and commit"; exit 1; }; } && \
-	echo "frozen lists: PASS signoff/$(1).frozen.toml"
+	{ diff -u $(4) $(3) > $(3).diff \
+	  || { head -20 $(3).diff; echo "frozen lists: FAIL $(4) differs from what the ECO stage wrote; make frozen-lists and commit"; exit 1; }; } && \
+	echo "frozen lists: PASS $(4)"
 
 .PHONY: frozen-lists check-frozen-lists check-frozen-lists-case
 frozen-lists:
@@ -193,19 +193,22 @@ frozen-lists:
 
 check-frozen-lists:
 	@status=0; \
-	( $(call frozen_check,conv_tile,$(FROZEN_REMOVED_conv_tile),$(FROZEN_BUILD)/conv_tile.frozen.toml) ) || status=1; \
-	( $(call frozen_check,conv_cluster,$(FROZEN_REMOVED_conv_cluster),$(FROZEN_BUILD)/conv_cluster.frozen.toml) ) || status=1; \
+	( $(call frozen_check,conv_tile,$(FROZEN_REMOVED_conv_tile),$(FROZEN_BUILD)/conv_tile.frozen.toml,signoff/conv_tile.frozen.toml) ) || status=1; \
+	( $(call frozen_check,conv_cluster,$(FROZEN_REMOVED_conv_cluster),$(FROZEN_BUILD)/conv_cluster.frozen.toml,signoff/conv_cluster.frozen.toml) ) || status=1; \
 	exit $$status
 
-# The tile's report without its first filler: the check must fail, and the
-# committed line of that filler must be the one it names
+# The tile's list as its stage wrote it stands for the committed one, and the
+# stage's report less its first filler for a later run: the check must fail
+# and name that filler
 FROZEN_CASE := $(FROZEN_BUILD)/case
 check-frozen-lists-case:
 	@test -f $(FROZEN_REMOVED_conv_tile) || { echo "missing $(FROZEN_REMOVED_conv_tile): the case cannot run"; exit 1; }
 	@mkdir -p $(FROZEN_CASE)
+	@$(call frozen_list,conv_tile,$(FROZEN_REMOVED_conv_tile),$(FROZEN_CASE)/committed.toml)
 	@tail -n +2 $(FROZEN_REMOVED_conv_tile) > $(FROZEN_CASE)/eco_fill_removed.txt
 	@dropped=$$(head -1 $(FROZEN_REMOVED_conv_tile)); \
-	if ( $(call frozen_check,conv_tile,$(FROZEN_CASE)/eco_fill_removed.txt,$(FROZEN_CASE)/conv_tile.frozen.toml) ) > $(FROZEN_CASE)/check.log 2>&1; then \
+	if ( $(call frozen_check,conv_tile,$(FROZEN_CASE)/eco_fill_removed.txt,$(FROZEN_CASE)/conv_tile.frozen.toml,$(FROZEN_CASE)/committed.toml) ) \
+	  > $(FROZEN_CASE)/check.log 2>&1; then \
 	  cat $(FROZEN_CASE)/check.log; echo "frozen case: the check passed a list without $$dropped"; exit 1; fi; \
 	cat $(FROZEN_CASE)/check.log; \
 	grep -qxF -- "-    \"$$dropped\"," $(FROZEN_CASE)/conv_tile.frozen.toml.diff \
