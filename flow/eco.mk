@@ -154,63 +154,60 @@ $(ECO_CLUSTER)/final/conv_cluster.gds: $(ECO_CLUSTER)/final/conv_cluster.def $(E
 eco-cluster: $(ECO_CLUSTER)/final/conv_cluster.gds
 eco: eco-tile eco-tile-views eco-cluster
 
-# The [frozen] exceptions that each ECO stage leaves: the fillers that it
-# took out, and the flops that it added to the clock tree, found against the
-# start layout of the sign-off configuration. The stage renames every new
-# cell (eco_N), so the tile's new flop of flow/conv_tile/eco.changes is
-# listed under its name in the final layout, and its count is held to the
-# changes file. frozen-lists writes the lists into signoff/ for commit, and
-# check-frozen-lists holds the committed files to what the stages wrote.
+# The [frozen] exceptions that each ECO stage leaves: the flops and clock
+# gates of its final layout that the start layout of the sign-off
+# configuration lacks, with the spare sets' flops as spare_*. The check
+# counts no removed fill, so the fill that made room needs no entry. At the
+# tile the new flops must be those of flow/conv_tile/eco.changes.
+# frozen-lists writes the lists into signoff/ for commit, and
+# check-frozen-lists holds the committed files to the layouts.
 FROZEN_BUILD := build/frozen
-FROZEN_REMOVED_conv_tile := $(ECO_TILE)/reports/eco_fill_removed.txt
-FROZEN_REMOVED_conv_cluster := $(ECO_CLUSTER)/reports/eco_fill_removed.txt
 FROZEN_START_conv_tile := $(RELEASE_TILE)/final/conv_tile.def
 FROZEN_START_conv_cluster := $(BASE_CLUSTER)/final/conv_cluster.def
 FROZEN_FINAL_conv_tile := $(ECO_TILE)/final/conv_tile.def
 FROZEN_FINAL_conv_cluster := $(ECO_CLUSTER)/final/conv_cluster.def
 FROZEN_CHANGES_conv_tile := flow/conv_tile/eco.changes
 FROZEN_CHANGES_conv_cluster :=
-FROZEN_REASON_conv_tile := The ECO took out these fillers to place its new logic and spare sets, and the new flop of QUANT bit 21 joins the clock tree.
-FROZEN_REASON_conv_cluster := The ECO took out these fillers to place its spare sets.
+FROZEN_REASON_conv_tile := QUANT bit 21 (round_even) is the one new register of release 1.1, hung on the QUANT clock gate's leaf, which drives no port register; the spare sets' flops (spare_N_3) are new flops with their clock tied low, on no clock tree
+FROZEN_REASON_conv_cluster := the spare sets' flops (spare_N_3) are new flops with their clock tied low, on no clock tree; the cluster's ECO adds spare cells alone
 
-# $(call frozen_list,LEVEL,REMOVED,OUT)
-frozen_list = for file in $(2) $(FROZEN_START_$(1)) $(FROZEN_FINAL_$(1)); do \
+# $(call frozen_list,LEVEL,START,OUT)
+frozen_list = for file in $(2) $(FROZEN_FINAL_$(1)); do \
 	  test -f $$file || { echo "missing $$file: the list of $(1) cannot be made"; exit 1; }; done && \
 	mkdir -p $(dir $(3)) && \
-	tclsh scripts/frozen_list.tcl $(3) flow/$(1)/eco.tcl '$(FROZEN_REASON_$(1))' $(2) \
-	  $(FROZEN_START_$(1)) $(FROZEN_FINAL_$(1)) $(FROZEN_CHANGES_$(1))
+	tclsh scripts/frozen_list.tcl $(3) flow/$(1)/eco.tcl "$(FROZEN_REASON_$(1))" $(2) $(FROZEN_FINAL_$(1)) $(FROZEN_CHANGES_$(1))
 
-# $(call frozen_check,LEVEL,REMOVED,OUT,COMMITTED): fails if COMMITTED differs
+# $(call frozen_check,LEVEL,START,OUT,COMMITTED): fails if COMMITTED differs
 frozen_check = $(call frozen_list,$(1),$(2),$(3)) && \
 	{ diff -u $(4) $(3) > $(3).diff \
-	  || { head -20 $(3).diff; echo "frozen lists: FAIL $(4) differs from what the ECO stage wrote; make frozen-lists and commit"; exit 1; }; } && \
+	  || { cat $(3).diff; echo "frozen lists: FAIL $(4) differs from the ECO layout's; make frozen-lists and commit"; exit 1; }; } && \
 	echo "frozen lists: PASS $(4)"
 
 .PHONY: frozen-lists check-frozen-lists check-frozen-lists-case
 frozen-lists:
-	@$(call frozen_list,conv_tile,$(FROZEN_REMOVED_conv_tile),signoff/conv_tile.frozen.toml)
-	@$(call frozen_list,conv_cluster,$(FROZEN_REMOVED_conv_cluster),signoff/conv_cluster.frozen.toml)
+	@$(call frozen_list,conv_tile,$(FROZEN_START_conv_tile),signoff/conv_tile.frozen.toml)
+	@$(call frozen_list,conv_cluster,$(FROZEN_START_conv_cluster),signoff/conv_cluster.frozen.toml)
 
 check-frozen-lists:
 	@status=0; \
-	( $(call frozen_check,conv_tile,$(FROZEN_REMOVED_conv_tile),$(FROZEN_BUILD)/conv_tile.frozen.toml,signoff/conv_tile.frozen.toml) ) || status=1; \
-	( $(call frozen_check,conv_cluster,$(FROZEN_REMOVED_conv_cluster),$(FROZEN_BUILD)/conv_cluster.frozen.toml,signoff/conv_cluster.frozen.toml) ) || status=1; \
+	( $(call frozen_check,conv_tile,$(FROZEN_START_conv_tile),$(FROZEN_BUILD)/conv_tile.frozen.toml,signoff/conv_tile.frozen.toml) ) || status=1; \
+	( $(call frozen_check,conv_cluster,$(FROZEN_START_conv_cluster),$(FROZEN_BUILD)/conv_cluster.frozen.toml,signoff/conv_cluster.frozen.toml) ) || status=1; \
 	exit $$status
 
-# The tile's list as its stage wrote it stands for the committed one, and the
-# stage's report less its first filler for a later run: the check must fail
-# and name that filler
+# The cluster base less its first flop, which the ECO layout then seems to
+# add: against the list of the true base, the check must fail and name it
 FROZEN_CASE := $(FROZEN_BUILD)/case
 check-frozen-lists-case:
-	@test -f $(FROZEN_REMOVED_conv_tile) || { echo "missing $(FROZEN_REMOVED_conv_tile): the case cannot run"; exit 1; }
+	@test -f $(FROZEN_START_conv_cluster) || { echo "missing $(FROZEN_START_conv_cluster): the case cannot run"; exit 1; }
 	@mkdir -p $(FROZEN_CASE)
-	@$(call frozen_list,conv_tile,$(FROZEN_REMOVED_conv_tile),$(FROZEN_CASE)/committed.toml)
-	@tail -n +2 $(FROZEN_REMOVED_conv_tile) > $(FROZEN_CASE)/eco_fill_removed.txt
-	@dropped=$$(head -1 $(FROZEN_REMOVED_conv_tile)); \
-	if ( $(call frozen_check,conv_tile,$(FROZEN_CASE)/eco_fill_removed.txt,$(FROZEN_CASE)/conv_tile.frozen.toml,$(FROZEN_CASE)/committed.toml) ) \
+	@$(call frozen_list,conv_cluster,$(FROZEN_START_conv_cluster),$(FROZEN_CASE)/committed.toml)
+	@awk '/^COMPONENTS/ { inside = 1 } inside && !dropped && /^ *- [^ ]+ (DFF|SDF)/ { dropped = 1; print $$2 > "$(FROZEN_CASE)/dropped.txt"; next } { print }' \
+	  $(FROZEN_START_conv_cluster) > $(FROZEN_CASE)/start.def
+	@dropped=$$(sed 's/\\\(.\)/\1/g' $(FROZEN_CASE)/dropped.txt); \
+	if ( $(call frozen_check,conv_cluster,$(FROZEN_CASE)/start.def,$(FROZEN_CASE)/conv_cluster.frozen.toml,$(FROZEN_CASE)/committed.toml) ) \
 	  > $(FROZEN_CASE)/check.log 2>&1; then \
-	  cat $(FROZEN_CASE)/check.log; echo "frozen case: the check passed a list without $$dropped"; exit 1; fi; \
+	  cat $(FROZEN_CASE)/check.log; echo "frozen case: the check passed a layout that adds $$dropped"; exit 1; fi; \
 	cat $(FROZEN_CASE)/check.log; \
-	grep -qxF -- "-    \"$$dropped\"," $(FROZEN_CASE)/conv_tile.frozen.toml.diff \
+	grep -qF -- "+except = [\"$$dropped\", " $(FROZEN_CASE)/conv_cluster.frozen.toml.diff \
 	  || { echo "frozen case: the check failed without naming $$dropped"; exit 1; }; \
-	echo "frozen case: the check failed the list without $$dropped, as it must"
+	echo "frozen case: the check failed the layout that adds $$dropped, as it must"
