@@ -68,3 +68,47 @@ The tile's outline, with the routed cell area, at 52% over the L:
      - 14,295 um², 51.9% of the L
    * - die_area_um2
      - 30,369.7 (sign-off figure of tile-signoff-3)
+
+Change after the freeze: rounding mode (release 1.1)
+----------------------------------------------------
+
+The tile's RTL changed after the freeze for the first time at 416d653,
+because the specification changed for release 1.1. ``QUANT`` gains bit 21,
+``ROUND_EVEN``. At 0, its reset value, a tie in the requantization rounds
+up as before, and at 1 it rounds to the even kept value. The interface
+document (*Rukbat-CT cluster interface*) gives the field in the register map
+under *Registers of a tile* and the rule with worked ties under
+*Convolution*. The specification (*Rukbat-CT convolution cluster*) says how
+the output stage builds it under *Psum store and output stage*. A write of
+``QUANT`` during a job is still refused, so a job keeps the mode it started
+with.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Change
+   * - ``rtl/tile/tile_regs.v``
+     - ``quant`` grows to 22 bits, bit 21 is written and read back over the
+       ring and leaves as ``cfg_round_even``
+   * - ``rtl/tile/out_stage.v``
+     - the first dropped bit rounds up in half-up mode, and in half-to-even
+       mode only when a lower dropped bit is set or the kept value is odd
+   * - ``rtl/tile/tile_output.v``
+     - passes ``cfg_round_even`` to the output stage
+   * - ``rtl/tile/conv_tile.v``
+     - wires ``cfg_round_even`` from the registers to the output side
+
+The top's RTL does not change. The reference model took the mode in
+36ba7d1, and the bench's rounding test (8154779 and the bench commits after
+it) runs every ``SHIFT`` in both modes, with ties of even and odd kept
+values, the saturation ties at 126 and 127 and a refused write of
+``ROUND_EVEN`` during a job. Both simulators draw the same 388 even and 325
+odd ties (276bfb6).
+
+The change reaches the layout by ECO, not by a new layout. Release 1.0's
+routed tile is rebuilt from d611fd9, and ``flow/conv_tile/eco.tcl`` patches
+the netlist synthesized from the changed RTL into it. Pins, outline and
+clock tree stay as released, and the new register is the one flop that the
+tile gains outside the spare sets. The ECO document (*ECO stages*) gives
+the stages in full.
