@@ -1,22 +1,23 @@
 ECO stages
 ==========
 
-Release 1.1 is made by ECO on the routed databases of release 1.0, not by a
-new layout. The tile takes the rounding mode (``QUANT`` bit 21) from the
-changed RTL, its SRAM pads are cut to a height that rule M4.W.3 allows,
-and it gains spare sets. The cluster gains spare sets alone and takes the tile's new views,
-whose abstract must equal release 1.0's, since the cluster routes over the
-tile's M6 as it stands. At both levels every start cell keeps its name,
-master and place, the clock nets and every wire on M6 (at the cluster M6
-and M7) stay as they were, and new cells take the place of fill. Each
-level's sign-off configuration then judges the ECO layout against its
-start with a frozen check: pins, pin order, outline, placement and clock
-tree must be kept.
+Release 1.1 is made by ECO, not by a new layout. The tile stage works on
+release 1.0's routed tile. It takes the rounding mode (``QUANT`` bit 21)
+from the changed RTL, cuts the SRAM pads to a height that rule M4.W.3
+allows and adds spare sets. The cluster stage works on the cluster base,
+which is release 1.0's cluster laid out again with a grid fix. It adds
+spare sets alone and takes the tile's new views, whose abstract must equal
+release 1.0's, since the base routes over the tile's M6 as it stands. At
+both levels every start cell keeps its name, master and place, the clock
+nets and every wire on M6 (at the cluster M6 and M7) stay as they were,
+and new cells take the place of fill. Each level's sign-off configuration
+then judges the ECO layout against its start with a frozen check, which
+keeps pins, pin order, outline, placement and clock tree.
 
 Build folders
 -------------
 
-The stages hash their inputs. If the ECO wrote into the flow's own folders,
+The flow's stages hash their inputs. If the ECO wrote into the flow's own folders,
 release 1.0's views would go, and the cluster's stages, which hash the
 tile's views, would lay the cluster out again (review R17). The work is
 therefore split over three folders.
@@ -81,17 +82,17 @@ The tile stage starts from release 1.0's routed tile in
 
 1. **Target netlist.** ``flow/conv_tile/eco_target.tcl`` traces the
    released chains from the scan inputs of the base, through buffers and
-   inverter pairs. It reads the new netlist, swaps its flops to scan flops,
-   gives each flop its released master and stitches the chains in the
-   released order, with QUANT bit 21 right behind bit 20 in the tile's
-   chain 2 (review R19). Only the function then differs from the release.
+   inverter pairs. It reads the netlist synthesized from the changed RTL,
+   swaps its flops to scan flops, gives each flop its released master and
+   stitches the chains in the released order, with QUANT bit 21 right
+   behind bit 20 in the tile's chain 2 (review R19). Only the function then differs from the release.
    The stage writes the target netlist and the new chain file
    (``scan_chains.txt``).
 
-2. **Netlist update.** The layout tool's netlist update patches the routed tile
-   until its registers, macros and ports take the signals of the target. It
-   drops the wires of every net that it changes, so we take every wire off
-   before it and put each back on its net afterwards. Only nets that took
+2. **Netlist update.** The layout tool's netlist update patches the routed
+   tile until its registers, macros and ports take the signals of the
+   target. It drops the wires of every net that it changes, so we take
+   every wire off before it and put each back on its net afterwards. Only nets that took
    new pins then need the router. New cells keep the names of the target,
    new registers among them. A new cell that would take a start cell's
    name is named ``eco_N`` instead.
@@ -99,9 +100,9 @@ The tile stage starts from release 1.0's routed tile in
 3. **Dead logic kept in place.** Start cells that the update removed come
    back under their names at their places, on the nets that fed them, with
    the output left open where the net lives on with another driver. Nets
-   that the update dropped with them come back too, with their wire. So
-   no start cell goes, no net loses a pin, and the frozen check finds
-   nothing removed.
+   that the update dropped with them come back under their names, with
+   their old wire where it can be put back. So no start cell goes, no net
+   loses a pin, and the frozen check finds nothing removed.
 
 4. **Moved inputs put back.** Where the update cannot prove a net equal, as
    on a multiplier's inner nets, it builds the signal again from other
@@ -127,7 +128,7 @@ The tile stage starts from release 1.0's routed tile in
 
 7. **Placement in the fill.** The routed tile has no free sites
    (review R15). All fill is taken out, every other cell is locked, and the
-   new cells are legalized. Every filler that the new cells leave free goes
+   legaliser places the new cells. Every filler that the new cells leave free goes
    back under its own name and place, fill of the start before fill of
    earlier ECO rounds, and only where no cell stands. The gaps beside new
    cells get fill of their own. Blockages keep new cells out of two kinds
@@ -242,7 +243,7 @@ Tried and dropped
    * - Threshold swaps of start cells in the repair
      - They left shorts at the swapped cells' pins.
    * - Copies of weak start gates in the repair
-     - 3,172 router markers beside the copies.
+     - They left 3,172 markers beside the copies.
    * - An obstruction of M6 over the whole die
      - FIXME-REASON(the whole-die M6 obstruction: what it gave and why it
        was dropped)
