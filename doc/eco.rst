@@ -277,6 +277,15 @@ the base, which must be built first.
      - all three ECO targets above
    * - ``make check-abstract-bad``
      - the abstract comparison on a moved M6 shape, which must fail
+   * - ``make frozen-lists``
+     - writes each level's ``[frozen]`` exceptions from its ECO layout
+       (the new flops and the spare sets) into ``signoff/`` for commit
+   * - ``make check-frozen-lists``
+     - fails if a committed list differs from the ECO layout's
+   * - ``make signoff``
+     - release 1.0, the base, synthesis of both levels and both ECO
+       stages in order, then the sign-off command at each level and the
+       project's own checks, the frozen lists' check among them
 
 The footprints of both levels and the figures of their runs are in the
 README.
