@@ -96,3 +96,13 @@ tile-release-1,77569e1,conv_tile,sign-off --release,34.7,,5.9,0,0,41019,7119,sig
 handoff-views-2,6046779,conv_cluster,views,,,,,,,,make views at four threads in 2 min: the cluster's abstract rewritten solid on M1 to M8 and V1 to V8 less 633 pin windows with VDD and VSS pins on their M9 straps (17.3 MB to 0.15 MB); the tile's views byte-identical; check-views 18 of 18
 busy-check-1,f130c49,conv_cluster,bench,,,,,,,,busy check bound into every RTL tile (psum_busy implies engine_busy or stage_busy or result_busy) behind survivor 21: bench and four-state bench 10 of 10 pass with it; signoff --only lock design bench passes; 9545 edges held by the engine alone; at least 22 busy edges of the output side before each engine fall; tile 5 forced idle fails on 4 edges; see mutant_survivor_busy.rst
 release-1.0,d611fd9,both,make signoff,30.9,,3.4,0,0,45728,8883,make signoff from a clean checkout of the release commit in 87 min 2 s: 12 of 12 steps pass; SIGNOFF PASS conv_tile (29 checks); SIGNOFF OPEN conv_cluster (27 pass; open only the three tool: rows placement macros drc); both final DEFs byte-identical to tile-signoff-6 and cluster-route-11; views and the solid cluster abstract built and checked; flat timing setup 17.1 ps hold 8.3 ps; IR sum 2.099% / 2.186% at 1.25x; see release_1_0.rst
+ir-ss-1,416d653,conv_tile,sign-off power and ir,,,,,,,,release 1.0's tile with the power at SS TT FF: VDD 0.814% at SS (over the 0.8% share) at weight bank 1's centre; TT 0.659%; FF 0.584%; see ir_slow_corner.rst
+ir-ss-2,416d653,conv_cluster,sign-off power and ir,,,,,,,,release 1.0's cluster at SS with the tile's TT power: VDD 1.255% VSS 1.247%
+base-cluster-1,ec3ccfe,conv_cluster,route,20.9,0.0,8.3,0,0,45245,8817,release 1.0's netlist and tile views laid out again with an M7 pair over each column's weight bank 1; 5198 hold cells; tile landings 34 more a rail
+base-tile-signoff-2,ec3ccfe,conv_tile,sign-off,34.7,,5.9,0,0,,7119,release 1.0's tile with the base grid's landings and IR at SS: SIGNOFF PASS 28; IR 0.616% / 0.574%; figures recorded on the base branch
+base-cluster-signoff-1,ec3ccfe,conv_cluster,sign-off,36.5,,0.3,0,11182,45245,8817,the cluster base at SS: SIGNOFF OPEN 26 passed; open placement macros drc (M4.W.3 11182 markers on release 1.0's SRAM pads); IR 1.151% / 1.378%; 675.99 mW
+release-1.0-rebuild,40d9e34,both,make release-1.0,,,,,,,,release 1.0 rebuilt from its commit in build/release_1_0 in 11 min 20 s; both final DEFs byte-identical to release-1.0 (make check-release-1.0)
+tile-eco-11,e6fbc87,conv_tile,eco,15.7,0.0,8.3,0,0,41575,7187,make eco-tile eco-tile-views in 3 min: 556 cells added (108 of the functional patch 7 taps 441 spare and tie cells and repair buffers) 604 fillers removed 728 nets routed; M6 unchanged; abstract pins and routing layers identical to release 1.0
+cluster-eco-11,789f2fa,conv_cluster,eco,22.0,0.0,8.3,0,0,45974,8860,make eco-cluster in 3 min 25 s: 729 spare and tie cells in 81 sets 677 fillers removed 465 nets routed; M6 and M7 unchanged
+tile-signoff-11,e6fbc87,conv_tile,sign-off,35.2,,6.0,0,0,41575,7187,SIGNOFF PASS conv_tile 29 passed with frozen (556 added 0 removed resized moved 603 nets rerouted); IR at SS 0.617% / 0.574%; 82.12 mW; recorded
+targets-11,0ef7d66,both,make targets,15.7,,8.3,,,,,flat timing pass setup 15.7 ps hold 8.3 ps; R11 FAIL 37.8 ps at SS (u_tile6) 23.3 ps at FF; utilization 52.0% routed (51.8% without spares); SLVT tile 10.2% top 0.7%; channels 4.32 um and 11.784 um
