@@ -241,12 +241,17 @@ Tried and dropped
    * - Timing repair on placement estimates, before the route
      - It left the new logic 30 ps short.
    * - Threshold swaps of start cells in the repair
-     - They left shorts at the swapped cells' pins.
+     - The route after them left markers beside one start cell that the
+       check rounds could not clear; the cause was later found in changed
+       fill beside cells on M6 nets, which the 12-site margin now keeps
+       away, but the swaps stayed out.
    * - Copies of weak start gates in the repair
      - They left 3,172 markers beside the copies.
-   * - An obstruction of M6 over the whole die
-     - FIXME-REASON(the whole-die M6 obstruction: what it gave and why it
-       was dropped)
+   * - Holding nets by dont_touch, or the router's own incremental mode
+     - The router moved 116 untouched nets to make way for the new ones.
+   * - Layer ranges on the routed nets alone, without taps
+     - Nets with M6 wire that took new loads had their M6 wire routed
+       again (38 nets in one trial).
 
 Running
 -------

@@ -1,6 +1,6 @@
 # conv_tile ECO on the released routed tile: the functional patch, dead
 # logic kept in place, new cells in the fill, and a route of the touched
-# nets on M1 to M5 with every other wire held
+# nets on M2 to M5 with every other wire held
 
 set tile_corners {SS FF}
 set ::clock_tree_built 1
@@ -116,8 +116,8 @@ eco_clean $pins_before $m6_before $tapped $build/reports/eco_route_check.rpt
 # changes are placed again and their nets routed. A repair on placement
 # estimates before the route left the new logic 30 ps short; threshold swaps
 # of start cells and copies of weak start gates were tried as well and are
-# left out (shorts at the swapped cells' pins, 3,172 markers beside the
-# copies).
+# left out (markers that the check rounds could not clear, 3,172 markers
+# beside the copies).
 set upper_nets [lmap name [dict keys $m6_before] {$block findNet $name}]
 set before_repair [eco_snapshot]
 set pins_repair [eco_net_pins]
