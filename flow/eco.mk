@@ -211,3 +211,14 @@ check-frozen-lists-case:
 	grep -qF -- "+except = [\"$$dropped\", " $(FROZEN_CASE)/conv_cluster.frozen.toml.diff \
 	  || { echo "frozen case: the check failed without naming $$dropped"; exit 1; }; \
 	echo "frozen case: the check failed the layout that adds $$dropped, as it must"
+
+# Layout pictures of release 1.1 for the documents
+.PHONY: eco-images
+eco-images: $(ECO_TILE)/final/conv_tile.def $(ECO_CLUSTER)/final/conv_cluster.def scripts/layout_image.tcl flow/conv_cluster/image.tcl
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen DEF=$(ECO_TILE)/final/conv_tile.def IMAGE=doc/images/conv_tile.png \
+	  openroad -no_splash -threads 4 -exit scripts/layout_image.tcl > $(ECO_TILE)/logs/image.log 2>&1 \
+	  || { tail -20 $(ECO_TILE)/logs/image.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen DEF=$(ECO_CLUSTER)/final/conv_cluster.def IMAGE=doc/images/conv_cluster.png \
+	  openroad -no_splash -threads 4 -exit flow/conv_cluster/image.tcl > $(ECO_CLUSTER)/image.log 2>&1 \
+	  || { tail -20 $(ECO_CLUSTER)/image.log; exit 1; }
