@@ -295,14 +295,20 @@ stand a multiple of 100 um apart in x and of 50 um in y.
 Below M9 the grid has M8 straps 1.6 um wide across the cluster, a VDD and
 VSS pair every 5.4 um, and M7 pairs of 0.544 um every 5.4 um, which land on
 the tiles' M6 supply pins and on the top's M6 straps. The M7 pairs keep out
-of the 40 um spine band, except one pair on the spine's centre line. M6 and
+of the 40 um spine band, except one pair on the spine's centre line and
+one pair over each column's weight bank 1, 8.36 um into the tiles. M6 and
 M5 straps at 5.4 um and M1 and M2 rails feed the top's rows. The cluster
 floorplan document (*Power grid*) derives these sizes.
 
 Power and currents
 ------------------
 
-The power figures are the sign-off's at TT (0.70 V), over the steady window
+The table below is release 1.0's, at TT (0.70 V). Release 1.1 takes the
+power at SS (0.63 V): each tile 82.12 mW (tile-signoff-11), whose current
+per rail is 130 mA, 8% over the table's 121 mA, since the SRAMs' array power
+does not fall with the supply; the cluster's is in ``runs/release_1_1.rst``.
+The bump currents below were not recomputed at SS. The power figures are
+the sign-off's at TT (0.70 V), over the steady window
 of the power-virus workload (``test=workload +ring_ns=10``, 704.7 ns), with
 each tile at the power of its own sign-off run. The SRAMs are counted at
 the specification's 2 mW per activation bank, 3 mW per partial-sum bank and
@@ -336,31 +342,35 @@ IR drop
 -------
 
 The specification allows 3% static drop per rail at 1.25 times the
-power-virus power. Since the drops of the two levels add, the limit is
-shared out as 1.6% for the cluster and 0.8% for the tile at the virus power
-(2.0% and 1.0% at 1.25 times). The cluster is fed at nine points under each
-bump, on its three M9 straps, and the tile where the cluster's M7 straps
-land on its own M6 wires (1,291 VDD and 1,325 VSS points of the 1,401 and
-1,346 landings that the grid stage writes). Both are held at
-the ideal supply there, so any drop of the chip's own before the bump comes
-on top of these figures.
+power-virus power, at the slow corner (SS, 0.63 V). Since the drops of the
+two levels add, the limit is shared out as 1.6% for the cluster and 0.8% for
+the tile at the virus power (2.0% and 1.0% at 1.25 times). The cluster is
+fed at nine points under each bump, on its three M9 straps, and the tile
+where the cluster's M7 straps land on its own M6 wires (1,325 VDD and 1,359
+VSS points of the 1,435 and 1,380 landings that the grid stage writes).
+Both are held at the ideal supply there, so any drop of the chip's own
+before the bump comes on top of these figures. The power is taken at SS
+for release 1.1; release 1.0 took it at TT.
 
 .. csv-table::
    :header: "Level", "Share", "VDD", "VSS", "Run"
    :widths: 24 10 24 24 18
 
-   "Tile", "0.8%", "0.659%, 4.61 mV at weight bank 1", "0.537%, 3.76 mV at
-   weight bank 1", "tile-signoff-6"
-   "Cluster", "1.6%", "1.020%, 7.14 mV at tile 0's current point", "1.212%, 8.48 mV at a
-   clock buffer of pocket 0", "cluster-signoff-6"
-   "Both, at 1.25 x virus power", "3%", "2.099%", "2.186%", "release-1.0"
+   "Tile", "0.8%", "0.617%, 3.89 mV at the load port's input buffers", "0.574%, 3.62 mV at the
+   load port's input buffers", "tile-signoff-11"
+   "Cluster", "1.6%", "1.151%, 7.25 mV at tile 0's current point", "1.381%, 8.70 mV at a
+   slew buffer beside the spine", "cluster-signoff-11"
+   "Both, at 1.25 x virus power", "3%", "2.210%", "2.444%", "tile-signoff-11 and cluster-signoff-11"
 
-``make target-ir-sum`` adds the two levels' drops and scales the sum by
-1.25, which leaves 0.90 (VDD) and 0.81 (VSS) points of the 3%. The tile's
-worst point is weight bank 1, under the spine band, where the cluster lands
-no M7 strap. The cluster's worst VSS point lies beside the spine at
-(154.062, 86.13 um). The maps of both rails of both levels are in
-``doc/images`` (``make ir-maps``).
+At TT (0.70 V) the tile drops 0.564% and 0.523% and the cluster 0.936% and
+1.299%; at FF (0.77 V) 0.585% and 0.542%, and 0.789% and 1.291% (runs
+ir11-tile-tt, ir11-tile-ff, ir11-cluster-tt, ir11-cluster-ff, the cluster
+with each tile at its power as signed off at SS). Release 1.0's tile
+dropped 0.814% at SS at the centre of weight bank 1, under the spine band,
+13 um from the nearest landing; release 1.1's cluster lands one more M7
+pair over each column's weight bank 1 (``runs/ir_slow_corner.rst``). The
+maps of both rails of both levels are in ``doc/images``
+(``make ir-maps``).
 
 Hand-off views
 --------------

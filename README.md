@@ -11,107 +11,159 @@ memory BIST run over a daisy-chained register ring. The cluster is
 156.006 x 194.67 um, with a 40 x 70 um notch that holds the top's pocket
 logic.
 
-<img src="doc/images/conv_cluster.png" alt="Routed cluster" width="150">
+<img src="doc/images/conv_cluster.png" alt="Routed cluster (release 1.0)" width="150">
 
-**Release 1.0 is commit d611fd9, and the design is not signed off.**
-`make signoff` from a clean checkout of that commit (release-1.0,
-87 min 2 s; tag v1.0) gives `SIGNOFF PASS conv_tile: 29 passed` and
-`SIGNOFF OPEN conv_cluster (not signed off): 27 passed; open: placement,
-macros, drc`, and all twelve steps pass, the project's own checks among
-them (`runs/release_1_0.rst`). The three open rows are faults of the sign-off
-command in reading a hierarchy ('tool:' rows in `signoff/pending`), each
-with a check of our own that stands in and passes. Later commits change
-documents and run records only.
+**Release 1.1 is commit @COMMIT@, and the design is not signed off.** It
+adds a rounding mode to every tile (`QUANT` bit 21, `ROUND_EVEN`, half to
+even) by an ECO on release 1.0's routed tile, with spare cells at both
+levels and the tile's SRAM pads at a legal height. Static IR, now judged at
+the slow corner as the specification states, put the released tile 0.014
+points over its share, so the cluster was first laid out again with one
+more M7 pair over each column's weight bank 1; that cluster base, signed
+off, is the cluster's ECO base (`runs/ir_slow_corner.rst`). Sign-off gives
+`SIGNOFF PASS conv_tile: 29 passed` with the frozen check against release
+1.0 (tile-signoff-11) and @CL_VERDICT@ (cluster-signoff-11).
+R11, the notch flops' skew to the tiles' port registers, is missed on the
+cluster base (37.8 ps at SS against 20 ps). `make signoff` has not been run
+from a clean checkout of release 1.1; its steps were run one by one
+(`runs/release_1_1.rst`). The ECO stages are described in `doc/eco.rst`.
+
+**Release 1.0 is commit d611fd9 (tag v1.0).** `make signoff` from a clean
+checkout of that commit gave `SIGNOFF PASS conv_tile` and `SIGNOFF OPEN
+conv_cluster` on three 'tool:' rows (release-1.0, `runs/release_1_0.rst`).
+`make release-1.0` rebuilds it from its own commit in `build/release_1_0`,
+and both final DEFs match the release byte for byte (release-1.0-rebuild).
 
 ## Targets
 
-Figures are those of release-1.0 at d611fd9, which rebuilt the layouts
-of tile-signoff-6 and cluster-signoff-6 byte for byte and gave the same
-figures. Runs are rows of `runs/runs.csv` with their commits; sign-off
-figures of each level are in `runs/signoff.csv`.
+Release 1.1's figures are from the runs named, on the layouts of
+tile-eco-11 and cluster-eco-11 (commit e6fbc87 and 789f2fa for the
+layouts, @COMMIT@ for the records). Runs are rows of `runs/runs.csv`, and
+sign-off figures are in `runs/signoff.csv`.
 
-| Target | Limit | Measured | Run, commit |
-|---|---|---|---|
-| Setup at SS, both modes | 937 ps, 28 ps uncertainty, 5% OCV | tile +34.7 ps; cluster +30.9 ps | release-1.0, d611fd9 |
-| Hold at SS, TT and FF | 8 ps uncertainty | tile +5.9 ps; cluster +3.4 ps (both at FF) | release-1.0, d611fd9 |
-| Flat timing across both levels, both modes | met, with the tiles' netlists and parasitics | pass: setup +17.1 ps, hold +8.3 ps at FF | release-1.0 (`make targets`), d611fd9 |
-| Notch flops against tile port registers (review R11) | within 20 ps at SS and FF | 18.7 ps SS, 19.9 ps FF on the routed tree | release-1.0 (`make targets`), d611fd9 |
-| Multiplier utilization, power-virus workload | at least 95% | 100.0% | bench `+test=workload` in both sign-offs, d611fd9 |
-| Static IR drop at 1.25 x power-virus power | 3% per rail | both levels summed: VDD 2.099%, VSS 2.186% (tile 0.659% / 0.537% against its 0.8% share, cluster 1.020% / 1.212% against 1.6%, at 698.64 mW) | release-1.0 (`make target-ir-sum`), d611fd9 |
-| Tile outline | die_area_um2 at most 30,370 | 30,370 (156.006 x 194.67 um) | release-1.0, d611fd9 |
-| Tile utilization over the L | 52% | 50.5% placed, 51.8% routed | release-1.0 (`make targets`), d611fd9 |
-| Plain channels between tiles | at most 12 um | 4.32 um; the spine 11.784 um | release-1.0 (`make targets`), d611fd9 |
-| SLVT share of cells | at most 32% | tile 10.3%, top 0.6% | release-1.0 (`make targets`), d611fd9 |
-| Routing, LVS, parasitics, electrical, clocks, power, levels | sign-off | pass at both levels; 0 router markers | release-1.0, d611fd9 |
-| DRC | sign-off | tile pass; **cluster open, tool:** 11,470 M4.W.3 markers, every one on a pad of a tile's SRAM grid on an SRAM supply pin, which the tile's own drc passes; `make check-drc-pads` stands in and passes | release-1.0, d611fd9 |
-| Placement and macros at the cluster | sign-off | **open, tool:** the command reads each tile as its bounding box, so the top's cells in the notches count as overlaps; `scripts/check_notch_cells.tcl` passes | release-1.0, d611fd9 |
-| Function: bench, coverage, mutants, equivalence, RTL, gate simulation, crossings | sign-off | pass; coverage 100% lines and branches; mutants 28 of 30 (tile, both survivors argued equivalent in `runs/tile_mutants.rst`) and 29 of 30 (cluster, its survivor argued equivalent and the invariant checked by the bench in `runs/mutant_survivor_busy.rst`) | release-1.0, d611fd9 |
-| Scan shift, four-state outputs, BIST on the netlist | own checks | pass: 32 chains of at most 3,492 flops (34.9 us a pattern at 100 MHz); 96 of 96 SRAMs pass BIST on the routed netlist, and the faulty case fails exactly its 64 banks | release-1.0, d611fd9 |
-| Cells, tile / top | planned 48,000 / 28,000, at most 1.5 times that | 35,903 / 31,075 synthesized; 318,242 over both levels | release-1.0 (size check), d611fd9 |
+| Target | Limit | Release 1.1 | Run | Release 1.0 (release-1.0) |
+|---|---|---|---|---|
+| Setup at SS, both modes | 937 ps, 28 ps uncertainty, 5% OCV | tile +35.2 ps; cluster @CL_SETUP@ | tile-signoff-11, cluster-signoff-11 | tile +34.7 ps; cluster +30.9 ps |
+| Hold at SS, TT and FF | 8 ps uncertainty | tile +6.0 ps; cluster @CL_HOLD@ | tile-signoff-11, cluster-signoff-11 | tile +5.9 ps; cluster +3.4 ps |
+| Flat timing across both levels, both modes | met, with the tiles' netlists and parasitics | pass: setup +15.7 ps at SS, hold +8.3 ps at FF | targets-11 | pass: setup +17.1 ps, hold +8.3 ps |
+| Notch flops against tile port registers (review R11) | within 20 ps at SS and FF | **open:** 37.8 ps at SS (u_tile6), 23.3 ps at FF (u_tile0), on the cluster base | targets-11 | 18.7 ps SS, 19.9 ps FF |
+| Multiplier utilization, power-virus workload | at least 95% | 100.0% | tile-signoff-11 | 100.0% |
+| Static IR drop at 1.25 x power-virus power, power at SS (0.63 V) | 3% per rail | summed: VDD @IR_VDD@, VSS @IR_VSS@ (tile 0.617% / 0.574% against its 0.8% share, cluster @CL_IR@ against 1.6%) | tile-signoff-11, cluster-signoff-11 (`make target-ir-sum`) | 2.099% / 2.186% with the power at TT; at SS the released tile's VDD drop was 0.814% (`runs/ir_slow_corner.rst`) |
+| Tile outline | die_area_um2 at most 30,370 | 30,370 (156.006 x 194.67 um), unchanged by the frozen check | tile-signoff-11 | 30,370 |
+| Tile utilization over the L | 52% | 52.0% routed, 51.8% without the spare sets | targets-11 | 50.5% placed, 51.8% routed |
+| Plain channels between tiles | at most 12 um | 4.32 um; the spine 11.784 um | targets-11 | the same |
+| SLVT share of cells | at most 32% | tile 10.2%, top 0.7% | targets-11 | tile 10.3%, top 0.6% |
+| Routing, LVS, parasitics, electrical, clocks, power, levels | sign-off | @CL_ROWS@ | tile-signoff-11, cluster-signoff-11 | pass at both levels |
+| DRC | sign-off | tile pass; cluster @CL_DRC@ | tile-signoff-11, cluster-signoff-11 | tile pass; cluster open (tool): 11,470 M4.W.3 markers on the tiles' SRAM pads |
+| Placement and macros at the cluster | sign-off | **open, tool:** @CL_PLACEMENT@ | cluster-signoff-11 | open (tool): the tiles read as their bounding boxes |
+| Function: bench, coverage, mutants, equivalence, RTL, gate simulation, crossings | sign-off | pass; the bench adds the rounding test (eleven runs); coverage 100% lines and branches; mutants 28 of 30 (tile) and @CL_MUTANTS@ (cluster) | tile-signoff-11, cluster-signoff-11 | pass; mutants 28 of 30 and 29 of 30 |
+| Scan shift, four-state outputs, BIST on the netlist | own checks | pass on the ECO netlists: 32 chains of at most 3,493 flops (34.9 us a pattern); 96 of 96 SRAMs pass BIST, the faulty case fails exactly its 64 banks | own checks on tile-eco-11 and cluster-eco-11 | pass: at most 3,492 flops; 96 of 96 |
+| Cells, tile / top | planned 48,000 / 28,000, at most 1.5 times that | 35,590 / 31,075 synthesized | tile-signoff-11, cluster-signoff-11 | 35,903 / 31,075 |
 
-The tile also passes the sign-off command's release bars
-(`signoff run signoff/conv_tile.toml --release`, run tile-release-1, 28 minutes: `SIGNOFF PASS conv_tile: 29 passed`). The cluster cannot run them while its three 'tool:'
-rows stand.
+The IR figures of the other corners, for the chip team: the tile drops
+0.564% / 0.523% at TT and 0.585% / 0.542% at FF (ir11-tile-tt, ir11-tile-ff),
+and the cluster @CL_IR_TT@ at TT and @CL_IR_FF@ at FF (ir11-cluster-tt,
+ir11-cluster-ff, with the tile's power as signed off at SS).
+
+## ECO footprint
+
+The tile is counted against release 1.0's routed tile and the cluster
+against the cluster base, by the frozen check of each sign-off.
+
+| Item | Tile | Cluster |
+|---|---|---|
+| Cells added | 556: the functional patch, 7 tap cells, repair cells and 441 spare and tie cells | 729 spare and tie cells in 81 sets |
+| Cells removed, resized or moved | none (7 cells that the change left dead stay in place) | none |
+| Nets rerouted | 603 | @CL_NETS@ |
+| Fillers that made room | 604 | 677 |
+| SRAM pads cut from 0.096 to 0.072 um | 6,575 | none |
+| M6 wires (and M7 at the cluster) | unchanged, checked by the stage | unchanged, checked by the stage |
+| Frozen check | pass: pins, pin order, outline, placement, clock tree; exceptions QUANT bit 21 and the spare flops | @CL_FROZEN@ |
+
+Polygons of each GDS layer that differ from the start
+(`scripts/gds_layer_diff.py`; the tile flattened, the cluster's own wiring
+outside the tiles; records in `runs/release_1_1.rst`):
+
+| Layer | Tile against release 1.0 | Cluster against the base |
+|---|---|---|
+| Cell layers: gate cut, active, LIG, LISD, V0, SDT, thresholds | 34,528 | in the cells, which the cluster holds as instances: 729 added |
+| M1, V1 | 2,787, 3,319 | 0 (vias are instances, not counted) |
+| M2, V2 | 3,793, 5,263 | 2,220 |
+| M3, V3 | 3,287, 2,381 | 2,015 |
+| M4, V4 | 14,502, 613 | 802 |
+| M5, V5 | 289, 0 | 181 |
+| M6 and above | 0 | 0 (M6 to M9) |
 
 ## Closed and open
 
-Closed: both levels' layouts, routed with 0 router markers, with timing
-met at every corner and mode at sign-off and in flat timing across the
-hierarchy; the static IR drop of both levels summed at 1.25 times the
-power-virus power, with 0.90 points (VDD) and 0.81 points (VSS) of the 3%
-in hand (`runs/ir_hot_spots.rst`); function, coverage, mutants,
-equivalence and crossings at both levels; scan, four-state outputs and
-BIST on the netlist; the hand-off views of both levels, with an abstract of
-the cluster that keeps the chip off M1 to M8 and gives the supplies on M9.
+Closed in release 1.1: the rounding mode in the RTL, the reference model,
+the bench (a test of its own, with ties at every shift and at the
+saturation boundary) and the documents; release 1.0 rebuilt byte for byte
+from its commit; static IR at the slow corner at both levels, with the
+cluster's grid fix; the tile's ECO stage, with the functional patch, spare
+sets, the SRAM pads and a route of the touched nets on M2 to M5 that keeps
+every other wire, the tile signed off with the frozen check; the cluster's
+ECO stage on the unchanged tile abstract; spare sets at both levels, with
+99.9% of the tile's cells and 100.0% of the top's cells within 20 um of a
+set (`doc/integration.rst`); the review rows R15 to R19.
 
 Open, each in `signoff/pending` with its figure:
 
-- conv_cluster placement and macros (tool): the command reads each tile as
-  its bounding box, so the top's pocket cells in the notches count as 37
-  overlaps, 20,387 cells off their rows and 117,328 macro overlaps.
-  `scripts/check_notch_cells.tcl` holds every top cell outside the tiles'
-  L outlines and passes.
-- conv_cluster drc (tool): one rule, M4.W.3, 11,470 markers on 542 of
-  2,706 windows, every one on a pad of a tile's SRAM grid on an SRAM
-  supply pin. The SRAMs have no layout, and the tile's own drc passes the
-  same pads. `make check-drc-pads` stands in. Drawing the SRAMs' LEF pins
-  into the tile's GDS was tried and fails the tile's drc on M4.S.2 instead,
-  since the kit's SRAM abstract puts each signal pin 24 nm from a supply pin.
-
-The sign-off command was run again on the placement and macros rows at
-version 1.6d with the same result.
+- notch-skew (R11): 37.8 ps at SS and 23.3 ps at FF against 20 ps on the
+  cluster base, whose tree brings the clock pins of tiles 1, 5 and 6 early
+  at SS. Every path meets setup and hold in flat timing.
+@CL_OPEN@
+- Not yet run: `make signoff` from a clean checkout of release 1.1, and
+  the tile's release bars on the ECO tile.
+- The ECO was built in the repository's own tree: the RTL, bench and
+  documents carry the change, and release 1.0 is rebuilt from its commit.
+  The requirements ask for the frozen design's RTL to stay as it is with
+  the change as a patch in `eco/` and for the ECO to have sign-off
+  configurations of its own; that restructuring is not done.
+- The 0.072 um pads pass the drc deck, but the rule manual's M4.W.4, which
+  the deck leaves out, and the technology LEF's M4 width table (0.024,
+  0.120, 0.216, 0.312 and 0.408 um) do not include 0.072 um, and the pads'
+  edges lie 12 nm off the 24 nm grid.
+- Spare cells at the cluster are 1.6% of the top's cells against the
+  planned 1%, since every set holds the whole mix.
+- Hold cells at the cluster: 5,198 in the cluster base (5,496 in 1.0).
+- The cluster's abstract was not tried in a chip-level placement; the
+  SRAMs are the kit's fakeram macros with a typical view only and no
+  layout, so power, IR and SRAM timing are estimates.
 
 ## Hand-off
 
 `make` builds every view from a clean checkout; nothing that it builds is
-committed. Times are those of release-1.0 and signoff-clean-2 on this
-machine (eight threads).
+committed. Times are those of this release's runs on this machine (eight
+threads).
 
 | Target | What it builds | Where | Time |
 |---|---|---|---|
-| `make gds-tile views-tile` | the routed tile from RTL, its GDS and views | `build/conv_tile/final/`, `build/conv_tile/views/` | about 2.5 minutes, synthesis included |
-| `make cluster-gds` | the routed cluster on the tile's views, its GDS with the tiles merged | `build/conv_cluster/final/` | about 10 minutes, synthesis included |
-| `make views` | both levels' views: LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode | `build/conv_tile/views/`, `build/conv_cluster/views/` | about 1 minute after the layouts (`runs/handoff_views.rst`) |
-| `make signoff` | all of the above, the sign-off command at both levels and the project's own checks | `build/signoff/`, `build/signoff_*.log` | 87 minutes |
-| `make ir-maps ir-hot-spots` | IR maps of both rails at both levels, at the virus power and at 1.25 times, and the hot-spot list | `doc/images/ir_*.png`, `build/targets/ir/` | seconds, from the sign-off reports |
+| `make release-1.0` | release 1.0 from its commit, both levels to GDS with the tile's views | `build/release_1_0/build/` | 11 minutes |
+| `make base-cluster` | the cluster base, from release 1.0's netlist and tile views | `build/base/conv_cluster/` | about 10 minutes |
+| `make synth-tile eco-tile eco-tile-views` | the changed tile's netlist, the tile ECO, its GDS and views | `build/eco/conv_tile/` | 3 minutes |
+| `make eco-cluster` | the cluster ECO and its GDS | `build/eco/conv_cluster/` | 3.5 minutes |
+| `make signoff` | all of the above, the sign-off command at both levels and the project's own checks | `build/signoff/`, `build/signoff_*.log` | not yet run for 1.1 |
+| `make ir-maps ir-hot-spots` | IR maps of both rails at both levels and the hot-spot list, from the sign-off reports | `doc/images/ir_*.png`, `build/targets/ir/` | seconds |
 
-The tile's LEF is its abstract for placement in the cluster: the L
-outline, pins and obstructions as the cluster flow uses them. The chip
-team's notes are in `doc/integration.rst`: placement, pins and budgets,
-clocks, scan chains, bumps, currents, the IR share and what each open row
-means for them.
+The chip team's notes are in `doc/integration.rst`: placement, pins and
+budgets, clocks, scan chains (now 3,493 flops at most), the spare cells,
+bumps, currents, the IR share and what each open row means for them. The
+cluster's 1.1 hand-off views are not built yet; release 1.0's are built by
+its own tree.
 
 ## Layout
 
 Trees are under `rtl/` (Verilog), `tb/` (reference model, testbench and
 simulation models), `constraints/` (SDC by level and mode), `flow/`
-(floorplan, power grid, placement, clock tree, routing, views and checks,
-per level), `signoff/` (sign-off configuration and pending items), `doc/`
-(specification, interface, floorplans, integration notes, design review),
-`runs/` (run table and records), `tests/` and `scripts/` (the project's own
-checks and their cases) and `tools/` (how synthesis, place and route,
-simulation and equivalence are invoked, with the tool versions and which
-tool runs each step).
+(floorplan, power grid, placement, clock tree, routing, ECO, views and
+checks, per level), `signoff/` (sign-off configuration, frozen exceptions
+and pending items), `doc/` (specification, interface, floorplans, ECO
+stages, integration notes, design review), `runs/` (run table and
+records), `tests/` and `scripts/` (the project's own checks and their
+cases) and `tools/` (how synthesis, place and route, simulation and
+equivalence are invoked, with the tool versions and which tool runs each
+step).
 
 ## Required tools
 
@@ -128,8 +180,7 @@ coverage at both levels and mutants at the cluster, the bench's runs in
 the four-state simulator with the busy check in every tile, the tile flow
 through placement with its floorplan, constraint and supply checks, the
 equivalence proof of the placed netlist, and the early sign-off of both
-levels.
-`make signoff` builds both levels to GDS from a clean checkout, runs the
-sign-off command at each and then the project's own checks (scan shift,
-four-state outputs after reset, BIST on the netlist, the hand-off views,
-the targets above and the IR maps); it runs outside CI.
+levels. A fresh clone of 0ef7d66 passed all ten checks with an empty HOME
+in 14 min 14 s (ci-11). `make signoff` rebuilds release 1.0, the cluster
+base and both ECOs, runs the sign-off command at each level and then the
+project's own checks; it runs outside CI.
