@@ -106,3 +106,9 @@ tile-eco-11,e6fbc87,conv_tile,eco,15.7,0.0,8.3,0,0,41575,7187,make eco-tile eco-
 cluster-eco-11,789f2fa,conv_cluster,eco,22.0,0.0,8.3,0,0,45974,8860,make eco-cluster in 3 min 25 s: 729 spare and tie cells in 81 sets 677 fillers removed 465 nets routed; M6 and M7 unchanged
 tile-signoff-11,e6fbc87,conv_tile,sign-off,35.2,,6.0,0,0,41575,7187,SIGNOFF PASS conv_tile 29 passed with frozen (556 added 0 removed resized moved 603 nets rerouted); IR at SS 0.617% / 0.574%; 82.12 mW; recorded
 targets-11,0ef7d66,both,make targets,15.7,,8.3,,,,,flat timing pass setup 15.7 ps hold 8.3 ps; R11 FAIL 37.8 ps at SS (u_tile6) 23.3 ps at FF; utilization 52.0% routed (51.8% without spares); SLVT tile 10.2% top 0.7%; channels 4.32 um and 11.784 um
+ir11-tile-tt,a87ec62,conv_tile,sign-off power and ir,,,,,,,,the ECO tile with the power at TT: VDD 0.564% VSS 0.523%; 84.41 mW
+ir11-tile-ff,a87ec62,conv_tile,sign-off power and ir,,,,,,,,the ECO tile with the power at FF: VDD 0.585% VSS 0.542%; 89.29 mW
+ir11-cluster-tt,a87ec62,conv_cluster,sign-off power and ir,,,,,,,,the ECO cluster with the power at TT and each tile at its SS sign-off power: VDD 0.936% VSS 1.299%; 680.01 mW
+ir11-cluster-ff,a87ec62,conv_cluster,sign-off power and ir,,,,,,,,the ECO cluster with the power at FF and each tile at its SS sign-off power: VDD 0.789% VSS 1.291%; 686.71 mW
+own-checks-11,ff28158,both,own checks,,,,,,,,on the ECO layouts: scan shift of both levels (tile chain 2 at 3493 flops; 32 cluster chains) and broken cases; four-state outputs and the forced case; BIST 96 of 96 and the faulty case naming the 64 activation banks; views 9 of 9 and the damaged case; abstract bad case; frozen lists and case: all pass
+ci-11,0ef7d66,both,ci,,,,,,,,fresh clone with CI=true and an empty HOME: 10 of 10 checks in 14 min 14 s (cluster function with mutants 851 s)
