@@ -222,3 +222,11 @@ eco-images: $(ECO_TILE)/final/conv_tile.def $(ECO_CLUSTER)/final/conv_cluster.de
 	QT_QPA_PLATFORM=offscreen DEF=$(ECO_CLUSTER)/final/conv_cluster.def IMAGE=doc/images/conv_cluster.png \
 	  openroad -no_splash -threads 4 -exit flow/conv_cluster/image.tcl > $(ECO_CLUSTER)/image.log 2>&1 \
 	  || { tail -20 $(ECO_CLUSTER)/image.log; exit 1; }
+
+# Top cells, the spare sets among them, against the tiles' L outlines
+$(ECO_CLUSTER)/notch_check_final.log: scripts/check_notch_cells.tcl flow/conv_cluster/tile_outline.tcl $(ECO_CLUSTER)/final/conv_cluster.def
+	NOTCH_LEFS=$(ECO_TILE_VIEWS_DIR)/conv_tile.lef NOTCH_DEF=$(ECO_CLUSTER)/final/conv_cluster.def $(NOTCH_CHECK) > $@.tmp 2>&1 \
+	  || { grep 'notch check' $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+eco-cluster: $(ECO_CLUSTER)/notch_check_final.log
