@@ -41,11 +41,15 @@ runs them:
      - 3 min 25 s; setup +22.0 ps and hold +8.3 ps in the flow's extraction
    * - cluster sign-off
      - cluster-signoff-11
-     - @CL_VERDICT@
+     - ``SIGNOFF OPEN conv_cluster (not signed off): 28 passed; open: placement, macros``, the two 'tool:' rows; 53 min at eight threads
    * - own checks
-     - own checks on the ECO layouts, targets-11
-     - scan shift of both levels, four-state outputs, BIST on the netlist
-       and the views check pass; the targets pass but R11
+     - own-checks-11, targets-11
+     - scan shift of both levels, four-state outputs, BIST on the netlist,
+       the views, abstract and frozen-list checks and the pad check pass,
+       each with its bad case; the targets pass but R11
+   * - tile release bars
+     - tile-release-11
+     - ``SIGNOFF PASS conv_tile: 30 passed``
 
 The tile
 --------
@@ -98,7 +102,28 @@ cell on an M6 or M7 net kept free, as at the tile, the pockets had no room
 and the legaliser took sets up to 57 um away, so the cluster keeps only the
 held wires' own shapes free.
 
-@CL_SECTION@
+Sign-off (cluster-signoff-11): setup +37.3 ps, hold +0.5 ps (the base
++0.3 ps), 676.15 mW at SS with each tile at its own 82.12 mW, IR 1.151%
+(VDD) and 1.381% (VSS) against the 1.6% share, coverage 100%, mutants 29 of
+30, 0 router markers. The frozen check against the base passes with the
+spare flops as its exception: 729 cells added, none removed, resized or
+moved, 346 nets rerouted. The drc passes: with the ECO tile's 0.072 um SRAM
+pads no M4.W.3 marker is left, where release 1.0 had 11,470, so its
+'tool:' row went. Placement and macros stay open on the command's reading
+of each tile as its bounding box (33 overlaps, 20,445 cells read as off
+their rows, 118,443 macro overlaps); ``scripts/check_notch_cells.tcl``
+passes on the ECO cluster (206,636 standard cells against the eight L
+outlines). At TT and FF the cluster drops 0.936% / 1.299% and 0.789% /
+1.291% (ir11-cluster-tt, ir11-cluster-ff).
+
+The static drop of both levels summed at 1.25 times the virus power is
+2.210% (VDD) and 2.444% (VSS) against 3% (``make target-ir-sum``). The
+hot-spot report at 0.63 V (``make ir-hot-spots``) begins::
+
+   VDD: tile 0.771% + cluster 1.439% = 2.210% against 3.0%, margin 0.790 points
+   VSS: tile 0.718% + cluster 1.726% = 2.444% against 3.0%, margin 0.556 points
+     tile: worst input3719 at (18.0, 72.1), the load port's input buffers above the notch
+     cluster: worst VSS load_slew1644 at (158.6, 89.9), beside the spine in pocket 0
 
 GDS
 ---

@@ -112,3 +112,6 @@ ir11-cluster-tt,a87ec62,conv_cluster,sign-off power and ir,,,,,,,,the ECO cluste
 ir11-cluster-ff,a87ec62,conv_cluster,sign-off power and ir,,,,,,,,the ECO cluster with the power at FF and each tile at its SS sign-off power: VDD 0.789% VSS 1.291%; 686.71 mW
 own-checks-11,ff28158,both,own checks,,,,,,,,on the ECO layouts: scan shift of both levels (tile chain 2 at 3493 flops; 32 cluster chains) and broken cases; four-state outputs and the forced case; BIST 96 of 96 and the faulty case naming the 64 activation banks; views 9 of 9 and the damaged case; abstract bad case; frozen lists and case: all pass
 ci-11,0ef7d66,both,ci,,,,,,,,fresh clone with CI=true and an empty HOME: 10 of 10 checks in 14 min 14 s (cluster function with mutants 851 s)
+cluster-signoff-11,7430e00,conv_cluster,sign-off,37.3,,0.5,0,0,45974,8907,SIGNOFF OPEN conv_cluster 28 passed; open only placement and macros (tool); drc passes (0 M4.W.3 markers with the tile's 0.072 um pads); frozen 729 added 0 removed resized moved 346 nets rerouted; IR at SS 1.151% / 1.381%; 676.15 mW; 53 min at eight threads; recorded
+tile-release-11,7430e00,conv_tile,sign-off --release,35.2,,6.0,0,0,41575,7187,the release bars on the ECO tile: SIGNOFF PASS conv_tile 30 passed
+targets-ir-11,7430e00,both,make target-ir-sum ir-maps ir-hot-spots check-drc-pads,,,,,,,,IR sum at 1.25x 2.210% VDD and 2.444% VSS against 3%; maps and hot spots at 0.63 V; pad check passes with no M4.W.3 marker and both bad cases fail

@@ -13,7 +13,7 @@ logic.
 
 <img src="doc/images/conv_cluster.png" alt="Routed cluster (release 1.0)" width="150">
 
-**Release 1.1 is commit @COMMIT@, and the design is not signed off.** It
+**Release 1.1 is commit 7430e00, and the design is not signed off.** It
 adds a rounding mode to every tile (`QUANT` bit 21, `ROUND_EVEN`, half to
 even) by an ECO on release 1.0's routed tile, with spare cells at both
 levels and the tile's SRAM pads at a legal height. Static IR, now judged at
@@ -22,7 +22,7 @@ points over its share, so the cluster was first laid out again with one
 more M7 pair over each column's weight bank 1; that cluster base, signed
 off, is the cluster's ECO base (`runs/ir_slow_corner.rst`). Sign-off gives
 `SIGNOFF PASS conv_tile: 29 passed` with the frozen check against release
-1.0 (tile-signoff-11) and @CL_VERDICT@ (cluster-signoff-11).
+1.0 (tile-signoff-11) and `SIGNOFF OPEN conv_cluster (not signed off): 28 passed; open: placement, macros`, the command's two 'tool:' rows, with the frozen check against the cluster base and the drc now passing (cluster-signoff-11).
 R11, the notch flops' skew to the tiles' port registers, is missed on the
 cluster base (37.8 ps at SS against 20 ps). `make signoff` has not been run
 from a clean checkout of release 1.1; its steps were run one by one
@@ -38,31 +38,31 @@ and both final DEFs match the release byte for byte (release-1.0-rebuild).
 
 Release 1.1's figures are from the runs named, on the layouts of
 tile-eco-11 and cluster-eco-11 (commit e6fbc87 and 789f2fa for the
-layouts, @COMMIT@ for the records). Runs are rows of `runs/runs.csv`, and
+layouts, 7430e00 for the records). Runs are rows of `runs/runs.csv`, and
 sign-off figures are in `runs/signoff.csv`.
 
 | Target | Limit | Release 1.1 | Run | Release 1.0 (release-1.0) |
 |---|---|---|---|---|
-| Setup at SS, both modes | 937 ps, 28 ps uncertainty, 5% OCV | tile +35.2 ps; cluster @CL_SETUP@ | tile-signoff-11, cluster-signoff-11 | tile +34.7 ps; cluster +30.9 ps |
-| Hold at SS, TT and FF | 8 ps uncertainty | tile +6.0 ps; cluster @CL_HOLD@ | tile-signoff-11, cluster-signoff-11 | tile +5.9 ps; cluster +3.4 ps |
+| Setup at SS, both modes | 937 ps, 28 ps uncertainty, 5% OCV | tile +35.2 ps; cluster +37.3 ps | tile-signoff-11, cluster-signoff-11 | tile +34.7 ps; cluster +30.9 ps |
+| Hold at SS, TT and FF | 8 ps uncertainty | tile +6.0 ps; cluster +0.5 ps (the base +0.3 ps) | tile-signoff-11, cluster-signoff-11 | tile +5.9 ps; cluster +3.4 ps |
 | Flat timing across both levels, both modes | met, with the tiles' netlists and parasitics | pass: setup +15.7 ps at SS, hold +8.3 ps at FF | targets-11 | pass: setup +17.1 ps, hold +8.3 ps |
 | Notch flops against tile port registers (review R11) | within 20 ps at SS and FF | **open:** 37.8 ps at SS (u_tile6), 23.3 ps at FF (u_tile0), on the cluster base | targets-11 | 18.7 ps SS, 19.9 ps FF |
 | Multiplier utilization, power-virus workload | at least 95% | 100.0% | tile-signoff-11 | 100.0% |
-| Static IR drop at 1.25 x power-virus power, power at SS (0.63 V) | 3% per rail | summed: VDD @IR_VDD@, VSS @IR_VSS@ (tile 0.617% / 0.574% against its 0.8% share, cluster @CL_IR@ against 1.6%) | tile-signoff-11, cluster-signoff-11 (`make target-ir-sum`) | 2.099% / 2.186% with the power at TT; at SS the released tile's VDD drop was 0.814% (`runs/ir_slow_corner.rst`) |
+| Static IR drop at 1.25 x power-virus power, power at SS (0.63 V) | 3% per rail | summed: VDD 2.210%, VSS 2.444% (tile 0.617% / 0.574% against its 0.8% share, cluster 1.151% / 1.381% against 1.6%) | tile-signoff-11, cluster-signoff-11 (`make target-ir-sum`) | 2.099% / 2.186% with the power at TT; at SS the released tile's VDD drop was 0.814% (`runs/ir_slow_corner.rst`) |
 | Tile outline | die_area_um2 at most 30,370 | 30,370 (156.006 x 194.67 um), unchanged by the frozen check | tile-signoff-11 | 30,370 |
 | Tile utilization over the L | 52% | 52.0% routed, 51.8% without the spare sets | targets-11 | 50.5% placed, 51.8% routed |
 | Plain channels between tiles | at most 12 um | 4.32 um; the spine 11.784 um | targets-11 | the same |
 | SLVT share of cells | at most 32% | tile 10.2%, top 0.7% | targets-11 | tile 10.3%, top 0.6% |
-| Routing, LVS, parasitics, electrical, clocks, power, levels | sign-off | @CL_ROWS@ | tile-signoff-11, cluster-signoff-11 | pass at both levels |
-| DRC | sign-off | tile pass; cluster @CL_DRC@ | tile-signoff-11, cluster-signoff-11 | tile pass; cluster open (tool): 11,470 M4.W.3 markers on the tiles' SRAM pads |
-| Placement and macros at the cluster | sign-off | **open, tool:** @CL_PLACEMENT@ | cluster-signoff-11 | open (tool): the tiles read as their bounding boxes |
-| Function: bench, coverage, mutants, equivalence, RTL, gate simulation, crossings | sign-off | pass; the bench adds the rounding test (eleven runs); coverage 100% lines and branches; mutants 28 of 30 (tile) and @CL_MUTANTS@ (cluster) | tile-signoff-11, cluster-signoff-11 | pass; mutants 28 of 30 and 29 of 30 |
+| Routing, LVS, parasitics, electrical, clocks, power, levels | sign-off | pass at both levels; 0 router markers | tile-signoff-11, cluster-signoff-11 | pass at both levels |
+| DRC | sign-off | tile pass; cluster pass: with the ECO tile's 0.072 um SRAM pads no M4.W.3 marker is left (11,470 in 1.0), so its pending row went | tile-signoff-11, cluster-signoff-11 | tile pass; cluster open (tool): 11,470 M4.W.3 markers on the tiles' SRAM pads |
+| Placement and macros at the cluster | sign-off | **open, tool:** 33 overlaps, 20,445 cells read as off their rows and 118,443 macro overlaps, all the top's cells and fill in the notches; `scripts/check_notch_cells.tcl` passes on the ECO cluster (206,636 cells against the L outlines) | cluster-signoff-11 | open (tool): the tiles read as their bounding boxes |
+| Function: bench, coverage, mutants, equivalence, RTL, gate simulation, crossings | sign-off | pass; the bench adds the rounding test (eleven runs); coverage 100% lines and branches; mutants 28 of 30 (tile) and 29 of 30 (cluster) | tile-signoff-11, cluster-signoff-11 | pass; mutants 28 of 30 and 29 of 30 |
 | Scan shift, four-state outputs, BIST on the netlist | own checks | pass on the ECO netlists: 32 chains of at most 3,493 flops (34.9 us a pattern); 96 of 96 SRAMs pass BIST, the faulty case fails exactly its 64 banks | own checks on tile-eco-11 and cluster-eco-11 | pass: at most 3,492 flops; 96 of 96 |
 | Cells, tile / top | planned 48,000 / 28,000, at most 1.5 times that | 35,590 / 31,075 synthesized | tile-signoff-11, cluster-signoff-11 | 35,903 / 31,075 |
 
 The IR figures of the other corners, for the chip team: the tile drops
 0.564% / 0.523% at TT and 0.585% / 0.542% at FF (ir11-tile-tt, ir11-tile-ff),
-and the cluster @CL_IR_TT@ at TT and @CL_IR_FF@ at FF (ir11-cluster-tt,
+and the cluster 0.936% / 1.299% at TT and 0.789% / 1.291% at FF (ir11-cluster-tt,
 ir11-cluster-ff, with the tile's power as signed off at SS).
 
 ## ECO footprint
@@ -74,11 +74,11 @@ against the cluster base, by the frozen check of each sign-off.
 |---|---|---|
 | Cells added | 556: the functional patch, 7 tap cells, repair cells and 441 spare and tie cells | 729 spare and tie cells in 81 sets |
 | Cells removed, resized or moved | none (7 cells that the change left dead stay in place) | none |
-| Nets rerouted | 603 | @CL_NETS@ |
+| Nets rerouted | 603 | 346 |
 | Fillers that made room | 604 | 677 |
 | SRAM pads cut from 0.096 to 0.072 um | 6,575 | none |
 | M6 wires (and M7 at the cluster) | unchanged, checked by the stage | unchanged, checked by the stage |
-| Frozen check | pass: pins, pin order, outline, placement, clock tree; exceptions QUANT bit 21 and the spare flops | @CL_FROZEN@ |
+| Frozen check | pass: pins, pin order, outline, placement, clock tree; exceptions QUANT bit 21 and the spare flops | pass: the same items; exception the spare flops |
 
 Polygons of each GDS layer that differ from the start
 (`scripts/gds_layer_diff.py`; the tile flattened, the cluster's own wiring
@@ -112,9 +112,14 @@ Open, each in `signoff/pending` with its figure:
 - notch-skew (R11): 37.8 ps at SS and 23.3 ps at FF against 20 ps on the
   cluster base, whose tree brings the clock pins of tiles 1, 5 and 6 early
   at SS. Every path meets setup and hold in flat timing.
-@CL_OPEN@
-- Not yet run: `make signoff` from a clean checkout of release 1.1, and
-  the tile's release bars on the ECO tile.
+- conv_cluster placement and macros (tool): the command reads each tile as
+  its bounding box, so the top's cells in the notches count as 33 overlaps,
+  20,445 cells off their rows and 118,443 macro overlaps.
+  `scripts/check_notch_cells.tcl` holds every top cell, the spare sets
+  among them, outside the tiles' L outlines and passes.
+- Hold at the cluster is +0.5 ps at sign-off (+3.4 ps in release 1.0),
+  after the base was laid out again.
+- Not yet run: `make signoff` from a clean checkout of release 1.1.
 - The ECO was built in the repository's own tree: the RTL, bench and
   documents carry the change, and release 1.0 is rebuilt from its commit.
   The requirements ask for the frozen design's RTL to stay as it is with
@@ -127,6 +132,10 @@ Open, each in `signoff/pending` with its figure:
 - Spare cells at the cluster are 1.6% of the top's cells against the
   planned 1%, since every set holds the whole mix.
 - Hold cells at the cluster: 5,198 in the cluster base (5,496 in 1.0).
+- The tile passes the command's release bars on the ECO tile
+  (`signoff run signoff/conv_tile.toml --release`, tile-release-11:
+  `SIGNOFF PASS conv_tile: 30 passed`); the cluster cannot run them while
+  its two 'tool:' rows stand.
 - The cluster's abstract was not tried in a chip-level placement; the
   SRAMs are the kit's fakeram macros with a typical view only and no
   layout, so power, IR and SRAM timing are estimates.
