@@ -11,7 +11,7 @@ memory BIST run over a daisy-chained register ring. The cluster is
 156.006 x 194.67 um, with a 40 x 70 um notch that holds the top's pocket
 logic.
 
-<img src="doc/images/conv_cluster.png" alt="Routed cluster (release 1.0)" width="150">
+<img src="doc/images/conv_cluster.png" alt="Routed cluster" width="150">
 
 **Release 1.1 is commit 7430e00, and the design is not signed off.** It
 adds a rounding mode to every tile (`QUANT` bit 21, `ROUND_EVEN`, half to
