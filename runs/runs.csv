@@ -115,3 +115,4 @@ ci-11,0ef7d66,both,ci,,,,,,,,fresh clone with CI=true and an empty HOME: 10 of 1
 cluster-signoff-11,7430e00,conv_cluster,sign-off,37.3,,0.5,0,0,45974,8907,SIGNOFF OPEN conv_cluster 28 passed; open only placement and macros (tool); drc passes (0 M4.W.3 markers with the tile's 0.072 um pads); frozen 729 added 0 removed resized moved 346 nets rerouted; IR at SS 1.151% / 1.381%; 676.15 mW; 53 min at eight threads; recorded
 tile-release-11,7430e00,conv_tile,sign-off --release,35.2,,6.0,0,0,41575,7187,the release bars on the ECO tile: SIGNOFF PASS conv_tile 30 passed
 targets-ir-11,7430e00,both,make target-ir-sum ir-maps ir-hot-spots check-drc-pads,,,,,,,,IR sum at 1.25x 2.210% VDD and 2.444% VSS against 3%; maps and hot spots at 0.63 V; pad check passes with no M4.W.3 marker and both bad cases fail
+ci-11b,49b73ca,both,ci,,,,,,,,fresh clone with CI=true and an empty HOME: 10 of 10 checks in 15 min 45 s (cluster function with mutants 941 s)

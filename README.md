@@ -189,7 +189,8 @@ coverage at both levels and mutants at the cluster, the bench's runs in
 the four-state simulator with the busy check in every tile, the tile flow
 through placement with its floorplan, constraint and supply checks, the
 equivalence proof of the placed netlist, and the early sign-off of both
-levels. A fresh clone of 0ef7d66 passed all ten checks with an empty HOME
-in 14 min 14 s (ci-11). `make signoff` rebuilds release 1.0, the cluster
+levels. A fresh clone of 49b73ca passed all ten checks with CI=true and
+an empty HOME in 15 min 45 s (ci-11b); later commits change documents
+only. `make signoff` rebuilds release 1.0, the cluster
 base and both ECOs, runs the sign-off command at each level and then the
 project's own checks; it runs outside CI.
