@@ -328,8 +328,8 @@ runs are the plusargs of the cluster testbench.
        new cells, and puts back each filler that they leave free under its
        own name and place; the fillers that made room are the frozen
        check's listed exceptions.
-     - the frozen check at both levels, whose removed cells are fill alone
-       (runs/release_1_1.rst)
+     - the frozen check at both levels: no start cell removed or moved
+       (the check counts no fill), tile-signoff-11 and cluster-signoff-11
    * - R16
      - The tile's ECO route could move M6 wires, between which the cluster
        routes, and change the abstract.
@@ -361,7 +361,9 @@ runs are the plusargs of the cluster testbench.
        (QUANT bit 21) hangs on the gated clock of the other QUANT bits,
        which drives no port register, and the cluster's flat timing and
        R11 are run again on the new tile netlist and parasitics.
-     - flat timing and R11 at SS and FF after the ECO (make targets)
+     - flat timing and R11 at SS and FF after the ECO (make targets,
+       targets-11): flat timing passes; R11 misses on the cluster base,
+       whose tree was built anew for the IR fix (pending row notch-skew)
    * - R19
      - A register added by ECO comes out as a plain flop; left out of the
        chains full scan breaks unseen, and stitched, a chain's length and
