@@ -70,13 +70,13 @@ $(CLUSTER_BUILD)/tile_latency.tcl: $(CLUSTER_BUILD)/tile_latency.stamp
 	rm $@.ss $@.ff
 
 $(CLUSTER_BUILD)/cts.stamp: $(CLUSTER_BUILD)/place.odb $(CLUSTER_BUILD)/tile_latency.tcl FORCE
-	$(call stamp,$@,$(CLUSTER_BUILD)/place.odb $(CLUSTER_BUILD)/tile_latency.tcl flow/conv_cluster/cts.tcl flow/conv_cluster/clock_chains.tcl flow/conv_cluster/scan_chains.tcl $(CLUSTER_COMMON),)
+	$(call stamp,$@,$(CLUSTER_BUILD)/place.odb $(CLUSTER_BUILD)/tile_latency.tcl flow/conv_cluster/cts.tcl flow/conv_cluster/clock_chains.tcl flow/conv_cluster/scan_chains.tcl tools/layout_estimates.tcl $(CLUSTER_COMMON),)
 
 $(CLUSTER_BUILD)/cts.odb: $(CLUSTER_BUILD)/cts.stamp
 	$(call pnr,flow/conv_cluster/cts.tcl,$(CLUSTER_BUILD)/cts.log)
 
 $(CLUSTER_BUILD)/grt.stamp: $(CLUSTER_BUILD)/cts.odb FORCE
-	$(call stamp,$@,$< flow/conv_cluster/grt.tcl flow/conv_cluster/clock_chains.tcl $(CLUSTER_COMMON),$(CLUSTER_GRT_SETUP_PS) $(CLUSTER_GRT_HOLD_PS) $(CLUSTER_GRT_OVERFLOW))
+	$(call stamp,$@,$< flow/conv_cluster/grt.tcl flow/conv_cluster/clock_chains.tcl tools/layout_estimates.tcl $(CLUSTER_COMMON),$(CLUSTER_GRT_SETUP_PS) $(CLUSTER_GRT_HOLD_PS) $(CLUSTER_GRT_OVERFLOW))
 
 # The global routes are judged before detailed routing; CLUSTER_GRT_SETUP_PS
 # and CLUSTER_GRT_HOLD_PS lower the bars for a pass that must reach the GDS
@@ -89,7 +89,7 @@ $(CLUSTER_BUILD)/grt.odb: $(CLUSTER_BUILD)/grt.stamp
 	$(call pnr,flow/conv_cluster/grt.tcl,$(CLUSTER_BUILD)/grt.log,CLUSTER_GRT_SETUP_PS=$(CLUSTER_GRT_SETUP_PS) CLUSTER_GRT_HOLD_PS=$(CLUSTER_GRT_HOLD_PS) CLUSTER_GRT_OVERFLOW=$(CLUSTER_GRT_OVERFLOW))
 
 $(CLUSTER_BUILD)/route.stamp: $(CLUSTER_BUILD)/grt.odb FORCE
-	$(call stamp,$@,$< flow/conv_cluster/route.tcl flow/conv_cluster/clock_chains.tcl $(CLUSTER_BUILD)/tile_latency.tcl $(CLUSTER_COMMON),)
+	$(call stamp,$@,$< flow/conv_cluster/route.tcl flow/conv_cluster/clock_chains.tcl tools/layout_estimates.tcl $(CLUSTER_BUILD)/tile_latency.tcl $(CLUSTER_COMMON),)
 
 $(CLUSTER_FINAL)/conv_cluster.def: $(CLUSTER_BUILD)/route.stamp
 	$(call pnr,flow/conv_cluster/route.tcl,$(CLUSTER_BUILD)/route.log)

@@ -167,15 +167,46 @@ proc trunk_segment {input y0 y1 name} {
     return $net
 }
 
+# Slew of the rising edge at a pin, the greater one
+proc pin_slew {pin scene} {
+    with_output_to_variable text {report_slews -scenes $scene -digits 2 [get_pins $pin]}
+    if {![regexp {\^ [-0-9.]+:([-0-9.]+)} $text -> slew]} {
+        error "clock chains: no slew at $pin: $text"
+    }
+    return $slew
+}
+
+# Tile latency to the port registers at the pin's edge, between the edges
+# at which it was measured (tile_latency.tcl), and along the last step
+# beyond them
+proc port_latency {corner slew} {
+    global tile_port_latency_slew
+    set table $tile_port_latency_slew($corner)
+    set count [expr {[llength $table] / 2}]
+    for {set index 1} {$index < $count} {incr index} {
+        lassign [lrange $table [expr {2 * $index - 2}] [expr {2 * $index + 1}]] s0 l0 s1 l1
+        if {$slew <= $s1 || $index == $count - 1} {
+            return [expr {$l0 + ($l1 - $l0) * ($slew - $s0) / double($s1 - $s0)}]
+        }
+    }
+}
+
+# Mean clock arrival of a tile's port registers: its pin's arrival plus
+# the tile's latency at the pin's edge
+proc port_arrival {name corner} {
+    set scene [string tolower $corner]
+    set pin $name/core_clk
+    expr {[clock_arrival $pin $scene] + [port_latency $corner [pin_slew $pin $scene]]}
+}
+
 # Notch flops against each tile's port registers, as the least and most
 # offset at each corner; positive when the notch flops are later
 proc tile_offsets {name} {
-    global tile_port_latency
     set nets [tile_data_nets $name]
     set offsets {}
     foreach corner {SS FF} {
         set scene [string tolower $corner]
-        set port_registers [expr {[clock_arrival $name/core_clk $scene] + $tile_port_latency($corner)}]
+        set port_registers [port_arrival $name $corner]
         set gaps {}
         foreach arrival [notch_arrival $nets $scene] {
             lappend gaps [expr {$arrival - $port_registers}]
@@ -275,4 +306,71 @@ proc calibrate_chain {name} {
 
     puts [format "cts: %s, %d buffers in the chain, notch flops %+.1f to %+.1f ps at SS and %+.1f to %+.1f ps at FF from the port registers" \
         $name [chain_length $name] {*}$offsets]
+}
+
+# Buffers of a tile's core clock chain, from the one at the pin back
+proc chain_cells {name} {
+    set block [ord::get_db_block]
+    set cells {}
+    set net [[[$block findInst $name] findITerm core_clk] getNet]
+    while {1} {
+        set inst [[$net getFirstOutput] getInst]
+        if {[string first "${name}_core_clk_" [$inst getName]] != 0} break
+        lappend cells $inst
+        set net [[$inst findITerm A] getNet]
+    }
+    return $cells
+}
+
+# Widest skew between a tile's notch flops and its port registers over both
+# corners, with the spread of the port registers about their mean
+# (tile_port_spread) and the notch flops' arrivals given per scene
+proc pair_skew {name notch} {
+    global tile_port_spread
+    set worst 0.0
+    foreach corner {SS FF} {
+        set scene [string tolower $corner]
+        lassign [dict get $notch $scene] first last
+        lassign $tile_port_spread($corner) below above
+        set ports [port_arrival $name $corner]
+        set worst [expr {max($worst, abs($last - ($ports + $below)), abs($first - ($ports + $above)))}]
+    }
+    return $worst
+}
+
+proc notch_span {name} {
+    set nets [tile_data_nets $name]
+    set span {}
+    foreach scene {ss ff} {
+        set arrivals [notch_arrival $nets $scene]
+        dict set span $scene [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+    }
+    return $span
+}
+
+# The chain's buffer nearest its tap goes, and the tap drives the rest: on
+# the east column that is the buffer at the spine, which keeps a buffer
+# beside the pin. Returns the tap's net.
+proc chain_remove_first {name} {
+    set inst [lindex [chain_cells $name] end]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    unset_dont_touch [get_cells [$inst getName]]
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            lappend loads $iterm
+        }
+    }
+    foreach iterm $loads {
+        set load [$iterm getInst]
+        set held [$load isDoNotTouch]
+        $load setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $input
+        $load setDoNotTouch $held
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    return $input
 }

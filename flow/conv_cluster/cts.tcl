@@ -22,14 +22,22 @@ free_pockets
 set tiles [cut_out_tiles]
 
 # Clock wires are priced on M5, where the trunk runs, not at the kit's
-# default, which is 2.7 times as resistive
+# default, which is 2.7 times as resistive. From here on the estimates
+# follow the extraction rules: priced by the layer values alone, the
+# global routes put the notch flops 50 to 95 ps later than the extracted
+# wires did, and the chains trimmed on them missed by as much.
 set_wire_rc -clock -layer M5
+source tools/layout_estimates.tcl
+layout_estimates_from_rules $kit_dir/rcx_patterns.rules
 estimate_parasitics -placement
 
 # The skew bound keeps the builder from spending skew on timing, which
-# would also pull the notch flops of one pocket apart
+# would also pull the notch flops of one pocket apart. The tree is built of
+# BUFx8 and BUFx12f alone: with BUFx4 levels as well, the notch flops of
+# pocket 1 came 11 ps later than the others at SS but not at FF, which no
+# chain at the tile pins can follow (37.8 ps against R11's 20 ps).
 clock_tree_synthesis \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -root_buf BUFx16f_ASAP7_75t_L -max_skew 30
 detailed_placement
 estimate_parasitics -placement
@@ -242,7 +250,7 @@ foreach corner $cluster_corners {
     set scene [string tolower $corner]
     set worst 0
     foreach index {0 1 2 3 4 5 6 7} {
-        set port_registers [expr {[clock_arrival u_tile$index/core_clk $scene] + $tile_port_latency($corner)}]
+        set port_registers [port_arrival u_tile$index $corner]
         set gaps {}
         foreach arrival [notch_arrival [tile_data_nets u_tile$index] $scene] {
             lappend gaps [expr {$arrival - $port_registers}]

@@ -4,6 +4,8 @@ set cluster_from cts
 set cluster_corners {SS FF}
 set ::clock_tree_built 1
 source flow/conv_cluster/setup.tcl
+source tools/layout_estimates.tcl
+layout_estimates_from_rules $kit_dir/rcx_patterns.rules
 source flow/conv_cluster/pocket_cells.tcl
 source flow/conv_cluster/clock_chains.tcl
 source $build/tile_latency.tcl

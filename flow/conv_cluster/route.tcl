@@ -4,6 +4,8 @@ set cluster_from grt
 set cluster_corners {SS FF}
 set ::clock_tree_built 1
 source flow/conv_cluster/setup.tcl
+source tools/layout_estimates.tcl
+layout_estimates_from_rules $kit_dir/rcx_patterns.rules
 source flow/conv_cluster/pocket_cells.tcl
 source flow/conv_cluster/clock_chains.tcl
 source $build/tile_latency.tcl
@@ -111,37 +113,142 @@ if {$dropped} {
 # tile's port registers 15 to 39 ps after its notch flops (flat timing of
 # cluster-route-10: 47.9 ps at SS and 40.9 ps at FF against review R11's
 # 20 ps), and sign-off then found 154 boundary paths short of hold at FF.
-# A chain whose port registers come over 10 ps late on average loses its
-# buffer next to the pin, and the touched nets are routed anew, up to twice.
-proc chain_trim_extracted {} {
-    global kit_dir cluster_corners build
+# Taking a buffer off a late chain alone left the base of release 1.1 at
+# 37.8 ps: on the east column it took the buffer at the pin and left 40 um
+# of wire behind a BUFx4, whose 70 ps edge lengthens the tile's own tree by
+# 9 ps at SS, which a fixed latency did not show.
+# Each chain takes the sizes and thresholds (LVT or RVT) of its last two
+# buffers that bring the widest notch to port register skew down, judged on
+# the extracted wires with the tile's latency at the pin's edge. RVT slows
+# a buffer more at SS than at FF, where the notch flops of a pocket lead at
+# one corner and lag at the other. Where the best sizes still leave over
+# 20 ps and the port registers come over 12 ps late on average, the chain
+# loses the buffer nearest its tap instead, which moves them about 24 ps at
+# SS and 14 ps at FF.
+# The second buffer never grows: on the east column it stands in the spine,
+# where a wider one left the router no access (13 markers). A wider buffer
+# at the pin goes to a free place, and the touched nets are routed anew.
+proc chain_tune_extracted {pass} {
+    global kit_dir cluster_corners build fillers
     extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
     write_spef $build/reports/trim.spef
     foreach corner [string tolower $cluster_corners] {
         read_spef -corner $corner $build/reports/trim.spef
     }
-    set trimmed 0
-    global_route -start_incremental
-    foreach index {0 1 2 3 4 5 6 7} {
-        lassign [tile_offsets u_tile$index] ss0 ss1 ff0 ff1
-        set late [expr {-($ss0 + $ss1 + $ff0 + $ff1) / 4.0}]
-        puts [format "route: u_tile%d, notch flops %+.1f to %+.1f ps at SS and %+.1f to %+.1f ps at FF from the port registers" $index $ss0 $ss1 $ff0 $ff1]
-        if {$late > 10.0 && [chain_length u_tile$index] > 1} {
-            chain_remove u_tile$index
-            incr trimmed
+    set sizes {}
+    foreach vt {L R} {
+        foreach size {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f} {
+            lappend sizes ${size}_ASAP7_75t_$vt
         }
     }
-    global_route -end_incremental
-    if {$trimmed} {
-        detailed_route
+    set changed {}
+    set removed {}
+    foreach index {0 1 2 3 4 5 6 7} {
+        set name u_tile$index
+        lassign [tile_offsets $name] ss0 ss1 ff0 ff1
+        set late [expr {-($ss0 + $ss1 + $ff0 + $ff1) / 4.0}]
+        set notch [notch_span $name]
+        set before [pair_skew $name $notch]
+        puts [format "route: pass %d, %s, notch flops %+.1f to %+.1f ps at SS and %+.1f to %+.1f ps at FF from the port registers, widest pair %.1f ps" \
+            $pass $name $ss0 $ss1 $ff0 $ff1 $before]
+        set cells [lrange [chain_cells $name] 0 1]
+        set start [lmap inst $cells {[$inst getMaster] getName}]
+        foreach inst $cells {
+            unset_dont_touch [get_cells [$inst getName]]
+        }
+        set best [list $before $start]
+        set combinations [lmap size $sizes {list $size}]
+        if {[llength $cells] > 1} {
+            set combinations {}
+            foreach first $sizes {
+                foreach second $sizes {
+                    lappend combinations [list $first $second]
+                }
+            }
+        }
+        foreach combination $combinations {
+            if {[llength $cells] > 1 && [[[ord::get_db] findMaster [lindex $combination 1]] getWidth] > [[[lindex $cells 1] getMaster] getWidth]} {
+                continue
+            }
+            foreach inst $cells size $combination {
+                $inst swapMaster [[ord::get_db] findMaster $size]
+            }
+            set trial [pair_skew $name $notch]
+            if {$trial < [lindex $best 0] - 0.5} {
+                set best [list $trial $combination]
+            }
+        }
+        if {[lindex $best 0] > 20.0 && $late > 12.0 && [chain_length $name] > 1} {
+            foreach inst $cells old $start {
+                $inst swapMaster [[ord::get_db] findMaster $old]
+                set_dont_touch [get_cells [$inst getName]]
+            }
+            lappend removed $name
+            puts [format "route: pass %d, %s, best sizes leave %.1f ps, a buffer goes" $pass $name [lindex $best 0]]
+            continue
+        }
+        foreach inst $cells master [lindex $best 1] old $start {
+            $inst swapMaster [[ord::get_db] findMaster $master]
+            if {$master ne $old} {
+                set wider [expr {[[[ord::get_db] findMaster $master] getWidth] > [[[ord::get_db] findMaster $old] getWidth]}]
+                lappend changed [list $inst $wider]
+            }
+            set_dont_touch [get_cells [$inst getName]]
+        }
+        puts [format "route: pass %d, %s, buffers %s, widest pair %.1f ps" $pass $name [lindex $best 1] [lindex $best 0]]
     }
-    return $trimmed
+    if {![llength $changed] && ![llength $removed]} {
+        return 0
+    }
+
+    remove_fillers
+    global_route -start_incremental
+    set nets {}
+    foreach name $removed {
+        lappend nets [chain_remove_first $name]
+    }
+    foreach item $changed {
+        lassign $item inst wider
+        if {$wider} {
+            place_near $inst
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+                lappend nets [$iterm getNet]
+            }
+        }
+    }
+    foreach net [lsort -unique $nets] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    set spine_boxes [lift_spine_blockages]
+    set tiles [cut_out_tiles]
+    filler_placement $fillers
+    put_back_tiles $tiles
+    restore_spine_blockages $spine_boxes
+    global_connect
+    global_route -end_incremental
+    detailed_route
+    puts "route: pass $pass, [llength $removed] chains lost a buffer, [llength [lsort -unique $nets]] nets routed anew"
+    return 1
 }
-foreach pass {1 2} {
-    set trimmed [chain_trim_extracted]
-    puts "route: pass $pass, $trimmed chains lost a buffer"
-    if {!$trimmed} break
+foreach pass {1 2 3} {
+    if {![chain_tune_extracted $pass]} break
 }
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $build/reports/trim.spef
+foreach corner [string tolower $cluster_corners] {
+    read_spef -corner $corner $build/reports/trim.spef
+}
+set worst 0.0
+foreach index {0 1 2 3 4 5 6 7} {
+    set skew [pair_skew u_tile$index [notch_span u_tile$index]]
+    set worst [expr {max($worst, $skew)}]
+    puts [format "route: u_tile%d, %d buffers in the chain, widest pair %.1f ps" $index [chain_length u_tile$index] $skew]
+}
+puts [format "route: widest notch to port register pair %.1f ps on the extracted routes" $worst]
 detailed_route -check_only -output_drc $build/reports/route_check.rpt
 
 # Hold on the extracted routes: the boundary paths into the tiles missed by

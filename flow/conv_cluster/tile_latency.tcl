@@ -15,10 +15,6 @@ read_spef $views/conv_tile.spef
 create_clock -name core_clk -period 937 [get_ports core_clk]
 set_propagated_clock [get_clocks core_clk]
 
-# The cluster drives the pin from a buffer next to it, so its edge is sharp
-set pin_slew 20
-set_input_transition $pin_slew [get_ports core_clk]
-
 # Port registers: flops on a data port's net, or one to four buffers or
 # inverters from it
 set block [ord::get_db_block]
@@ -53,22 +49,36 @@ for {set hop 0} {$hop < 5 && [llength $nets]} {incr hop} {
     set nets [lsearch -all -inline -not $next NULL]
 }
 
-set latencies {}
-foreach inst [lsort -unique $flops] {
-    with_output_to_variable text {report_arrival -digits 2 [$inst getName]/CLK}
-    if {[regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        lappend latencies [expr {($early + $late) / 2}]
+# The latency grows with the edge at the pin, by about 9 ps at SS from a
+# 20 ps edge to a 70 ps one, which the chains must allow for; it is taken
+# at a range of edges, and the chains read it at the slew they give
+set table {}
+foreach pin_slew {10 20 30 40 50 60 80 100} {
+    set_input_transition $pin_slew [get_ports core_clk]
+    set latencies {}
+    foreach inst [lsort -unique $flops] {
+        with_output_to_variable text {report_arrival -digits 2 [$inst getName]/CLK}
+        if {[regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+            lappend latencies [expr {($early + $late) / 2}]
+        }
+    }
+    if {![llength $latencies]} {
+        error "tile latency: no port register on core_clk"
+    }
+    set mean [expr {[tcl::mathop::+ {*}$latencies] / double([llength $latencies])}]
+    set low [tcl::mathfunc::min {*}$latencies]
+    set high [tcl::mathfunc::max {*}$latencies]
+    puts [format "tile latency: %s, %d port registers, %.1f ps mean, %.1f to %.1f ps, at a %d ps edge" \
+        $corner [llength $latencies] $mean $low $high $pin_slew]
+    lappend table $pin_slew [format %.2f $mean]
+    if {$pin_slew == 20} {
+        set sharp $mean
+        set spread [format "%.2f %.2f" [expr {$low - $mean}] [expr {$high - $mean}]]
     }
 }
-if {![llength $latencies]} {
-    error "tile latency: no port register on core_clk"
-}
-set mean [expr {[tcl::mathop::+ {*}$latencies] / double([llength $latencies])}]
-set low [tcl::mathfunc::min {*}$latencies]
-set high [tcl::mathfunc::max {*}$latencies]
-puts [format "tile latency: %s, %d port registers, %.1f ps mean, %.1f to %.1f ps, at a %d ps edge" \
-    $corner [llength $latencies] $mean $low $high $pin_slew]
 
 set out [open $::env(LATENCY_OUT) w]
-puts $out [format "set tile_port_latency(%s) %.2f" $corner $mean]
+puts $out [format "set tile_port_latency(%s) %.2f" $corner $sharp]
+puts $out "set tile_port_latency_slew($corner) {$table}"
+puts $out "set tile_port_spread($corner) {$spread}"
 close $out
