@@ -146,16 +146,14 @@ views: views-tile gds-tile
 	$(MAKE) --no-print-directory views-cluster cluster-gds
 
 # Each view present and whole, and held to its level's netlist, on the
-# views of release 1.1. The cluster's ECO writes no hand-off views yet, so
-# only the tile is checked until CHECK_VIEW_LEVELS names conv_cluster too.
+# views of release 1.1 (make eco-tile-views eco-cluster-views).
 # The bad case is a copy of the tile's views with four of them damaged, and
 # the check must fail exactly those four.
 CHECK_VIEWS_conv_tile ?= build/eco/conv_tile/views build/eco/conv_tile/final/conv_tile.gds
 CHECK_VIEWS_conv_cluster ?= build/eco/conv_cluster/views build/eco/conv_cluster/final/conv_cluster.gds
-CHECK_VIEW_LEVELS ?= conv_tile
+CHECK_VIEW_LEVELS ?= conv_tile conv_cluster
 
 check-views: scripts/check_views.tcl
-	$(if $(filter conv_cluster,$(CHECK_VIEW_LEVELS)),,@echo 'views: conv_cluster not checked, its ECO writes no hand-off views')
 	tclsh scripts/check_views.tcl $(foreach level,$(CHECK_VIEW_LEVELS),$(level) $(CHECK_VIEWS_$(level)))
 
 VIEWS_CASE := tests/cases/views_bad

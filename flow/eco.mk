@@ -154,6 +154,36 @@ $(ECO_CLUSTER)/final/conv_cluster.gds: $(ECO_CLUSTER)/final/conv_cluster.def $(E
 eco-cluster: $(ECO_CLUSTER)/final/conv_cluster.gds
 eco: eco-tile eco-tile-views eco-cluster
 
+# Hand-off views of the ECO cluster, written as the cluster flow writes
+# them: one corner a session, each loading the ECO tile's view of that
+# corner, the netlist and abstract with the slow one, and each mode's
+# constraints as signed off
+ECO_CLUSTER_VIEWS := $(ECO_CLUSTER)/views
+ECO_CLUSTER_VIEW_ARGS = CLUSTER_BUILD=$(ECO_CLUSTER) $(ECO_CLUSTER_TILE_ARGS)
+
+$(ECO_CLUSTER)/views.stamp: $(ECO_CLUSTER)/final/conv_cluster.def FORCE
+	$(call stamp,$@,$< flow/conv_cluster/views.tcl flow/lib/abstract.tcl flow/conv_cluster/mode_sdc.tcl $(CLUSTER_COMMON) $(ECO_TILE_VIEWS),)
+
+$(ECO_CLUSTER_VIEWS)/conv_cluster.ss.lib $(ECO_CLUSTER_VIEWS)/conv_cluster.lef $(ECO_CLUSTER_VIEWS)/conv_cluster.v &: $(ECO_CLUSTER)/views.stamp
+	$(call pnr,flow/conv_cluster/views.tcl,$(ECO_CLUSTER)/views_ss.log,VIEW_CORNER=SS CLUSTER_SDC=$(CLUSTER_FUNC_SDC) $(ECO_CLUSTER_VIEW_ARGS))
+
+$(ECO_CLUSTER_VIEWS)/conv_cluster.tt.lib: $(ECO_CLUSTER)/views.stamp
+	$(call pnr,flow/conv_cluster/views.tcl,$(ECO_CLUSTER)/views_tt.log,VIEW_CORNER=TT CLUSTER_SDC=$(CLUSTER_FUNC_SDC) $(ECO_CLUSTER_VIEW_ARGS))
+
+$(ECO_CLUSTER_VIEWS)/conv_cluster.ff.lib: $(ECO_CLUSTER)/views.stamp
+	$(call pnr,flow/conv_cluster/views.tcl,$(ECO_CLUSTER)/views_ff.log,VIEW_CORNER=FF CLUSTER_SDC=$(CLUSTER_FUNC_SDC) $(ECO_CLUSTER_VIEW_ARGS))
+
+$(ECO_CLUSTER_VIEWS)/conv_cluster.spef: $(ECO_CLUSTER)/views.stamp
+	mkdir -p $(@D)
+	cp $(ECO_CLUSTER)/final/conv_cluster.spef $@
+
+$(ECO_CLUSTER_VIEWS)/conv_cluster.func.sdc $(ECO_CLUSTER_VIEWS)/conv_cluster.shift.sdc: $(ECO_CLUSTER_VIEWS)/conv_cluster.%.sdc: $(ECO_CLUSTER)/views.stamp
+	$(call pnr,flow/conv_cluster/mode_sdc.tcl,$(ECO_CLUSTER)/views_$*.log,CLUSTER_SDC=constraints/conv_cluster.$*.sdc $(ECO_CLUSTER_VIEW_ARGS))
+
+.PHONY: eco-cluster-views
+eco-cluster-views: $(addprefix $(ECO_CLUSTER_VIEWS)/conv_cluster.,ss.lib tt.lib ff.lib lef v spef func.sdc shift.sdc) \
+    $(ECO_CLUSTER)/final/conv_cluster.gds
+
 # The [frozen] exceptions that each ECO stage leaves: the flops and clock
 # gates of its final layout that the start layout of the sign-off
 # configuration lacks, with the spare sets' flops as spare_*. The check

@@ -51,7 +51,7 @@ step scan-tile make scan-sim-tile scan-sim-tile-broken
 step scan-cluster make scan-sim-cluster scan-sim-cluster-broken
 step xcheck make -k xcheck xcheck-forced
 step bist-netlist make bist-netlist bist-netlist-faulty
-step views make check-views check-views-case
+step views make eco-cluster-views check-views check-views-case
 wait
 
 # Checks on the sign-off reports
