@@ -428,39 +428,53 @@ Clock tree
 
 The core clock has two kinds of sink: the top's flops and the eight tiles'
 clock pins. Behind its pin a tile takes 194.5 ps at SS and 123.2 ps at FF
-to reach its port registers (the mean over its 439 port registers, which
-the clock stage of cluster-route-11 measured on the netlist and parasitics
-of tile-signoff-6 with a 20 ps edge at the pin). So a tile's pin must be
-clocked that much before the notch flops of its row, which drive or sample
-those registers.
+to reach its port registers with a 20 ps edge at the pin, and 203.5 ps and
+127.7 ps with a 70 ps edge (the mean over its 439 port registers, measured
+by the cluster's clock stage on the netlist and parasitics of the tile's
+views at edges of 10 to 100 ps). So a tile's pin must be clocked that much
+before the notch flops of its row, which drive or sample those registers,
+and the chains at the pins are judged with the latency at the edge that
+they give.
 
 The top's own tree is built by the tree builder with the tiles taken out,
-since it can put no buffer in a notch, and bounded to 30 ps of skew. It
-reaches the upper pockets too late to feed their tiles early enough, so the
-tile pins get a trunk of their own: a balanced tree of ``BUFx12f`` buffers
-on the spine's centre line, from the clock pin up to the middle of the four
-pockets, then down to the middle of pockets 0 and 1 and up to that of
-pockets 2 and 3, and on to a tap in each pocket, with a repeater at least
-every 100 um. Every pocket sees the same wire and buffers. From each tap a
-chain of one to three ``BUFx4`` buffers ends at the pin of each of its two
-tiles.
+since it can put no buffer in a notch, and bounded to 30 ps of skew. It is
+built of ``BUFx8`` and ``BUFx12f`` alone. With ``BUFx4`` levels as well,
+the notch flops of pocket 1 came 11 ps later than the other pockets' at
+SS but level with them at FF, a difference that no chain at the tile pins
+can follow (``runs/cluster_notch_skew.rst``). The tree reaches the upper
+pockets too late to feed their tiles early enough, so the tile pins get a
+trunk of their own: a balanced tree of ``BUFx12f`` buffers on the spine's
+centre line, from the clock pin up to the middle of the four pockets, then
+down to the middle of pockets 0 and 1 and up to that of pockets 2 and 3,
+and on to a tap in each pocket, with a repeater at least every 100 um.
+Every pocket sees the same wire and buffers. From each tap a chain of one
+to three buffers ends at the pin of each of its two tiles.
 
-The top's tree then waits behind ``BUFx8`` buffers at its root (four in
-cluster-route-11) until no tile's port registers come after its notch
-flops. Each chain is trimmed by adding or removing a buffer, and then by
-the size of its last buffer (``BUFx2`` to ``BUFx12f``), which moves the
-offset in steps of a few picoseconds, until the worst offset over SS and FF
-is least. Repairs keep every clock cell as it stands, and a chain whose
-tile drifts past 10 ps in the legaliser is trimmed again. The routed wires
-move the trunk and the tree apart by tens of picoseconds, so the chains are
-trimmed once more on the global routes, and again on the route stage's
-own extraction after detailed routing, where a chain whose tile's port
-registers come over 10 ps late loses the buffer next to its pin, and the
-touched nets are routed anew, up to twice. The routed clock wires had put
-them 15 to 39 ps late (cluster-route-10). In cluster-route-11 the step took
-a buffer from all eight chains and then from three, and flat timing of both
-routed levels puts every tile's port registers within 18.7 ps at SS and
-19.9 ps at FF of its notch flops (flat-timing-3).
+The top's tree then waits behind ``BUFx8`` buffers at its root (six in the
+cluster base) until no tile's port registers come after its notch flops.
+Each chain is trimmed by adding or removing a buffer, and then by the size
+of its last buffer, until the worst offset over SS and FF is least. From
+the clock tree on, the wires are estimated from the kit's extraction
+rules. Priced by the layer values alone, the global routes of one trial
+put the notch flops up to 95 ps late against the tile pins, and the
+extracted wires took that back. Repairs keep every clock cell as it stands, and a chain
+whose tile drifts past 10 ps in the legaliser, or on the global routes, is
+trimmed again.
+
+After detailed routing the route stage tunes the chains on its own
+extraction. Each takes the sizes (``BUFx2`` to ``BUFx12f``) and thresholds
+(LVT or RVT) of its last two buffers that bring the widest skew between its
+notch flops and its port registers down, with the port registers' spread
+about their mean counted. RVT slows a buffer more at SS than at FF, which
+suits a pocket that leads at one corner and lags at the other. The second
+buffer never grows, since on the east column it stands in the spine, where
+a wider cell left the router no access. A chain still over 20 ps with its
+port registers late loses the buffer nearest its tap. The touched nets are
+routed anew, up to three times. In the cluster base two passes changed
+sizes and no chain lost a buffer, and the widest pair came to 17.7 ps by
+the stage's own measure. Flat timing of both routed levels
+of release 1.1 puts every tile's port registers within 15.7 ps of its notch
+flops at SS and at FF (targets-12).
 
 Each tile's ring clock pin hangs on the nearest net of the ring tree through
 a chain that repeats the wire every 60 um. The ring hops run from tile to

@@ -105,7 +105,7 @@ runs are the plusargs of the cluster testbench.
      - serious
      - Notch flops within 20 ps of the port registers at SS and FF, the
        top's tree built from the tile views' latency.
-     - ``make target-flat-timing`` on the routed cluster (flat-timing-3): 18.7 ps at SS and 19.9 ps at FF
+     - ``make target-flat-timing`` on the routed cluster: 18.7 ps at SS and 19.9 ps at FF in release 1.0 (flat-timing-3), 15.7 ps at SS and FF in release 1.1 (targets-12, ``runs/cluster_notch_skew.rst``)
    * - R12
      - The per-stage budget left out setup and clock-to-output.
      - minor
@@ -361,9 +361,11 @@ runs are the plusargs of the cluster testbench.
        (QUANT bit 21) hangs on the gated clock of the other QUANT bits,
        which drives no port register, and the cluster's flat timing and
        R11 are run again on the new tile netlist and parasitics.
-     - flat timing and R11 at SS and FF after the ECO (make targets,
-       targets-11): flat timing passes; R11 misses on the cluster base,
-       whose tree was built anew for the IR fix (pending row notch-skew)
+     - flat timing and R11 at SS and FF after the ECO (make targets):
+       R11 missed on the first cluster base, whose tree was built anew for
+       the IR fix (37.8 ps, targets-11); with the base's clock stages fixed
+       it passes at 15.7 ps at SS and FF, and flat timing passes
+       (targets-12, ``runs/cluster_notch_skew.rst``)
    * - R19
      - A register added by ECO comes out as a plain flop; left out of the
        chains full scan breaks unseen, and stitched, a chain's length and

@@ -116,3 +116,9 @@ cluster-signoff-11,7430e00,conv_cluster,sign-off,37.3,,0.5,0,0,45974,8907,SIGNOF
 tile-release-11,7430e00,conv_tile,sign-off --release,35.2,,6.0,0,0,41575,7187,the release bars on the ECO tile: SIGNOFF PASS conv_tile 30 passed
 targets-ir-11,7430e00,both,make target-ir-sum ir-maps ir-hot-spots check-drc-pads,,,,,,,,IR sum at 1.25x 2.210% VDD and 2.444% VSS against 3%; maps and hot spots at 0.63 V; pad check passes with no M4.W.3 marker and both bad cases fail
 ci-11b,49b73ca,both,ci,,,,,,,,fresh clone with CI=true and an empty HOME: 10 of 10 checks in 15 min 45 s (cluster function with mutants 941 s)
+r11-b,36f22ae,conv_cluster,route,20.3,0.0,7.9,0,0,,,trial B of runs/cluster_notch_skew.rst: clock tree of BUFx8 and BUFx12f alone with layer-value estimates; notch offsets 9.6 ps at the tree but 47 to 95 ps on the first global route; chains of 5 to 7 buffers; widest pair 44.6 ps after three removal passes
+r11-c,36f22ae,conv_cluster,grt,-56.8,,10.7,0,,,,trial C: slew-aware tile latency and extraction-rule estimates with the old tree; stopped at the global-route bar (setup -56.8 ps against -47 ps)
+r11-d,36f22ae,conv_cluster,route,31.4,0.0,8.6,0,0,44934,8699,trial D: slew-aware latency; extraction-rule estimates; tree of BUFx8 and BUFx12f; chains tuned on the extracted routes in size and LVT or RVT; flat timing on the base with release 1.0's tile R11 15.9 ps SS 15.6 ps FF; flat setup +17.1 ps hold +8.3 ps
+base-cluster-2,b2bad66,conv_cluster,route,31.4,0.0,8.6,0,0,44934,8699,make base-cluster with the fixed clock stages at 8 threads (DEF identical to r11-d); 6 delay buffers at the root; 4562 hold cells (5198 in base-cluster-1); widest notch to port register pair 17.7 ps by the route stage's own measure
+cluster-eco-12,b2bad66,conv_cluster,eco,32.5,0.0,8.6,0,0,45663,8789,make eco-cluster on base-cluster-2: 81 spare sets (729 cells); 642 fillers removed; 162 nets routed and 321 more over new cells
+targets-12,b2bad66,both,make target-flat-timing,15.7,,8.3,,,,,flat timing of tile-eco-11 and cluster-eco-12: FLAT TIMING PASS in func and shift; R11 15.7 ps at SS and 15.7 ps at FF against 20 ps (37.8 / 23.3 in targets-11); boundary hold 12.2 ps at FF
