@@ -251,7 +251,7 @@ chain, and no release uses one yet.
    :widths: 16 12 18 22 32
 
    "tile, every one", "49", "441", "1.1%", "99.9% (farthest 29.8 um)"
-   "cluster top", "81", "729", "1.6%", "100.0% (farthest 63.5 um)"
+   "cluster top", "81", "729", "1.6%", "100.0% (farthest 63.3 um)"
 
 ``python3 scripts/spare_report.py DEF 20`` lists every set with its place
 and cells, and the reach, from the final DEF of either level. The
@@ -358,9 +358,9 @@ for release 1.1; release 1.0 took it at TT.
 
    "Tile", "0.8%", "0.617%, 3.89 mV at the load port's input buffers", "0.574%, 3.62 mV at the
    load port's input buffers", "tile-signoff-11"
-   "Cluster", "1.6%", "1.151%, 7.25 mV at tile 0's current point", "1.381%, 8.70 mV at a
-   slew buffer beside the spine", "cluster-signoff-11"
-   "Both, at 1.25 x virus power", "3%", "2.210%", "2.444%", "tile-signoff-11 and cluster-signoff-11"
+   "Cluster", "1.6%", "1.151%, 7.25 mV at tile 0's current point", "1.261%, 7.95 mV at a
+   clock buffer in the spine beside pocket 1", "signoff-clean-3"
+   "Both, at 1.25 x virus power", "3%", "2.210%", "2.294%", "signoff-clean-3"
 
 At TT (0.70 V) the tile drops 0.564% and 0.523% and the cluster 0.936% and
 1.299%; at FF (0.77 V) 0.585% and 0.542%, and 0.789% and 1.291% (runs

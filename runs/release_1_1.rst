@@ -4,52 +4,57 @@ Release 1.1
 Release 1.1 adds the rounding mode of ``QUANT`` bit 21 to every tile by an
 ECO on release 1.0's routed tile, places spare cells at both levels, cuts
 the tile's SRAM pads to a legal height, and fixes the static IR drop that
-the slow corner showed. Its layouts were built and signed off step by step
-on this machine; ``make signoff`` from a clean checkout of the release
-commit has not been run. The steps, in the order that ``make signoff``
-runs them:
+the slow corner showed. ``make signoff`` from a clean checkout of 69e49e3
+(signoff-clean-3) ran its 17 steps in 101 min 57 s, all passing. Its
+layouts are byte-identical to those built step by step before it (tile-eco-11,
+base-cluster-2, cluster-eco-12).
 
 .. list-table::
    :header-rows: 1
 
-   * - Step
-     - Run
+   * - Step of ``make signoff``
+     - Time
      - Result
-   * - ``make release-1.0`` and ``make check-release-1.0``
-     - release-1.0-rebuild
-     - release 1.0 rebuilt from d611fd9 in its own folder in 11 min 20 s;
-       both final DEFs byte-identical to release-1.0's
+   * - ``make check-release-1.0``
+     - 763 s
+     - release 1.0 rebuilt from d611fd9 in its own folder; both final DEFs
+       byte-identical to release-1.0's
    * - ``make base-cluster``
-     - base-cluster-1
+     - 506 s
      - the cluster laid out again from release 1.0's netlist and tile views
-       with the grid fix: 0 router markers, setup +20.9 ps and hold +8.3 ps
-       in the flow's extraction, 5,198 hold cells
-   * - sign-off of the base
-     - base-tile-signoff-2, base-cluster-signoff-1
-     - ``SIGNOFF PASS conv_tile: 28 passed``; ``SIGNOFF OPEN conv_cluster:
-       26 passed; open: placement, macros, drc`` (the three 'tool:' rows,
-       drc still on release 1.0's SRAM pads); setup +36.5 ps, hold +0.3 ps
-       at the cluster
-   * - ``make synth-tile eco-tile eco-tile-views``
-     - tile-eco-11
-     - 3 min; setup +15.7 ps and hold +8.3 ps in the flow's extraction
-   * - tile sign-off
-     - tile-signoff-11
-     - ``SIGNOFF PASS conv_tile: 29 passed``, the frozen check among them
+       with the grid fix and the fixed clock stages
+       (``runs/cluster_notch_skew.rst``): 0 router markers, setup +31.4 ps
+       and hold +8.6 ps in the flow's extraction, 4,562 hold cells
+   * - ``make synth-tile``, ``make synth-cluster``
+     - 35 s, 18 s
+     - the changed RTL synthesized afresh (35,590 and 31,075 cells)
+   * - ``make eco-tile eco-tile-views``
+     - 198 s
+     - the tile ECO; setup +15.7 ps and hold +8.3 ps in the flow's
+       extraction
    * - ``make eco-cluster``
-     - cluster-eco-11
-     - 3 min 25 s; setup +22.0 ps and hold +8.3 ps in the flow's extraction
+     - 170 s
+     - the cluster ECO; setup +32.5 ps and hold +8.6 ps in the flow's
+       extraction
+   * - tile sign-off
+     - 1,445 s
+     - ``SIGNOFF PASS conv_tile: 30 passed``, the frozen check among them
    * - cluster sign-off
-     - cluster-signoff-11
-     - ``SIGNOFF OPEN conv_cluster (not signed off): 28 passed; open: placement, macros``, the two 'tool:' rows; 53 min at eight threads
-   * - own checks
-     - own-checks-11, targets-11
-     - scan shift of both levels, four-state outputs, BIST on the netlist,
-       the views, abstract and frozen-list checks and the pad check pass,
-       each with its bad case; the targets pass but R11
-   * - tile release bars
-     - tile-release-11
-     - ``SIGNOFF PASS conv_tile: 30 passed``
+     - 3,047 s
+     - ``SIGNOFF OPEN conv_cluster (not signed off): 29 passed; open:
+       placement, macros``, the two 'tool:' rows
+   * - frozen lists, scan shift of both levels, four-state outputs, BIST on
+       the netlist, views
+     - 8 to 150 s each
+     - pass, each with its bad case
+   * - ``make -k targets targets-bad``
+     - 90 s
+     - utilization, channels, SLVT, flat timing with R11, IR sum: pass, and
+       every bad case fails
+   * - ``make check-drc-pads check-drc-pads-bad``, ``make ir-maps
+       ir-hot-spots``
+     - 4 s, 11 s
+     - pass; maps and hot spots redrawn
 
 The tile
 --------
@@ -100,30 +105,33 @@ cluster's ECO added 81 spare sets with their ties (729 cells), aimed at the
 fill of each 24 um square that holds top logic; with a margin around every
 cell on an M6 or M7 net kept free, as at the tile, the pockets had no room
 and the legaliser took sets up to 57 um away, so the cluster keeps only the
-held wires' own shapes free.
+held wires' own shapes free. 642 fillers made room, and 162 nets were
+routed with 321 more over the new cells (cluster-eco-12).
 
-Sign-off (cluster-signoff-11): setup +37.3 ps, hold +0.5 ps (the base
-+0.3 ps), 676.15 mW at SS with each tile at its own 82.12 mW, IR 1.151%
-(VDD) and 1.381% (VSS) against the 1.6% share, coverage 100%, mutants 29 of
-30, 0 router markers. The frozen check against the base passes with the
-spare flops as its exception: 729 cells added, none removed, resized or
-moved, 346 nets rerouted. The drc passes: with the ECO tile's 0.072 um SRAM
-pads no M4.W.3 marker is left, where release 1.0 had 11,470, so its
-'tool:' row went. Placement and macros stay open on the command's reading
-of each tile as its bounding box (33 overlaps, 20,445 cells read as off
-their rows, 118,443 macro overlaps); ``scripts/check_notch_cells.tcl``
-passes on the ECO cluster (206,636 standard cells against the eight L
-outlines). At TT and FF the cluster drops 0.936% / 1.299% and 0.789% /
-1.291% (ir11-cluster-tt, ir11-cluster-ff).
+Sign-off (signoff-clean-3): setup +36.6 ps, hold +8.5 ps, 675.96 mW at SS
+with each tile at its own 82.12 mW, IR 1.151% (VDD) and 1.261% (VSS)
+against the 1.6% share, coverage 100%, mutants 29 of 30, 0 router markers.
+The frozen check against the base passes with the spare flops as its
+exception: 729 cells added, none removed, resized or moved, 365 nets
+rerouted. The drc passes: with the ECO tile's 0.072 um SRAM pads no M4.W.3
+marker is left, where release 1.0 had 11,470, so its 'tool:' row went.
+Placement and macros stay open on the command's reading of each tile as its
+bounding box (37 overlaps, 20,434 cells read as off their rows, 118,316
+macro overlaps); ``scripts/check_notch_cells.tcl`` passes on the ECO
+cluster (206,685 standard cells against the eight L outlines).
 
 The static drop of both levels summed at 1.25 times the virus power is
-2.210% (VDD) and 2.444% (VSS) against 3% (``make target-ir-sum``). The
+2.210% (VDD) and 2.294% (VSS) against 3% (``make target-ir-sum``). The
 hot-spot report at 0.63 V (``make ir-hot-spots``) begins::
 
    VDD: tile 0.771% + cluster 1.439% = 2.210% against 3.0%, margin 0.790 points
-   VSS: tile 0.718% + cluster 1.726% = 2.444% against 3.0%, margin 0.556 points
-     tile: worst input3719 at (18.0, 72.1), the load port's input buffers above the notch
-     cluster: worst VSS load_slew1644 at (158.6, 89.9), beside the spine in pocket 0
+   VSS: tile 0.718% + cluster 1.576% = 2.294% against 3.0%, margin 0.706 points
+     cluster VDD: worst u_tile0's current point at (64.8, 125.4)
+     cluster VSS: worst clkbuf_4_1_0_core_clk at (166.2, 215.2), in the spine beside pocket 1
+
+Flat timing of both routed levels (``make targets``) passes in both modes,
+with setup +15.7 ps at SS and hold +8.3 ps at FF, and R11 at 15.7 ps at SS
+and 15.7 ps at FF.
 
 GDS
 ---
@@ -153,26 +161,26 @@ base's GDS):
      - 0, (in the via cells)
    * - M2, V2
      - 3,793, 5,263
-     - 2,220, (in the via cells)
+     - 2,348, (in the via cells)
    * - M3, V3
      - 3,287, 2,381
-     - 2,015, (in the via cells)
+     - 2,387, (in the via cells)
    * - M4, V4
      - 14,502, 613
-     - 802, (in the via cells)
+     - 1,239, (in the via cells)
    * - M5, V5
      - 289, 0
-     - 181, (in the via cells)
+     - 455, (in the via cells)
    * - M6 to M9
      - 0
      - 0
 
 The tile's M4 count holds the 6,575 cut pads.
 
-Not run, or open
-----------------
+Open
+----
 
-- ``make signoff`` from a clean checkout of release 1.1.
-- R11 misses on the cluster base (``signoff/pending``, notch-skew).
-- The cluster's hand-off views of release 1.1 and the layout pictures are
-  not built; the pictures in ``doc/images`` are release 1.0's.
+- Placement and macros at the cluster, the command's two 'tool:' rows.
+- The ECO lives in the repository's own tree, not as a patch in ``eco/``
+  applied to a copy, and the ECO has no sign-off configurations of its
+  own (README).

@@ -122,3 +122,6 @@ r11-d,36f22ae,conv_cluster,route,31.4,0.0,8.6,0,0,44934,8699,trial D: slew-aware
 base-cluster-2,b2bad66,conv_cluster,route,31.4,0.0,8.6,0,0,44934,8699,make base-cluster with the fixed clock stages at 8 threads (DEF identical to r11-d); 6 delay buffers at the root; 4562 hold cells (5198 in base-cluster-1); widest notch to port register pair 17.7 ps by the route stage's own measure
 cluster-eco-12,b2bad66,conv_cluster,eco,32.5,0.0,8.6,0,0,45663,8789,make eco-cluster on base-cluster-2: 81 spare sets (729 cells); 642 fillers removed; 162 nets routed and 321 more over new cells
 targets-12,b2bad66,both,make target-flat-timing,15.7,,8.3,,,,,flat timing of tile-eco-11 and cluster-eco-12: FLAT TIMING PASS in func and shift; R11 15.7 ps at SS and 15.7 ps at FF against 20 ps (37.8 / 23.3 in targets-11); boundary hold 12.2 ps at FF
+views-12,3d054fd,both,make eco-cluster-views check-views,,,,,,,,the ECO cluster's Liberty at SS TT FF netlist abstract SPEF and both modes' SDC written; check-views 18 passed on both levels (cluster minimum core_clk period 895.5 ps at SS)
+ci-12,d4dba3a,both,ci,,,,,,,,fresh clone with CI=true and an empty HOME: 10 of 10 checks in 15 min 22 s (cluster function with mutants 919 s)
+signoff-clean-3,69e49e3,both,make signoff,36.6,,8.5,0,0,45663,8789,make signoff from a clean checkout in 101 min 57 s: 17 of 17 steps pass; SIGNOFF PASS conv_tile (30 passed; setup +35.2 ps hold +6.0 ps; IR 0.617% / 0.574%); SIGNOFF OPEN conv_cluster (29 passed; open only placement and macros (tool); setup +36.6 ps hold +8.5 ps; 675.96 mW; IR 1.151% / 1.261%; frozen 729 added 0 removed resized moved 365 nets rerouted); IR sum at 1.25x 2.210% / 2.294%; flat timing pass with R11 15.7 ps SS and FF; all three final DEFs byte-identical to tile-eco-11 base-cluster-2 and cluster-eco-12

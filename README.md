@@ -13,20 +13,22 @@ logic.
 
 <img src="doc/images/conv_cluster.png" alt="Routed cluster" width="150">
 
-**Release 1.1 is commit 7430e00, and the design is not signed off.** It
+**Release 1.1 is commit 69e49e3, and the design is not signed off.** It
 adds a rounding mode to every tile (`QUANT` bit 21, `ROUND_EVEN`, half to
 even) by an ECO on release 1.0's routed tile, with spare cells at both
 levels and the tile's SRAM pads at a legal height. Static IR, now judged at
 the slow corner as the specification states, put the released tile 0.014
-points over its share, so the cluster was first laid out again with one
-more M7 pair over each column's weight bank 1; that cluster base, signed
-off, is the cluster's ECO base (`runs/ir_slow_corner.rst`). Sign-off gives
-`SIGNOFF PASS conv_tile: 29 passed` with the frozen check against release
-1.0 (tile-signoff-11) and `SIGNOFF OPEN conv_cluster (not signed off): 28 passed; open: placement, macros`, the command's two 'tool:' rows, with the frozen check against the cluster base and the drc now passing (cluster-signoff-11).
-R11, the notch flops' skew to the tiles' port registers, is missed on the
-cluster base (37.8 ps at SS against 20 ps). `make signoff` has not been run
-from a clean checkout of release 1.1; its steps were run one by one
-(`runs/release_1_1.rst`). The ECO stages are described in `doc/eco.rst`.
+points over its share, so the cluster was first laid out again from release
+1.0's netlist with one more M7 pair over each column's weight bank 1
+(`runs/ir_slow_corner.rst`) and with its clock stages fixed for review R11
+(`runs/cluster_notch_skew.rst`). That cluster base is the cluster's ECO
+base. `make signoff` from a clean checkout of 69e49e3 passed all 17 of its
+steps in 102 minutes (signoff-clean-3): `SIGNOFF PASS conv_tile: 30
+passed`, with the frozen check against release 1.0, and `SIGNOFF OPEN
+conv_cluster (not signed off): 29 passed; open: placement, macros`, the
+command's two 'tool:' rows, with the frozen check against the cluster
+base. Every own check passes, R11 among them. The ECO stages are described
+in `doc/eco.rst`.
 
 **Release 1.0 is commit d611fd9 (tag v1.0).** `make signoff` from a clean
 checkout of that commit gave `SIGNOFF PASS conv_tile` and `SIGNOFF OPEN
@@ -36,29 +38,29 @@ and both final DEFs match the release byte for byte (release-1.0-rebuild).
 
 ## Targets
 
-Release 1.1's figures are from the runs named, on the layouts of
-tile-eco-11 and cluster-eco-11 (commit e6fbc87 and 789f2fa for the
-layouts, 7430e00 for the records). Runs are rows of `runs/runs.csv`, and
-sign-off figures are in `runs/signoff.csv`.
+Release 1.1's figures are from `make signoff` on a clean checkout of
+69e49e3 (signoff-clean-3), whose layouts are byte-identical to those of
+tile-eco-11, base-cluster-2 and cluster-eco-12. Runs are rows of
+`runs/runs.csv`, and sign-off figures are in `runs/signoff.csv`.
 
 | Target | Limit | Release 1.1 | Run | Release 1.0 (release-1.0) |
 |---|---|---|---|---|
-| Setup at SS, both modes | 937 ps, 28 ps uncertainty, 5% OCV | tile +35.2 ps; cluster +37.3 ps | tile-signoff-11, cluster-signoff-11 | tile +34.7 ps; cluster +30.9 ps |
-| Hold at SS, TT and FF | 8 ps uncertainty | tile +6.0 ps; cluster +0.5 ps (the base +0.3 ps) | tile-signoff-11, cluster-signoff-11 | tile +5.9 ps; cluster +3.4 ps |
-| Flat timing across both levels, both modes | met, with the tiles' netlists and parasitics | pass: setup +15.7 ps at SS, hold +8.3 ps at FF | targets-11 | pass: setup +17.1 ps, hold +8.3 ps |
-| Notch flops against tile port registers (review R11) | within 20 ps at SS and FF | **open:** 37.8 ps at SS (u_tile6), 23.3 ps at FF (u_tile0), on the cluster base | targets-11 | 18.7 ps SS, 19.9 ps FF |
-| Multiplier utilization, power-virus workload | at least 95% | 100.0% | tile-signoff-11 | 100.0% |
-| Static IR drop at 1.25 x power-virus power, power at SS (0.63 V) | 3% per rail | summed: VDD 2.210%, VSS 2.444% (tile 0.617% / 0.574% against its 0.8% share, cluster 1.151% / 1.381% against 1.6%) | tile-signoff-11, cluster-signoff-11 (`make target-ir-sum`) | 2.099% / 2.186% with the power at TT; at SS the released tile's VDD drop was 0.814% (`runs/ir_slow_corner.rst`) |
-| Tile outline | die_area_um2 at most 30,370 | 30,370 (156.006 x 194.67 um), unchanged by the frozen check | tile-signoff-11 | 30,370 |
-| Tile utilization over the L | 52% | 52.0% routed, 51.8% without the spare sets | targets-11 | 50.5% placed, 51.8% routed |
-| Plain channels between tiles | at most 12 um | 4.32 um; the spine 11.784 um | targets-11 | the same |
-| SLVT share of cells | at most 32% | tile 10.2%, top 0.7% | targets-11 | tile 10.3%, top 0.6% |
-| Routing, LVS, parasitics, electrical, clocks, power, levels | sign-off | pass at both levels; 0 router markers | tile-signoff-11, cluster-signoff-11 | pass at both levels |
-| DRC | sign-off | tile pass; cluster pass: with the ECO tile's 0.072 um SRAM pads no M4.W.3 marker is left (11,470 in 1.0), so its pending row went | tile-signoff-11, cluster-signoff-11 | tile pass; cluster open (tool): 11,470 M4.W.3 markers on the tiles' SRAM pads |
-| Placement and macros at the cluster | sign-off | **open, tool:** 33 overlaps, 20,445 cells read as off their rows and 118,443 macro overlaps, all the top's cells and fill in the notches; `scripts/check_notch_cells.tcl` passes on the ECO cluster (206,636 cells against the L outlines) | cluster-signoff-11 | open (tool): the tiles read as their bounding boxes |
-| Function: bench, coverage, mutants, equivalence, RTL, gate simulation, crossings | sign-off | pass; the bench adds the rounding test (eleven runs); coverage 100% lines and branches; mutants 28 of 30 (tile) and 29 of 30 (cluster) | tile-signoff-11, cluster-signoff-11 | pass; mutants 28 of 30 and 29 of 30 |
-| Scan shift, four-state outputs, BIST on the netlist | own checks | pass on the ECO netlists: 32 chains of at most 3,493 flops (34.9 us a pattern); 96 of 96 SRAMs pass BIST, the faulty case fails exactly its 64 banks | own checks on tile-eco-11 and cluster-eco-11 | pass: at most 3,492 flops; 96 of 96 |
-| Cells, tile / top | planned 48,000 / 28,000, at most 1.5 times that | 35,590 / 31,075 synthesized | tile-signoff-11, cluster-signoff-11 | 35,903 / 31,075 |
+| Setup at SS, both modes | 937 ps, 28 ps uncertainty, 5% OCV | tile +35.2 ps; cluster +36.6 ps | signoff-clean-3 | tile +34.7 ps; cluster +30.9 ps |
+| Hold at SS, TT and FF | 8 ps uncertainty | tile +6.0 ps; cluster +8.5 ps | signoff-clean-3 | tile +5.9 ps; cluster +3.4 ps |
+| Flat timing across both levels, both modes | met, with the tiles' netlists and parasitics | pass: setup +15.7 ps at SS, hold +8.3 ps at FF | signoff-clean-3 (`make targets`) | pass: setup +17.1 ps, hold +8.3 ps |
+| Notch flops against tile port registers (review R11) | within 20 ps at SS and FF | 15.7 ps at SS, 15.7 ps at FF | signoff-clean-3 (`make targets`) | 18.7 ps SS, 19.9 ps FF |
+| Multiplier utilization, power-virus workload | at least 95% | 100.0% | signoff-clean-3 | 100.0% |
+| Static IR drop at 1.25 x power-virus power, power at SS (0.63 V) | 3% per rail | summed: VDD 2.210%, VSS 2.294% (tile 0.617% / 0.574% against its 0.8% share, cluster 1.151% / 1.261% against 1.6%) | signoff-clean-3 (`make target-ir-sum`) | 2.099% / 2.186% with the power at TT; at SS the released tile's VDD drop was 0.814% (`runs/ir_slow_corner.rst`) |
+| Tile outline | die_area_um2 at most 30,370 | 30,370 (156.006 x 194.67 um), unchanged by the frozen check | signoff-clean-3 | 30,370 |
+| Tile utilization over the L | 52% | 52.0% routed, 51.8% without the spare sets | signoff-clean-3 | 50.5% placed, 51.8% routed |
+| Plain channels between tiles | at most 12 um | 4.32 um; the spine 11.784 um | signoff-clean-3 | the same |
+| SLVT share of cells | at most 32% | tile 10.2%, top 0.2% | signoff-clean-3 | tile 10.3%, top 0.6% |
+| Routing, LVS, parasitics, electrical, clocks, power, levels | sign-off | pass at both levels; 0 router markers | signoff-clean-3 | pass at both levels |
+| DRC | sign-off | pass at both levels: with the ECO tile's 0.072 um SRAM pads no M4.W.3 marker is left at the cluster (11,470 in 1.0), so its pending row went | signoff-clean-3 | tile pass; cluster open (tool): 11,470 M4.W.3 markers on the tiles' SRAM pads |
+| Placement and macros at the cluster | sign-off | **open, tool:** 37 overlaps, 20,434 cells read as off their rows and 118,316 macro overlaps, all the top's cells and fill in the notches; `scripts/check_notch_cells.tcl` passes on the ECO cluster (206,685 cells against the L outlines) | signoff-clean-3 | open (tool): the tiles read as their bounding boxes |
+| Function: bench, coverage, mutants, equivalence, RTL, gate simulation, crossings | sign-off | pass; the bench adds the rounding test (eleven runs); coverage 100% lines and branches; mutants 28 of 30 (tile) and 29 of 30 (cluster) | signoff-clean-3 | pass; mutants 28 of 30 and 29 of 30 |
+| Scan shift, four-state outputs, BIST on the netlist | own checks | pass on the ECO netlists: 32 chains of at most 3,493 flops (34.9 us a pattern); 96 of 96 SRAMs pass BIST, the faulty case fails exactly its 64 banks | signoff-clean-3 | pass: at most 3,492 flops; 96 of 96 |
+| Cells, tile / top | planned 48,000 / 28,000, at most 1.5 times that | 35,590 / 31,075 synthesized | signoff-clean-3 | 35,903 / 31,075 |
 
 The IR figures of the other corners, for the chip team: the tile drops
 0.564% / 0.523% at TT and 0.585% / 0.542% at FF (ir11-tile-tt, ir11-tile-ff),
@@ -74,8 +76,8 @@ against the cluster base, by the frozen check of each sign-off.
 |---|---|---|
 | Cells added | 556: the functional patch, 7 tap cells, repair cells and 441 spare and tie cells | 729 spare and tie cells in 81 sets |
 | Cells removed, resized or moved | none (7 cells that the change left dead stay in place) | none |
-| Nets rerouted | 603 | 346 |
-| Fillers that made room | 604 | 677 |
+| Nets rerouted | 603 | 365 |
+| Fillers that made room | 604 | 642 |
 | SRAM pads cut from 0.096 to 0.072 um | 6,575 | none |
 | M6 wires (and M7 at the cluster) | unchanged, checked by the stage | unchanged, checked by the stage |
 | Frozen check | pass: pins, pin order, outline, placement, clock tree; exceptions QUANT bit 21 and the spare flops | pass: the same items; exception the spare flops |
@@ -88,10 +90,10 @@ outside the tiles; records in `runs/release_1_1.rst`):
 |---|---|---|
 | Cell layers: gate cut, active, LIG, LISD, V0, SDT, thresholds | 34,528 | in the cells, which the cluster holds as instances: 729 added |
 | M1, V1 | 2,787, 3,319 | 0 (vias are instances, not counted) |
-| M2, V2 | 3,793, 5,263 | 2,220 |
-| M3, V3 | 3,287, 2,381 | 2,015 |
-| M4, V4 | 14,502, 613 | 802 |
-| M5, V5 | 289, 0 | 181 |
+| M2, V2 | 3,793, 5,263 | 2,348 |
+| M3, V3 | 3,287, 2,381 | 2,387 |
+| M4, V4 | 14,502, 613 | 1,239 |
+| M5, V5 | 289, 0 | 455 |
 | M6 and above | 0 | 0 (M6 to M9) |
 
 ## Closed and open
@@ -100,30 +102,29 @@ Closed in release 1.1: the rounding mode in the RTL, the reference model,
 the bench (a test of its own, with ties at every shift and at the
 saturation boundary) and the documents; release 1.0 rebuilt byte for byte
 from its commit; static IR at the slow corner at both levels, with the
-cluster's grid fix; the tile's ECO stage, with the functional patch, spare
-sets, the SRAM pads and a route of the touched nets on M2 to M5 that keeps
-every other wire, the tile signed off with the frozen check; the cluster's
-ECO stage on the unchanged tile abstract; spare sets at both levels, with
-99.9% of the tile's cells and 100.0% of the top's cells within 20 um of a
-set (`doc/integration.rst`); the review rows R15 to R19.
+cluster's grid fix; the cluster base's clock stages, with R11 met at
+15.7 ps (37.8 ps on the first base); the tile's ECO stage, with the
+functional patch, spare sets, the SRAM pads and a route of the touched nets
+on M2 to M5 that keeps every other wire; the cluster's ECO stage on the
+unchanged tile abstract; spare sets at both levels, with 99.9% of the
+tile's cells and 100.0% of the top's cells within 20 um of a set
+(`doc/integration.rst`); hand-off views of both levels of release 1.1; the
+review rows R15 to R19; `make signoff` from a clean checkout.
 
-Open, each in `signoff/pending` with its figure:
+Open:
 
-- notch-skew (R11): 37.8 ps at SS and 23.3 ps at FF against 20 ps on the
-  cluster base, whose tree brings the clock pins of tiles 1, 5 and 6 early
-  at SS. Every path meets setup and hold in flat timing.
-- conv_cluster placement and macros (tool): the command reads each tile as
-  its bounding box, so the top's cells in the notches count as 33 overlaps,
-  20,445 cells off their rows and 118,443 macro overlaps.
-  `scripts/check_notch_cells.tcl` holds every top cell, the spare sets
-  among them, outside the tiles' L outlines and passes.
-- Hold at the cluster is +0.5 ps at sign-off (+3.4 ps in release 1.0),
-  after the base was laid out again.
-- Not yet run: `make signoff` from a clean checkout of release 1.1.
+- conv_cluster placement and macros ('tool:' rows in `signoff/pending`):
+  the command reads each tile as its bounding box, so the top's cells in
+  the notches count as 37 overlaps, 20,434 cells off their rows and
+  118,316 macro overlaps. `scripts/check_notch_cells.tcl` holds every top
+  cell, the spare sets among them, outside the tiles' L outlines and
+  passes. The kit's technology LEF defines no OVERLAP layer, so the tile's
+  abstract cannot state its L to the command. Tried again with this
+  release's sign-off; the rows still stand.
 - The ECO was built in the repository's own tree: the RTL, bench and
   documents carry the change, and release 1.0 is rebuilt from its commit.
   The requirements ask for the frozen design's RTL to stay as it is with
-  the change as a patch in `eco/` and for the ECO to have sign-off
+  the change as a patch in `eco/`, and for the ECO to have sign-off
   configurations of its own; that restructuring is not done.
 - The 0.072 um pads pass the drc deck, but the rule manual's M4.W.4, which
   the deck leaves out, and the technology LEF's M4 width table (0.024,
@@ -131,7 +132,7 @@ Open, each in `signoff/pending` with its figure:
   edges lie 12 nm off the 24 nm grid.
 - Spare cells at the cluster are 1.6% of the top's cells against the
   planned 1%, since every set holds the whole mix.
-- Hold cells at the cluster: 5,198 in the cluster base (5,496 in 1.0).
+- Hold cells at the cluster: 4,562 in the cluster base (5,496 in 1.0).
 - The tile passes the command's release bars on the ECO tile
   (`signoff run signoff/conv_tile.toml --release`, tile-release-11:
   `SIGNOFF PASS conv_tile: 30 passed`); the cluster cannot run them while
@@ -148,18 +149,18 @@ threads).
 
 | Target | What it builds | Where | Time |
 |---|---|---|---|
-| `make release-1.0` | release 1.0 from its commit, both levels to GDS with the tile's views | `build/release_1_0/build/` | 11 minutes |
-| `make base-cluster` | the cluster base, from release 1.0's netlist and tile views | `build/base/conv_cluster/` | about 10 minutes |
+| `make release-1.0` | release 1.0 from its commit, both levels to GDS with the tile's views | `build/release_1_0/build/` | 13 minutes with the hash check |
+| `make base-cluster` | the cluster base, from release 1.0's netlist and tile views | `build/base/conv_cluster/` | 8.5 minutes |
 | `make synth-tile eco-tile eco-tile-views` | the changed tile's netlist, the tile ECO, its GDS and views | `build/eco/conv_tile/` | 3 minutes |
-| `make eco-cluster` | the cluster ECO and its GDS | `build/eco/conv_cluster/` | 3.5 minutes |
-| `make signoff` | all of the above, the sign-off command at both levels and the project's own checks | `build/signoff/`, `build/signoff_*.log` | not yet run for 1.1 |
+| `make eco-cluster eco-cluster-views` | the cluster ECO, its GDS and views | `build/eco/conv_cluster/` | 4 minutes |
+| `make signoff` | all of the above, the sign-off command at both levels and the project's own checks | `build/signoff/`, `build/signoff_*.log` | 102 minutes (signoff-clean-3) |
 | `make ir-maps ir-hot-spots` | IR maps of both rails at both levels and the hot-spot list, from the sign-off reports | `doc/images/ir_*.png`, `build/targets/ir/` | seconds |
 
 The chip team's notes are in `doc/integration.rst`: placement, pins and
 budgets, clocks, scan chains (now 3,493 flops at most), the spare cells,
-bumps, currents, the IR share and what each open row means for them. The
-cluster's 1.1 hand-off views are not built yet; release 1.0's are built by
-its own tree.
+bumps, currents, the IR share and what each open row means for them.
+`make check-views` holds both levels' views of release 1.1 to their
+netlists; release 1.0's are built by its own tree.
 
 ## Layout
 
@@ -189,8 +190,8 @@ coverage at both levels and mutants at the cluster, the bench's runs in
 the four-state simulator with the busy check in every tile, the tile flow
 through placement with its floorplan, constraint and supply checks, the
 equivalence proof of the placed netlist, and the early sign-off of both
-levels. A fresh clone of 49b73ca passed all ten checks with CI=true and
-an empty HOME in 15 min 45 s (ci-11b); later commits change documents
-only. `make signoff` rebuilds release 1.0, the cluster
-base and both ECOs, runs the sign-off command at each level and then the
-project's own checks; it runs outside CI.
+levels. A fresh clone of d4dba3a passed all ten checks with CI=true and
+an empty HOME in 15 min 22 s (ci-12); later commits change documents and
+records only. `make signoff` rebuilds release 1.0, the cluster base and
+both ECOs, runs the sign-off command at each level and then the project's
+own checks; it runs outside CI.
