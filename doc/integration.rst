@@ -363,8 +363,8 @@ for release 1.1; release 1.0 took it at TT.
    "Both, at 1.25 x virus power", "3%", "2.210%", "2.294%", "signoff-clean-3"
 
 At TT (0.70 V) the tile drops 0.564% and 0.523% and the cluster 0.936% and
-1.299%; at FF (0.77 V) 0.585% and 0.542%, and 0.789% and 1.291% (runs
-ir11-tile-tt, ir11-tile-ff, ir11-cluster-tt, ir11-cluster-ff, the cluster
+1.187%; at FF (0.77 V) 0.585% and 0.542%, and 0.839% and 1.187% (runs
+ir11-tile-tt, ir11-tile-ff, ir12-cluster-tt, ir12-cluster-ff, the cluster
 with each tile at its power as signed off at SS). Release 1.0's tile
 dropped 0.814% at SS at the centre of weight bank 1, under the spine band,
 13 um from the nearest landing; release 1.1's cluster lands one more M7

@@ -64,8 +64,8 @@ tile-eco-11, base-cluster-2 and cluster-eco-12. Runs are rows of
 
 The IR figures of the other corners, for the chip team: the tile drops
 0.564% / 0.523% at TT and 0.585% / 0.542% at FF (ir11-tile-tt, ir11-tile-ff),
-and the cluster 0.936% / 1.299% at TT and 0.789% / 1.291% at FF (ir11-cluster-tt,
-ir11-cluster-ff, with the tile's power as signed off at SS).
+and the cluster 0.936% / 1.187% at TT and 0.839% / 1.187% at FF (ir12-cluster-tt,
+ir12-cluster-ff, with the tile's power as signed off at SS).
 
 ## ECO footprint
 
