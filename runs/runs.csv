@@ -127,3 +127,4 @@ ci-12,d4dba3a,both,ci,,,,,,,,fresh clone with CI=true and an empty HOME: 10 of 1
 signoff-clean-3,69e49e3,both,make signoff,36.6,,8.5,0,0,45663,8789,make signoff from a clean checkout in 101 min 57 s: 17 of 17 steps pass; SIGNOFF PASS conv_tile (30 passed; setup +35.2 ps hold +6.0 ps; IR 0.617% / 0.574%); SIGNOFF OPEN conv_cluster (29 passed; open only placement and macros (tool); setup +36.6 ps hold +8.5 ps; 675.96 mW; IR 1.151% / 1.261%; frozen 729 added 0 removed resized moved 365 nets rerouted); IR sum at 1.25x 2.210% / 2.294%; flat timing pass with R11 15.7 ps SS and FF; all three final DEFs byte-identical to tile-eco-11 base-cluster-2 and cluster-eco-12
 ir12-cluster-tt,103c3c1,conv_cluster,sign-off power and ir,,,,,,,,cluster-eco-12 with the power at TT and each tile at its SS sign-off power: VDD 0.936% VSS 1.187%; 679.85 mW
 ir12-cluster-ff,103c3c1,conv_cluster,sign-off power and ir,,,,,,,,cluster-eco-12 with the power at FF and each tile at its SS sign-off power: VDD 0.839% VSS 1.187%; 686.50 mW
+record-12,97619a4,conv_cluster,sign-off --only --record,36.6,,8.5,,0,45663,8789,signoff run --only slack power ir frozen routing placement --record on cluster-eco-12: runs/signoff.csv renewed (hold 0.457 to 8.497 ps, setup 37.3 to 36.6 ps, power 676.15 to 675.96 mW, wire length 963,694 to 973,804 um); placement open on its tool row

@@ -7,19 +7,19 @@ conv_cluster,bench_sparse_load_beats_per_cycle,0.418
 conv_cluster,bench_steady_end_ns,4286.3
 conv_cluster,bench_steady_load_beats_per_cycle,1
 conv_cluster,bench_steady_start_ns,3581.7
-conv_cluster,cell_area_um2,8906.53
+conv_cluster,cell_area_um2,8789.16
 conv_cluster,core_area_um2,264806
 conv_cluster,die_area_um2,264982
 conv_cluster,excepted_endpoints,71
 conv_cluster,exceptions,13
-conv_cluster,hold_slack_ns,0.000457
+conv_cluster,hold_slack_ns,0.008497
 conv_cluster,max_delays_ns,14.937
 conv_cluster,period_ns,0.937
-conv_cluster,power_mw,676.149
-conv_cluster,setup_slack_ns,0.037297
+conv_cluster,power_mw,675.965
+conv_cluster,setup_slack_ns,0.036623
 conv_cluster,synth_cells,31075
 conv_cluster,timed_endpoints,70831
-conv_cluster,wire_length_um,963694
+conv_cluster,wire_length_um,973804
 conv_tile,bench_cycles,3324
 conv_tile,bench_mac_utilization_pct,100
 conv_tile,bench_macs_per_cycle,128
