@@ -95,5 +95,12 @@ cluster base in base-cluster-signoff-1).
      - 2.440%
      - 3%
 
+The cluster base was then laid out once more with its clock stages fixed
+for review R11 (base-cluster-2, ``runs/cluster_notch_skew.rst``), with the
+same grid. Its sign-off at SS (base-cluster-signoff-2, ``SIGNOFF OPEN
+conv_cluster: 27 passed; open: placement, macros, drc``, the drc row on
+release 1.0's SRAM pads) gives 1.151% (VDD) and 1.261% (VSS), setup
++35.5 ps and hold +8.5 ps. That base is the cluster's ECO base.
+
 Release 1.1's own figures, on the ECO layouts, are in the README and in
 ``runs/release_1_1.rst``.

@@ -25,6 +25,13 @@ base-cluster-2, cluster-eco-12).
        with the grid fix and the fixed clock stages
        (``runs/cluster_notch_skew.rst``): 0 router markers, setup +31.4 ps
        and hold +8.6 ps in the flow's extraction, 4,562 hold cells
+   * - sign-off of the base (outside ``make signoff``, by the base's own
+       configuration)
+     - 52 min
+     - base-cluster-signoff-2: ``SIGNOFF OPEN conv_cluster: 27 passed;
+       open: placement, macros, drc``, the three 'tool:' rows (11,433
+       M4.W.3 markers on release 1.0's SRAM pads); setup +35.5 ps, hold
+       +8.5 ps, IR 1.151% / 1.261%
    * - ``make synth-tile``, ``make synth-cluster``
      - 35 s, 18 s
      - the changed RTL synthesized afresh (35,590 and 31,075 cells)

@@ -21,8 +21,9 @@ the slow corner as the specification states, put the released tile 0.014
 points over its share, so the cluster was first laid out again from release
 1.0's netlist with one more M7 pair over each column's weight bank 1
 (`runs/ir_slow_corner.rst`) and with its clock stages fixed for review R11
-(`runs/cluster_notch_skew.rst`). That cluster base is the cluster's ECO
-base. `make signoff` from a clean checkout of 69e49e3 passed all 17 of its
+(`runs/cluster_notch_skew.rst`). That cluster base, signed off at SS with
+only its three 'tool:' rows open (base-cluster-signoff-2, the drc row on
+release 1.0's SRAM pads), is the cluster's ECO base. `make signoff` from a clean checkout of 69e49e3 passed all 17 of its
 steps in 102 minutes (signoff-clean-3): `SIGNOFF PASS conv_tile: 30
 passed`, with the frozen check against release 1.0, and `SIGNOFF OPEN
 conv_cluster (not signed off): 29 passed; open: placement, macros`, the
