@@ -191,8 +191,7 @@ coverage at both levels and mutants at the cluster, the bench's runs in
 the four-state simulator with the busy check in every tile, the tile flow
 through placement with its floorplan, constraint and supply checks, the
 equivalence proof of the placed netlist, and the early sign-off of both
-levels. A fresh clone of d4dba3a passed all ten checks with CI=true and
-an empty HOME in 15 min 22 s (ci-12); later commits change documents and
-records only. `make signoff` rebuilds release 1.0, the cluster base and
+levels. A fresh clone of 5d83066 passed all ten checks with CI=true and
+an empty HOME in 16 min 25 s (ci-13). `make signoff` rebuilds release 1.0, the cluster base and
 both ECOs, runs the sign-off command at each level and then the project's
 own checks; it runs outside CI.
