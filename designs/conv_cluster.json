@@ -80,7 +80,6 @@
       "+test=ring_reset",
       "+test=ring_core",
       "+test=registers",
-      "+test=rounding",
       "+test=bist",
       "+test=random +seed=3"
     ]

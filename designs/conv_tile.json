@@ -81,7 +81,6 @@
       "+test=ring_reset",
       "+test=ring_core",
       "+test=registers",
-      "+test=rounding",
       "+test=bist",
       "+test=random +seed=3"
     ]

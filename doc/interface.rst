@@ -156,85 +156,10 @@ nothing. Padding on the bottom and right follows from the input size and
 the output width, so only the top and left amounts are configured. Sums are
 24-bit two's complement and wrap on overflow.
 
-Each sum is then requantized with *SCALE* (16 bits, unsigned), *SHIFT* (0
-to 31) and *ROUND_EVEN* from the ``QUANT`` register. The product
-``p = max(0, sum[k]) * SCALE`` is formed without loss and shifted right to
-the kept value ``q = p >> SHIFT``. The dropped bits ``p mod 2^SHIFT`` are
-compared with one half, ``h = 2^(SHIFT-1)``, and decide whether ``q`` goes
-up by one:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 28 44
-
-   * - Dropped bits
-     - ``ROUND_EVEN`` = 0 (half up)
-     - ``ROUND_EVEN`` = 1 (half to even)
-   * - below ``h``
-     - ``q``
-     - ``q``
-   * - exactly ``h`` (a tie)
-     - ``q + 1``
-     - ``q + 1`` when ``q`` is odd, ``q`` when it is even
-   * - above ``h``
-     - ``q + 1``
-     - ``q + 1``
-
-The result is ``r[k] = min(127, rounded value)``, so saturation follows the
-rounding. Put another way, with ``ROUND_EVEN`` = 1 the kept value goes up
-when the first dropped bit is 1 and either a lower dropped bit is 1 or the
-kept value is odd, and with ``ROUND_EVEN`` = 0 the result is
-``min(127, (p + h) >> SHIFT)``. With ``SHIFT`` = 0 nothing is dropped and
-both modes give ``min(127, p)``.
-
-Some results with ``SHIFT`` = 4, where ``h`` is 8:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 12 12 12 16 18 18
-
-   * - ``sum[k]``
-     - ``SCALE``
-     - ``p``
-     - ``q``
-     - Dropped bits
-     - ``ROUND_EVEN`` = 0
-     - ``ROUND_EVEN`` = 1
-   * - 40
-     - 5
-     - 200
-     - 12
-     - 8 (tie)
-     - 13
-     - 12
-   * - 41
-     - 5
-     - 205
-     - 12
-     - 13
-     - 13
-     - 13
-   * - 56
-     - 5
-     - 280
-     - 17
-     - 8 (tie)
-     - 18
-     - 18
-   * - 2024
-     - 1
-     - 2024
-     - 126
-     - 8 (tie)
-     - 127
-     - 126
-   * - 2040
-     - 1
-     - 2040
-     - 127
-     - 8 (tie)
-     - 127 (128 saturated)
-     - 127 (128 saturated)
+The result is ``r[k] = min(127, (max(0, sum[k]) * SCALE + R) >> SHIFT)``,
+where ``R`` is ``2^(SHIFT-1)`` when ``SHIFT > 0`` and 0 otherwise, the
+product is formed without loss, and *SCALE* (16 bits, unsigned) and
+*SHIFT* (0 to 31) come from the ``QUANT`` register.
 
 Work order
 ----------
@@ -461,8 +386,7 @@ register lives in the core domain and is reset by the core reset.
    * - 0x09
      - ``QUANT``
      - RW
-     - ``[15:0]`` SCALE, ``[20:16]`` SHIFT, ``[21]`` ``ROUND_EVEN``: ties
-       round up (0) or to even (1), see `Convolution`_
+     - ``[15:0]`` SCALE, ``[20:16]`` SHIFT
    * - 0x0A
      - ``ID``
      - R
@@ -510,9 +434,7 @@ Conflicts
      - Refused with status 3. While BIST runs the tile takes no load
        beats and returns no load credits.
    * - Write to ``KERNEL`` to ``QUANT`` during a job
-     - Refused with status 3. The register keeps its value, so a job runs
-       to its end with the layer, scale and rounding mode that it started
-       with.
+     - Refused with status 3.
    * - A ring request and a core reset
      - Decided in the core domain at the cycle that the request arrives
        there: in reset, status 1 and nothing written; otherwise done.

@@ -176,15 +176,6 @@ values of 7 bits) and encodes the one at its head into a zero-free result
 beat on its way to the port, which takes 112 bits an entry instead of
 208.
 
-Ties round up, or to even when ``QUANT.ROUND_EVEN`` is set (the interface
-document gives the rule under *Convolution*). For each sum the stage takes
-the first dropped bit, the OR of the lower dropped bits and the lowest kept
-bit, and adds one to the kept value when the first dropped bit is set and
-either the mode is half up or one of the other two bits is set. Saturation
-comes after that addition. The stage reads the mode straight from the
-register, as it does the scale and shift, because a write to ``QUANT``
-during a job is refused.
-
 Pair-done events enter a three-entry buffer of the psum store. An event
 returns its credit when its first lane pair issues, and an event that finds
 the buffer empty issues its first lane pair straight from its inputs. The

@@ -146,11 +146,11 @@ views: views-tile gds-tile
 	$(MAKE) --no-print-directory views-cluster cluster-gds
 
 # Each view present and whole, and held to its level's netlist, on the
-# views of release 1.1 (make eco-tile-views eco-cluster-views).
-# The bad case is a copy of the tile's views with four of them damaged, and
-# the check must fail exactly those four.
-CHECK_VIEWS_conv_tile ?= build/eco/conv_tile/views build/eco/conv_tile/final/conv_tile.gds
-CHECK_VIEWS_conv_cluster ?= build/eco/conv_cluster/views build/eco/conv_cluster/final/conv_cluster.gds
+# views of the release that make signoff judges (RELEASE, set in the
+# Makefile). The bad case is a copy of the tile's views with four of them
+# damaged, and the check must fail exactly those four.
+CHECK_VIEWS_conv_tile ?= build/eco_$(RELEASE)/conv_tile/views build/eco_$(RELEASE)/conv_tile/final/conv_tile.gds
+CHECK_VIEWS_conv_cluster ?= build/eco_$(RELEASE)/conv_cluster/views build/eco_$(RELEASE)/conv_cluster/final/conv_cluster.gds
 CHECK_VIEW_LEVELS ?= conv_tile conv_cluster
 
 check-views: scripts/check_views.tcl

@@ -1,213 +1,179 @@
-# Release 1.0 rebuilt from its own commit, the cluster base with its grid
-# fix, and the ECO stages of release 1.1 that start from them. Each of the
-# three works in a build folder of its own, so that no stage of one rehashes
-# the views of another.
+# ECO releases on the frozen design. The tree's own flow builds release
+# 1.0's tile in build/conv_tile and the cluster base in build/conv_cluster.
+# Each release N_M keeps its RTL and bench patch, change lists and make
+# rules in eco/N_M/, and works in build/eco_N_M/ alone, starting from the
+# folders of the release before it. No ECO stage writes into a folder that
+# another level's stamps hash, so no view of the frozen design changes
+# under them (review R17).
 
-RELEASE_1_0 := d611fd98026104d2b421a4f814efdc5fea2d6170
-RELEASE_SRC := build/release_1_0
-RELEASE_TILE := $(RELEASE_SRC)/build/conv_tile
-RELEASE_CLUSTER := $(RELEASE_SRC)/build/conv_cluster
-BASE_CLUSTER := build/base/conv_cluster
-ECO_TILE := build/eco/conv_tile
-ECO_CLUSTER := build/eco/conv_cluster
+BASE_TILE := build/conv_tile
+BASE_CLUSTER := build/conv_cluster
 
-.PHONY: release-1.0 check-release-1.0 base-cluster eco-tile eco-tile-views eco-cluster eco
+# Release targets that make releases builds, in order; each eco/N_M/eco.mk
+# adds its own
+ECO_RELEASE_TARGETS :=
 
-# Release 1.0: the tree of its commit, with its own flow and build folder
-$(RELEASE_SRC)/Makefile:
-	git cat-file -e $(RELEASE_1_0)^{commit} || { echo "release 1.0 needs the repository's history"; exit 1; }
-	rm -rf $(RELEASE_SRC)
-	mkdir -p $(RELEASE_SRC)/build
-	git archive $(RELEASE_1_0) | tar -x -C $(RELEASE_SRC)
+.PHONY: releases check-releases
 
-$(RELEASE_TILE)/final/conv_tile.odb $(RELEASE_TILE)/final/conv_tile.def $(RELEASE_TILE)/final/conv_tile.gds \
-$(RELEASE_TILE)/views/conv_tile.lef &: $(RELEASE_SRC)/Makefile
-	$(MAKE) -C $(RELEASE_SRC) gds-tile views-tile
+# The frozen design and every release, each level in a call of its own, so
+# that no stamp hashes views that are still to be written
+releases:
+	$(MAKE) --no-print-directory gds-tile views-tile
+	$(MAKE) --no-print-directory cluster-gds
+	$(MAKE) --no-print-directory $(ECO_RELEASE_TARGETS)
 
-$(RELEASE_CLUSTER)/final/conv_cluster.def $(RELEASE_CLUSTER)/synth/conv_cluster.v &: $(RELEASE_TILE)/views/conv_tile.lef
-	$(MAKE) -C $(RELEASE_SRC) cluster-gds
+# Final DEFs of release 1.0's tile, the base and every release, byte for byte
+check-releases: releases
+	sha256sum -c runs/releases.sha256
 
-release-1.0: $(RELEASE_TILE)/final/conv_tile.def $(RELEASE_CLUSTER)/final/conv_cluster.def
+# Patched sources
+# build/eco_N_M/src is a copy of rtl, tb, designs, doc and every other
+# folder that the patch touches, taken from FROM (the tree, or the copy of
+# the release before), with eco/N_M/change.patch applied. A hunk that does
+# not apply exactly fails the copy.
+ECO_SOURCE_DIRS := rtl tb designs doc
+eco_patch_dirs = $(sort $(ECO_SOURCE_DIRS) $(foreach file,$(shell sed -n 's|^+++ b/||p' $(1)),$(firstword $(subst /, ,$(file)))))
 
-# Both released DEFs, byte for byte
-check-release-1.0: release-1.0
-	cd $(RELEASE_SRC)/build && sha256sum -c $(CURDIR)/runs/release_1_0.sha256
+# The copy's RTL in the order of rtl/sources.mk. It is listed when a recipe
+# runs, because the copy does not exist when make reads this file.
+eco_rtl = $(sort $(shell ls $(1)/rtl/common/*.v 2> /dev/null)) $(sort $(shell ls $(1)/rtl/$(2)/*.v 2> /dev/null))
 
-# The cluster base: release 1.0's cluster netlist and tile views, laid out
-# again with the grid fix (flow/conv_cluster/pdn.tcl). The tile's own build
-# variables point at a folder of no stage, so nothing of the release is
-# rebuilt from here.
-BASE_TILE_ARGS := TILE_BUILD=build/base/no_tile \
-    TILE_LEF=$(RELEASE_TILE)/views/conv_tile.lef TILE_LIB_SS=$(RELEASE_TILE)/views/conv_tile.ss.lib \
-    TILE_LIB_FF=$(RELEASE_TILE)/views/conv_tile.ff.lib TILE_LIB_TT=$(RELEASE_TILE)/views/conv_tile.tt.lib \
-    TILE_VIEW_NETLIST=$(RELEASE_TILE)/views/conv_tile.v TILE_VIEW_SPEF=$(RELEASE_TILE)/views/conv_tile.spef \
-    TILE_GDS=$(RELEASE_TILE)/final/conv_tile.gds
+# $(call eco_source_rules,RELEASE,FROM,FROM_DONE)
+define eco_source_rules
+ECO_SRC_$(1) := build/eco_$(1)/src
 
-base-cluster: release-1.0
-	$(MAKE) cluster-gds CLUSTER_BUILD=$(BASE_CLUSTER) CLUSTER_SYNTH_NETLIST=$(RELEASE_CLUSTER)/synth/conv_cluster.v \
-	  $(BASE_TILE_ARGS)
+build/eco_$(1)/src.stamp: $(3) FORCE
+	$$(call stamp,$$@,$$(shell find $$(wildcard $$(addprefix $(2)/,$$(call eco_patch_dirs,eco/$(1)/change.patch))) -type f | LC_ALL=C sort) eco/$(1)/change.patch,)
 
-# Tile ECO: the resynthesized netlist, stitched in the released chain order,
-# patched into the released routed tile
-ECO_TILE_SETUP := flow/conv_tile/setup.tcl flow/lib/eco.tcl flow/lib/spares.tcl tools/layout_eco.tcl $(FLOW_LIB) $(TILE_SDC)
+build/eco_$(1)/src/patch.log: build/eco_$(1)/src.stamp
+	rm -rf build/eco_$(1)/src
+	mkdir -p build/eco_$(1)/src
+	for dir in $$(call eco_patch_dirs,eco/$(1)/change.patch); do \
+	  if [ -d $(2)/$$$$dir ]; then cp -r $(2)/$$$$dir build/eco_$(1)/src/; \
+	  elif [ -d $$$$dir ]; then cp -r $$$$dir build/eco_$(1)/src/; fi; \
+	done
+	patch -p1 -F 0 -N -d build/eco_$(1)/src < eco/$(1)/change.patch > $$@.tmp || { cat $$@.tmp; exit 1; }
+	mv $$@.tmp $$@
 
-$(ECO_TILE)/target.stamp: $(TILE_BUILD)/synth/conv_tile.v $(RELEASE_TILE)/final/conv_tile.odb FORCE
-	$(call stamp,$@,$< $(RELEASE_TILE)/final/conv_tile.odb flow/conv_tile/eco_target.tcl flow/conv_tile/eco.changes $(ECO_TILE_SETUP),)
+# Design files of the release's configurations: the copy's, with every
+# source path pointed into the copy
+build/eco_$(1)/designs/%.json: build/eco_$(1)/src/patch.log
+	mkdir -p $$(@D)
+	sed -E 's#"(rtl|tb|doc)/#"build/eco_$(1)/src/\1/#' build/eco_$(1)/src/designs/$$*.json > $$@
 
-$(ECO_TILE)/target.v: $(ECO_TILE)/target.stamp
-	$(call pnr,flow/conv_tile/eco_target.tcl,$(ECO_TILE)/logs/chains.log,ECO_STEP=chains ECO_BASE=$(RELEASE_TILE) ECO_BUILD=$(ECO_TILE))
-	$(call pnr,flow/conv_tile/eco_target.tcl,$(ECO_TILE)/logs/target.log,ECO_STEP=target ECO_BASE=$(RELEASE_TILE) ECO_BUILD=$(ECO_TILE))
+.PHONY: eco-$(subst _,.,$(1))-source
+eco-$(subst _,.,$(1))-source: build/eco_$(1)/designs/conv_tile.json build/eco_$(1)/designs/conv_cluster.json
 
-$(ECO_TILE)/eco.stamp: $(ECO_TILE)/target.v FORCE
-	$(call stamp,$@,$< flow/conv_tile/eco.tcl flow/conv_tile/eco_pads.tcl,)
+# The tile netlist of the patched RTL
+build/eco_$(1)/conv_tile/synth.stamp: build/eco_$(1)/src/patch.log FORCE
+	$$(call stamp,$$@,$$(call eco_rtl,build/eco_$(1)/src,tile) $(TILE_SDC) tools/synth.tcl tools/tools.mk flow/lib/kit.tcl,$(TILE_PARAMS) $(TILE_KEEP))
 
-$(ECO_TILE)/eco.odb: $(ECO_TILE)/eco.stamp
-	$(call pnr,flow/conv_tile/eco.tcl,$(ECO_TILE)/logs/eco.log,ECO_BASE=$(RELEASE_TILE) TILE_BUILD=$(ECO_TILE))
+build/eco_$(1)/conv_tile/synth/conv_tile.v: build/eco_$(1)/conv_tile/synth.stamp
+	$$(call synthesize,conv_tile,$$(call eco_rtl,build/eco_$(1)/src,tile),constraints/conv_tile.func.sdc,$(TILE_KEEP),$(TILE_PARAMS),build/eco_$(1)/conv_tile/synth)
+	tclsh scripts/cell_count.tcl $$@ conv_tile | tee build/eco_$(1)/conv_tile/synth/cells.txt
+endef
 
-$(ECO_TILE)/final.stamp: $(ECO_TILE)/eco.odb FORCE
-	$(call stamp,$@,$< flow/conv_tile/final.tcl $(TILE_SETUP) $(TILE_SDC),)
+# GDS and hand-off views of an ECO tile, written as the tile flow writes
+# them. $(call eco_tile_outputs,FOLDER)
+define eco_tile_outputs
+$(1)/gds.stamp: $(1)/final/conv_tile.def FORCE
+	$$(call stamp,$$@,$$< scripts/merge_gds.py flow/lib/kit.tcl,)
 
-$(ECO_TILE)/final/conv_tile.def: $(ECO_TILE)/final.stamp
-	$(call pnr,flow/conv_tile/final.tcl,$(ECO_TILE)/logs/final.log,FINAL_FROM=eco TILE_BUILD=$(ECO_TILE))
+$(1)/final/conv_tile.gds: $(1)/gds.stamp
+	klayout -b -r scripts/merge_gds.py -rd lyt=$$(KIT_DIR)/KLayout/asap7.lyt \
+	  -rd def_file=$(1)/final/conv_tile.def -rd lefs='$$(KIT_LEFS)' -rd cells='$$(KIT_GDS)' \
+	  -rd empty='fakeram.*' -rd out=$$@ > $(1)/logs/gds.log 2>&1 || { tail -20 $(1)/logs/gds.log; exit 1; }
+	tail -1 $(1)/logs/gds.log
 
-$(ECO_TILE)/gds.stamp: $(ECO_TILE)/final/conv_tile.def FORCE
-	$(call stamp,$@,$< scripts/merge_gds.py flow/lib/kit.tcl,)
+$(1)/views.stamp: $(1)/final/conv_tile.def FORCE
+	$$(call stamp,$$@,$$< flow/conv_tile/views.tcl flow/lib/abstract.tcl flow/conv_tile/mode_sdc.tcl $(TILE_SETUP) $(TILE_SDC),)
 
-$(ECO_TILE)/final/conv_tile.gds: $(ECO_TILE)/gds.stamp
-	klayout -b -r scripts/merge_gds.py -rd lyt=$(KIT_DIR)/KLayout/asap7.lyt \
-	  -rd def_file=$(ECO_TILE)/final/conv_tile.def -rd lefs='$(KIT_LEFS)' -rd cells='$(KIT_GDS)' \
-	  -rd empty='fakeram.*' -rd out=$@ > $(ECO_TILE)/logs/gds.log 2>&1 || { tail -20 $(ECO_TILE)/logs/gds.log; exit 1; }
-	tail -1 $(ECO_TILE)/logs/gds.log
+$(1)/views/conv_tile.ss.lib $(1)/views/conv_tile.lef $(1)/views/conv_tile.v $(1)/views/conv_tile.sdc &: $(1)/views.stamp
+	$$(call pnr,flow/conv_tile/views.tcl,$(1)/logs/views_ss.log,VIEW_CORNER=SS TILE_BUILD=$(1))
 
-ECO_TILE_VIEWS_DIR := $(ECO_TILE)/views
+$(1)/views/conv_tile.tt.lib: $(1)/views.stamp
+	$$(call pnr,flow/conv_tile/views.tcl,$(1)/logs/views_tt.log,VIEW_CORNER=TT TILE_BUILD=$(1))
 
-$(ECO_TILE)/views.stamp: $(ECO_TILE)/final/conv_tile.def FORCE
-	$(call stamp,$@,$< flow/conv_tile/views.tcl flow/lib/abstract.tcl flow/conv_tile/mode_sdc.tcl $(TILE_SETUP) $(TILE_SDC),)
+$(1)/views/conv_tile.ff.lib: $(1)/views.stamp
+	$$(call pnr,flow/conv_tile/views.tcl,$(1)/logs/views_ff.log,VIEW_CORNER=FF TILE_BUILD=$(1))
 
-$(ECO_TILE_VIEWS_DIR)/conv_tile.ss.lib $(ECO_TILE_VIEWS_DIR)/conv_tile.lef $(ECO_TILE_VIEWS_DIR)/conv_tile.v \
-$(ECO_TILE_VIEWS_DIR)/conv_tile.sdc &: $(ECO_TILE)/views.stamp
-	$(call pnr,flow/conv_tile/views.tcl,$(ECO_TILE)/logs/views_ss.log,VIEW_CORNER=SS TILE_BUILD=$(ECO_TILE))
+$(1)/views/conv_tile.spef: $(1)/views.stamp
+	mkdir -p $$(@D)
+	cp $(1)/final/conv_tile.spef $$@
 
-$(ECO_TILE_VIEWS_DIR)/conv_tile.tt.lib: $(ECO_TILE)/views.stamp
-	$(call pnr,flow/conv_tile/views.tcl,$(ECO_TILE)/logs/views_tt.log,VIEW_CORNER=TT TILE_BUILD=$(ECO_TILE))
+$(1)/views/conv_tile.func.sdc $(1)/views/conv_tile.shift.sdc: $(1)/views/conv_tile.%.sdc: $(1)/views.stamp
+	$$(call pnr,flow/conv_tile/mode_sdc.tcl,$(1)/logs/views_$$*.log,VIEW_MODE=$$* TILE_BUILD=$(1))
+endef
 
-$(ECO_TILE_VIEWS_DIR)/conv_tile.ff.lib: $(ECO_TILE)/views.stamp
-	$(call pnr,flow/conv_tile/views.tcl,$(ECO_TILE)/logs/views_ff.log,VIEW_CORNER=FF TILE_BUILD=$(ECO_TILE))
+eco_tile_views = $(addprefix $(1)/views/conv_tile.,ss.lib tt.lib ff.lib lef v spef sdc func.sdc shift.sdc)
 
-$(ECO_TILE_VIEWS_DIR)/conv_tile.spef: $(ECO_TILE)/views.stamp
-	mkdir -p $(@D)
-	cp $(ECO_TILE)/final/conv_tile.spef $@
+# The tile's build variables of a cluster ECO: the ECO tile's views, and a
+# tile folder that no stage writes. $(call eco_tile_args,TILE_FOLDER,RELEASE_FOLDER)
+eco_tile_args = TILE_BUILD=$(2)/no_tile \
+    TILE_LEF=$(1)/views/conv_tile.lef TILE_LIB_SS=$(1)/views/conv_tile.ss.lib \
+    TILE_LIB_FF=$(1)/views/conv_tile.ff.lib TILE_LIB_TT=$(1)/views/conv_tile.tt.lib \
+    TILE_VIEW_NETLIST=$(1)/views/conv_tile.v TILE_VIEW_SPEF=$(1)/views/conv_tile.spef \
+    TILE_GDS=$(1)/final/conv_tile.gds
 
-$(ECO_TILE_VIEWS_DIR)/conv_tile.func.sdc $(ECO_TILE_VIEWS_DIR)/conv_tile.shift.sdc: $(ECO_TILE_VIEWS_DIR)/conv_tile.%.sdc: $(ECO_TILE)/views.stamp
-	$(call pnr,flow/conv_tile/mode_sdc.tcl,$(ECO_TILE)/logs/views_$*.log,VIEW_MODE=$* TILE_BUILD=$(ECO_TILE))
+# GDS, hand-off views and notch check of an ECO cluster, written as the
+# cluster flow writes them: one corner a session, each loading the ECO
+# tile's view of that corner, and each mode's constraints as signed off.
+# $(call eco_cluster_outputs,FOLDER,TILE_FOLDER,RELEASE_FOLDER)
+define eco_cluster_outputs
+$(1)/final/conv_cluster.gds: $(1)/final/conv_cluster.def $(2)/final/conv_tile.gds
+	klayout -b -r flow/conv_cluster/merge_gds.py -rd lyt=$$(KIT_DIR)/KLayout/asap7.lyt \
+	  -rd def_file=$$< -rd lefs='$$(KIT_LEFS) $(2)/views/conv_tile.lef' -rd cells='$$(KIT_GDS)' \
+	  -rd blocks='$(2)/final/conv_tile.gds' -rd empty='fakeram.*' -rd out=$$@ > $(1)/gds.log 2>&1 \
+	  || { tail -20 $(1)/gds.log; exit 1; }
+	tail -1 $(1)/gds.log
 
-ECO_TILE_VIEWS := $(addprefix $(ECO_TILE_VIEWS_DIR)/conv_tile.,ss.lib tt.lib ff.lib lef v spef sdc func.sdc shift.sdc)
+$(1)/views.stamp: $(1)/final/conv_cluster.def FORCE
+	$$(call stamp,$$@,$$< flow/conv_cluster/views.tcl flow/lib/abstract.tcl flow/conv_cluster/mode_sdc.tcl $(CLUSTER_COMMON) $(call eco_tile_views,$(2)),)
 
-eco-tile: $(ECO_TILE)/final/conv_tile.gds
-eco-tile-views: $(ECO_TILE_VIEWS)
+$(1)/views/conv_cluster.ss.lib $(1)/views/conv_cluster.lef $(1)/views/conv_cluster.v &: $(1)/views.stamp
+	$$(call pnr,flow/conv_cluster/views.tcl,$(1)/views_ss.log,VIEW_CORNER=SS CLUSTER_SDC=$(CLUSTER_FUNC_SDC) CLUSTER_BUILD=$(1) $(call eco_tile_args,$(2),$(3)))
 
-# Cluster ECO: the base with the tile's ECO views, which must keep release
-# 1.0's abstract, since the base routes over the tile's M6 as it stands
-ECO_CLUSTER_TILE_ARGS := TILE_BUILD=build/eco/no_tile \
-    TILE_LEF=$(ECO_TILE_VIEWS_DIR)/conv_tile.lef TILE_LIB_SS=$(ECO_TILE_VIEWS_DIR)/conv_tile.ss.lib \
-    TILE_LIB_FF=$(ECO_TILE_VIEWS_DIR)/conv_tile.ff.lib TILE_LIB_TT=$(ECO_TILE_VIEWS_DIR)/conv_tile.tt.lib \
-    TILE_VIEW_NETLIST=$(ECO_TILE_VIEWS_DIR)/conv_tile.v TILE_VIEW_SPEF=$(ECO_TILE_VIEWS_DIR)/conv_tile.spef \
-    TILE_GDS=$(ECO_TILE)/final/conv_tile.gds
+$(1)/views/conv_cluster.tt.lib: $(1)/views.stamp
+	$$(call pnr,flow/conv_cluster/views.tcl,$(1)/views_tt.log,VIEW_CORNER=TT CLUSTER_SDC=$(CLUSTER_FUNC_SDC) CLUSTER_BUILD=$(1) $(call eco_tile_args,$(2),$(3)))
 
-$(ECO_CLUSTER)/abstract.txt: $(ECO_TILE_VIEWS_DIR)/conv_tile.lef $(RELEASE_TILE)/views/conv_tile.lef scripts/lef_layers.py
-	mkdir -p $(@D)
-	python3 scripts/lef_layers.py $(RELEASE_TILE)/views/conv_tile.lef $< > $@.tmp \
-	  || { cat $@.tmp; echo "the tile's abstract differs from release 1.0's; the cluster must be laid out again"; exit 1; }
-	mv $@.tmp $@
-	cat $@
+$(1)/views/conv_cluster.ff.lib: $(1)/views.stamp
+	$$(call pnr,flow/conv_cluster/views.tcl,$(1)/views_ff.log,VIEW_CORNER=FF CLUSTER_SDC=$(CLUSTER_FUNC_SDC) CLUSTER_BUILD=$(1) $(call eco_tile_args,$(2),$(3)))
 
-# A tile abstract with one M6 shape moved must stop the cluster's ECO
-.PHONY: check-abstract-bad
-check-abstract-bad: $(ECO_TILE_VIEWS_DIR)/conv_tile.lef scripts/lef_layers.py tests/cases/abstract_bad/move_m6.py
-	mkdir -p build/eco/tests
-	python3 tests/cases/abstract_bad/move_m6.py $< build/eco/tests/moved_m6.lef
-	if python3 scripts/lef_layers.py $< build/eco/tests/moved_m6.lef; then \
-	  echo "the abstract check passed a moved M6 shape"; exit 1; fi
-	@echo "the abstract check failed the moved M6 shape, as it must"
+$(1)/views/conv_cluster.spef: $(1)/views.stamp
+	mkdir -p $$(@D)
+	cp $(1)/final/conv_cluster.spef $$@
 
-$(ECO_CLUSTER)/eco.stamp: $(ECO_CLUSTER)/abstract.txt $(ECO_TILE_VIEWS) FORCE
-	$(call stamp,$@,$(BASE_CLUSTER)/final/conv_cluster.odb $(ECO_TILE_VIEWS) flow/conv_cluster/eco.tcl flow/lib/eco.tcl flow/lib/spares.tcl tools/layout_eco.tcl $(CLUSTER_COMMON),)
+$(1)/views/conv_cluster.func.sdc $(1)/views/conv_cluster.shift.sdc: $(1)/views/conv_cluster.%.sdc: $(1)/views.stamp
+	$$(call pnr,flow/conv_cluster/mode_sdc.tcl,$(1)/views_$$*.log,CLUSTER_SDC=constraints/conv_cluster.$$*.sdc CLUSTER_BUILD=$(1) $(call eco_tile_args,$(2),$(3)))
 
-$(ECO_CLUSTER)/eco.odb: $(ECO_CLUSTER)/eco.stamp
-	mkdir -p $(ECO_CLUSTER)
-	cp $(BASE_CLUSTER)/final/conv_cluster.odb $(ECO_CLUSTER)/start.odb
-	$(call pnr,flow/conv_cluster/eco.tcl,$(ECO_CLUSTER)/eco.log,CLUSTER_BUILD=$(ECO_CLUSTER) CLUSTER_LATENCY=$(BASE_CLUSTER)/tile_latency.tcl $(ECO_CLUSTER_TILE_ARGS))
+# Top cells, the spare sets among them, against the tiles' L outlines
+$(1)/notch_check_final.log: scripts/check_notch_cells.tcl flow/conv_cluster/tile_outline.tcl $(1)/final/conv_cluster.def
+	NOTCH_LEFS=$(2)/views/conv_tile.lef NOTCH_DEF=$(1)/final/conv_cluster.def $$(NOTCH_CHECK) > $$@.tmp 2>&1 \
+	  || { grep 'notch check' $$@.tmp; exit 1; }
+	mv $$@.tmp $$@
+endef
 
-$(ECO_CLUSTER)/final/conv_cluster.def: $(ECO_CLUSTER)/eco.odb flow/conv_cluster/eco_final.tcl
-	$(call pnr,flow/conv_cluster/eco_final.tcl,$(ECO_CLUSTER)/final.log,CLUSTER_BUILD=$(ECO_CLUSTER) CLUSTER_LATENCY=$(BASE_CLUSTER)/tile_latency.tcl $(ECO_CLUSTER_TILE_ARGS))
+eco_cluster_views = $(addprefix $(1)/views/conv_cluster.,ss.lib tt.lib ff.lib lef v spef func.sdc shift.sdc)
 
-# The base is a target of its own; this stage only reads it
-eco-cluster: $(ECO_CLUSTER)/final/conv_cluster.def
-
-$(ECO_CLUSTER)/final/conv_cluster.gds: $(ECO_CLUSTER)/final/conv_cluster.def $(ECO_TILE)/final/conv_tile.gds
-	klayout -b -r flow/conv_cluster/merge_gds.py -rd lyt=$(KIT_DIR)/KLayout/asap7.lyt \
-	  -rd def_file=$< -rd lefs='$(KIT_LEFS) $(ECO_TILE_VIEWS_DIR)/conv_tile.lef' -rd cells='$(KIT_GDS)' \
-	  -rd blocks='$(ECO_TILE)/final/conv_tile.gds' -rd empty='fakeram.*' -rd out=$@ > $(ECO_CLUSTER)/gds.log 2>&1 \
-	  || { tail -20 $(ECO_CLUSTER)/gds.log; exit 1; }
-	tail -1 $(ECO_CLUSTER)/gds.log
-
-eco-cluster: $(ECO_CLUSTER)/final/conv_cluster.gds
-eco: eco-tile eco-tile-views eco-cluster
-
-# Hand-off views of the ECO cluster, written as the cluster flow writes
-# them: one corner a session, each loading the ECO tile's view of that
-# corner, the netlist and abstract with the slow one, and each mode's
-# constraints as signed off
-ECO_CLUSTER_VIEWS := $(ECO_CLUSTER)/views
-ECO_CLUSTER_VIEW_ARGS = CLUSTER_BUILD=$(ECO_CLUSTER) $(ECO_CLUSTER_TILE_ARGS)
-
-$(ECO_CLUSTER)/views.stamp: $(ECO_CLUSTER)/final/conv_cluster.def FORCE
-	$(call stamp,$@,$< flow/conv_cluster/views.tcl flow/lib/abstract.tcl flow/conv_cluster/mode_sdc.tcl $(CLUSTER_COMMON) $(ECO_TILE_VIEWS),)
-
-$(ECO_CLUSTER_VIEWS)/conv_cluster.ss.lib $(ECO_CLUSTER_VIEWS)/conv_cluster.lef $(ECO_CLUSTER_VIEWS)/conv_cluster.v &: $(ECO_CLUSTER)/views.stamp
-	$(call pnr,flow/conv_cluster/views.tcl,$(ECO_CLUSTER)/views_ss.log,VIEW_CORNER=SS CLUSTER_SDC=$(CLUSTER_FUNC_SDC) $(ECO_CLUSTER_VIEW_ARGS))
-
-$(ECO_CLUSTER_VIEWS)/conv_cluster.tt.lib: $(ECO_CLUSTER)/views.stamp
-	$(call pnr,flow/conv_cluster/views.tcl,$(ECO_CLUSTER)/views_tt.log,VIEW_CORNER=TT CLUSTER_SDC=$(CLUSTER_FUNC_SDC) $(ECO_CLUSTER_VIEW_ARGS))
-
-$(ECO_CLUSTER_VIEWS)/conv_cluster.ff.lib: $(ECO_CLUSTER)/views.stamp
-	$(call pnr,flow/conv_cluster/views.tcl,$(ECO_CLUSTER)/views_ff.log,VIEW_CORNER=FF CLUSTER_SDC=$(CLUSTER_FUNC_SDC) $(ECO_CLUSTER_VIEW_ARGS))
-
-$(ECO_CLUSTER_VIEWS)/conv_cluster.spef: $(ECO_CLUSTER)/views.stamp
-	mkdir -p $(@D)
-	cp $(ECO_CLUSTER)/final/conv_cluster.spef $@
-
-$(ECO_CLUSTER_VIEWS)/conv_cluster.func.sdc $(ECO_CLUSTER_VIEWS)/conv_cluster.shift.sdc: $(ECO_CLUSTER_VIEWS)/conv_cluster.%.sdc: $(ECO_CLUSTER)/views.stamp
-	$(call pnr,flow/conv_cluster/mode_sdc.tcl,$(ECO_CLUSTER)/views_$*.log,CLUSTER_SDC=constraints/conv_cluster.$*.sdc $(ECO_CLUSTER_VIEW_ARGS))
-
-.PHONY: eco-cluster-views
-eco-cluster-views: $(addprefix $(ECO_CLUSTER_VIEWS)/conv_cluster.,ss.lib tt.lib ff.lib lef v spef func.sdc shift.sdc) \
-    $(ECO_CLUSTER)/final/conv_cluster.gds
-
-# The [frozen] exceptions that each ECO stage leaves: the flops and clock
-# gates of its final layout that the start layout of the sign-off
-# configuration lacks, with the spare sets' flops as spare_*. The check
-# counts no removed fill, so the fill that made room needs no entry. At the
-# tile the new flops must be those of flow/conv_tile/eco.changes.
-# frozen-lists writes the lists into signoff/ for commit, and
+# The [frozen] exceptions that each ECO configuration needs: the flops and
+# clock gates of its final layout that its start lacks, with the spare
+# sets' flops as spare_*. The check counts no removed fill, so the fill
+# that made room needs no entry. Where the release gives a change list, the
+# new flops must be those of its scan lines. Each release names its
+# configurations in FROZEN_CONFIGS with FROZEN_LEVEL_, FROZEN_START_,
+# FROZEN_FINAL_, FROZEN_STAGE_, FROZEN_CHANGES_ and FROZEN_REASON_ of each.
+# frozen-lists writes signoff/NAME.frozen.toml for commit, and
 # check-frozen-lists holds the committed files to the layouts.
 FROZEN_BUILD := build/frozen
-FROZEN_START_conv_tile := $(RELEASE_TILE)/final/conv_tile.def
-FROZEN_START_conv_cluster := $(BASE_CLUSTER)/final/conv_cluster.def
-FROZEN_FINAL_conv_tile := $(ECO_TILE)/final/conv_tile.def
-FROZEN_FINAL_conv_cluster := $(ECO_CLUSTER)/final/conv_cluster.def
-FROZEN_CHANGES_conv_tile := flow/conv_tile/eco.changes
-FROZEN_CHANGES_conv_cluster :=
-FROZEN_REASON_conv_tile := QUANT bit 21 (round_even) is the one new register of release 1.1, hung on the QUANT clock gate's leaf, which drives no port register; the spare sets' flops (spare_N_3) are new flops with their clock tied low, on no clock tree
-FROZEN_REASON_conv_cluster := the spare sets' flops (spare_N_3) are new flops with their clock tied low, on no clock tree; the cluster's ECO adds spare cells alone
+FROZEN_CONFIGS :=
 
-# $(call frozen_list,LEVEL,START,OUT)
+# $(call frozen_list,CONFIG,START,OUT)
 frozen_list = for file in $(2) $(FROZEN_FINAL_$(1)); do \
 	  test -f $$file || { echo "missing $$file: the list of $(1) cannot be made"; exit 1; }; done && \
 	mkdir -p $(dir $(3)) && \
-	tclsh scripts/frozen_list.tcl $(3) flow/$(1)/eco.tcl "$(FROZEN_REASON_$(1))" $(2) $(FROZEN_FINAL_$(1)) $(FROZEN_CHANGES_$(1))
+	tclsh scripts/frozen_list.tcl $(3) $(FROZEN_STAGE_$(1)) "$(FROZEN_REASON_$(1))" $(2) $(FROZEN_FINAL_$(1)) $(FROZEN_CHANGES_$(1))
 
-# $(call frozen_check,LEVEL,START,OUT,COMMITTED): fails if COMMITTED differs
+# $(call frozen_check,CONFIG,START,OUT,COMMITTED): fails if COMMITTED differs
 frozen_check = $(call frozen_list,$(1),$(2),$(3)) && \
 	{ diff -u $(4) $(3) > $(3).diff \
 	  || { cat $(3).diff; echo "frozen lists: FAIL $(4) differs from the ECO layout's; make frozen-lists and commit"; exit 1; }; } && \
@@ -215,48 +181,42 @@ frozen_check = $(call frozen_list,$(1),$(2),$(3)) && \
 
 .PHONY: frozen-lists check-frozen-lists check-frozen-lists-case
 frozen-lists:
-	@$(call frozen_list,conv_tile,$(FROZEN_START_conv_tile),signoff/conv_tile.frozen.toml)
-	@$(call frozen_list,conv_cluster,$(FROZEN_START_conv_cluster),signoff/conv_cluster.frozen.toml)
+	@$(foreach config,$(FROZEN_CONFIGS),$(call frozen_list,$(config),$(FROZEN_START_$(config)),signoff/$(config).frozen.toml) && ) true
 
 check-frozen-lists:
+	@test -n "$(FROZEN_CONFIGS)" || { echo "frozen lists: no configuration to check"; exit 1; }
 	@status=0; \
-	( $(call frozen_check,conv_tile,$(FROZEN_START_conv_tile),$(FROZEN_BUILD)/conv_tile.frozen.toml,signoff/conv_tile.frozen.toml) ) || status=1; \
-	( $(call frozen_check,conv_cluster,$(FROZEN_START_conv_cluster),$(FROZEN_BUILD)/conv_cluster.frozen.toml,signoff/conv_cluster.frozen.toml) ) || status=1; \
+	$(foreach config,$(FROZEN_CONFIGS),( $(call frozen_check,$(config),$(FROZEN_START_$(config)),$(FROZEN_BUILD)/$(config).frozen.toml,signoff/$(config).frozen.toml) ) || status=1;) \
 	exit $$status
 
-# The cluster base less its first flop, which the ECO layout then seems to
-# add: against the list of the true base, the check must fail and name it
+# The cluster start less its first flop, which the ECO layout then seems
+# to add: against the list of the true start, the check must fail and name
+# it. FROZEN_CASE_CONFIG is a cluster configuration of FROZEN_CONFIGS.
 FROZEN_CASE := $(FROZEN_BUILD)/case
+FROZEN_CASE_START = $(FROZEN_START_$(FROZEN_CASE_CONFIG))
 check-frozen-lists-case:
-	@test -f $(FROZEN_START_conv_cluster) || { echo "missing $(FROZEN_START_conv_cluster): the case cannot run"; exit 1; }
+	@test -f $(FROZEN_CASE_START) || { echo "missing $(FROZEN_CASE_START): the case cannot run"; exit 1; }
 	@mkdir -p $(FROZEN_CASE)
-	@$(call frozen_list,conv_cluster,$(FROZEN_START_conv_cluster),$(FROZEN_CASE)/committed.toml)
+	@$(call frozen_list,$(FROZEN_CASE_CONFIG),$(FROZEN_CASE_START),$(FROZEN_CASE)/committed.toml)
 	@awk '/^COMPONENTS/ { inside = 1 } inside && !dropped && /^ *- [^ ]+ (DFF|SDF)/ { dropped = 1; print $$2 > "$(FROZEN_CASE)/dropped.txt"; next } { print }' \
-	  $(FROZEN_START_conv_cluster) > $(FROZEN_CASE)/start.def
+	  $(FROZEN_CASE_START) > $(FROZEN_CASE)/start.def
 	@dropped=$$(sed 's/\\\(.\)/\1/g' $(FROZEN_CASE)/dropped.txt); \
-	if ( $(call frozen_check,conv_cluster,$(FROZEN_CASE)/start.def,$(FROZEN_CASE)/conv_cluster.frozen.toml,$(FROZEN_CASE)/committed.toml) ) \
+	if ( $(call frozen_check,$(FROZEN_CASE_CONFIG),$(FROZEN_CASE)/start.def,$(FROZEN_CASE)/case.frozen.toml,$(FROZEN_CASE)/committed.toml) ) \
 	  > $(FROZEN_CASE)/check.log 2>&1; then \
 	  cat $(FROZEN_CASE)/check.log; echo "frozen case: the check passed a layout that adds $$dropped"; exit 1; fi; \
 	cat $(FROZEN_CASE)/check.log; \
-	grep -qF -- "+except = [\"$$dropped\", " $(FROZEN_CASE)/conv_cluster.frozen.toml.diff \
+	grep -qF -- "+except = [\"$$dropped\", " $(FROZEN_CASE)/case.frozen.toml.diff \
 	  || { echo "frozen case: the check failed without naming $$dropped"; exit 1; }; \
 	echo "frozen case: the check failed the layout that adds $$dropped, as it must"
 
-# Layout pictures of release 1.1 for the documents
-.PHONY: eco-images
-eco-images: $(ECO_TILE)/final/conv_tile.def $(ECO_CLUSTER)/final/conv_cluster.def scripts/layout_image.tcl flow/conv_cluster/image.tcl
-	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen DEF=$(ECO_TILE)/final/conv_tile.def IMAGE=doc/images/conv_tile.png \
-	  openroad -no_splash -threads 4 -exit scripts/layout_image.tcl > $(ECO_TILE)/logs/image.log 2>&1 \
-	  || { tail -20 $(ECO_TILE)/logs/image.log; exit 1; }
-	QT_QPA_PLATFORM=offscreen DEF=$(ECO_CLUSTER)/final/conv_cluster.def IMAGE=doc/images/conv_cluster.png \
-	  openroad -no_splash -threads 4 -exit flow/conv_cluster/image.tcl > $(ECO_CLUSTER)/image.log 2>&1 \
-	  || { tail -20 $(ECO_CLUSTER)/image.log; exit 1; }
-
-# Top cells, the spare sets among them, against the tiles' L outlines
-$(ECO_CLUSTER)/notch_check_final.log: scripts/check_notch_cells.tcl flow/conv_cluster/tile_outline.tcl $(ECO_CLUSTER)/final/conv_cluster.def
-	NOTCH_LEFS=$(ECO_TILE_VIEWS_DIR)/conv_tile.lef NOTCH_DEF=$(ECO_CLUSTER)/final/conv_cluster.def $(NOTCH_CHECK) > $@.tmp 2>&1 \
-	  || { grep 'notch check' $@.tmp; exit 1; }
-	mv $@.tmp $@
-
-eco-cluster: $(ECO_CLUSTER)/notch_check_final.log
+# The tile abstract of a release must equal the base's, since the cluster
+# keeps its routes over the tile's M6. A copy with one M6 shape moved must
+# fail the comparison. ABSTRACT_CASE_LEF is a release tile's abstract.
+.PHONY: check-abstract-bad
+check-abstract-bad: scripts/lef_layers.py tests/cases/abstract_bad/move_m6.py
+	@test -f $(ABSTRACT_CASE_LEF) || { echo "missing $(ABSTRACT_CASE_LEF): the case cannot run"; exit 1; }
+	mkdir -p build/tests/abstract_bad
+	python3 tests/cases/abstract_bad/move_m6.py $(ABSTRACT_CASE_LEF) build/tests/abstract_bad/moved_m6.lef
+	if python3 scripts/lef_layers.py $(ABSTRACT_CASE_LEF) build/tests/abstract_bad/moved_m6.lef; then \
+	  echo "the abstract check passed a moved M6 shape"; exit 1; fi
+	@echo "the abstract check failed the moved M6 shape, as it must"

@@ -16,7 +16,7 @@ FAULTY_MODELS := tb/models/faulty/fakeram7_256x32.v $(filter-out tb/models/faker
 BENCH_PERIOD := 0.937
 
 # Runs of the sign-off bench, a test name with an optional seed after a colon
-BENCH_RUNS := workload sparsity kernels backpressure core_reset ring_reset ring_core registers rounding bist random:3
+BENCH_RUNS := workload sparsity kernels backpressure core_reset ring_reset ring_core registers bist random:3
 
 BENCH_BIN := $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 FAULTY_BIN := $(BENCH_DIR)/faulty/V$(BENCH_TOP)

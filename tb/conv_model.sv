@@ -31,7 +31,6 @@ package conv_model;
     int pass_len;
     int scale;
     int shift;
-    int round_even;
   } layer_t;
 
   // One load beat as the host sends it, without its tile mask
@@ -71,7 +70,7 @@ package conv_model;
   localparam logic [31:0] MASK_OUT_SIZE = 32'h03FF_03FF;
   localparam logic [31:0] MASK_LOOPS = 32'hFF0F_03FF;
   localparam logic [31:0] MASK_PASS = 32'h003F_003F;
-  localparam logic [31:0] MASK_QUANT = 32'h003F_FFFF;
+  localparam logic [31:0] MASK_QUANT = 32'h001F_FFFF;
 
   // Stimulus generator
   // A plain xorshift, so that every simulator and gate-level run draws the
@@ -137,7 +136,7 @@ package conv_model;
   endfunction
 
   function automatic logic [31:0] reg_quant(layer_t l);
-    return 32'(l.scale) | (32'(l.shift) << 16) | (32'(l.round_even) << 21);
+    return 32'(l.scale) | (32'(l.shift) << 16);
   endfunction
 
   // Sizes that follow from a layer
@@ -164,7 +163,6 @@ package conv_model;
     if (l.bricks < 1 || l.bricks > 32) return "BRICKS out of range";
     if (l.pass_len < 1 || l.pass_len > 32) return "PASS_LEN out of range";
     if (l.scale < 0 || l.scale > 65535 || l.shift < 0 || l.shift > 31) return "QUANT out of range";
-    if (l.round_even < 0 || l.round_even > 1) return "ROUND_EVEN out of range";
     if (layer_passes(l) > 1 && l.strip > 256 / (8 * ((LANES + 1) / 2))) return "strip too long for the psum banks";
     return "";
   endfunction
@@ -176,22 +174,16 @@ package conv_model;
     return int'(signed'(low));
   endfunction
 
-  function automatic int requantize(int sum, int scale, int shift, int round_even);
+  function automatic int requantize(int sum, int scale, int shift);
     longint unsigned product;
-    longint unsigned kept;
-    longint unsigned dropped;
-    longint unsigned half;
+    longint unsigned rounding;
+    longint unsigned shifted;
     if (sum <= 0)
       return 0;
     product = longint'(sum) * longint'(scale);
-    kept = product >> shift;
-    if (shift > 0) begin
-      dropped = product & ((64'd1 << shift) - 1);
-      half = 64'd1 << (shift - 1);
-      if (dropped > half || (dropped == half && (round_even == 0 || kept[0])))
-        kept++;
-    end
-    return (kept > 127) ? 127 : int'(kept);
+    rounding = (shift > 0) ? (64'd1 << (shift - 1)) : 64'd0;
+    shifted = (product + rounding) >> shift;
+    return (shifted > 127) ? 127 : int'(shifted);
   endfunction
 
   // Zero-free entries of one brick of 16 values
@@ -366,7 +358,7 @@ package conv_model;
     function logic [255:0] result_beat(int oy, int ox);
       byte values[16];
       for (int k = 0; k < 16; k++)
-        values[k] = byte'(requantize(window_sum(oy, ox, k), cfg.scale, cfg.shift, cfg.round_even));
+        values[k] = byte'(requantize(window_sum(oy, ox, k), cfg.scale, cfg.shift));
       return encode_beat(values);
     endfunction
 

@@ -10,7 +10,7 @@ source flow/lib/spares.tcl
 source flow/conv_tile/eco_pads.tcl
 source tools/layout_eco.tcl
 set base $::env(ECO_BASE)
-set changes [eco_changes flow/conv_tile/eco.changes]
+set changes [eco_changes $::env(ECO_CHANGES)]
 file mkdir $build/reports
 
 read_db $base/final/conv_tile.odb

@@ -5,7 +5,7 @@ source flow/conv_tile/setup.tcl
 source flow/lib/eco.tcl
 set base $::env(ECO_BASE)
 set eco $::env(ECO_BUILD)
-set changes [eco_changes flow/conv_tile/eco.changes]
+set changes [eco_changes $::env(ECO_CHANGES)]
 file mkdir $eco
 
 # Released chains, traced from the scan inputs of the base

@@ -98,7 +98,6 @@ module conv_tile #(
     wire [5:0]  cfg_pass_len;
     wire [15:0] cfg_scale;
     wire [4:0]  cfg_shift;
-    wire        cfg_round_even;
     wire        job_start;
     wire        bist_start;
 
@@ -207,7 +206,6 @@ module conv_tile #(
         .scan_en(scan_en),
         .cfg_scale(cfg_scale),
         .cfg_shift(cfg_shift),
-        .cfg_round_even(cfg_round_even),
         .pair_valid(pair_valid),
         .pair_sums(pair_sums),
         .pair_group(pair_group),
@@ -308,7 +306,6 @@ module conv_tile #(
         .cfg_pass_len(cfg_pass_len),
         .cfg_scale(cfg_scale),
         .cfg_shift(cfg_shift),
-        .cfg_round_even(cfg_round_even),
         .job_start(job_start),
         .bist_start(bist_start),
         .job_busy(engine_busy | out_busy),

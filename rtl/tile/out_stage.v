@@ -12,7 +12,6 @@ module out_stage #(
     input  wire          scan_en,
     input  wire [15:0]   cfg_scale,
     input  wire [4:0]    cfg_shift,
-    input  wire          cfg_round_even,
 
     input  wire          sum_valid,
     input  wire [95:0]   sum_data,
@@ -88,23 +87,14 @@ module out_stage #(
     // Rounding shift and saturation. Adding 2^(SHIFT-1) and shifting by SHIFT
     // equals shifting the doubled product by SHIFT, adding its lowest bit and
     // halving. With SHIFT = 0 that bit is zero, so no case is needed for it,
-    // and only seven bits need an adder. The lowest bit of the shifted value
-    // is the first dropped bit and the next one the kept value's lowest.
-    // Rounding half to even (QUANT.round_even) adds the first dropped bit only
-    // if a lower dropped bit is set or the kept value is odd. round_even is
-    // read straight from QUANT, which no write changes during a job.
+    // and only seven bits need an adder.
     wire [27:0] results;
-    wire [38:0] dropped_mask = ~({39{1'b1}} << shift);
-    wire [38:0] lower_mask = {1'b0, dropped_mask[38:1]};
 
     generate
         for (s = 0; s < 4; s = s + 1) begin : gen_requantize
-            wire [38:0] product = x_products[39*s +: 39];
-            wire [39:0] shifted = {product, 1'b0} >> shift;
+            wire [39:0] shifted = {x_products[39*s +: 39], 1'b0} >> shift;
             wire above = |shifted[39:8];
-            wire lower_dropped = |(product & lower_mask);
-            wire round_up = shifted[0] & (~cfg_round_even | lower_dropped | shifted[1]);
-            wire [7:0] rounded = {1'b0, shifted[7:1]} + {7'd0, round_up};
+            wire [7:0] rounded = {1'b0, shifted[7:1]} + {7'd0, shifted[0]};
             assign results[7*s +: 7] = (above | rounded[7]) ? 7'd127 : rounded[6:0];
         end
     endgenerate

@@ -8,7 +8,6 @@ module tile_output #(
     input  wire                scan_en,
     input  wire [15:0]         cfg_scale,
     input  wire [4:0]          cfg_shift,
-    input  wire                cfg_round_even,
 
     input  wire                pair_valid,
     input  wire [48*LANES-1:0] pair_sums,
@@ -85,7 +84,6 @@ module tile_output #(
         .scan_en(scan_en),
         .cfg_scale(cfg_scale),
         .cfg_shift(cfg_shift),
-        .cfg_round_even(cfg_round_even),
         .sum_valid(sum_valid),
         .sum_data(sum_data),
         .sum_step(sum_step),

@@ -30,7 +30,6 @@ module tile_regs #(
     output wire [5:0]       cfg_pass_len,
     output wire [15:0]      cfg_scale,
     output wire [4:0]       cfg_shift,
-    output wire             cfg_round_even,
     output reg              job_start,
     output reg              bist_start,
     input  wire             job_busy,
@@ -63,7 +62,7 @@ module tile_regs #(
     reg [19:0] out_size;
     reg [21:0] loops;
     reg [11:0] pass;
-    reg [21:0] quant;
+    reg [20:0] quant;
     reg [15:0] results;
 
     // A start pulse still on its way to the job or BIST logic counts as
@@ -142,7 +141,7 @@ module tile_regs #(
             end
             ADDR_QUANT: begin
                 reg_rdata[15:0] = quant[15:0];
-                reg_rdata[21:16] = quant[21:16];
+                reg_rdata[20:16] = quant[20:16];
                 if (reg_write && job_active) begin
                     reg_status = STATUS_BUSY;
                 end
@@ -281,9 +280,9 @@ module tile_regs #(
 
     always @(posedge quant_clk) begin
         if (!rst_n) begin
-            quant <= 22'd0;
+            quant <= 21'd0;
         end else begin
-            quant <= {reg_wdata[21:16], reg_wdata[15:0]};
+            quant <= {reg_wdata[20:16], reg_wdata[15:0]};
         end
     end
 
@@ -312,6 +311,5 @@ module tile_regs #(
     assign cfg_pass_len = pass[11:6];
     assign cfg_scale = quant[15:0];
     assign cfg_shift = quant[20:16];
-    assign cfg_round_even = quant[21];
 
 endmodule

@@ -1,7 +1,7 @@
-# Release 1.1 changes to the released tile (read by flow/conv_tile/eco.tcl)
+# Release 1.1 changes to release 1.0's tile (read by flow/conv_tile/eco.tcl)
 
-# Functional change: QUANT.round_even, from the resynthesized RTL
-netlist build/conv_tile/synth/conv_tile.v
+# Functional change: QUANT.round_even, from the patched RTL synthesized afresh
+netlist build/eco_1_1/conv_tile/synth/conv_tile.v
 
 # New flops and the chain flop that each follows
 scan u_regs.quant[21]$_SDFF_PP0_ u_regs.quant[20]$_SDFF_PP0_
