@@ -5,7 +5,7 @@ include tools/equiv.mk
 CI_OUT := build/ci
 CHECK_LOG := $(TILE_BUILD)/logs/placed_checks
 
-.PHONY: ci check-placed check-placed-case signoff
+.PHONY: ci check-placed check-placed-case signoff lock-configs
 
 # $(call placed_checks,STAGE,SDC,EXTRA_SDC,LOG): fails on a CHECK FAIL line
 # or on a timer warning (a constraint that matches nothing, an unconstrained
@@ -29,10 +29,38 @@ check-placed-case: $(TILE_BUILD)/place.odb flow/checks/placed.tcl tests/cases/pl
 ci:
 	bash scripts/ci.sh
 
+# The lock item of every sign-off configuration, each in a run folder of
+# its own
+SIGNOFF_CONFIGS = $(shell grep -l '^design = ' signoff/*.toml)
+
+lock-configs:
+	@test -n "$(SIGNOFF_CONFIGS)" || { echo "lock: no configuration found"; exit 1; }
+	@mkdir -p $(CI_OUT)/lock
+	@status=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  name=$$(basename $$config .toml); \
+	  signoff run $$config --only lock --out $(CI_OUT)/lock/$$name > $(CI_OUT)/lock/$$name.log 2>&1 || status=1; \
+	  grep -E '^[A-Z]+ +lock ' $(CI_OUT)/lock/$$name.log | sed "s|^|$$name: |"; \
+	  grep -qE '^PASS +lock ' $(CI_OUT)/lock/$$name.log || { tail -n 5 $(CI_OUT)/lock/$$name.log; status=1; }; \
+	done; \
+	exit $$status
+
 # Both levels from a clean checkout to GDS, the sign-off command and the
 # project's own checks; outside CI
 signoff:
 	bash scripts/signoff.sh
+
+# The release that make signoff and CI judge, its patched sources, and its
+# bench in the four-state simulator with the busy check bound into every RTL
+# tile. The bench runs in the copy, with this tree's simulator settings.
+.PHONY: release-name release-source release-bench-sim
+release-name:
+	@echo $(RELEASE)
+
+release-source: eco-$(subst _,.,$(RELEASE))-source
+
+release-bench-sim: release-source
+	$(MAKE) --no-print-directory -C build/eco_$(RELEASE)/src -I $(CURDIR) -f tb/bench.mk bench-sim
 
 # The copies of the load beat and the queues' read selects survive synthesis;
 # the same netlist with row 1's right-hand copy deleted must fail

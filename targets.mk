@@ -7,11 +7,15 @@
 
 TARGETS_BUILD := build/targets
 
-# Release 1.1: both ECO layouts, and the clock-tree stage of the cluster
-# base for checks that fall back to it before the cluster is routed
-TARGETS_TILE ?= build/eco/conv_tile
-TARGETS_CLUSTER ?= build/eco/conv_cluster
-TARGETS_CLUSTER_BASE ?= build/base/conv_cluster
+# Both ECO layouts of the release that make signoff judges (RELEASE, set in
+# the Makefile) with the reports of its configurations, and the clock-tree
+# stage of the cluster base for checks that fall back to it before the
+# cluster is routed
+TARGETS_TILE ?= build/eco_$(RELEASE)/conv_tile
+TARGETS_CLUSTER ?= build/eco_$(RELEASE)/conv_cluster
+TARGETS_CLUSTER_BASE ?= build/conv_cluster
+TARGETS_TILE_CONFIG ?= conv_tile_eco_$(RELEASE)
+TARGETS_CLUSTER_CONFIG ?= conv_cluster_eco_$(RELEASE)
 
 TARGETS_TILE_FINAL ?= $(TARGETS_TILE)/final/conv_tile.odb
 TARGETS_TILE_DEF ?= $(TARGETS_TILE)/final/conv_tile.def
@@ -23,8 +27,8 @@ TARGETS_CLUSTER_NETLIST ?= $(TARGETS_CLUSTER)/final/conv_cluster.v
 TARGETS_CLUSTER_SPEF ?= $(TARGETS_CLUSTER)/final/conv_cluster.spef
 TARGETS_CLUSTER_CTS ?= $(TARGETS_CLUSTER_BASE)/cts.odb
 TARGETS_CLUSTER_CTS_DEF ?= $(TARGETS_CLUSTER_BASE)/cts.def
-TARGETS_TILE_REPORT ?= build/signoff/conv_tile/report.json
-TARGETS_CLUSTER_REPORT ?= build/signoff/conv_cluster/report.json
+TARGETS_TILE_REPORT ?= build/signoff/$(TARGETS_TILE_CONFIG)/report.json
+TARGETS_CLUSTER_REPORT ?= build/signoff/$(TARGETS_CLUSTER_CONFIG)/report.json
 TARGETS_CASES := tests/cases/targets_bad
 
 # $(call targets_need,FILE): a check without its input fails
@@ -192,8 +196,9 @@ IR_LIMIT_PCT := 3.0
 ir-maps:
 	@mkdir -p $(TARGETS_BUILD)/ir
 	@for level in conv_tile conv_cluster; do for rail in VDD VSS; do \
-	  table=$(IR_SIGNOFF_DIR)/$$level/ir/$$rail.voltage.csv; \
-	  report=$(IR_SIGNOFF_DIR)/$$level/report.json; \
+	  run=$$([ $$level = conv_tile ] && echo $(TARGETS_TILE_CONFIG) || echo $(TARGETS_CLUSTER_CONFIG)); \
+	  table=$(IR_SIGNOFF_DIR)/$$run/ir/$$rail.voltage.csv; \
+	  report=$(IR_SIGNOFF_DIR)/$$run/report.json; \
 	  if [ ! -f $$table ]; then echo "ir-maps: missing $$table"; status=1; continue; fi; \
 	  share=$$([ $$level = conv_tile ] && echo $(IR_SHARE_conv_tile) || echo $(IR_SHARE_conv_cluster)); \
 	  python3 scripts/ir_map.py $$table $$rail $$report $$share doc/images/ir_$${level}_$$rail.png \
@@ -205,7 +210,7 @@ ir-maps:
 ir-hot-spots:
 	@$(call targets_need,$(TARGETS_CLUSTER_DEF))
 	@mkdir -p $(TARGETS_BUILD)/ir
-	python3 scripts/ir_hot_spots.py $(IR_SIGNOFF_DIR)/conv_tile $(IR_SIGNOFF_DIR)/conv_cluster \
+	python3 scripts/ir_hot_spots.py $(IR_SIGNOFF_DIR)/$(TARGETS_TILE_CONFIG) $(IR_SIGNOFF_DIR)/$(TARGETS_CLUSTER_CONFIG) \
 	  $(TARGETS_CLUSTER_DEF) $(IR_SCALE) $(TARGETS_BUILD)/ir/hot_spots.txt
 
 # The cluster's drc markers of M4.W.3 against the tiles' SRAMs: sign-off
@@ -215,7 +220,7 @@ ir-hot-spots:
 # Without a marker of the rule the check passes only if the cluster's
 # report holds no failing item of it either; the second bad case is a
 # report whose M4.W.3 item fails with no marker in the file.
-DRC_PAD_MARKERS ?= build/signoff/conv_cluster/drc/violations.txt
+DRC_PAD_MARKERS ?= build/signoff/$(TARGETS_CLUSTER_CONFIG)/drc/violations.txt
 DRC_PAD_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram7_256x32.lef fakeram_256x128.lef fakeram_256x64.lef)
 .PHONY: check-drc-pads check-drc-pads-bad
 check-drc-pads:

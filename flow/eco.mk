@@ -193,6 +193,7 @@ check-frozen-lists:
 # to add: against the list of the true start, the check must fail and name
 # it. FROZEN_CASE_CONFIG is a cluster configuration of FROZEN_CONFIGS.
 FROZEN_CASE := $(FROZEN_BUILD)/case
+FROZEN_CASE_CONFIG ?= conv_cluster_eco_$(RELEASE)
 FROZEN_CASE_START = $(FROZEN_START_$(FROZEN_CASE_CONFIG))
 check-frozen-lists-case:
 	@test -f $(FROZEN_CASE_START) || { echo "missing $(FROZEN_CASE_START): the case cannot run"; exit 1; }
@@ -212,6 +213,8 @@ check-frozen-lists-case:
 # The tile abstract of a release must equal the base's, since the cluster
 # keeps its routes over the tile's M6. A copy with one M6 shape moved must
 # fail the comparison. ABSTRACT_CASE_LEF is a release tile's abstract.
+ABSTRACT_CASE_LEF ?= build/eco_$(RELEASE)/conv_tile/views/conv_tile.lef
+
 .PHONY: check-abstract-bad
 check-abstract-bad: scripts/lef_layers.py tests/cases/abstract_bad/move_m6.py
 	@test -f $(ABSTRACT_CASE_LEF) || { echo "missing $(ABSTRACT_CASE_LEF): the case cannot run"; exit 1; }

@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
-# Sign-off of release 1.1 from a clean checkout: release 1.0 rebuilt and
-# held to its hashes, the cluster base, both netlists, the ECO of each level,
-# the sign-off command on each, then the project's own checks. Every step
-# runs; the summary counts them, and any failure is the next work.
+# Sign-off of the current release from a clean checkout: release 1.0's
+# tile, the cluster base and every release's ECO rebuilt and held to their
+# hashes, the sign-off command on the release's configurations, then the
+# project's own checks on its outputs. Every step runs; the summary counts
+# them, and any failure is the next work.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -10,6 +11,11 @@ cd "$(dirname "$0")/.."
 results=build/signoff_steps.txt
 mkdir -p build
 : > "$results"
+
+# The release under sign-off; the Makefile sets it, and RELEASE in the
+# environment overrides it for every make call
+release=$(make -s --no-print-directory release-name)
+export RELEASE=$release
 
 step() {
     local name=$1
@@ -27,31 +33,21 @@ step() {
     fi
 }
 
-# Release 1.0 byte for byte, and the cluster laid out again on it with the
-# grid fix
-step release-1.0 make check-release-1.0
-step cluster-base make base-cluster
+# Release 1.0's tile, the cluster base and each release's two levels, all
+# four final DEFs byte for byte
+step releases make check-releases
 
-# The changed RTL synthesized afresh: the ECO's target and the netlists
-# that sign-off proves equal
-step tile-synthesis make synth-tile
-step cluster-synthesis make synth-cluster
-
-# The ECO of each level. The tile's sign-off runs beside the cluster's ECO,
-# which needs only the tile's views.
-step tile-eco make eco-tile eco-tile-views
-step tile-signoff signoff run signoff/conv_tile.toml -j 6 &
-step cluster-eco make eco-cluster
-wait
-
-# The cluster's sign-off beside the own checks that need no sign-off report
-step cluster-signoff signoff run signoff/conv_cluster.toml -j 8 &
+# The release's sign-off, tile first, since the cluster's levels check reads
+# the tile's run. The cluster's runs beside the own checks that need no
+# sign-off report.
+step tile-signoff signoff run signoff/conv_tile_eco_$release.toml -j 8
+step cluster-signoff signoff run signoff/conv_cluster_eco_$release.toml -j 8 &
 step frozen-lists make check-frozen-lists check-frozen-lists-case
 step scan-tile make scan-sim-tile scan-sim-tile-broken
 step scan-cluster make scan-sim-cluster scan-sim-cluster-broken
 step xcheck make -k xcheck xcheck-forced
 step bist-netlist make bist-netlist bist-netlist-faulty
-step views make eco-cluster-views check-views check-views-case
+step views make check-views check-views-case
 wait
 
 # Checks on the sign-off reports

@@ -1,22 +1,15 @@
-include = ["signoff/conv_cluster.limits.toml", "signoff/conv_cluster.power.toml", "signoff/conv_cluster.frozen.toml"]
+include = ["signoff/conv_cluster.limits.toml", "signoff/conv_cluster.power.toml"]
 design = "designs/conv_cluster.json"
 
 # Eight tiles' GDS under the top make the decks and extraction slow
 patience = 3
 
-# Release 1.1: the cluster base (release 1.0 with the grid fix) with the
-# ECO of flow/conv_cluster/eco.tcl and the tile's ECO views
+# The cluster base, the frozen design that every cluster ECO starts from:
+# the tree's cluster netlist laid out by its own flow on release 1.0's tile
 [files]
 synth = "build/conv_cluster/synth/conv_cluster.v"
-def = "build/eco/conv_cluster/final/conv_cluster.def"
-gds = "build/eco/conv_cluster/final/conv_cluster.gds"
-
-# Against the cluster base: pins, their order, the outline and the clock
-# tree stay, and no start cell moves or goes. The exceptions are in
-# signoff/conv_cluster.frozen.toml.
-[frozen]
-start = "build/base/conv_cluster/final/conv_cluster.def"
-keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+def = "build/conv_cluster/final/conv_cluster.def"
+gds = "build/conv_cluster/final/conv_cluster.gds"
 
 [[mode]]
 name = "func"
@@ -38,12 +31,13 @@ model = ["tb/models/fakeram_256x128.v"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
-# The hardened tile, by its routed views
+# Release 1.0's tile by its routed views, and the run of signoff/conv_tile.toml
 [[macro]]
 name = "conv_tile"
-lef = "build/eco/conv_tile/views/conv_tile.lef"
-gds = "build/eco/conv_tile/final/conv_tile.gds"
-lib = { slow = "build/eco/conv_tile/views/conv_tile.ss.lib", typical = "build/eco/conv_tile/views/conv_tile.tt.lib", fast = "build/eco/conv_tile/views/conv_tile.ff.lib" }
+lef = "build/conv_tile/views/conv_tile.lef"
+gds = "build/conv_tile/final/conv_tile.gds"
+lib = { slow = "build/conv_tile/views/conv_tile.ss.lib", typical = "build/conv_tile/views/conv_tile.tt.lib", fast = "build/conv_tile/views/conv_tile.ff.lib" }
+report = "build/signoff/conv_tile/report.json"
 
 # Clock ports, driven by the chip's clock buffers
 [[timing.port]]

@@ -1,19 +1,12 @@
-include = ["signoff/conv_tile.limits.toml", "signoff/conv_tile.power.toml", "signoff/conv_tile.frozen.toml"]
+include = ["signoff/conv_tile.limits.toml", "signoff/conv_tile.power.toml"]
 design = "designs/conv_tile.json"
 
-# Release 1.1: the released tile with the ECO of flow/conv_tile/eco.tcl;
-# the netlist to match is the changed RTL's, synthesized afresh
+# Release 1.0's tile (d611fd9), the frozen design that every ECO starts
+# from, as the tree's own flow builds it
 [files]
 synth = "build/conv_tile/synth/conv_tile.v"
-def = "build/eco/conv_tile/final/conv_tile.def"
-gds = "build/eco/conv_tile/final/conv_tile.gds"
-
-# Against release 1.0's routed tile: pins, their order, the outline and the
-# clock tree stay, and no start cell moves or goes. The exceptions are in
-# signoff/conv_tile.frozen.toml.
-[frozen]
-start = "build/release_1_0/build/conv_tile/final/conv_tile.def"
-keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+def = "build/conv_tile/final/conv_tile.def"
+gds = "build/conv_tile/final/conv_tile.gds"
 
 [[mode]]
 name = "func"

@@ -6,10 +6,12 @@ include tools/sim.mk
 
 VERIFY_BUILD := build/tests
 
-# Release 1.1: the tile as the ECO stage left it, with the chain file that
-# it wrote for the new flop
-TILE_NETLIST ?= build/eco/conv_tile/final/conv_tile.v
-TILE_CHAINS ?= build/eco/conv_tile/scan_chains.txt
+# The release that make signoff judges (RELEASE, set in the Makefile): its
+# patched sources, and its tile as the ECO stage left it, with the chain
+# file that the stage wrote
+TESTS_SOURCE ?= build/eco_$(RELEASE)/src
+TILE_NETLIST ?= build/eco_$(RELEASE)/conv_tile/final/conv_tile.v
+TILE_CHAINS ?= build/eco_$(RELEASE)/conv_tile/scan_chains.txt
 
 # Cell models
 # Functional models from the kit's typical Liberty of all three Vt flavours.
@@ -45,11 +47,15 @@ cell-models: $(CELL_MODELS)
 NETLIST_MODELS := $(CELL_MODELS) $(GATE_MODEL) $(SRAM_MODELS)
 FAULTY_SRAM_MODELS := tb/models/faulty/fakeram7_256x32.v $(filter-out tb/models/fakeram7_256x32.v,$(SRAM_MODELS))
 
-# The cluster ECO around eight copies of the tile netlist. The ECO adds no
-# scan flop to the top, so the chains stay those of the cluster base.
-CLUSTER_NETLIST ?= build/eco/conv_cluster/final/conv_cluster.v
-CLUSTER_CHAINS ?= build/base/conv_cluster/scan_chains.txt
-CLUSTER_TOP_SOURCES := $(COMMON_RTL) $(sort $(wildcard rtl/cluster/*.v))
+# The cluster ECO around eight copies of the tile netlist. The ECOs add no
+# scan flop to the top, so the chains stay those of the cluster base. The
+# copy's RTL is listed when a recipe runs, since the copy may not exist
+# when make reads this file.
+CLUSTER_NETLIST ?= build/eco_$(RELEASE)/conv_cluster/final/conv_cluster.v
+CLUSTER_CHAINS ?= build/conv_cluster/scan_chains.txt
+tests_rtl = $(sort $(shell ls $(TESTS_SOURCE)/rtl/$(1)/*.v 2> /dev/null))
+CLUSTER_TOP_SOURCES = $(call tests_rtl,common) $(call tests_rtl,cluster)
+TESTS_CLUSTER_RTL = $(call tests_rtl,common) $(call tests_rtl,tile) $(call tests_rtl,cluster)
 
 # $(call need_file,FILE): a check without its input fails
 need_file = test -f $(1) || { echo "missing $(1): the check cannot run"; exit 1; }
@@ -131,7 +137,7 @@ scan-sim-cluster-broken: $(CELL_MODELS) tests/cases/scan_broken/generate.tcl
 # Unknown control outputs
 # The bench's workload run: reset, idle, ring and load traffic, then results.
 XCHECK_DIR := $(VERIFY_BUILD)/xcheck
-XCHECK_BENCH := tb/conv_model.sv tb/conv_cluster_tb.sv tests/xcheck/xcheck_monitor.sv
+XCHECK_BENCH = $(TESTS_SOURCE)/tb/conv_model.sv $(TESTS_SOURCE)/tb/conv_cluster_tb.sv tests/xcheck/xcheck_monitor.sv
 XCHECK_ARGS := --top xcheck_monitor +test=workload +seed=1 +period_ns=0.937
 
 # $(call xcheck_sim,SOURCES,PLUSARGS,LOG)
@@ -144,16 +150,19 @@ endef
 xcheck: xcheck-rtl xcheck-tile
 
 xcheck-rtl:
+	@$(call need_file,$(TESTS_SOURCE)/tb/conv_model.sv)
 	@mkdir -p $(XCHECK_DIR)
-	@$(call xcheck_sim,$(GATE_MODEL) $(SRAM_MODELS) $(CLUSTER_RTL),,$(XCHECK_DIR)/rtl.log)
+	@$(call xcheck_sim,$(GATE_MODEL) $(SRAM_MODELS) $(TESTS_CLUSTER_RTL),,$(XCHECK_DIR)/rtl.log)
 
 xcheck-tile: $(CELL_MODELS)
+	@$(call need_file,$(TESTS_SOURCE)/tb/conv_model.sv)
 	@$(call need_file,$(TILE_NETLIST))
 	@mkdir -p $(XCHECK_DIR)
 	@$(call xcheck_sim,$(NETLIST_MODELS) $(CLUSTER_TOP_SOURCES) $(TILE_NETLIST),+xcheck_tiles_only,$(XCHECK_DIR)/tile.log)
 
 # The tile netlist with ring_out_valid driven unknown: the check must name it
 xcheck-forced: $(CELL_MODELS) tests/cases/xcheck_forced/generate.tcl
+	@$(call need_file,$(TESTS_SOURCE)/tb/conv_model.sv)
 	@$(call need_file,$(TILE_NETLIST))
 	@mkdir -p $(XCHECK_DIR)
 	@tclsh tests/cases/xcheck_forced/generate.tcl $(TILE_NETLIST) conv_tile ring_out_valid $(XCHECK_DIR)/forced.v

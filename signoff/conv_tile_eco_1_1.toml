@@ -1,0 +1,108 @@
+include = ["signoff/conv_tile.limits.toml", "signoff/conv_tile.power.toml", "signoff/conv_tile_eco_1_1.frozen.toml"]
+design = "build/eco_1_1/designs/conv_tile.json"
+
+# Release 1.1 (69e49e3): release 1.0's tile with the ECO of eco/1_1. The
+# design file and the netlist to match come from the patched copy in
+# build/eco_1_1/src (make eco-1.1-source, eco-1.1-tile).
+[files]
+synth = "build/eco_1_1/conv_tile/synth/conv_tile.v"
+def = "build/eco_1_1/conv_tile/final/conv_tile.def"
+gds = "build/eco_1_1/conv_tile/final/conv_tile.gds"
+
+# Against release 1.0's routed tile: pins, their order, the outline and the
+# clock tree stay, and no start cell moves or goes. The exceptions are in
+# signoff/conv_tile_eco_1_1.frozen.toml.
+[frozen]
+start = "build/conv_tile/final/conv_tile.def"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/conv_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/conv_tile.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["build/eco_1_1/src/tb/models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["build/eco_1_1/src/tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["build/eco_1_1/src/tb/models/fakeram_256x64.v"]
+
+# Clock ports, driven by the top's clock buffers
+[[timing.port]]
+name = ["core_clk", "ring_clk"]
+driver = "BUFx8_ASAP7_75t_L"
+
+# Tile ports meet the top's notch flops: each side of a boundary path gets
+# half of the period less the setup uncertainty (derived in the tile SDC).
+[[timing.port]]
+name = ["ld_*", "res_*", "core_rst_n", "scan_en", "scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_out[0]", "scan_out[1]", "scan_out[2]"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [-0.027, 0.45]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = ["ring_rst_n", "ring_in_*", "ring_out_*", "scan_in[3]", "scan_out[3]"]
+modes = ["func"]
+input_ns = [0.0, 4.85]
+output_ns = [-0.027, 4.85]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.85]
+output_ns = [-0.027, 4.85]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+# Ring to core registers: a toggle handshake with held data
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.request_seen", "u_bridge.request_toggle"]
+reason = "request and acknowledge toggles of the ring handshake, each through sync_2ff"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_bridge.u_ring_rst_sync.stage1"]
+reason = "the ring reset clears the core half of the handshake through its own synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.status_held", "u_bridge.rdata_held"]
+to = ["u_ring_node.out_data", "u_ring_node.status", "u_ring_node.data_byte"]
+reason = "answer held in the core domain until the ring side has seen the acknowledge toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.acc_addr", "u_ring_node.acc_write", "u_ring_node.data_byte"]
+reason = "request held in the ring domain until the core side has seen the request toggle"
+
+# Scan flops are swapped in after the floorplan and stitched after the first
+# global placement; the RTL ties the scan outputs low
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are inserted in the layout, after synthesis"
+
+# Power and IR from the power virus, with the ring clock at its real period,
+# over the steady window that the bench prints
+[power]
+workload = "test=workload +ring_ns=10"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
+# The specification states its targets at the slow corner
+corner = "SS"
