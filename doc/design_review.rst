@@ -348,10 +348,11 @@ runs are the plusargs of the cluster testbench.
        vanish and the cluster's stages, which hash them, would lay the
        cluster out again.
      - serious
-     - Release 1.0 is rebuilt from its own commit in a build folder of its
-       own (make release-1.0); the cluster base is built from its tile
-       views, and the ECO stages write a third folder.
-     - make check-release-1.0: both DEFs byte-identical to release 1.0's
+     - The tree's own flow builds release 1.0's tile in ``build/conv_tile``
+       and the cluster base from its views in ``build/conv_cluster``; each
+       release's ECO stages write ``build/eco_N_M`` alone.
+     - make check-releases: release 1.0's tile, the base and both levels
+       of release 1.1 byte-identical to ``runs/releases.sha256``
    * - R18
      - The notch flops' clock budget against the tile's port registers had
        0.1 ps left at FF, so any move of the tile's port-register clock

@@ -10,51 +10,76 @@ spare sets alone and takes the tile's new views, whose abstract must equal
 release 1.0's, since the base routes over the tile's M6 as it stands. At
 both levels every start cell keeps its name, master and place, the clock
 nets and every wire on M6 (at the cluster M6 and M7) stay as they were,
-and new cells take the place of fill. Each level's sign-off configuration
-then judges the ECO layout against its start with a frozen check, which
-keeps pins, pin order, outline, placement and clock tree.
+and new cells take the place of fill. Each level has a sign-off
+configuration of its own for the release (``signoff/conv_tile_eco_1_1.toml``,
+``signoff/conv_cluster_eco_1_1.toml``), with the level's locked limits,
+which judges the ECO layout against its start with a frozen check. The
+check keeps pins, pin order, outline, placement and clock tree.
 
 Build folders
 -------------
 
-The flow's stages hash their inputs. If the ECO wrote into the flow's own folders,
-release 1.0's views would go, and the cluster's stages, which hash the
-tile's views, would lay the cluster out again (review R17). The work is
-therefore split over three folders.
+The tree holds the frozen design: release 1.0's RTL, model, bench and
+tile flow (d611fd9), and the cluster flow of the base. ``make`` builds
+release 1.0's tile and the cluster base from it like any other layout.
+Release 1.1 (69e49e3) lives in ``eco/1_1/`` as a patch of the RTL, model,
+bench, design files and interface text, a change list and the make rules
+of its stages (``eco/1_1/eco.mk``). Its stages read the patched copy and
+the frozen design's layouts, and write only their own folder.
+
+The flow's stages hash their inputs. If an ECO wrote into the frozen
+design's folders, release 1.0's views would change, and the cluster's
+stages, which hash the tile's views, would lay the cluster out again
+(review R17). Each release therefore has a folder of its own.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 50 24
+   :widths: 30 48 22
 
    * - Folder
      - Contents
      - Target
-   * - ``build/release_1_0/``
-     - The tree of d611fd9 with a build folder of its own, in which that
-       commit's own flow rebuilds the released tile and cluster. Both final
-       DEFs are held to the hashes of ``runs/release_1_0.sha256``.
-     - ``release-1.0``, ``check-release-1.0``
-   * - ``build/base/conv_cluster/``
-     - The cluster base: release 1.0's cluster netlist and tile views, laid
-       out again with the grid fix of the slow-corner IR record (one more M7
-       pair over each column's weight bank 1). The tile is not laid out
-       again.
-     - ``base-cluster``
-   * - ``build/eco/conv_tile/``, ``build/eco/conv_cluster/``
-     - The ECO stages of both levels, their final layouts, GDS and the
-       tile's views.
-     - ``eco-tile``, ``eco-tile-views``, ``eco-cluster``
+   * - ``build/conv_tile/``
+     - Release 1.0's tile, synthesized and laid out from the tree, with its
+       GDS and views.
+     - ``gds-tile``, ``views-tile``
+   * - ``build/conv_cluster/``
+     - The cluster base: the tree's cluster netlist laid out on release
+       1.0's tile views with the grid fix of the slow-corner IR record (one
+       more M7 pair over each column's weight bank 1) and the clock stages
+       fixed for review R11.
+     - ``cluster-gds``
+   * - ``build/eco_1_1/src/``
+     - A copy of ``rtl``, ``tb``, ``designs`` and ``doc`` with
+       ``eco/1_1/change.patch`` applied. ``build/eco_1_1/designs/`` holds
+       the copy's design files with their paths pointed into the copy, for
+       the release's configurations.
+     - ``eco-1.1-source``
+   * - ``build/eco_1_1/conv_tile/``, ``build/eco_1_1/conv_cluster/``
+     - The netlist of the patched RTL, the ECO stages of both levels, their
+       final layouts, GDS and views.
+     - ``eco-1.1-tile``, ``eco-1.1-tile-views``, ``eco-1.1-cluster``,
+       ``eco-1.1-cluster-views``
 
-The base and the cluster ECO point the tile's own build variables at a
-folder that no stage writes (``build/base/no_tile``, ``build/eco/no_tile``),
-so nothing of the release is rebuilt from there. Release 1.0 is taken from
-the repository's history, so a shallow clone cannot build it.
+The cluster ECO points the tile's own build variables at a folder that no
+stage writes (``build/eco_1_1/no_tile``), so it never rebuilds a tile. No
+target reads the repository's history, so an export of the tree without
+``.git`` builds every release. ``make check-releases`` builds all four
+layouts in order and holds their final DEFs to ``runs/releases.sha256``.
+
+A later release adds ``eco/N_M/`` with its patch, change lists and
+``eco.mk``, which calls the macros of ``flow/eco.mk``: ``eco_source_rules``
+for the copy (taken from the copy of the release before it),
+``eco_tile_outputs`` and ``eco_cluster_outputs`` for the GDS and views, and
+``FROZEN_CONFIGS`` with the frozen-list variables of its configurations.
+``RELEASE`` in the Makefile names the release that ``make signoff`` and CI
+judge.
 
 Change list
 -----------
 
-``flow/conv_tile/eco.changes`` holds the tile's changes, one a line, the kind
-first.
+``eco/1_1/conv_tile.changes`` holds the tile's changes, one a line, the
+kind first. The stages read it through ``ECO_CHANGES``.
 
 .. list-table::
    :header-rows: 1
@@ -64,8 +89,8 @@ first.
      - Entry
      - Meaning
    * - ``netlist``
-     - ``build/conv_tile/synth/conv_tile.v``
-     - the target, synthesized afresh from the changed RTL
+     - ``build/eco_1_1/conv_tile/synth/conv_tile.v``
+     - the target, synthesized afresh from the patched RTL
    * - ``scan``
      - ``u_regs.quant[21]$_SDFF_PP0_ u_regs.quant[20]$_SDFF_PP0_``
      - a new flop and the chain flop that it follows
@@ -78,7 +103,7 @@ Tile stage
 ----------
 
 The tile stage starts from release 1.0's routed tile in
-``build/release_1_0`` and runs these steps.
+``build/conv_tile`` and runs these steps.
 
 1. **Target netlist.** ``flow/conv_tile/eco_target.tcl`` traces the
    released chains from the scan inputs of the base, through buffers and
@@ -256,9 +281,9 @@ Tried and dropped
 Running
 -------
 
-The targets below run in this order from a full clone. Each target builds
-what it needs from the earlier ones, except that ``eco-cluster`` only reads
-the base, which must be built first.
+The targets below run in this order, from a clone or from an export of
+the tree. Each ECO target builds what it needs of its own release, but it
+only reads the frozen design, which must be built first.
 
 .. list-table::
    :header-rows: 1
@@ -266,31 +291,36 @@ the base, which must be built first.
 
    * - Target
      - What it does
-   * - ``make release-1.0``
-     - rebuilds release 1.0's tile and cluster in ``build/release_1_0``
-   * - ``make check-release-1.0``
-     - holds both released DEFs to their hashes
-   * - ``make base-cluster``
-     - lays out the cluster base in ``build/base/conv_cluster``
-   * - ``make eco-tile eco-tile-views``
-     - synthesizes the tile from the current RTL if needed, runs the tile
-       stage and writes the ECO tile's GDS and views
-   * - ``make eco-cluster``
+   * - ``make gds-tile views-tile``
+     - builds release 1.0's tile, its GDS and views in ``build/conv_tile``
+   * - ``make cluster-gds``
+     - lays out the cluster base in ``build/conv_cluster``
+   * - ``make eco-1.1-source``
+     - copies the sources and applies ``eco/1_1/change.patch``
+   * - ``make eco-1.1-tile eco-1.1-tile-views``
+     - synthesizes the patched tile, runs the tile stage and writes the
+       ECO tile's GDS and views
+   * - ``make eco-1.1-cluster eco-1.1-cluster-views``
      - compares the abstract, runs the cluster stage and writes the ECO
        cluster's final views and GDS
-   * - ``make eco``
-     - all three ECO targets above
+   * - ``make eco-1.1``
+     - all of release 1.1, the cluster's stages in a second call once the
+       tile's views are written
+   * - ``make check-releases``
+     - all of the above in order, then the four final DEFs against
+       ``runs/releases.sha256``
    * - ``make check-abstract-bad``
      - the abstract comparison on a moved M6 shape, which must fail
    * - ``make frozen-lists``
-     - writes each level's ``[frozen]`` exceptions from its ECO layout
-       (the new flops and the spare sets) into ``signoff/`` for commit
+     - writes each ECO configuration's ``[frozen]`` exceptions from its
+       layout (the new flops and the spare sets) into
+       ``signoff/NAME.frozen.toml`` for commit
    * - ``make check-frozen-lists``
      - fails if a committed list differs from the ECO layout's
    * - ``make signoff``
-     - release 1.0, the base, synthesis of both levels and both ECO
-       stages in order, then the sign-off command at each level and the
-       project's own checks, the frozen lists' check among them
+     - ``check-releases``, then the sign-off command on the release's
+       configurations and the project's own checks on its layouts, the
+       frozen lists' check among them
 
 The footprints of both levels and the figures of their runs are in the
 README.

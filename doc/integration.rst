@@ -183,8 +183,8 @@ is chain 16. The top's own ``core_clk`` flops form chains 24 to 30, each
 within one region of the floorplan. Chain 31 threads the ``ring_clk``
 chains of tiles 0 to 7 in ring order and then the top's ``ring_clk`` flops.
 The lengths below are from the chain files of release 1.1: the tile's as
-its ECO stage writes it (``build/eco/conv_tile/scan_chains.txt``) and the
-top's from the cluster base (``build/base/conv_cluster/scan_chains.txt``),
+its ECO stage writes it (``build/eco_1_1/conv_tile/scan_chains.txt``) and
+the top's from the cluster base (``build/conv_cluster/scan_chains.txt``),
 which the cluster's ECO leaves as it is. The top's chains add up to the
 16,374 registers that sign-off counts in the top. Release 1.1 added one
 flop to each tile, QUANT bit 21, right behind bit 20 in the tile's chain 2,
@@ -375,8 +375,10 @@ maps of both rails of both levels are in ``doc/images``
 Hand-off views
 --------------
 
-``make views`` builds every view of both levels from the repository alone,
-and ``make views-tile`` and ``make views-cluster`` build one level each.
+``make views`` builds every view of both levels of the frozen design from
+the repository alone, and ``make views-tile`` and ``make views-cluster``
+build one level each. ``make eco-1.1`` writes release 1.1's views under the
+same names in ``build/eco_1_1/conv_tile/`` and ``build/eco_1_1/conv_cluster/``.
 The tile's views are also the cluster's inputs, written from the routed
 tile. Run times are given in the README. A whole ``make signoff`` from a
 clean checkout, which builds both levels to GDS and signs them off, took

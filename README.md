@@ -34,8 +34,11 @@ in `doc/eco.rst`.
 **Release 1.0 is commit d611fd9 (tag v1.0).** `make signoff` from a clean
 checkout of that commit gave `SIGNOFF PASS conv_tile` and `SIGNOFF OPEN
 conv_cluster` on three 'tool:' rows (release-1.0, `runs/release_1_0.rst`).
-`make release-1.0` rebuilds it from its own commit in `build/release_1_0`,
-and both final DEFs match the release byte for byte (release-1.0-rebuild).
+The tree holds release 1.0's RTL, bench and tile flow with the cluster
+base's flow, and release 1.1 is the patch and ECO stages of `eco/1_1/`.
+`make check-releases` rebuilds release 1.0's tile, the cluster base and
+both levels of release 1.1 and holds their final DEFs to
+`runs/releases.sha256`.
 
 ## Targets
 
@@ -150,26 +153,27 @@ threads).
 
 | Target | What it builds | Where | Time |
 |---|---|---|---|
-| `make release-1.0` | release 1.0 from its commit, both levels to GDS with the tile's views | `build/release_1_0/build/` | 13 minutes with the hash check |
-| `make base-cluster` | the cluster base, from release 1.0's netlist and tile views | `build/base/conv_cluster/` | 8.5 minutes |
-| `make synth-tile eco-tile eco-tile-views` | the changed tile's netlist, the tile ECO, its GDS and views | `build/eco/conv_tile/` | 3 minutes |
-| `make eco-cluster eco-cluster-views` | the cluster ECO, its GDS and views | `build/eco/conv_cluster/` | 4 minutes |
-| `make signoff` | all of the above, the sign-off command at both levels and the project's own checks | `build/signoff/`, `build/signoff_*.log` | 102 minutes (signoff-clean-3) |
+| `make gds-tile views-tile` | release 1.0's tile, its GDS and views | `build/conv_tile/` | |
+| `make cluster-gds` | the cluster base, from the tree's cluster netlist and release 1.0's tile views | `build/conv_cluster/` | 8.5 minutes |
+| `make eco-1.1` | the patched sources, the changed tile's netlist, both ECO stages, their GDS and views | `build/eco_1_1/` | 7 minutes |
+| `make check-releases` | all of the above, each final DEF held to its hash | | |
+| `make signoff` | all of the above, the sign-off command on release 1.1's configurations and the project's own checks | `build/signoff/`, `build/signoff_*.log` | 102 minutes (signoff-clean-3) |
 | `make ir-maps ir-hot-spots` | IR maps of both rails at both levels and the hot-spot list, from the sign-off reports | `doc/images/ir_*.png`, `build/targets/ir/` | seconds |
 
 The chip team's notes are in `doc/integration.rst`: placement, pins and
 budgets, clocks, scan chains (now 3,493 flops at most), the spare cells,
 bumps, currents, the IR share and what each open row means for them.
 `make check-views` holds both levels' views of release 1.1 to their
-netlists; release 1.0's are built by its own tree.
+netlists.
 
 ## Layout
 
 Trees are under `rtl/` (Verilog), `tb/` (reference model, testbench and
 simulation models), `constraints/` (SDC by level and mode), `flow/`
 (floorplan, power grid, placement, clock tree, routing, ECO, views and
-checks, per level), `signoff/` (sign-off configuration, frozen exceptions
-and pending items), `doc/` (specification, interface, floorplans, ECO
+checks, per level), `eco/` (each release's patch, change lists and ECO
+rules), `signoff/` (sign-off configurations of the frozen design and of
+each release, frozen exceptions and pending items), `doc/` (specification, interface, floorplans, ECO
 stages, integration notes, design review), `runs/` (run table and
 records), `tests/` and `scripts/` (the project's own checks and their
 cases) and `tools/` (how synthesis, place and route, simulation and
@@ -192,6 +196,6 @@ the four-state simulator with the busy check in every tile, the tile flow
 through placement with its floorplan, constraint and supply checks, the
 equivalence proof of the placed netlist, and the early sign-off of both
 levels. A fresh clone of 5d83066 passed all ten checks with CI=true and
-an empty HOME in 16 min 25 s (ci-13). `make signoff` rebuilds release 1.0, the cluster base and
-both ECOs, runs the sign-off command at each level and then the project's
-own checks; it runs outside CI.
+an empty HOME in 16 min 25 s (ci-13). `make signoff` rebuilds release 1.0's tile, the cluster base and
+both ECOs, runs the sign-off command on the release's configuration at each
+level and then the project's own checks; it runs outside CI.
