@@ -130,3 +130,6 @@ ir12-cluster-ff,103c3c1,conv_cluster,sign-off power and ir,,,,,,,,cluster-eco-12
 record-12,97619a4,conv_cluster,sign-off --only --record,36.6,,8.5,,0,45663,8789,signoff run --only slack power ir frozen routing placement --record on cluster-eco-12: runs/signoff.csv renewed (hold 0.457 to 8.497 ps, setup 37.3 to 36.6 ps, power 676.15 to 675.96 mW, wire length 963,694 to 973,804 um); placement open on its tool row
 base-cluster-signoff-2,b2bad66,conv_cluster,sign-off,35.5,,8.5,0,11433,44934,8699,the cluster base of base-cluster-2 judged by the base configuration (release 1.0's RTL and tile views with the grid fix) at SS: SIGNOFF OPEN conv_cluster 27 passed; open placement macros drc (tool rows: 37 overlaps and 20387 cells off rows; 117591 macro overlaps; 11433 M4.W.3 markers on release 1.0's SRAM pads); 675.81 mW; IR 1.151% / 1.261%
 ci-13,5d83066,both,ci,,,,,,,,fresh clone with CI=true and an empty HOME: 10 of 10 checks in 16 min 25 s (cluster function with mutants 980 s)
+form-rebuild-1,bbda1df,both,rebuild from an export without .git,,,,,,,,make eco-1.1-source and check-releases on an empty build folder in 1283 s: release 1.0's tile; the cluster base; release 1.1's tile and cluster; all four final DEFs match runs/releases.sha256; the patched tile's netlist equals the 1.1 tree's
+form-recheck-1,0152078,both,rebuild check,,,,,,,,make check-releases again on form-rebuild-1's build folder with the tree of 0152078: no layout stage reran; four hashes pass in 3 s
+ci-14,0152078,both,ci,,,,,,,,fresh clone with CI=true and an empty HOME: 12 of 12 checks in 16 min 19 s (lock of all four configurations; function on conv_tile_eco_1_1 and conv_cluster_eco_1_1; cluster function with mutants 972 s)

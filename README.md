@@ -153,10 +153,10 @@ threads).
 
 | Target | What it builds | Where | Time |
 |---|---|---|---|
-| `make gds-tile views-tile` | release 1.0's tile, its GDS and views | `build/conv_tile/` | |
-| `make cluster-gds` | the cluster base, from the tree's cluster netlist and release 1.0's tile views | `build/conv_cluster/` | 8.5 minutes |
-| `make eco-1.1` | the patched sources, the changed tile's netlist, both ECO stages, their GDS and views | `build/eco_1_1/` | 7 minutes |
-| `make check-releases` | all of the above, each final DEF held to its hash | | |
+| `make gds-tile views-tile` | release 1.0's tile, its GDS and views | `build/conv_tile/` | 3 minutes |
+| `make cluster-gds` | the cluster base, from the tree's cluster netlist and release 1.0's tile views | `build/conv_cluster/` | 11 minutes |
+| `make eco-1.1` | the patched sources, the changed tile's netlist, both ECO stages, their GDS and views | `build/eco_1_1/` | 8 minutes |
+| `make check-releases` | all of the above, each final DEF held to `runs/releases.sha256` | the three above | 21 minutes (form-rebuild-1) |
 | `make signoff` | all of the above, the sign-off command on release 1.1's configurations and the project's own checks | `build/signoff/`, `build/signoff_*.log` | 102 minutes (signoff-clean-3) |
 | `make ir-maps ir-hot-spots` | IR maps of both rails at both levels and the hot-spot list, from the sign-off reports | `doc/images/ir_*.png`, `build/targets/ir/` | seconds |
 
@@ -190,12 +190,14 @@ SIGNOFF PASS counts as signed off.
 
     make ci
 
-It runs what CI runs: the sign-off groups lock, design, bench and
-coverage at both levels and mutants at the cluster, the bench's runs in
-the four-state simulator with the busy check in every tile, the tile flow
-through placement with its floorplan, constraint and supply checks, the
-equivalence proof of the placed netlist, and the early sign-off of both
-levels. A fresh clone of 5d83066 passed all ten checks with CI=true and
-an empty HOME in 16 min 25 s (ci-13). `make signoff` rebuilds release 1.0's tile, the cluster base and
+It runs what CI runs: the lock of every sign-off configuration, the
+release's patched sources, the sign-off groups lock, design, bench and
+coverage on the release's configurations at both levels and mutants at the
+cluster, the release's bench in the four-state simulator with the busy
+check in every tile, the tile flow through placement with its floorplan,
+constraint and supply checks, the equivalence proof of the placed netlist,
+and the early sign-off of both levels of the frozen design. A fresh clone
+of 0152078 passed all twelve checks with CI=true and an empty HOME in
+16 min 19 s (ci-14). `make signoff` rebuilds release 1.0's tile, the cluster base and
 both ECOs, runs the sign-off command on the release's configuration at each
 level and then the project's own checks; it runs outside CI.
