@@ -341,7 +341,7 @@ runs are the plusargs of the cluster testbench.
        cluster's ECO stage stops if the tile's abstract differs from
        release 1.0's.
      - the M6 comparison in the tile ECO stage, the abstract comparison
-       (make eco-cluster), and the cluster's routing, drc and lvs on the new
+       (make eco-1.1-cluster), and the cluster's routing, drc and lvs on the new
        tile GDS
    * - R17
      - With the ECO stage before the tile's final views, the 1.0 views

@@ -29,8 +29,8 @@ check-releases: releases
 # Patched sources
 # build/eco_N_M/src is a copy of rtl, tb, designs, doc and every other
 # folder that the patch touches, taken from FROM (the tree, or the copy of
-# the release before), with eco/N_M/change.patch applied. A hunk that does
-# not apply exactly fails the copy.
+# the release before), with eco/N_M/change.patch applied. A hunk that needs
+# fuzz to apply fails the copy.
 ECO_SOURCE_DIRS := rtl tb designs doc
 eco_patch_dirs = $(sort $(ECO_SOURCE_DIRS) $(foreach file,$(shell sed -n 's|^+++ b/||p' $(1)),$(firstword $(subst /, ,$(file)))))
 
