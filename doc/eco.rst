@@ -97,7 +97,8 @@ kind first. The stages read it through ``ECO_CHANGES``.
    * - ``pads``
      - ``M4 0.072``
      - layer and height (um) of the pads of the SRAM grid's M4-M5 vias on
-       the SRAMs
+       the SRAMs, and ``track`` as a third word to move each via onto the
+       nearest track of the layer
 
 Tile stage
 ----------
@@ -209,7 +210,12 @@ The tile stage starts from release 1.0's routed tile in
     via of a new name, so that the cluster's GDS merge, which keeps its own
     cell for a via name that it shares, cannot bring back the old pad. A
     pad is never made larger, since the kit's SRAM abstract puts signal
-    pins 24 nm from the supply pins.
+    pins 24 nm from the supply pins. With ``track`` the whole via moves
+    across M4 onto the nearest M4 track, so that a pad of one track width
+    lies on the track grid, and the stage fails if the new pad leaves the
+    span of the old one. ``pads M4 0.024 track`` moves every via 12 nm and
+    gives a pad that is on the 24 nm grid and in the width table
+    (``runs/sram_pads_grid.rst``).
 
 The stage writes ``eco.odb`` and ``eco.def``, its footprint
 (``reports/eco.txt``: cells added, dead cells kept, taps, fillers removed,

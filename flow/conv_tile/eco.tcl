@@ -156,8 +156,7 @@ if {[llength $moved]} { error "eco: start cells moved: [join $moved {, }]" }
 # Metal change of the grid: the SRAM pads at a legal height, which the
 # cluster's drc reads without the SRAMs' own layout
 foreach entry [dict get $changes pads] {
-    lassign $entry layer height
-    eco_pad_height $layer $height
+    eco_pad_height {*}$entry
 }
 
 write_db $build/eco.odb

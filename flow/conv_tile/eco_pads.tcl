@@ -2,21 +2,37 @@
 
 # Every block via of the supply nets whose lower layer is LAYER and which
 # stands on a macro gets its pad on LAYER cut to HEIGHT (um) across the
-# layer's direction, centred on its cuts. The cuts and the upper shape stay.
-# Each changed via becomes a new via of its own name, so that a level above,
-# whose GDS merge keeps its own cell of a via name that it shares, cannot
-# bring back the old pad. A pad never grows: the kit's SRAM abstract puts
-# signal pins 24 nm from the supply pins, which the old pads already fill.
-proc eco_pad_height {layer height} {
+# layer's direction, centred on its cuts. The cuts and the upper shape stay,
+# unless PLACE is "track": the whole via then moves across the layer onto
+# the nearest routing track of LAYER, so that a pad one track wide lies on
+# the track grid. Each changed via becomes a new via of its own name, so
+# that a level above, whose GDS merge keeps its own cell of a via name that
+# it shares, cannot bring back the old pad. A pad never grows and never
+# leaves the span of the old one: the kit's SRAM abstract puts signal pins
+# 24 nm from the supply pins, which the old pads already fill.
+proc eco_pad_height {layer height {place centred}} {
     set block [ord::get_db_block]
     set tech_layer [[ord::get_db_tech] findLayer $layer]
     set cut_layer [$tech_layer getUpperLayer]
     set dbu [$block getDefUnits]
     set size [expr {round($height * $dbu)}]
     set across_x [expr {[$tech_layer getDirection] eq "VERTICAL"}]
+    if {$place ni {centred track}} {
+        error "eco_pad_height: unknown pad place $place"
+    }
 
     # The V4 enclosure of the kit: 11 nm on two opposite sides, none needed on the others
     set enclosure_min [expr {round(0.011 * $dbu)}]
+
+    # Tracks across the layer
+    if {$place eq "track"} {
+        set grid [$block findTrackGrid $tech_layer]
+        if {$across_x} {
+            lassign [$grid getGridPatternX 0] track_origin track_count track_step
+        } else {
+            lassign [$grid getGridPatternY 0] track_origin track_count track_step
+        }
+    }
 
     # Macro footprints
     set macros {}
@@ -62,8 +78,10 @@ proc eco_pad_height {layer height} {
             }
         }
         lassign $pad px0 py0 px1 py1
+        set old_px0 $px0
+        set old_py0 $py0
         set old_size [expr {$across_x ? $px1 - $px0 : $py1 - $py0}]
-        if {$old_size <= $size} {
+        if {$old_size <= $size && $place eq "centred"} {
             puts [format "eco_pad_height: %d pads of %s left at %.3f um" [llength $uses] $name [expr {double($old_size) / $dbu}]]
             continue
         }
@@ -112,8 +130,35 @@ proc eco_pad_height {layer height} {
             }
         }
 
+        set moves {}
         foreach use $uses {
             lassign $use swire sbox x y
+            set shift 0
+            if {$place eq "track"} {
+                set centre [expr {($across_x ? $x : $y) + ($low + $high) / 2}]
+                set tracks_off [expr {double($centre - $track_origin) / $track_step}]
+                if {abs($tracks_off - floor($tracks_off) - 0.5) < 1e-9} {
+                    error "eco_pad_height: the cuts of $name at $x $y lie midway between two $layer tracks"
+                }
+                set index [expr {round($tracks_off)}]
+                if {$index < 0 || $index >= $track_count} {
+                    error "eco_pad_height: the cuts of $name at $x $y lie off the $layer tracks"
+                }
+                set track [expr {$track_origin + $index * $track_step}]
+                set shift [expr {$track - $centre}]
+                set old_low [expr {$across_x ? $x + $old_px0 : $y + $old_py0}]
+                set old_high [expr {$old_low + $old_size}]
+                set new_low [expr {$track - $size / 2}]
+                if {$new_low < $old_low || $new_low + $size > $old_high} {
+                    error "eco_pad_height: a $layer pad of [format %.3f $height] um on the track at $track leaves the old pad of $name at $x $y"
+                }
+                if {$across_x} {
+                    set x [expr {$x + $shift}]
+                } else {
+                    set y [expr {$y + $shift}]
+                }
+            }
+            dict incr moves $shift
             set shape [$sbox getWireShapeType]
             odb::dbSBox_destroy $sbox
             odb::dbSBox_create $swire $new_via $x $y $shape
@@ -121,6 +166,11 @@ proc eco_pad_height {layer height} {
         }
         puts [format "eco_pad_height: %d pads of %s on macros now %.3f um across on %s, as via %s" \
             [llength $uses] $name $height $layer $new_name]
+        if {$place eq "track"} {
+            dict for {shift count} $moves {
+                puts [format "eco_pad_height: %d vias of %s moved %.3f um onto the nearest %s track" $count $new_name [expr {double($shift) / $dbu}] $layer]
+            }
+        }
     }
     puts "eco_pad_height: $changed pads changed"
     return $changed
