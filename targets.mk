@@ -237,3 +237,23 @@ check-drc-pads-bad:
 	! python3 scripts/check_drc_sram_pads.py tests/cases/drc_pads_bad/no_markers.txt M4.W.3 \
 	  $(TARGETS_CLUSTER_DEF) $(TARGETS_TILE_DEF) $(DRC_PAD_LEFS) --report tests/cases/drc_pads_bad/report.json
 	@echo "the pad check failed a failing M4.W.3 item without markers, as it must"
+
+# The same pads against the M4 rules that the deck leaves out (the width
+# table and the track grid) and against the SRAMs' LEF: the V4 enclosure,
+# the supply pin under each pad, and the spacing to the signal pins and to
+# the other pads. Each bad case must fail on its own rule: a pad 24 nm from
+# a signal pin, and release 1.0's pad of 0.096 um.
+SRAM_PAD_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+SRAM_PAD_CHECK = python3 scripts/check_sram_pads.py $(1) $(SRAM_PAD_TECH_LEF) $(DRC_PAD_LEFS)
+.PHONY: check-sram-pads check-sram-pads-bad
+check-sram-pads:
+	@$(call targets_need,$(TARGETS_TILE_DEF))
+	$(call SRAM_PAD_CHECK,$(TARGETS_TILE_DEF))
+
+check-sram-pads-bad:
+	@out=$$($(call SRAM_PAD_CHECK,tests/cases/sram_pads_bad/edge_pad.def)); status=$$?; echo "$$out"; \
+	  [ $$status -eq 1 ] && echo "$$out" | grep -q '^CHECK FAIL spacing to signal pins:'
+	@echo "the SRAM pad check failed the pad beside a signal pin, as it must"
+	@out=$$($(call SRAM_PAD_CHECK,tests/cases/sram_pads_bad/tall_pad.def)); status=$$?; echo "$$out"; \
+	  [ $$status -eq 1 ] && echo "$$out" | grep -q '^CHECK FAIL width table:'
+	@echo "the SRAM pad check failed the 0.096 um pad, as it must"
