@@ -133,3 +133,6 @@ ci-13,5d83066,both,ci,,,,,,,,fresh clone with CI=true and an empty HOME: 10 of 1
 form-rebuild-1,bbda1df,both,rebuild from an export without .git,,,,,,,,make eco-1.1-source and check-releases on an empty build folder in 1283 s: release 1.0's tile; the cluster base; release 1.1's tile and cluster; all four final DEFs match runs/releases.sha256; the patched tile's netlist equals the 1.1 tree's
 form-recheck-1,0152078,both,rebuild check,,,,,,,,make check-releases again on form-rebuild-1's build folder with the tree of 0152078: no layout stage reran; four hashes pass in 3 s
 ci-14,0152078,both,ci,,,,,,,,fresh clone with CI=true and an empty HOME: 12 of 12 checks in 16 min 19 s (lock of all four configurations; function on conv_tile_eco_1_1 and conv_cluster_eco_1_1; cluster function with mutants 972 s)
+pads-cells,faab25d,conv_tile,pad trial,,,,,,,,ten pad shapes on one fakeram7_256x32 with its 110 grid vias through the deck with the SRAM empty and with its LEF pins; only 0.024 um on a track with the via moved is on the grid and in the width table with no marker in either view; see sram_pads_grid.rst
+pads-windows,faab25d,conv_tile,pad trial,,,,,0,,,pads M4 0.024 track on a copy of release 1.1's tile: no marker of the pads in the twelve SRAM windows in either view (0.096 um 13150 M4.W.3; 0.120 um moved 12 nm 13150 M4.AUX.3 with the LEF pins); check-sram-pads passes
+pads-tile-drc,faab25d,conv_tile,sign-off --only drc,,,,,0,,,the trial's GDS and DEF: drc PASS 3 of 3 items in 925 s; 39996 stock markers as on release 1.1's tile; the pads lie within the SRAM pins and are not judged there
