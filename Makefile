@@ -1,7 +1,7 @@
 # Rukbat-CT convolution cluster
 
 # The release that make signoff and the own checks judge
-RELEASE ?= 1_1
+RELEASE ?= 1_2
 
 -include rtl/sources.mk tb/bench.mk
 include tools/tools.mk

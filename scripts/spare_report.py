@@ -23,13 +23,15 @@ def main():
     text = open(def_path).read()
     units = float(re.search(r'UNITS DISTANCE MICRONS (\d+)', text).group(1))
     body = re.search(r'^COMPONENTS \d+ ;(.*?)^END COMPONENTS', text, re.M | re.S).group(1)
+    nets = re.search(r'^NETS \d+ ;(.*?)^END NETS', text, re.M | re.S)
+    used = set(re.findall(r'\( (spare_\d+_\d+) (?:Y|QN) \)', nets.group(1) if nets else ''))
     sets = defaultdict(list)
     others = []
     for name, master, x, y in re.findall(r'^\s*- (\S+) (\S+) .*?\( (-?\d+) (-?\d+) \)', body, re.M):
         point = (float(x) / units, float(y) / units)
         spare = re.match(r'spare_(\d+)_(\w+)$', name)
         if spare:
-            sets[int(spare.group(1))].append((master, point))
+            sets[int(spare.group(1))].append((master, point, name in used))
         elif not re.match(r'(DECAP|FILLER|TAPCELL|fakeram|conv_tile)', master):
             others.append(point)
     if not sets:
@@ -40,11 +42,11 @@ def main():
     print('set  x_um     y_um     region          cells')
     for index in sorted(sets):
         cells = sets[index]
-        x = sum(point[0] for _, point in cells) / len(cells)
-        y = sum(point[1] for _, point in cells) / len(cells)
+        x = sum(point[0] for _, point, _ in cells) / len(cells)
+        y = sum(point[1] for _, point, _ in cells) / len(cells)
         centres.append((x, y))
         region = next((r[0] for r in regions if r[1] <= x <= r[3] and r[2] <= y <= r[4]), '-')
-        kinds = sorted(master.split('_ASAP7')[0] for master, _ in cells)
+        kinds = sorted(master.split('_ASAP7')[0] + ('(used)' if taken else '') for master, _, taken in cells)
         if not any(kind.startswith('SDF') for kind in kinds) or not any(kind.startswith('TIE') for kind in kinds):
             bad += 1
         print(f'{index:<4} {x:8.2f} {y:8.2f} {region:<15} {" ".join(kinds)}')
@@ -54,6 +56,10 @@ def main():
     share = 100.0 * near / len(distances)
     print(f'sets {len(sets)}, spare and tie cells {sum(len(cells) for cells in sets.values())}, '
           f'standard cells {len(distances)}')
+    if used:
+        taken_sets = sorted({int(name.split('_')[1]) for name in used})
+        print(f'used: {len(used)} spare cells in sets {" ".join(str(index) for index in taken_sets)}; '
+              f'{sum(len(cells) for cells in sets.values()) - len(sets) - len(used)} spare cells left')
     print(f'reach: {share:.1f}% of the cells within {reach:g} um of a set, '
           f'95th percentile {distances[int(0.95 * len(distances))]:.1f} um, farthest {distances[-1]:.1f} um')
     if bad:
