@@ -19,7 +19,7 @@ ECO_RELEASE_TARGETS += eco-1.2
 # next state of every register that the change adds or feeds, on random
 # register values with the products biased to the clamp boundary and the
 # address to STATUS. $(call eco_1_2_taps,CONNECTED_NETLIST,CHANGES)
-ECO_1_2_METAL := flow/conv_tile/eco_metal.tcl flow/conv_tile/eco_pads.tcl flow/lib/eco_metal.tcl flow/lib/eco.tcl tools/layout_eco.tcl $(TILE_SETUP) $(TILE_SDC)
+ECO_1_2_METAL := flow/conv_tile/eco_metal.tcl flow/conv_tile/eco_pads.tcl flow/conv_tile/eco_wires.tcl flow/lib/eco.tcl tools/layout_eco.tcl $(TILE_SETUP) $(TILE_SDC)
 eco_1_2_taps = python3 scripts/eco_taps.py $(1) $(ECO_1_2_TILE)/synth/conv_tile.v $(shell tclsh flow/lib/kit_list.tcl SS) \
 	  --registers 'u_bridge.rdata_held[5]' 'u_bridge.rdata_held[4]' --changes $(2) \
 	  --bias u_output.u_out.x_products 156 39 --often u_ring_node.acc_addr 8 1 60 --words 16 --compare

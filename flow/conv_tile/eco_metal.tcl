@@ -5,7 +5,7 @@ set tile_corners {SS FF}
 set ::clock_tree_built 1
 source flow/conv_tile/setup.tcl
 source flow/lib/eco.tcl
-source flow/lib/eco_metal.tcl
+source flow/conv_tile/eco_wires.tcl
 source flow/conv_tile/eco_pads.tcl
 source tools/layout_eco.tcl
 set start_db $::env(ECO_START)

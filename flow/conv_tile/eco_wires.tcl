@@ -1,6 +1,6 @@
-# Metal-only ECO on a routed database: pins that change nets, wires that
-# keep their shapes, and new branches routed on M2 to M5 with every other
-# net held
+# Metal-only ECO of the tile: pins that change nets, wires that keep
+# their shapes, and new branches routed on M2 to M5 with every other net
+# held
 
 # Shapes of a cell's pin in the block, by layer name
 proc eco_pin_boxes {iterm} {
