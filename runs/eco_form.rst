@@ -49,5 +49,24 @@ The four configurations pass ``signoff validate`` and ``signoff run
 files, because no limits file of their own name is locked. They include
 their level's locked limits unchanged.
 
-A seeded rebuild from the earlier build folders was not tried, since their
-stamps name the old folders and would have rerun every stage anyway.
+``make signoff`` then ran on a fresh clone of 39509b5 with an empty build
+folder (form-signoff-1, 6,389 s, 12 of 12 steps passed). The rebuild with
+the hash check took 1,179 s, and the release's configurations gave the
+verdicts and figures of signoff-clean-3::
+
+   SIGNOFF PASS conv_tile_eco_1_1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF OPEN conv_cluster_eco_1_1 (not signed off): 29 passed; open: placement, macros; not applicable: antenna, rebuilt, faults
+
+The cluster's two open items are the 'tool:' rows, now keyed
+``conv_cluster*`` (37 overlaps and 20,434 cells off rows, 118,316 macro
+overlaps). Its levels check found the tile's run through the macro's
+report, and the record check found release 1.1's figures under the new
+names. The frozen lists, scan shift, four-state outputs, BIST on the
+netlist, views, targets, drc pads and IR maps all passed on release 1.1's
+outputs, each with its bad case. ``make check-abstract-bad`` also failed the
+moved M6 shape, as it must.
+
+The starting configurations, ``conv_tile`` and ``conv_cluster``, were not
+run whole here, so ``runs/signoff.csv`` holds no figures under their names
+yet. A seeded rebuild from the earlier build folders was not tried, since
+their stamps name the old folders and would have rerun every stage anyway.

@@ -133,3 +133,4 @@ ci-13,5d83066,both,ci,,,,,,,,fresh clone with CI=true and an empty HOME: 10 of 1
 form-rebuild-1,bbda1df,both,rebuild from an export without .git,,,,,,,,make eco-1.1-source and check-releases on an empty build folder in 1283 s: release 1.0's tile; the cluster base; release 1.1's tile and cluster; all four final DEFs match runs/releases.sha256; the patched tile's netlist equals the 1.1 tree's
 form-recheck-1,0152078,both,rebuild check,,,,,,,,make check-releases again on form-rebuild-1's build folder with the tree of 0152078: no layout stage reran; four hashes pass in 3 s
 ci-14,0152078,both,ci,,,,,,,,fresh clone with CI=true and an empty HOME: 12 of 12 checks in 16 min 19 s (lock of all four configurations; function on conv_tile_eco_1_1 and conv_cluster_eco_1_1; cluster function with mutants 972 s)
+form-signoff-1,39509b5,both,make signoff,36.6,,8.5,,0,,8789,fresh clone with an empty build folder: 12 of 12 steps in 6389 s; rebuild with the hash check 1179 s; SIGNOFF PASS conv_tile_eco_1_1 30 passed (setup +35.2 ps hold +6.0 ps); SIGNOFF OPEN conv_cluster_eco_1_1 29 passed with open placement macros on the conv_cluster* tool rows (setup +36.6 ps hold +8.5 ps 675.96 mW); IR sum 2.210% / 2.294% at 1.25 times

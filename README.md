@@ -200,4 +200,5 @@ and the early sign-off of both levels of the frozen design. A fresh clone
 of 0152078 passed all twelve checks with CI=true and an empty HOME in
 16 min 19 s (ci-14). `make signoff` rebuilds release 1.0's tile, the cluster base and
 both ECOs, runs the sign-off command on the release's configuration at each
-level and then the project's own checks; it runs outside CI.
+level and then the project's own checks; it runs outside CI. On a fresh clone of 39509b5 it passed all
+12 of its steps in 107 minutes (form-signoff-1, `runs/eco_form.rst`).
