@@ -136,3 +136,4 @@ ci-14,0152078,both,ci,,,,,,,,fresh clone with CI=true and an empty HOME: 12 of 1
 pads-cells,faab25d,conv_tile,pad trial,,,,,,,,ten pad shapes on one fakeram7_256x32 with its 110 grid vias through the deck with the SRAM empty and with its LEF pins; only 0.024 um on a track with the via moved is on the grid and in the width table with no marker in either view; see sram_pads_grid.rst
 pads-windows,faab25d,conv_tile,pad trial,,,,,0,,,pads M4 0.024 track on a copy of release 1.1's tile: no marker of the pads in the twelve SRAM windows in either view (0.096 um 13150 M4.W.3; 0.120 um moved 12 nm 13150 M4.AUX.3 with the LEF pins); check-sram-pads passes
 pads-tile-drc,faab25d,conv_tile,sign-off --only drc,,,,,0,,,the trial's GDS and DEF: drc PASS 3 of 3 items in 925 s; 39996 stock markers as on release 1.1's tile; the pads lie within the SRAM pins and are not judged there
+form-signoff-1,39509b5,both,make signoff,36.6,,8.5,,0,,8789,fresh clone with an empty build folder: 12 of 12 steps in 6389 s; rebuild with the hash check 1179 s; SIGNOFF PASS conv_tile_eco_1_1 30 passed (setup +35.2 ps hold +6.0 ps); SIGNOFF OPEN conv_cluster_eco_1_1 29 passed with open placement macros on the conv_cluster* tool rows (setup +36.6 ps hold +8.5 ps 675.96 mW); IR sum 2.210% / 2.294% at 1.25 times
