@@ -11,9 +11,11 @@ documents alone; the E rows from a reading of the pocket change after the
 RTL freeze (copies of the load beat, sliced read selects, pockets split by
 stage), again with the requirements and the changed documents alone; the
 F rows from a reading of two later changes, the tile's inner-edge pins four
-tracks apart and the notch flops clocked apart by direction; and R15 to R19
+tracks apart and the notch flops clocked apart by direction; R15 to R19
 from a reading of the plan for release 1.1 (the rounding mode by ECO, the
-ECO stages and the spare cells). Each row is a case that failed on the plan as it then
+ECO stages and the spare cells); and R20 to R24 from a reading of the plan
+for release 1.2 (the saturation flag by a metal-only ECO, and the ECOs put
+into the form of a frozen design with patches). Each row is a case that failed on the plan as it then
 stood. The fix column says how the specification answers it, and the last
 column names the bench run, test or flow run that covers it now. Bench
 runs are the plusargs of the cluster testbench.
@@ -377,3 +379,69 @@ runs are the plusargs of the cluster testbench.
        right behind QUANT bit 20; the stage writes the new chain file.
      - scan shift of both levels on the ECO netlists (make scan-sim-tile
        scan-sim-cluster, with their broken cases)
+   * - R20
+     - The flag's flop could sit on a gated clock: the nearest leaf that
+       drives no port register is usually behind a clock gate of the
+       output stage or register bank, which opens only on its own valid or
+       write. Such a flop misses set, clear and reset cycles, and scan
+       shift hides it because scan enable opens every gate.
+     - serious
+     - The flag's flop (spare ``spare_34_3``) takes the ungated leaf
+       ``clknet_leaf_128_core_clk``, which drives no port register, and the
+       core reset enters through its D logic. The four clamp flops sit on
+       ``r_clk`` with the results whose clamps they hold, and are read only
+       with ``r_valid``.
+     - saturation run on the patched RTL and, through sign-off's bench and
+       gatesim on the ECO netlist: saturating jobs back to back, a start
+       after a saturating job, a core reset with the flag set; equivalence
+       (clocks item) on the ECO netlist
+   * - R21
+     - Rerouting every touched net in full changes clock and hold timing
+       that a metal-only change cannot repair: the chosen clock branch, the
+       cut chain link and every tapped signal lose their wires, the tile's
+       hold margin is about 6 ps, and no hold buffer may be added.
+     - serious
+     - The metal-only stage keeps the wire of every touched net, takes off
+       only the branch to a pin that left a net, and routes the new
+       branches from the nearest old pin on M2 to M5 with every other net
+       held. Clock branches and chain links were chosen by hold at FF with
+       the new stub (``runs/tile_metal_eco.rst``). A spare set's tie net
+       is routed again only where its kept wire breaks spacing to a pin
+       that left it.
+     - the stage's own check (wires of 43,761 nets unchanged, M6 unchanged,
+       0 router markers), the tile's sign-off and flat timing with R11 on
+       release 1.2
+   * - R22
+     - Returning the tree to release 1.0's flow drops the cluster base's
+       extra M7 pair and fixed clock stages, so neither cluster ECO has its
+       start, 1.1's cluster cannot be rebuilt, and the tile's IR sources
+       would follow 1.0's landings (0.814% at SS against the 0.8% share).
+     - serious
+     - The frozen design is release 1.0's tile and the cluster base; the
+       tree holds 1.0's RTL and tile flow and the base's cluster flow, and
+       the tile's IR sources follow the base's landings.
+     - release 1.0's tile, the base and both levels of 1.1 rebuilt byte for
+       byte from an export of the tree with no history (form-rebuild-1)
+   * - R23
+     - The starting designs' configurations cannot pass: the base fails drc
+       on release 1.0's SRAM pads, the layout's own fault, so a 'tool:'
+       label on that row is false, and ``make signoff`` judging the
+       starting designs would never give PASS.
+     - moderate
+     - Each level's verdict for a release comes from that release's
+       configuration; the starting configurations are run as records, and
+       the base's drc miss stands in ``signoff/pending`` under its cause.
+     - ``make signoff`` judges ``conv_tile_eco_1_2`` and
+       ``conv_cluster_eco_1_2``; the base's pending row names its drc cause.
+       Under the new names the starting configurations have run only
+       ``--only lock``; their full runs stand under the old layout of the
+       tree (release-1.0, base-cluster-signoff-2)
+   * - R24
+     - ECO configurations named apart from their level might fail the lock
+       item, if the rule that a configuration includes the locked limits
+       file of its name were read as asking for a limits file per ECO.
+     - none
+     - Checked: a configuration of another name that includes its level's
+       locked limits file passes ``signoff lock`` and ``--only lock``. The
+       cluster configurations name the tile run they stand on.
+     - ``signoff run CONFIG --only lock`` on every configuration in CI

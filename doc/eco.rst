@@ -1,8 +1,9 @@
 ECO stages
 ==========
 
-Release 1.1 is made by ECO, not by a new layout. The tile stage works on
-release 1.0's routed tile. It takes the rounding mode (``QUANT`` bit 21)
+Releases 1.1 and 1.2 are made by ECO, not by a new layout. Release 1.2's
+metal-only stage has a section of its own below. In release 1.1 the tile
+stage works on release 1.0's routed tile. It takes the rounding mode (``QUANT`` bit 21)
 from the changed RTL, cuts the SRAM pads to a height that rule M4.W.3
 allows and adds spare sets. The cluster stage works on the cluster base,
 which is release 1.0's cluster laid out again with a grid fix. It adds
@@ -260,6 +261,107 @@ Cluster stage
    netlist and parasitics and the timing reports, and the GDS is merged
    with the ECO tile's GDS.
 
+Release 1.2: metal-only stage
+-----------------------------
+
+Release 1.2 adds ``STATUS.SAT`` to every tile without touching a cell.
+``flow/conv_tile/eco_metal.tcl`` works on release 1.1's routed tile
+(``build/eco_1_1/conv_tile``) and writes ``build/eco_1_2/conv_tile``. Every
+cell, filler and tap keeps its master and place, so the frozen check can
+keep ``base_layers``. The logic is built from the spare sets that release
+1.1 placed: an input is cut off its set's tie net and joined to a signal of
+the fix, and an output is joined to its loads. The change takes seven gates
+and five flops from sets 34, 40, 41, 46 and 47 (``doc/integration.rst``
+lists what is left).
+
+The RTL registers the four clamp conditions with the results and sets the
+flag from them a cycle later, because two of the clamps arrive at 997 ps
+and leave no room for a gate before a flop (``runs/tile_metal_eco.rst``).
+Four spare flops on ``r_clk``, the results' own gated clock, hold the
+clamps, and the flag's flop takes the ungated leaf
+``clknet_leaf_128_core_clk``, which drives no port register (review R20).
+The core reset and job start reach it through its D logic, since the spare
+flop has no reset pin. Each flop is cut into a scan chain between two flops
+of its own clock, and the stage writes the chain file that it traces from
+the layout.
+
+Change list
+~~~~~~~~~~~
+
+``eco/1_2/conv_tile.changes`` takes three kinds of line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Kind
+     - Entry
+     - Meaning
+   * - ``pin``
+     - ``spare_34_0/A _14040_``
+     - the pin leaves its net (a tie net, or the net it had) and joins the
+       named net, which is made if it does not exist
+   * - ``register``
+     - ``u_regs.saturated spare_34_3``
+     - the register of the patched RTL that a spare flop holds; the
+       netlist that equivalence reads names it so
+   * - ``pads``
+     - ``M4 0.024 track``
+     - the SRAM pads at 0.024 um, a width of the technology LEF's M4 table,
+       with each via moved 12 nm onto the nearest M4 track
+       (``runs/sram_pads_grid.rst``)
+
+The tapped nets were found by simulating the netlist of the patched RTL
+against 1.1's routed netlist on random register values
+(``scripts/eco_taps.py``). The same script holds the connected netlist to
+the patched RTL's: the next state of every register that the change adds or
+feeds must match on 1,024 vectors, with the products biased to the 127/128
+boundary and the address to ``STATUS``. A tap that misses the rounding
+carry passes on plain random values and fails there
+(``make check-eco-taps-bad``).
+
+Wires
+~~~~~
+
+Touched nets keep their wires (review R21). The stage runs in this order.
+
+1. **Pins.** The change list's pins move. The connected netlist is written
+   for the tap check before anything is routed.
+2. **Pruning.** The router writes every segment, via and patch as a path
+   of its own, split at every via and junction, so a wire is a graph of
+   paths between points. From each point on a pin that left the net, a
+   path is taken off while it is the only one at a point that lies on no
+   remaining pin, back to the first point where the wire branches.
+3. **Branches.** A net that took new pins keeps its wire as special
+   shapes of its own, which the router reads as fixed metal of that net,
+   and for the route it holds only its new pins and its old pin nearest to
+   them. The old wire's shapes on that pin stay out of the fixed copy,
+   since the router finds no way into a pin under fixed metal. New nets are
+   routed whole. Every other net is held, and the routed nets keep to M2 to
+   M5.
+4. **Merge.** The branch joins the old wire. A new via whose cut meets an
+   old cut, or a new shape that old wire covers, is dropped.
+5. **Checks.** A tie net whose kept wire now breaks spacing to a pin that
+   left it is routed again in full on M2 and M3 (one net, ``spare_47_low``).
+   The stage then fails on any router marker, any added, moved, resized or
+   removed cell, any change of M6, and any change of the wire of a net that
+   the change list does not touch.
+
+The SRAM pads change after the route, and the checks judge them with the
+rest. ``flow/conv_tile/final.tcl`` then writes the final views as for
+release 1.1.
+
+Cluster
+~~~~~~~
+
+The cluster keeps release 1.1's layout. ``eco/1_2/eco.mk`` compares the new
+tile abstract with 1.1's and stops if it differs, writes 1.1's database out
+again with the new tile views (``flow/conv_cluster/eco_final.tcl``), and
+stops if the DEF is not byte-identical to 1.1's. The command refuses a
+frozen start that equals the final layout, so that check of
+``signoff/conv_cluster_eco_1_2.toml`` is a 'tool:' row and this comparison
+stands in.
+
 Tried and dropped
 -----------------
 
@@ -312,9 +414,16 @@ only reads the frozen design, which must be built first.
    * - ``make eco-1.1``
      - all of release 1.1, the cluster's stages in a second call once the
        tile's views are written
+   * - ``make eco-1.2``
+     - release 1.2: the copy with ``eco/1_2/change.patch`` on 1.1's copy,
+       the patched tile's netlist, the tap check, the metal-only stage, the
+       tile's GDS and views, and the cluster of 1.1 with the new tile views
    * - ``make check-releases``
-     - all of the above in order, then the four final DEFs against
+     - all of the above in order, then the six final DEFs against
        ``runs/releases.sha256``
+   * - ``make check-eco-taps-bad``
+     - the tap check on a change list that taps a clamp without its
+       rounding carry, which must fail
    * - ``make check-abstract-bad``
      - the abstract comparison on a moved M6 shape, which must fail
    * - ``make frozen-lists``

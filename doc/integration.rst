@@ -243,8 +243,8 @@ kit's LVT flavour: ``NAND2x1``, ``NOR2x1``, ``INVx2``, ``SDFHx1``,
 input among them, sit on one net from the set's own ``TIELOx1``, routed on
 M2 and M3, and every output is open. The cells are named
 ``spare_S_N`` (set S, cell N, the flop is N = 3) and the tie
-``spare_S_tie``. The spare flops are on no clock tree and in no scan
-chain, and no release uses one yet.
+``spare_S_tie``. An unused spare flop is on no clock tree and in no scan
+chain.
 
 .. csv-table::
    :header: "Level", "Sets", "Cells with ties", "Share of the level's cells", "Cells within 20 um of a set"
@@ -263,9 +263,38 @@ A metal-only change takes the cells of the nearest set: it cuts the wanted
 inputs off the tie net, wires them to the signals of the fix, and wires the
 output to its load, all on the routing layers above the cells' own
 (M2 and up). A spare flop used that way must also get its clock from a
-leaf of the tree near it and is then outside full scan, which the change
-must account for. The base layers (cells, fill, taps and the M1 rails) stay
-as they are.
+leaf of the tree near it and be cut into a scan chain, and the chain file
+must be written again. The base layers (cells, fill, taps and the M1 rails)
+stay as they are.
+
+Release 1.2 (``STATUS.SAT``, ``doc/eco.rst``) used twelve spare cells of
+the tile, in five sets beside the output stage and the register bank. The
+flops are in chains 0 to 2 now and four of them are on ``r_clk``. What is
+left in each tile:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Region
+     - Sets
+     - Spare cells left
+   * - Output stage, requantizers
+     - 40, 41, 46, 47
+     - 40: all but the flop; 41: ``NAND2x1``, ``NOR2x1``, ``INVx2``,
+       ``XOR2x1``, ``BUFx2``, ``AO21x1``; 46: all but the flop and
+       ``NAND2x1``; 47: all but the flop
+   * - Register bank
+     - 34
+     - ``NOR2x1``, ``XOR2x1``, ``BUFx2``
+   * - Everywhere else
+     - the other 44
+     - all eight cells of each set
+   * - Whole tile
+     - 49
+     - 380 of 392 spare cells, 44 flops
+
+The cluster's 81 sets are untouched by release 1.2.
 
 Bumps and supply grid
 ---------------------
@@ -460,6 +489,22 @@ reads the hierarchy, and a check of our own stands in for each and passes.
      - The chip's DRC with the real SRAM layouts merged must show M4.W.3
        clean at those pads. The command ran on a sample of windows, so the
        chip's own DRC is the first to cover the whole cluster.
+
+The SRAM pads have changed twice since. Release 1.1 cut them to 0.072 um,
+which passes the deck but is not a width of the technology LEF's M4 table
+(0.024, 0.120, 0.216 um and up) and leaves their edges 12 nm off the 24 nm
+grid. Release 1.2 draws them 0.024 um wide, with each M4-M5 via moved
+12 nm onto the nearest M4 track, so that every pad is in the width table
+and on the grid, inside its supply pin, and at least 0.820 um from the
+nearest SRAM signal pin (``make check-sram-pads``,
+``runs/sram_pads_grid.rst``). The SRAMs are still black boxes, so the chip
+team must run the M4 and V4 rules again with the real SRAM layout merged.
+
+The tiles stand at a pitch of 198.990 um, which is not a multiple of
+24 nm. Only ``u_tile0`` and ``u_tile7`` lie on the cluster's own M4
+grid, and the other six are 6, 12 or 18 nm off it with all of their metal.
+The kit's deck has its grid check switched off, so nothing here judges it;
+a chip flow that checks the grid at the cluster will see it.
 
 The kit also limits what sign-off could check. It has no LVS deck, so
 sign-off traced the GDS's metal and vias to the cells' pins and extracted

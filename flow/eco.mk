@@ -223,3 +223,11 @@ check-abstract-bad: scripts/lef_layers.py tests/cases/abstract_bad/move_m6.py
 	if python3 scripts/lef_layers.py $(ABSTRACT_CASE_LEF) build/tests/abstract_bad/moved_m6.lef; then \
 	  echo "the abstract check passed a moved M6 shape"; exit 1; fi
 	@echo "the abstract check failed the moved M6 shape, as it must"
+
+# Checks of the release's own stages that make signoff runs; each
+# eco/N_M/eco.mk names its own in RELEASE_CHECKS_N_M, and a release without
+# any fails here
+.PHONY: release-checks
+release-checks:
+	@test -n "$(RELEASE_CHECKS_$(RELEASE))" || { echo "release $(RELEASE) names no checks of its own"; exit 1; }
+	$(MAKE) --no-print-directory -k $(RELEASE_CHECKS_$(RELEASE))

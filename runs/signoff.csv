@@ -41,3 +41,24 @@ conv_tile_eco_1_1,setup_slack_ns,0.035243
 conv_tile_eco_1_1,synth_cells,35590
 conv_tile_eco_1_1,timed_endpoints,44526
 conv_tile_eco_1_1,wire_length_um,337496
+conv_tile_eco_1_2,bench_cycles,3324
+conv_tile_eco_1_2,bench_mac_utilization_pct,100
+conv_tile_eco_1_2,bench_macs_per_cycle,128
+conv_tile_eco_1_2,bench_sparse_issue_efficiency_pct,100
+conv_tile_eco_1_2,bench_sparse_load_beats_per_cycle,0.418
+conv_tile_eco_1_2,bench_steady_end_ns,4286.3
+conv_tile_eco_1_2,bench_steady_load_beats_per_cycle,1
+conv_tile_eco_1_2,bench_steady_start_ns,3581.7
+conv_tile_eco_1_2,cell_area_um2,7186.85
+conv_tile_eco_1_2,core_area_um2,30285.4
+conv_tile_eco_1_2,die_area_um2,30369.7
+conv_tile_eco_1_2,excepted_endpoints,754
+conv_tile_eco_1_2,exceptions,12
+conv_tile_eco_1_2,hold_slack_ns,0.006031
+conv_tile_eco_1_2,max_delays_ns,31.574
+conv_tile_eco_1_2,period_ns,0.937
+conv_tile_eco_1_2,power_mw,82.1286
+conv_tile_eco_1_2,setup_slack_ns,0.035243
+conv_tile_eco_1_2,synth_cells,36094
+conv_tile_eco_1_2,timed_endpoints,44546
+conv_tile_eco_1_2,wire_length_um,337943

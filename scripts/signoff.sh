@@ -37,6 +37,9 @@ step() {
 # four final DEFs byte for byte
 step releases make check-releases
 
+# The release's own checks on its stages
+step release-checks make release-checks
+
 # The release's sign-off, tile first, since the cluster's levels check reads
 # the tile's run. The cluster's runs beside the own checks that need no
 # sign-off report.

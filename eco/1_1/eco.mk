@@ -93,3 +93,6 @@ eco-1.1-images: $(ECO_1_1_TILE)/final/conv_tile.def $(ECO_1_1_CLUSTER)/final/con
 	QT_QPA_PLATFORM=offscreen DEF=$(ECO_1_1_CLUSTER)/final/conv_cluster.def IMAGE=doc/images/conv_cluster.png TILE_LEF=$(ECO_1_1_TILE)/views/conv_tile.lef \
 	  openroad -no_splash -threads 4 -exit flow/conv_cluster/image.tcl > $(ECO_1_1_CLUSTER)/image.log 2>&1 \
 	  || { tail -20 $(ECO_1_1_CLUSTER)/image.log; exit 1; }
+
+# The release's own checks in make signoff
+RELEASE_CHECKS_1_1 := check-abstract-bad

@@ -113,3 +113,7 @@ eco-1.2-images: $(ECO_1_2_TILE)/final/conv_tile.def $(ECO_1_2_CLUSTER)/final/con
 # no flop is new, and the five spare flops that join a clock are listed
 # there. The lists' own case stays on release 1.1's cluster.
 FROZEN_CASE_CONFIG := conv_cluster_eco_1_1
+
+# The release's own checks in make signoff: the tap check's bad change list,
+# and the SRAM pads on the grid with their bad cases
+RELEASE_CHECKS_1_2 := check-eco-taps-bad check-sram-pads check-sram-pads-bad check-abstract-bad
