@@ -112,3 +112,41 @@ the netlist synthesized from the changed RTL into it. Pins, outline and
 clock tree stay as released, and the new register is the one flop that the
 tile gains outside the spare sets. The ECO document (*ECO stages*) gives
 the stages in full.
+
+Change after the freeze: saturation flag (release 1.2)
+------------------------------------------------------
+
+The tile's RTL changed after the freeze a second time, because the
+specification added ``STATUS`` bit 5, ``SAT``, for release 1.2. The flag
+tells the software that a layer's ``SCALE`` and ``SHIFT`` lost range: it is
+set when the output stage clamps one of the job's results to 127, cleared
+by an accepted ``CTRL.START`` and by the core reset, and left alone by reads,
+refused starts and BIST. The interface document gives it under *Registers
+of a tile* and *Saturation flag*, and a row of its conflict table. The tree
+keeps the frozen RTL; the change is the patch ``eco/1_2/change.patch`` on
+release 1.1's copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Change
+   * - ``rtl/tile/out_stage.v``
+     - each requantizer gives its clamp condition; the four are registered
+       with the results on ``r_clk`` and leave, qualified by ``r_valid``,
+       as ``saturated``
+   * - ``rtl/tile/tile_output.v``
+     - passes ``saturated`` out
+   * - ``rtl/tile/conv_tile.v``
+     - wires it to the registers as ``result_saturated``
+   * - ``rtl/tile/tile_regs.v``
+     - the flag on the ungated clock, cleared by the core reset and the job
+       start pulse, read as ``STATUS`` bit 5
+
+The first version set the flag from the clamps in their own cycle. The
+clamps arrive too late for any gate between them and a flop, so the
+conditions are registered first and the flag is set a cycle later
+(``runs/tile_metal_eco.rst``). The reference model and the bench's
+``saturation`` test came from the documents, written apart from the RTL.
+The change reaches the layout by a metal-only ECO on spare cells
+(*ECO stages*).
