@@ -137,3 +137,13 @@ pads-cells,faab25d,conv_tile,pad trial,,,,,,,,ten pad shapes on one fakeram7_256
 pads-windows,faab25d,conv_tile,pad trial,,,,,0,,,pads M4 0.024 track on a copy of release 1.1's tile: no marker of the pads in the twelve SRAM windows in either view (0.096 um 13150 M4.W.3; 0.120 um moved 12 nm 13150 M4.AUX.3 with the LEF pins); check-sram-pads passes
 pads-tile-drc,faab25d,conv_tile,sign-off --only drc,,,,,0,,,the trial's GDS and DEF: drc PASS 3 of 3 items in 925 s; 39996 stock markers as on release 1.1's tile; the pads lie within the SRAM pins and are not judged there
 form-signoff-1,39509b5,both,make signoff,36.6,,8.5,,0,,8789,fresh clone with an empty build folder: 12 of 12 steps in 6389 s; rebuild with the hash check 1179 s; SIGNOFF PASS conv_tile_eco_1_1 30 passed (setup +35.2 ps hold +6.0 ps); SIGNOFF OPEN conv_cluster_eco_1_1 29 passed with open placement macros on the conv_cluster* tool rows (setup +36.6 ps hold +8.5 ps 675.96 mW); IR sum 2.210% / 2.294% at 1.25 times
+metal-12a,54c54c5,conv_tile,metal-only eco,-56.2,-56.2,8.4,,0,41575,7187,change list of this trial not committed; flag set from the clamps in their own cycle with three spare gates after requantizer 2's clamp (1008.7 ps): 0 router markers; setup missed into the flag's D
+metal-12b,3b9687b,conv_tile,metal-only eco,-52.5,-52.5,8.4,,0,41575,7187,change list of this trial not committed; latest clamp moved to the last gate; core_rst_n (840 ps at the clear term) then through four and-or gates misses
+metal-12c,0aaea6e,conv_tile,metal-only eco,12.2,0,8.4,,0,41575,7187,reset and latest clamp in the last gate: timing met but the taps were the clamps' early nets without the rounding carry; sign-off equivalence failed (differs registers spare_41_3) and the boundary simulation found the cause
+tile-signoff-12a,0aaea6e,conv_tile,sign-off,35.2,,6.0,,0,41575,7187,metal-12c with the SRAM pads at 0.072 um: SIGNOFF FAIL; equiv and rtl failed on the unpaired flag register; bench and gatesim failed on the registers test (the 1.1 bench expects bit 5 clear)
+metal-12d,4cbc784,conv_tile,metal-only eco,22.8,0,8.5,,0,41575,7187,clamps registered in four spare flops on r_clk and the flag set from them; after a chain link move and one tie net routed again: 0 router markers; 43761 nets keep their wires; new flops' SI hold at FF 21.9 to 34.1 ps
+tile-signoff-12b,4cbc784,conv_tile,sign-off,35.2,,6.0,,0,41575,7187,metal-12d with the pads at 0.024 um on the track: 28 passed; frozen failed on four spare flops that the except list lacked; record had no rows
+tile-record-12,4cbc784,conv_tile,sign-off --record,35.2,,6.0,,0,41575,7187,the same layout with the frozen exceptions of all five spare flops: SIGNOFF PASS conv_tile_eco_1_2 29 passed; IR 0.617%; runs/signoff.csv rows of conv_tile_eco_1_2
+int-releases-12,137878c,both,make releases,,,,,,,,the integration branch rebuilt release 1.0's tile and the base from scratch (the stamps named other folders) and every release in 1355 s; the four release DEFs of 1.0 and 1.1 match runs/releases.sha256 and 1.2's tile DEF equals metal-12d's
+ci-15,137878c,both,ci,,,,,,,,fresh clone with CI=true and an empty HOME: 12 of 12 checks in 15 min 36 s with release 1.2 under sign-off
+targets-12,137878c,both,make targets,17.1,,8.5,,,,,flat timing of release 1.2: setup 17.1 ps at SS and hold 8.5 ps at FF in both modes; R11 15.7 ps at SS and FF; utilization 52.0%; channels 4.32 and 11.784 um; SLVT 10.2% and 0.2%
