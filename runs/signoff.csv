@@ -20,6 +20,27 @@ conv_cluster_eco_1_1,setup_slack_ns,0.036623
 conv_cluster_eco_1_1,synth_cells,31075
 conv_cluster_eco_1_1,timed_endpoints,70831
 conv_cluster_eco_1_1,wire_length_um,973804
+conv_cluster_eco_1_2,bench_cycles,3324
+conv_cluster_eco_1_2,bench_mac_utilization_pct,100
+conv_cluster_eco_1_2,bench_macs_per_cycle,128
+conv_cluster_eco_1_2,bench_sparse_issue_efficiency_pct,100
+conv_cluster_eco_1_2,bench_sparse_load_beats_per_cycle,0.418
+conv_cluster_eco_1_2,bench_steady_end_ns,4286.3
+conv_cluster_eco_1_2,bench_steady_load_beats_per_cycle,1
+conv_cluster_eco_1_2,bench_steady_start_ns,3581.7
+conv_cluster_eco_1_2,cell_area_um2,8789.16
+conv_cluster_eco_1_2,core_area_um2,264806
+conv_cluster_eco_1_2,die_area_um2,264982
+conv_cluster_eco_1_2,excepted_endpoints,71
+conv_cluster_eco_1_2,exceptions,13
+conv_cluster_eco_1_2,hold_slack_ns,0.008497
+conv_cluster_eco_1_2,max_delays_ns,14.937
+conv_cluster_eco_1_2,period_ns,0.937
+conv_cluster_eco_1_2,power_mw,18.975
+conv_cluster_eco_1_2,setup_slack_ns,0.036659
+conv_cluster_eco_1_2,synth_cells,31075
+conv_cluster_eco_1_2,timed_endpoints,70831
+conv_cluster_eco_1_2,wire_length_um,973804
 conv_tile_eco_1_1,bench_cycles,3324
 conv_tile_eco_1_1,bench_mac_utilization_pct,100
 conv_tile_eco_1_1,bench_macs_per_cycle,128
