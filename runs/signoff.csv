@@ -36,7 +36,7 @@ conv_cluster_eco_1_2,exceptions,13
 conv_cluster_eco_1_2,hold_slack_ns,0.008497
 conv_cluster_eco_1_2,max_delays_ns,14.937
 conv_cluster_eco_1_2,period_ns,0.937
-conv_cluster_eco_1_2,power_mw,18.975
+conv_cluster_eco_1_2,power_mw,676.004
 conv_cluster_eco_1_2,setup_slack_ns,0.036659
 conv_cluster_eco_1_2,synth_cells,31075
 conv_cluster_eco_1_2,timed_endpoints,70831
