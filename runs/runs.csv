@@ -147,3 +147,4 @@ tile-record-12,4cbc784,conv_tile,sign-off --record,35.2,,6.0,,0,41575,7187,the s
 int-releases-12,137878c,both,make releases,,,,,,,,the integration branch rebuilt release 1.0's tile and the base from scratch (the stamps named other folders) and every release in 1355 s; the four release DEFs of 1.0 and 1.1 match runs/releases.sha256 and 1.2's tile DEF equals metal-12d's
 ci-15,137878c,both,ci,,,,,,,,fresh clone with CI=true and an empty HOME: 12 of 12 checks in 15 min 36 s with release 1.2 under sign-off
 targets-12,137878c,both,make targets,17.1,,8.5,,,,,flat timing of release 1.2: setup 17.1 ps at SS and hold 8.5 ps at FF in both modes; R11 15.7 ps at SS and FF; utilization 52.0%; channels 4.32 and 11.784 um; SLVT 10.2% and 0.2%
+flat-pins-12,c270952,both,flat query,,,21.9,,,,,hold at FF on the five spare flops' SI and D and on the SI of the flops after them in all eight tiles in func and shift modes: 21.9 to 42.4 ps and the same as the tile alone; a one-off query of the flat timing setup

@@ -137,5 +137,8 @@ of lane 1. Every new flop and link, at FF in the tile:
      - 21.9, 81.3, 30.0 ps
      - 132.4 ps
 
-Not done: the flat run's hold on these pins is judged only as the flat
-check's worst hold, not pin by pin.
+Flat, with the release 1.2 tile netlist and parasitics in all eight tiles
+and the cluster's own parasitics (flat-pins-12, a query of the flat timing
+setup at FF in both modes, run once and not kept as a script), the worst of
+the eight tiles gives the same figures on every pin as the tile alone: SI
+21.9 to 34.1 ps, the next flops' SI 22.1 to 30.0 ps, the flag's D 42.4 ps.

@@ -13,137 +13,151 @@ logic.
 
 <img src="doc/images/conv_cluster.png" alt="Routed cluster" width="150">
 
-**Release 1.1 is commit 69e49e3, and the design is not signed off.** It
-adds a rounding mode to every tile (`QUANT` bit 21, `ROUND_EVEN`, half to
-even) by an ECO on release 1.0's routed tile, with spare cells at both
-levels and the tile's SRAM pads at a legal height. Static IR, now judged at
-the slow corner as the specification states, put the released tile 0.014
-points over its share, so the cluster was first laid out again from release
-1.0's netlist with one more M7 pair over each column's weight bank 1
-(`runs/ir_slow_corner.rst`) and with its clock stages fixed for review R11
-(`runs/cluster_notch_skew.rst`). That cluster base, signed off at SS with
-only its three 'tool:' rows open (base-cluster-signoff-2, the drc row on
-release 1.0's SRAM pads), is the cluster's ECO base. `make signoff` from a clean checkout of 69e49e3 passed all 17 of its
-steps in 102 minutes (signoff-clean-3): `SIGNOFF PASS conv_tile: 30
-passed`, with the frozen check against release 1.0, and `SIGNOFF OPEN
-conv_cluster (not signed off): 29 passed; open: placement, macros`, the
-command's two 'tool:' rows, with the frozen check against the cluster
-base. Every own check passes, R11 among them. The ECO stages are described
-in `doc/eco.rst`.
+**Release 1.2 is commit c270952, and the design is not signed off.** It
+adds `STATUS` bit 5, `SAT`, to every tile: the flag is set when the output
+stage clamps one of the job's results to 127 and is cleared by an accepted
+start and by the core reset. The change is a metal-only ECO on release
+1.1's routed tile with the spare cells that 1.1 placed: every cell, filler
+and tap keeps its master and place, and sign-off's frozen check keeps
+`base_layers` against 1.1. The same release draws the tile's SRAM pads
+0.024 um wide on the M4 grid, and the cluster keeps release 1.1's layout
+with the new tile views. The ECOs now stand as the requirements give them:
+the tree holds the frozen design (release 1.0's RTL, bench and tile flow,
+and the cluster base's flow), each release is a patch, change list and
+make rules under `eco/`, and each has sign-off configurations of its own.
+Step by step, the tile's configuration gives `SIGNOFF PASS
+conv_tile_eco_1_2: 29 passed` (tile-record-12), and the cluster's passes
+every check but its 'tool:' rows (placement, macros, and a frozen check
+that the command refuses on a layout equal to its start) and levels, which
+in that build found no tile run for its GDS (cluster-record-12; power and
+IR again with the tile run found, cluster-power-12). The ECO stages are described in `doc/eco.rst`, and the
+metal-only change in `runs/tile_metal_eco.rst`.
+
+**Release 1.1 is commit 69e49e3**, the rounding mode (`QUANT` bit 21) by
+an ECO on release 1.0's routed tile with spare sets at both levels, on the
+cluster base, which is release 1.0's netlist laid out again with one more
+M7 pair over each column's weight bank 1 and fixed clock stages
+(`runs/ir_slow_corner.rst`, `runs/cluster_notch_skew.rst`). `make signoff`
+from a clean checkout of it gave `SIGNOFF PASS conv_tile` and `SIGNOFF
+OPEN conv_cluster` on two 'tool:' rows (signoff-clean-3,
+`runs/release_1_1.rst`); judged again under its own configurations'
+names, it gives the same verdicts and figures (form-signoff-1).
 
 **Release 1.0 is commit d611fd9 (tag v1.0).** `make signoff` from a clean
 checkout of that commit gave `SIGNOFF PASS conv_tile` and `SIGNOFF OPEN
 conv_cluster` on three 'tool:' rows (release-1.0, `runs/release_1_0.rst`).
-The tree holds release 1.0's RTL, bench and tile flow with the cluster
-base's flow, and release 1.1 is the patch and ECO stages of `eco/1_1/`.
 `make check-releases` rebuilds release 1.0's tile, the cluster base and
-both levels of release 1.1 and holds their final DEFs to
-`runs/releases.sha256`.
+both levels of releases 1.1 and 1.2 from the tree, with no history read,
+and holds their six final DEFs to `runs/releases.sha256`.
 
 ## Targets
 
-Release 1.1's figures are from `make signoff` on a clean checkout of
-69e49e3 (signoff-clean-3), whose layouts are byte-identical to those of
-tile-eco-11, base-cluster-2 and cluster-eco-12. Runs are rows of
-`runs/runs.csv`, and sign-off figures are in `runs/signoff.csv`.
+Release 1.2's sign-off figures are from tile-record-12 and cluster-record-12 (power and IR: cluster-power-12); flat timing and the
+other own checks from targets-12. Runs are rows of `runs/runs.csv`, and
+sign-off figures are in `runs/signoff.csv`.
 
-| Target | Limit | Release 1.1 | Run | Release 1.0 (release-1.0) |
+| Target | Limit | Release 1.2 | Run | Release 1.1 (signoff-clean-3) |
 |---|---|---|---|---|
-| Setup at SS, both modes | 937 ps, 28 ps uncertainty, 5% OCV | tile +35.2 ps; cluster +36.6 ps | signoff-clean-3 | tile +34.7 ps; cluster +30.9 ps |
-| Hold at SS, TT and FF | 8 ps uncertainty | tile +6.0 ps; cluster +8.5 ps | signoff-clean-3 | tile +5.9 ps; cluster +3.4 ps |
-| Flat timing across both levels, both modes | met, with the tiles' netlists and parasitics | pass: setup +15.7 ps at SS, hold +8.3 ps at FF | signoff-clean-3 (`make targets`) | pass: setup +17.1 ps, hold +8.3 ps |
-| Notch flops against tile port registers (review R11) | within 20 ps at SS and FF | 15.7 ps at SS, 15.7 ps at FF | signoff-clean-3 (`make targets`) | 18.7 ps SS, 19.9 ps FF |
-| Multiplier utilization, power-virus workload | at least 95% | 100.0% | signoff-clean-3 | 100.0% |
-| Static IR drop at 1.25 x power-virus power, power at SS (0.63 V) | 3% per rail | summed: VDD 2.210%, VSS 2.294% (tile 0.617% / 0.574% against its 0.8% share, cluster 1.151% / 1.261% against 1.6%) | signoff-clean-3 (`make target-ir-sum`) | 2.099% / 2.186% with the power at TT; at SS the released tile's VDD drop was 0.814% (`runs/ir_slow_corner.rst`) |
-| Tile outline | die_area_um2 at most 30,370 | 30,370 (156.006 x 194.67 um), unchanged by the frozen check | signoff-clean-3 | 30,370 |
-| Tile utilization over the L | 52% | 52.0% routed, 51.8% without the spare sets | signoff-clean-3 | 50.5% placed, 51.8% routed |
-| Plain channels between tiles | at most 12 um | 4.32 um; the spine 11.784 um | signoff-clean-3 | the same |
-| SLVT share of cells | at most 32% | tile 10.2%, top 0.2% | signoff-clean-3 | tile 10.3%, top 0.6% |
-| Routing, LVS, parasitics, electrical, clocks, power, levels | sign-off | pass at both levels; 0 router markers | signoff-clean-3 | pass at both levels |
-| DRC | sign-off | pass at both levels: with the ECO tile's 0.072 um SRAM pads no M4.W.3 marker is left at the cluster (11,470 in 1.0), so its pending row went | signoff-clean-3 | tile pass; cluster open (tool): 11,470 M4.W.3 markers on the tiles' SRAM pads |
-| Placement and macros at the cluster | sign-off | **open, tool:** 37 overlaps, 20,434 cells read as off their rows and 118,316 macro overlaps, all the top's cells and fill in the notches; `scripts/check_notch_cells.tcl` passes on the ECO cluster (206,685 cells against the L outlines) | signoff-clean-3 | open (tool): the tiles read as their bounding boxes |
-| Function: bench, coverage, mutants, equivalence, RTL, gate simulation, crossings | sign-off | pass; the bench adds the rounding test (eleven runs); coverage 100% lines and branches; mutants 28 of 30 (tile) and 29 of 30 (cluster) | signoff-clean-3 | pass; mutants 28 of 30 and 29 of 30 |
-| Scan shift, four-state outputs, BIST on the netlist | own checks | pass on the ECO netlists: 32 chains of at most 3,493 flops (34.9 us a pattern); 96 of 96 SRAMs pass BIST, the faulty case fails exactly its 64 banks | signoff-clean-3 | pass: at most 3,492 flops; 96 of 96 |
-| Cells, tile / top | planned 48,000 / 28,000, at most 1.5 times that | 35,590 / 31,075 synthesized | signoff-clean-3 | 35,903 / 31,075 |
+| Setup at SS, both modes | 937 ps, 28 ps uncertainty, 5% OCV | tile +35.2 ps; cluster +36.7 ps | tile-record-12 and cluster-record-12 (power and IR: cluster-power-12) | tile +35.2 ps; cluster +36.6 ps |
+| Hold at SS, TT and FF | 8 ps uncertainty | tile +6.0 ps; cluster +8.5 ps | tile-record-12 and cluster-record-12 (power and IR: cluster-power-12) | tile +6.0 ps; cluster +8.5 ps |
+| Flat timing across both levels, both modes | met, with the tiles' netlists and parasitics | pass: setup +17.1 ps at SS, hold +8.5 ps at FF | targets-12 (`make targets`) | pass: setup +15.7 ps, hold +8.3 ps |
+| Notch flops against tile port registers (review R11) | within 20 ps at SS and FF | 15.7 ps at SS, 15.7 ps at FF | targets-12 (`make targets`) | 15.7 ps at SS and FF |
+| Multiplier utilization, power-virus workload | at least 95% | 100.0% | tile-record-12 and cluster-record-12 (power and IR: cluster-power-12) | 100.0% |
+| Static IR drop at 1.25 x power-virus power, power at SS (0.63 V) | 3% per rail | summed: VDD 2.210%, VSS 2.294% (tile 0.617% / 0.574% against its 0.8% share, cluster 1.151% / 1.261% against 1.6%) | tile-record-12 and cluster-record-12 (power and IR: cluster-power-12) (`make target-ir-sum`) | summed 2.210% / 2.294% |
+| Tile outline | die_area_um2 at most 30,370 | 30,370 (156.006 x 194.67 um), kept by the frozen check | tile-record-12 and cluster-record-12 (power and IR: cluster-power-12) | 30,370 |
+| Tile utilization over the L | 52% | 52.0% routed, 51.8% without the spare sets (no cell added) | targets-12 | 52.0%, 51.8% |
+| Plain channels between tiles | at most 12 um | 4.32 um; the spine 11.784 um | targets-12 | the same |
+| SLVT share of cells | at most 32% | tile 10.2%, top 0.2% | targets-12 | tile 10.2%, top 0.2% |
+| Routing, LVS, parasitics, electrical, clocks, power, levels | sign-off | pass at both levels; 0 router markers | tile-record-12 and cluster-record-12 (power and IR: cluster-power-12) | pass at both levels |
+| DRC | sign-off | pass at both levels, with the SRAM pads at 0.024 um on the M4 grid; `make check-sram-pads` passes (6,575 pads in the width table and on the grid, 0.820 um from the nearest SRAM signal pin) | tile-record-12 and cluster-record-12 (power and IR: cluster-power-12) | pass at both levels, pads at 0.072 um |
+| Frozen check | sign-off | tile pass: `base_layers`, pins, pin order, outline, placement and clock tree kept against release 1.1, with the five spare flops that join a clock as exceptions; cluster **open, tool:** its DEF is byte-identical to 1.1's, which the command refuses to compare, and `make eco-1.2-cluster` compares them | tile-record-12 and cluster-record-12 (power and IR: cluster-power-12) | pass at both levels against 1.0's tile and the base |
+| Placement and macros at the cluster | sign-off | **open, tool:** the tiles read as their bounding boxes; `scripts/check_notch_cells.tcl` passes | tile-record-12 and cluster-record-12 (power and IR: cluster-power-12) | the same |
+| Function: bench, coverage, mutants, equivalence, RTL, gate simulation, crossings | sign-off | pass; the bench adds the saturation test (twelve runs); coverage 100% of lines and branches; mutants 28 of 30 (tile) and 29 of 30 (cluster); equivalence pairs each new register with the spare flop that holds it | tile-record-12 and cluster-record-12 (power and IR: cluster-power-12) | pass; mutants 28 of 30 and 29 of 30 |
+| Scan shift, four-state outputs, BIST on the netlist | own checks | pass on the ECO netlists: 32 chains of at most 3,493 flops, the five spare flops among them; 96 of 96 SRAMs pass BIST | targets-12 | pass |
+| Cells, tile / top | planned 48,000 / 28,000, at most 1.5 times that | 36,094 / 31,075 synthesized from the patched RTL; the layout's cells are 1.1's | tile-record-12 and cluster-record-12 (power and IR: cluster-power-12) | 35,590 / 31,075 |
 
-The IR figures of the other corners, for the chip team: the tile drops
-0.564% / 0.523% at TT and 0.585% / 0.542% at FF (ir11-tile-tt, ir11-tile-ff),
-and the cluster 0.936% / 1.187% at TT and 0.839% / 1.187% at FF (ir12-cluster-tt,
-ir12-cluster-ff, with the tile's power as signed off at SS).
+The IR figures of the other corners, for the chip team, are release 1.1's
+(the change adds no cell and moves no supply shape but the pads' vias): the
+tile drops 0.564% / 0.523% at TT and 0.585% / 0.542% at FF (ir11-tile-tt,
+ir11-tile-ff), and the cluster 0.936% / 1.187% at TT and 0.839% / 1.187%
+at FF (ir12-cluster-tt, ir12-cluster-ff).
 
-## ECO footprint
+## ECO footprint of release 1.2
 
-The tile is counted against release 1.0's routed tile and the cluster
-against the cluster base, by the frozen check of each sign-off.
+The tile is counted against release 1.1's routed tile by the frozen check
+of `conv_tile_eco_1_2`, and by the stage's own report
+(`build/eco_1_2/conv_tile/reports/eco.txt`).
 
 | Item | Tile | Cluster |
 |---|---|---|
-| Cells added | 556: the functional patch, 7 tap cells, repair cells and 441 spare and tie cells | 729 spare and tie cells in 81 sets |
-| Cells removed, resized or moved | none (7 cells that the change left dead stay in place) | none |
-| Nets rerouted | 603 | 365 |
-| Fillers that made room | 604 | 642 |
-| SRAM pads cut from 0.096 to 0.072 um | 6,575 | none |
-| M6 wires (and M7 at the cluster) | unchanged, checked by the stage | unchanged, checked by the stage |
-| Frozen check | pass: pins, pin order, outline, placement, clock tree; exceptions QUANT bit 21 and the spare flops | pass: the same items; exception the spare flops |
+| Cells added, removed, resized or moved | none | none (the DEF is byte-identical to 1.1's) |
+| Spare cells used | 12 in five sets: set 34 (flag flop, `AO22x1`, `INVx2`, `NAND2x1`, `AO21x1`), set 41 (clamp flop, `AO22x1`, `NAND2x1`), set 46 (clamp flop, `NAND2x1`), sets 40 and 47 (a clamp flop each); 380 spare cells left | none |
+| Pins moved | 55, 37 of them off the sets' tie nets | none |
+| Nets touched | 36: 13 new nets routed whole, 18 nets that took pins (each a branch from its nearest old pin, old wire kept), 11 that lost pins (5 tie nets and 6 scan or read-path nets, wire pruned back to the branch point), one tie net (`spare_47_low`) routed again in full; 124 old shapes went and 252 came; the other 43,761 nets keep their wires exactly | none |
+| SRAM pads | 6,575 pads from 0.072 to 0.024 um, each via moved 12 nm onto the M4 track | none |
+| M6 and the abstract | unchanged, checked by the stage and by the cluster's abstract comparison | unchanged |
 
-Polygons of each GDS layer that differ from the start
-(`scripts/gds_layer_diff.py`; the tile flattened, the cluster's own wiring
-outside the tiles; records in `runs/release_1_1.rst`):
+Polygons of each GDS layer that differ from release 1.1
+(`scripts/gds_layer_diff.py`, the tile flattened; the cluster's own wiring
+outside the tiles):
 
-| Layer | Tile against release 1.0 | Cluster against the base |
+| Layer | Tile | Cluster |
 |---|---|---|
-| Cell layers: gate cut, active, LIG, LISD, V0, SDT, thresholds | 34,528 | in the cells, which the cluster holds as instances: 729 added |
-| M1, V1 | 2,787, 3,319 | 0 (vias are instances, not counted) |
-| M2, V2 | 3,793, 5,263 | 2,348 |
-| M3, V3 | 3,287, 2,381 | 2,387 |
-| M4, V4 | 14,502, 613 | 1,239 |
-| M5, V5 | 289, 0 | 455 |
-| M6 and above | 0 | 0 (M6 to M9) |
+| Cell layers and M1 | 0 | 0 |
+| V1, M2 | 68, 77 | 0 |
+| V2, M3 | 108, 88 | 0 |
+| V3, M4 | 76, 13,209 (the pads with the signal wires) | 0 |
+| V4, M5 | 65,796 (the pads' vias), 23 | 0 |
+| M6 and above | 0 | 0 |
 
 ## Closed and open
 
-Closed in release 1.1: the rounding mode in the RTL, the reference model,
-the bench (a test of its own, with ties at every shift and at the
-saturation boundary) and the documents; release 1.0 rebuilt byte for byte
-from its commit; static IR at the slow corner at both levels, with the
-cluster's grid fix; the cluster base's clock stages, with R11 met at
-15.7 ps (37.8 ps on the first base); the tile's ECO stage, with the
-functional patch, spare sets, the SRAM pads and a route of the touched nets
-on M2 to M5 that keeps every other wire; the cluster's ECO stage on the
-unchanged tile abstract; spare sets at both levels, with 99.9% of the
-tile's cells and 100.0% of the top's cells within 20 um of a set
-(`doc/integration.rst`); hand-off views of both levels of release 1.1; the
-review rows R15 to R19; `make signoff` from a clean checkout.
+Closed in release 1.2: `STATUS.SAT` in the specification, interface,
+reference model, RTL and bench, all as the patch `eco/1_2/change.patch`;
+the metal-only stage on release 1.1's routed tile, with touched nets
+keeping their wires and no cell added; the tap check of the change list
+against the patched RTL's netlist, with a bad list that taps a clamp
+without its rounding carry; the flag's flop on an ungated leaf with no port
+register and the clamp flops on `r_clk`, each cut into a scan chain and
+chosen by hold at FF (`runs/tile_metal_eco.rst`); the SRAM pads in the M4
+width table and on the grid (`runs/sram_pads_grid.rst`); the ECO form, in
+which the tree is the frozen design and releases 1.1 and 1.2 are patches
+with configurations of their own (`runs/eco_form.rst`); release 1.0's tile,
+the base and both levels of 1.1 rebuilt byte for byte from an export of the
+tree without history (form-rebuild-1); the review rows R20 to R24.
 
 Open:
 
-- conv_cluster placement and macros ('tool:' rows in `signoff/pending`):
-  the command reads each tile as its bounding box, so the top's cells in
-  the notches count as 37 overlaps, 20,434 cells off their rows and
-  118,316 macro overlaps. `scripts/check_notch_cells.tcl` holds every top
-  cell, the spare sets among them, outside the tiles' L outlines and
-  passes. The kit's technology LEF defines no OVERLAP layer, so the tile's
-  abstract cannot state its L to the command. Tried again with this
-  release's sign-off; the rows still stand.
-- The ECO was built in the repository's own tree: the RTL, bench and
-  documents carry the change, and release 1.0 is rebuilt from its commit.
-  The requirements ask for the frozen design's RTL to stay as it is with
-  the change as a patch in `eco/`, and for the ECO to have sign-off
-  configurations of its own; that restructuring is not done.
-- The 0.072 um pads pass the drc deck, but the rule manual's M4.W.4, which
-  the deck leaves out, and the technology LEF's M4 width table (0.024,
-  0.120, 0.216, 0.312 and 0.408 um) do not include 0.072 um, and the pads'
-  edges lie 12 nm off the 24 nm grid.
+- conv_cluster placement and macros ('tool:' rows in `signoff/pending`,
+  for every cluster configuration): the command reads each tile as its
+  bounding box, so the top's cells in the notches count as 37 overlaps,
+  20,434 cells off their rows and 118,316 macro overlaps.
+  `scripts/check_notch_cells.tcl` holds every top cell outside the tiles'
+  L outlines and passes. The kit's technology LEF defines no OVERLAP
+  layer, so the tile's abstract cannot state its L to the command.
+- conv_cluster_eco_1_2 frozen ('tool:'): release 1.2 leaves the cluster's
+  layout as 1.1 left it, the command refuses to compare a start equal to
+  the final layout, and `make eco-1.2-cluster` compares the two DEFs byte
+  for byte instead.
+- conv_cluster (the base's configuration) drc: 11,433 M4.W.3 markers on
+  release 1.0's SRAM pads, the layout's own fault, fixed by release 1.1.
+- The starting configurations (`signoff/conv_tile.toml` for release 1.0's
+  tile and `signoff/conv_cluster.toml` for the base) have run only
+  `--only lock` under their new names; their full runs stand under the old
+  names (release-1.0, base-cluster-signoff-2) and have no rows in
+  `runs/signoff.csv`.
+- The SRAMs are black boxes: the chip team must check M4 and V4 at the
+  pads with the SRAMs' own layout. Six of the eight tiles lie 6 to 18 nm
+  off the cluster's 24 nm M4 grid, which the kit's deck does not check
+  (`doc/integration.rst`).
+- The flag is set a cycle after the clamp, because the clamps arrive too
+  late for a gate before a flop; no ring read can see the difference.
 - Spare cells at the cluster are 1.6% of the top's cells against the
   planned 1%, since every set holds the whole mix.
-- Hold cells at the cluster: 4,562 in the cluster base (5,496 in 1.0).
-- The tile passes the command's release bars on the ECO tile
-  (`signoff run signoff/conv_tile.toml --release`, tile-release-11:
-  `SIGNOFF PASS conv_tile: 30 passed`); the cluster cannot run them while
-  its two 'tool:' rows stand.
-- The cluster's abstract was not tried in a chip-level placement; the
-  SRAMs are the kit's fakeram macros with a typical view only and no
-  layout, so power, IR and SRAM timing are estimates.
+- The cluster cannot run the command's release bars while its 'tool:' rows
+  stand. The cluster's abstract was not tried in a chip-level placement,
+  and the SRAMs are the kit's fakeram macros with a typical view only, so
+  power, IR and SRAM timing are estimates.
 
 ## Hand-off
 
@@ -156,14 +170,15 @@ threads).
 | `make gds-tile views-tile` | release 1.0's tile, its GDS and views | `build/conv_tile/` | 3 minutes |
 | `make cluster-gds` | the cluster base, from the tree's cluster netlist and release 1.0's tile views | `build/conv_cluster/` | 11 minutes |
 | `make eco-1.1` | the patched sources, the changed tile's netlist, both ECO stages, their GDS and views | `build/eco_1_1/` | 8 minutes |
-| `make check-releases` | all of the above, each final DEF held to `runs/releases.sha256` | the three above | 21 minutes (form-rebuild-1) |
-| `make signoff` | all of the above, the sign-off command on release 1.1's configurations and the project's own checks | `build/signoff/`, `build/signoff_*.log` | 102 minutes (signoff-clean-3) |
+| `make eco-1.2` | the patched sources on 1.1's copy, the patched tile's netlist, the tap check, the metal-only stage, the tile's GDS and views, and the cluster of 1.1 with them | `build/eco_1_2/` | 2 minutes |
+| `make check-releases` | all of the above, each of the six final DEFs held to `runs/releases.sha256` | the four above | 22 minutes (int-releases-12) |
+| `make signoff` | all of the above, the release's own checks, the sign-off command on release 1.2's configurations and the project's own checks | `build/signoff/`, `build/signoff_*.log` | not yet timed for release 1.2 |
 | `make ir-maps ir-hot-spots` | IR maps of both rails at both levels and the hot-spot list, from the sign-off reports | `doc/images/ir_*.png`, `build/targets/ir/` | seconds |
 
 The chip team's notes are in `doc/integration.rst`: placement, pins and
 budgets, clocks, scan chains (now 3,493 flops at most), the spare cells,
 bumps, currents, the IR share and what each open row means for them.
-`make check-views` holds both levels' views of release 1.1 to their
+`make check-views` holds both levels' views of release 1.2 to their
 netlists.
 
 ## Layout
@@ -197,8 +212,8 @@ cluster, the release's bench in the four-state simulator with the busy
 check in every tile, the tile flow through placement with its floorplan,
 constraint and supply checks, the equivalence proof of the placed netlist,
 and the early sign-off of both levels of the frozen design. A fresh clone
-of 0152078 passed all twelve checks with CI=true and an empty HOME in
-16 min 19 s (ci-14). `make signoff` rebuilds release 1.0's tile, the cluster base and
-both ECOs, runs the sign-off command on the release's configuration at each
-level and then the project's own checks; it runs outside CI. On a fresh clone of 39509b5 it passed all
-12 of its steps in 107 minutes (form-signoff-1, `runs/eco_form.rst`).
+of 137878c, with release 1.2 under sign-off, passed all twelve checks with
+CI=true and an empty HOME in 15 min 36 s (ci-15). `make signoff` rebuilds
+release 1.0's tile, the cluster base and every release, runs the release's
+own checks, the sign-off command on the release's configuration at each
+level and then the project's own checks; it runs outside CI.
