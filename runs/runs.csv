@@ -127,7 +127,7 @@ ci-12,d4dba3a,both,ci,,,,,,,,fresh clone with CI=true and an empty HOME: 10 of 1
 signoff-clean-3,69e49e3,both,make signoff,36.6,,8.5,0,0,45663,8789,make signoff from a clean checkout in 101 min 57 s: 17 of 17 steps pass; SIGNOFF PASS conv_tile (30 passed; setup +35.2 ps hold +6.0 ps; IR 0.617% / 0.574%); SIGNOFF OPEN conv_cluster (29 passed; open only placement and macros (tool); setup +36.6 ps hold +8.5 ps; 675.96 mW; IR 1.151% / 1.261%; frozen 729 added 0 removed resized moved 365 nets rerouted); IR sum at 1.25x 2.210% / 2.294%; flat timing pass with R11 15.7 ps SS and FF; all three final DEFs byte-identical to tile-eco-11 base-cluster-2 and cluster-eco-12
 ir12-cluster-tt,103c3c1,conv_cluster,sign-off power and ir,,,,,,,,cluster-eco-12 with the power at TT and each tile at its SS sign-off power: VDD 0.936% VSS 1.187%; 679.85 mW
 ir12-cluster-ff,103c3c1,conv_cluster,sign-off power and ir,,,,,,,,cluster-eco-12 with the power at FF and each tile at its SS sign-off power: VDD 0.839% VSS 1.187%; 686.50 mW
-record-12,97619a4,conv_cluster,sign-off --only --record,36.6,,8.5,,0,45663,8789,signoff run --only slack power ir frozen routing placement --record on cluster-eco-12: runs/signoff.csv renewed (hold 0.457 to 8.497 ps, setup 37.3 to 36.6 ps, power 676.15 to 675.96 mW, wire length 963,694 to 973,804 um); placement open on its tool row
+record-12,97619a4,conv_cluster,sign-off --only --record,36.6,,8.5,,0,45663,8789,"signoff run --only slack power ir frozen routing placement --record on cluster-eco-12: runs/signoff.csv renewed (hold 0.457 to 8.497 ps, setup 37.3 to 36.6 ps, power 676.15 to 675.96 mW, wire length 963,694 to 973,804 um); placement open on its tool row"
 base-cluster-signoff-2,b2bad66,conv_cluster,sign-off,35.5,,8.5,0,11433,44934,8699,the cluster base of base-cluster-2 judged by the base configuration (release 1.0's RTL and tile views with the grid fix) at SS: SIGNOFF OPEN conv_cluster 27 passed; open placement macros drc (tool rows: 37 overlaps and 20387 cells off rows; 117591 macro overlaps; 11433 M4.W.3 markers on release 1.0's SRAM pads); 675.81 mW; IR 1.151% / 1.261%
 ci-13,5d83066,both,ci,,,,,,,,fresh clone with CI=true and an empty HOME: 10 of 10 checks in 16 min 25 s (cluster function with mutants 980 s)
 form-rebuild-1,bbda1df,both,rebuild from an export without .git,,,,,,,,make eco-1.1-source and check-releases on an empty build folder in 1283 s: release 1.0's tile; the cluster base; release 1.1's tile and cluster; all four final DEFs match runs/releases.sha256; the patched tile's netlist equals the 1.1 tree's
@@ -148,3 +148,6 @@ int-releases-12,137878c,both,make releases,,,,,,,,the integration branch rebuilt
 ci-15,137878c,both,ci,,,,,,,,fresh clone with CI=true and an empty HOME: 12 of 12 checks in 15 min 36 s with release 1.2 under sign-off
 targets-12,137878c,both,make targets,17.1,,8.5,,,,,flat timing of release 1.2: setup 17.1 ps at SS and hold 8.5 ps at FF in both modes; R11 15.7 ps at SS and FF; utilization 52.0%; channels 4.32 and 11.784 um; SLVT 10.2% and 0.2%
 flat-pins-12,c270952,both,flat query,,,21.9,,,,,hold at FF on the five spare flops' SI and D and on the SI of the flops after them in all eight tiles in func and shift modes: 21.9 to 42.4 ps and the same as the tile alone; a one-off query of the flat timing setup
+ci-16,aa129a6,both,ci,,,,,,,,fresh clone on a machine with an empty build cache; CI=true and an empty HOME: 12 of 12 checks in 14 min 17 s beside a tile sign-off
+signoff-clean-12,aa129a6,both,make signoff,36.7,,8.5,0,0,45663,8789,make signoff in a fresh clone (design files of c270952) with signoff 1.6d: four invocations (1: releases from nothing in 941 s then stopped for the missing lock file; 2: stopped for the same cause; 3: cluster sign-off killed out of memory beside a record run; 4: alone) and the fourth passed 13 of 13 steps in 65 min 36 s; SIGNOFF PASS conv_tile_eco_1_2 (30 passed; setup +35.2 ps hold +6.0 ps; 82.13 mW; IR 0.617% / 0.574%; frozen cells added removed resized moved 0 and 38 nets rerouted); SIGNOFF OPEN conv_cluster_eco_1_2 (28 passed; open only frozen placement macros (tool); setup +36.7 ps hold +8.5 ps; 676.00 mW; IR 1.151% / 1.261%); flat timing setup +17.1 ps SS hold +8.5 ps FF; R11 15.7 ps; IR sum 2.210% / 2.294% at 1.25x; see release_1_2.rst
+start-tile-record,aa129a6,conv_tile,sign-off --record,34.7,,5.9,,0,41019,7119,signoff/conv_tile.toml (release 1.0's tile in the frozen design) run once as a record in signoff-clean-12's clone: SIGNOFF PASS conv_tile 28 passed in 26 min 6 s; 82.11 mW; IR 0.616%; mutants 28 of 30; runs/signoff.csv rows of conv_tile

@@ -25,12 +25,12 @@ with the new tile views. The ECOs now stand as the requirements give them:
 the tree holds the frozen design (release 1.0's RTL, bench and tile flow,
 and the cluster base's flow), each release is a patch, change list and
 make rules under `eco/`, and each has sign-off configurations of its own.
-Step by step, the tile's configuration gives `SIGNOFF PASS
-conv_tile_eco_1_2: 29 passed` (tile-record-12), and the cluster's passes
-every check but its 'tool:' rows (placement, macros, and a frozen check
-that the command refuses on a layout equal to its start) and levels, which
-in that build found no tile run for its GDS (cluster-record-12; power and
-IR again with the tile run found, cluster-power-12). The ECO stages are described in `doc/eco.rst`, and the
+`make signoff` from a clean checkout (signoff-clean-12, 13 of 13 steps
+passing) gives `SIGNOFF PASS conv_tile_eco_1_2: 30 passed`, with the
+frozen check keeping `base_layers` against 1.1, and `SIGNOFF OPEN
+conv_cluster_eco_1_2: 28 passed`, open only on its three 'tool:' rows
+(placement, macros, and a frozen check that the command refuses on a
+layout equal to its start). The ECO stages are described in `doc/eco.rst`, and the
 metal-only change in `runs/tile_metal_eco.rst`.
 
 **Release 1.1 is commit 69e49e3**, the rounding mode (`QUANT` bit 21) by
@@ -52,29 +52,33 @@ and holds their six final DEFs to `runs/releases.sha256`.
 
 ## Targets
 
-Release 1.2's sign-off figures are from tile-record-12 and cluster-record-12 (power and IR: cluster-power-12); flat timing and the
-other own checks from targets-12. Runs are rows of `runs/runs.csv`, and
+Release 1.2's figures are from signoff-clean-12, `make signoff` in a
+fresh clone of aa129a6 (whose design files are c270952's): the sign-off
+command's at both levels and the own checks that follow it (flat timing,
+R11, utilization, channels, SLVT, IR sum). They equal those of the
+step-by-step runs before it (tile-record-12, cluster-record-12,
+cluster-power-12, targets-12). Runs are rows of `runs/runs.csv`, and
 sign-off figures are in `runs/signoff.csv`.
 
 | Target | Limit | Release 1.2 | Run | Release 1.1 (signoff-clean-3) |
 |---|---|---|---|---|
-| Setup at SS, both modes | 937 ps, 28 ps uncertainty, 5% OCV | tile +35.2 ps; cluster +36.7 ps | tile-record-12 and cluster-record-12 (power and IR: cluster-power-12) | tile +35.2 ps; cluster +36.6 ps |
-| Hold at SS, TT and FF | 8 ps uncertainty | tile +6.0 ps; cluster +8.5 ps | tile-record-12 and cluster-record-12 (power and IR: cluster-power-12) | tile +6.0 ps; cluster +8.5 ps |
-| Flat timing across both levels, both modes | met, with the tiles' netlists and parasitics | pass: setup +17.1 ps at SS, hold +8.5 ps at FF | targets-12 (`make targets`) | pass: setup +15.7 ps, hold +8.3 ps |
-| Notch flops against tile port registers (review R11) | within 20 ps at SS and FF | 15.7 ps at SS, 15.7 ps at FF | targets-12 (`make targets`) | 15.7 ps at SS and FF |
-| Multiplier utilization, power-virus workload | at least 95% | 100.0% | tile-record-12 and cluster-record-12 (power and IR: cluster-power-12) | 100.0% |
-| Static IR drop at 1.25 x power-virus power, power at SS (0.63 V) | 3% per rail | summed: VDD 2.210%, VSS 2.294% (tile 0.617% / 0.574% against its 0.8% share, cluster 1.151% / 1.261% against 1.6%) | tile-record-12 and cluster-record-12 (power and IR: cluster-power-12) (`make target-ir-sum`) | summed 2.210% / 2.294% |
-| Tile outline | die_area_um2 at most 30,370 | 30,370 (156.006 x 194.67 um), kept by the frozen check | tile-record-12 and cluster-record-12 (power and IR: cluster-power-12) | 30,370 |
-| Tile utilization over the L | 52% | 52.0% routed, 51.8% without the spare sets (no cell added) | targets-12 | 52.0%, 51.8% |
-| Plain channels between tiles | at most 12 um | 4.32 um; the spine 11.784 um | targets-12 | the same |
-| SLVT share of cells | at most 32% | tile 10.2%, top 0.2% | targets-12 | tile 10.2%, top 0.2% |
-| Routing, LVS, parasitics, electrical, clocks, power, levels | sign-off | pass at both levels; 0 router markers | tile-record-12 and cluster-record-12 (power and IR: cluster-power-12) | pass at both levels |
-| DRC | sign-off | pass at both levels, with the SRAM pads at 0.024 um on the M4 grid; `make check-sram-pads` passes (6,575 pads in the width table and on the grid, 0.820 um from the nearest SRAM signal pin) | tile-record-12 and cluster-record-12 (power and IR: cluster-power-12) | pass at both levels, pads at 0.072 um |
-| Frozen check | sign-off | tile pass: `base_layers`, pins, pin order, outline, placement and clock tree kept against release 1.1, with the five spare flops that join a clock as exceptions; cluster **open, tool:** its DEF is byte-identical to 1.1's, which the command refuses to compare, and `make eco-1.2-cluster` compares them | tile-record-12 and cluster-record-12 (power and IR: cluster-power-12) | pass at both levels against 1.0's tile and the base |
-| Placement and macros at the cluster | sign-off | **open, tool:** the tiles read as their bounding boxes; `scripts/check_notch_cells.tcl` passes | tile-record-12 and cluster-record-12 (power and IR: cluster-power-12) | the same |
-| Function: bench, coverage, mutants, equivalence, RTL, gate simulation, crossings | sign-off | pass; the bench adds the saturation test (twelve runs); coverage 100% of lines and branches; mutants 28 of 30 (tile) and 29 of 30 (cluster); equivalence pairs each new register with the spare flop that holds it | tile-record-12 and cluster-record-12 (power and IR: cluster-power-12) | pass; mutants 28 of 30 and 29 of 30 |
-| Scan shift, four-state outputs, BIST on the netlist | own checks | pass on the ECO netlists: 32 chains of at most 3,493 flops, the five spare flops among them; 96 of 96 SRAMs pass BIST | targets-12 | pass |
-| Cells, tile / top | planned 48,000 / 28,000, at most 1.5 times that | 36,094 / 31,075 synthesized from the patched RTL; the layout's cells are 1.1's | tile-record-12 and cluster-record-12 (power and IR: cluster-power-12) | 35,590 / 31,075 |
+| Setup at SS, both modes | 937 ps, 28 ps uncertainty, 5% OCV | tile +35.2 ps; cluster +36.7 ps | signoff-clean-12 | tile +35.2 ps; cluster +36.6 ps |
+| Hold at SS, TT and FF | 8 ps uncertainty | tile +6.0 ps; cluster +8.5 ps | signoff-clean-12 | tile +6.0 ps; cluster +8.5 ps |
+| Flat timing across both levels, both modes | met, with the tiles' netlists and parasitics | pass: setup +17.1 ps at SS, hold +8.5 ps at FF | signoff-clean-12 (`make targets`) | pass: setup +15.7 ps, hold +8.3 ps |
+| Notch flops against tile port registers (review R11) | within 20 ps at SS and FF | 15.7 ps at SS, 15.7 ps at FF | signoff-clean-12 (`make targets`) | 15.7 ps at SS and FF |
+| Multiplier utilization, power-virus workload | at least 95% | 100.0% | signoff-clean-12 | 100.0% |
+| Static IR drop at 1.25 x power-virus power, power at SS (0.63 V) | 3% per rail | summed: VDD 2.210%, VSS 2.294% (tile 0.617% / 0.574% against its 0.8% share, cluster 1.151% / 1.261% against 1.6%) | signoff-clean-12 (`make target-ir-sum`) | summed 2.210% / 2.294% |
+| Tile outline | die_area_um2 at most 30,370 | 30,370 (156.006 x 194.67 um), kept by the frozen check | signoff-clean-12 | 30,370 |
+| Tile utilization over the L | 52% | 52.0% routed, 51.8% without the spare sets (no cell added) | signoff-clean-12 | 52.0%, 51.8% |
+| Plain channels between tiles | at most 12 um | 4.32 um; the spine 11.784 um | signoff-clean-12 | the same |
+| SLVT share of cells | at most 32% | tile 10.2%, top 0.2% | signoff-clean-12 | tile 10.2%, top 0.2% |
+| Routing, LVS, parasitics, electrical, clocks, power, levels | sign-off | pass at both levels; 0 router markers | signoff-clean-12 | pass at both levels |
+| DRC | sign-off | pass at both levels, with the SRAM pads at 0.024 um on the M4 grid; `make check-sram-pads` passes (6,575 pads in the width table and on the grid, 0.820 um from the nearest SRAM signal pin) | signoff-clean-12 | pass at both levels, pads at 0.072 um |
+| Frozen check | sign-off | tile pass: `base_layers`, pins, pin order, outline, placement and clock tree kept against release 1.1, with the five spare flops that join a clock as exceptions (cells added, removed, resized and moved 0; 38 nets rerouted); cluster **open, tool:** its DEF is byte-identical to 1.1's, which the command refuses to compare, and `make eco-1.2-cluster` compares them | signoff-clean-12 | pass at both levels against 1.0's tile and the base |
+| Placement and macros at the cluster | sign-off | **open, tool:** the tiles read as their bounding boxes; `scripts/check_notch_cells.tcl` passes | signoff-clean-12 | the same |
+| Function: bench, coverage, mutants, equivalence, RTL, gate simulation, crossings | sign-off | pass; the bench adds the saturation test (twelve runs); coverage 100% of lines and branches; mutants 28 of 30 (tile) and 29 of 30 (cluster); equivalence pairs each new register with the spare flop that holds it | signoff-clean-12 | pass; mutants 28 of 30 and 29 of 30 |
+| Scan shift, four-state outputs, BIST on the netlist | own checks | pass on the ECO netlists: 32 chains of at most 3,493 flops, the five spare flops among them; 96 of 96 SRAMs pass BIST | signoff-clean-12 | pass |
+| Cells, tile / top | planned 48,000 / 28,000, at most 1.5 times that | 36,094 / 31,075 synthesized from the patched RTL; the layout's cells are 1.1's | signoff-clean-12 | 35,590 / 31,075 |
 
 The IR figures of the other corners, for the chip team, are release 1.1's
 (the change adds no cell and moves no supply shape but the pads' vias): the
@@ -129,23 +133,23 @@ tree without history (form-rebuild-1); the review rows R20 to R24.
 Open:
 
 - conv_cluster placement and macros ('tool:' rows in `signoff/pending`,
-  for every cluster configuration): the command reads each tile as its
+  for every cluster configuration; tried again with signoff 1.6d in
+  signoff-clean-12, and still true): the command reads each tile as its
   bounding box, so the top's cells in the notches count as 37 overlaps,
   20,434 cells off their rows and 118,316 macro overlaps.
   `scripts/check_notch_cells.tcl` holds every top cell outside the tiles'
   L outlines and passes. The kit's technology LEF defines no OVERLAP
   layer, so the tile's abstract cannot state its L to the command.
-- conv_cluster_eco_1_2 frozen ('tool:'): release 1.2 leaves the cluster's
-  layout as 1.1 left it, the command refuses to compare a start equal to
+- conv_cluster_eco_1_2 frozen ('tool:', still true in signoff-clean-12):
+  release 1.2 leaves the cluster's layout as 1.1 left it, the command refuses to compare a start equal to
   the final layout, and `make eco-1.2-cluster` compares the two DEFs byte
   for byte instead.
 - conv_cluster (the base's configuration) drc: 11,433 M4.W.3 markers on
   release 1.0's SRAM pads, the layout's own fault, fixed by release 1.1.
-- The starting configurations (`signoff/conv_tile.toml` for release 1.0's
-  tile and `signoff/conv_cluster.toml` for the base) have run only
-  `--only lock` under their new names; their full runs stand under the old
-  names (release-1.0, base-cluster-signoff-2) and have no rows in
-  `runs/signoff.csv`.
+- The starting configurations ran once as records in signoff-clean-12's
+  clone: `signoff/conv_tile.toml` (release 1.0's tile) gave `SIGNOFF PASS
+  conv_tile: 28 passed` (start-tile-record), and `signoff/conv_cluster.toml`
+  (the base) START_CLUSTER_RESULT (start-cluster-record).
 - The SRAMs are black boxes: the chip team must check M4 and V4 at the
   pads with the SRAMs' own layout. Six of the eight tiles lie 6 to 18 nm
   off the cluster's 24 nm M4 grid, which the kit's deck does not check
@@ -171,8 +175,8 @@ threads).
 | `make cluster-gds` | the cluster base, from the tree's cluster netlist and release 1.0's tile views | `build/conv_cluster/` | 11 minutes |
 | `make eco-1.1` | the patched sources, the changed tile's netlist, both ECO stages, their GDS and views | `build/eco_1_1/` | 8 minutes |
 | `make eco-1.2` | the patched sources on 1.1's copy, the patched tile's netlist, the tap check, the metal-only stage, the tile's GDS and views, and the cluster of 1.1 with them | `build/eco_1_2/` | 2 minutes |
-| `make check-releases` | all of the above, each of the six final DEFs held to `runs/releases.sha256` | the four above | 22 minutes (int-releases-12) |
-| `make signoff` | all of the above, the release's own checks, the sign-off command on release 1.2's configurations and the project's own checks | `build/signoff/`, `build/signoff_*.log` | not yet timed for release 1.2 |
+| `make check-releases` | all of the above, each of the six final DEFs held to `runs/releases.sha256` | the four above | 16 minutes from nothing (941 s, signoff-clean-12); 22 minutes in int-releases-12 |
+| `make signoff` | all of the above, the release's own checks, the sign-off command on release 1.2's configurations and the project's own checks | `build/signoff/`, `build/signoff_*.log` | 81 minutes: 941 s to rebuild every release from nothing, then 65 min 36 s for the sign-off and the own checks (signoff-clean-12) |
 | `make ir-maps ir-hot-spots` | IR maps of both rails at both levels and the hot-spot list, from the sign-off reports | `doc/images/ir_*.png`, `build/targets/ir/` | seconds |
 
 The chip team's notes are in `doc/integration.rst`: placement, pins and
@@ -212,8 +216,8 @@ cluster, the release's bench in the four-state simulator with the busy
 check in every tile, the tile flow through placement with its floorplan,
 constraint and supply checks, the equivalence proof of the placed netlist,
 and the early sign-off of both levels of the frozen design. A fresh clone
-of 137878c, with release 1.2 under sign-off, passed all twelve checks with
-CI=true and an empty HOME in 15 min 36 s (ci-15). `make signoff` rebuilds
+of aa129a6, with release 1.2 under sign-off, passed all twelve checks with
+CI=true and an empty HOME in 14 min 17 s (ci-16, beside a sign-off run). `make signoff` rebuilds
 release 1.0's tile, the cluster base and every release, runs the release's
 own checks, the sign-off command on the release's configuration at each
 level and then the project's own checks; it runs outside CI.
