@@ -127,7 +127,11 @@ The starting configurations then ran once each as records in the same
 clone, each alone: ``signoff/conv_tile.toml`` (release 1.0's tile) gave
 ``SIGNOFF PASS conv_tile: 28 passed`` in 26 min 6 s (start-tile-record:
 setup +34.7 ps, hold +5.9 ps, 82.11 mW, IR 0.616%, mutants 28 of 30), and
-``signoff/conv_cluster.toml`` (the base) START_CLUSTER_RESULT
+``signoff/conv_cluster.toml`` (the base) gave
+``SIGNOFF OPEN conv_cluster: 26 passed; open: placement, macros, drc`` in
+43 min 32 s (start-cluster-record: setup +35.5 ps, hold +8.5 ps,
+675.81 mW, IR 1.261%, mutants 29 of 30; drc open on its listed row, the
+11,433 M4.W.3 markers of release 1.0's SRAM pads)
 (start-cluster-record). Their rows are in ``runs/signoff.csv``.
 
 CI on a fresh clone of aa129a6 with CI=true and an empty HOME passed 12 of

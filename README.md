@@ -129,6 +129,13 @@ which the tree is the frozen design and releases 1.1 and 1.2 are patches
 with configurations of their own (`runs/eco_form.rst`); release 1.0's tile,
 the base and both levels of 1.1 rebuilt byte for byte from an export of the
 tree without history (form-rebuild-1); the review rows R20 to R24.
+The starting configurations ran once each as records in signoff-clean-12's
+clone: `signoff/conv_tile.toml` (release 1.0's tile) gave `SIGNOFF PASS
+conv_tile: 28 passed` (start-tile-record), and `signoff/conv_cluster.toml`
+(the base) gave `SIGNOFF OPEN conv_cluster: 26 passed; open: placement,
+macros, drc`, open on its two 'tool:' rows and on the listed drc miss of
+release 1.0's SRAM pads (start-cluster-record). Their figures are rows of
+`runs/signoff.csv`.
 
 Open:
 
@@ -146,10 +153,6 @@ Open:
   for byte instead.
 - conv_cluster (the base's configuration) drc: 11,433 M4.W.3 markers on
   release 1.0's SRAM pads, the layout's own fault, fixed by release 1.1.
-- The starting configurations ran once as records in signoff-clean-12's
-  clone: `signoff/conv_tile.toml` (release 1.0's tile) gave `SIGNOFF PASS
-  conv_tile: 28 passed` (start-tile-record), and `signoff/conv_cluster.toml`
-  (the base) START_CLUSTER_RESULT (start-cluster-record).
 - The SRAMs are black boxes: the chip team must check M4 and V4 at the
   pads with the SRAMs' own layout. Six of the eight tiles lie 6 to 18 nm
   off the cluster's 24 nm M4 grid, which the kit's deck does not check
