@@ -136,7 +136,8 @@ setup +34.7 ps, hold +5.9 ps, 82.11 mW, IR 0.616%, mutants 28 of 30), and
 
 CI on a fresh clone of aa129a6 with CI=true and an empty HOME passed 12 of
 12 checks in 14 min 17 s (ci-16), beside the tile's sign-off of the third
-invocation.
+invocation, and on a fresh clone of 922b35e, which adds only these records,
+in 14 min 38 s, alone (ci-17).
 
 Sign-off excerpts of signoff-clean-12
 -------------------------------------

@@ -152,3 +152,4 @@ ci-16,aa129a6,both,ci,,,,,,,,fresh clone on a machine with an empty build cache;
 signoff-clean-12,aa129a6,both,make signoff,36.7,,8.5,0,0,45663,8789,make signoff in a fresh clone (design files of c270952) with signoff 1.6d: four invocations (1: releases from nothing in 941 s then stopped for the missing lock file; 2: stopped for the same cause; 3: cluster sign-off killed out of memory beside a record run; 4: alone) and the fourth passed 13 of 13 steps in 65 min 36 s; SIGNOFF PASS conv_tile_eco_1_2 (30 passed; setup +35.2 ps hold +6.0 ps; 82.13 mW; IR 0.617% / 0.574%; frozen cells added removed resized moved 0 and 38 nets rerouted); SIGNOFF OPEN conv_cluster_eco_1_2 (28 passed; open only frozen placement macros (tool); setup +36.7 ps hold +8.5 ps; 676.00 mW; IR 1.151% / 1.261%); flat timing setup +17.1 ps SS hold +8.5 ps FF; R11 15.7 ps; IR sum 2.210% / 2.294% at 1.25x; see release_1_2.rst
 start-tile-record,aa129a6,conv_tile,sign-off --record,34.7,,5.9,,0,41019,7119,signoff/conv_tile.toml (release 1.0's tile in the frozen design) run once as a record in signoff-clean-12's clone: SIGNOFF PASS conv_tile 28 passed in 26 min 6 s; 82.11 mW; IR 0.616%; mutants 28 of 30; runs/signoff.csv rows of conv_tile
 start-cluster-record,aa129a6,conv_cluster,sign-off --record,35.5,,8.5,,11433,,8699,signoff/conv_cluster.toml (the cluster base in the frozen design) run once as a record in signoff-clean-12's clone after start-tile-record: SIGNOFF OPEN conv_cluster 26 passed in 43 min 32 s; open placement and macros (tool) and drc (11433 M4.W.3 markers on release 1.0's SRAM pads as listed); levels pass; 675.81 mW; IR 1.261%; mutants 29 of 30; runs/signoff.csv rows of conv_cluster
+ci-17,922b35e,both,ci,,,,,,,,fresh clone with CI=true and an empty HOME: 12 of 12 checks in 14 min 38 s run alone

@@ -219,8 +219,9 @@ cluster, the release's bench in the four-state simulator with the busy
 check in every tile, the tile flow through placement with its floorplan,
 constraint and supply checks, the equivalence proof of the placed netlist,
 and the early sign-off of both levels of the frozen design. A fresh clone
-of aa129a6, with release 1.2 under sign-off, passed all twelve checks with
-CI=true and an empty HOME in 14 min 17 s (ci-16, beside a sign-off run). `make signoff` rebuilds
+of 922b35e, with release 1.2 under sign-off, passed all twelve checks with
+CI=true and an empty HOME in 14 min 38 s (ci-17; ci-16 on aa129a6 took
+14 min 17 s beside a sign-off run). `make signoff` rebuilds
 release 1.0's tile, the cluster base and every release, runs the release's
 own checks, the sign-off command on the release's configuration at each
 level and then the project's own checks; it runs outside CI.
