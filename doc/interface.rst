@@ -205,8 +205,9 @@ in both banks.
 The tile takes weight beats only inside a *weight window*, and holds any
 other weight beat at the head of its load queue (the beats behind it wait
 too). A window opens when a job starts and, when ``P > 1``, again when each
-pass of each strip has finished reading the weights it needs. Each window
-closes after ``8 * n`` weight beats, where *n* is the number of items of
+pass of each strip, except the job's last, has finished reading the
+weights it needs. Each window closes after ``8 * n`` weight beats, where
+*n* is the number of items of
 the coming pass. When ``P = 1`` the weights are loaded once per job and
 serve every row and strip. A pass starts only when its window has closed.
 
@@ -235,7 +236,9 @@ lane's eighth filter pair has read past it. The 9-bit free count tells
 a full bank (0 free) from an empty one (256 free).
 
 The host may send the activations of later groups as early as it likes;
-they wait in the banks or, when a bank is full, in the load path.
+they wait in the banks or, when a bank is full, in the load path. A job
+start leaves the activation banks as they are, so activation beats may
+arrive before START.
 
 Result stream
 -------------
@@ -245,8 +248,9 @@ packed from ``res_data[15:0]`` upwards, the last with ``last`` set, and the
 rest of the beat zero. An all-zero brick is one entry with ``empty`` and
 ``last`` set. Off lanes give such an empty brick too. A tile's beats leave
 in its loop order. Beats of different tiles interleave; the merge gives
-each tile that has results an equal share of the stream when ``res_ready``
-is held back, and keeps each tile's beats in order.
+each tile that has results an equal share of the stream once the beats
+already queued in the merge stages have left, when ``res_ready`` is held
+back, and keeps each tile's beats in order.
 
 Configuration ring
 ------------------
@@ -275,9 +279,9 @@ downwards), and leaves at ``ring_out_*``. The cluster node delays a packet
 by one ``ring_clk`` cycle and each tile by three. A node passes on a packet that has done set, and a
 request whose hop count is not zero with the count decreased by one. It
 takes a request whose hop count is zero, carries it out, and sends a
-response in its place: done set, write as requested, the status below and
-the address, and the register's value (a read) or the written data (a
-write).
+response in its place: done set, write as requested, the status below,
+hop count 0, the address, and the register's value (a read) or the written
+data (a write).
 
 .. list-table::
    :header-rows: 1
@@ -296,10 +300,11 @@ write).
      - refused because the tile is busy (`Conflicts`_); nothing was
        written
 
-A request with a hop count above 8 comes back with done clear and its hop
-count less 9. A tile's node answers within 24 ``ring_clk`` cycles of the
-request's last byte (five in the present design); the cluster node's
-answer starts two ``ring_clk`` cycles after the request's last byte.
+A read answered with status 1 or 2 carries zero data. A request with a
+hop count above 8 comes back with done clear and its hop count less 9. A
+tile's node answers within 24 ``ring_clk`` cycles of the request's last
+byte (seven in the present design); the cluster node's answer starts two
+``ring_clk`` cycles after the request's last byte.
 The host keeps at most one packet on the ring and waits for it to come back
 before sending the next. Packets that overlap in a node can be lost or
 merged, and the ring does not detect it.
@@ -322,7 +327,8 @@ Registers of the cluster node
    * - 0x01
      - ``SCRATCH``
      - RW
-     - 32 bits, reset 0, for testing the ring
+     - 32 bits, for testing the ring. Reset to 0 by the ring reset and
+       kept through a core reset
 
 Registers of a tile
 -------------------
@@ -345,7 +351,9 @@ register lives in the core domain and is reset by the core reset.
    * - 0x01
      - ``STATUS``
      - R
-     - ``[0]`` job busy, ``[1]`` BIST running, ``[2]`` BIST done, ``[3]``
+     - ``[0]`` job busy (from the accepted START until the job's last
+       result beat has left the tile), ``[1]`` BIST running, ``[2]`` BIST
+       done (cleared when BIST starts and by the core reset), ``[3]``
        BIST found a fault (meaningful once bit 2 is set), ``[4]`` load
        queue empty
    * - 0x02
@@ -460,11 +468,11 @@ be missed.
      - What is seen
    * - ``core_rst_n`` low
      - ``ld_ready`` and ``res_valid`` fall in the same cycle that the core
-       domain enters reset, three or four edges after the pin. ``res_valid``
-       stays low until results flow again; ``ld_ready`` stays low until the
-       first spine stage has granted its credits, about 22 cycles after
-       the pin rises. Until then beats still
-       transfer normally. Beats in flight, queued loads, bank contents,
+       domain enters reset, three or four edges after the pin. Until then
+       beats still transfer normally. ``res_valid`` stays low until results
+       flow again; ``ld_ready`` stays low until the first spine stage has
+       granted its credits, about 22 cycles after the pin rises. Beats in
+       flight, queued loads, bank contents,
        results not yet sent and the layer registers are lost; the ring
        keeps running and answers requests to tile registers with status 1.
    * - ``ring_rst_n`` low
@@ -479,11 +487,11 @@ be missed.
    * - End of ring reset
      - The cluster node takes bytes from the fourth ``ring_clk`` edge after
        ``ring_rst_n`` rises (two synchronizer flops and the reset flop), or
-       from the seventeenth edge after the reset was first seen, if that
-       is later. A packet whose first byte is taken at that edge is
-       answered normally; a byte offered earlier is dropped. The reset
-       reaches each tile one ``ring_clk`` cycle after the node before it,
-       so a packet never overtakes it.
+       from the nineteenth edge after the first edge that samples
+       ``ring_rst_n`` low, if that is later. A packet whose first byte is
+       taken at that edge is answered normally; a byte offered earlier is
+       dropped. The reset reaches each tile one ``ring_clk`` cycle after
+       the node before it, so a packet never overtakes it.
 
 No port accepts a transfer while the logic behind it is in reset.
 
@@ -511,7 +519,8 @@ starts with no credits after its reset.
    * - ``core_rst_n``, ``ring_rst_n``
      - in
      - 1
-     - Resets, synchronous to their clocks
+     - Resets, synchronous to their clocks, held low for at least 16
+       cycles of their clock
    * - ``ld_valid``, ``ld_kind``, ``ld_addr``, ``ld_lane_mask``,
        ``ld_data``
      - in

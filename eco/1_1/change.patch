@@ -23,7 +23,7 @@ index 74c577c..2b4faed 100644
        "+test=random +seed=3"
      ]
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 3bb6917..0684f92 100644
+index 72dbb4e..6a9b428 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -156,10 +156,85 @@ nothing. Padding on the bottom and right follows from the input size and
@@ -116,7 +116,7 @@ index 3bb6917..0684f92 100644
  
  Work order
  ----------
-@@ -386,7 +461,8 @@ register lives in the core domain and is reset by the core reset.
+@@ -394,7 +469,8 @@ register lives in the core domain and is reset by the core reset.
     * - 0x09
       - ``QUANT``
       - RW
@@ -126,7 +126,7 @@ index 3bb6917..0684f92 100644
     * - 0x0A
       - ``ID``
       - R
-@@ -434,7 +510,9 @@ Conflicts
+@@ -442,7 +518,9 @@ Conflicts
       - Refused with status 3. While BIST runs the tile takes no load
         beats and returns no load credits.
     * - Write to ``KERNEL`` to ``QUANT`` during a job

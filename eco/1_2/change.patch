@@ -23,12 +23,12 @@ index 2b4faed..ea45f7b 100644
        "+test=random +seed=3"
      ]
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 0684f92..62aac58 100644
+index 6a9b428..da27404 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -422,7 +422,8 @@ register lives in the core domain and is reset by the core reset.
-      - R
-      - ``[0]`` job busy, ``[1]`` BIST running, ``[2]`` BIST done, ``[3]``
+@@ -430,7 +430,8 @@ register lives in the core domain and is reset by the core reset.
+        result beat has left the tile), ``[1]`` BIST running, ``[2]`` BIST
+        done (cleared when BIST starts and by the core reset), ``[3]``
         BIST found a fault (meaningful once bit 2 is set), ``[4]`` load
 -       queue empty
 +       queue empty, ``[5]`` ``SAT``: a result of the job was saturated
@@ -36,7 +36,7 @@ index 0684f92..62aac58 100644
     * - 0x02
       - ``BIST_FAIL``
       - R
-@@ -471,6 +472,26 @@ register lives in the core domain and is reset by the core reset.
+@@ -479,6 +480,26 @@ register lives in the core domain and is reset by the core reset.
  Fields outside their stated ranges give undefined results but never stop
  the ring or the load and result streams.
  
@@ -63,7 +63,7 @@ index 0684f92..62aac58 100644
  Memory BIST
  -----------
  
-@@ -509,6 +530,9 @@ Conflicts
+@@ -517,6 +538,9 @@ Conflicts
         tile's load queue
       - Refused with status 3. While BIST runs the tile takes no load
         beats and returns no load credits.
