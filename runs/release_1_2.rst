@@ -51,7 +51,9 @@ spare flops (metal-12d).
        3%
    * - own checks on the integration build
      - scan shift of both levels (the five spare flops in chains 0 to 2),
-       four-state outputs, BIST on the netlist 96 of 96, views of both
+       four-state outputs of the cluster RTL and of the tile netlist inside
+       it (the cluster netlist's own outputs were not judged until
+       xcheck-cluster-13), BIST on the netlist 96 of 96, views of both
        levels, frozen lists and their case, SRAM pads, the tap check's bad
        list and the abstract case: pass, each bad case failing
    * - flat-pins-12

@@ -154,3 +154,5 @@ start-tile-record,aa129a6,conv_tile,sign-off --record,34.7,,5.9,,0,41019,7119,si
 start-cluster-record,aa129a6,conv_cluster,sign-off --record,35.5,,8.5,,11433,,8699,signoff/conv_cluster.toml (the cluster base in the frozen design) run once as a record in signoff-clean-12's clone after start-tile-record: SIGNOFF OPEN conv_cluster 26 passed in 43 min 32 s; open placement and macros (tool) and drc (11433 M4.W.3 markers on release 1.0's SRAM pads as listed); levels pass; 675.81 mW; IR 1.261%; mutants 29 of 30; runs/signoff.csv rows of conv_cluster
 ci-17,922b35e,both,ci,,,,,,,,fresh clone with CI=true and an empty HOME: 12 of 12 checks in 14 min 38 s run alone
 ring-delay-probe,0ecc16d,conv_cluster,RTL simulation,,,,,,,,"release 1.2 patched RTL with a monitor kept outside the repository, on the testbench tests registers (seeds 1 to 3, ring_clk 10 ns) and ring_core: the first byte of every tile answer left ring_out 29 ring_clk cycles after the request's last byte (1 + 3 x 7 + 7, so seven in the tile) and the cluster node's 26 (2 + 3 x 8), all tiles alike; the registers test's own 1.25 ns ring clock gives 30 or 31; the interface figure follows the 10 ns case"
+rebuild-13,aad4a95,both,make check-releases,,,,,,,,"the build cache empty on a replaced machine: release 1.0's tile, the cluster base and both levels of releases 1.1 and 1.2 rebuilt from committed files in about 36 minutes beside short simulations; all six final DEFs equal runs/releases.sha256; after the interface hunks of both patches were written again the patched copies applied without fuzz and nothing was laid out again (19 s)"
+xcheck-cluster-13,aad4a95,conv_cluster,four-state netlist simulation,,,,,,,,"make -k xcheck xcheck-forced xcheck-cluster-forced on rebuild-13's build: the workload test on release 1.2's routed cluster netlist around the routed tile netlist, every control output of both levels judged: XCHECK PASS (6226 core and 4663 ring cycles, first result at core sample 3610, BENCH PASS 1577 checks) in 26 s; the RTL and tile cases pass; the cluster copy with res_valid driven unknown fails and is named; runs/xcheck_cluster.rst"

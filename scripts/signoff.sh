@@ -48,7 +48,7 @@ step cluster-signoff signoff run signoff/conv_cluster_eco_$release.toml -j 8 &
 step frozen-lists make check-frozen-lists check-frozen-lists-case
 step scan-tile make scan-sim-tile scan-sim-tile-broken
 step scan-cluster make scan-sim-cluster scan-sim-cluster-broken
-step xcheck make -k xcheck xcheck-forced
+step xcheck make -k xcheck xcheck-forced xcheck-cluster-forced
 step bist-netlist make bist-netlist bist-netlist-faulty
 step views make check-views check-views-case
 wait

@@ -64,7 +64,7 @@ need_file = test -f $(1) || { echo "missing $(1): the check cannot run"; exit 1;
 timed = start=$$(date +%s); $(2); status=$$?; echo "$(1): $$(( $$(date +%s) - start )) s"
 
 .PHONY: cell-models scan-sim-tile scan-sim-tile-broken scan-sim-cluster scan-sim-cluster-broken xcheck xcheck-rtl xcheck-tile \
-        xcheck-forced bist-netlist bist-netlist-faulty
+        xcheck-cluster xcheck-forced xcheck-cluster-forced bist-netlist bist-netlist-faulty
 
 # Scan shift
 # The number of chains, their lengths, inversion counts and clocks come from
@@ -147,7 +147,7 @@ define xcheck_sim
 	[ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(3)
 endef
 
-xcheck: xcheck-rtl xcheck-tile
+xcheck: xcheck-rtl xcheck-tile xcheck-cluster
 
 xcheck-rtl:
 	@$(call need_file,$(TESTS_SOURCE)/tb/conv_model.sv)
@@ -160,6 +160,14 @@ xcheck-tile: $(CELL_MODELS)
 	@mkdir -p $(XCHECK_DIR)
 	@$(call xcheck_sim,$(NETLIST_MODELS) $(CLUSTER_TOP_SOURCES) $(TILE_NETLIST),+xcheck_tiles_only,$(XCHECK_DIR)/tile.log)
 
+# The routed cluster netlist around the tile netlist, every output judged
+xcheck-cluster: $(CELL_MODELS)
+	@$(call need_file,$(TESTS_SOURCE)/tb/conv_model.sv)
+	@$(call need_file,$(TILE_NETLIST))
+	@$(call need_file,$(CLUSTER_NETLIST))
+	@mkdir -p $(XCHECK_DIR)
+	@$(call xcheck_sim,$(NETLIST_MODELS) $(TILE_NETLIST) $(CLUSTER_NETLIST),,$(XCHECK_DIR)/cluster.log)
+
 # The tile netlist with ring_out_valid driven unknown: the check must name it
 xcheck-forced: $(CELL_MODELS) tests/cases/xcheck_forced/generate.tcl
 	@$(call need_file,$(TESTS_SOURCE)/tb/conv_model.sv)
@@ -171,6 +179,19 @@ xcheck-forced: $(CELL_MODELS) tests/cases/xcheck_forced/generate.tcl
 	grep -q '^XCHECK tile ring_out_valid unknown' $(XCHECK_DIR)/forced.log \
 	  || { echo "unknown check failed without naming ring_out_valid"; exit 1; }; \
 	echo "unknown check named the forced ring_out_valid, as it must"
+
+# The cluster netlist with res_valid driven unknown: the check must name it
+xcheck-cluster-forced: $(CELL_MODELS) tests/cases/xcheck_forced/generate.tcl
+	@$(call need_file,$(TESTS_SOURCE)/tb/conv_model.sv)
+	@$(call need_file,$(TILE_NETLIST))
+	@$(call need_file,$(CLUSTER_NETLIST))
+	@mkdir -p $(XCHECK_DIR)
+	@tclsh tests/cases/xcheck_forced/generate.tcl $(CLUSTER_NETLIST) conv_cluster res_valid $(XCHECK_DIR)/cluster_forced.v
+	@if $(call xcheck_sim,$(NETLIST_MODELS) $(TILE_NETLIST) $(XCHECK_DIR)/cluster_forced.v,,$(XCHECK_DIR)/cluster_forced.log); then \
+	  echo "unknown check passed a forced unknown"; exit 1; fi; \
+	grep -q '^XCHECK res_valid unknown' $(XCHECK_DIR)/cluster_forced.log \
+	  || { echo "unknown check failed without naming res_valid"; exit 1; }; \
+	echo "unknown check named the forced res_valid, as it must"
 
 # Memory BIST over the ring
 BIST_DIR := $(VERIFY_BUILD)/bist

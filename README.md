@@ -77,7 +77,7 @@ sign-off figures are in `runs/signoff.csv`.
 | Frozen check | sign-off | tile pass: `base_layers`, pins, pin order, outline, placement and clock tree kept against release 1.1, with the five spare flops that join a clock as exceptions (cells added, removed, resized and moved 0; 38 nets rerouted); cluster **open, tool:** its DEF is byte-identical to 1.1's, which the command refuses to compare, and `make eco-1.2-cluster` compares them | signoff-clean-12 | pass at both levels against 1.0's tile and the base |
 | Placement and macros at the cluster | sign-off | **open, tool:** the tiles read as their bounding boxes; `scripts/check_notch_cells.tcl` passes | signoff-clean-12 | the same |
 | Function: bench, coverage, mutants, equivalence, RTL, gate simulation, crossings | sign-off | pass; the bench adds the saturation test (twelve runs); coverage 100% of lines and branches; mutants 28 of 30 (tile) and 29 of 30 (cluster); equivalence pairs each new register with the spare flop that holds it | signoff-clean-12 | pass; mutants 28 of 30 and 29 of 30 |
-| Scan shift, four-state outputs, BIST on the netlist | own checks | pass on the ECO netlists: 32 chains of at most 3,493 flops, the five spare flops among them; 96 of 96 SRAMs pass BIST | signoff-clean-12 | pass |
+| Scan shift, four-state outputs, BIST on the netlist | own checks | pass on the ECO netlists: scan shift through 32 chains of at most 3,493 flops, the five spare flops among them, and 96 of 96 SRAMs pass BIST (signoff-clean-12); no control output of the cluster or of any tile unknown from 16 edges after reset through the workload, on the routed cluster netlist around the tile netlist (xcheck-cluster-13, `runs/xcheck_cluster.rst`) | signoff-clean-12, xcheck-cluster-13 | pass (four-state on the cluster RTL and the tile netlist only) |
 | Cells, tile / top | planned 48,000 / 28,000, at most 1.5 times that | 36,094 / 31,075 synthesized from the patched RTL; the layout's cells are 1.1's | signoff-clean-12 | 35,590 / 31,075 |
 
 The IR figures of the other corners, for the chip team, are release 1.1's
