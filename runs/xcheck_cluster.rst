@@ -32,6 +32,14 @@ The counts equal those of the RTL run, cycle for cycle: the first result
 beat leaves at the same core sample, and 1,577 bench checks compare the
 results with the model.
 
+``make signoff`` in a fresh clone of 63bf9b6 (signoff-clean-13) ran the
+three cases and both bad cases in its xcheck step (183 s) with the same
+lines::
+
+   build/tests/xcheck/cluster.log: 29 s
+   xcheck: 6226 core and 4663 ring cycles judged; first load beat at core sample 94, first result at 3610, first ring answer at ring sample 104
+   XCHECK PASS
+
 Bad case
 --------
 

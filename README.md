@@ -25,8 +25,8 @@ with the new tile views. The ECOs now stand as the requirements give them:
 the tree holds the frozen design (release 1.0's RTL, bench and tile flow,
 and the cluster base's flow), each release is a patch, change list and
 make rules under `eco/`, and each has sign-off configurations of its own.
-`make signoff` from a clean checkout (signoff-clean-12, 13 of 13 steps
-passing) gives `SIGNOFF PASS conv_tile_eco_1_2: 30 passed`, with the
+`make signoff` from a clean checkout (signoff-clean-13 at 63bf9b6, 13 of
+13 steps passing) gives `SIGNOFF PASS conv_tile_eco_1_2: 30 passed`, with the
 frozen check keeping `base_layers` against 1.1, and `SIGNOFF OPEN
 conv_cluster_eco_1_2: 28 passed`, open only on its three 'tool:' rows
 (placement, macros, and a frozen check that the command refuses on a
@@ -52,33 +52,34 @@ and holds their six final DEFs to `runs/releases.sha256`.
 
 ## Targets
 
-Release 1.2's figures are from signoff-clean-12, `make signoff` in a
-fresh clone of aa129a6 (whose design files are c270952's): the sign-off
+Release 1.2's figures are from signoff-clean-13, `make signoff` in a
+fresh clone of 63bf9b6 (whose design files are c270952's): the sign-off
 command's at both levels and the own checks that follow it (flat timing,
-R11, utilization, channels, SLVT, IR sum). They equal those of the
+R11, utilization, channels, SLVT, IR sum, scan, four-state outputs and
+BIST). They equal those of signoff-clean-12 (a clone of aa129a6) and of the
 step-by-step runs before it (tile-record-12, cluster-record-12,
 cluster-power-12, targets-12). Runs are rows of `runs/runs.csv`, and
 sign-off figures are in `runs/signoff.csv`.
 
 | Target | Limit | Release 1.2 | Run | Release 1.1 (signoff-clean-3) |
 |---|---|---|---|---|
-| Setup at SS, both modes | 937 ps, 28 ps uncertainty, 5% OCV | tile +35.2 ps; cluster +36.7 ps | signoff-clean-12 | tile +35.2 ps; cluster +36.6 ps |
-| Hold at SS, TT and FF | 8 ps uncertainty | tile +6.0 ps; cluster +8.5 ps | signoff-clean-12 | tile +6.0 ps; cluster +8.5 ps |
-| Flat timing across both levels, both modes | met, with the tiles' netlists and parasitics | pass: setup +17.1 ps at SS, hold +8.5 ps at FF | signoff-clean-12 (`make targets`) | pass: setup +15.7 ps, hold +8.3 ps |
-| Notch flops against tile port registers (review R11) | within 20 ps at SS and FF | 15.7 ps at SS, 15.7 ps at FF | signoff-clean-12 (`make targets`) | 15.7 ps at SS and FF |
-| Multiplier utilization, power-virus workload | at least 95% | 100.0% | signoff-clean-12 | 100.0% |
-| Static IR drop at 1.25 x power-virus power, power at SS (0.63 V) | 3% per rail | summed: VDD 2.210%, VSS 2.294% (tile 0.617% / 0.574% against its 0.8% share, cluster 1.151% / 1.261% against 1.6%) | signoff-clean-12 (`make target-ir-sum`) | summed 2.210% / 2.294% |
-| Tile outline | die_area_um2 at most 30,370 | 30,370 (156.006 x 194.67 um), kept by the frozen check | signoff-clean-12 | 30,370 |
-| Tile utilization over the L | 52% | 52.0% routed, 51.8% without the spare sets (no cell added) | signoff-clean-12 | 52.0%, 51.8% |
-| Plain channels between tiles | at most 12 um | 4.32 um; the spine 11.784 um | signoff-clean-12 | the same |
-| SLVT share of cells | at most 32% | tile 10.2%, top 0.2% | signoff-clean-12 | tile 10.2%, top 0.2% |
-| Routing, LVS, parasitics, electrical, clocks, power, levels | sign-off | pass at both levels; 0 router markers | signoff-clean-12 | pass at both levels |
-| DRC | sign-off | pass at both levels, with the SRAM pads at 0.024 um on the M4 grid; `make check-sram-pads` passes (6,575 pads in the width table and on the grid, 0.820 um from the nearest SRAM signal pin) | signoff-clean-12 | pass at both levels, pads at 0.072 um |
-| Frozen check | sign-off | tile pass: `base_layers`, pins, pin order, outline, placement and clock tree kept against release 1.1, with the five spare flops that join a clock as exceptions (cells added, removed, resized and moved 0; 38 nets rerouted); cluster **open, tool:** its DEF is byte-identical to 1.1's, which the command refuses to compare, and `make eco-1.2-cluster` compares them | signoff-clean-12 | pass at both levels against 1.0's tile and the base |
-| Placement and macros at the cluster | sign-off | **open, tool:** the tiles read as their bounding boxes; `scripts/check_notch_cells.tcl` passes | signoff-clean-12 | the same |
-| Function: bench, coverage, mutants, equivalence, RTL, gate simulation, crossings | sign-off | pass; the bench adds the saturation test (twelve runs); coverage 100% of lines and branches; mutants 28 of 30 (tile) and 29 of 30 (cluster); equivalence pairs each new register with the spare flop that holds it | signoff-clean-12 | pass; mutants 28 of 30 and 29 of 30 |
-| Scan shift, four-state outputs, BIST on the netlist | own checks | pass on the ECO netlists: scan shift through 32 chains of at most 3,493 flops, the five spare flops among them, and 96 of 96 SRAMs pass BIST (signoff-clean-12); no control output of the cluster or of any tile unknown from 16 edges after reset through the workload, on the routed cluster netlist around the tile netlist (xcheck-cluster-13, `runs/xcheck_cluster.rst`) | signoff-clean-12, xcheck-cluster-13 | pass (four-state on the cluster RTL and the tile netlist only) |
-| Cells, tile / top | planned 48,000 / 28,000, at most 1.5 times that | 36,094 / 31,075 synthesized from the patched RTL; the layout's cells are 1.1's | signoff-clean-12 | 35,590 / 31,075 |
+| Setup at SS, both modes | 937 ps, 28 ps uncertainty, 5% OCV | tile +35.2 ps; cluster +36.7 ps | signoff-clean-13 | tile +35.2 ps; cluster +36.6 ps |
+| Hold at SS, TT and FF | 8 ps uncertainty | tile +6.0 ps; cluster +8.5 ps | signoff-clean-13 | tile +6.0 ps; cluster +8.5 ps |
+| Flat timing across both levels, both modes | met, with the tiles' netlists and parasitics | pass: setup +17.1 ps at SS, hold +8.5 ps at FF | signoff-clean-13 (`make targets`) | pass: setup +15.7 ps, hold +8.3 ps |
+| Notch flops against tile port registers (review R11) | within 20 ps at SS and FF | 15.7 ps at SS, 15.7 ps at FF | signoff-clean-13 (`make targets`) | 15.7 ps at SS and FF |
+| Multiplier utilization, power-virus workload | at least 95% | 100.0% | signoff-clean-13 | 100.0% |
+| Static IR drop at 1.25 x power-virus power, power at SS (0.63 V) | 3% per rail | summed: VDD 2.210%, VSS 2.294% (tile 0.617% / 0.574% against its 0.8% share, cluster 1.151% / 1.261% against 1.6%) | signoff-clean-13 (`make target-ir-sum`) | summed 2.210% / 2.294% |
+| Tile outline | die_area_um2 at most 30,370 | 30,370 (156.006 x 194.67 um), kept by the frozen check | signoff-clean-13 | 30,370 |
+| Tile utilization over the L | 52% | 52.0% routed, 51.8% without the spare sets (no cell added) | signoff-clean-13 | 52.0%, 51.8% |
+| Plain channels between tiles | at most 12 um | 4.32 um; the spine 11.784 um | signoff-clean-13 | the same |
+| SLVT share of cells | at most 32% | tile 10.2%, top 0.2% | signoff-clean-13 | tile 10.2%, top 0.2% |
+| Routing, LVS, parasitics, electrical, clocks, power, levels | sign-off | pass at both levels; 0 router markers | signoff-clean-13 | pass at both levels |
+| DRC | sign-off | pass at both levels, with the SRAM pads at 0.024 um on the M4 grid; `make check-sram-pads` passes (6,575 pads in the width table and on the grid, 0.820 um from the nearest SRAM signal pin) | signoff-clean-13 | pass at both levels, pads at 0.072 um |
+| Frozen check | sign-off | tile pass: `base_layers`, pins, pin order, outline, placement and clock tree kept against release 1.1, with the five spare flops that join a clock as exceptions (cells added, removed, resized and moved 0; 38 nets rerouted); cluster **open, tool:** its DEF is byte-identical to 1.1's, which the command refuses to compare, and `make eco-1.2-cluster` compares them | signoff-clean-13 | pass at both levels against 1.0's tile and the base |
+| Placement and macros at the cluster | sign-off | **open, tool:** the tiles read as their bounding boxes; `scripts/check_notch_cells.tcl` passes | signoff-clean-13 | the same |
+| Function: bench, coverage, mutants, equivalence, RTL, gate simulation, crossings | sign-off | pass; the bench adds the saturation test (twelve runs); coverage 100% of lines and branches; mutants 28 of 30 (tile) and 29 of 30 (cluster); equivalence pairs each new register with the spare flop that holds it | signoff-clean-13 | pass; mutants 28 of 30 and 29 of 30 |
+| Scan shift, four-state outputs, BIST on the netlist | own checks | pass on the ECO netlists: scan shift through 32 chains of at most 3,493 flops, the five spare flops among them, and 96 of 96 SRAMs pass BIST; no control output of the cluster or of any tile unknown from 16 edges after reset through the workload, on the routed cluster netlist around the tile netlist (`runs/xcheck_cluster.rst`) | signoff-clean-13, xcheck-cluster-13 | pass (four-state on the cluster RTL and the tile netlist only) |
+| Cells, tile / top | planned 48,000 / 28,000, at most 1.5 times that | 36,094 / 31,075 synthesized from the patched RTL; the layout's cells are 1.1's | signoff-clean-13 | 35,590 / 31,075 |
 
 The IR figures of the other corners, for the chip team, are release 1.1's
 (the change adds no cell and moves no supply shape but the pads' vias): the
@@ -141,13 +142,13 @@ Open:
 
 - conv_cluster placement and macros ('tool:' rows in `signoff/pending`,
   for every cluster configuration; tried again with signoff 1.6d in
-  signoff-clean-12, and still true): the command reads each tile as its
+  signoff-clean-13, and still true): the command reads each tile as its
   bounding box, so the top's cells in the notches count as 37 overlaps,
   20,434 cells off their rows and 118,316 macro overlaps.
   `scripts/check_notch_cells.tcl` holds every top cell outside the tiles'
   L outlines and passes. The kit's technology LEF defines no OVERLAP
   layer, so the tile's abstract cannot state its L to the command.
-- conv_cluster_eco_1_2 frozen ('tool:', still true in signoff-clean-12):
+- conv_cluster_eco_1_2 frozen ('tool:', still true in signoff-clean-13):
   release 1.2 leaves the cluster's layout as 1.1 left it, the command refuses to compare a start equal to
   the final layout, and `make eco-1.2-cluster` compares the two DEFs byte
   for byte instead.
@@ -178,8 +179,8 @@ threads).
 | `make cluster-gds` | the cluster base, from the tree's cluster netlist and release 1.0's tile views | `build/conv_cluster/` | 11 minutes |
 | `make eco-1.1` | the patched sources, the changed tile's netlist, both ECO stages, their GDS and views | `build/eco_1_1/` | 8 minutes |
 | `make eco-1.2` | the patched sources on 1.1's copy, the patched tile's netlist, the tap check, the metal-only stage, the tile's GDS and views, and the cluster of 1.1 with them | `build/eco_1_2/` | 2 minutes |
-| `make check-releases` | all of the above, each of the six final DEFs held to `runs/releases.sha256` | the four above | 16 minutes from nothing (941 s, signoff-clean-12); 22 minutes in int-releases-12 |
-| `make signoff` | all of the above, the release's own checks, the sign-off command on release 1.2's configurations and the project's own checks | `build/signoff/`, `build/signoff_*.log` | 81 minutes: 941 s to rebuild every release from nothing, then 65 min 36 s for the sign-off and the own checks (signoff-clean-12) |
+| `make check-releases` | all of the above, each of the six final DEFs held to `runs/releases.sha256` | the four above | 16 minutes from nothing (941 s, signoff-clean-12); 22 minutes in int-releases-12; 43 minutes in signoff-clean-13 beside a CI run |
+| `make signoff` | all of the above, the release's own checks, the sign-off command on release 1.2's configurations and the project's own checks | `build/signoff/`, `build/signoff_*.log` | 81 minutes: 941 s to rebuild every release from nothing, then 65 min 36 s for the sign-off and the own checks (signoff-clean-12); 171 minutes in signoff-clean-13 (2,584 s of rebuild beside a CI run, the tile sign-off 2,012 s and the cluster 5,430 s, against 2,765 s before, on this replaced machine) |
 | `make ir-maps ir-hot-spots` | IR maps of both rails at both levels and the hot-spot list, from the sign-off reports | `doc/images/ir_*.png`, `build/targets/ir/` | seconds |
 
 The chip team's notes are in `doc/integration.rst`: placement, pins and
@@ -221,7 +222,8 @@ constraint and supply checks, the equivalence proof of the placed netlist,
 and the early sign-off of both levels of the frozen design. A fresh clone
 of 922b35e, with release 1.2 under sign-off, passed all twelve checks with
 CI=true and an empty HOME in 14 min 38 s (ci-17; ci-16 on aa129a6 took
-14 min 17 s beside a sign-off run). `make signoff` rebuilds
+14 min 17 s beside a sign-off run), and a fresh clone of 63bf9b6 in
+19 min 50 s beside `make signoff`'s rebuild of every release (ci-18). `make signoff` rebuilds
 release 1.0's tile, the cluster base and every release, runs the release's
 own checks, the sign-off command on the release's configuration at each
 level and then the project's own checks; it runs outside CI.
