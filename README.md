@@ -162,6 +162,10 @@ Open:
   late for a gate before a flop; no ring read can see the difference.
 - Spare cells at the cluster are 1.6% of the top's cells against the
   planned 1%, since every set holds the whole mix.
+- The specification's result path says that each tile gets an equal share
+  under back-pressure. The interface bounds this to the time after the
+  beats already queued in the merge stages have left, and the
+  specification does not yet say so.
 - The cluster cannot run the command's release bars while its 'tool:' rows
   stand. The cluster's abstract was not tried in a chip-level placement,
   and the SRAMs are the kit's fakeram macros with a typical view only, so
@@ -223,7 +227,7 @@ and the early sign-off of both levels of the frozen design. A fresh clone
 of 922b35e, with release 1.2 under sign-off, passed all twelve checks with
 CI=true and an empty HOME in 14 min 38 s (ci-17; ci-16 on aa129a6 took
 14 min 17 s beside a sign-off run), and a fresh clone of 63bf9b6 in
-19 min 50 s beside `make signoff`'s rebuild of every release (ci-18). `make signoff` rebuilds
+19 min 50 s beside `make signoff`'s rebuild of every release (ci-18), and one of c6ad6f1 alone in 18 min 53 s (ci-19). `make signoff` rebuilds
 release 1.0's tile, the cluster base and every release, runs the release's
 own checks, the sign-off command on the release's configuration at each
 level and then the project's own checks; it runs outside CI.
