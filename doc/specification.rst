@@ -328,14 +328,16 @@ Result path
 ~~~~~~~~~~~
 
 Merge stage *r* takes its two tiles (a one-beat queue each) and the merge
-stage above (a four-beat queue). It grants in rounds, in which every tile
-with a waiting beat, here or above, gets one beat, so each tile that has
-results gets an equal share under back-pressure, and a tile's beats stay in
-order. With all eight tiles busy this is the plan's grant in proportion to
-the tiles above. A sender counts a credit pulse in the cycle it arrives, so
-each hop's credit loop is four cycles and four credits carry a beat every
-cycle. Merge stage 0 feeds a four-beat egress
-queue, which drives ``res_*``.
+stage above (a four-beat queue). It grants in rounds. A round takes one
+beat from each of the stage's two tiles that has one, then beats from the
+queue above in order, until the head beat of that queue comes from a tile
+already served in the round. Once the beats already queued in the merge
+stages have left, each tile that has results gets an equal share under
+back-pressure, and a tile's beats stay in order. With all eight tiles busy
+this is the plan's grant in proportion to the tiles above. A sender counts a
+credit pulse in the cycle it arrives, so each hop's credit loop is four
+cycles and four credits carry a beat every cycle. Merge stage 0 feeds a
+four-beat egress queue, which drives ``res_*``.
 
 Credits
 ~~~~~~~

@@ -1144,7 +1144,7 @@ module conv_cluster_tb;
   // A 1x1 layer of one brick finishes a filter pair every cycle or two, far
   // faster than results can leave, and res_ready is held low for long
   // stretches. When it first opens after the longest stretch, every tile has
-  // results waiting, and the merge must give each an equal share.
+  // results waiting, and each must get five to eleven of the first 64 beats.
   task automatic test_backpressure();
     layer_t l;
     longint earlier[TILES];

@@ -138,7 +138,7 @@ index 72dbb4e..6a9b428 100644
       - Decided in the core domain at the cycle that the request arrives
         there: in reset, status 1 and nothing written; otherwise done.
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 83a19e0..c0888db 100644
+index 6a871ed..df22eaa 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -176,6 +176,15 @@ values of 7 bits) and encodes the one at its head into a zero-free result
@@ -307,7 +307,7 @@ index 1321339..e970a58 100644
  BENCH_BIN := $(BENCH_DIR)/verilator/V$(BENCH_TOP)
  FAULTY_BIN := $(BENCH_DIR)/faulty/V$(BENCH_TOP)
 diff --git a/tb/conv_cluster_tb.sv b/tb/conv_cluster_tb.sv
-index ae215d0..8b3e114 100644
+index 7a4ac76..e927cb2 100644
 --- a/tb/conv_cluster_tb.sv
 +++ b/tb/conv_cluster_tb.sv
 @@ -527,6 +527,7 @@ module conv_cluster_tb;

@@ -74,7 +74,7 @@ index 6a9b428..da27404 100644
       - Refused with status 3. The register keeps its value, so a job runs
         to its end with the layer, scale and rounding mode that it started
 diff --git a/doc/specification.rst b/doc/specification.rst
-index c0888db..be3b04d 100644
+index df22eaa..68a49c5 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -185,6 +185,16 @@ comes after that addition. The stage reads the mode straight from the
@@ -258,7 +258,7 @@ index e970a58..f8e2bad 100644
  BENCH_BIN := $(BENCH_DIR)/verilator/V$(BENCH_TOP)
  FAULTY_BIN := $(BENCH_DIR)/faulty/V$(BENCH_TOP)
 diff --git a/tb/conv_cluster_tb.sv b/tb/conv_cluster_tb.sv
-index 8b3e114..8b7ca63 100644
+index e927cb2..a7b16b2 100644
 --- a/tb/conv_cluster_tb.sv
 +++ b/tb/conv_cluster_tb.sv
 @@ -220,6 +220,12 @@ module conv_cluster_tb;

@@ -2,8 +2,8 @@
 // ROW, tile 7-ROW (a one-beat credit queue each) and the stage above (a
 // four-beat queue) into one beat a cycle towards the stage below. Grants go
 // in rounds in which each tile, known by the tile number of the head beat,
-// gets at most one beat, so every tile with results gets an equal share
-// under back-pressure.
+// gets at most one beat. Once the queued beats have left, every tile with
+// results gets an equal share under back-pressure.
 module res_merge_stage #(
     parameter ROW = 0
 ) (

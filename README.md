@@ -162,10 +162,6 @@ Open:
   late for a gate before a flop; no ring read can see the difference.
 - Spare cells at the cluster are 1.6% of the top's cells against the
   planned 1%, since every set holds the whole mix.
-- The specification's result path says that each tile gets an equal share
-  under back-pressure. The interface bounds this to the time after the
-  beats already queued in the merge stages have left, and the
-  specification does not yet say so.
 - The cluster cannot run the command's release bars while its 'tool:' rows
   stand. The cluster's abstract was not tried in a chip-level placement,
   and the SRAMs are the kit's fakeram macros with a typical view only, so
