@@ -159,3 +159,5 @@ xcheck-cluster-13,aad4a95,conv_cluster,four-state netlist simulation,,,,,,,,"mak
 signoff-clean-13,63bf9b6,both,make signoff,35.2,,6.0,,0,,,"make signoff in a fresh clone of 63bf9b6 (design files of c270952) with signoff 1.6d: 13 of 13 steps pass in 10250 s (releases 2584 s beside ci-18, tile sign-off 2012 s, cluster sign-off 5430 s); SIGNOFF PASS conv_tile_eco_1_2: 30 passed (setup +35.2 ps, hold +6.0 ps, 82.13 mW, IR 0.617%); SIGNOFF OPEN conv_cluster_eco_1_2 (not signed off): 28 passed; open: frozen, placement, macros, the three tool: rows tried again and still true (setup +36.7 ps, hold +8.5 ps, 676.00 mW, IR 1.261%); own checks: flat setup +17.1 ps SS, hold +8.5 ps FF, R11 15.7 ps, IR sum 2.210% / 2.294%, utilization 52.0%, channels 4.32 / 11.784 um, SLVT 10.2% / 0.2%, scan, four-state outputs with the cluster netlist case, BIST 96 of 96, views, SRAM pads, each bad case failing; the same figures as signoff-clean-12"
 ci-18,63bf9b6,both,ci,,,,,,,,"fresh clone with CI=true and an empty HOME: 12 of 12 checks in 19 min 50 s beside make signoff's rebuild of every release (signoff-clean-13)"
 ci-19,c6ad6f1,both,ci,,,,,,,,"fresh clone with CI=true and an empty HOME: 12 of 12 checks in 18 min 53 s run alone (the cluster mutants 1120 s)"
+comment-rebuild,714e85b,both,make check-releases,,,,,,,,"after comment-only edits of the merge stage's RTL header and the back-pressure test (same line counts): cluster synthesis ran again and wrote a netlist byte-identical to the one before; the ECO patches applied without fuzz; all six final DEFs equal runs/releases.sha256 (about 4 min)"
+ci-20,714e85b,both,ci,,,,,,,,"fresh clone with CI=true and an empty HOME: 12 of 12 checks in about 19 min run alone (the cluster mutants 1125 s)"
